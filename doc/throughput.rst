@@ -1,0 +1,64 @@
+Throughput
+==========
+
+The butterfly issues one scalar butterfly a cycle, so a vector butterfly (four slots) takes a window of four
+cycles. A radix-r stage of an allocation with M words takes 4 M / r cycles. The radix-2 stage issues the two
+butterflies q and q + 1 together and takes 4 ceil(M / 4) cycles, because the last window holds one butterfly
+when M / 2 is odd. Each stage of a user is followed by a turnaround of 16 cycles (the 14-cycle read-to-write
+loop and the peak) before the same user's next stage or its drain can start. The scheduler fills the
+turnaround with stages of other users of the batch, taken round robin.
+
+The drain reads one row a cycle. A user costs one header cycle plus 4 ceil(M / 4) cycles, which is M beats
+plus one to three cycles for the beats that straddle a quarter boundary when M is not a multiple of 4.
+
+The figures come from the cycle model in model/cycles.py, which follows the batch and set-rotation rules of
+the plan (three sets, one compute pair, a freed set going first to the oldest closed batch, a 32-entry user
+table and a 64-entry order table). They were produced by::
+
+    python3 -m model.cycles
+
+The model adds three pipeline allowances that the RTL will fix exactly: 4 cycles from the last loaded word to
+the first stage, 4 cycles from the last peak of a batch to its completion, and 4 cycles from completion to the
+first drain beat.
+
+Figures
+-------
+
+===============================================  ============  ======
+case                                             model cycles  target
+===============================================  ============  ======
+transform_cycles (lone 3,240 points)             6,700         7,600
+symbol_cycles (worst mix of 13,104 subcarriers)  29,254        39,400
+four carriers of 3,240 + 36 points               25,183        39,400
+same, 2,000-cycle output stall                   25,183
+1,092 twelve-point allocations                   8,152         39,400
+same, 2,000-cycle output stall                   10,091
+===============================================  ============  ======
+
+The transform figure runs from the last input beat to the last output beat. The lone 3,240-point transform
+(M = 810, stages 5, 3, 3, 3, 3, 2) spends 648 + 4 x 1,080 + 812 = 5,780 cycles in its stages, 96 in turnarounds, 12 in pipeline allowances and 813 in the drain. The symbol figure runs from
+the first input beat to the last output beat with the inputs at full rate and the output always ready. Both
+stall cases start the stall at the first output beat. The output is not the bottleneck of four large carriers,
+so the stall costs nothing there, while the many small users lose about the length of the stall.
+
+Worst mix
+---------
+
+The compute load per point is the sum of 1/r over the stages, largest for M = 3^k, so a 243-PRB allocation
+(six radix-3 stages, 2 cycles a point) is the heaviest user. A carrier holds one of them and 30 PRBs of
+smaller users. The search in model/cycles.py tries every assignment of nine carrier patterns (heavy radix-3
+users, a 3,240-point user, 30 or 273 one-PRB users, and their orders) to the four carriers, with descriptors
+carrier by carrier. The worst found is:
+
+=========  ==============================
+carrier    allocations in PRBs, in order
+=========  ==============================
+0          243, then 30 x 1
+1          3, 27, 243
+2          3, 27, 243
+3          30 x 1, then 243
+=========  ==============================
+
+It is heavy at both ends: the last 243-PRB user can start only when its samples are in and its compute and
+drain are exposed after the input ends, while the one-PRB users fill the user table and split batches. The
+vector case tests/cases/symbol_worst plays this mix.

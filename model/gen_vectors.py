@@ -1,0 +1,204 @@
+import os
+import sys
+
+import numpy as np
+
+from model import arith
+from model import cycles
+from model import engine
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, 'tests', 'cases')
+
+
+def random_samples(rng, length):
+    points = 12 * length
+    return rng.integers(-32768, 32768, points), rng.integers(-32768, 32768, points)
+
+
+def dc_samples(length):
+    points = 12 * length
+    return np.full(points, 32767), np.full(points, 32767)
+
+
+def tone_samples(length):
+    points = 12 * length
+    frequency = points // 3 + 1
+    angle = 2 * np.pi * frequency * np.arange(points) / points
+    return np.round(32767 * np.cos(angle)).astype(np.int64), np.round(32767 * np.sin(angle)).astype(np.int64)
+
+
+def carrier_stream(carriers):
+    # descriptors carrier by carrier, users numbered and starts packed within a carrier
+    result = []
+    for carrier, lengths in enumerate(carriers):
+        start = 0
+        for user, length in enumerate(lengths):
+            result.append(engine.encode(carrier, user, start, length))
+            start += length
+    return result
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.descriptors = []
+        self.beats = []
+
+    def add(self, word, samples):
+        self.descriptors.append(word)
+        if samples is not None:
+            self.beats += engine.pack_beats(*samples)
+
+    def add_random(self, rng, word):
+        self.add(word, random_samples(rng, engine.decode(word)['length']))
+
+    def write(self):
+        out = engine.stream(self.descriptors, self.beats)
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, 'count.hex'), 'w') as handle:
+            handle.write('%08x\n%08x\n%08x\n' % (len(self.descriptors), len(self.beats), len(out)))
+        with open(os.path.join(folder, 'desc.hex'), 'w') as handle:
+            handle.writelines('%08x\n' % word for word in self.descriptors)
+        with open(os.path.join(folder, 'smp.hex'), 'w') as handle:
+            handle.writelines('%032x\n' % beat for beat in self.beats)
+        with open(os.path.join(folder, 'out.hex'), 'w') as handle:
+            handle.writelines('%x%032x\n' % (flags, data) for flags, data in out)
+        allocations = [cycles.Allocation(engine.decode(w)['length'], engine.legal(w)) for w in self.descriptors]
+        estimate = cycles.simulate(allocations)['symbol']
+        return len(self.descriptors), len(self.beats), len(out), estimate
+
+
+def build():
+    cases = []
+
+    case = Case('lone3240')
+    case.add_random(np.random.default_rng(1), engine.encode(0, 0, 0, 270))
+    cases.append(case)
+
+    case = Case('symbol_worst')
+    rng = np.random.default_rng(2)
+    for word in carrier_stream(cycles.WORST_MIX):
+        case.add_random(rng, word)
+    cases.append(case)
+
+    case = Case('lengths')
+    rng = np.random.default_rng(3)
+    for number, length in enumerate(arith.LEGAL_LENS):
+        case.add_random(rng, engine.encode(number % 4, number, 0, length))
+    cases.append(case)
+
+    case = Case('mix_random')
+    rng = np.random.default_rng(4)
+    carriers = []
+    for _ in range(4):
+        lengths = []
+        left = 273
+        while left:
+            choices = [n for n in arith.LEGAL_LENS if n <= min(left, 64)]
+            lengths.append(int(rng.choice(choices)))
+            left -= lengths[-1]
+        carriers.append(lengths)
+    queues = [[w for w in carrier_stream(carriers) if w >> 30 == c] for c in range(4)]
+    while any(queues):
+        carrier = int(rng.choice([c for c in range(4) if queues[c]]))
+        word = queues[carrier].pop(0) | int(rng.integers(0, 8))
+        case.add_random(rng, word)
+    cases.append(case)
+
+    case = Case('prb273')
+    rng = np.random.default_rng(5)
+    for word in carrier_stream([[1] * 273]):
+        case.add_random(rng, word)
+    cases.append(case)
+
+    case = Case('l4_big')
+    rng = np.random.default_rng(6)
+    for word in carrier_stream([[270, 3]] * 4):
+        case.add_random(rng, word)
+    cases.append(case)
+
+    case = Case('l4_small')
+    rng = np.random.default_rng(7)
+    for word in carrier_stream([[1] * 273] * 4):
+        case.add_random(rng, word)
+    cases.append(case)
+
+    case = Case('illegal')
+    rng = np.random.default_rng(8)
+    illegal = [
+        engine.encode(0, 1, 0, 0),
+        engine.encode(1, 2, 0, 7),
+        engine.encode(2, 3, 10, 14),
+        engine.encode(3, 4, 0, 271),
+        engine.encode(0, 5, 0, 288),
+        engine.encode(1, 6, 0, 511),
+        engine.encode(2, 7, 270, 4),
+        engine.encode(3, 8, 273, 1),
+        engine.encode(0, 9, 511, 1) | 0x7,
+        engine.encode(1, 10, 200, 77),
+    ]
+    legal = [engine.encode(n % 4, 100 + n, 0, length) | (n % 8) for n, length in enumerate([1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 1])]
+    for number, word in enumerate(illegal):
+        case.add_random(rng, legal[number])
+        case.add_random(rng, word)
+    case.add_random(rng, legal[-1])
+    cases.append(case)
+
+    case = Case('fullscale')
+    for number, length in enumerate(arith.LEGAL_LENS):
+        case.add(engine.encode(number % 4, 2 * number, 0, length), dc_samples(length))
+        case.add(engine.encode(number % 4, 2 * number + 1, 0, length), tone_samples(length))
+    cases.append(case)
+
+    case = Case('reset_after')
+    rng = np.random.default_rng(10)
+    for word in carrier_stream([[2, 1, 4]]):
+        case.add_random(rng, word)
+    cases.append(case)
+
+    case = Case('enable_mix')
+    rng = np.random.default_rng(11)
+    for word in carrier_stream([[3, 20, 9, 1]]):
+        case.add_random(rng, word)
+    cases.append(case)
+    return cases
+
+
+def write_table():
+    with open(os.path.join(CASES, 'twiddle_table.hex'), 'w') as handle:
+        handle.writelines('%016x\n' % entry for entry in arith.TABLE)
+
+
+def main():
+    write_table()
+    rows = []
+    for case in build():
+        rows.append((case.name,) + case.write())
+    lines = [
+        'Test vectors',
+        '============',
+        '',
+        'The case folders listed below, twiddle_table.hex and this file are generated by',
+        '``python3 -m model.gen_vectors`` from the repository root (fixed seeds, deterministic).',
+        'twiddle_table.hex is the table to load through the ring, entry 0 first.',
+        'fullscale holds full-scale DC (32767 on I and Q) and a full-scale tone (bin N/3 + 1) at every legal length.',
+        'The file format is given in doc/verification.rst and the arithmetic in doc/arithmetic.rst.',
+        'Estimated cycles come from model/cycles.py (first input beat to last output beat).',
+        '',
+        '=============  ===========  ============  ============  ================',
+        'case           descriptors  sample beats  output beats  estimated cycles',
+        '=============  ===========  ============  ============  ================',
+    ]
+    for name, descriptors, beats, out, estimate in rows:
+        lines.append('%-13s  %11d  %12d  %12d  %16d' % (name, descriptors, beats, out, estimate))
+    lines.append('=============  ===========  ============  ============  ================')
+    with open(os.path.join(CASES, 'README.rst'), 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    print('\n'.join(lines[9:]))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,171 @@
+import math
+import os
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import arith  # noqa: E402
+from model import engine  # noqa: E402
+from model import gen_len_rom  # noqa: E402
+from model import placement  # noqa: E402
+
+SQNR_FLOOR = 60.0
+
+
+def sqnr(x_re, x_im):
+    points = len(x_re)
+    y_re, y_im, exponent = arith.idft(x_re, x_im)
+    reference = np.fft.ifft(x_re + 1j * x_im) * points
+    result = (y_re + 1j * y_im) * 2.0 ** exponent
+    noise = np.sum(np.abs(reference - result) ** 2)
+    if noise == 0:
+        return math.inf
+    return 10 * math.log10(np.sum(np.abs(reference) ** 2) / noise)
+
+
+def test_legal_lengths():
+    assert len(arith.LEGAL_LENS) == 53
+    assert arith.LEGAL_LENS[-1] == 270
+    assert max(len(arith.radices(3 * n)) for n in arith.LEGAL_LENS) == 6
+
+
+@pytest.mark.parametrize('length', arith.LEGAL_LENS)
+def test_random_full_scale(length):
+    rng = np.random.default_rng(1000 + length)
+    points = 12 * length
+    x_re = rng.integers(-32768, 32768, points)
+    x_im = rng.integers(-32768, 32768, points)
+    value = sqnr(x_re, x_im)
+    print('len %d sqnr %.2f dB' % (length, value))
+    assert value >= SQNR_FLOOR
+
+
+@pytest.mark.parametrize('length', arith.LEGAL_LENS)
+def test_full_scale_dc_and_tone(length):
+    points = 12 * length
+    for level in (32767, -32768):
+        x = np.full(points, level, dtype=np.int64)
+        assert sqnr(x, x) >= SQNR_FLOOR
+    for frequency in (1, points // 3 + 1, points - 1):
+        angle = 2 * np.pi * frequency * np.arange(points) / points
+        x_re = np.round(32767 * np.cos(angle)).astype(np.int64)
+        x_im = np.round(32767 * np.sin(angle)).astype(np.int64)
+        assert sqnr(x_re, x_im) >= SQNR_FLOOR
+
+
+@pytest.mark.parametrize('radix', [2, 3, 4, 5])
+def test_butterfly_against_dft(radix):
+    rng = np.random.default_rng(radix)
+    count = 4 if radix == 2 else radix
+    limit = arith.PEAK_LIMIT[radix]
+    x = [(rng.integers(-limit + 1, limit, 5000), rng.integers(-limit + 1, limit, 5000)) for _ in range(count)]
+    y = arith.bfly(radix, x)
+    size = 2 if radix == 2 else radix
+    groups = [(0, 1), (2, 3)] if radix == 2 else [tuple(range(radix))]
+    for group in groups:
+        for k in range(size):
+            exact = sum((x[j][0] + 1j * x[j][1]) * np.exp(2j * np.pi * n * k / size) for n, j in enumerate(group))
+            got = y[group[k]][0] + 1j * y[group[k]][1]
+            if radix in (2, 4):
+                assert np.all(got == np.round(exact.real) + 1j * np.round(exact.imag))
+            else:
+                assert np.max(np.abs(got - exact)) < 1.5
+                assert np.sqrt(np.mean(np.abs(got - exact) ** 2)) < 0.5
+
+
+def test_twiddle_accuracy():
+    phase = np.arange(0, 1 << 32, 4093 * 1031, dtype=np.int64)
+    for power, tw in enumerate(arith.twiddles(phase, 5), start=1):
+        exact = np.exp(2j * np.pi * phase * power / 2 ** 32) * 65536
+        assert np.max(np.abs(tw[0] + 1j * tw[1] - exact)) < 1.0 + 1.5 * (power - 1)
+        assert np.max(np.abs(tw[0])) < 1 << 17 and np.max(np.abs(tw[1])) < 1 << 17
+
+
+def test_table_format():
+    assert arith.TABLE[0] == 0x0000000040000000
+    assert arith.TABLE[128] == (round(2 ** 30 * math.sqrt(0.5)) << 32) | round(2 ** 30 * math.sqrt(0.5))
+    assert all(0 <= entry < 1 << 64 for entry in arith.TABLE)
+
+
+def test_lane_identity():
+    x = (np.array([32767, -32768, 12345]), np.array([-32768, 32767, -1]))
+    assert all(np.array_equal(a, b) for a, b in zip(arith.lane(x, (65536, 0)), x))
+
+
+def test_shift_rule():
+    assert arith.bfp_shift(4630, 5) == 0
+    assert arith.bfp_shift(4631, 5) == 1
+    assert arith.bfp_shift(32768, 5) == 3
+    assert arith.bfp_shift(32768, 'drain') == 3
+    assert arith.bfp_shift(16381, 'drain') == 1
+    assert arith.bfp_shift(16383, 'drain') == 2
+
+
+@pytest.mark.parametrize('length', arith.LEGAL_LENS)
+def test_placement(length):
+    found = placement.search(length)
+    assert found is not None
+    assert placement.check(length, *found) == []
+
+
+def test_placement_check_can_fail():
+    assert placement.check(256, 0, 0)
+    assert placement.check(270, 0, 0)
+
+
+def test_len_rom_up_to_date():
+    with open(os.path.join(ROOT, 'rtl', 'len_rom.sv')) as handle:
+        assert handle.read() == gen_len_rom.render()
+
+
+def test_stream_headers():
+    good = engine.encode(1, 300 % 512, 0, 1)
+    bad_length = engine.encode(2, 5, 0, 7)
+    bad_start = engine.encode(3, 6, 270, 4)
+    words = [good | 0x5, bad_length, bad_start, good]
+    beats = [0x7FFF7FFF_7FFF7FFF_7FFF7FFF_7FFF7FFF] * 3 + [0] * 21 + [0] * 12 + [1] * 3
+    out = engine.stream(words, beats)
+    assert [flags for flags, _ in out] == [1, 0, 0, 2, 3, 3, 1, 0, 0, 2]
+    assert out[0][1] & 0xFFFFFFFF == good
+    assert out[4][1] == bad_length | (1 << 40)
+    assert out[5][1] == bad_start | (1 << 40)
+    exponent = (out[0][1] >> 32) & 0xFF
+    first = out[1][1] & 0xFFFFFFFF
+    assert engine.signed16(first) * 2 ** exponent == pytest.approx(12 * 32767, rel=1e-3)
+    assert engine.signed16(first >> 16) * 2 ** exponent == pytest.approx(12 * 32767, rel=1e-3)
+    with pytest.raises(AssertionError):
+        engine.stream(words, beats[:-1])
+
+
+def test_transform_cycles():
+    from model import cycles
+    assert cycles.transform_cycles() <= 7600
+
+
+def test_symbol_cycles_worst_mix():
+    from model import cycles
+    assert sum(sum(carrier) for carrier in cycles.WORST_MIX) == 4 * 273
+    assert cycles.symbol_cycles(cycles.WORST_MIX) <= 39400
+
+
+def test_l4_cases_finish():
+    from model import cycles
+    for name, (plain, stalled) in cycles.l4_cases().items():
+        assert plain <= 39400, name
+        assert stalled >= plain, name
+
+
+def test_vectors_up_to_date():
+    from model import gen_vectors
+    for case in gen_vectors.build():
+        folder = os.path.join(ROOT, 'tests', 'cases', case.name)
+        with open(os.path.join(folder, 'out.hex')) as handle:
+            expected = handle.read().split()
+        got = ['%x%032x' % item for item in engine.stream(case.descriptors, case.beats)]
+        assert got == expected, case.name
+        with open(os.path.join(folder, 'smp.hex')) as handle:
+            assert handle.read().split() == ['%032x' % beat for beat in case.beats], case.name
