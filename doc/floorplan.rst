@@ -1,0 +1,231 @@
+Floorplan
+=========
+
+The block is a rectangle 2.2 times as wide as it is high. Twelve data SRAMs stand in one row along the north
+edge, the logic band lies beneath them, and a square keep-out for the SoC's voltage and temperature monitor
+takes the north-east corner. Samples and descriptors enter on the west edge and output leaves on the east
+edge, so data crosses the band from west to east under the memories that buffer it. The floorplan script
+derives every size below from the synthesized netlist and the macro views, places each object by query, and
+fails when a size does not fit. The figures in this section come from the current synthesized netlist and
+change with it until RTL freeze, when the outline is fixed.
+
+Outline
+-------
+
+The starting utilization is the standard-cell area of the scan-inserted netlist plus the macro area, over
+the core area less the part of the keep-out that lies in the core:
+
+.. math::
+
+   u = \frac{A_{cells} + A_{macros}}{(W - 2m)(H - 2m) - (H/4 - m)^2} = 0.52, \qquad W = 2.2\, H
+
+with a core margin m of 1.08 um (four rows). The script counts each flip-flop that the scan swap will replace
+at the area of its scan twin, solves the quadratic for H, and rounds both core sides to whole rows of
+0.27 um so that the keep-out edges fall on the row and site grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard cells after the scan swap
+     - 8,208 um2 (11,261 scan flip-flops)
+   * - Macros (12 x 16.72 x 84 um, 1 x 16.72 x 42 um)
+     - 17,556 um2
+   * - Die
+     - 338.040 x 153.630 um (2.2004:1)
+   * - Core
+     - 335.880 x 151.470 um, 1.08 um inside the die
+   * - Starting utilization
+     - 52.1%
+   * - Keep-out
+     - 38.61 um square at the north-east corner (H/4 = 38.41 um, rounded up to whole rows)
+   * - Logic band under the macro row
+     - 67.46 um high
+
+The keep-out is a hard placement blockage and a routing blockage on each of M1 to M7. Rows are trimmed to end
+1 um west of it, and the power grid is cut at its edges.
+
+Macro row
+---------
+
+The data SRAMs (fakeram_256x128) are ordered by bank and then by set, so that bank 0 of sets 0, 1 and 2
+comes first, then bank 1, and so on. Each set multiplexer then sits under the three macros of its bank.
+All pins of the macro lie on one long edge on M4, with the read data at the south end, nearest the logic.
+The macros are mirrored in pairs: the western macro of a pair is flipped about its vertical axis (MY) and
+the eastern one is not (R0), so both pin edges face a shared channel. The backs of neighbouring pairs abut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 16 36
+
+   * - Position
+     - Bank, set
+     - Orientation
+     - West edge (um)
+     - Faces
+   * - 0, 1
+     - 0/0, 0/1
+     - MY, R0
+     - 1.08, 27.81
+     - channel 0
+   * - 2, 3
+     - 0/2, 1/0
+     - MY, R0
+     - 44.55, 71.28
+     - channel 1
+   * - 4, 5
+     - 1/1, 1/2
+     - MY, R0
+     - 88.02, 114.75
+     - channel 2
+   * - 6, 7
+     - 2/0, 2/1
+     - MY, R0
+     - 131.49, 158.22
+     - channel 3
+   * - 8, 9
+     - 2/2, 3/0
+     - MY, R0
+     - 174.96, 201.69
+     - channel 4
+   * - 10, 11
+     - 3/1, 3/2
+     - MY, R0
+     - 218.43, 245.16
+     - channel 5
+
+The row is flush with the west and north edges of the core. A channel is 10 um wide and holds routing only.
+It has no rows and carries a hard placement blockage from the macros' south edge to the die edge, so that
+no short untapped rows arise there. The pins escape on M4 into the channel and run south on M3, M5 and M7,
+also over the macros, whose obstructions end at M4.
+
+The row is 260.80 um long: 200.64 um of macros, six channels of 10.01 um and 0.02 um between pairs, since
+every macro is placed on the 0.054 um site grid. It ends 37.55 um west of the keep-out, and the floorplan
+script stops when less than 5 um would be left.
+
+The twiddle SRAM (fakeram_256x64) stands upright on the south edge of the core under the middle of the macro
+row, where the twiddle generator is placed, with its pins facing east (MY).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - ``desc_*``, ``smp_*``
+     - West
+     - M4
+     - Logic band, under the macro row
+   * - ``out_*``
+     - East
+     - M4
+     - South of the keep-out
+   * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
+     - South
+     - M5
+     - 16 um about the middle of the edge
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_id``
+     - South
+     - M5
+     - East of the twiddle SRAM to 60 um east of the middle
+   * - ``scan_*``
+     - South
+     - M5
+     - Anywhere on the edge
+   * - ``VDD``, ``VSS``
+     - North and south, east and west
+     - M7, M6
+     - Ends of the M7 and M6 straps
+
+No signal pin is placed along the twiddle SRAM or the keep-out.
+
+Power grid
+----------
+
+The grid has no ring, since the product has no layer above M7 and the SoC grid joins the block at its edges.
+Every layer carries VDD and VSS straps in alternation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Layer
+     - Width (um)
+     - Pair pitch (um)
+     - Purpose
+   * - M1, M2
+     - 0.018
+     - 0.54 (rows)
+     - Cell rails
+   * - M5
+     - 0.504
+     - 3.072
+     - Vertical current and the SRAM supply pins (M4 bars)
+   * - M6
+     - 0.544
+     - 6.144
+     - Horizontal current, fed at the east and west edges
+   * - M7
+     - 0.544
+     - 6.144
+     - Vertical current, fed at the north and south edges
+
+A strap of 0.544 um keeps signal wires off its own tracks and those within the wide-metal spacing of
+0.072 um, 11 tracks of 64 nm, so a pair every 96 tracks takes 22.9% of M6 and of M7, within the
+specification's 25%. The M2 to M5 via stacks are two cuts wide to leave M3 and M4 open under the M5 straps,
+and the M6 to M7 cuts stand on a 78 nm pitch for the cut spacing rule. M5 has no such limit and carries 40.6%
+of its tracks; over the channels it has no straps, which leaves them to the macro pins.
+
+The block pins are 1 um stubs at the strap ends: M7 on the north and south edges and M6 on the east and west
+edges. The IR analysis must feed each rail at these points alone, since a feed along the whole of every M7
+strap shows a drop that the SoC cannot deliver.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clocks on M4 to M7.
+
+Scan
+----
+
+After the floorplan, every flip-flop except the stages of ``sync_2ff`` and ``reset_sync`` is replaced by its
+scan twin (``DFFHQN`` by ``SDFH`` of the same drive, ``DFFLQN`` by ``SDFL``). The scan flip-flops have only an
+inverting output, so each chain inverts at every stage, and none has an asynchronous reset, which the RTL
+avoids. ``SE`` of every scan flip-flop is tied to ``scan_en``, which gets its buffer tree from the design
+repair after placement.
+
+After global placement the flip-flops are stitched by location. They are ordered column by column in
+columns of 4.32 um, up one column and down the next, and the core order is cut into fifteen chains whose
+lengths differ by one at most. The chains are matched to ports 0 to 14 in order of their position along the
+south edge, and the ``ring_clk`` flip-flops form chain 15. A chain starts at the end nearer its ``scan_in``
+port. No chain mixes clocks, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chain
+     - Clock
+     - Length (current netlist)
+   * - 0 to 14
+     - ``core_clk``
+     - 740 or 741
+   * - 15
+     - ``ring_clk``
+     - 149
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed DEF and the flow scripts to this section: outline ratio,
+starting utilization (on the DEF written after the scan swap), keep-out, macro row order, orientation,
+channels and spare length, pin edges, chains and routing layers. ``scripts/grid_share.py`` reports the share
+of M6 and M7 tracks that the grid takes. Both exit with 1 on a missed target and 2 when their inputs cannot
+be read. With the current netlist both pass, and the grid takes 22.5% of M6 and 22.7% of M7.

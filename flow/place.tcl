@@ -1,0 +1,155 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_libraries
+load_db
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set faults {}
+
+# constraints: every object query in the SDC must match something
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+set unmatched {}
+foreach query $queries {
+  rename $query sdc_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set flags {}
+    set patterns {}
+    set quiet 0
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set arg [lindex $args $i]
+      if {$arg in {-filter -of_objects -hsc}} {
+        lappend flags $arg [lindex $args [incr i]]
+      } elseif {$arg eq "-quiet"} {
+        set quiet 1
+      } elseif {[string match -* $arg]} {
+        lappend flags $arg
+      } else {
+        lappend patterns $arg
+      }
+    }
+    if {!$quiet} {
+      foreach pattern [expr {[llength $patterns] ? [concat {*}$patterns] : [list {}]}] {
+        set probe [expr {$pattern eq {} ? $flags : [concat $flags [list $pattern]]}]
+        if {[llength [sdc_QUERY -quiet {*}$probe]] == 0} {
+          lappend ::unmatched "QUERY $probe"
+        }
+      }
+    }
+    return [sdc_QUERY {*}$args]
+  }]
+}
+load_constraints
+foreach query $queries {
+  rename $query {}
+  rename sdc_$query $query
+}
+foreach query $unmatched {
+  lappend faults "constraint matches nothing: $query"
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# constraints: no unconstrained endpoint
+check_setup -verbose -unconstrained_endpoints > $report_dir/place_check_setup.rpt
+set handle [open $report_dir/place_check_setup.rpt]
+set setup_report [read $handle]
+close $handle
+# scan inputs are stitched after global placement, so their open SI pins are left to place_detail
+set unconstrained 0
+set heading 0
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^\S} $line]} {
+    set heading [regexp -nocase {unconstrained endpoint} $line]
+    continue
+  }
+  if {!$heading || ![regexp {^\s+(\S+)\s*$} $line -> pin_name]} {
+    continue
+  }
+  if {[regexp {^(.*)/SI$} $pin_name -> inst_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+    }
+    if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+      continue
+    }
+  }
+  incr unconstrained
+  if {$unconstrained <= 20} {
+    lappend faults "unconstrained endpoint $pin_name"
+  }
+}
+if {$unconstrained > 20} {
+  lappend faults "[expr {$unconstrained - 20}] more unconstrained endpoints (see place_check_setup.rpt)"
+}
+
+# macros: placed, inside the core rows' extent, clear of each other and of the keep-out
+set die [$block getDieArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "macro [$inst getName] is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend faults "macro [$inst getName] lies outside the die"
+  }
+  foreach other $macro_boxes {
+    lassign $other name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend faults "macro [$inst getName] overlaps $name"
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      lappend faults "macro [$inst getName] overlaps a placement blockage"
+    }
+  }
+  lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# supplies: every supply pin on its net
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr open_supplies
+        if {$open_supplies <= 20} {
+          lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+      }
+    }
+  }
+}
+if {$open_supplies > 20} {
+  lappend faults "[expr {$open_supplies - 20}] more supply pins unconnected"
+}
+
+if {[llength $faults] > 0} {
+  foreach fault $faults {
+    puts "ERROR: $fault"
+  }
+  error "[llength $faults] placement pre-checks failed"
+}
+
+# timing-driven global placement; the logic band is filled to about this density
+set place_density 0.55
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+report_design_area > $report_dir/place_area.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/place_timing.rpt
+report_tns >> $report_dir/place_timing.rpt
+report_wns >> $report_dir/place_timing.rpt
+
+write_db $::env(OUT_DB)
