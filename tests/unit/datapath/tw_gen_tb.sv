@@ -1,0 +1,156 @@
+module tw_gen_tb;
+
+  localparam int LATENCY = 8;
+  localparam int STRIDE = 10;
+  localparam int MAX_VECTORS = 20000;
+
+  logic        clk = 1'b0;
+  logic        rst;
+  logic        in_valid;
+  logic [31:0] in_phase;
+  logic [1:0]  in_radix;
+  logic        out_valid;
+  logic [35:0] out_tw [4];
+  logic        tbl_we;
+  logic [7:0]  tbl_addr;
+  logic [63:0] tbl_data;
+  logic        tw_busy;
+
+  tw_gen dut (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (in_valid),
+    .in_phase  (in_phase),
+    .in_radix  (in_radix),
+    .out_valid (out_valid),
+    .out_tw1   (out_tw[0]),
+    .out_tw2   (out_tw[1]),
+    .out_tw3   (out_tw[2]),
+    .out_tw4   (out_tw[3]),
+    .tbl_we    (tbl_we),
+    .tbl_addr  (tbl_addr),
+    .tbl_data  (tbl_data),
+    .tw_busy   (tw_busy)
+  );
+
+  always #1 clk = ~clk;
+
+  logic [31:0] vectors [MAX_VECTORS * STRIDE];
+  logic [31:0] table_words [512];
+  logic [31:0] count_word [1];
+  int          total;
+  int          sent;
+  int          checked;
+  int          errors;
+  int          cycle;
+  int          last_sent_cycle;
+  int          history [int];
+  string       dir;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 10) begin
+      $display("BENCH FAIL tw_gen cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  task automatic check_outputs();
+    int index;
+    logic expected_valid;
+    logic expected_busy;
+    expected_valid = history.exists(cycle - LATENCY);
+    expected_busy = cycle - last_sent_cycle <= LATENCY;
+    if (out_valid !== expected_valid) begin
+      fail($sformatf("out_valid %b, expected %b", out_valid, expected_valid));
+    end
+    if (tw_busy !== expected_busy) begin
+      fail($sformatf("tw_busy %b, expected %b", tw_busy, expected_busy));
+    end
+    if (expected_valid) begin
+      index = history[cycle - LATENCY];
+      for (int k = 0; k < 4; k++) begin
+        logic [35:0] expected;
+        expected = {vectors[index * STRIDE + 3 + 2 * k][3:0], vectors[index * STRIDE + 2 + 2 * k]};
+        if (out_tw[k] !== expected) begin
+          fail($sformatf("vector %0d phase %08x radix code %0d lane %0d: got %09x expected %09x", index,
+                         vectors[index * STRIDE], vectors[index * STRIDE + 1][1:0], k + 1, out_tw[k], expected));
+        end
+      end
+      checked++;
+      history.delete(cycle - LATENCY);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", dir)) begin
+      $fatal(1, "BENCH FAIL tw_gen: no +vectors=DIR");
+    end
+    $readmemh({dir, "/tw_gen.count"}, count_word);
+    total = int'(count_word[0]);
+    if (total <= 0 || total > MAX_VECTORS) begin
+      $fatal(1, "BENCH FAIL tw_gen: vector count %0d", total);
+    end
+    $readmemh({dir, "/tw_gen.hex"}, vectors, 0, total * STRIDE - 1);
+    $readmemh({dir, "/table.hex"}, table_words);
+    sent = 0;
+    checked = 0;
+    errors = 0;
+    cycle = 0;
+    last_sent_cycle = -100;
+    rst = 1'b1;
+    in_valid = 1'b0;
+    in_phase = '0;
+    in_radix = '0;
+    tbl_we = 1'b0;
+    tbl_addr = '0;
+    tbl_data = '0;
+
+    // load the table through the write port, last entry first, garbage in between
+    for (int entry = 255; entry >= -1; entry--) begin
+      @(negedge clk);
+      rst = entry > 250;
+      tbl_we = entry >= 0;
+      tbl_addr = 8'(entry);
+      tbl_data = {table_words[2 * entry + 1], table_words[2 * entry]};
+      if (entry == 128) begin
+        tbl_data = ~tbl_data;
+      end
+      cycle++;
+    end
+    @(negedge clk);
+    tbl_we = 1'b1;
+    tbl_addr = 8'd128;
+    tbl_data = {table_words[257], table_words[256]};
+    cycle++;
+    @(negedge clk);
+    tbl_we = 1'b0;
+    cycle++;
+
+    while (checked < total && cycle < 1000 + 4 * total) begin
+      @(negedge clk);
+      check_outputs();
+      in_valid = $urandom_range(0, 9) < 8 && sent < total;
+      in_phase = $urandom();
+      in_radix = $urandom();
+      if (in_valid) begin
+        in_phase = vectors[sent * STRIDE];
+        in_radix = vectors[sent * STRIDE + 1][1:0];
+        history[cycle] = sent;
+        last_sent_cycle = cycle;
+        sent++;
+      end
+      cycle++;
+    end
+    if (checked != total) begin
+      fail($sformatf("%0d of %0d vectors checked", checked, total));
+    end
+    if (errors != 0) begin
+      $display("BENCH FAIL tw_gen: %0d mismatches in %0d vectors", errors, total);
+      $fatal(1, "BENCH FAIL");
+    end
+    $display("tw_gen: %0d vectors, all twiddles match the model", total);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
