@@ -1,0 +1,279 @@
+Microarchitecture
+=================
+
+The engine inside ``arganil_idft`` is built from six units on the core clock and the ring node, which
+crosses into the ring clock. Samples enter through ``in_unit`` and are written into one of three buffer sets
+(``buf_banks``). The scheduler (``sched``) groups allocations into batches, hands their stages one at a time
+to the address generator (``addr_gen``), and the compute loop (``compute_loop``) reads, transforms and writes
+back one vector butterfly every four cycles. When a batch is complete, ``out_unit`` reads each allocation in
+descriptor order, applies the final radix-4 across the slots and sends the beats. This chapter gives the
+timing of each unit, the rules by which sets and users are scheduled, and what a core reset does inside the
+engine. The arithmetic is in the arithmetic chapter and the ports in the interface chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Contents
+   * - ``arganil_idft``
+     - Reset synchronizers, window phase counter, clock gates of the compute loop and of the drain, status
+       flops for the ring node, scan ports
+   * - ``in_unit``
+     - Descriptor inspection and decode (``len_rom``), sample port, load queue, load writes, input peak
+   * - ``sched``
+     - Set roles, batches, allocation table (32 entries), stage issue, stage results, drain jobs
+   * - ``addr_gen``
+     - Stage set-up, window iteration, word placement, per-bank access lists, twiddle phase
+   * - ``compute_loop``
+     - Bank port schedule, word staging, slot feed with the input shift, ``bfly_wfta5``, ``tw_gen``, four
+       ``tw_lane``, word assembly, ``bfp``, loop checks
+   * - ``buf_banks``
+     - Twelve ``sram_256x128`` (three sets of four banks), owner select per macro, read set select
+   * - ``out_unit``
+     - Drain reads, radix-4 across the slots, rounding, realignment, output and skid registers
+   * - ``bank_placement``, ``bfp_shift``
+     - Bank of a word index, shift rule of block floating point (shared by several units)
+
+Word placement
+--------------
+
+An allocation with M = N/4 words occupies a region of ceil(M/4) whole rows in a set, starting at a base row.
+Word ``w`` of the allocation is in row ``base + floor(w/4)`` of bank
+
+.. math::
+
+   b(w) = (w + \lfloor w/A_1 \rfloor + \lfloor w/A_2 \rfloor) \bmod 4
+
+where A1 and A2 are powers of two (or absent) chosen per length and given by ``len_rom``. Because A1 and
+A2 are powers of two, each term is a bit pair of ``w`` and ``bank_placement`` is two small adders. The four
+words of a row always lie in four different banks, rotated by ``b(4j)``. The reference model checks for every
+legal length that no vector butterfly reads or writes more than two of its words in one bank.
+
+Loading
+-------
+
+``in_unit`` keeps a registered copy of ``desc_data`` and of "``desc_valid`` and not taken" every cycle. An
+offered descriptor is decoded in one cycle (``len_rom``, start plus length, number of rows and beats) and
+presented to the scheduler, which decides from registered state whether it can be placed: an illegal one needs
+a free entry of the allocation table, a legal one a free entry and room in the open batch of the load set. A
+granted descriptor raises ``desc_ready`` for exactly one cycle; because the source holds it, the transfer takes
+place at the end of that cycle, and the scheduler commits the table entry and the region on the same edge. ``desc_ready`` is ``desc_ready_q & enable & ~rst``, so no descriptor is
+taken while CTRL.enable is 0; a granted descriptor that meets a cleared enable is simply offered again later.
+A descriptor therefore takes about five cycles from offer to transfer.
+
+The sample port counts credits, the beats of taken allocations not yet received. ``smp_ready`` is raised
+for the next cycle only when the credits still exceed the beats that may already be in flight, so the port
+never takes a beat that has no allocation. Beats are matched to allocations in order through a two-entry
+load queue. The bank and row of the next beat are computed one beat ahead, and the write goes to the buffers
+two cycles after the transfer (one register for the port and one on the long write data path along the
+macro row). Beats of an illegal allocation, and all its ``3 len`` beats, are taken and dropped.
+
+The input peak (largest magnitude of I or Q over the allocation) is built over two register stages. One
+cycle after the last beat the first stage's shift is computed with the limit of the first radix, and the
+user entry gets the shift and its first exponent.
+
+Sets, batches and users
+-----------------------
+
+Each set has one role at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Role
+     - Meaning
+   * - FREE
+     - Holds no user that is still to be drained
+   * - LOAD
+     - Load set of the open batch; new allocations are placed in it
+   * - CLOSED
+     - Load set of a closed batch that waits for a compute partner
+   * - COMPUTE
+     - Load set of the batch being computed
+   * - PARTNER
+     - Second set of the batch being computed
+   * - DRAIN
+     - Holds finished users that are still to be drained
+
+A legal descriptor that finds no open batch opens one in the lowest FREE set, unless a closed batch is
+waiting: a freed set goes first to the oldest closed batch as its partner. The open batch stops taking new
+allocations (it is closing) when the next allocation does not fit in its remaining rows, when the allocation
+table is full, or when the compute pair is free (no batch computing or closed, and a FREE set). It closes once
+every allocation placed in it has been loaded. A closed batch starts computing as soon as no batch computes
+and a FREE set exists; that set becomes its partner. The batch is complete four cycles after the result of
+its last stage, which is after the last write; each of its two sets then becomes DRAIN if one of its users
+ended there, and FREE otherwise. A DRAIN set becomes FREE when the drain of its last user has been read.
+With three sets at most one batch is open, one closed and one computing, so the sets cannot all be held by
+batches that wait for each other.
+
+The allocation table (32 entries) holds every taken allocation, legal or not, in descriptor order: the
+descriptor word, an error bit, the base row, the current set, the stage index, the next input shift and the
+exponent, with flags for a stage in flight, computed and ready to drain. It is circular: entries are written
+when descriptors are taken and freed in the same order when the drain takes them, so it is both the order
+of the output headers and the users' compute state. An illegal allocation's entry is marked computed and ready
+to drain when it is written. A batch is a contiguous range of entries. A full table lowers only
+``desc_ready``; the samples of every taken descriptor can always be loaded.
+
+Stage issue
+-----------
+
+Users of the computing batch are issued stage by stage, round robin from the user after the last one issued.
+A user is a candidate when it belongs to the batch, has stages left, and has no stage in flight. The choice
+is registered: one cycle picks the user, one reads its entry into a request, and the request waits until the
+address generator can take it. The user's current set is then set to the destination of that stage (the other
+set of the pair), and the user stays in flight until the result of the stage returns with its peak. Stages of
+different users therefore fill the loop turnaround; a user alone waits for its own result, about 32 cycles
+after its last window.
+
+The result of a stage arrives three cycles after its last lane output (the latency of ``bfp``). The
+scheduler registers it, computes the next shift from the peak and the limit of the next stage (or of the
+drain), and one cycle later updates the user's stage, shift and exponent. After the last stage the user is
+counted in the set where its data ended.
+
+Address generator
+-----------------
+
+A stage request (user, length, stage index, base row, source and destination sets, shift) is taken into a
+one-entry slot and set up while the previous stage is still issuing. The set-up reads ``len_rom`` and walks
+the stages once, one radix a cycle, to form the stride ``s`` (product of the earlier radices), the distance
+``D = M / r`` (product of the other radices) and the twiddle step ``s R_N mod 2^32``. The multiples of ``D`` and
+``s`` follow in one more cycle. A new stage becomes active when the previous one has issued its last window.
+
+One vector butterfly is issued every four cycles, in window cycle 0. Within a stage ``q`` runs fastest and ``p``
+slowest, so the read base ``q + s p`` simply counts up, and the read words are that base plus ``k D``. The
+write base ``q + s r p`` counts up with ``q`` and jumps by ``1 + (r-1) s`` when ``q`` wraps; the write words are
+that base plus ``k s``. The twiddle phase of slot ``t`` is ``(4p + t) s R_N``: a base that grows by ``4 s R_N``
+when ``q`` wraps, plus ``t`` steps. A dual radix-2 stage pairs ``q`` and ``q+1`` in one window (four words); when
+``s`` is odd the last window holds one butterfly. The window is formed over three cycles: word indices, then
+banks, rows and groups, then per-bank access lists. A word goes to the second access cycle of the window when
+an earlier word of the same window uses its bank, so each access cycle touches each bank at most once.
+
+Compute loop
+------------
+
+The loop of one window, counted from its first read cycle W (window cycle 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Action
+   * - W-1
+     - The address generator presents the window; port, staging selects and window context are registered
+   * - W
+     - Reads of the first group (at most one word a bank), from the source set
+   * - W+1
+     - Reads of the second group; first-group data pass the set and bank select into the staging registers
+   * - W+2
+     - Second-group data into the staging registers
+   * - W+3 to W+6
+     - Slots 0 to 3 fed to the butterfly, each through the word select, the slot select and the input shift
+       (round half up); slot 3 comes from a shadow copy because the next window's staging starts at W+5
+   * - W+7 to W+10
+     - Butterfly outputs of slots 0 to 3 enter the lanes with the twiddles of ``tw_gen`` (phase of slot 0
+       given at W-1, TW_LATENCY = 8)
+   * - W+10 to W+13
+     - Lane outputs and the delayed output 0 are assembled into words and fed to ``bfp``
+   * - W+14
+     - Writes of the first group, to the destination set
+   * - W+15
+     - Writes of the second group (slot 0 of these words from a copy taken at W+14)
+
+Every read cycle is followed by its write exactly 14 cycles later, so reads fall in window cycles 0 and 1 and
+writes in window cycles 2 and 3. Two windows never use a bank in the same cycle, and a stage of one user
+can follow a stage of another directly, whichever sets they use. A four-entry ring of window contexts holds
+what the later cycles need (write lists, radix, shift, user). Assertions check that reads happen only in
+window cycles 0 and 1, writes only in 2 and 3, that every write cycle had a read 14 cycles before, that the
+twiddles are valid when the lanes take them, and that a peak only follows the last slot of a stage.
+``buf_banks`` asserts that no macro is addressed by two ports in one cycle.
+
+The loop runs on its own clock gate (``u_loop_clock_gate``), enabled while a window is in flight, the
+twiddle pipeline is busy, a table write is pending, or the core is in reset.
+
+Drain
+-----
+
+The drain takes jobs from the scheduler in descriptor order. A legal allocation is drained once its batch is
+complete; an illegal one as soon as it reaches the head. A job issues one token a cycle: first the header,
+then for each quarter ``u`` (0 to 3) the reads of rows 0 to ceil(M/4)-1 of the allocation's region, one aligned
+row (four banks) per read. The pipeline after a read is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Action
+   * - 0
+     - Row address at the macros of the user's final set
+   * - 1
+     - Read data of the four banks registered
+   * - 2
+     - Words put back in order (the row's rotation), and for each word the radix-4 sum across its slots for
+       quarter ``u``, with the rounding constant of the drain shift added
+   * - 3
+     - Shift, then realignment: the four new samples join up to three left over from the previous read, and
+       a beat is formed when four are present
+
+Quarter ``u`` of word ``k`` is output sample ``k + uM``, so when M is not a multiple of 4 a quarter starts in the
+middle of a beat, and the realignment register carries the remainder into the next quarter. The last row of
+a quarter gives fewer than four samples; every other read gives one beat.
+
+The output register drives the port, and one skid register behind it takes a beat while the port is held.
+A beat that finds both full is dropped, and its row and quarter, carried with each token, are issued again;
+the younger tokens are discarded. Reads are repeatable because the set is not freed until the job is
+finished, and the realignment state is only updated by beats that are kept. A new job starts only when the
+previous job's tokens have left the pipeline, so a replay never crosses jobs. With ``out_ready`` high the drain
+sends one beat a cycle and never replays.
+
+Clock gates
+-----------
+
+Register groups that are written only now and then sit behind ``clk_gate`` instances (test enable
+``scan_en | scan_mode``), which replaces a hold multiplexer per bit by one gate per group. Groups under
+about 16 bits keep plain enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Instance
+     - Registers and enable
+   * - ``u_loop_clock_gate`` (top)
+     - All of ``compute_loop``: a window in flight, twiddle pipeline busy, table write, peak, reset
+   * - ``u_out_clock_gate`` (top)
+     - All of ``out_unit``: a job offered or in progress, a pulse to the scheduler, reset
+   * - ``g_entry[i].u_entry_clock_gate`` (sched)
+     - Descriptor, error bit and base row of table entry ``i``: the entry is written at a take
+   * - ``u_decode_clock_gate``, ``u_next_clock_gate`` (in_unit)
+     - Decoded descriptor while no descriptor is being placed; second load queue slot at a push
+   * - ``u_next_clock_gate``, ``u_setup_clock_gate``, ``u_product_clock_gate``, ``u_active_clock_gate``,
+       ``u_count_clock_gate``, ``u_word_clock_gate``, ``u_bank_clock_gate`` (addr_gen)
+     - Stage request, length decode, stage products, active stage, window counters, word indices, banks and
+       rows
+   * - ``g_stage[k].u_stage_clock_gate``, ``u_shadow_clock_gate``, ``g_ring[i].u_ring_clock_gate``,
+       ``u_twiddle_clock_gate``, ``g_slot[t].u_slot_clock_gate``, ``u_late_clock_gate`` (compute_loop)
+     - Staged word ``k``, slot 3 copy, window context ``i``, twiddle phase accumulator, assembled slot ``t``,
+       slot 0 copy
+   * - ``u_capture_clock_gate``, ``u_sum_clock_gate``, ``u_left_clock_gate``, ``u_skid_clock_gate`` (out_unit)
+     - Drain read data, radix-4 sums, realignment samples, skid register
+
+Reset
+-----
+
+``core_rst`` comes from ``reset_sync`` (both edges through two flops) and is the synchronous reset of every
+control register of the core domain: set roles, batches, the table's pointers, count and flags, the offer state, the
+load queue, credits, stage slots, window valid bits, the context ring, the drain tokens and the output and
+skid valid bits. Data registers (staging, assembly, sums, table contents) are not reset; nothing reads them
+before a valid bit marks them. Both clock gates are enabled while ``core_rst`` is high, so the gated registers
+see the reset. ``desc_ready``, ``smp_ready`` and ``out_valid`` are their flops ANDed with ``~core_rst``, so no
+transfer completes from the first reset cycle on, and in the first cycle after the reset the ready flops
+still hold 0.
+
+A core reset drops all work in flight: the buffer contents stay in the SRAMs but no region refers to them,
+and the first descriptor after the reset opens a new batch in set 0. An allocation in the middle of its
+output ends without ``out_last``. The twiddle table in ``tw_gen`` keeps its contents, because the reset does
+not write the SRAM. The ring node is reset by its own synchronizer and does not affect the engine.

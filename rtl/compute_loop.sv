@@ -1,0 +1,543 @@
+module compute_loop #(
+  parameter int BFP_LATENCY = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_enable,
+  input  logic [1:0]            phase,
+
+  // window bundle from the address generator
+  input  logic                  win_valid,
+  input  logic [1:0]            win_src,
+  input  logic [1:0]            win_dst,
+  input  logic [1:0][3:0]       win_rd_ce,
+  input  logic [1:0][3:0][7:0]  win_rd_row,
+  input  logic [4:0]            win_word_valid,
+  input  logic [4:0][1:0]       win_word_bank,
+  input  logic [4:0]            win_word_group,
+  input  logic [1:0][3:0]       win_wr_ce,
+  input  logic [1:0][3:0][7:0]  win_wr_row,
+  input  logic [1:0][3:0][2:0]  win_wr_word,
+  input  logic [1:0]            win_radix,
+  input  logic [2:0]            win_count,
+  input  logic [2:0]            win_shift,
+  input  logic [4:0]            win_user,
+  input  logic                  win_last,
+  input  logic                  win_final,
+  input  logic [2:0]            win_next_code,
+  input  logic [31:0]           win_phase,
+  input  logic [31:0]           win_step,
+
+  // compute port of the buffers
+  output logic [1:0]            comp_set,
+  output logic [3:0]            comp_ce,
+  output logic [3:0]            comp_we,
+  output logic [3:0][7:0]       comp_addr,
+  output logic [3:0][127:0]     comp_wdata,
+  input  logic [3:0][127:0]     comp_rdata,
+
+  // twiddle table loading
+  input  logic                  tbl_we,
+  input  logic [7:0]            tbl_addr,
+  input  logic [63:0]           tbl_data,
+  output logic                  tw_busy,
+
+  // stage peak
+  output logic                  peak_valid,
+  output logic [4:0]            peak_user,
+  output logic                  peak_final,
+  output logic [2:0]            peak_next_code,
+  output logic [15:0]           peak_value,
+  output logic                  busy
+);
+
+  // window context, one entry per window in flight
+  typedef struct packed {
+    logic            valid;
+    logic [1:0]      dst;
+    logic [1:0][3:0] wr_ce;
+    logic [1:0][3:0][7:0] wr_row;
+    logic [1:0][3:0][2:0] wr_word;
+    logic [4:0]      word_valid;
+    logic [1:0]      radix;
+    logic [2:0]      count;
+    logic [2:0]      shift;
+    logic [4:0]      user;
+    logic            last;
+    logic            final_stage;
+    logic [2:0]      next_code;
+  } context_t;
+
+  context_t [3:0] ring;
+  logic [3:0]     ring_valid;
+  logic [1:0]     window_count;
+  context_t       feed_context;
+  context_t       write_context;
+  context_t       incoming;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_count <= '0;
+      ring_valid <= '0;
+    end
+    else if (phase == 2'd3) begin
+      window_count <= window_count + 2'd1;
+      for (int i = 0; i < 4; i++) begin
+        if (window_count + 2'd1 == 2'(i)) begin
+          ring_valid[i] <= win_valid;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    incoming.valid = 1'b1;
+    incoming.dst = win_dst;
+    incoming.wr_ce = win_wr_ce;
+    incoming.wr_row = win_wr_row;
+    incoming.wr_word = win_wr_word;
+    incoming.word_valid = win_word_valid;
+    incoming.radix = win_radix;
+    incoming.count = win_count;
+    incoming.shift = win_shift;
+    incoming.user = win_user;
+    incoming.last = win_last;
+    incoming.final_stage = win_final;
+    incoming.next_code = win_next_code;
+  end
+
+  // window contexts on clock-gated flops
+  for (genvar i = 0; i < 4; i++) begin : g_ring
+    logic     ring_clk;
+    context_t entry_q;
+
+    clk_gate u_ring_clock_gate (.clk(clk), .enable(phase == 2'd3 && win_valid && window_count + 2'd1 == 2'(i)), .test_enable(test_enable), .gclk(ring_clk));
+
+    always_ff @(posedge ring_clk) begin
+      entry_q <= incoming;
+    end
+
+    always_comb begin
+      ring[i] = entry_q;
+      ring[i].valid = ring_valid[i];
+    end
+  end
+
+  assign feed_context = (phase == 2'd3) ? ring[window_count] : ring[window_count - 2'd1];
+  assign write_context = ring[window_count + 2'd1];
+
+  // buffer port schedule: reads in window cycles 0 and 1, writes in 2 and 3
+  logic [3:0]       second_read_ce;
+  logic [3:0][7:0]  second_read_row;
+  logic [1:0]       read_set;
+  logic [3:0][2:0]  write_select;
+  logic             write_late;
+  logic [1:0]       write_window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      comp_ce <= '0;
+      comp_we <= '0;
+    end
+    else begin
+      case (phase)
+        2'd3: begin
+          comp_ce <= win_valid ? win_rd_ce[0] : 4'b0000;
+          comp_we <= '0;
+          comp_set <= win_src;
+          comp_addr <= win_rd_row[0];
+        end
+        2'd0: begin
+          comp_ce <= second_read_ce;
+          comp_we <= '0;
+          comp_set <= read_set;
+          comp_addr <= second_read_row;
+        end
+        2'd1: begin
+          comp_ce <= write_context.valid ? write_context.wr_ce[0] : 4'b0000;
+          comp_we <= 4'b1111;
+          comp_set <= write_context.dst;
+          comp_addr <= write_context.wr_row[0];
+          write_select <= write_context.wr_word[0];
+          write_late <= 1'b0;
+          write_window <= window_count + 2'd1;
+        end
+        default: begin
+          comp_ce <= write_context.valid ? write_context.wr_ce[1] : 4'b0000;
+          comp_we <= 4'b1111;
+          comp_set <= write_context.dst;
+          comp_addr <= write_context.wr_row[1];
+          write_select <= write_context.wr_word[1];
+          write_late <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd3) begin
+      second_read_ce <= win_valid ? win_rd_ce[1] : 4'b0000;
+      second_read_row <= win_rd_row[1];
+      read_set <= win_src;
+    end
+  end
+
+
+  // word staging
+  logic [4:0]        stage_valid;
+  logic [4:0][1:0]   stage_bank;
+  logic [4:0]        stage_group;
+  logic [4:0][127:0] staging;
+  logic [4:0][31:0]  shadow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end
+    else if (phase == 2'd3) begin
+      stage_valid <= win_valid ? win_word_valid : 5'b00000;
+    end
+    if (phase == 2'd3) begin
+      stage_bank <= win_word_bank;
+      stage_group <= win_word_group;
+    end
+  end
+
+  // staging and the slot 3 copy on clock-gated flops
+  for (genvar k = 0; k < 5; k++) begin : g_stage
+    logic         stage_clk;
+    logic         stage_write;
+    logic [127:0] word_q;
+
+    assign stage_write = stage_valid[k] && ((phase == 2'd1 && !stage_group[k]) || (phase == 2'd2 && stage_group[k]));
+
+    clk_gate u_stage_clock_gate (.clk(clk), .enable(stage_write), .test_enable(test_enable), .gclk(stage_clk));
+
+    always_ff @(posedge stage_clk) begin
+      word_q <= comp_rdata[stage_bank[k]];
+    end
+
+    assign staging[k] = word_q;
+  end
+
+  logic shadow_clk;
+
+  clk_gate u_shadow_clock_gate (.clk(clk), .enable(phase == 2'd1), .test_enable(test_enable), .gclk(shadow_clk));
+
+  always_ff @(posedge shadow_clk) begin
+    for (int k = 0; k < 5; k++) begin
+      shadow[k] <= staging[k][127:96];
+    end
+  end
+
+  // slot feed with the input shift
+  logic [1:0]       feed_slot;
+  logic [4:0][31:0] feed_x;
+  logic             feed_valid;
+
+  assign feed_slot = phase + 2'd1;
+  assign feed_valid = feed_context.valid;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      logic [31:0] sample;
+      if (feed_slot == 2'd3) begin
+        sample = shadow[k];
+      end
+      else begin
+        sample = staging[k][32*feed_slot +: 32];
+      end
+      if (feed_valid && feed_context.word_valid[k]) begin
+        feed_x[k] = {shift_round(sample[31:16], feed_context.shift), shift_round(sample[15:0], feed_context.shift)};
+      end
+      else begin
+        feed_x[k] = '0;
+      end
+    end
+  end
+
+  // butterfly and twiddle lanes
+  logic             bfly_valid;
+  logic [4:0][31:0] bfly_y;
+  logic             tw_valid;
+  logic [3:0][35:0] tw_value;
+  logic [3:0][31:0] lane_z;
+
+  bfly_wfta5 u_bfly (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (feed_valid),
+    .in_radix  (feed_context.radix),
+    .in_x0     (feed_x[0]),
+    .in_x1     (feed_x[1]),
+    .in_x2     (feed_x[2]),
+    .in_x3     (feed_x[3]),
+    .in_x4     (feed_x[4]),
+    .out_valid (bfly_valid),
+    .out_y0    (bfly_y[0]),
+    .out_y1    (bfly_y[1]),
+    .out_y2    (bfly_y[2]),
+    .out_y3    (bfly_y[3]),
+    .out_y4    (bfly_y[4])
+  );
+
+  // the generator takes 8 cycles, so the phase of slot 0 leaves in the bundle cycle
+  logic [2:0]  tw_run;
+  logic [31:0] tw_acc;
+  logic [31:0] tw_step;
+  logic [1:0]  tw_radix;
+  logic        tw_in_valid;
+  logic [31:0] tw_in_phase;
+  logic [1:0]  tw_in_radix;
+  logic        tw_first;
+  logic        tw_clk;
+
+  assign tw_first = phase == 2'd3 && win_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tw_run <= '0;
+    end
+    else if (tw_first) begin
+      tw_run <= 3'd3;
+    end
+    else if (tw_run != 3'd0) begin
+      tw_run <= tw_run - 3'd1;
+    end
+  end
+
+  clk_gate u_twiddle_clock_gate (.clk(clk), .enable(tw_in_valid), .test_enable(test_enable), .gclk(tw_clk));
+
+  always_ff @(posedge tw_clk) begin
+    if (tw_first) begin
+      tw_acc <= win_phase + win_step;
+      tw_step <= win_step;
+      tw_radix <= win_radix;
+    end
+    else begin
+      tw_acc <= tw_acc + tw_step;
+    end
+  end
+
+  assign tw_in_valid = tw_first || tw_run != 3'd0;
+  assign tw_in_phase = tw_first ? win_phase : tw_acc;
+  assign tw_in_radix = tw_first ? win_radix : tw_radix;
+
+  tw_gen u_tw_gen (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (tw_in_valid),
+    .in_phase  (tw_in_phase),
+    .in_radix  (tw_in_radix),
+    .out_valid (tw_valid),
+    .out_tw1   (tw_value[0]),
+    .out_tw2   (tw_value[1]),
+    .out_tw3   (tw_value[2]),
+    .out_tw4   (tw_value[3]),
+    .tbl_we    (tbl_we),
+    .tbl_addr  (tbl_addr),
+    .tbl_data  (tbl_data),
+    .tw_busy   (tw_busy)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    tw_lane u_lane (
+      .clk   (clk),
+      .in_x  (bfly_y[k+1]),
+      .in_tw (tw_value[k]),
+      .out_z (lane_z[k])
+    );
+  end
+
+  logic [2:0][31:0] direct_delay;
+
+  always_ff @(posedge clk) begin
+    direct_delay <= {direct_delay[1:0], bfly_y[0]};
+  end
+
+  // slot control beside the data
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] slot;
+    logic [2:0] count;
+    logic       last;
+    logic [4:0] user;
+    logic       final_stage;
+    logic [2:0] next_code;
+  } slot_control_t;
+
+  slot_control_t [6:0] control_pipe;
+  slot_control_t       feed_control;
+  slot_control_t       lane_control;
+  slot_control_t       peak_control;
+  slot_control_t [BFP_LATENCY-1:0] peak_pipe;
+
+  assign feed_control.valid = feed_valid;
+  assign feed_control.slot = feed_slot;
+  assign feed_control.count = feed_context.count;
+  assign feed_control.last = feed_context.last && feed_slot == 2'd3;
+  assign feed_control.user = feed_context.user;
+  assign feed_control.final_stage = feed_context.final_stage;
+  assign feed_control.next_code = feed_context.next_code;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 7; i++) begin
+        control_pipe[i].valid <= 1'b0;
+      end
+      for (int i = 0; i < BFP_LATENCY; i++) begin
+        peak_pipe[i].valid <= 1'b0;
+      end
+    end
+    else begin
+      control_pipe <= {control_pipe[5:0], feed_control};
+      peak_pipe[0] <= lane_control;
+      for (int i = 1; i < BFP_LATENCY; i++) begin
+        peak_pipe[i] <= peak_pipe[i-1];
+      end
+    end
+  end
+
+  assign lane_control = control_pipe[6];
+  assign peak_control = peak_pipe[BFP_LATENCY-1];
+
+  // word assembly; slot 0 of the next window lands before the second write cycle, so it is kept aside
+  logic [4:0][31:0]      lane_word;
+  logic [4:0][3:0][31:0] assembly;
+  logic [4:0][31:0]      late_slot;
+
+  assign lane_word = {lane_z, direct_delay[2]};
+
+  for (genvar t = 0; t < 4; t++) begin : g_slot
+    logic             slot_clk;
+    logic [4:0][31:0] slot_q;
+
+    clk_gate u_slot_clock_gate (.clk(clk), .enable(lane_control.valid && lane_control.slot == 2'(t)), .test_enable(test_enable), .gclk(slot_clk));
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= lane_word;
+    end
+
+    for (genvar k = 0; k < 5; k++) begin : g_word
+      assign assembly[k][t] = slot_q[k];
+    end
+  end
+
+  logic late_clk;
+
+  clk_gate u_late_clock_gate (.clk(clk), .enable(phase == 2'd2), .test_enable(test_enable), .gclk(late_clk));
+
+  always_ff @(posedge late_clk) begin
+    for (int k = 0; k < 5; k++) begin
+      late_slot[k] <= assembly[k][0];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      comp_wdata[b] = '0;
+      for (int k = 0; k < 5; k++) begin
+        if (write_select[b] == 3'(k)) begin
+          comp_wdata[b] = assembly[k];
+          if (write_late) begin
+            comp_wdata[b][31:0] = late_slot[k];
+          end
+        end
+      end
+    end
+  end
+
+  // stage peak
+  logic       bfp_valid;
+  logic [15:0] bfp_peak;
+
+  bfp u_bfp (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (lane_control.valid),
+    .in_count  (lane_control.count),
+    .in_y0     (lane_word[0]),
+    .in_y1     (lane_word[1]),
+    .in_y2     (lane_word[2]),
+    .in_y3     (lane_word[3]),
+    .in_y4     (lane_word[4]),
+    .in_last   (lane_control.last),
+    .out_valid (bfp_valid),
+    .out_peak  (bfp_peak)
+  );
+
+  assign peak_valid = bfp_valid;
+  assign peak_user = peak_control.user;
+  assign peak_final = peak_control.final_stage;
+  assign peak_next_code = peak_control.next_code;
+  assign peak_value = bfp_peak;
+
+  // window activity
+  logic [4:0] busy_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_count <= '0;
+    end
+    else if (win_valid) begin
+      busy_count <= 5'd20;
+    end
+    else if (busy_count != 5'd0) begin
+      busy_count <= busy_count - 5'd1;
+    end
+  end
+
+  assign busy = busy_count != 5'd0;
+
+  // loop checks: each window is written exactly 14 cycles after it was read
+  logic [15:0]      read_history;
+  logic [15:0][1:0] read_window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_history <= '0;
+    end
+    else begin
+      read_history <= {read_history[14:0], comp_ce != 4'b0000 && comp_we == 4'b0000 && phase == 2'd0};
+    end
+    read_window <= {read_window[14:0], window_count};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (comp_ce != 4'b0000 && comp_we == 4'b0000) begin
+        assert (phase == 2'd0 || phase == 2'd1)
+          else $error("compute_loop: read outside window cycles 0 and 1");
+      end
+      if (comp_ce != 4'b0000 && comp_we != 4'b0000) begin
+        assert (phase == 2'd2 || phase == 2'd3)
+          else $error("compute_loop: write outside window cycles 2 and 3");
+      end
+      if (phase == 2'd2 && comp_ce != 4'b0000 && comp_we != 4'b0000) begin
+        assert (read_history[13] && read_window[13] == write_window)
+          else $error("compute_loop: write of a window not read 14 cycles before");
+      end
+      if (bfp_valid) begin
+        assert (peak_control.valid && peak_control.last)
+          else $error("compute_loop: peak without a last slot");
+      end
+      if (control_pipe[3].valid) begin
+        assert (tw_valid)
+          else $error("compute_loop: twiddle not aligned with the lanes");
+      end
+    end
+  end
+
+  function automatic logic [15:0] shift_round(input logic [15:0] value, input logic [2:0] amount);
+    logic signed [16:0] widened;
+    widened = $signed({value[15], value});
+    case (amount)
+      3'd0: shift_round = value;
+      3'd1: shift_round = 16'((widened + 17'sd1) >>> 1);
+      3'd2: shift_round = 16'((widened + 17'sd2) >>> 2);
+      3'd3: shift_round = 16'((widened + 17'sd4) >>> 3);
+      default: shift_round = 16'((widened + 17'sd8) >>> 4);
+    endcase
+  endfunction
+
+endmodule

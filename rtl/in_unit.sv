@@ -1,0 +1,379 @@
+module in_unit (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          test_enable,
+  input  logic          enable,
+
+  // descriptor and sample ports
+  input  logic          desc_valid,
+  output logic          desc_ready,
+  input  logic [31:0]   desc_data,
+  input  logic          smp_valid,
+  output logic          smp_ready,
+  input  logic [127:0]  smp_data,
+
+  // placement by the scheduler
+  output logic          place_valid,
+  output logic          place_error,
+  output logic [31:0]   place_desc,
+  output logic [7:0]    place_rows,
+  input  logic          place_grant,
+  output logic          place_take,
+  input  logic [1:0]    place_set,
+  input  logic [7:0]    place_base,
+  input  logic [4:0]    place_user,
+
+  // loaded allocations
+  output logic          load_done,
+  output logic [4:0]    load_user,
+  output logic [2:0]    load_shift,
+
+  // load port of the buffers
+  output logic          load_ce,
+  output logic [1:0]    load_set,
+  output logic [1:0]    load_bank,
+  output logic [7:0]    load_addr,
+  output logic [127:0]  load_wdata,
+
+  output logic          err_pulse,
+  output logic          loading
+);
+
+  // descriptor port: an offered descriptor is decoded and placed before it is taken
+  logic        desc_ready_q;
+  logic        desc_offer;
+  logic        desc_taken;
+  logic [31:0] desc_word;
+
+  // a granted descriptor is taken only while enabled; otherwise it is offered again later
+  assign desc_ready = desc_ready_q & enable & ~rst;
+  assign place_take = desc_ready;
+
+  always_ff @(posedge clk) begin
+    desc_word <= desc_data;
+    if (rst) begin
+      desc_offer <= 1'b0;
+      desc_taken <= 1'b0;
+    end
+    else begin
+      desc_offer <= desc_valid & ~desc_ready;
+      desc_taken <= desc_valid & desc_ready;
+    end
+  end
+
+  // length decode
+  logic        rom_legal;
+  logic [2:0]  rom_stage_count;
+  logic [11:0] rom_stage_radix;
+  logic [9:0]  rom_a1;
+  logic [9:0]  rom_a2;
+  logic [31:0] rom_recip;
+  logic [9:0]  rom_words;
+
+  len_rom u_len_rom (
+    .len         (desc_word[11:3]),
+    .legal       (rom_legal),
+    .stage_count (rom_stage_count),
+    .stage_radix (rom_stage_radix),
+    .place_a1    (rom_a1),
+    .place_a2    (rom_a2),
+    .recip       (rom_recip),
+    .words       (rom_words)
+  );
+
+  logic        pend_valid;
+  logic        pend_error;
+  logic [2:0]  pend_first_code;
+  logic [31:0] pend_desc;
+  logic [10:0] pend_beats;
+  logic [9:0]  pend_a1;
+  logic [9:0]  pend_a2;
+  logic [9:0]  start_end;
+
+  assign start_end = {1'b0, desc_word[20:12]} + {1'b0, desc_word[11:3]};
+
+  // load queue: head loads, next waits
+  logic        head_valid;
+  logic        head_error;
+  logic [1:0]  head_set;
+  logic [7:0]  head_base;
+  logic [4:0]  head_user;
+  logic [10:0] head_beats;
+  logic [9:0]  head_a1;
+  logic [9:0]  head_a2;
+  logic [2:0]  head_code;
+  logic [10:0] head_word;
+  logic [1:0]  head_bank;
+  logic [7:0]  head_row;
+  logic        next_valid;
+  logic        next_error;
+  logic [1:0]  next_set;
+  logic [7:0]  next_base;
+  logic [4:0]  next_user;
+  logic [10:0] next_beats;
+  logic [9:0]  next_a1;
+  logic [9:0]  next_a2;
+  logic [2:0]  next_code;
+
+  typedef enum logic [1:0] {
+    OFFER_IDLE,
+    OFFER_DECODED,
+    OFFER_GRANTED
+  } offer_state_t;
+
+  offer_state_t offer_state;
+
+  assign pend_valid = offer_state != OFFER_IDLE;
+  assign place_valid = offer_state == OFFER_DECODED && !next_valid && enable;
+  assign place_error = pend_error;
+  assign place_desc = pend_desc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_state <= OFFER_IDLE;
+      desc_ready_q <= 1'b0;
+      err_pulse <= 1'b0;
+    end
+    else begin
+      err_pulse <= desc_taken && pend_error;
+      case (offer_state)
+        OFFER_IDLE: begin
+          if (desc_offer && enable) begin
+            offer_state <= OFFER_DECODED;
+          end
+        end
+        OFFER_DECODED: begin
+          if (place_grant) begin
+            offer_state <= OFFER_GRANTED;
+            desc_ready_q <= 1'b1;
+          end
+          else if (!enable) begin
+            offer_state <= OFFER_IDLE;
+          end
+        end
+        default: begin
+          // the source holds the descriptor, so it is taken at the end of this cycle when enabled
+          offer_state <= OFFER_IDLE;
+          desc_ready_q <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // decoded descriptor, held while it is placed and taken
+  logic decode_clk;
+
+  clk_gate u_decode_clock_gate (.clk(clk), .enable(offer_state == OFFER_IDLE), .test_enable(test_enable), .gclk(decode_clk));
+
+  always_ff @(posedge decode_clk) begin
+    pend_error <= !rom_legal || start_end > 10'd273;
+    pend_desc <= {desc_word[31:3], 3'b000};
+    pend_beats <= 11'(desc_word[11:3]) + 11'({desc_word[11:3], 1'b0});
+    pend_a1 <= rom_a1;
+    pend_a2 <= rom_a2;
+    pend_first_code <= {1'b0, rom_stage_radix[1:0]};
+    place_rows <= 8'((rom_words + 10'd3) >> 2);
+  end
+
+  // sample port, credits in beats of placed allocations
+  logic        smp_ready_q;
+  logic        smp_taken;
+  logic [127:0] smp_word;
+  logic [11:0] credit;
+  logic [11:0] credit_next;
+
+  assign smp_ready = smp_ready_q & ~rst;
+
+  always_comb begin
+    credit_next = credit;
+    if (desc_taken) begin
+      credit_next = credit_next + 12'(pend_beats);
+    end
+    if (smp_taken) begin
+      credit_next = credit_next - 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    smp_word <= smp_data;
+    if (rst) begin
+      smp_taken <= 1'b0;
+      smp_ready_q <= 1'b0;
+      credit <= '0;
+    end
+    else begin
+      smp_taken <= smp_valid & smp_ready;
+      credit <= credit_next;
+      smp_ready_q <= credit_next > 12'(smp_ready_q);
+    end
+  end
+
+  // load queue and word placement
+  logic [10:0] head_word_next;
+  logic       push;
+  logic [1:0] bank_next;
+  logic       head_end;
+
+  assign head_end = smp_taken && head_word + 11'd1 == head_beats;
+  assign head_word_next = head_end ? 11'd0 : head_word + 11'd1;
+
+  // an allocation of zero beats has nothing to load
+  assign push = desc_taken && pend_beats != 11'd0;
+
+  bank_placement u_place (
+    .word     (head_word_next[9:0]),
+    .place_a1 (head_end ? next_a1 : head_a1),
+    .place_a2 (head_end ? next_a2 : head_a2),
+    .bank     (bank_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+      head_word <= '0;
+    end
+    else begin
+      if (head_end && next_valid) begin
+        head_error <= next_error;
+        head_set <= next_set;
+        head_base <= next_base;
+        head_user <= next_user;
+        head_beats <= next_beats;
+        head_a1 <= next_a1;
+        head_a2 <= next_a2;
+        head_code <= next_code;
+        head_word <= '0;
+        head_bank <= '0;
+        head_row <= next_base;
+        next_valid <= push;
+      end
+      else if (push && (!head_valid || head_end)) begin
+        head_valid <= 1'b1;
+        head_error <= pend_error;
+        head_set <= place_set;
+        head_base <= place_base;
+        head_user <= place_user;
+        head_beats <= pend_beats;
+        head_a1 <= pend_a1;
+        head_a2 <= pend_a2;
+        head_code <= pend_first_code;
+        head_word <= '0;
+        head_bank <= '0;
+        head_row <= place_base;
+      end
+      else if (head_end) begin
+        head_valid <= 1'b0;
+        head_word <= '0;
+      end
+      else if (smp_taken) begin
+        head_word <= head_word_next;
+        head_bank <= bank_next;
+        head_row <= head_base + 8'(head_word_next[9:2]);
+      end
+
+      if (push && (head_end && next_valid || head_valid && !head_end)) begin
+        next_valid <= 1'b1;
+      end
+    end
+  end
+
+  logic next_clk;
+
+  clk_gate u_next_clock_gate (.clk(clk), .enable(push && (head_end && next_valid || head_valid && !head_end)), .test_enable(test_enable), .gclk(next_clk));
+
+  always_ff @(posedge next_clk) begin
+    next_error <= pend_error;
+    next_set <= place_set;
+    next_base <= place_base;
+    next_user <= place_user;
+    next_beats <= pend_beats;
+    next_a1 <= pend_a1;
+    next_a2 <= pend_a2;
+    next_code <= pend_first_code;
+  end
+
+  // one more register on the load write, which crosses the whole macro row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_ce <= 1'b0;
+    end
+    else begin
+      load_ce <= smp_taken && head_valid && !head_error;
+    end
+    load_set <= head_set;
+    load_bank <= head_bank;
+    load_addr <= head_row;
+    load_wdata <= smp_word;
+  end
+
+  // input peak
+  logic [3:0][15:0] peak_pair;
+  logic             peak1_valid;
+  logic             peak1_first;
+  logic             peak1_last;
+  logic [4:0]       peak1_user;
+  logic [2:0]       peak1_code;
+  logic [2:0]       peak2_code;
+  logic [15:0]      peak_acc;
+  logic             peak2_done;
+  logic [4:0]       peak2_user;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peak1_valid <= 1'b0;
+      peak2_done <= 1'b0;
+    end
+    else begin
+      peak1_valid <= smp_taken && head_valid && !head_error;
+      peak2_done <= peak1_valid && peak1_last;
+    end
+    for (int i = 0; i < 4; i++) begin
+      peak_pair[i] <= max16(magnitude(smp_word[32*i +: 16]), magnitude(smp_word[32*i+16 +: 16]));
+    end
+    peak1_first <= head_word == 11'd0;
+    peak1_last <= head_end;
+    peak1_user <= head_user;
+    peak1_code <= head_code;
+    if (peak1_valid) begin
+      if (peak1_first) begin
+        peak_acc <= max16(max16(peak_pair[0], peak_pair[1]), max16(peak_pair[2], peak_pair[3]));
+      end
+      else begin
+        peak_acc <= max16(peak_acc, max16(max16(peak_pair[0], peak_pair[1]), max16(peak_pair[2], peak_pair[3])));
+      end
+      peak2_user <= peak1_user;
+      peak2_code <= peak1_code;
+    end
+  end
+
+  logic [2:0] first_shift;
+
+  bfp_shift u_first_shift (
+    .peak      (peak_acc),
+    .next_code (peak2_code),
+    .shift     (first_shift)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_done <= 1'b0;
+    end
+    else begin
+      load_done <= peak2_done;
+    end
+    load_user <= peak2_user;
+    load_shift <= first_shift;
+  end
+
+  assign loading = head_valid || pend_valid || desc_taken || credit != 12'd0;
+
+  function automatic logic [15:0] magnitude(input logic [15:0] value);
+    magnitude = value[15] ? 16'(-value) : value;
+  endfunction
+
+  function automatic logic [15:0] max16(input logic [15:0] a, input logic [15:0] b);
+    max16 = (a > b) ? a : b;
+  endfunction
+
+endmodule

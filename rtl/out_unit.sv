@@ -1,0 +1,380 @@
+module out_unit (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 test_enable,
+
+  // drain job from the scheduler
+  input  logic                 job_valid,
+  output logic                 job_ready,
+  input  logic                 job_error,
+  input  logic [31:0]          job_desc,
+  input  logic [7:0]           job_exponent,
+  input  logic [2:0]           job_shift,
+  input  logic [1:0]           job_set,
+  input  logic [7:0]           job_base,
+  output logic                 job_finished,
+  output logic [1:0]           job_finished_set,
+
+  // drain port of the buffers
+  output logic                 drain_ce,
+  output logic [1:0]           drain_set,
+  output logic [7:0]           drain_addr,
+  input  logic [3:0][127:0]    drain_rdata,
+
+  // output port
+  output logic                 out_valid,
+  input  logic                 out_ready,
+  output logic [127:0]         out_data,
+  output logic                 out_hdr,
+  output logic                 out_last,
+
+  output logic                 done_pulse,
+  output logic                 draining
+);
+
+  // job decode
+  logic        rom_legal;
+  logic [2:0]  rom_stage_count;
+  logic [11:0] rom_stage_radix;
+  logic [9:0]  rom_a1;
+  logic [9:0]  rom_a2;
+  logic [31:0] rom_recip;
+  logic [9:0]  rom_words;
+
+  len_rom u_len_rom (
+    .len         (job_desc[11:3]),
+    .legal       (rom_legal),
+    .stage_count (rom_stage_count),
+    .stage_radix (rom_stage_radix),
+    .place_a1    (rom_a1),
+    .place_a2    (rom_a2),
+    .recip       (rom_recip),
+    .words       (rom_words)
+  );
+
+  // one token a cycle: a header, or the read of one aligned row for one quarter
+  typedef struct packed {
+    logic       valid;
+    logic       header;
+    logic       last;
+    logic [1:0] quarter;
+    logic [2:0] count;
+    logic [1:0] rotation;
+    logic [4:0] select;
+    logic [7:0] row;
+  } token_t;
+
+  logic        job_active;
+  logic        job_header;
+  logic        job_legal;
+  logic [40:0] header_data;
+  logic [2:0]  job_shift_q;
+  logic [1:0]  job_set_q;
+  logic [7:0]  job_base_q;
+  logic [9:0]  job_a1;
+  logic [9:0]  job_a2;
+  logic [7:0]  row;
+  logic [1:0]  quarter;
+  logic [7:0]  last_row;
+  logic [2:0]  last_count;
+  logic [1:0]  rotation;
+  logic        issue;
+  logic        issue_last;
+  token_t      token0;
+  token_t      token1;
+  token_t      token2;
+  token_t      token3;
+
+  bank_placement u_place (
+    .word     ({row, 2'b00}),
+    .place_a1 (job_a1),
+    .place_a2 (job_a2),
+    .bank     (rotation)
+  );
+
+  // a beat that finds the port and the skid register full is dropped, and its reads are issued again
+  logic replay;
+  logic pipe_empty;
+
+  assign pipe_empty = !token0.valid && !token1.valid && !token2.valid && !token3.valid;
+  assign issue = job_active && !replay;
+  assign issue_last = job_header ? !job_legal : (row == last_row && quarter == 2'd3);
+
+  // a job starts once the previous one has left the pipeline, so a replay never crosses jobs
+  assign job_ready = !job_active && pipe_empty && !job_finished;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_active <= 1'b0;
+      job_finished <= 1'b0;
+      drain_ce <= 1'b0;
+      token0.valid <= 1'b0;
+    end
+    else begin
+      job_finished <= token3.valid && token3.last && !replay && job_legal;
+      drain_ce <= 1'b0;
+      token0.valid <= issue;
+      token0.header <= job_header;
+      token0.last <= issue_last;
+      token0.quarter <= quarter;
+      token0.count <= (row == last_row) ? last_count : 3'd4;
+      token0.rotation <= rotation;
+      token0.select <= 5'b00001 << job_shift_q;
+      token0.row <= row;
+      if (issue) begin
+        if (job_header) begin
+          job_header <= 1'b0;
+        end
+        else begin
+          drain_ce <= 1'b1;
+          drain_addr <= job_base_q + row;
+          drain_set <= job_set_q;
+          if (row == last_row) begin
+            row <= '0;
+            quarter <= quarter + 2'd1;
+          end
+          else begin
+            row <= row + 8'd1;
+          end
+        end
+        if (issue_last) begin
+          job_active <= 1'b0;
+        end
+      end
+      if (replay) begin
+        token0.valid <= 1'b0;
+        job_active <= 1'b1;
+        job_header <= token3.header;
+        row <= token3.row;
+        quarter <= token3.quarter;
+      end
+      if (job_valid && job_ready) begin
+        job_active <= 1'b1;
+        job_header <= 1'b1;
+        job_legal <= !job_error;
+        header_data <= {job_error, job_error ? 8'd0 : job_exponent, job_desc};
+        job_shift_q <= job_shift;
+        job_set_q <= job_set;
+        job_base_q <= job_base;
+        job_a1 <= rom_a1;
+        job_a2 <= rom_a2;
+        last_row <= 8'((rom_words - 10'd1) >> 2);
+        last_count <= (rom_words[1:0] == 2'd0) ? 3'd4 : {1'b0, rom_words[1:0]};
+        row <= '0;
+        quarter <= '0;
+      end
+    end
+  end
+
+  assign job_finished_set = job_set_q;
+
+  // read data, then radix-4 across the slots with the rounding constant
+  logic [3:0][127:0]     capture;
+  logic [3:0][1:0][17:0] sum;
+  logic [17:0]           half;
+  logic                  capture_clk;
+
+  assign half = {14'd0, token2.select[4:1]};
+
+  clk_gate u_capture_clock_gate (.clk(clk), .enable(token1.valid && !token1.header), .test_enable(test_enable), .gclk(capture_clk));
+
+  always_ff @(posedge capture_clk) begin
+    capture <= drain_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token1.valid <= 1'b0;
+      token2.valid <= 1'b0;
+      token3.valid <= 1'b0;
+    end
+    else begin
+      token1 <= token0;
+      token2 <= token1;
+      token3 <= token2;
+      if (replay) begin
+        token1.valid <= 1'b0;
+        token2.valid <= 1'b0;
+        token3.valid <= 1'b0;
+      end
+    end
+  end
+
+  logic sum_clk;
+
+  clk_gate u_sum_clock_gate (.clk(clk), .enable(token2.valid && !token2.header), .test_enable(test_enable), .gclk(sum_clk));
+
+  always_ff @(posedge sum_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [127:0] word;
+      logic [17:0]  even_re;
+      logic [17:0]  even_im;
+      logic [17:0]  odd_re;
+      logic [17:0]  odd_im;
+      word = capture[2'(i) + token2.rotation];
+      if (!token2.quarter[0]) begin
+        even_re = sext(word[15:0]) + sext(word[79:64]);
+        even_im = sext(word[31:16]) + sext(word[95:80]);
+        odd_re = sext(word[47:32]) + sext(word[111:96]);
+        odd_im = sext(word[63:48]) + sext(word[127:112]);
+      end
+      else begin
+        even_re = sext(word[15:0]) - sext(word[79:64]);
+        even_im = sext(word[31:16]) - sext(word[95:80]);
+        odd_re = sext(word[47:32]) - sext(word[111:96]);
+        odd_im = sext(word[63:48]) - sext(word[127:112]);
+      end
+      case (token2.quarter)
+        2'd0: begin
+          sum[i][0] <= even_re + odd_re + half;
+          sum[i][1] <= even_im + odd_im + half;
+        end
+        2'd1: begin
+          sum[i][0] <= even_re - odd_im + half;
+          sum[i][1] <= even_im + odd_re + half;
+        end
+        2'd2: begin
+          sum[i][0] <= even_re - odd_re + half;
+          sum[i][1] <= even_im - odd_im + half;
+        end
+        default: begin
+          sum[i][0] <= even_re + odd_im + half;
+          sum[i][1] <= even_im - odd_re + half;
+        end
+      endcase
+    end
+  end
+
+  // shift, then pack samples into beats across quarter boundaries
+  logic [3:0][31:0] fresh;
+  logic [2:0][31:0] left;
+  logic [1:0]       left_count;
+  logic [6:0][31:0] joined;
+  logic [2:0]       total;
+  logic [129:0]     beat;
+  logic             beat_valid;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      fresh[i] = {drop_bits(sum[i][1], token3.select), drop_bits(sum[i][0], token3.select)};
+    end
+    for (int i = 0; i < 7; i++) begin
+      joined[i] = '0;
+      if (i < 32'(left_count)) begin
+        joined[i] = left[i];
+      end
+      else if (i - 32'(left_count) < 4) begin
+        joined[i] = fresh[i - 32'(left_count)];
+      end
+    end
+    total = 3'(left_count) + token3.count;
+    if (token3.header) begin
+      beat = {1'b1, header_data[40], 87'd0, header_data};
+      beat_valid = token3.valid;
+    end
+    else begin
+      beat = {1'b0, token3.last, joined[3], joined[2], joined[1], joined[0]};
+      beat_valid = token3.valid && total >= 3'd4;
+    end
+  end
+
+  logic left_update;
+  logic left_clk;
+
+  assign left_update = token3.valid && !token3.header && !replay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_count <= '0;
+    end
+    else if (left_update) begin
+      left_count <= (total >= 3'd4) ? 2'(total - 3'd4) : 2'(total);
+    end
+  end
+
+  clk_gate u_left_clock_gate (.clk(clk), .enable(left_update), .test_enable(test_enable), .gclk(left_clk));
+
+  always_ff @(posedge left_clk) begin
+    if (total >= 3'd4) begin
+      left[0] <= joined[4];
+      left[1] <= joined[5];
+      left[2] <= joined[6];
+    end
+    else begin
+      left[0] <= joined[0];
+      left[1] <= joined[1];
+      left[2] <= joined[2];
+    end
+  end
+
+  // output register and one skid register
+  logic         out_valid_q;
+  logic         out_take;
+  logic         skid_valid;
+  logic [129:0] skid;
+
+  assign out_valid = out_valid_q & ~rst;
+  assign out_take = out_valid_q && out_ready;
+  assign replay = beat_valid && out_valid_q && skid_valid;
+
+  logic skid_clk;
+
+  clk_gate u_skid_clock_gate (.clk(clk), .enable(beat_valid && out_valid_q && !skid_valid), .test_enable(test_enable), .gclk(skid_clk));
+
+  always_ff @(posedge skid_clk) begin
+    skid <= beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      skid_valid <= 1'b0;
+      out_hdr <= 1'b0;
+      out_last <= 1'b0;
+      done_pulse <= 1'b0;
+    end
+    else begin
+      if (!out_valid_q) begin
+        out_valid_q <= beat_valid;
+      end
+      else if (out_take) begin
+        out_valid_q <= skid_valid || beat_valid;
+      end
+      if (skid_valid) begin
+        skid_valid <= !out_take;
+      end
+      else begin
+        skid_valid <= beat_valid && out_valid_q && !out_take;
+      end
+      if (!out_valid_q || out_take) begin
+        out_hdr <= skid_valid ? skid[129] : beat[129];
+        out_last <= skid_valid ? skid[128] : beat[128];
+      end
+      done_pulse <= out_take && out_hdr;
+    end
+  end
+
+  // out_ready reaches the data register through one gate
+  always_ff @(posedge clk) begin
+    if (!out_valid_q || out_ready) begin
+      out_data <= skid_valid ? skid[127:0] : beat[127:0];
+    end
+  end
+
+  assign draining = job_active || !pipe_empty || skid_valid || out_valid_q;
+
+  function automatic logic [17:0] sext(input logic [15:0] value);
+    sext = {{2{value[15]}}, value};
+  endfunction
+
+  // the rounding constant is already in the sum
+  function automatic logic [15:0] drop_bits(input logic [17:0] value, input logic [4:0] select);
+    drop_bits = '0;
+    for (int s = 0; s < 5; s++) begin
+      if (select[s]) begin
+        drop_bits = drop_bits | 16'($signed(value) >>> s);
+      end
+    end
+  endfunction
+
+endmodule
