@@ -1,0 +1,289 @@
+Verification
+============
+
+The top-level testbench, ``tb/arganil_idft_tb.sv``, drives ``arganil_idft`` at its ports only and checks it
+against the interface chapter of the specification and against the reference model. The model writes the
+stimulus and the expected output of every case into ``tests/cases/``, and the bench compares every output
+beat with it exactly, in order. Everything else the bench checks (framing, headers, handshakes, registers,
+the ring protocol, the reset rules) it derives from the specification itself, so a fault in the vectors is
+found as well as one in the design.
+
+Testbench
+---------
+
+The bench instantiates the block once as ``dut`` with its default parameters. ``core_clk`` takes its period
+from the plusarg ``+period_ns`` (0.904 ns), and ``ring_clk`` runs at 5.0 ns with a first edge 1.3717 ns
+after time zero, so the two clocks never keep a fixed phase. ``ring_id`` is strapped to a different value
+in each run. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not checked,
+because after chain stitching it carries the last flip-flop of each chain.
+
+The bench drives every input and samples every output at the falling edge of the clock of its interface.
+A transfer is counted at the falling edge before the rising edge that takes it, when valid and ready are
+both high. Because nothing changes on the rising edge itself, the same bench runs unchanged on a netlist
+whose clock tree adds delta cycles.
+
+.. list-table:: Parts of the testbench
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Function
+   * - Descriptor and sample drivers
+     - Two independent sources that play ``desc.hex`` and ``smp.hex`` in order. Each can leave random gaps
+       in valid, and holds valid and data until the beat is taken. Between beats the data inputs carry
+       random words.
+   * - Output checker
+     - Drives ``out_ready`` (always high, random with a set percentage, or held low for a stall), compares
+       each beat with ``out.hex``, and checks framing and header fields from the descriptors.
+   * - Ring master
+     - Sends one request at a time, waits for its completion, checks its form and status, and loads the
+       twiddle table from ``tests/cases/twiddle_table.hex``.
+   * - Ring monitor
+     - Accepts on ``ring_out`` only the completion of the access in progress and the words sent for
+       another node, and checks the timing of both.
+   * - Watchdogs
+     - A run fails after 60,000 core cycles without any transfer while work is pending, after a ring
+       access without completion for 600 ring cycles, and after 1,500,000 core cycles in all.
+
+Every run starts with both resets low for 12 ring cycles, reads ID, STATUS and CTRL, passes one read and
+one write for another node through the ring, loads the 256 table entries (TBL_ADDR once, then TBL_LO and
+TBL_HI for each, every completion OK), reads TBL_ADDR and TBL_LO back and sets CTRL.enable. The enable run
+does the same steps one at a time between its register checks. Every run ends by reading DONE, ERRORS and
+STATUS.
+
+Vector files
+------------
+
+A case is a folder of four files, read with ``$readmemh``. Before it plays a case, the bench checks that
+the files agree with each other and with the descriptor rules: ``3 len`` sample beats per descriptor, one
+header per descriptor with the descriptor word (reserved bits 0) and the error bit that the bench itself
+derives, and data beats with ``out_last`` on the last one only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Contents, one value a line
+   * - ``count.hex``
+     - Three lines of 8 hex digits: descriptors, sample beats, output beats
+   * - ``desc.hex``
+     - Descriptor words, 8 hex digits
+   * - ``smp.hex``
+     - Sample beats, 32 hex digits
+   * - ``out.hex``
+     - Output beats, 33 hex digits: the first is ``{2'b00, out_last, out_hdr}``, then ``out_data``
+
+A missing or short file fails the run.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Fails when
+   * - Output data
+     - A beat differs in any bit of ``out_data``, ``out_hdr`` or ``out_last`` from ``out.hex``, or comes
+       after the last expected beat.
+   * - Output framing
+     - An allocation does not start with a header, a header's descriptor field, error bit, exponent of an
+       error header or bits [127:41] are wrong, or ``out_last`` is not on the last data beat or the error
+       header.
+   * - Output hold
+     - ``out_valid`` falls, or the beat changes, while ``out_ready`` is low (except across a core reset).
+   * - Sample order
+     - A sample beat is taken before the descriptor it belongs to was taken at an earlier edge.
+   * - Sample intake
+     - A sample beat of a taken descriptor is offered for 3,000 cycles and not taken.
+   * - Disabled intake
+     - A descriptor is taken between the completion of a write that clears CTRL.enable and the next write
+       that sets it, or between a core reset and the write that sets it.
+   * - Reset ports
+     - ``desc_ready``, ``smp_ready`` or ``out_valid`` is high from the second core edge after
+       ``core_rst_n`` falls to the second edge after it rises, or ``ring_out_valid`` likewise for
+       ``ring_rst_n``.
+   * - Completion form
+     - A completion names another node, opcode or address, has a status above 3, has no data word in the
+       next ring cycle, or carries data for a write.
+   * - Ring words
+     - A word appears on ``ring_out`` that is neither the completion of the access in progress nor a word
+       for another node, or a word for another node does not appear unchanged exactly one ring cycle later
+       (two when it meets a completion's data word).
+   * - Registers
+     - DONE differs from the headers received since the last core reset (modulo 2^16), ERRORS from the
+       illegal descriptors taken (saturating), or STATUS from idle with the expected sticky bit.
+
+Runs
+----
+
+Each run is one set of plusargs. The design review findings that a run covers are named by their
+identifiers in the design review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Run
+     - Stimulus
+     - Checks beyond every run's
+     - Covers
+   * - ``test=workload``
+     - Case ``lone3240``, then ``symbol_worst`` (one symbol of the worst four-carrier mix), both at full
+       input rate with ``out_ready`` always high.
+     - Prints the two throughput figures (below).
+     - O1, O3, B5, L2
+   * - ``test=lengths``
+     - Case ``lengths``: one allocation of each of the 53 legal lengths at full rate.
+     - Every length's output bit for bit.
+     - O1, L2
+   * - ``test=mix +seed=N``
+     - Case ``mix_random`` with random valid gaps of 10 to 40% and ``out_ready`` high 50 to 90% of cycles,
+       both taken from the seed.
+     - Hold rules under random back-pressure.
+     - R1
+   * - ``test=prb273``
+     - Case ``prb273``: 273 one-PRB allocations in one carrier.
+     - Every header, including the 9-bit user field.
+     - O4
+   * - ``test=l4``
+     - Cases ``l4_big`` (four carriers of 3,240 and 36 points) with ``out_ready`` held low for 2,000 cycles
+       after the first header, and ``l4_small`` (1,092 allocations of 12 points) with the same stall after a
+       quarter of its output.
+     - No deadlock (watchdog), sample intake under a full engine.
+     - L4, R1, R4
+   * - ``test=illegal``
+     - Case ``illegal`` with 15% input gaps and 70% ``out_ready``. Then the same case followed by 65,540
+       descriptors of length zero, with the output held for the first 6,000 cycles.
+     - ERRORS equals the illegal descriptors exactly, then saturates at 0xFFFF. DONE wraps. The samples of
+       the loaded allocations finish while error headers fill the order table.
+     - R4
+   * - ``test=fullscale``
+     - Case ``fullscale``: full-scale DC and a full-scale tone at every legal length.
+     - No overflow (exact output).
+     - L1
+   * - ``test=core_reset``
+     - Case ``reset_after``. A core reset in the middle of the samples of its longest allocation, with a
+       CTRL write and a SCRATCH read during the reset. After the release a SCRATCH write in the first ring
+       cycle, then ``reset_after`` from its start with its first descriptor and beat offered from the first
+       cycle of the reset on. A second core reset in the middle of the output of the longest allocation,
+       with ``out_ready`` at 80% and a SCRATCH write crossing the reset, and ``reset_after`` again.
+     - Ring accesses during the reset complete with RESET. The access after the reset is OK with effect, or
+       RESET without effect and then OK when sent again. Registers are back at their reset values (CTRL 0, ERRORS, DONE, TBL_ADDR, SCRATCH 0),
+       so the crossing access is not repeated. Nothing is taken until CTRL.enable is written. The following
+       allocations are exact without reloading the table.
+     - L3, R2, R3
+   * - ``test=ring_reset``
+     - Case ``mix_random`` with gaps and back-pressure. During it, ring resets that cut a SCRATCH write
+       between its header and data word and then at every ring cycle of the access, a read sent while the
+       ring reset is held, and an ID read in the first ring cycle after each reset.
+     - No completion of a cut access ever appears. The request during the reset is ignored. The first read
+       completes OK. SCRATCH holds the old or the new value, the new one when the completion had arrived.
+       CTRL stays set and the stream is exact.
+     - R3, R5
+   * - ``test=enable``
+     - Register map checks and a table write while enabled and idle. Then case ``enable_mix`` with only its
+       first two descriptors offered, CTRL.enable cleared in the middle of the second one's samples with the
+       output held, and the remaining descriptors offered while the engine is disabled.
+     - Writes to read-only and unmapped addresses, and a write header without its data word, give
+       BAD_ADDRESS with no effect. Unnamed bits and write-only registers read 0. A request sent while the node
+       holds another comes back unchanged one ring cycle later and the first completes. A word for another
+       node that arrives as a completion leaves comes out one cycle late, behind the completion. A table write
+       while enabled, or while work is held, gives REFUSED, sets STATUS[8] and leaves TBL_ADDR. Once STATUS
+       shows idle, with exactly the two allocations taken before the write drained, the same write is
+       accepted and TBL_ADDR advances. STATUS_CLEAR clears the sticky bit.
+       After enabling again the rest of the case is exact.
+     - L5
+
+Figures
+-------
+
+The workload run prints two lines that the sign-off bench check reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Figure
+     - Window, in core cycles
+     - Limit
+   * - ``transform_cycles``
+     - From the edge that takes the last sample beat of the lone 3,240-point allocation to the edge that
+       takes its last output beat
+     - 7,600
+   * - ``symbol_cycles``
+     - From the edge that takes the first descriptor or sample beat of the symbol to the edge that takes
+       its last output beat
+     - 39,400
+
+Run times
+---------
+
+All runs pass on the RTL. Measured with Verilator 5.046 on one thread each, the eleven runs below take
+about 6.5 s of processor time together, well inside the 40 s that the sign-off bench check allows. The
+illegal run is the longest, because of its 65,540 error headers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20
+
+   * - Run
+     - Core cycles
+     - CPU (s)
+   * - ``test=workload``
+     - 66,401
+     - 0.6
+   * - ``test=lengths``
+     - 115,400
+     - 0.8
+   * - ``test=mix +seed=1``
+     - 49,476
+     - 0.3
+   * - ``test=mix +seed=2``
+     - 50,804
+     - 0.3
+   * - ``test=prb273``
+     - 33,138
+     - 0.3
+   * - ``test=l4``
+     - 72,336
+     - 0.4
+   * - ``test=illegal``
+     - 434,415
+     - 1.7
+   * - ``test=fullscale``
+     - 198,752
+     - 1.2
+   * - ``test=core_reset``
+     - 31,478
+     - 0.2
+   * - ``test=ring_reset``
+     - 48,619
+     - 0.4
+   * - ``test=enable``
+     - 31,578
+     - 0.2
+
+The workload run gave transform_cycles = 6,801 and symbol_cycles = 29,608. Across all runs the bench
+reaches every line of the RTL but nine, which are unreachable shift amounts and multiplier factors and the
+case of CTRL.enable falling while the input unit inspects an offered descriptor.
+
+Running the bench
+-----------------
+
+The sign-off bench check builds the bench with Verilator (``--binary --timing``) and runs each set of
+plusargs from the repository root, with ``+period_ns`` added. A run passes when its last line is
+``BENCH PASS``. Every failed check prints a line starting ``BENCH FAIL`` with the run, the case, the time,
+the core cycle and the first mismatching beat, and a run stops after eight of them. The plusarg
+``+cases=DIR`` reads the vectors from another folder.
+
+Each check was seen to fail at least once: on a behavioural model of the ports, kept out of the
+repository, with one fault injected at a time (a header bit, a reset gate left out, forwarding a cycle
+late, a completion for another address, a table write not refused, a beat withdrawn under back-pressure,
+intake while disabled, a sample before its descriptor, CTRL kept through reset, ERRORS wrapping, no RESET
+answer, a completion after a ring reset, ``out_last`` missing, a stuck ``desc_ready``, ``ring_out_valid``
+not gated, a completion without its data word, samples refused while output is pending). On the RTL, a
+single bit changed in one twiddle table entry fails the lengths run, and a single bit changed in one
+expected output beat fails the prb273 run at that beat.
