@@ -13,7 +13,8 @@ plus one to three cycles for the beats that straddle a quarter boundary when M i
 
 The figures come from the cycle model in model/cycles.py, which follows the batch and set-rotation rules of
 the plan (three sets, one compute pair, a freed set going first to the oldest closed batch, a 32-entry user
-table and a 64-entry order table). They were produced by::
+table and a 32-entry allocation table that holds every allocation between intake and output). They were
+produced by::
 
     python3 -m model.cycles
 
@@ -28,11 +29,11 @@ Figures
 case                                             model cycles  target
 ===============================================  ============  ======
 transform_cycles (lone 3,240 points)             6,700         7,600
-symbol_cycles (worst mix of 13,104 subcarriers)  29,254        39,400
+symbol_cycles (worst mix of 13,104 subcarriers)  29,222        39,400
 four carriers of 3,240 + 36 points               25,183        39,400
 same, 2,000-cycle output stall                   25,183
 1,092 twelve-point allocations                   8,152         39,400
-same, 2,000-cycle output stall                   10,091
+same, 2,000-cycle output stall                   10,071
 ===============================================  ============  ======
 
 The transform figure runs from the last input beat to the last output beat. The lone 3,240-point transform
@@ -55,10 +56,10 @@ carrier    allocations in PRBs, in order
 =========  ==============================
 0          243, then 30 x 1
 1          3, 27, 243
-2          3, 27, 243
+2          243, 27, 2, 1
 3          30 x 1, then 243
 =========  ==============================
 
 It is heavy at both ends: the last 243-PRB user can start only when its samples are in and its compute and
-drain are exposed after the input ends, while the one-PRB users fill the user table and split batches. The
+drain are exposed after the input ends, while the one-PRB users fill the allocation table and split batches. The
 vector case tests/cases/symbol_worst plays this mix.

@@ -7,7 +7,7 @@ from model import arith
 SETS = 3
 SET_ROWS = 256
 USER_TABLE = 32
-ORDER_TABLE = 64
+ORDER_TABLE = 32
 TURNAROUND = 16
 LOAD_TO_COMPUTE = 4
 BATCH_FINISH = 4
@@ -249,7 +249,7 @@ CARRIERS = [
 
 
 # result of worst_mix(), kept for the vector generator
-WORST_MIX = [[243] + [1] * 30, [3, 27, 243], [3, 27, 243], [1] * 30 + [243]]
+WORST_MIX = [[243] + [1] * 30, [3, 27, 243], [243, 27, 2, 1], [1] * 30 + [243]]
 
 
 def worst_mix():

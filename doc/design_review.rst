@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements
+and the plan. Each finding below gives the case that fails, its severity, the fix taken into the
+specification, and the test or run that covers it. A second review of the plan added the cases R1 to R5. The
+status column says whether the covering test or run exists and passes on the design as it stands; the
+README gives the commit.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - At 3,240 points (M = 810, 2 mod 4) the quarters u = 1 and 3 start two words into a row. A drain beat of
+       four consecutive words then meets the radix-5 rotation with two words in one bank (beat 203, bank 2),
+       about 400 beats collide and the lone transform grows to about 7,910 cycles.
+     - high
+     - The drain reads one aligned row a cycle and keeps the leftover words in a realignment register. Only
+       the three wrap beats of an allocation cost a cycle.
+     - Model check of the drain as it reads, all 53 lengths (``tests/test_model.py``); bench
+       ``test=workload`` figure transform_cycles.
+   * - O2
+     - A loop of 12 or 13 cycles breaks the read and write phase rule: a user issued at cycle 0 writes its
+       words while another user issued at cycle 12 reads the same bank.
+     - medium
+     - The loop is fixed by assertion (see R1 for how it is counted).
+     - RTL assertions on the loop length and on banks never read and written in one cycle, active in every
+       bench run.
+   * - O3
+     - Starting the drain during the last stage clashes with block floating point, because the header carries
+       the exponent, known only after the last stage's peak.
+     - medium
+     - No early drain. Radix-2 stages issue two butterflies a cycle instead.
+     - Model cycle figure and bench ``test=workload`` figure transform_cycles.
+   * - O4
+     - An 8-bit user field cannot number 273 one-PRB allocations of a carrier.
+     - low
+     - The user field is 9 bits (descriptor [29:21]), and the header carries the descriptor word.
+     - Bench ``test=prb273`` (every header checked).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The loop list left out the second read cycle and the slot feed, so 14 cycles left only 4 for the
+       butterfly and the lane, which need 5 to 7 at the slow corner.
+     - high
+     - The loop counts both. Slot select shares the staging cycle with the input shift, rounding and peak
+       share the lane's last cycle, word assembly shares the write register: 7 cycles remain for butterfly
+       and lane.
+     - First synthesis and placed timing at SS with the loop at 14 (runs/); the loop assertion of O2.
+   * - B2
+     - With 14 um channels the macro row needs 284.6 um, but a 317 x 144 um outline leaves only 281 um west of
+       the keep-out.
+     - high
+     - Channels of about 10 um that hold routing only, pins escaping over the macros on M5 and M7, buffers at
+       the channel mouths. The outline script checks that the row fits with 5 um to spare.
+     - CI floorplan check (``scripts/check_floorplan.py``) and the first placement's congestion map.
+   * - B3
+     - Feeding the IR analysis over every M7 strap shows under 1% and proves nothing; without M8 and M9 the SoC
+       grid joins the block only at its edges. An edge-fed estimate gave 3.5% for the SRAMs alone.
+     - medium
+     - The analysis feeds each rail at the M7 strap ends on the north and south edges and the M6 strap ends on
+       the east and west edges. M5 and lower layers carry more of the grid.
+     - Sign-off ir with those power sources; the grid-share script for M6 and M7.
+   * - B4
+     - With single radix-2 issue only four lanes met 7,600 cycles, so the lane count could not steer the size.
+     - medium
+     - Dual radix-2 keeps every lane count within 7,600 cycles. The cell budget per unit and the levers are in
+       the plan.
+     - Cell count per unit at the first synthesis (runs/).
+   * - B5
+     - The two throughput figures used different windows.
+     - medium
+     - The specification defines both windows: the lone figure from the last input beat, the symbol figure
+       from the first.
+     - Bench ``test=workload`` prints both figures.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The drain's radix-4 overflows at full scale: at 12 points with every sample 32,767, each slot holds
+       24,575 after the radix-3 stage and X[0] = 98,301 does not fit 16 bits.
+     - high
+     - The drain's radix-4 is a block-floating-point stage with its own input shift, counted in the exponent.
+     - Model and bench ``test=fullscale``: full-scale DC and tone at all 53 lengths.
+   * - L2
+     - The drain straddle of O1, found independently.
+     - high
+     - As O1.
+     - As O1.
+   * - L3
+     - A core reset alone in mid-traffic leaves descriptors and samples out of step, and boundary ready flops
+       with a synchronous reset still read 1 at the first reset edge, so the equalizer completes a transfer
+       that the engine drops.
+     - high
+     - The same registered reset that resets the logic gates the ready and valid outputs. After a core reset
+       the next beats start a fresh allocation, and the integration notes require the equalizer to restart
+       both streams with it. A framing tag was not taken, because the ports are the equalizer's existing
+       interface.
+     - Bench ``test=core_reset``: reset mid-allocation and mid-output, no transfer during reset, a descriptor
+       in the first cycle after reset, later allocations correct.
+   * - L4
+     - Handing sets over could deadlock (four carriers of 3,240 + 36 leave three sets holding closed batches),
+       and the user table had no bound.
+     - high
+     - A freed set goes first to the oldest closed batch. A batch closes when the allocation table is full.
+       The table holds ``desc_ready`` low when full (see C1 for its size).
+     - Bench ``test=l4`` (both cases under a 2,000-cycle output stall); model cycle run of the same cases.
+   * - L5
+     - A table write after clearing enable mid-batch takes the table's only port, and the remaining stages mix
+       old and new twiddles.
+     - medium
+     - Table writes need enable clear and the engine idle. A refused write sets a sticky bit.
+     - Bench ``test=enable``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Counting 14 cycles from the first read address to the last write puts the writes in window phases 1
+       and 2. A butterfly of another user issued 12 cycles later reads in the same cycle, and if it reads the
+       set that the first one writes, one bank gets a read and a write.
+     - high
+     - The loop is counted from each read cycle to its matching write cycle: reads in cycles 0 and 1, writes
+       in 14 and 15, which are window phases 2 and 3.
+     - RTL assertions of O2; bench runs with several users in a batch (``test=mix``, ``test=l4``).
+   * - R2
+     - An asynchronous reset assertion reaches synchronous logic and, through the port gating, the
+       neighbours' handshake inputs inside their setup window.
+     - high
+     - Reset assertion is synchronized as well as release. The one registered reset drives the logic and the
+       port gating, so the ports close in the cycle in which the logic enters reset.
+     - Bench ``test=core_reset``; sign-off crossings (reset scheme) and timing of the gating paths.
+   * - R3
+     - A reset of one side of the ring handshake repeats or invents a register access.
+     - high
+     - Each domain's reset state is synchronized into the other. The core side ignores a request line that is
+       already high after its reset until it has seen it low, and answers it RESET. The ring side answers
+       RESET while it sees the core in reset.
+     - Ring unit test (``tests/unit/ring``) and bench ``test=ring_reset`` and ``test=core_reset``.
+   * - R4
+     - A full order table lowers ``smp_ready`` before an accepted allocation has loaded, and the batch that
+       would free the table can never close.
+     - high
+     - A full order table lowers only ``desc_ready``. A descriptor is taken only when it can be placed, and the
+       samples of a taken descriptor can always finish loading.
+     - Bench ``test=illegal`` (many error headers behind a loaded user) and ``test=l4``.
+   * - R5
+     - The ring has no back-pressure, but one access takes several ring cycles, so a second write sent at once
+       is dropped or overwrites held data.
+     - medium
+     - One access outstanding on the whole ring; every access, refused ones included, returns a completion.
+     - Ring unit test and every bench run (the bench waits for each completion and checks its status).
+
+Changes after the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Change and the case checked
+     - Severity
+     - Reason
+     - Covered by
+   * - C1
+     - The 64-entry order table and the 32-entry user table become one 32-entry allocation table in descriptor
+       order, for legal and illegal allocations alike. Checked cases: the worst symbol mix, four carriers of
+       3,240 + 36 points, and 1,092 twelve-point allocations with a 2,000-cycle output stall, in the cycle model
+       with both sizes. None loses throughput, and the deadlock argument of L4 and R4 is unchanged, because a
+       full table still lowers only ``desc_ready``.
+     - low
+     - The two tables were about 3,000 flip-flops, some 8,000 cells with their multiplexers, against a budget
+       of 50,000 cells.
+     - Model cycle figures (throughput chapter); bench ``test=l4``, ``test=illegal`` and ``test=prb273``.

@@ -1,0 +1,414 @@
+Interface
+=========
+
+Arganil-IDFT is seen from outside through three streams on the core clock, a control ring on its own clock,
+two resets, and the test ports. This chapter gives everything that a testbench or an integrator needs to
+drive the block and to predict its outputs. The arithmetic that defines the output values is in the
+arithmetic chapter of the specification, and the internal timing in the microarchitecture chapter.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1,105.92 MHz (0.904 ns)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 200 MHz, asynchronous to the core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``desc_valid``
+     - in
+     - 1
+     - core
+     - Descriptor valid
+   * - ``desc_ready``
+     - out
+     - 1
+     - core
+     - Descriptor ready
+   * - ``desc_data``
+     - in
+     - 32
+     - core
+     - Descriptor word
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - Sample beat valid
+   * - ``smp_ready``
+     - out
+     - 1
+     - core
+     - Sample beat ready
+   * - ``smp_data``
+     - in
+     - 128
+     - core
+     - Four complex input samples
+   * - ``out_valid``
+     - out
+     - 1
+     - core
+     - Output beat valid
+   * - ``out_ready``
+     - in
+     - 1
+     - core
+     - Output beat ready
+   * - ``out_data``
+     - out
+     - 128
+     - core
+     - Header or four complex output samples
+   * - ``out_hdr``
+     - out
+     - 1
+     - core
+     - The beat is a header
+   * - ``out_last``
+     - out
+     - 1
+     - core
+     - Last beat of an allocation
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - Ring word valid
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring
+     - Ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - Ring word valid
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring
+     - Ring word
+   * - ``ring_id``
+     - in
+     - 4
+     - static
+     - Node number, strapped at the SoC level
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - Test mode; 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - Scan chain outputs
+
+Every core port is registered at the boundary. A transfer on a stream takes place on a rising edge of
+``core_clk`` at which valid and ready are both high. A source must hold valid and data until the transfer
+takes place, and the engine does the same on the output stream.
+
+Stream formats
+--------------
+
+A complex sample is 32 bits, with I in the low half and Q in the high half, both in two's complement. A
+128-bit beat holds four samples, sample ``t`` in bits ``[32t+31:32t]``.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:30
+     - carrier
+     - Carrier number, 0 to 3
+   * - 29:21
+     - user
+     - User number within the carrier, 0 to 511
+   * - 20:12
+     - start
+     - First PRB of the allocation
+   * - 11:3
+     - length
+     - Allocation length in PRBs (``len``); the transform has N = 12 len points
+   * - 2:0
+     - reserved
+     - Ignored, and sent as 0 in the header
+
+A descriptor is legal when ``len`` lies between 1 and 270 and has no prime factor other than 2, 3 and 5,
+and when ``start + len`` is at most 273. This gives 53 legal lengths, from 12 to 3,240 points. Each
+descriptor, legal or not, is followed on the sample stream by exactly ``3 len`` beats, the N frequency-domain
+samples in order, beat ``j`` holding samples ``4j`` to ``4j+3``. The two streams are independent: the
+descriptor of an allocation may be taken before or after some of the samples of the previous one, but every
+sample beat belongs to the oldest allocation whose samples are not yet complete. A descriptor is taken only
+when it can be placed, so a sample beat may wait for its descriptor, never the other way round.
+
+Output
+~~~~~~
+
+Allocations leave in descriptor order. Each starts with one header beat (``out_hdr`` high) and, for a legal
+descriptor, continues with ``3 len`` data beats. ``out_last`` is high on the last data beat, or on the header
+of an illegal descriptor, which has no data.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - descriptor
+     - The descriptor word as received, reserved bits 0
+   * - 39:32
+     - exponent
+     - Block exponent E of the allocation; 0 for an illegal descriptor
+   * - 40
+     - error
+     - The descriptor was illegal and its samples were dropped
+   * - 127:41
+     -
+     - 0
+
+Data beat ``b`` holds output samples ``4b`` to ``4b+3`` in natural order. Output sample ``n`` is the
+inverse DFT of the allocation's input, scaled by the block exponent:
+
+.. math::
+
+   out[n] \approx 2^{-E} \sum_{k=0}^{N-1} x[k]\, e^{+j 2 \pi n k / N}
+
+The exact rounding is fixed by the arithmetic chapter, and the reference model reproduces every output bit.
+
+Control ring
+------------
+
+The ring carries 32-bit words, one for each ``ring_clk`` cycle in which valid is high, from node to node
+around the SoC. The block holds one node. It forwards every word that it does not consume to
+``ring_out`` one ring cycle later, and inserts its own completions there. ``ring_out`` comes from flip-flops.
+
+Packets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Packet
+     - Words
+     - Header fields
+   * - Write request
+     - header, data
+     - [31:28] 4'h1, [27:24] node, [23:8] 0, [7:0] register address
+   * - Read request
+     - header
+     - [31:28] 4'h2, [27:24] node, [23:8] 0, [7:0] register address
+   * - Completion
+     - header, data
+     - [31:28] 4'hC, [27:24] node, [23:20] status, [19:16] opcode of the request, [15:8] 0, [7:0] address
+
+The words of a packet travel in consecutive ring cycles. A node consumes a request whose node field equals
+``ring_id``, together with the data word of a write. Every consumed request, including a refused one,
+produces exactly one completion from that node. Its data word holds the register value for a read and 0
+for a write.
+
+.. list-table:: Completion status
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - The access took effect
+   * - 1
+     - REFUSED
+     - A table write that was not allowed (see below); the sticky bit STATUS[8] is set
+   * - 2
+     - RESET
+     - The core was in reset, or its reset overlapped the access; the access had no effect
+   * - 3
+     - BAD_ADDRESS
+     - Unmapped address, or a write to a read-only register; no effect
+
+The ring master keeps at most one access outstanding on the whole ring, and sends the next request only
+after the completion of the previous one has arrived. Under this rule no word is ever lost or reordered.
+What the node does when the rule is broken is given in the ring chapter of the specification.
+
+Registers
+~~~~~~~~~
+
+The registers live in the core clock domain. A ring access crosses into it by a request and acknowledge
+handshake with held data, and a completion returns once the core side has acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x1DF70100
+     - Block identification
+   * - 0x01
+     - CTRL
+     - RW
+     - 0
+     - [0] enable
+   * - 0x02
+     - STATUS
+     - RO
+     - 0x00000001
+     - [0] idle, [1] loading, [2] computing, [3] draining, [8] table write refused (sticky)
+   * - 0x03
+     - STATUS_CLEAR
+     - WO
+     -
+     - Writing 1 to bit 8 clears the sticky bit
+   * - 0x04
+     - ERRORS
+     - RO
+     - 0
+     - [15:0] illegal descriptors received, saturating
+   * - 0x05
+     - DONE
+     - RO
+     - 0
+     - [15:0] allocations whose header was sent, wrapping
+   * - 0x06
+     - TBL_ADDR
+     - RW
+     - 0
+     - [7:0] next twiddle table entry
+   * - 0x07
+     - TBL_LO
+     - RW
+     - 0
+     - Low 32 bits of the next entry
+   * - 0x08
+     - TBL_HI
+     - WO
+     -
+     - Writes entry TBL_ADDR with {data, TBL_LO}, then increments TBL_ADDR
+   * - 0x09
+     - SCRATCH
+     - RW
+     - 0
+     - Free for software
+
+STATUS[0] (idle) is high when nothing is loading, computing or draining and the twiddle pipeline is empty.
+Bits of a register that the table does not name read as 0 and ignore writes. A read of a write-only register
+completes OK with data 0.
+
+Operation
+---------
+
+After reset the engine is disabled and its twiddle table holds no defined value. Software loads the 256
+entries of the table (the format is in the arithmetic chapter) by writing TBL_ADDR once and then TBL_LO and
+TBL_HI for each entry, and sets CTRL.enable. From then on the engine takes descriptors and samples and returns
+transforms without further attention.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Illegal descriptor
+     - Taken like a legal one. Its ``3 len`` sample beats are taken and dropped, ERRORS increments, and an
+       error header with ``out_last`` high is sent in descriptor order.
+   * - Output back-pressure
+     - The engine holds the beat. Once every buffer set holds work waiting to drain, ``desc_ready`` falls, and
+       ``smp_ready`` falls at the end of the samples of the allocations already taken. No data is lost.
+   * - Allocation table full (32 allocations between intake and output, error headers included)
+     - Only ``desc_ready`` falls. The samples of every descriptor already taken can always finish loading.
+   * - Set full or no set free
+     - A descriptor whose allocation does not fit the set being loaded closes that batch, and waits in front
+       of the port (``desc_ready`` low) until a set is free for loading. A freed set goes first to the oldest
+       closed batch as its compute partner.
+   * - CTRL.enable cleared with work in flight
+     - From the core cycle after the write takes effect, which is before its completion leaves the node, no
+       descriptor is taken (``desc_ready`` low). The samples of the descriptors already taken are still taken,
+       and everything taken is computed and drained. STATUS[0] rises when all of it has left.
+   * - Table write while the engine is enabled or not idle
+     - Refused with status REFUSED. STATUS[8] is set and stays set until cleared. The table and TBL_ADDR do not
+       change.
+   * - Core reset alone (``core_rst_n`` low), at any time
+     - The reset is registered by a two-flop synchronizer on both edges. From the first core cycle in which the
+       synchronized reset is high, ``desc_ready``, ``smp_ready`` and ``out_valid`` are low, and no transfer on
+       any core port takes place. All work in flight is dropped: an allocation in the middle of its output ends
+       without ``out_last``. Registers return to their reset values, so CTRL.enable is 0. The twiddle table
+       keeps its contents. A ring access that reaches the core side during the reset completes with RESET.
+   * - First core cycle after the core reset ends
+     - ``desc_ready`` and ``smp_ready`` are still low in that cycle, so a descriptor or beat offered then waits
+       one cycle and is taken from the second cycle on (once CTRL.enable is set again). The next descriptor
+       and the next sample beat start a fresh allocation: the sample stream has no framing, so the equalizer
+       must restart both streams at an allocation boundary together with the engine's core reset.
+   * - Ring reset alone (``ring_rst_n`` low)
+     - Clears the ring node's ring side only. ``ring_out_valid`` is low and ring words are ignored while it
+       lasts. Registers, the table and all traffic on the streams are unaffected. An access in progress loses
+       its completion; it may or may not have taken effect, so the master reads back what it needs. No access is
+       performed twice.
+   * - First ring cycle after the ring reset ends
+     - A request offered then is taken and completed normally. If the core side had not yet finished an
+       access that was cut by the reset, the new request waits in the node until the core side is free.
+   * - Write request header without its data word in the next ring cycle
+     - Consumed and answered BAD_ADDRESS, with no effect.
+   * - Ring master breaks the one-outstanding rule
+     - A request for the node while it holds an access is forwarded unchanged, neither performed nor answered, so
+       the master sees it come back. A word that arrives while a completion leaves is held for one cycle. No word
+       is dropped, no access is repeated, and the node does not hang.
+   * - Ring access in the first ring cycles after a core reset ends
+     - The ring side sees the core reset two or three ring cycles late, and answers RESET with no effect until
+       then. The master sends the access again.
+   * - A ring access crossing a core reset
+     - Completes with RESET, or with OK if the core side had already acted before the reset reached it. It is
+       never repeated after the reset.
