@@ -109,6 +109,9 @@ if {[llength $banks] != 12} {
 
 set channel_width 10.0
 set pin_grid 0.048
+# Backs of neighbouring pairs stand two sites apart. Snapped to the site grid alone they came
+# 0.02 um apart, and their M4 bars then broke the M4 spacing rule across the gap.
+set back_gap [expr {2 * $site_width}]
 set macro_master [[lindex [lindex $banks 0] 2] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
@@ -125,7 +128,7 @@ foreach bank $banks {
     set cursor [expr {$x + $macro_width + $channel_width}]
   } else {
     set orientation R0
-    set cursor [expr {$x + $macro_width}]
+    set cursor [expr {$x + $macro_width + $back_gap}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -1,0 +1,53 @@
+set core_period 904
+set ring_period 5000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Mission mode keeps scan off. Layout runs with SCAN_FREE=1 and leaves both ports free, so that
+# repair also sees the shift paths.
+if {![info exists ::env(SCAN_FREE)] || $::env(SCAN_FREE) != 1} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] boundary.sdc]
+
+source /opt/signoff/sdc.tcl
+set at_core [at_mean_arrival core_clk]
+set at_ring [at_mean_arrival ring_clk]
+
+# descriptor and sample streams from the equalizer
+set stream_in [get_ports {desc_valid desc_data[*] smp_valid smp_data[*]}]
+set stream_out [get_ports {desc_ready smp_ready}]
+set_input_delay {*}$at_core -max 400 $stream_in
+set_input_delay {*}$at_core -min 0 $stream_in
+set_output_delay {*}$at_core -max 450 $stream_out
+set_output_delay {*}$at_core -min 0 $stream_out
+
+# output stream to the demapper
+set_input_delay {*}$at_core -max 400 [get_ports out_ready]
+set_input_delay {*}$at_core -min 0 [get_ports out_ready]
+set demapper_out [get_ports {out_valid out_data[*] out_hdr out_last}]
+set_output_delay {*}$at_core -max 450 $demapper_out
+set_output_delay {*}$at_core -min 0 $demapper_out
+
+# control ring
+set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_id[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$at_ring -max 2000 $ring_in
+set_input_delay {*}$at_ring -min 0 $ring_in
+set_output_delay {*}$at_ring -max 2000 $ring_out
+set_output_delay {*}$at_ring -min 0 $ring_out
+
+# test ports, chain 15 on the ring clock
+set core_test_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$at_core -max 400 $core_test_in
+set_input_delay {*}$at_core -min 0 $core_test_in
+set_output_delay {*}$at_core -max 450 $core_test_out
+set_output_delay {*}$at_core -min 0 $core_test_out
+set_input_delay {*}$at_ring -max 400 [get_ports {scan_in[15]}]
+set_input_delay {*}$at_ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$at_ring -max 450 [get_ports {scan_out[15]}]
+set_output_delay {*}$at_ring -min 0 [get_ports {scan_out[15]}]
+
+source [file join [file dirname [info script]] crossings.sdc]
