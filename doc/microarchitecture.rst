@@ -58,9 +58,11 @@ offered descriptor is decoded in one cycle (``len_rom``, start plus length, numb
 presented to the scheduler, which decides from registered state whether it can be placed: an illegal one needs
 a free entry of the allocation table, a legal one a free entry and room in the open batch of the load set. A
 granted descriptor raises ``desc_ready`` for exactly one cycle; because the source holds it, the transfer takes
-place at the end of that cycle, and the scheduler commits the table entry and the region on the same edge. ``desc_ready`` is ``desc_ready_q & enable & ~rst``, so no descriptor is
-taken while CTRL.enable is 0; a granted descriptor that meets a cleared enable is simply offered again later.
-A descriptor therefore takes about five cycles from offer to transfer.
+place at the end of that cycle, and the scheduler commits the table entry and the region on the same edge.
+``desc_ready_q`` is set only while CTRL.enable is 1, and ``desc_ready`` is ``desc_ready_q & ~rst``, so the
+last descriptor that can be taken after enable is cleared is taken in the first cycle in which enable reads 0;
+a grant that meets a cleared enable is dropped, nothing is committed, and the
+descriptor is offered again later. A descriptor takes about five cycles from offer to transfer.
 
 The sample port counts credits, the beats of taken allocations not yet received. ``smp_ready`` is raised
 for the next cycle only when the credits still exceed the beats that may already be in flight, so the port
@@ -124,8 +126,9 @@ A user is a candidate when it belongs to the batch, has stages left, and has no 
 is registered: one cycle picks the user, one reads its entry into a request, and the request waits until the
 address generator can take it. The user's current set is then set to the destination of that stage (the other
 set of the pair), and the user stays in flight until the result of the stage returns with its peak. Stages of
-different users therefore fill the loop turnaround; a user alone waits for its own result, about 32 cycles
-after its last window.
+different users therefore fill the loop turnaround. A user alone waits for its own result: the first reads of
+its next stage come 36 cycles (nine windows) after the first reads of its last window, which costs the lone
+3,240-point transform about 190 cycles over its six stages.
 
 The result of a stage arrives three cycles after its last lane output (the latency of ``bfp``). The
 scheduler registers it, computes the next shift from the peak and the limit of the next stage (or of the
@@ -210,10 +213,10 @@ row (four banks) per read. The pipeline after a read is:
    * - 0
      - Row address at the macros of the user's final set
    * - 1
-     - Read data of the four banks registered
+     - Read data of the four banks put back in word order (the row's rotation) and registered
    * - 2
-     - Words put back in order (the row's rotation), and for each word the radix-4 sum across its slots for
-       quarter ``u``, with the rounding constant of the drain shift added
+     - For each word the radix-4 sum across its slots for quarter ``u``, with the rounding constant of the drain
+       shift added
    * - 3
      - Shift, then realignment: the four new samples join up to three left over from the previous read, and
        a beat is formed when four are present

@@ -16,26 +16,26 @@ module addr_gen (
   input  logic [2:0]            req_shift,
 
   // window bundle, valid in the cycle before the first read
-  output logic                  win_valid,
-  output logic [1:0]            win_src,
-  output logic [1:0]            win_dst,
-  output logic [1:0][3:0]       win_rd_ce,
-  output logic [1:0][3:0][7:0]  win_rd_row,
-  output logic [4:0]            win_word_valid,
-  output logic [4:0][1:0]       win_word_bank,
-  output logic [4:0]            win_word_group,
-  output logic [1:0][3:0]       win_wr_ce,
-  output logic [1:0][3:0][7:0]  win_wr_row,
-  output logic [1:0][3:0][2:0]  win_wr_word,
-  output logic [1:0]            win_radix,
-  output logic [2:0]            win_count,
-  output logic [2:0]            win_shift,
-  output logic [4:0]            win_user,
-  output logic                  win_last,
-  output logic                  win_final,
-  output logic [2:0]            win_next_code,
-  output logic [31:0]           win_phase,
-  output logic [31:0]           win_step,
+  output logic                  window_valid,
+  output logic [1:0]            window_src,
+  output logic [1:0]            window_dst,
+  output logic [1:0][3:0]       window_read_ce,
+  output logic [1:0][3:0][7:0]  window_read_row,
+  output logic [4:0]            window_word_valid,
+  output logic [4:0][1:0]       window_word_bank,
+  output logic [4:0]            window_word_group,
+  output logic [1:0][3:0]       window_write_ce,
+  output logic [1:0][3:0][7:0]  window_write_row,
+  output logic [1:0][3:0][2:0]  window_write_word,
+  output logic [1:0]            window_radix,
+  output logic [2:0]            window_count,
+  output logic [2:0]            window_shift,
+  output logic [4:0]            window_user,
+  output logic                  window_last,
+  output logic                  window_final,
+  output logic [2:0]            window_next_code,
+  output logic [31:0]           window_phase,
+  output logic [31:0]           window_step,
   output logic                  busy
 );
 
@@ -79,7 +79,7 @@ module addr_gen (
   setup_state_t setup_state;
   logic [2:0]   setup_index;
   logic [2:0]   setup_count;
-  logic [15:0]  setup_radix;
+  logic [11:0]  setup_radix;
   logic [9:0]   setup_a1;
   logic [9:0]   setup_a2;
   logic [9:0]   product_stride;
@@ -89,52 +89,59 @@ module addr_gen (
   logic [1:0]   setup_code;
 
   // active stage
-  logic         act_valid;
-  logic [4:0]   act_user;
-  logic [7:0]   act_base;
-  logic [1:0]   act_src;
-  logic [1:0]   act_dst;
-  logic [2:0]   act_shift;
-  logic [1:0]   act_radix;
-  logic         act_final;
-  logic [2:0]   act_next_code;
-  logic [9:0]   act_distance;
-  logic [9:0]   act_stride;
-  logic [3:0][9:0] act_read_offset;
-  logic [3:0][9:0] act_write_offset;
-  logic [9:0]   act_jump;
-  logic [31:0]  act_step;
-  logic [9:0]   act_a1;
-  logic [9:0]   act_a2;
-  logic [9:0]   act_read_base;
-  logic [9:0]   act_write_base;
-  logic [9:0]   act_q;
-  logic [31:0]  act_phase;
+  logic         active_valid;
+  logic [4:0]   active_user;
+  logic [7:0]   active_base;
+  logic [1:0]   active_src;
+  logic [1:0]   active_dst;
+  logic [2:0]   active_shift;
+  logic [1:0]   active_radix;
+  logic         active_final;
+  logic [2:0]   active_next_code;
+  logic [9:0]   active_distance;
+  logic [9:0]   active_stride;
+  logic [3:0][9:0] active_read_offset;
+  logic [3:0][9:0] active_write_offset;
+  logic [9:0]   active_jump;
+  logic [31:0]  active_step;
+  logic [9:0]   active_a1;
+  logic [9:0]   active_a2;
+  logic [9:0]   active_read_base;
+  logic [9:0]   active_write_base;
+  logic [9:0]   active_q;
+  logic [31:0]  active_phase;
 
-  logic         act_dual;
-  logic         act_last;
-  logic         act_half;
-  logic [9:0]   act_advance;
+  logic         active_dual;
+  logic         active_last;
+  logic         active_half;
+  logic [9:0]   active_advance;
 
   assign req_ready = !next_full;
-  assign busy = next_full || act_valid || setup_state != SETUP_IDLE;
+  assign busy = next_full || active_valid || setup_state != SETUP_IDLE;
 
-  assign setup_code = setup_radix[2*setup_index +: 2];
+  always_comb begin
+    setup_code = setup_radix[1:0];
+    for (int i = 1; i < 6; i++) begin
+      if (setup_index == 3'(i)) begin
+        setup_code = setup_radix[2*i +: 2];
+      end
+    end
+  end
   assign setup_factor = 3'(setup_code) + 3'd2;
 
   // the next stage becomes active at the end of window cycle 3, when the last bundle has been taken
-  logic act_load;
+  logic active_load;
   logic next_clk;
   logic setup_clk;
   logic product_clk;
-  logic act_clk;
+  logic active_clk;
   logic count_clk;
   logic setup_start;
   logic count_step;
 
   assign setup_start = setup_state == SETUP_IDLE && next_full;
-  assign act_load = setup_state == SETUP_WAIT && !act_valid && phase == 2'd3;
-  assign count_step = act_valid && phase == 2'd0;
+  assign active_load = setup_state == SETUP_WAIT && !active_valid && phase == 2'd3;
+  assign count_step = active_valid && phase == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,7 +169,7 @@ module addr_gen (
           end
         end
         default: begin
-          if (act_load) begin
+          if (active_load) begin
             setup_state <= SETUP_IDLE;
             next_full <= 1'b0;
           end
@@ -188,12 +195,12 @@ module addr_gen (
 
   always_ff @(posedge setup_clk) begin
     setup_count <= rom_stage_count;
-    setup_radix <= {4'd0, rom_stage_radix};
+    setup_radix <= rom_stage_radix;
     setup_a1 <= rom_a1;
     setup_a2 <= rom_a2;
   end
 
-  // stride = product of the earlier radices, distance = product of the others, step = stride * R_N
+  // stride, distance and twiddle step as products of radices
   clk_gate u_product_clock_gate (.clk(clk), .enable(setup_start || setup_state == SETUP_PRODUCT), .test_enable(test_enable), .gclk(product_clk));
 
   always_ff @(posedge product_clk) begin
@@ -217,132 +224,151 @@ module addr_gen (
   logic [1:0] load_radix;
   logic       load_dual;
 
-  assign load_radix = setup_radix[2*next_stage +: 2];
+  logic [2:0] next_code;
+
+  always_comb begin
+    load_radix = setup_radix[1:0];
+    for (int i = 1; i < 6; i++) begin
+      if (next_stage == 3'(i)) begin
+        load_radix = setup_radix[2*i +: 2];
+      end
+    end
+  end
   assign load_dual = load_radix == 2'd0;
 
-  clk_gate u_active_clock_gate (.clk(clk), .enable(act_load), .test_enable(test_enable), .gclk(act_clk));
+  // radix code of the following stage, or the drain's after the last
+  always_comb begin
+    next_code = 3'd4;
+    for (int i = 0; i < 5; i++) begin
+      if (next_stage == 3'(i) && setup_count > 3'(i + 1)) begin
+        next_code = {1'b0, setup_radix[2*i+2 +: 2]};
+      end
+    end
+  end
 
-  always_ff @(posedge act_clk) begin
-    act_user <= next_user;
-    act_base <= next_base;
-    act_src <= next_src;
-    act_dst <= next_dst;
-    act_shift <= next_shift;
-    act_radix <= load_radix;
-    act_final <= next_stage == setup_count - 3'd1;
-    act_next_code <= (next_stage == setup_count - 3'd1) ? 3'd4 : {1'b0, setup_radix[2*(next_stage+3'd1) +: 2]};
-    act_distance <= product_distance;
-    act_stride <= product_stride;
-    act_step <= product_step;
-    act_a1 <= setup_a1;
-    act_a2 <= setup_a2;
+  clk_gate u_active_clock_gate (.clk(clk), .enable(active_load), .test_enable(test_enable), .gclk(active_clk));
+
+  always_ff @(posedge active_clk) begin
+    active_user <= next_user;
+    active_base <= next_base;
+    active_src <= next_src;
+    active_dst <= next_dst;
+    active_shift <= next_shift;
+    active_radix <= load_radix;
+    active_final <= next_stage == setup_count - 3'd1;
+    active_next_code <= next_code;
+    active_distance <= product_distance;
+    active_stride <= product_stride;
+    active_step <= product_step;
+    active_a1 <= setup_a1;
+    active_a2 <= setup_a2;
     if (load_dual) begin
-      act_read_offset[0] <= product_distance;
-      act_read_offset[1] <= 10'd1;
-      act_read_offset[2] <= product_distance + 10'd1;
-      act_read_offset[3] <= '0;
-      act_write_offset[0] <= product_distance;
-      act_write_offset[1] <= 10'd1;
-      act_write_offset[2] <= product_distance + 10'd1;
-      act_write_offset[3] <= '0;
-      act_jump <= '0;
+      active_read_offset[0] <= product_distance;
+      active_read_offset[1] <= 10'd1;
+      active_read_offset[2] <= product_distance + 10'd1;
+      active_read_offset[3] <= '0;
+      active_write_offset[0] <= product_distance;
+      active_write_offset[1] <= 10'd1;
+      active_write_offset[2] <= product_distance + 10'd1;
+      active_write_offset[3] <= '0;
+      active_jump <= '0;
     end
     else begin
-      act_read_offset[0] <= product_distance;
-      act_read_offset[1] <= {product_distance[8:0], 1'b0};
-      act_read_offset[2] <= product_distance + {product_distance[8:0], 1'b0};
-      act_read_offset[3] <= {product_distance[7:0], 2'b00};
-      act_write_offset[0] <= product_stride;
-      act_write_offset[1] <= {product_stride[8:0], 1'b0};
-      act_write_offset[2] <= product_stride + {product_stride[8:0], 1'b0};
-      act_write_offset[3] <= {product_stride[7:0], 2'b00};
-      act_jump <= 10'd1 + multiply_small10(product_stride, 3'(load_radix) + 3'd1);
+      active_read_offset[0] <= product_distance;
+      active_read_offset[1] <= {product_distance[8:0], 1'b0};
+      active_read_offset[2] <= product_distance + {product_distance[8:0], 1'b0};
+      active_read_offset[3] <= {product_distance[7:0], 2'b00};
+      active_write_offset[0] <= product_stride;
+      active_write_offset[1] <= {product_stride[8:0], 1'b0};
+      active_write_offset[2] <= product_stride + {product_stride[8:0], 1'b0};
+      active_write_offset[3] <= {product_stride[7:0], 2'b00};
+      active_jump <= 10'd1 + multiply_small10(product_stride, 3'(load_radix) + 3'd1);
     end
   end
 
   // window counters
-  assign act_dual = act_radix == 2'd0;
-  assign act_advance = act_dual ? 10'd2 : 10'd1;
-  assign act_last = act_dual ? (act_read_base + 10'd2 >= act_distance) : (act_read_base + 10'd1 == act_distance);
-  assign act_half = act_dual && (act_read_base + 10'd1 == act_distance);
+  assign active_dual = active_radix == 2'd0;
+  assign active_advance = active_dual ? 10'd2 : 10'd1;
+  assign active_last = active_dual ? (active_read_base + 10'd2 >= active_distance) : (active_read_base + 10'd1 == active_distance);
+  assign active_half = active_dual && (active_read_base + 10'd1 == active_distance);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      act_valid <= 1'b0;
+      active_valid <= 1'b0;
     end
-    else if (act_load) begin
-      act_valid <= 1'b1;
+    else if (active_load) begin
+      active_valid <= 1'b1;
     end
-    else if (count_step && act_last) begin
-      act_valid <= 1'b0;
+    else if (count_step && active_last) begin
+      active_valid <= 1'b0;
     end
   end
 
-  clk_gate u_count_clock_gate (.clk(clk), .enable(act_load || count_step), .test_enable(test_enable), .gclk(count_clk));
+  clk_gate u_count_clock_gate (.clk(clk), .enable(active_load || count_step), .test_enable(test_enable), .gclk(count_clk));
 
   always_ff @(posedge count_clk) begin
-    if (act_load) begin
-      act_read_base <= '0;
-      act_write_base <= '0;
-      act_q <= '0;
-      act_phase <= '0;
+    if (active_load) begin
+      active_read_base <= '0;
+      active_write_base <= '0;
+      active_q <= '0;
+      active_phase <= '0;
     end
     else begin
-      act_read_base <= act_read_base + act_advance;
-      if (!act_dual && act_q + 10'd1 == act_stride) begin
-        act_q <= '0;
-        act_write_base <= act_write_base + act_jump;
-        act_phase <= act_phase + {act_step[29:0], 2'b00};
+      active_read_base <= active_read_base + active_advance;
+      if (!active_dual && active_q + 10'd1 == active_stride) begin
+        active_q <= '0;
+        active_write_base <= active_write_base + active_jump;
+        active_phase <= active_phase + {active_step[29:0], 2'b00};
       end
       else begin
-        act_q <= act_q + act_advance;
-        act_write_base <= act_write_base + act_advance;
+        active_q <= active_q + active_advance;
+        active_write_base <= active_write_base + active_advance;
       end
     end
   end
 
   // window pipeline, word indices
-  logic            w1_valid;
-  logic [4:0]      w1_word_valid;
-  logic [4:0][9:0] w1_read_word;
-  logic [4:0][9:0] w1_write_word;
-  logic [2:0]      w1_count;
-  logic            w1_last;
-  logic [31:0]     w1_phase;
-  logic            w1_clk;
+  logic            index_valid;
+  logic [4:0]      index_word_valid;
+  logic [4:0][9:0] index_read_word;
+  logic [4:0][9:0] index_write_word;
+  logic [2:0]      index_count;
+  logic            index_last;
+  logic [31:0]     index_phase;
+  logic            index_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      w1_valid <= 1'b0;
+      index_valid <= 1'b0;
     end
     else if (phase == 2'd0) begin
-      w1_valid <= act_valid;
+      index_valid <= active_valid;
     end
   end
 
-  clk_gate u_word_clock_gate (.clk(clk), .enable(count_step), .test_enable(test_enable), .gclk(w1_clk));
+  clk_gate u_word_clock_gate (.clk(clk), .enable(count_step), .test_enable(test_enable), .gclk(index_clk));
 
-  always_ff @(posedge w1_clk) begin
-    w1_read_word[0] <= act_read_base;
-    w1_write_word[0] <= act_write_base;
+  always_ff @(posedge index_clk) begin
+    index_read_word[0] <= active_read_base;
+    index_write_word[0] <= active_write_base;
     for (int k = 1; k < 5; k++) begin
-      w1_read_word[k] <= act_read_base + act_read_offset[k-1];
-      w1_write_word[k] <= act_write_base + act_write_offset[k-1];
+      index_read_word[k] <= active_read_base + active_read_offset[k-1];
+      index_write_word[k] <= active_write_base + active_write_offset[k-1];
     end
-    case (act_radix)
-      2'd0: w1_word_valid <= act_half ? 5'b00011 : 5'b01111;
-      2'd1: w1_word_valid <= 5'b00111;
-      2'd2: w1_word_valid <= 5'b01111;
-      default: w1_word_valid <= 5'b11111;
+    case (active_radix)
+      2'd0: index_word_valid <= active_half ? 5'b00011 : 5'b01111;
+      2'd1: index_word_valid <= 5'b00111;
+      2'd2: index_word_valid <= 5'b01111;
+      default: index_word_valid <= 5'b11111;
     endcase
-    case (act_radix)
-      2'd0: w1_count <= act_half ? 3'd2 : 3'd4;
-      2'd1: w1_count <= 3'd3;
-      2'd2: w1_count <= 3'd4;
-      default: w1_count <= 3'd5;
+    case (active_radix)
+      2'd0: index_count <= active_half ? 3'd2 : 3'd4;
+      2'd1: index_count <= 3'd3;
+      2'd2: index_count <= 3'd4;
+      default: index_count <= 3'd5;
     endcase
-    w1_last <= act_last;
-    w1_phase <= act_phase;
+    index_last <= active_last;
+    index_phase <= active_phase;
   end
 
   // placement and groups
@@ -353,16 +379,16 @@ module addr_gen (
 
   for (genvar k = 0; k < 5; k++) begin : g_place
     bank_placement u_read_place (
-      .word     (w1_read_word[k]),
-      .place_a1 (act_a1),
-      .place_a2 (act_a2),
+      .word     (index_read_word[k]),
+      .place_a1 (active_a1),
+      .place_a2 (active_a2),
       .bank     (read_bank[k])
     );
 
     bank_placement u_write_place (
-      .word     (w1_write_word[k]),
-      .place_a1 (act_a1),
-      .place_a2 (act_a2),
+      .word     (index_write_word[k]),
+      .place_a1 (active_a1),
+      .place_a2 (active_a2),
       .bank     (write_bank[k])
     );
   end
@@ -373,37 +399,37 @@ module addr_gen (
       read_group[k] = 1'b0;
       write_group[k] = 1'b0;
       for (int j = 0; j < k; j++) begin
-        if (w1_word_valid[j] && read_bank[j] == read_bank[k]) begin
+        if (index_word_valid[j] && read_bank[j] == read_bank[k]) begin
           read_group[k] = 1'b1;
         end
-        if (w1_word_valid[j] && write_bank[j] == write_bank[k]) begin
+        if (index_word_valid[j] && write_bank[j] == write_bank[k]) begin
           write_group[k] = 1'b1;
         end
       end
     end
   end
 
-  logic [4:0]      w2_word_valid;
-  logic [4:0][1:0] w2_read_bank;
-  logic [4:0][1:0] w2_write_bank;
-  logic [4:0]      w2_read_group;
-  logic [4:0]      w2_write_group;
-  logic [4:0][7:0] w2_read_row;
-  logic [4:0][7:0] w2_write_row;
+  logic [4:0]      placed_word_valid;
+  logic [4:0][1:0] placed_read_bank;
+  logic [4:0][1:0] placed_write_bank;
+  logic [4:0]      placed_read_group;
+  logic [4:0]      placed_write_group;
+  logic [4:0][7:0] placed_read_row;
+  logic [4:0][7:0] placed_write_row;
 
-  logic w2_clk;
+  logic placed_clk;
 
-  clk_gate u_bank_clock_gate (.clk(clk), .enable(phase == 2'd1 && w1_valid), .test_enable(test_enable), .gclk(w2_clk));
+  clk_gate u_bank_clock_gate (.clk(clk), .enable(phase == 2'd1 && index_valid), .test_enable(test_enable), .gclk(placed_clk));
 
-  always_ff @(posedge w2_clk) begin
-    w2_word_valid <= w1_word_valid;
-    w2_read_bank <= read_bank;
-    w2_write_bank <= write_bank;
-    w2_read_group <= read_group;
-    w2_write_group <= write_group;
+  always_ff @(posedge placed_clk) begin
+    placed_word_valid <= index_word_valid;
+    placed_read_bank <= read_bank;
+    placed_write_bank <= write_bank;
+    placed_read_group <= read_group;
+    placed_write_group <= write_group;
     for (int k = 0; k < 5; k++) begin
-      w2_read_row[k] <= act_base + w1_read_word[k][9:2];
-      w2_write_row[k] <= act_base + w1_write_word[k][9:2];
+      placed_read_row[k] <= active_base + index_read_word[k][9:2];
+      placed_write_row[k] <= active_base + index_write_word[k][9:2];
     end
   end
 
@@ -411,51 +437,51 @@ module addr_gen (
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       for (int b = 0; b < 4; b++) begin
-        win_rd_ce[g][b] = 1'b0;
-        win_rd_row[g][b] = '0;
-        win_wr_ce[g][b] = 1'b0;
-        win_wr_row[g][b] = '0;
-        win_wr_word[g][b] = '0;
+        window_read_ce[g][b] = 1'b0;
+        window_read_row[g][b] = '0;
+        window_write_ce[g][b] = 1'b0;
+        window_write_row[g][b] = '0;
+        window_write_word[g][b] = '0;
         for (int k = 0; k < 5; k++) begin
-          if (w2_word_valid[k] && w2_read_bank[k] == 2'(b) && w2_read_group[k] == 1'(g)) begin
-            win_rd_ce[g][b] = 1'b1;
-            win_rd_row[g][b] = w2_read_row[k];
+          if (placed_word_valid[k] && placed_read_bank[k] == 2'(b) && placed_read_group[k] == 1'(g)) begin
+            window_read_ce[g][b] = 1'b1;
+            window_read_row[g][b] = placed_read_row[k];
           end
-          if (w2_word_valid[k] && w2_write_bank[k] == 2'(b) && w2_write_group[k] == 1'(g)) begin
-            win_wr_ce[g][b] = 1'b1;
-            win_wr_row[g][b] = w2_write_row[k];
-            win_wr_word[g][b] = 3'(k);
+          if (placed_word_valid[k] && placed_write_bank[k] == 2'(b) && placed_write_group[k] == 1'(g)) begin
+            window_write_ce[g][b] = 1'b1;
+            window_write_row[g][b] = placed_write_row[k];
+            window_write_word[g][b] = 3'(k);
           end
         end
       end
     end
   end
 
-  assign win_valid = w1_valid && phase == 2'd3;
-  assign win_word_valid = w2_word_valid;
-  assign win_word_bank = w2_read_bank;
-  assign win_word_group = w2_read_group;
-  assign win_src = act_src;
-  assign win_dst = act_dst;
-  assign win_radix = act_radix;
-  assign win_count = w1_count;
-  assign win_shift = act_shift;
-  assign win_user = act_user;
-  assign win_last = w1_last;
-  assign win_final = act_final;
-  assign win_next_code = act_next_code;
-  assign win_phase = w1_phase;
-  assign win_step = act_step;
+  assign window_valid = index_valid && phase == 2'd3;
+  assign window_word_valid = placed_word_valid;
+  assign window_word_bank = placed_read_bank;
+  assign window_word_group = placed_read_group;
+  assign window_src = active_src;
+  assign window_dst = active_dst;
+  assign window_radix = active_radix;
+  assign window_count = index_count;
+  assign window_shift = active_shift;
+  assign window_user = active_user;
+  assign window_last = index_last;
+  assign window_final = active_final;
+  assign window_next_code = active_next_code;
+  assign window_phase = index_phase;
+  assign window_step = active_step;
 
   // at most two words of a window in one bank
   always_ff @(posedge clk) begin
-    if (!rst && w1_valid && phase == 2'd1) begin
+    if (!rst && index_valid && phase == 2'd1) begin
       for (int k = 0; k < 5; k++) begin
         for (int j = 0; j < k; j++) begin
           for (int i = 0; i < j; i++) begin
-            assert (!(w1_word_valid[k] && w1_word_valid[j] && w1_word_valid[i] && read_bank[i] == read_bank[k] && read_bank[j] == read_bank[k]))
+            assert (!(index_word_valid[k] && index_word_valid[j] && index_word_valid[i] && read_bank[i] == read_bank[k] && read_bank[j] == read_bank[k]))
               else $error("addr_gen: three reads in bank %0d", read_bank[k]);
-            assert (!(w1_word_valid[k] && w1_word_valid[j] && w1_word_valid[i] && write_bank[i] == write_bank[k] && write_bank[j] == write_bank[k]))
+            assert (!(index_word_valid[k] && index_word_valid[j] && index_word_valid[i] && write_bank[i] == write_bank[k] && write_bank[j] == write_bank[k]))
               else $error("addr_gen: three writes in bank %0d", write_bank[k]);
           end
         end
@@ -472,9 +498,9 @@ module addr_gen (
     endcase
   endfunction
 
+  // a radix-2 stage is always the last, so the step is never doubled
   function automatic logic [31:0] multiply_small32(input logic [31:0] value, input logic [2:0] factor);
     case (factor)
-      3'd2: multiply_small32 = {value[30:0], 1'b0};
       3'd3: multiply_small32 = value + {value[30:0], 1'b0};
       3'd4: multiply_small32 = {value[29:0], 2'b00};
       default: multiply_small32 = value + {value[29:0], 2'b00};

@@ -46,14 +46,14 @@ module arganil_idft (
   assign scan_out = '0;
 
   // window phase
-  logic [1:0] window_phase;
+  logic [1:0] window_cycle;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      window_phase <= '0;
+      window_cycle <= '0;
     end
     else begin
-      window_phase <= window_phase + 2'd1;
+      window_cycle <= window_cycle + 2'd1;
     end
   end
 
@@ -216,33 +216,33 @@ module arganil_idft (
   );
 
   // address generator
-  logic                  win_valid;
-  logic [1:0]            win_src;
-  logic [1:0]            win_dst;
-  logic [1:0][3:0]       win_rd_ce;
-  logic [1:0][3:0][7:0]  win_rd_row;
-  logic [4:0]            win_word_valid;
-  logic [4:0][1:0]       win_word_bank;
-  logic [4:0]            win_word_group;
-  logic [1:0][3:0]       win_wr_ce;
-  logic [1:0][3:0][7:0]  win_wr_row;
-  logic [1:0][3:0][2:0]  win_wr_word;
-  logic [1:0]            win_radix;
-  logic [2:0]            win_count;
-  logic [2:0]            win_shift;
-  logic [4:0]            win_user;
-  logic                  win_last;
-  logic                  win_final;
-  logic [2:0]            win_next_code;
-  logic [31:0]           win_phase;
-  logic [31:0]           win_step;
+  logic                  window_valid;
+  logic [1:0]            window_src;
+  logic [1:0]            window_dst;
+  logic [1:0][3:0]       window_read_ce;
+  logic [1:0][3:0][7:0]  window_read_row;
+  logic [4:0]            window_word_valid;
+  logic [4:0][1:0]       window_word_bank;
+  logic [4:0]            window_word_group;
+  logic [1:0][3:0]       window_write_ce;
+  logic [1:0][3:0][7:0]  window_write_row;
+  logic [1:0][3:0][2:0]  window_write_word;
+  logic [1:0]            window_radix;
+  logic [2:0]            window_count;
+  logic [2:0]            window_shift;
+  logic [4:0]            window_user;
+  logic                  window_last;
+  logic                  window_final;
+  logic [2:0]            window_next_code;
+  logic [31:0]           window_phase;
+  logic [31:0]           window_step;
   logic                  addr_busy;
 
   addr_gen u_addr_gen (
     .clk            (core_clk),
     .rst            (core_rst),
     .test_enable    (test_enable),
-    .phase          (window_phase),
+    .phase          (window_cycle),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_user       (req_user),
@@ -252,26 +252,26 @@ module arganil_idft (
     .req_src        (req_src),
     .req_dst        (req_dst),
     .req_shift      (req_shift),
-    .win_valid      (win_valid),
-    .win_src        (win_src),
-    .win_dst        (win_dst),
-    .win_rd_ce      (win_rd_ce),
-    .win_rd_row     (win_rd_row),
-    .win_word_valid (win_word_valid),
-    .win_word_bank  (win_word_bank),
-    .win_word_group (win_word_group),
-    .win_wr_ce      (win_wr_ce),
-    .win_wr_row     (win_wr_row),
-    .win_wr_word    (win_wr_word),
-    .win_radix      (win_radix),
-    .win_count      (win_count),
-    .win_shift      (win_shift),
-    .win_user       (win_user),
-    .win_last       (win_last),
-    .win_final      (win_final),
-    .win_next_code  (win_next_code),
-    .win_phase      (win_phase),
-    .win_step       (win_step),
+    .window_valid      (window_valid),
+    .window_src        (window_src),
+    .window_dst        (window_dst),
+    .window_read_ce      (window_read_ce),
+    .window_read_row     (window_read_row),
+    .window_word_valid (window_word_valid),
+    .window_word_bank  (window_word_bank),
+    .window_word_group (window_word_group),
+    .window_write_ce      (window_write_ce),
+    .window_write_row     (window_write_row),
+    .window_write_word    (window_write_word),
+    .window_radix      (window_radix),
+    .window_count      (window_count),
+    .window_shift      (window_shift),
+    .window_user       (window_user),
+    .window_last       (window_last),
+    .window_final      (window_final),
+    .window_next_code  (window_next_code),
+    .window_phase      (window_phase),
+    .window_step       (window_step),
     .busy           (addr_busy)
   );
 
@@ -280,48 +280,48 @@ module arganil_idft (
   logic             loop_enable;
   logic             loop_busy;
   logic             tw_busy;
-  logic [1:0]       comp_set;
-  logic [3:0]       comp_ce;
-  logic [3:0]       comp_we;
-  logic [3:0][7:0]  comp_addr;
-  logic [3:0][127:0] comp_wdata;
-  logic [3:0][127:0] comp_rdata;
+  logic [1:0]       compute_set;
+  logic [3:0]       compute_ce;
+  logic [3:0]       compute_we;
+  logic [3:0][7:0]  compute_addr;
+  logic [3:0][127:0] compute_wdata;
+  logic [3:0][127:0] compute_rdata;
 
-  assign loop_enable = core_rst | win_valid | loop_busy | tbl_we | tw_busy | peak_valid;
+  assign loop_enable = core_rst | window_valid | loop_busy | tbl_we | tw_busy | peak_valid;
 
   clk_gate u_loop_clock_gate (.clk(core_clk), .enable(loop_enable), .test_enable(test_enable), .gclk(loop_clk));
 
-  compute_loop u_compute_loop (
+  compute_loop #(.TWIDDLE_LANES(TWIDDLE_LANES)) u_compute_loop (
     .clk            (loop_clk),
     .rst            (core_rst),
     .test_enable    (test_enable),
-    .phase          (window_phase),
-    .win_valid      (win_valid),
-    .win_src        (win_src),
-    .win_dst        (win_dst),
-    .win_rd_ce      (win_rd_ce),
-    .win_rd_row     (win_rd_row),
-    .win_word_valid (win_word_valid),
-    .win_word_bank  (win_word_bank),
-    .win_word_group (win_word_group),
-    .win_wr_ce      (win_wr_ce),
-    .win_wr_row     (win_wr_row),
-    .win_wr_word    (win_wr_word),
-    .win_radix      (win_radix),
-    .win_count      (win_count),
-    .win_shift      (win_shift),
-    .win_user       (win_user),
-    .win_last       (win_last),
-    .win_final      (win_final),
-    .win_next_code  (win_next_code),
-    .win_phase      (win_phase),
-    .win_step       (win_step),
-    .comp_set       (comp_set),
-    .comp_ce        (comp_ce),
-    .comp_we        (comp_we),
-    .comp_addr      (comp_addr),
-    .comp_wdata     (comp_wdata),
-    .comp_rdata     (comp_rdata),
+    .phase          (window_cycle),
+    .window_valid      (window_valid),
+    .window_src        (window_src),
+    .window_dst        (window_dst),
+    .window_read_ce      (window_read_ce),
+    .window_read_row     (window_read_row),
+    .window_word_valid (window_word_valid),
+    .window_word_bank  (window_word_bank),
+    .window_word_group (window_word_group),
+    .window_write_ce      (window_write_ce),
+    .window_write_row     (window_write_row),
+    .window_write_word    (window_write_word),
+    .window_radix      (window_radix),
+    .window_count      (window_count),
+    .window_shift      (window_shift),
+    .window_user       (window_user),
+    .window_last       (window_last),
+    .window_final      (window_final),
+    .window_next_code  (window_next_code),
+    .window_phase      (window_phase),
+    .window_step       (window_step),
+    .compute_set       (compute_set),
+    .compute_ce        (compute_ce),
+    .compute_we        (compute_we),
+    .compute_addr      (compute_addr),
+    .compute_wdata     (compute_wdata),
+    .compute_rdata     (compute_rdata),
     .tbl_we         (tbl_we),
     .tbl_addr       (tbl_addr),
     .tbl_data       (tbl_data),
@@ -343,12 +343,12 @@ module arganil_idft (
   buf_banks u_buf_banks (
     .clk         (core_clk),
     .rst         (core_rst),
-    .comp_set    (comp_set),
-    .comp_ce     (comp_ce),
-    .comp_we     (comp_we),
-    .comp_addr   (comp_addr),
-    .comp_wdata  (comp_wdata),
-    .comp_rdata  (comp_rdata),
+    .compute_set    (compute_set),
+    .compute_ce     (compute_ce),
+    .compute_we     (compute_we),
+    .compute_addr   (compute_addr),
+    .compute_wdata  (compute_wdata),
+    .compute_rdata  (compute_rdata),
     .load_ce     (load_ce),
     .load_set    (load_set),
     .load_bank   (load_bank),

@@ -6,7 +6,7 @@ module bfp_shift (
 
   // least s with round(peak / 2^s) below the next stage's limit
   logic [15:0] limit;
-  logic [3:0]  fits;
+  logic [2:0]  fits;
 
   always_comb begin
     case (next_code)
@@ -16,11 +16,12 @@ module bfp_shift (
       3'd3: limit = 16'd4631;
       default: limit = 16'd8192;
     endcase
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 3; s++) begin
       logic [19:0] rounded;
       rounded = {4'd0, peak} + ((s == 0) ? 20'd0 : (20'd1 << (s - 1)));
       fits[s] = rounded < ({4'd0, limit} << s);
     end
+    // the peak is at most 32768, so a shift of 3 always fits the smallest limit
     if (fits[0]) begin
       shift = 3'd0;
     end
@@ -30,11 +31,8 @@ module bfp_shift (
     else if (fits[2]) begin
       shift = 3'd2;
     end
-    else if (fits[3]) begin
-      shift = 3'd3;
-    end
     else begin
-      shift = 3'd4;
+      shift = 3'd3;
     end
   end
 

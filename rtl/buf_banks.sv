@@ -3,12 +3,12 @@ module buf_banks (
   input  logic                  rst,
 
   // compute port, one set per cycle
-  input  logic [1:0]            comp_set,
-  input  logic [3:0]            comp_ce,
-  input  logic [3:0]            comp_we,
-  input  logic [3:0][7:0]       comp_addr,
-  input  logic [3:0][127:0]     comp_wdata,
-  output logic [3:0][127:0]     comp_rdata,
+  input  logic [1:0]            compute_set,
+  input  logic [3:0]            compute_ce,
+  input  logic [3:0]            compute_we,
+  input  logic [3:0][7:0]       compute_addr,
+  input  logic [3:0][127:0]     compute_wdata,
+  output logic [3:0][127:0]     compute_rdata,
 
   // load port, one word per cycle
   input  logic                  load_ce,
@@ -25,10 +25,10 @@ module buf_banks (
 );
 
   logic [2:0][3:0][127:0] rdata;
-  logic [2:0][3:0]        sel_comp;
-  logic [2:0][3:0]        sel_load;
-  logic [2:0][3:0]        sel_drain;
-  logic [1:0]             comp_read_set;
+  logic [2:0][3:0]        select_comp;
+  logic [2:0][3:0]        select_load;
+  logic [2:0][3:0]        select_drain;
+  logic [1:0]             compute_read_set;
   logic [1:0]             drain_read_set;
 
   for (genvar s = 0; s < 3; s++) begin : g_set
@@ -38,15 +38,15 @@ module buf_banks (
       logic [7:0]   addr;
       logic [127:0] wdata;
 
-      assign sel_comp[s][b] = comp_ce[b] && comp_set == 2'(s);
-      assign sel_load[s][b] = load_ce && load_set == 2'(s) && load_bank == 2'(b);
-      assign sel_drain[s][b] = drain_ce && drain_set == 2'(s);
+      assign select_comp[s][b] = compute_ce[b] && compute_set == 2'(s);
+      assign select_load[s][b] = load_ce && load_set == 2'(s) && load_bank == 2'(b);
+      assign select_drain[s][b] = drain_ce && drain_set == 2'(s);
 
       // owner select
-      assign ce = sel_comp[s][b] | sel_load[s][b] | sel_drain[s][b];
-      assign we = (sel_comp[s][b] & comp_we[b]) | sel_load[s][b];
-      assign addr = sel_comp[s][b] ? comp_addr[b] : (sel_load[s][b] ? load_addr : drain_addr);
-      assign wdata = sel_comp[s][b] ? comp_wdata[b] : load_wdata;
+      assign ce = select_comp[s][b] | select_load[s][b] | select_drain[s][b];
+      assign we = (select_comp[s][b] & compute_we[b]) | select_load[s][b];
+      assign addr = select_comp[s][b] ? compute_addr[b] : (select_load[s][b] ? load_addr : drain_addr);
+      assign wdata = select_comp[s][b] ? compute_wdata[b] : load_wdata;
 
       sram_256x128 u_sram (
         .clk   (clk),
@@ -61,19 +61,19 @@ module buf_banks (
 
   // read data of the set read in the previous cycle
   always_ff @(posedge clk) begin
-    comp_read_set <= comp_set;
+    compute_read_set <= compute_set;
     drain_read_set <= drain_set;
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      comp_rdata[b] = rdata[0][b];
+      compute_rdata[b] = rdata[0][b];
       drain_rdata[b] = rdata[0][b];
-      if (comp_read_set == 2'd1) begin
-        comp_rdata[b] = rdata[1][b];
+      if (compute_read_set == 2'd1) begin
+        compute_rdata[b] = rdata[1][b];
       end
-      if (comp_read_set == 2'd2) begin
-        comp_rdata[b] = rdata[2][b];
+      if (compute_read_set == 2'd2) begin
+        compute_rdata[b] = rdata[2][b];
       end
       if (drain_read_set == 2'd1) begin
         drain_rdata[b] = rdata[1][b];
@@ -89,7 +89,7 @@ module buf_banks (
     if (!rst) begin
       for (int s = 0; s < 3; s++) begin
         for (int b = 0; b < 4; b++) begin
-          assert (32'(sel_comp[s][b]) + 32'(sel_load[s][b]) + 32'(sel_drain[s][b]) <= 1)
+          assert (32'(select_comp[s][b]) + 32'(select_load[s][b]) + 32'(select_drain[s][b]) <= 1)
             else $error("buf_banks: two ports on set %0d bank %0d", s, b);
         end
       end

@@ -1,4 +1,5 @@
 module compute_loop #(
+  parameter int TWIDDLE_LANES = 4,
   parameter int BFP_LATENCY = 3
 ) (
   input  logic                  clk,
@@ -7,34 +8,34 @@ module compute_loop #(
   input  logic [1:0]            phase,
 
   // window bundle from the address generator
-  input  logic                  win_valid,
-  input  logic [1:0]            win_src,
-  input  logic [1:0]            win_dst,
-  input  logic [1:0][3:0]       win_rd_ce,
-  input  logic [1:0][3:0][7:0]  win_rd_row,
-  input  logic [4:0]            win_word_valid,
-  input  logic [4:0][1:0]       win_word_bank,
-  input  logic [4:0]            win_word_group,
-  input  logic [1:0][3:0]       win_wr_ce,
-  input  logic [1:0][3:0][7:0]  win_wr_row,
-  input  logic [1:0][3:0][2:0]  win_wr_word,
-  input  logic [1:0]            win_radix,
-  input  logic [2:0]            win_count,
-  input  logic [2:0]            win_shift,
-  input  logic [4:0]            win_user,
-  input  logic                  win_last,
-  input  logic                  win_final,
-  input  logic [2:0]            win_next_code,
-  input  logic [31:0]           win_phase,
-  input  logic [31:0]           win_step,
+  input  logic                  window_valid,
+  input  logic [1:0]            window_src,
+  input  logic [1:0]            window_dst,
+  input  logic [1:0][3:0]       window_read_ce,
+  input  logic [1:0][3:0][7:0]  window_read_row,
+  input  logic [4:0]            window_word_valid,
+  input  logic [4:0][1:0]       window_word_bank,
+  input  logic [4:0]            window_word_group,
+  input  logic [1:0][3:0]       window_write_ce,
+  input  logic [1:0][3:0][7:0]  window_write_row,
+  input  logic [1:0][3:0][2:0]  window_write_word,
+  input  logic [1:0]            window_radix,
+  input  logic [2:0]            window_count,
+  input  logic [2:0]            window_shift,
+  input  logic [4:0]            window_user,
+  input  logic                  window_last,
+  input  logic                  window_final,
+  input  logic [2:0]            window_next_code,
+  input  logic [31:0]           window_phase,
+  input  logic [31:0]           window_step,
 
   // compute port of the buffers
-  output logic [1:0]            comp_set,
-  output logic [3:0]            comp_ce,
-  output logic [3:0]            comp_we,
-  output logic [3:0][7:0]       comp_addr,
-  output logic [3:0][127:0]     comp_wdata,
-  input  logic [3:0][127:0]     comp_rdata,
+  output logic [1:0]            compute_set,
+  output logic [3:0]            compute_ce,
+  output logic [3:0]            compute_we,
+  output logic [3:0][7:0]       compute_addr,
+  output logic [3:0][127:0]     compute_wdata,
+  input  logic [3:0][127:0]     compute_rdata,
 
   // twiddle table loading
   input  logic                  tbl_we,
@@ -53,11 +54,10 @@ module compute_loop #(
 
   // window context, one entry per window in flight
   typedef struct packed {
-    logic            valid;
     logic [1:0]      dst;
-    logic [1:0][3:0] wr_ce;
-    logic [1:0][3:0][7:0] wr_row;
-    logic [1:0][3:0][2:0] wr_word;
+    logic [1:0][3:0] write_ce;
+    logic [1:0][3:0][7:0] write_row;
+    logic [1:0][3:0][2:0] write_word;
     logic [4:0]      word_valid;
     logic [1:0]      radix;
     logic [2:0]      count;
@@ -70,40 +70,41 @@ module compute_loop #(
 
   context_t [3:0] ring;
   logic [3:0]     ring_valid;
-  logic [1:0]     window_count;
+  logic [1:0]     window_index;
   context_t       feed_context;
   context_t       write_context;
   context_t       incoming;
+  logic           feed_valid;
+  logic           write_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      window_count <= '0;
+      window_index <= '0;
       ring_valid <= '0;
     end
     else if (phase == 2'd3) begin
-      window_count <= window_count + 2'd1;
+      window_index <= window_index + 2'd1;
       for (int i = 0; i < 4; i++) begin
-        if (window_count + 2'd1 == 2'(i)) begin
-          ring_valid[i] <= win_valid;
+        if (window_index + 2'd1 == 2'(i)) begin
+          ring_valid[i] <= window_valid;
         end
       end
     end
   end
 
   always_comb begin
-    incoming.valid = 1'b1;
-    incoming.dst = win_dst;
-    incoming.wr_ce = win_wr_ce;
-    incoming.wr_row = win_wr_row;
-    incoming.wr_word = win_wr_word;
-    incoming.word_valid = win_word_valid;
-    incoming.radix = win_radix;
-    incoming.count = win_count;
-    incoming.shift = win_shift;
-    incoming.user = win_user;
-    incoming.last = win_last;
-    incoming.final_stage = win_final;
-    incoming.next_code = win_next_code;
+    incoming.dst = window_dst;
+    incoming.write_ce = window_write_ce;
+    incoming.write_row = window_write_row;
+    incoming.write_word = window_write_word;
+    incoming.word_valid = window_word_valid;
+    incoming.radix = window_radix;
+    incoming.count = window_count;
+    incoming.shift = window_shift;
+    incoming.user = window_user;
+    incoming.last = window_last;
+    incoming.final_stage = window_final;
+    incoming.next_code = window_next_code;
   end
 
   // window contexts on clock-gated flops
@@ -111,20 +112,19 @@ module compute_loop #(
     logic     ring_clk;
     context_t entry_q;
 
-    clk_gate u_ring_clock_gate (.clk(clk), .enable(phase == 2'd3 && win_valid && window_count + 2'd1 == 2'(i)), .test_enable(test_enable), .gclk(ring_clk));
+    clk_gate u_ring_clock_gate (.clk(clk), .enable(phase == 2'd3 && window_valid && window_index + 2'd1 == 2'(i)), .test_enable(test_enable), .gclk(ring_clk));
 
     always_ff @(posedge ring_clk) begin
       entry_q <= incoming;
     end
 
-    always_comb begin
-      ring[i] = entry_q;
-      ring[i].valid = ring_valid[i];
-    end
+    assign ring[i] = entry_q;
   end
 
-  assign feed_context = (phase == 2'd3) ? ring[window_count] : ring[window_count - 2'd1];
-  assign write_context = ring[window_count + 2'd1];
+  assign feed_context = (phase == 2'd3) ? ring[window_index] : ring[window_index - 2'd1];
+  assign feed_valid = (phase == 2'd3) ? ring_valid[window_index] : ring_valid[window_index - 2'd1];
+  assign write_context = ring[window_index + 2'd1];
+  assign write_valid = ring_valid[window_index + 2'd1];
 
   // buffer port schedule: reads in window cycles 0 and 1, writes in 2 and 3
   logic [3:0]       second_read_ce;
@@ -136,38 +136,38 @@ module compute_loop #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      comp_ce <= '0;
-      comp_we <= '0;
+      compute_ce <= '0;
+      compute_we <= '0;
     end
     else begin
       case (phase)
         2'd3: begin
-          comp_ce <= win_valid ? win_rd_ce[0] : 4'b0000;
-          comp_we <= '0;
-          comp_set <= win_src;
-          comp_addr <= win_rd_row[0];
+          compute_ce <= window_valid ? window_read_ce[0] : 4'b0000;
+          compute_we <= '0;
+          compute_set <= window_src;
+          compute_addr <= window_read_row[0];
         end
         2'd0: begin
-          comp_ce <= second_read_ce;
-          comp_we <= '0;
-          comp_set <= read_set;
-          comp_addr <= second_read_row;
+          compute_ce <= second_read_ce;
+          compute_we <= '0;
+          compute_set <= read_set;
+          compute_addr <= second_read_row;
         end
         2'd1: begin
-          comp_ce <= write_context.valid ? write_context.wr_ce[0] : 4'b0000;
-          comp_we <= 4'b1111;
-          comp_set <= write_context.dst;
-          comp_addr <= write_context.wr_row[0];
-          write_select <= write_context.wr_word[0];
+          compute_ce <= write_valid ? write_context.write_ce[0] : 4'b0000;
+          compute_we <= 4'b1111;
+          compute_set <= write_context.dst;
+          compute_addr <= write_context.write_row[0];
+          write_select <= write_context.write_word[0];
           write_late <= 1'b0;
-          write_window <= window_count + 2'd1;
+          write_window <= window_index + 2'd1;
         end
         default: begin
-          comp_ce <= write_context.valid ? write_context.wr_ce[1] : 4'b0000;
-          comp_we <= 4'b1111;
-          comp_set <= write_context.dst;
-          comp_addr <= write_context.wr_row[1];
-          write_select <= write_context.wr_word[1];
+          compute_ce <= ring_valid[write_window] ? ring[write_window].write_ce[1] : 4'b0000;
+          compute_we <= 4'b1111;
+          compute_set <= ring[write_window].dst;
+          compute_addr <= ring[write_window].write_row[1];
+          write_select <= ring[write_window].write_word[1];
           write_late <= 1'b1;
         end
       endcase
@@ -176,9 +176,9 @@ module compute_loop #(
 
   always_ff @(posedge clk) begin
     if (phase == 2'd3) begin
-      second_read_ce <= win_valid ? win_rd_ce[1] : 4'b0000;
-      second_read_row <= win_rd_row[1];
-      read_set <= win_src;
+      second_read_ce <= window_valid ? window_read_ce[1] : 4'b0000;
+      second_read_row <= window_read_row[1];
+      read_set <= window_src;
     end
   end
 
@@ -195,11 +195,11 @@ module compute_loop #(
       stage_valid <= '0;
     end
     else if (phase == 2'd3) begin
-      stage_valid <= win_valid ? win_word_valid : 5'b00000;
+      stage_valid <= window_valid ? window_word_valid : 5'b00000;
     end
     if (phase == 2'd3) begin
-      stage_bank <= win_word_bank;
-      stage_group <= win_word_group;
+      stage_bank <= window_word_bank;
+      stage_group <= window_word_group;
     end
   end
 
@@ -214,7 +214,7 @@ module compute_loop #(
     clk_gate u_stage_clock_gate (.clk(clk), .enable(stage_write), .test_enable(test_enable), .gclk(stage_clk));
 
     always_ff @(posedge stage_clk) begin
-      word_q <= comp_rdata[stage_bank[k]];
+      word_q <= compute_rdata[stage_bank[k]];
     end
 
     assign staging[k] = word_q;
@@ -233,10 +233,8 @@ module compute_loop #(
   // slot feed with the input shift
   logic [1:0]       feed_slot;
   logic [4:0][31:0] feed_x;
-  logic             feed_valid;
 
   assign feed_slot = phase + 2'd1;
-  assign feed_valid = feed_context.valid;
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
@@ -292,7 +290,7 @@ module compute_loop #(
   logic        tw_first;
   logic        tw_clk;
 
-  assign tw_first = phase == 2'd3 && win_valid;
+  assign tw_first = phase == 2'd3 && window_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -310,9 +308,9 @@ module compute_loop #(
 
   always_ff @(posedge tw_clk) begin
     if (tw_first) begin
-      tw_acc <= win_phase + win_step;
-      tw_step <= win_step;
-      tw_radix <= win_radix;
+      tw_acc <= window_phase + window_step;
+      tw_step <= window_step;
+      tw_radix <= window_radix;
     end
     else begin
       tw_acc <= tw_acc + tw_step;
@@ -320,8 +318,8 @@ module compute_loop #(
   end
 
   assign tw_in_valid = tw_first || tw_run != 3'd0;
-  assign tw_in_phase = tw_first ? win_phase : tw_acc;
-  assign tw_in_radix = tw_first ? win_radix : tw_radix;
+  assign tw_in_phase = tw_first ? window_phase : tw_acc;
+  assign tw_in_radix = tw_first ? window_radix : tw_radix;
 
   tw_gen u_tw_gen (
     .clk       (clk),
@@ -340,7 +338,8 @@ module compute_loop #(
     .tw_busy   (tw_busy)
   );
 
-  for (genvar k = 0; k < 4; k++) begin : g_lane
+  // one lane for each butterfly output 1 to 4; the window schedule assumes all four
+  for (genvar k = 0; k < TWIDDLE_LANES; k++) begin : g_lane
     tw_lane u_lane (
       .clk   (clk),
       .in_x  (bfly_y[k+1]),
@@ -435,12 +434,12 @@ module compute_loop #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      comp_wdata[b] = '0;
+      compute_wdata[b] = '0;
       for (int k = 0; k < 5; k++) begin
         if (write_select[b] == 3'(k)) begin
-          comp_wdata[b] = assembly[k];
+          compute_wdata[b] = assembly[k];
           if (write_late) begin
-            comp_wdata[b][31:0] = late_slot[k];
+            compute_wdata[b][31:0] = late_slot[k];
           end
         end
       end
@@ -479,7 +478,7 @@ module compute_loop #(
     if (rst) begin
       busy_count <= '0;
     end
-    else if (win_valid) begin
+    else if (window_valid) begin
       busy_count <= 5'd20;
     end
     else if (busy_count != 5'd0) begin
@@ -489,31 +488,31 @@ module compute_loop #(
 
   assign busy = busy_count != 5'd0;
 
-  // loop checks: each window is written exactly 14 cycles after it was read
-  logic [15:0]      read_history;
-  logic [15:0][1:0] read_window;
+  // loop check: each window is written exactly 14 cycles after it was read
+  logic [13:0]      read_history;
+  logic [13:0][1:0] read_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_history <= '0;
     end
     else begin
-      read_history <= {read_history[14:0], comp_ce != 4'b0000 && comp_we == 4'b0000 && phase == 2'd0};
+      read_history <= {read_history[12:0], compute_ce != 4'b0000 && compute_we == 4'b0000 && phase == 2'd0};
     end
-    read_window <= {read_window[14:0], window_count};
+    read_window <= {read_window[12:0], window_index};
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (comp_ce != 4'b0000 && comp_we == 4'b0000) begin
+      if (compute_ce != 4'b0000 && compute_we == 4'b0000) begin
         assert (phase == 2'd0 || phase == 2'd1)
           else $error("compute_loop: read outside window cycles 0 and 1");
       end
-      if (comp_ce != 4'b0000 && comp_we != 4'b0000) begin
+      if (compute_ce != 4'b0000 && compute_we != 4'b0000) begin
         assert (phase == 2'd2 || phase == 2'd3)
           else $error("compute_loop: write outside window cycles 2 and 3");
       end
-      if (phase == 2'd2 && comp_ce != 4'b0000 && comp_we != 4'b0000) begin
+      if (phase == 2'd2 && compute_ce != 4'b0000 && compute_we != 4'b0000) begin
         assert (read_history[13] && read_window[13] == write_window)
           else $error("compute_loop: write of a window not read 14 cycles before");
       end
@@ -521,6 +520,8 @@ module compute_loop #(
         assert (peak_control.valid && peak_control.last)
           else $error("compute_loop: peak without a last slot");
       end
+      assert (bfly_valid == control_pipe[3].valid)
+        else $error("compute_loop: butterfly output not aligned with the slot control");
       if (control_pipe[3].valid) begin
         assert (tw_valid)
           else $error("compute_loop: twiddle not aligned with the lanes");
@@ -535,8 +536,7 @@ module compute_loop #(
       3'd0: shift_round = value;
       3'd1: shift_round = 16'((widened + 17'sd1) >>> 1);
       3'd2: shift_round = 16'((widened + 17'sd2) >>> 2);
-      3'd3: shift_round = 16'((widened + 17'sd4) >>> 3);
-      default: shift_round = 16'((widened + 17'sd8) >>> 4);
+      default: shift_round = 16'((widened + 17'sd4) >>> 3);
     endcase
   endfunction
 

@@ -39,14 +39,13 @@ module in_unit (
   output logic          loading
 );
 
-  // descriptor port: an offered descriptor is decoded and placed before it is taken
+  // an offered descriptor is decoded and placed before it is taken
   logic        desc_ready_q;
   logic        desc_offer;
   logic        desc_taken;
   logic [31:0] desc_word;
 
-  // a granted descriptor is taken only while enabled; otherwise it is offered again later
-  assign desc_ready = desc_ready_q & enable & ~rst;
+  assign desc_ready = desc_ready_q & ~rst;
   assign place_take = desc_ready;
 
   always_ff @(posedge clk) begin
@@ -81,18 +80,18 @@ module in_unit (
     .words       (rom_words)
   );
 
-  logic        pend_valid;
-  logic        pend_error;
-  logic [2:0]  pend_first_code;
-  logic [31:0] pend_desc;
-  logic [10:0] pend_beats;
-  logic [9:0]  pend_a1;
-  logic [9:0]  pend_a2;
+  logic        pending_valid;
+  logic        pending_error;
+  logic [2:0]  pending_first_code;
+  logic [31:0] pending_desc;
+  logic [10:0] pending_beats;
+  logic [9:0]  pending_a1;
+  logic [9:0]  pending_a2;
   logic [9:0]  start_end;
 
   assign start_end = {1'b0, desc_word[20:12]} + {1'b0, desc_word[11:3]};
 
-  // load queue: head loads, next waits
+  // load queue
   logic        head_valid;
   logic        head_error;
   logic [1:0]  head_set;
@@ -123,10 +122,10 @@ module in_unit (
 
   offer_state_t offer_state;
 
-  assign pend_valid = offer_state != OFFER_IDLE;
+  assign pending_valid = offer_state != OFFER_IDLE;
   assign place_valid = offer_state == OFFER_DECODED && !next_valid && enable;
-  assign place_error = pend_error;
-  assign place_desc = pend_desc;
+  assign place_error = pending_error;
+  assign place_desc = pending_desc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,7 +134,7 @@ module in_unit (
       err_pulse <= 1'b0;
     end
     else begin
-      err_pulse <= desc_taken && pend_error;
+      err_pulse <= desc_taken && pending_error;
       case (offer_state)
         OFFER_IDLE: begin
           if (desc_offer && enable) begin
@@ -143,16 +142,17 @@ module in_unit (
           end
         end
         OFFER_DECODED: begin
+          // a grant that meets a cleared enable is dropped, and the descriptor is offered again later
           if (place_grant) begin
             offer_state <= OFFER_GRANTED;
-            desc_ready_q <= 1'b1;
+            desc_ready_q <= enable;
           end
           else if (!enable) begin
             offer_state <= OFFER_IDLE;
           end
         end
         default: begin
-          // the source holds the descriptor, so it is taken at the end of this cycle when enabled
+          // the source holds the descriptor, so it is taken at the end of this cycle
           offer_state <= OFFER_IDLE;
           desc_ready_q <= 1'b0;
         end
@@ -166,12 +166,12 @@ module in_unit (
   clk_gate u_decode_clock_gate (.clk(clk), .enable(offer_state == OFFER_IDLE), .test_enable(test_enable), .gclk(decode_clk));
 
   always_ff @(posedge decode_clk) begin
-    pend_error <= !rom_legal || start_end > 10'd273;
-    pend_desc <= {desc_word[31:3], 3'b000};
-    pend_beats <= 11'(desc_word[11:3]) + 11'({desc_word[11:3], 1'b0});
-    pend_a1 <= rom_a1;
-    pend_a2 <= rom_a2;
-    pend_first_code <= {1'b0, rom_stage_radix[1:0]};
+    pending_error <= !rom_legal || start_end > 10'd273;
+    pending_desc <= {desc_word[31:3], 3'b000};
+    pending_beats <= 11'(desc_word[11:3]) + 11'({desc_word[11:3], 1'b0});
+    pending_a1 <= rom_a1;
+    pending_a2 <= rom_a2;
+    pending_first_code <= {1'b0, rom_stage_radix[1:0]};
     place_rows <= 8'((rom_words + 10'd3) >> 2);
   end
 
@@ -187,7 +187,7 @@ module in_unit (
   always_comb begin
     credit_next = credit;
     if (desc_taken) begin
-      credit_next = credit_next + 12'(pend_beats);
+      credit_next = credit_next + 12'(pending_beats);
     end
     if (smp_taken) begin
       credit_next = credit_next - 12'd1;
@@ -218,7 +218,7 @@ module in_unit (
   assign head_word_next = head_end ? 11'd0 : head_word + 11'd1;
 
   // an allocation of zero beats has nothing to load
-  assign push = desc_taken && pend_beats != 11'd0;
+  assign push = desc_taken && pending_beats != 11'd0;
 
   bank_placement u_place (
     .word     (head_word_next[9:0]),
@@ -250,14 +250,14 @@ module in_unit (
       end
       else if (push && (!head_valid || head_end)) begin
         head_valid <= 1'b1;
-        head_error <= pend_error;
+        head_error <= pending_error;
         head_set <= place_set;
         head_base <= place_base;
         head_user <= place_user;
-        head_beats <= pend_beats;
-        head_a1 <= pend_a1;
-        head_a2 <= pend_a2;
-        head_code <= pend_first_code;
+        head_beats <= pending_beats;
+        head_a1 <= pending_a1;
+        head_a2 <= pending_a2;
+        head_code <= pending_first_code;
         head_word <= '0;
         head_bank <= '0;
         head_row <= place_base;
@@ -283,14 +283,14 @@ module in_unit (
   clk_gate u_next_clock_gate (.clk(clk), .enable(push && (head_end && next_valid || head_valid && !head_end)), .test_enable(test_enable), .gclk(next_clk));
 
   always_ff @(posedge next_clk) begin
-    next_error <= pend_error;
+    next_error <= pending_error;
     next_set <= place_set;
     next_base <= place_base;
     next_user <= place_user;
-    next_beats <= pend_beats;
-    next_a1 <= pend_a1;
-    next_a2 <= pend_a2;
-    next_code <= pend_first_code;
+    next_beats <= pending_beats;
+    next_a1 <= pending_a1;
+    next_a2 <= pending_a2;
+    next_code <= pending_first_code;
   end
 
   // one more register on the load write, which crosses the whole macro row
@@ -307,43 +307,40 @@ module in_unit (
     load_wdata <= smp_word;
   end
 
-  // input peak
+  // input peak over three register stages
   logic [3:0][15:0] peak_pair;
-  logic             peak1_valid;
-  logic             peak1_first;
-  logic             peak1_last;
-  logic [4:0]       peak1_user;
-  logic [2:0]       peak1_code;
-  logic [2:0]       peak2_code;
+  logic [15:0]      peak_beat;
   logic [15:0]      peak_acc;
-  logic             peak2_done;
-  logic [4:0]       peak2_user;
+  logic [2:0]       peak_valid;
+  logic [1:0]       peak_first;
+  logic [1:0]       peak_last;
+  logic [1:0][4:0]  peak_user;
+  logic [1:0][2:0]  peak_code;
+  logic             peak_done;
+  logic [4:0]       done_user;
+  logic [2:0]       done_code;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      peak1_valid <= 1'b0;
-      peak2_done <= 1'b0;
+      peak_valid <= '0;
+      peak_done <= 1'b0;
     end
     else begin
-      peak1_valid <= smp_taken && head_valid && !head_error;
-      peak2_done <= peak1_valid && peak1_last;
+      peak_valid <= {peak_valid[1:0], smp_taken && head_valid && !head_error};
+      peak_done <= peak_valid[1] && peak_last[1];
     end
     for (int i = 0; i < 4; i++) begin
       peak_pair[i] <= max16(magnitude(smp_word[32*i +: 16]), magnitude(smp_word[32*i+16 +: 16]));
     end
-    peak1_first <= head_word == 11'd0;
-    peak1_last <= head_end;
-    peak1_user <= head_user;
-    peak1_code <= head_code;
-    if (peak1_valid) begin
-      if (peak1_first) begin
-        peak_acc <= max16(max16(peak_pair[0], peak_pair[1]), max16(peak_pair[2], peak_pair[3]));
-      end
-      else begin
-        peak_acc <= max16(peak_acc, max16(max16(peak_pair[0], peak_pair[1]), max16(peak_pair[2], peak_pair[3])));
-      end
-      peak2_user <= peak1_user;
-      peak2_code <= peak1_code;
+    peak_beat <= max16(max16(peak_pair[0], peak_pair[1]), max16(peak_pair[2], peak_pair[3]));
+    peak_first <= {peak_first[0], head_word == 11'd0};
+    peak_last <= {peak_last[0], head_end};
+    peak_user <= {peak_user[0], head_user};
+    peak_code <= {peak_code[0], head_code};
+    if (peak_valid[1]) begin
+      peak_acc <= peak_first[1] ? peak_beat : max16(peak_acc, peak_beat);
+      done_user <= peak_user[1];
+      done_code <= peak_code[1];
     end
   end
 
@@ -351,7 +348,7 @@ module in_unit (
 
   bfp_shift u_first_shift (
     .peak      (peak_acc),
-    .next_code (peak2_code),
+    .next_code (done_code),
     .shift     (first_shift)
   );
 
@@ -360,13 +357,13 @@ module in_unit (
       load_done <= 1'b0;
     end
     else begin
-      load_done <= peak2_done;
+      load_done <= peak_done;
     end
-    load_user <= peak2_user;
+    load_user <= done_user;
     load_shift <= first_shift;
   end
 
-  assign loading = head_valid || pend_valid || desc_taken || credit != 12'd0;
+  assign loading = head_valid || pending_valid || desc_taken || credit != 12'd0;
 
   function automatic logic [15:0] magnitude(input logic [15:0] value);
     magnitude = value[15] ? 16'(-value) : value;

@@ -52,7 +52,7 @@ module out_unit (
     .words       (rom_words)
   );
 
-  // one token a cycle: a header, or the read of one aligned row for one quarter
+  // one token a cycle, the header or the read of one aligned row for one quarter
   typedef struct packed {
     logic       valid;
     logic       header;
@@ -60,7 +60,7 @@ module out_unit (
     logic [1:0] quarter;
     logic [2:0] count;
     logic [1:0] rotation;
-    logic [4:0] select;
+    logic [3:0] select;
     logic [7:0] row;
   } token_t;
 
@@ -119,7 +119,7 @@ module out_unit (
       token0.quarter <= quarter;
       token0.count <= (row == last_row) ? last_count : 3'd4;
       token0.rotation <= rotation;
-      token0.select <= 5'b00001 << job_shift_q;
+      token0.select <= 4'b0001 << job_shift_q[1:0];
       token0.row <= row;
       if (issue) begin
         if (job_header) begin
@@ -174,12 +174,28 @@ module out_unit (
   logic [17:0]           half;
   logic                  capture_clk;
 
-  assign half = {14'd0, token2.select[4:1]};
+  assign half = {15'd0, token2.select[3:1]};
 
   clk_gate u_capture_clock_gate (.clk(clk), .enable(token1.valid && !token1.header), .test_enable(test_enable), .gclk(capture_clk));
 
+  // words put back in row order as they are captured, each with its own copy of the quarter's operation
+  typedef struct packed {
+    logic difference;
+    logic swap;
+    logic negate_re;
+    logic negate_im;
+  } operation_t;
+
+  operation_t [3:0] operation;
+
   always_ff @(posedge capture_clk) begin
-    capture <= drain_rdata;
+    for (int i = 0; i < 4; i++) begin
+      capture[i] <= drain_rdata[2'(i) + token1.rotation];
+      operation[i].difference <= token1.quarter[0];
+      operation[i].swap <= token1.quarter[0];
+      operation[i].negate_re <= token1.quarter[0] ^ token1.quarter[1];
+      operation[i].negate_im <= token1.quarter[1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -211,8 +227,10 @@ module out_unit (
       logic [17:0]  even_im;
       logic [17:0]  odd_re;
       logic [17:0]  odd_im;
-      word = capture[2'(i) + token2.rotation];
-      if (!token2.quarter[0]) begin
+      logic [17:0]  other_re;
+      logic [17:0]  other_im;
+      word = capture[i];
+      if (!operation[i].difference) begin
         even_re = sext(word[15:0]) + sext(word[79:64]);
         even_im = sext(word[31:16]) + sext(word[95:80]);
         odd_re = sext(word[47:32]) + sext(word[111:96]);
@@ -224,24 +242,21 @@ module out_unit (
         odd_re = sext(word[47:32]) - sext(word[111:96]);
         odd_im = sext(word[63:48]) - sext(word[127:112]);
       end
-      case (token2.quarter)
-        2'd0: begin
-          sum[i][0] <= even_re + odd_re + half;
-          sum[i][1] <= even_im + odd_im + half;
-        end
-        2'd1: begin
-          sum[i][0] <= even_re - odd_im + half;
-          sum[i][1] <= even_im + odd_re + half;
-        end
-        2'd2: begin
-          sum[i][0] <= even_re - odd_re + half;
-          sum[i][1] <= even_im - odd_im + half;
-        end
-        default: begin
-          sum[i][0] <= even_re + odd_im + half;
-          sum[i][1] <= even_im - odd_re + half;
-        end
-      endcase
+      // quarter 1 adds j times the odd pair and quarter 3 subtracts it
+      other_re = operation[i].swap ? odd_im : odd_re;
+      other_im = operation[i].swap ? odd_re : odd_im;
+      if (operation[i].negate_re) begin
+        sum[i][0] <= even_re - other_re + half;
+      end
+      else begin
+        sum[i][0] <= even_re + other_re + half;
+      end
+      if (operation[i].negate_im) begin
+        sum[i][1] <= even_im - other_im + half;
+      end
+      else begin
+        sum[i][1] <= even_im + other_im + half;
+      end
     end
   end
 
@@ -368,9 +383,9 @@ module out_unit (
   endfunction
 
   // the rounding constant is already in the sum
-  function automatic logic [15:0] drop_bits(input logic [17:0] value, input logic [4:0] select);
+  function automatic logic [15:0] drop_bits(input logic [17:0] value, input logic [3:0] select);
     drop_bits = '0;
-    for (int s = 0; s < 5; s++) begin
+    for (int s = 0; s < 4; s++) begin
       if (select[s]) begin
         drop_bits = drop_bits | 16'($signed(value) >>> s);
       end

@@ -92,7 +92,7 @@ module sched (
   logic [4:0]        tail;
   logic [5:0]        count;
 
-  // batches: one open for loading, one closed, one computing
+  // open, closed and computing batch
   logic        load_open;
   logic        load_closing;
   logic [1:0]  load_set;
@@ -106,14 +106,14 @@ module sched (
   logic [4:0]  closed_first;
   logic [5:0]  closed_span;
   logic [5:0]  closed_users;
-  logic        comp_valid;
-  logic [1:0]  comp_load;
-  logic [1:0]  comp_partner;
-  logic [5:0]  comp_remaining;
-  logic [31:0] comp_mask;
-  logic [2:0]  comp_finish;
+  logic        compute_valid;
+  logic [1:0]  compute_load;
+  logic [1:0]  compute_partner;
+  logic [5:0]  compute_remaining;
+  logic [31:0] compute_mask;
+  logic [2:0]  compute_finish;
 
-  // placement: decided from registered state, committed when the descriptor is taken two cycles later
+  // placement is decided from registered state and committed at the take, two cycles later
   logic place_seen;
   logic place_fits;
   logic placing;
@@ -190,7 +190,7 @@ module sched (
   logic        pick_found;
   logic [4:0]  round_pointer;
 
-  assign candidate = comp_mask & ~entry_inflight & ~entry_computed;
+  assign candidate = compute_mask & ~entry_inflight & ~entry_computed;
 
   always_comb begin
     candidate_upper = candidate & ~((32'd1 << round_pointer) - 32'd1);
@@ -210,7 +210,7 @@ module sched (
     end
   end
 
-  // stage results: shift from the peak, then the entry update a cycle later
+  // stage results, entry update a cycle after the shift
   logic        result_valid;
   logic [4:0]  result_user;
   logic [15:0] result_peak;
@@ -291,9 +291,9 @@ module sched (
       load_users <= '0;
       load_pending <= '0;
       closed_valid <= 1'b0;
-      comp_valid <= 1'b0;
-      comp_mask <= '0;
-      comp_finish <= '0;
+      compute_valid <= 1'b0;
+      compute_mask <= '0;
+      compute_finish <= '0;
       pick_state <= PICK_IDLE;
       round_pointer <= '0;
       req_valid <= 1'b0;
@@ -343,7 +343,7 @@ module sched (
           && (!place_fits || count == 6'd32)) begin
         load_closing <= 1'b1;
       end
-      if (load_open && load_users != 6'd0 && !comp_valid && !closed_valid && any_free) begin
+      if (load_open && load_users != 6'd0 && !compute_valid && !closed_valid && any_free) begin
         load_closing <= 1'b1;
       end
       if (load_open && load_closing && load_pending == 6'd0 && !placing && !closed_valid) begin
@@ -370,13 +370,13 @@ module sched (
       end
 
       // a freed set goes first to the oldest closed batch
-      if (closed_valid && !comp_valid && any_free) begin
+      if (closed_valid && !compute_valid && any_free) begin
         closed_valid <= 1'b0;
-        comp_valid <= 1'b1;
-        comp_load <= closed_set;
-        comp_partner <= free_set;
-        comp_remaining <= closed_users;
-        comp_finish <= '0;
+        compute_valid <= 1'b1;
+        compute_load <= closed_set;
+        compute_partner <= free_set;
+        compute_remaining <= closed_users;
+        compute_finish <= '0;
         for (int i = 0; i < 3; i++) begin
           if (closed_set == 2'(i)) begin
             role[i] <= SET_COMPUTE;
@@ -386,7 +386,7 @@ module sched (
           end
         end
         for (int i = 0; i < 32; i++) begin
-          comp_mask[i] <= 6'(5'(5'(i) - closed_first)) < closed_span;
+          compute_mask[i] <= 6'(5'(5'(i) - closed_first)) < closed_span;
         end
         round_pointer <= closed_first;
       end
@@ -394,7 +394,7 @@ module sched (
       // stage issue
       case (pick_state)
         PICK_IDLE: begin
-          if (comp_valid && pick_found) begin
+          if (compute_valid && pick_found) begin
             pick_index <= pick_next;
             pick_state <= PICK_READ;
           end
@@ -406,7 +406,7 @@ module sched (
           req_stage <= entry_stage[pick_index];
           req_base <= entry_base[pick_index];
           req_src <= entry_set[pick_index];
-          req_dst <= (entry_set[pick_index] == comp_load) ? comp_partner : comp_load;
+          req_dst <= (entry_set[pick_index] == compute_load) ? compute_partner : compute_load;
           req_shift <= 3'(entry_shift[pick_index]);
           pick_state <= PICK_PUSH;
         end
@@ -439,8 +439,8 @@ module sched (
           end
         end
       end
-      if (comp_valid && update_valid && update_final) begin
-        comp_remaining <= comp_remaining - 6'd1;
+      if (compute_valid && update_valid && update_final) begin
+        compute_remaining <= compute_remaining - 6'd1;
       end
       for (int s = 0; s < 3; s++) begin
         if (update_valid && update_final && update_set == 2'(s)) begin
@@ -455,19 +455,19 @@ module sched (
       end
 
       // batch complete once the last writes have landed
-      if (comp_valid && comp_remaining == 6'd0) begin
-        comp_finish <= comp_finish + 3'd1;
+      if (compute_valid && compute_remaining == 6'd0) begin
+        compute_finish <= compute_finish + 3'd1;
       end
-      if (comp_valid && comp_finish == 3'd3) begin
-        comp_valid <= 1'b0;
-        comp_mask <= '0;
+      if (compute_valid && compute_finish == 3'd3) begin
+        compute_valid <= 1'b0;
+        compute_mask <= '0;
         for (int i = 0; i < 32; i++) begin
-          if (comp_mask[i]) begin
+          if (compute_mask[i]) begin
             entry_done[i] <= 1'b1;
           end
         end
         for (int i = 0; i < 3; i++) begin
-          if (comp_load == 2'(i) || comp_partner == 2'(i)) begin
+          if (compute_load == 2'(i) || compute_partner == 2'(i)) begin
             role[i] <= (users_in[i] != 6'd0) ? SET_DRAIN : SET_FREE;
           end
         end
@@ -487,7 +487,7 @@ module sched (
     end
   end
 
-  assign computing = comp_valid || closed_valid || pick_state != PICK_IDLE;
+  assign computing = compute_valid || closed_valid || pick_state != PICK_IDLE;
   assign table_empty = count == 6'd0;
 
 endmodule

@@ -29,16 +29,11 @@ rtl="arganil_idft in_unit out_unit sched addr_gen compute_loop buf_banks bank_pl
 files=""
 rtl_dir=${RTL_DIR:-rtl}
 for module in $rtl; do
-  if [ -n "${STANDIN:-}" ] && [[ " ${STANDIN_FORCE:-} " == *" $module "* ]]; then
-    files="$files $STANDIN/$module.sv"
-  elif [ -f "$rtl_dir/$module.sv" ]; then
-    files="$files $rtl_dir/$module.sv"
-  elif [ -n "${STANDIN:-}" ] && [ -f "$STANDIN/$module.sv" ]; then
-    files="$files $STANDIN/$module.sv"
-  else
-    echo "FAIL missing rtl/$module.sv"
+  if [ ! -f "$rtl_dir/$module.sv" ]; then
+    echo "FAIL missing $rtl_dir/$module.sv"
     exit 1
   fi
+  files="$files $rtl_dir/$module.sv"
 done
 
 if ! verilator --binary --timing -j 2 --assert ${VFLAGS:-} -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
