@@ -1,0 +1,78 @@
+SHELL := /bin/bash
+ROOT := $(abspath .)
+TOP := arganil_idft
+CONFIG := signoff/$(TOP).toml
+THREADS ?= 4
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := $(ROOT)/build
+PNR := $(BUILD)/pnr
+STACK_LEF := $(BUILD)/stack/asap7_tech_7m.lef
+export FLOW_HOME
+
+include tools/tools.mk
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: check test unit-test bench-check flow-check placed-checks routed-checks reset-check signoff full \
+  vectors len_rom model-figures clean
+
+# continuous integration
+check: test unit-test reset-check bench-check flow-check placed-checks
+
+test:
+	$(PYTHON) -m pytest -q tests
+
+unit-test:
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/ring/run.sh
+	bash tests/unit/core/run.sh
+
+reset-check:
+	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
+
+bench-check:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+flow-check:
+	$(MAKE) -C flow place equivalence early THREADS=$(THREADS)
+
+placed-checks:
+	$(PYTHON) scripts/check_floorplan.py $(PNR)/place_detail.def --start-def $(PNR)/scan_swap.def \
+	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --flow-dir flow --rtl-dir rtl
+	$(PYTHON) scripts/grid_share.py $(PNR)/place_detail.def --tech-lef $(STACK_LEF)
+	$(PYTHON) scripts/slvt_share.py $(PNR)/place_detail.def
+	$(PYTHON) scripts/cell_count.py $(PNR)/place_detail.def
+	$(PYTHON) scripts/scan_shift.py $(PNR)/place_detail.v --chains 16 --out $(BUILD)/checks/scan_shift \
+	  --simulator "$(call simulate,{filelist},{top})"
+
+# layout to GDS, the sign-off command and the project's own checks on the routed design
+full:
+	$(MAKE) -C flow gds handoff THREADS=$(THREADS)
+
+routed-checks:
+	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
+	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
+	$(PYTHON) scripts/cell_count.py $(PNR)/final.def
+	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
+	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --out $(BUILD)/checks/scan_shift_final \
+	  --simulator "$(call simulate,{filelist},{top})"
+
+signoff: full reset-check routed-checks
+	signoff run $(CONFIG) -j $(THREADS)
+
+# generated files
+vectors:
+	$(PYTHON) -m model.gen_vectors
+
+len_rom:
+	$(PYTHON) -m model.gen_len_rom
+
+model-figures:
+	$(PYTHON) -m model.cycles
+
+clean:
+	rm -rf $(BUILD)/*
