@@ -17,8 +17,12 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: check test unit-test bench-check flow-check placed-checks routed-checks reset-check signoff full \
+.PHONY: tools-present check test unit-test bench-check flow-check placed-checks routed-checks reset-check signoff full \
   vectors len_rom model-figures clean
+
+tools-present:
+	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # continuous integration
 check: test unit-test reset-check bench-check flow-check placed-checks
