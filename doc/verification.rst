@@ -76,6 +76,54 @@ derives, and data beats with ``out_last`` on the last one only.
 
 A missing or short file fails the run.
 
+The case ``peak_limits`` holds the shift rule of the arithmetic chapter to its edges. For a next stage with
+limit L, the least peak that needs a shift above s is L for s = 0 and L 2^s - 2^(s-1) above it. Each
+allocation holds exactly one peak, of that edge or one less, and zeros elsewhere. The peak is either a
+loaded sample or output 0 of one butterfly of the first stage, which is an exact sum and is never twiddled,
+so the model confirms it to the unit. It is placed once in slot 1 on I and once in slot 2 on Q with a
+negative sign, so that it falls on either parity of the cycles of its stage.
+
+.. list-table:: Edges in ``peak_limits``
+   :header-rows: 1
+   :widths: 24 16 24 36
+
+   * - Peak of
+     - Lengths (PRB)
+     - Next stage
+     - Shifts whose edges are tested
+   * - Loaded samples
+     - 1, 4, 5
+     - Radix 3, 4, 5
+     - 0, 1, 2
+   * - First stage output
+     - 1
+     - Drain
+     - 0, 1
+   * - First stage output
+     - 2
+     - Radix 2
+     - 0, and 1 from below
+   * - Second stage output
+     - 2
+     - Drain
+     - 0
+   * - First stage output
+     - 3, 4, 5
+     - Radix 3 (after 3, 4 and 5)
+     - 0, 1
+   * - First stage output
+     - 16
+     - Radix 4
+     - 0, 1
+   * - First stage output
+     - 20
+     - Radix 5
+     - 0, 1, 2
+
+The other edges cannot be reached this way. The drain's edge for s = 2 (32,766) lies above any value that a
+stage can write, and the edges of radix 3 and 4 for s = 2 after a stage, and of radix 2 for s = 1 from
+above, need a twiddled output close to full scale.
+
 Checks in every run
 -------------------
 
@@ -110,8 +158,9 @@ Checks in every run
        next ring cycle, or carries data for a write.
    * - Ring words
      - A word appears on ``ring_out`` that is neither the completion of the access in progress nor a word
-       for another node, or a word for another node does not appear unchanged exactly one ring cycle later
-       (two when it meets a completion's data word).
+       that the node must not consume, or such a word does not appear unchanged exactly one ring cycle later
+       (two when it meets a completion's data word). The node consumes only read and write requests for its
+       own number, so a word for another node, or a word for this node with another opcode, must pass.
    * - Registers
      - DONE differs from the headers received since the last core reset (modulo 2^16), ERRORS from the
        illegal descriptors taken (saturating), or STATUS from idle with the expected sticky bit.
@@ -161,19 +210,24 @@ identifiers in the design review table.
        the loaded allocations finish while error headers fill the order table.
      - R4
    * - ``test=fullscale``
-     - Case ``fullscale``: full-scale DC and a full-scale tone at every legal length.
-     - No overflow (exact output).
+     - Case ``fullscale``: full-scale DC and a full-scale tone at every legal length. Then case
+       ``peak_limits``: 98 short allocations, each with one peak placed on one side of a shift edge of the
+       block floating point (below).
+     - No overflow (exact output). Every shift decision at its edge, seen in the exponent and the data.
      - L1
    * - ``test=core_reset``
      - Case ``reset_after``. A core reset in the middle of the samples of its longest allocation, with a
        CTRL write and a SCRATCH read during the reset. After the release a SCRATCH write in the first ring
        cycle, then ``reset_after`` from its start with its first descriptor and beat offered from the first
        cycle of the reset on. A second core reset in the middle of the output of the longest allocation,
-       with ``out_ready`` at 80% and a SCRATCH write crossing the reset, and ``reset_after`` again.
+       with ``out_ready`` at 80% and a SCRATCH write crossing the reset, and ``reset_after`` again. Then 49
+       TBL_HI writes of a wrong table entry 0, each crossed by a core reset asserted 48 down to 0 core cycles
+       after its data word, with the right entry written back after every OK, and ``reset_after`` once more.
      - Ring accesses during the reset complete with RESET. The access after the reset is OK with effect, or
        RESET without effect and then OK when sent again. Registers are back at their reset values (CTRL 0, ERRORS, DONE, TBL_ADDR, SCRATCH 0),
        so the crossing access is not repeated. Nothing is taken until CTRL.enable is written. The following
-       allocations are exact without reloading the table.
+       allocations are exact without reloading the table. The table writes get both OK and RESET, and a
+       write answered RESET has left the table unchanged (the last ``reset_after`` is exact).
      - L3, R2, R3
    * - ``test=ring_reset``
      - Case ``mix_random`` with gaps and back-pressure. During it, ring resets that cut a SCRATCH write
@@ -188,12 +242,14 @@ identifiers in the design review table.
        first two descriptors offered, CTRL.enable cleared in the middle of the second one's samples with the
        output held, and the remaining descriptors offered while the engine is disabled.
      - Writes to read-only and unmapped addresses, and a write header without its data word, give
-       BAD_ADDRESS with no effect. Unnamed bits and write-only registers read 0. A request sent while the node
+       BAD_ADDRESS with no effect. Words for this node with each of the 14 opcodes that are not requests
+       (a completion header with its data word) pass unchanged, unanswered and without effect. Unnamed bits and write-only registers read 0. A request sent while the node
        holds another comes back unchanged one ring cycle later and the first completes. A word for another
        node that arrives as a completion leaves comes out one cycle late, behind the completion. A table write
        while enabled, or while work is held, gives REFUSED, sets STATUS[8] and leaves TBL_ADDR. Once STATUS
        shows idle, with exactly the two allocations taken before the write drained, the same write is
-       accepted and TBL_ADDR advances. STATUS_CLEAR clears the sticky bit.
+       accepted and TBL_ADDR advances. A STATUS_CLEAR write with bit 8 at 0 leaves the sticky bit, and one
+       with bit 8 at 1 clears it.
        After enabling again the rest of the case is exact.
      - L5
 
@@ -221,9 +277,9 @@ The workload run prints two lines that the sign-off bench check reads.
 Run times
 ---------
 
-All runs pass on the RTL. Measured with Verilator 5.046 on one thread each, the eleven runs below take
-about 6.5 s of processor time together, well inside the 40 s that the sign-off bench check allows. The
-illegal run is the longest, because of its 65,540 error headers.
+All runs pass on the RTL. The sign-off bench check measured 9.9 to 13.1 s of simulation for the eleven runs
+together (Verilator 5.046, one thread each), inside the 40 s it allows. The illegal run is the longest,
+because of its 65,540 error headers.
 
 .. list-table::
    :header-rows: 1
@@ -233,42 +289,92 @@ illegal run is the longest, because of its 65,540 error headers.
      - Core cycles
      - CPU (s)
    * - ``test=workload``
-     - 66,401
-     - 0.6
+     - 66,390
+     - 0.8
    * - ``test=lengths``
      - 115,400
-     - 0.8
+     - 1.6
    * - ``test=mix +seed=1``
-     - 49,476
-     - 0.3
+     - 49,598
+     - 0.8
    * - ``test=mix +seed=2``
-     - 50,804
-     - 0.3
+     - 50,820
+     - 0.4
    * - ``test=prb273``
-     - 33,138
+     - 32,878
      - 0.3
    * - ``test=l4``
-     - 72,336
-     - 0.4
+     - 71,760
+     - 0.7
    * - ``test=illegal``
-     - 434,415
-     - 1.7
+     - 434,426
+     - 4.3
    * - ``test=fullscale``
-     - 198,752
-     - 1.2
+     - 206,218
+     - 2.8
    * - ``test=core_reset``
-     - 31,478
-     - 0.2
+     - 48,807
+     - 0.5
    * - ``test=ring_reset``
-     - 48,619
-     - 0.4
+     - 48,519
+     - 0.6
    * - ``test=enable``
-     - 31,578
-     - 0.2
+     - 32,015
+     - 0.4
 
-The workload run gave transform_cycles = 6,801 and symbol_cycles = 29,608. Across all runs the bench
-reaches every line of the RTL but nine, which are unreachable shift amounts and multiplier factors and the
-case of CTRL.enable falling while the input unit inspects an offered descriptor.
+The workload run gave transform_cycles = 6,801 and symbol_cycles = 29,600. Across all runs the bench
+reaches 1,792 of the 1,794 lines of the RTL (99.9%) and 577 of its 581 branches (99.3%). What is left is
+CTRL.enable falling while the input unit inspects an offered descriptor, a request that waits in the ring
+node for the acknowledge of a request cut by a ring reset, and a completion that waits for a free ring cycle.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. With the runs above it
+catches 27 of 30 and 18 of 20 (90% in both). Four mutants that survived an earlier draw are now caught by
+tests added for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Test that catches it
+   * - ``bfp_shift``: bit 6 of the rounded peak inverted, for the shift of 2
+     - ``peak_limits``, radix-5 edge for s = 2 (fullscale run)
+   * - ``bfp``: bit 5 of the running peak inverted
+     - ``peak_limits``, several edges (fullscale run)
+   * - ``ring_node``: response status loaded in every cycle but the one that performs the access
+     - TBL_HI writes crossed by a core reset (core_reset run)
+   * - ``ring_node``: every opcode taken for a request
+     - Words for this node with other opcodes (enable run)
+
+The survivors cannot be caught by any stimulus that the specification allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Why no test sees it
+   * - ``sched``: reset value of ``req_src`` bit 0
+     - The address generator takes ``req_src`` only with ``req_valid``, and the scheduler writes it in the
+       same cycle in which it raises ``req_valid``
+   * - ``sched``: reset value of ``place_grant`` set to 1
+     - The stray grant comes in the first cycle after a core reset, while CTRL.enable is 0, and the input unit
+       acts on a grant only for a descriptor it has decoded while enabled
+   * - ``out_unit``: no reset of the drain token register after the first
+     - Only a synchronized reset of one cycle shows it. A core reset must last at least three cycles
+       (integration notes), and the first token register, which is reset, is copied into it in the second
+   * - Clock gate test input held at 0, ``scan_mode`` held at 0 in ``scan_en | scan_mode``
+     - Seen only when a test input rises, which never happens in functional operation. The check sets such
+       mutants aside only when its analysis finishes, which it did not on this design
+
+Three survivors of the earlier draw left the draw when the RTL changed, and are unobservable as well: bit 9
+of the rounding base in the radix-3 product sum (C0 for radix 3 is -6 times 2^12, so the low twelve bits of
+the sum are the constant 2,048 and the inverted bit never carries into the kept bits), bit 28 of the step
+before a multiplication by 5 in the address generator (the step is then at most 0x0444_4450 for every legal
+length), and the compute loop's clock gate enable held at 1 (it only clocks idle registers).
 
 Running the bench
 -----------------
@@ -286,4 +392,7 @@ intake while disabled, a sample before its descriptor, CTRL kept through reset, 
 answer, a completion after a ring reset, ``out_last`` missing, a stuck ``desc_ready``, ``ring_out_valid``
 not gated, a completion without its data word, samples refused while output is pending). On the RTL, a
 single bit changed in one twiddle table entry fails the lengths run, and a single bit changed in one
-expected output beat fails the prb273 run at that beat.
+expected output beat fails the prb273 run at that beat. The checks added for the mutants above fail on the
+mutants named there, the final ``reset_after`` of the core_reset run fails when entry 0 is left wrong, the
+sweep fails when it is cut to its first six points (no OK), and a STATUS_CLEAR write with bit 8 set in place
+of the one without fails the enable run.

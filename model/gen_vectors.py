@@ -28,6 +28,44 @@ def tone_samples(length):
     return np.round(32767 * np.cos(angle)).astype(np.int64), np.round(32767 * np.sin(angle)).astype(np.int64)
 
 
+def stage_peaks(x_re, x_im):
+    # (next stage, peak) for the loaded words and for the output of every stage, as arith.idft takes them
+    words = len(x_re) // 4
+    reciprocal = arith.recip(len(x_re))
+    data = (np.asarray(x_re, dtype=np.int64).reshape(words, 4), np.asarray(x_im, dtype=np.int64).reshape(words, 4))
+    result = []
+    for radix, stride, span in arith.stages(words):
+        value = arith.peak(data)
+        result.append((radix, value))
+        shift = arith.bfp_shift(value, radix)
+        data = (arith.rshift_round(data[0], shift), arith.rshift_round(data[1], shift))
+        data = arith.run_stage(data, radix, stride, span, reciprocal)
+    result.append(('drain', arith.peak(data)))
+    return result
+
+
+def limit_edge(kind, shift):
+    # least peak that needs more than `shift`
+    limit = arith.PEAK_LIMIT[kind]
+    return (limit << shift) - (1 << shift >> 1)
+
+
+def peak_samples(length, position, value, slot, component, sign):
+    # one spike of the given size, either loaded (position 0) or formed as output 0 of one first-stage butterfly
+    # (position 1); output 0 is an exact sum and is not twiddled, so the stage peak is exactly the value
+    points = 12 * length
+    x = [np.zeros(points, dtype=np.int64), np.zeros(points, dtype=np.int64)]
+    radix, stride, span = arith.stages(3 * length)[0]
+    butterfly = 0 if span == 1 else span - 1
+    if position == 0:
+        x[component][4 * butterfly + slot] = sign * value
+    else:
+        for k in range(radix):
+            part = value // radix + (1 if k < value % radix else 0)
+            x[component][4 * (butterfly + k * span) + slot] = sign * part
+    return x[0], x[1]
+
+
 def carrier_stream(carriers):
     # descriptors carrier by carrier, users numbered and starts packed within a carrier
     result = []
@@ -68,6 +106,30 @@ class Case:
         allocations = [cycles.Allocation(engine.decode(w)['length'], engine.legal(w)) for w in self.descriptors]
         estimate = cycles.simulate(allocations)['symbol']
         return len(self.descriptors), len(self.beats), len(out), estimate
+
+
+def peak_limits_case():
+    # a peak on each side of every shift edge that the arithmetic can reach: loaded, written by the first stage,
+    # and for the drain after radix 2 written by the second stage
+    case = Case('peak_limits')
+    case.targets = []
+    edges = [(1, 0, 3, (0, 1, 2)), (4, 0, 4, (0, 1, 2)), (5, 0, 5, (0, 1, 2)),
+             (1, 1, 'drain', (0, 1)), (2, 1, 2, (0, 1)), (2, 2, 'drain', (0,)),
+             (3, 1, 3, (0, 1)), (4, 1, 3, (0, 1)), (5, 1, 3, (0, 1)), (16, 1, 4, (0, 1)), (20, 1, 5, (0, 1, 2))]
+    for length, position, kind, shifts in edges:
+        first = arith.stages(3 * length)[0][0]
+        for shift in shifts:
+            edge = limit_edge(kind, shift)
+            for value in (edge - 1, edge):
+                if position > 0 and value > first * (arith.PEAK_LIMIT[first] - 1):
+                    continue
+                for slot, component, sign in ((1, 0, 1), (2, 1, -1)):
+                    samples = peak_samples(length, min(position, 1), value, slot, component, sign)
+                    assert stage_peaks(*samples)[position] == (kind, value), (length, position, value)
+                    number = len(case.descriptors)
+                    case.add(engine.encode(number % 4, number, 0, length), samples)
+                    case.targets.append((number, position, kind, value))
+    return case
 
 
 def build():
@@ -151,6 +213,8 @@ def build():
         case.add(engine.encode(number % 4, 2 * number, 0, length), dc_samples(length))
         case.add(engine.encode(number % 4, 2 * number + 1, 0, length), tone_samples(length))
     cases.append(case)
+
+    cases.append(peak_limits_case())
 
     case = Case('reset_after')
     rng = np.random.default_rng(10)

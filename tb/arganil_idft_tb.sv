@@ -536,7 +536,7 @@ module arganil_idft_tb;
     else if (ring_checks_on && !ring_ignore) begin
       if (fwd_count > 0 && fwd_due[fwd_head] == ring_cycle) begin
         if (!ring_out_valid || ring_out_data != fwd_word[fwd_head]) begin
-          fail($sformatf("word %08h for another node not forwarded one ring cycle later (valid=%0d word=%08h)",
+          fail($sformatf("word %08h that the node does not consume not forwarded one ring cycle later (valid=%0d word=%08h)",
                          fwd_word[fwd_head], ring_out_valid, ring_out_data));
         end
         fwd_head = (fwd_head + 1) % 16;
@@ -728,11 +728,36 @@ module arganil_idft_tb;
     end
   endtask
 
+  // a word for this node that is no request is not consumed; a completion header also passes its data word
+  task automatic ring_stray(input logic [3:0] op, input logic [7:0] addr, input logic [31:0] data);
+    ring_passing({op, ring_id, 16'h0, addr});
+    if (op == OP_COMPLETION) begin
+      ring_passing(data);
+    end
+    ring_idle();
+    repeat (3) @(negedge ring_clk);
+    if (fwd_count != 0) begin
+      fail($sformatf("word %08h for this node with opcode %0h not forwarded", {op, ring_id, 16'h0, addr}, op));
+      fwd_count = 0;
+    end
+  endtask
+
+  task automatic stray_word(input logic [3:0] op, input logic [7:0] addr, input logic [31:0] data);
+    command_op = op;
+    command_addr = addr;
+    command_data = data;
+    ring_command = 5;
+    wait (ring_command == 0);
+  endtask
+
   initial begin : ring_master
     forever begin
       wait (ring_command != 0);
       if (ring_command == 2) begin
         ring_foreign(command_op, command_addr, command_data);
+      end
+      else if (ring_command == 5) begin
+        ring_stray(command_op, command_addr, command_data);
       end
       else begin
         ring_request(command_op, command_addr, command_data, command_shape);
@@ -910,6 +935,14 @@ module arganil_idft_tb;
     report_case();
   endtask
 
+  // full scale, then peaks on each side of the block floating point limits
+  task automatic run_fullscale();
+    play("fullscale");
+    report_case();
+    play("peak_limits");
+    report_case();
+  endtask
+
   task automatic run_mix();
     int seed;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -966,6 +999,8 @@ module arganil_idft_tb;
     logic [31:0] data;
     int target;
     int longest;
+    int ok_count;
+    int reset_count;
     reg_write(REG_SCRATCH, 32'hC0DE_0001, ST_OK);
 
     // reset in the middle of an allocation's samples
@@ -1060,6 +1095,74 @@ module arganil_idft_tb;
     wait_streams();
     repeat (64) @(posedge core_clk);
     report_case();
+
+    // a core reset at every core cycle of a table write, latest first, so that the entry written back after an
+    // OK never hides a write that took effect under RESET; the table must then hold what the statuses say
+    ok_count = 0;
+    reset_count = 0;
+    reg_write(REG_CTRL, 32'h0, ST_OK);
+    for (int delay = 48; delay >= 0; delay--) begin
+      table_write_cut(delay, ok_count, reset_count);
+    end
+    $display("core reset across a TBL_HI write at %0d points: %0d OK, %0d RESET", ok_count + reset_count, ok_count,
+             reset_count);
+    if (ok_count == 0 || reset_count == 0) begin
+      fail("the core resets did not span the table write");
+    end
+    use_case("reset_after");
+    restart_streams();
+    desc_forbidden = 1'b0;
+    reg_write_after_reset(REG_CTRL, 32'h1);
+    wait_streams();
+    repeat (64) @(posedge core_clk);
+    report_case();
+  endtask
+
+  // a write that may meet the ring side's late view of a core reset is sent again
+  task automatic reg_write_after_reset(input logic [7:0] addr, input logic [31:0] value);
+    logic [3:0] status;
+    logic [31:0] data;
+    status = ST_RESET;
+    for (int attempt = 0; attempt < 4 && status == ST_RESET; attempt++) begin
+      ring_access(OP_WRITE, addr, value, status, data);
+    end
+    if (status != ST_OK) begin
+      fail($sformatf("write of %08h to register %02h after core reset: status %0d", value, addr, status));
+    end
+  endtask
+
+  // a TBL_HI write of a wrong entry 0 with the core reset asserted a chosen number of core cycles after its data
+  // word; RESET must leave the table unchanged, and after OK the bench writes the right entry back
+  task automatic table_write_cut(input int delay, inout int ok_count, inout int reset_count);
+    logic [3:0] status;
+    logic [31:0] data;
+    logic [63:0] wrong;
+    wrong = table_mem[0] - 64'h0000_0000_0100_0000;
+    reg_write_after_reset(REG_TBL_ADDR, 32'h0);
+    reg_write(REG_TBL_LO, wrong[31:0], ST_OK);
+    fork
+      ring_access(OP_WRITE, REG_TBL_HI, wrong[63:32], status, data);
+      begin
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        repeat (delay) @(posedge core_clk);
+        core_reset_assert();
+      end
+    join
+    repeat (8) @(posedge ring_clk);
+    core_reset_release();
+    if (status == ST_OK) begin
+      ok_count++;
+      reg_write_after_reset(REG_TBL_ADDR, 32'h0);
+      reg_write(REG_TBL_LO, table_mem[0][31:0], ST_OK);
+      reg_write(REG_TBL_HI, table_mem[0][63:32], ST_OK);
+    end
+    else if (status == ST_RESET) begin
+      reset_count++;
+    end
+    else begin
+      fail($sformatf("TBL_HI write crossing a core reset %0d core cycles after its data word: status %0d", delay, status));
+    end
   endtask
 
   // ring reset with the cut at a chosen ring cycle of a SCRATCH write
@@ -1191,6 +1294,14 @@ module arganil_idft_tb;
     reg_expect(REG_SCRATCH, 32'h5A3C_F00F);
     reg_expect_overlapped(REG_ID, ID_VALUE);
     reg_expect_crossed(REG_ID, ID_VALUE);
+
+    // only opcodes 1 and 2 are requests; every other word for this node passes unchanged and has no effect
+    for (int op = 0; op < 16; op++) begin
+      if (op != OP_WRITE && op != OP_READ) begin
+        stray_word(4'(op), REG_SCRATCH, {OP_READ, ring_id, 16'h0, REG_SCRATCH});
+      end
+    end
+    reg_expect(REG_SCRATCH, 32'h5A3C_F00F);
     load_table();
 
     // a table write while enabled is refused even when idle
@@ -1200,6 +1311,8 @@ module arganil_idft_tb;
     reg_write(REG_TBL_HI, table_mem[8'h11][63:32], ST_REFUSED);
     sticky_expected = 1'b1;
     reg_expect(REG_TBL_ADDR, 32'h11);
+    reg_expect(REG_STATUS, status_idle());
+    reg_write(REG_STATUS_CLEAR, 32'hFFFF_FEFF, ST_OK);
     reg_expect(REG_STATUS, status_idle());
     reg_write(REG_STATUS_CLEAR, 32'h100, ST_OK);
     sticky_expected = 1'b0;
@@ -1293,7 +1406,7 @@ module arganil_idft_tb;
       "prb273": run_plain("prb273");
       "l4": run_l4();
       "illegal": run_illegal();
-      "fullscale": run_plain("fullscale");
+      "fullscale": run_fullscale();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "enable": run_enable();

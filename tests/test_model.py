@@ -169,3 +169,43 @@ def test_vectors_up_to_date():
         assert got == expected, case.name
         with open(os.path.join(folder, 'smp.hex')) as handle:
             assert handle.read().split() == ['%032x' % beat for beat in case.beats], case.name
+
+
+@pytest.mark.parametrize('length', [1, 2, 16, 20, 75, 270])
+def test_stage_peaks_follow_the_model(length):
+    from model import gen_vectors
+    rng = np.random.default_rng(2000 + length)
+    x_re, x_im = gen_vectors.random_samples(rng, length)
+    trace = []
+    arith.idft(x_re, x_im, trace=trace)
+    peaks = gen_vectors.stage_peaks(x_re, x_im)
+    assert [kind for kind, _ in peaks] == [entry[0] for entry in trace]
+    assert [arith.bfp_shift(value, kind) for kind, value in peaks] == [entry[-1] for entry in trace]
+
+
+def test_limit_edges():
+    from model import gen_vectors
+    assert gen_vectors.limit_edge(5, 0) == 4631
+    assert gen_vectors.limit_edge(5, 2) == 18522
+    assert gen_vectors.limit_edge('drain', 1) == 16383
+    for kind in (2, 3, 4, 5, 'drain'):
+        for shift in range(3):
+            edge = gen_vectors.limit_edge(kind, shift)
+            assert arith.bfp_shift(edge - 1, kind) == shift
+            assert arith.bfp_shift(edge, kind) == shift + 1
+
+
+def test_peak_limits_case():
+    from model import gen_vectors
+    case = gen_vectors.peak_limits_case()
+    starts = np.cumsum([0] + [3 * engine.decode(word)['length'] for word in case.descriptors])
+    sides = {}
+    for number, position, kind, value in case.targets:
+        beats = case.beats[starts[number]:starts[number + 1]]
+        assert gen_vectors.stage_peaks(*engine.unpack_beats(beats))[position] == (kind, value)
+        sides.setdefault((position, kind, arith.bfp_shift(value + 1, kind)), set()).add(arith.bfp_shift(value, kind))
+
+    # both sides of each edge, the second stage's output for the drain, and the third shift of radix 5
+    assert sum(len(found) == 2 for found in sides.values()) >= 20
+    assert (2, 'drain', 1) in sides
+    assert sides[(1, 5, 3)] == {2, 3}
