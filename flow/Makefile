@@ -2,7 +2,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-BUILD := $(ROOT)/build
+BUILD ?= $(ROOT)/build
 STACK_DIR := $(BUILD)/stack
 SYNTH_DIR := $(BUILD)/flow
 PNR_DIR := $(BUILD)/pnr
