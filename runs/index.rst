@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something. Figures are at the SS corner unless a column says otherwise. WNS
 and TNS are setup slack; hold is the worst hold slack over SS and FF. A dash means the stage did not report the
-figure. The records beside this file give the paths, the diagnosis and the fix.
+figure. Each run has a record of its own, under its name, with the paths, the diagnosis and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ figure. The records beside this file give the paths, the diagnosis and the fix.
      - DRC
      - Std cells
      - Area (um2)
-   * - :doc:`synth-1 <synth-1>`
+   * - synth-1
      - RTL of 18:20
      - synthesis
      - +18 (estimate)
@@ -29,7 +29,7 @@ figure. The records beside this file give the paths, the diagnosis and the fix.
      - -
      - 76,686
      - 10,526
-   * - :doc:`synth-2 <synth-1>`
+   * - synth-2
      - a90733e
      - synthesis
      - -19 (estimate)
@@ -39,7 +39,7 @@ figure. The records beside this file give the paths, the diagnosis and the fix.
      - -
      - 62,087
      - 8,902
-   * - :doc:`place-0 <place-0>`
+   * - place-0
      - stand-in datapath
      - placement
      - -133
@@ -49,7 +49,7 @@ figure. The records beside this file give the paths, the diagnosis and the fix.
      - -
      - 61,565
      - 8,889
-   * - :doc:`route-0 <route-0>`
+   * - route-0
      - stand-in datapath
      - finish
      - +12.7
@@ -59,7 +59,7 @@ figure. The records beside this file give the paths, the diagnosis and the fix.
      - 5
      - 64,502
      - 9,287
-   * - :doc:`place-1 <place-1>`
+   * - place-1
      - 51f62e7
      - placement
      - -274.9
