@@ -18,7 +18,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: tools-present check test unit-test bench-check flow-check placed-checks routed-checks reset-check signoff full \
-  vectors len_rom model-figures clean
+  vectors len_rom model-figures clean picture
 
 tools-present:
 	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys; do \
@@ -80,3 +80,8 @@ model-figures:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# README picture of a placed or routed DEF
+PICTURE_DEF ?= $(PNR)/final.def
+picture:
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS))
