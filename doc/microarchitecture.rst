@@ -180,10 +180,12 @@ The loop of one window, counted from its first read cycle W (window cycle 0):
        given at W-1, TW_LATENCY = 8)
    * - W+10 to W+13
      - Lane outputs and the delayed output 0 are assembled into words and fed to ``bfp``
+   * - W+13
+     - Write data of the first group selected per bank and registered, slot 3 straight from the lanes
    * - W+14
-     - Writes of the first group, to the destination set
+     - Writes of the first group, to the destination set; write data of the second group registered
    * - W+15
-     - Writes of the second group (slot 0 of these words from a copy taken at W+14)
+     - Writes of the second group
 
 Every read cycle is followed by its write exactly 14 cycles later, so reads fall in window cycles 0 and 1 and
 writes in window cycles 2 and 3. Two windows never use a bank in the same cycle, and a stage of one user
@@ -192,6 +194,12 @@ what the later cycles need (write lists, radix, shift, user). Assertions check t
 window cycles 0 and 1, writes only in 2 and 3, that every write cycle had a read 14 cycles before, that the
 twiddles are valid when the lanes take them, and that a peak only follows the last slot of a stage.
 ``buf_banks`` asserts that no macro is addressed by two ports in one cycle.
+
+The macros lie up to 260 um from the loop, so nothing is decoded between the port registers and the
+macro pins. Each macro has its own select flops, one for enable and address and one for each 16 bits of the
+write data, and the drain has one select flop per macro as well. The write data of each bank is registered in
+the cycle before its write, from a one-hot word select, and this register is placed beside the bank's
+three macros. Only the set multiplexers under the macros lie between these flops and the pins.
 
 The loop runs on its own clock gate (``u_loop_clock_gate``), enabled while a window is in flight, the
 twiddle pipeline is busy, a table write is pending, or the core is in reset.
@@ -211,12 +219,12 @@ row (four banks) per read. The pipeline after a read is:
    * - Stage
      - Action
    * - 0
-     - Row address at the macros of the user's final set
+     - Row address and the select flops of the user's final set at the macros
    * - 1
      - Read data of the four banks put back in word order (the row's rotation) and registered
    * - 2
      - For each word the radix-4 sum across its slots for quarter ``u``, with the rounding constant of the drain
-       shift added
+       shift added, as one carry-save sum of the four slots and the constant
    * - 3
      - Shift, then realignment: the four new samples join up to three left over from the previous read, and
        a beat is formed when four are present
@@ -258,9 +266,9 @@ about 16 bits keep plain enables.
      - Stage request, length decode, stage products, active stage, window counters, word indices, banks and
        rows
    * - ``g_stage[k].u_stage_clock_gate``, ``u_shadow_clock_gate``, ``g_ring[i].u_ring_clock_gate``,
-       ``u_twiddle_clock_gate``, ``g_slot[t].u_slot_clock_gate``, ``u_late_clock_gate`` (compute_loop)
+       ``u_twiddle_clock_gate``, ``g_slot[t].u_slot_clock_gate``, ``u_write_clock_gate`` (compute_loop)
      - Staged word ``k``, slot 3 copy, window context ``i``, twiddle phase accumulator, assembled slot ``t``,
-       slot 0 copy
+       write data
    * - ``u_capture_clock_gate``, ``u_sum_clock_gate``, ``u_left_clock_gate``, ``u_skid_clock_gate`` (out_unit)
      - Drain read data, radix-4 sums, realignment samples, skid register
 

@@ -17,6 +17,18 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# placed timing as the netlist gives it, before sizing
+estimate_parasitics -placement
+report_tns > $report_dir/place_detail_unsized.rpt
+report_wns >> $report_dir/place_detail_unsized.rpt
+report_checks -path_delay max -group_path_count 50 -format end >> $report_dir/place_detail_unsized.rpt
+
+# Synthesis sized the drivers for plain flops, which are faster than the scan flops swapped in since,
+# and for shorter wires than placement gives. They are resized and swapped in threshold here, without
+# new logic, so that the timing below shows what only the logic can mend.
+repair_timing -setup -sequence "size,vt_swap"
+detailed_placement
 check_placement -verbose -report_file_name $report_dir/place_detail_legality.rpt
 
 # every endpoint constrained, now with the chains stitched

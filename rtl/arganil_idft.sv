@@ -281,7 +281,8 @@ module arganil_idft (
   logic             loop_busy;
   logic             tw_busy;
   logic [1:0]       compute_set;
-  logic [3:0]       compute_ce;
+  logic [2:0][3:0]  compute_select;
+  logic [2:0][3:0][7:0] compute_half_select;
   logic [3:0]       compute_we;
   logic [3:0][7:0]  compute_addr;
   logic [3:0][127:0] compute_wdata;
@@ -317,7 +318,8 @@ module arganil_idft (
     .window_phase      (window_phase),
     .window_step       (window_step),
     .compute_set       (compute_set),
-    .compute_ce        (compute_ce),
+    .compute_select    (compute_select),
+    .compute_half_select (compute_half_select),
     .compute_we        (compute_we),
     .compute_addr      (compute_addr),
     .compute_wdata     (compute_wdata),
@@ -335,7 +337,7 @@ module arganil_idft (
   );
 
   // buffers
-  logic             drain_ce;
+  logic [2:0][3:0]  drain_select;
   logic [1:0]       drain_set;
   logic [7:0]       drain_addr;
   logic [3:0][127:0] drain_rdata;
@@ -344,7 +346,8 @@ module arganil_idft (
     .clk         (core_clk),
     .rst         (core_rst),
     .compute_set    (compute_set),
-    .compute_ce     (compute_ce),
+    .compute_select (compute_select),
+    .compute_half_select (compute_half_select),
     .compute_we     (compute_we),
     .compute_addr   (compute_addr),
     .compute_wdata  (compute_wdata),
@@ -354,7 +357,7 @@ module arganil_idft (
     .load_bank   (load_bank),
     .load_addr   (load_addr),
     .load_wdata  (load_wdata),
-    .drain_ce    (drain_ce),
+    .drain_select (drain_select),
     .drain_set   (drain_set),
     .drain_addr  (drain_addr),
     .drain_rdata (drain_rdata)
@@ -383,7 +386,7 @@ module arganil_idft (
     .job_base         (job_base),
     .job_finished     (job_finished),
     .job_finished_set (job_finished_set),
-    .drain_ce         (drain_ce),
+    .drain_select     (drain_select),
     .drain_set        (drain_set),
     .drain_addr       (drain_addr),
     .drain_rdata      (drain_rdata),

@@ -24,14 +24,8 @@ module bfly_wfta5 (
   localparam logic [1:0] RADIX5 = 2'd3;
 
   // coefficients, 14 fraction bits
-  // dual radix 2 runs with C0 = -1/2 and C1 = 1/2, so that X1 and X2 return a and b exactly.
-  localparam logic signed [15:0] C0_R5 = -16'sd20480;
-  localparam logic signed [15:0] C0_R3 = -16'sd24576;
-  localparam logic signed [15:0] C0_R4 = -16'sd16384;
-  localparam logic signed [15:0] C0_D2 = -16'sd8192;
-  localparam logic signed [15:0] C1_R5 = 16'sd9159;
-  localparam logic signed [15:0] C1_R4 = 16'sd16384;
-  localparam logic signed [15:0] C1_D2 = 16'sd8192;
+  // C0 is -20480, -24576, -16384 and C1 is 9159, 0, 16384 for radix 5, 3 and 4 (written out as shifts
+  // below). Dual radix 2 runs with C0 = -1/2 and C1 = 1/2, so that X1 and X2 return a and b exactly.
   localparam logic signed [15:0] K2_R5 = 16'sd9630;
   localparam logic signed [15:0] K3_R5 = 16'sd5952;
   localparam logic signed [15:0] K3_R3 = 16'sd14189;
@@ -148,31 +142,41 @@ module bfly_wfta5 (
   assign u0_re_base = (30'(s0_re) <<< 14) + HALF + HALF_OUT;
   assign u0_im_base = (30'(s0_im) <<< 14) + HALF + HALF_OUT;
 
+  // C0 is -8192 times 2.5, 3, 2 or 1, so u0 subtracts one or two shifted copies of t. C1 of radix 4
+  // and dual radix 2 is a shift, and that of radix 5 is 8192 + 1024 - 64 + 8 - 1.
+  logic [29:0] u0_re_first;
+  logic [29:0] u0_im_first;
+  logic [29:0] u0_re_second;
+  logic [29:0] u0_im_second;
+  logic [29:0] m1_re_r5;
+  logic [29:0] m1_im_r5;
+
+  assign u0_re_first = (radix2 == DUAL2) ? (30'(t_re) <<< 13) : (30'(t_re) <<< 14);
+  assign u0_im_first = (radix2 == DUAL2) ? (30'(t_im) <<< 13) : (30'(t_im) <<< 14);
+  assign u0_re_second = (radix2 == RADIX5) ? (30'(t_re) <<< 12) : ((radix2 == RADIX3) ? (30'(t_re) <<< 13) : 30'd0);
+  assign u0_im_second = (radix2 == RADIX5) ? (30'(t_im) <<< 12) : ((radix2 == RADIX3) ? (30'(t_im) <<< 13) : 30'd0);
+  assign m1_re_r5 = (30'(f_re) <<< 13) + (30'(f_re) <<< 10) - (30'(f_re) <<< 6) + (30'(f_re) <<< 3) - 30'(f_re);
+  assign m1_im_r5 = (30'(f_im) <<< 13) + (30'(f_im) <<< 10) - (30'(f_im) <<< 6) + (30'(f_im) <<< 3) - 30'(f_im);
+
   always_comb begin
+    u0_re_full = u0_re_base - u0_re_first - u0_re_second;
+    u0_im_full = u0_im_base - u0_im_first - u0_im_second;
     case (radix2)
       RADIX5: begin
-        u0_re_full = 30'(t_re) * 30'(C0_R5) + u0_re_base;
-        u0_im_full = 30'(t_im) * 30'(C0_R5) + u0_im_base;
-        m1_re_full = 30'(f_re) * 30'(C1_R5) + HALF;
-        m1_im_full = 30'(f_im) * 30'(C1_R5) + HALF;
+        m1_re_full = m1_re_r5 + HALF;
+        m1_im_full = m1_im_r5 + HALF;
       end
       RADIX3: begin
-        u0_re_full = 30'(t_re) * 30'(C0_R3) + u0_re_base;
-        u0_im_full = 30'(t_im) * 30'(C0_R3) + u0_im_base;
         m1_re_full = '0;
         m1_im_full = '0;
       end
       RADIX4: begin
-        u0_re_full = 30'(t_re) * 30'(C0_R4) + u0_re_base;
-        u0_im_full = 30'(t_im) * 30'(C0_R4) + u0_im_base;
-        m1_re_full = 30'(f_re) * 30'(C1_R4) + HALF;
-        m1_im_full = 30'(f_im) * 30'(C1_R4) + HALF;
+        m1_re_full = (30'(f_re) <<< 14) + HALF;
+        m1_im_full = (30'(f_im) <<< 14) + HALF;
       end
       default: begin
-        u0_re_full = 30'(t_re) * 30'(C0_D2) + u0_re_base;
-        u0_im_full = 30'(t_im) * 30'(C0_D2) + u0_im_base;
-        m1_re_full = 30'(f_re) * 30'(C1_D2) + HALF;
-        m1_im_full = 30'(f_im) * 30'(C1_D2) + HALF;
+        m1_re_full = (30'(f_re) <<< 13) + HALF;
+        m1_im_full = (30'(f_im) <<< 13) + HALF;
       end
     endcase
   end

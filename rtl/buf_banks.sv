@@ -4,7 +4,8 @@ module buf_banks (
 
   // compute port, one set per cycle
   input  logic [1:0]            compute_set,
-  input  logic [3:0]            compute_ce,
+  input  logic [2:0][3:0]       compute_select,
+  input  logic [2:0][3:0][7:0]  compute_half_select,
   input  logic [3:0]            compute_we,
   input  logic [3:0][7:0]       compute_addr,
   input  logic [3:0][127:0]     compute_wdata,
@@ -18,7 +19,7 @@ module buf_banks (
   input  logic [127:0]          load_wdata,
 
   // drain port, one aligned row per cycle
-  input  logic                  drain_ce,
+  input  logic [2:0][3:0]       drain_select,
   input  logic [1:0]            drain_set,
   input  logic [7:0]            drain_addr,
   output logic [3:0][127:0]     drain_rdata
@@ -38,15 +39,17 @@ module buf_banks (
       logic [7:0]   addr;
       logic [127:0] wdata;
 
-      assign select_comp[s][b] = compute_ce[b] && compute_set == 2'(s);
+      assign select_comp[s][b] = compute_select[s][b];
       assign select_load[s][b] = load_ce && load_set == 2'(s) && load_bank == 2'(b);
-      assign select_drain[s][b] = drain_ce && drain_set == 2'(s);
+      assign select_drain[s][b] = drain_select[s][b];
 
       // owner select
       assign ce = select_comp[s][b] | select_load[s][b] | select_drain[s][b];
       assign we = (select_comp[s][b] & compute_we[b]) | select_load[s][b];
       assign addr = select_comp[s][b] ? compute_addr[b] : (select_load[s][b] ? load_addr : drain_addr);
-      assign wdata = select_comp[s][b] ? compute_wdata[b] : load_wdata;
+      for (genvar h = 0; h < 8; h++) begin : g_half
+        assign wdata[16*h +: 16] = compute_half_select[s][b][h] ? compute_wdata[b][16*h +: 16] : load_wdata[16*h +: 16];
+      end
 
       sram_256x128 u_sram (
         .clk   (clk),

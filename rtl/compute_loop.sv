@@ -31,7 +31,8 @@ module compute_loop #(
 
   // compute port of the buffers
   output logic [1:0]            compute_set,
-  output logic [3:0]            compute_ce,
+  output logic [2:0][3:0]       compute_select,
+  output logic [2:0][3:0][7:0]  compute_half_select,
   output logic [3:0]            compute_we,
   output logic [3:0][7:0]       compute_addr,
   output logic [3:0][127:0]     compute_wdata,
@@ -130,48 +131,85 @@ module compute_loop #(
   logic [3:0]       second_read_ce;
   logic [3:0][7:0]  second_read_row;
   logic [1:0]       read_set;
-  logic [3:0][2:0]  write_select;
-  logic             write_late;
+  logic [3:0][4:0]  write_pick;
+  logic [3:0]       write_first;
   logic [1:0]       write_window;
+  logic [3:0]       next_ce;
+  logic [1:0]       next_set;
+  logic [3:0]       compute_ce;
 
+  always_comb begin
+    case (phase)
+      2'd3: begin
+        next_ce = window_valid ? window_read_ce[0] : 4'b0000;
+        next_set = window_src;
+      end
+      2'd0: begin
+        next_ce = second_read_ce;
+        next_set = read_set;
+      end
+      2'd1: begin
+        next_ce = write_valid ? write_context.write_ce[0] : 4'b0000;
+        next_set = write_context.dst;
+      end
+      default: begin
+        next_ce = ring_valid[write_window] ? ring[write_window].write_ce[1] : 4'b0000;
+        next_set = ring[write_window].dst;
+      end
+    endcase
+  end
+
+  // Each macro gets its own select flops, so that no set decode lies between the port and the macro
+  // pins. The write data select is split by half slot, which keeps each flop's fanout to 16 multiplexers.
   always_ff @(posedge clk) begin
     if (rst) begin
-      compute_ce <= '0;
       compute_we <= '0;
+      compute_select <= '0;
+      compute_half_select <= '0;
     end
     else begin
-      case (phase)
-        2'd3: begin
-          compute_ce <= window_valid ? window_read_ce[0] : 4'b0000;
-          compute_we <= '0;
-          compute_set <= window_src;
-          compute_addr <= window_read_row[0];
+      compute_we <= (phase == 2'd1 || phase == 2'd2) ? 4'b1111 : 4'b0000;
+      for (int s = 0; s < 3; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          compute_select[s][b] <= next_set == 2'(s) && next_ce[b];
+          compute_half_select[s][b] <= {8{next_set == 2'(s) && next_ce[b]}};
         end
-        2'd0: begin
-          compute_ce <= second_read_ce;
-          compute_we <= '0;
-          compute_set <= read_set;
-          compute_addr <= second_read_row;
-        end
-        2'd1: begin
-          compute_ce <= write_valid ? write_context.write_ce[0] : 4'b0000;
-          compute_we <= 4'b1111;
-          compute_set <= write_context.dst;
-          compute_addr <= write_context.write_row[0];
-          write_select <= write_context.write_word[0];
-          write_late <= 1'b0;
-          write_window <= window_index + 2'd1;
-        end
-        default: begin
-          compute_ce <= ring_valid[write_window] ? ring[write_window].write_ce[1] : 4'b0000;
-          compute_we <= 4'b1111;
-          compute_set <= ring[write_window].dst;
-          compute_addr <= ring[write_window].write_row[1];
-          write_select <= ring[write_window].write_word[1];
-          write_late <= 1'b1;
-        end
-      endcase
+      end
     end
+  end
+
+  assign compute_ce = compute_select[0] | compute_select[1] | compute_select[2];
+
+  // the write word select runs one cycle ahead of the write, one-hot and per bank
+  always_ff @(posedge clk) begin
+    compute_set <= next_set;
+    case (phase)
+      2'd3: begin
+        compute_addr <= window_read_row[0];
+      end
+      2'd0: begin
+        compute_addr <= second_read_row;
+        for (int b = 0; b < 4; b++) begin
+          for (int k = 0; k < 5; k++) begin
+            write_pick[b][k] <= write_context.write_word[0][b] == 3'(k);
+          end
+        end
+        write_first <= 4'b1111;
+      end
+      2'd1: begin
+        compute_addr <= write_context.write_row[0];
+        for (int b = 0; b < 4; b++) begin
+          for (int k = 0; k < 5; k++) begin
+            write_pick[b][k] <= write_context.write_word[1][b] == 3'(k);
+          end
+        end
+        write_first <= 4'b0000;
+        write_window <= window_index + 2'd1;
+      end
+      default: begin
+        compute_addr <= ring[write_window].write_row[1];
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -400,10 +438,9 @@ module compute_loop #(
   assign lane_control = control_pipe[6];
   assign peak_control = peak_pipe[BFP_LATENCY-1];
 
-  // word assembly; slot 0 of the next window lands before the second write cycle, so it is kept aside
+  // word assembly
   logic [4:0][31:0]      lane_word;
   logic [4:0][3:0][31:0] assembly;
-  logic [4:0][31:0]      late_slot;
 
   assign lane_word = {lane_z, direct_delay[2]};
 
@@ -422,28 +459,29 @@ module compute_loop #(
     end
   end
 
-  logic late_clk;
-
-  clk_gate u_late_clock_gate (.clk(clk), .enable(phase == 2'd2), .test_enable(test_enable), .gclk(late_clk));
-
-  always_ff @(posedge late_clk) begin
-    for (int k = 0; k < 5; k++) begin
-      late_slot[k] <= assembly[k][0];
-    end
-  end
+  // Write data is registered in the cycle before each write so that the register can stand beside
+  // the macros. Slot 3 of the first write group comes straight from the lanes in that cycle.
+  logic [3:0][127:0] write_data;
+  logic              write_clk;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      compute_wdata[b] = '0;
+      write_data[b] = '0;
       for (int k = 0; k < 5; k++) begin
-        if (write_select[b] == 3'(k)) begin
-          compute_wdata[b] = assembly[k];
-          if (write_late) begin
-            compute_wdata[b][31:0] = late_slot[k];
-          end
+        logic [127:0] picked;
+        picked = {128{write_pick[b][k]}} & assembly[k];
+        if (write_first[b]) begin
+          picked[127:96] = {32{write_pick[b][k]}} & lane_word[k];
         end
+        write_data[b] = write_data[b] | picked;
       end
     end
+  end
+
+  clk_gate u_write_clock_gate (.clk(clk), .enable(phase == 2'd1 || phase == 2'd2), .test_enable(test_enable), .gclk(write_clk));
+
+  always_ff @(posedge write_clk) begin
+    compute_wdata <= write_data;
   end
 
   // stage peak

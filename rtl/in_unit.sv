@@ -332,7 +332,7 @@ module in_unit (
     for (int i = 0; i < 4; i++) begin
       peak_pair[i] <= max16(magnitude(smp_word[32*i +: 16]), magnitude(smp_word[32*i+16 +: 16]));
     end
-    peak_beat <= max16(max16(peak_pair[0], peak_pair[1]), max16(peak_pair[2], peak_pair[3]));
+    peak_beat <= max4(peak_pair);
     peak_first <= {peak_first[0], head_word == 11'd0};
     peak_last <= {peak_last[0], head_end};
     peak_user <= {peak_user[0], head_user};
@@ -371,6 +371,19 @@ module in_unit (
 
   function automatic logic [15:0] max16(input logic [15:0] a, input logic [15:0] b);
     max16 = (a > b) ? a : b;
+  endfunction
+
+  // largest of four from all six comparisons at once, one compare deep
+  function automatic logic [15:0] max4(input logic [3:0][15:0] value);
+    logic [3:0] wins;
+    wins[0] = value[0] >= value[1] && value[0] >= value[2] && value[0] >= value[3];
+    wins[1] = value[1] > value[0] && value[1] >= value[2] && value[1] >= value[3];
+    wins[2] = value[2] > value[0] && value[2] > value[1] && value[2] >= value[3];
+    wins[3] = !(wins[0] || wins[1] || wins[2]);
+    max4 = '0;
+    for (int i = 0; i < 4; i++) begin
+      max4 = max4 | ({16{wins[i]}} & value[i]);
+    end
   endfunction
 
 endmodule

@@ -16,7 +16,7 @@ module out_unit (
   output logic [1:0]           job_finished_set,
 
   // drain port of the buffers
-  output logic                 drain_ce,
+  output logic [2:0][3:0]      drain_select,
   output logic [1:0]           drain_set,
   output logic [7:0]           drain_addr,
   input  logic [3:0][127:0]    drain_rdata,
@@ -107,12 +107,12 @@ module out_unit (
     if (rst) begin
       job_active <= 1'b0;
       job_finished <= 1'b0;
-      drain_ce <= 1'b0;
+      drain_select <= '0;
       token0.valid <= 1'b0;
     end
     else begin
       job_finished <= token3.valid && token3.last && !replay && job_legal;
-      drain_ce <= 1'b0;
+      drain_select <= '0;
       token0.valid <= issue;
       token0.header <= job_header;
       token0.last <= issue_last;
@@ -126,7 +126,9 @@ module out_unit (
           job_header <= 1'b0;
         end
         else begin
-          drain_ce <= 1'b1;
+          for (int s = 0; s < 3; s++) begin
+            drain_select[s] <= (job_set_q == 2'(s)) ? 4'b1111 : 4'b0000;
+          end
           drain_addr <= job_base_q + row;
           drain_set <= job_set_q;
           if (row == last_row) begin
@@ -220,43 +222,45 @@ module out_unit (
 
   clk_gate u_sum_clock_gate (.clk(clk), .enable(token2.valid && !token2.header), .test_enable(test_enable), .gclk(sum_clk));
 
+  // The four slots and the rounding constant are summed in one carry-save tree. A negated slot is
+  // inverted, and its +1 joins the constant.
   always_ff @(posedge sum_clk) begin
     for (int i = 0; i < 4; i++) begin
       logic [127:0] word;
-      logic [17:0]  even_re;
-      logic [17:0]  even_im;
-      logic [17:0]  odd_re;
-      logic [17:0]  odd_im;
-      logic [17:0]  other_re;
-      logic [17:0]  other_im;
+      logic         negate_even;
+      logic         negate_odd_re;
+      logic         negate_odd_im;
+      logic [17:0]  even_second_re;
+      logic [17:0]  even_second_im;
+      logic [17:0]  odd_first_re;
+      logic [17:0]  odd_first_im;
+      logic [17:0]  odd_second_re;
+      logic [17:0]  odd_second_im;
+      logic [17:0]  constant_re;
+      logic [17:0]  constant_im;
       word = capture[i];
-      if (!operation[i].difference) begin
-        even_re = sext(word[15:0]) + sext(word[79:64]);
-        even_im = sext(word[31:16]) + sext(word[95:80]);
-        odd_re = sext(word[47:32]) + sext(word[111:96]);
-        odd_im = sext(word[63:48]) + sext(word[127:112]);
-      end
-      else begin
-        even_re = sext(word[15:0]) - sext(word[79:64]);
-        even_im = sext(word[31:16]) - sext(word[95:80]);
-        odd_re = sext(word[47:32]) - sext(word[111:96]);
-        odd_im = sext(word[63:48]) - sext(word[127:112]);
-      end
+      negate_even = operation[i].difference;
+      negate_odd_re = operation[i].negate_re ^ operation[i].difference;
+      negate_odd_im = operation[i].negate_im ^ operation[i].difference;
+      even_second_re = sext(word[79:64]) ^ {18{negate_even}};
+      even_second_im = sext(word[95:80]) ^ {18{negate_even}};
       // quarter 1 adds j times the odd pair and quarter 3 subtracts it
-      other_re = operation[i].swap ? odd_im : odd_re;
-      other_im = operation[i].swap ? odd_re : odd_im;
-      if (operation[i].negate_re) begin
-        sum[i][0] <= even_re - other_re + half;
+      if (operation[i].swap) begin
+        odd_first_re = sext(word[63:48]) ^ {18{operation[i].negate_re}};
+        odd_first_im = sext(word[47:32]) ^ {18{operation[i].negate_im}};
+        odd_second_re = sext(word[127:112]) ^ {18{negate_odd_re}};
+        odd_second_im = sext(word[111:96]) ^ {18{negate_odd_im}};
       end
       else begin
-        sum[i][0] <= even_re + other_re + half;
+        odd_first_re = sext(word[47:32]) ^ {18{operation[i].negate_re}};
+        odd_first_im = sext(word[63:48]) ^ {18{operation[i].negate_im}};
+        odd_second_re = sext(word[111:96]) ^ {18{negate_odd_re}};
+        odd_second_im = sext(word[127:112]) ^ {18{negate_odd_im}};
       end
-      if (operation[i].negate_im) begin
-        sum[i][1] <= even_im - other_im + half;
-      end
-      else begin
-        sum[i][1] <= even_im + other_im + half;
-      end
+      constant_re = half + 18'(negate_even) + 18'(operation[i].negate_re) + 18'(negate_odd_re);
+      constant_im = half + 18'(negate_even) + 18'(operation[i].negate_im) + 18'(negate_odd_im);
+      sum[i][0] <= sext(word[15:0]) + even_second_re + odd_first_re + odd_second_re + constant_re;
+      sum[i][1] <= sext(word[31:16]) + even_second_im + odd_first_im + odd_second_im + constant_im;
     end
   end
 

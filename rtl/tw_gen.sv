@@ -97,23 +97,26 @@ module tw_gen (
     theta <= theta_full[38:20];
   end
 
-  // fine products in registered halves
+  // fine products in registered halves, beside the bases of the corrected twiddle
   logic [1:0]  radix3;
-  logic signed [31:0] cos3;
-  logic signed [31:0] sin3;
-  logic        cos_negate3;
-  logic        sin_negate3;
+  logic [31:0] cos_base;
+  logic [31:0] sin_base;
+  logic [31:0] cos_base3;
+  logic [31:0] sin_base3;
   logic signed [27:0] theta_sin_high;
   logic signed [28:0] theta_sin_low;
   logic signed [27:0] theta_cos_high;
   logic signed [28:0] theta_cos_low;
 
+  // The base is the field with its +1 and the rounding offset. Only its upper 32 bits are kept, since
+  // its low 12 bits are the rounding halves 2047 and 2048.
+  assign cos_base = cos2 + 32'(cos_negate2) + 32'd8192;
+  assign sin_base = sin2 + 32'(sin_negate2) + 32'd8192;
+
   always_ff @(posedge clk) begin
     radix3 <= radix2;
-    cos3 <= cos2;
-    sin3 <= sin2;
-    cos_negate3 <= cos_negate2;
-    sin_negate3 <= sin_negate2;
+    cos_base3 <= cos_base;
+    sin_base3 <= sin_base;
     theta_sin_high <= 28'(theta) * 28'(signed'(sin16[17:9]));
     theta_sin_low <= 29'(theta) * 29'({1'b0, sin16[8:0]});
     theta_cos_high <= 28'(theta) * 28'(signed'(cos16[17:9]));
@@ -122,17 +125,36 @@ module tw_gen (
 
   // corrected twiddle, both roundings in one sum
   // a subtracted product takes 2047 as its half, so that it rounds as the model's c - round(p)
-  logic [43:0] w_re_full;
-  logic [43:0] w_im_full;
+  // W, its sum and its difference are each built from the upper 18 bits of the three terms and the
+  // carries out of their lower 26 bits, so that the sum and difference need no carry chain behind W.
+  logic [2:0][43:0] re_terms;
+  logic [2:0][43:0] im_terms;
+  logic [27:0] re_low_full;
+  logic [27:0] im_low_full;
+  logic [17:0] re_carry;
+  logic [17:0] im_carry;
   logic signed [17:0] w_re_next;
   logic signed [17:0] w_im_next;
+  logic signed [17:0] w_sum_next;
+  logic signed [17:0] w_diff_next;
 
-  assign w_re_full = (44'(cos3) <<< 12) + (cos_negate3 ? 44'd4096 : 44'd0) - (44'(theta_sin_high) <<< 9)
-                     - 44'(theta_sin_low) + 44'd33554432 + 44'd2047;
-  assign w_im_full = (44'(sin3) <<< 12) + (sin_negate3 ? 44'd4096 : 44'd0) + (44'(theta_cos_high) <<< 9)
-                     + 44'(theta_cos_low) + 44'd33554432 + 44'd2048;
-  assign w_re_next = w_re_full[43:26];
-  assign w_im_next = w_im_full[43:26];
+  // the two subtracted terms are inverted, and their +1 goes into the low sum
+  assign re_terms[0] = {cos_base3, 12'd2047};
+  assign re_terms[1] = ~(44'(theta_sin_high) <<< 9);
+  assign re_terms[2] = ~44'(theta_sin_low);
+  assign im_terms[0] = {sin_base3, 12'd2048};
+  assign im_terms[1] = 44'(theta_cos_high) <<< 9;
+  assign im_terms[2] = 44'(theta_cos_low);
+  assign re_low_full = 28'(re_terms[0][25:0]) + 28'(re_terms[1][25:0]) + 28'(re_terms[2][25:0]) + 28'd2;
+  assign im_low_full = 28'(im_terms[0][25:0]) + 28'(im_terms[1][25:0]) + 28'(im_terms[2][25:0]);
+  assign re_carry = 18'(re_low_full[27:26]);
+  assign im_carry = 18'(im_low_full[27:26]);
+  assign w_re_next = re_terms[0][43:26] + re_terms[1][43:26] + re_terms[2][43:26] + re_carry;
+  assign w_im_next = im_terms[0][43:26] + im_terms[1][43:26] + im_terms[2][43:26] + im_carry;
+  assign w_sum_next = re_terms[0][43:26] + re_terms[1][43:26] + re_terms[2][43:26] + im_terms[0][43:26]
+                      + im_terms[1][43:26] + im_terms[2][43:26] + re_carry + im_carry;
+  assign w_diff_next = re_terms[0][43:26] + re_terms[1][43:26] + re_terms[2][43:26] + re_carry
+                       - im_terms[0][43:26] - im_terms[1][43:26] - im_terms[2][43:26] - im_carry;
 
   logic [1:0]  radix4;
   logic signed [17:0] w_re4;
@@ -144,8 +166,8 @@ module tw_gen (
     radix4 <= radix3;
     w_re4 <= w_re_next;
     w_im4 <= w_im_next;
-    w_sum4 <= w_re_next + w_im_next;
-    w_diff4 <= w_re_next - w_im_next;
+    w_sum4 <= w_sum_next;
+    w_diff4 <= w_diff_next;
   end
 
   // square of W as (re + im)(re - im) and re im
