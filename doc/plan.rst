@@ -157,4 +157,6 @@ Targets
 
 .. include:: floorplan.rst
 
+.. include:: clocking.rst
+
 .. include:: verification.rst

@@ -1,0 +1,64 @@
+BACKEND_STAGES := cts route eco finish
+BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,$(addsuffix .tcl,$(BACKEND_STAGES) views))
+VIEW_CORNERS := ss tt ff
+VIEW_DIR := $(PNR_DIR)/views
+PYTHON_EXE ?= python3
+
+.PHONY: $(BACKEND_STAGES) gds views handoff
+
+# A stage reads the library procs, its own script, the clock report, the database before it,
+# the layout SDC and the stack.
+define backend_stage
+INPUT_FILES_$(1) = $(ROOT)/flow/common.tcl $(ROOT)/flow/$(1).tcl $(ROOT)/scripts/clock_report.tcl $(2) \
+  $(SYNTH_DIR)/1_synth.sdc $$(STACK_FILES)
+INPUT_TEXT_$(1) = $$(TOOL_VERSIONS)
+$(INPUTS)/$(1).sha: $(2)
+$(1): $(PNR_DIR)/$(1).odb
+$(PNR_DIR)/$(1).odb: $(INPUTS)/$(1).sha
+	$$(call run_stage,$(1),$(2))
+endef
+backend_previous := $(PNR_DIR)/$(LAST_STAGE).odb
+
+# the ECO stage times the route with sign-off's parasitics when a sign-off run has left them
+SIGNOFF_SPEF = $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/SS.spef $(BUILD)/signoff/$(TOP)/parasitics/FF.spef)
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage),$(backend_previous)))$(eval backend_previous := $(PNR_DIR)/$(stage).odb))
+INPUT_FILES_eco += $(SIGNOFF_SPEF)
+
+# the finish stage writes the sign-off database, DEF, netlist and parasitics beside its own
+FINAL_FILES := $(addprefix $(PNR_DIR)/final.,odb def v spef)
+$(FINAL_FILES): $(PNR_DIR)/finish.odb
+	test -s $@
+
+# GDS: the routed DEF with the kit's cell layouts; the SRAMs have none and stay empty
+GDS_LEFS := $(STACK_DIR)/asap7_tech_7m.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(PNR_DIR)/final.gds
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(ROOT)/flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
+	$(PYTHON_EXE) $(ROOT)/flow/gds.py --def $< --top $(TOP) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --out $@
+
+# Hand-off views, one session a corner, from the layout SDC less its driving cells
+$(VIEW_DIR)/views.sdc: $(SYNTH_DIR)/1_synth.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+define view_corner
+$(VIEW_DIR)/$(TOP)_$(1).lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(VIEW_DIR)/views.sdc $(ROOT)/flow/views.tcl \
+  $(ROOT)/flow/common.tcl $$(STACK_FILES)
+	$$(if $$(value run_layout_script),,$$(error tools/tools.mk has no run_layout_script macro))
+	$$(call run_layout_script,flow/views.tcl,views_$(1),IN_DB=$(PNR_DIR)/final.odb VIEW_CORNER=$(1) \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_SPEF=$(PNR_DIR)/final.spef)
+	test -s $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+# the slow session also writes the abstract, netlist, SDC and parasitics
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
+  $(addprefix $(VIEW_DIR)/$(TOP).,lef v sdc spef)
+$(addprefix $(VIEW_DIR)/$(TOP).,lef v sdc spef): $(VIEW_DIR)/$(TOP)_ss.lib
+	test -s $@
+views: $(VIEW_FILES)
+handoff: $(PNR_DIR)/final.gds $(VIEW_FILES)

@@ -1,0 +1,189 @@
+source $::env(FLOW_DIR)/common.tcl
+source [file join [file dirname $::env(FLOW_DIR)] scripts clock_report.tcl]
+
+read_libraries {ss ff}
+load_db
+load_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# port buffers
+# Sign-off wants a buffer or an inverter between each switching port and the logic. A data port
+# whose net meets a gate or a register directly (the ring inputs, the reset pins, out_valid and
+# ring_out_valid after their reset gates) gets a buffer at its pin.
+set clock_ports [lmap port [all_inputs] {get_full_name $port}]
+foreach port [all_inputs -no_clocks] {
+  set clock_ports [lsearch -all -inline -not -exact $clock_ports [get_full_name $port]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set direction [$bterm getIoType]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {($direction eq "INPUT" && ![$iterm isInputSignal]) || ($direction eq "OUTPUT" && ![$iterm isOutputSignal])} {
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+global_connect
+detailed_placement
+puts "port buffers: $port_buffers"
+
+# Clock wires are estimated on M5, where the trunks run. The platform's mean of all layers
+# is about 2.5 times the resistance of M5 and makes the tree look far slower than it routes.
+set_wire_rc -clock -layer M5
+
+# SRAM clock buffers
+# Each SRAM gets a buffer of its own at the mouth of its channel, and its clock pin is taken off
+# the clock net and driven by that buffer alone before the tree is built. The macro clock pin
+# lies at the far north end of the pin edge, 84 um from the nearest row, so no register leaf
+# can take it on. The tree builder counts the time through such a buffer of the design, so it
+# balances the macro with the registers: the macros are neither on a branch of their own nor
+# left early, which would cost hold buffers on every address and data pin.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_clocks {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "macro [$inst getName] has no clock net"
+  }
+  set root [$iterm getNet]
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$macro_box yMin] > [[$block getCoreArea] yMin] + 2 * $dbu} {
+    set y [expr {[$macro_box yMin] - 2 * $dbu}]
+  } else {
+    set y [expr {[$macro_box yMax] + 2 * $dbu}]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$x - [$sram_buffer getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend sram_clocks [list $inst $index [$root getName]]
+  incr index
+}
+global_connect
+detailed_placement
+puts "SRAM clock buffers: [llength $sram_clocks]"
+
+# A net that reaches a macro clock pin counts as a leaf and would take the signal layers, which
+# put these 84 um wires on M3. M5 to M7 have the lowest resistance.
+set_net_routing -layers M5-M7 [get_nets sram_clock_*]
+
+# tree cells
+# LVT buffers keep the SLVT share for the data paths; x12f and x16f have the strong output
+# stage that long M5 and M6 trunks need, x4 and x8 drive the register clusters.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer BUFx16f_ASAP7_75t_L
+
+# Port registers must lie within 45 ps (5% of the period) of the mean arrival at every corner,
+# so the whole tree is held to 40 ps with the builder's reserve for routing. Register clock pins
+# are aimed at 50 ps of slew at SS, which keeps them under the 60 ps limit at the typical corner.
+set max_skew 40
+set max_sink_slew 50
+clock_tree_synthesis \
+  -buf_list $tree_buffers \
+  -root_buf $root_buffer \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -max_skew $max_skew \
+  -max_sink_slew $max_sink_slew \
+  -apply_ndr none
+
+# Trunks and the macro clock wires get double spacing on M4 to M7, which halves their coupling
+# to neighbouring signals. Double width is not used: the router cannot keep a wider wire on
+# these layers, whose vias are only as wide as the least width, and writes such a rule's wire
+# as a plain one without its spacing (DRT-9973). Register leaf nets stay on the default rule.
+create_ndr -name clock_trunk -width *1 -spacing {M4:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  set loads 0
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[regexp {^(clkbuf_|sram_clock_buffer_)} [[$iterm getInst] getName]]} {
+        incr tree_loads
+      }
+    }
+  }
+  if {($loads > 0 && $loads == $tree_loads) || [string match sram_clock_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "trunk nets on the double rule: $trunk_nets"
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# repair after the tree: setup at SS, hold at SS and FF
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the dont-use list bars
+# with the other sub-unit cells. One of them gives the delay of several buffers in less area.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
+
+# the delay cells are weak, so slew limits are mended after them
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_legality.rpt
+
+# reports
+estimate_parasitics -placement
+set report [open $report_dir/cts_srams.rpt w]
+foreach entry $sram_clocks {
+  lassign $entry inst index root
+  set feed [[[$block findInst sram_clock_buffer_$index] findITerm A] getNet]
+  puts $report "[$inst getName]: sram_clock_buffer_$index on [$feed getName] (clock net before the tree: $root)"
+}
+close $report
+report_cts -out_file $report_dir/cts_tree.rpt
+clock_report $report_dir/cts_clocks.rpt
+report_clock_latency > $report_dir/cts_latency.rpt
+report_clock_skew >> $report_dir/cts_latency.rpt
+report_clock_skew -hold >> $report_dir/cts_latency.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+  > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/cts_hold.rpt
+report_tns > $report_dir/cts_summary.rpt
+report_wns >> $report_dir/cts_summary.rpt
+report_worst_slack -min >> $report_dir/cts_summary.rpt
+report_design_area >> $report_dir/cts_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/cts_summary.rpt
+
+write_db $::env(OUT_DB)

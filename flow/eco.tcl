@@ -1,0 +1,74 @@
+source $::env(FLOW_DIR)/common.tcl
+source [file join [file dirname $::env(FLOW_DIR)] scripts clock_report.tcl]
+
+read_libraries {ss ff}
+load_db
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+set build_dir $::env(BUILD_DIR)
+file mkdir $report_dir
+
+# parasitics
+# Sign-off's own extraction, a file per corner, is used when it was made from this route (it is
+# newer than the routed database); otherwise the stage extracts the wires itself.
+set signoff_spef [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff/arganil_idft/parasitics"}]
+set routed_time [file mtime $::env(IN_DB)]
+set spef_source own
+if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
+    && [file mtime $signoff_spef/SS.spef] > $routed_time && [file mtime $signoff_spef/FF.spef] > $routed_time} {
+  read_spef -corner ss $signoff_spef/SS.spef
+  read_spef -corner ff $signoff_spef/FF.spef
+  set spef_source signoff
+} else {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef [file join $build_dir eco_before.spef]
+  read_spef [file join $build_dir eco_before.spef]
+}
+puts "eco: parasitics from the $spef_source extraction"
+
+proc timing_figures {} {
+  return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+lassign [timing_figures] setup_before hold_before
+set report [open $report_dir/eco_summary.rpt w]
+puts $report "parasitics $spef_source"
+puts $report [format "before setup_wns_ps %.1f hold_wns_ps %.1f" $setup_before $hold_before]
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/eco_before.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $report_dir/eco_before.rpt
+
+# One round of repair with an incremental route; nothing is touched when timing is met. This is
+# where hold is first repaired on extracted wires, with the flow's margin of 10 ps; ECO_HOLD_MARGIN
+# sets another, which can also force a round on a design that meets timing.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+if {$setup_before < 0 || $hold_before < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+
+  # the kit's delay cells, barred by the dont-use list, serve hold alone
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $delay_cells
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef [file join $build_dir eco_after.spef]
+  read_spef [file join $build_dir eco_after.spef]
+  lassign [timing_figures] setup_after hold_after
+  puts $report [format "after setup_wns_ps %.1f hold_wns_ps %.1f" $setup_after $hold_after]
+} else {
+  puts $report "after nothing to repair"
+}
+close $report
+clock_report $report_dir/eco_clocks.rpt
+
+write_db $::env(OUT_DB)
