@@ -39,7 +39,7 @@ reset-check:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
 
 bench-check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 flow-check:
 	$(MAKE) -C flow place equivalence early THREADS=$(THREADS)
