@@ -313,7 +313,7 @@ class Netlist:
 
     THROUGH = [
         (re.compile(r"^(BUF|HB)"), "A", "Y"),
-        (re.compile(r"^INV"), "A", "Y"),
+        (re.compile(r"^(INV|CKINVDC)"), "A", "Y"),
         (re.compile(r"^ICG"), "CLK", "GCLK"),
         (re.compile(r"^DLL"), "D", "Q"),
     ]
@@ -367,18 +367,25 @@ class Netlist:
 
     def root(self, net):
         """The port that drives a net, across buffers, inverters and clock gates."""
+        port, _ = self.root_and_inversions(net)
+        return port
+
+    def root_and_inversions(self, net):
+        inversions = 0
         for _ in range(64):
             driver = self.drivers.get(net)
             if driver is None:
-                return None
+                return None, inversions
             owner, pin = driver
             if owner == "PIN":
-                return pin
+                return pin, inversions
             passage = self.through(owner)
             if not passage or pin != passage[1]:
-                return None
+                return None, inversions
+            if re.match(r"^(INV|CKINVDC)", self.design.layout.components[owner].master):
+                inversions += 1
             net = self.pin_net.get((owner, passage[0]))
-        return None
+        return None, inversions
 
 
 def check_chains(design, rtl_dir, faults):
@@ -393,8 +400,12 @@ def check_chains(design, rtl_dir, faults):
             faults.append(f"chains: synchronizer stage {unescape(name)} is scanned")
     for name in scan_flops:
         net = netlist.pin_net.get((name, "SE"))
-        if net is None or netlist.root(net) != "scan_en":
+        port, inversions = netlist.root_and_inversions(net) if net else (None, 0)
+        if port != "scan_en":
             faults.append(f"chains: SE of {unescape(name)} is not driven by scan_en")
+            break
+        if inversions % 2:
+            faults.append(f"chains: SE of {unescape(name)} is driven by an inverted scan_en")
             break
 
     seen = {}

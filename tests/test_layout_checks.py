@@ -67,3 +67,27 @@ def test_check_floorplan_cannot_judge_without_the_macro_views():
                  "--lef", TECH_LEF, "--flow-dir", case / "flow", "--rtl-dir", case / "rtl")
     assert result.returncode == 2
     assert "no LEF for" in result.stderr
+
+
+def test_check_floorplan_finds_an_inverted_scan_enable(tmp_path):
+    case = CASES / "floorplan"
+    text = (case / "placed.def").read_text()
+    count = int(text.split("COMPONENTS ", 1)[1].split(" ", 1)[0])
+    text = text.replace(f"COMPONENTS {count} ;", f"COMPONENTS {count + 1} ;\n"
+                        "- u_core.scan_inverter INVx1_ASAP7_75t_R + PLACED ( 64000 20000 ) N ;")
+    count = int(text.split("\nNETS ", 1)[1].split(" ", 1)[0])
+    text = text.replace("- scan_en ( PIN scan_en ) ( u_core.a_reg SE ) ( u_core.b_reg SE ) + USE SIGNAL ;",
+                        "- scan_en ( PIN scan_en ) ( u_core.scan_inverter A ) + USE SIGNAL ;\n"
+                        "- scan_en_inverted ( u_core.scan_inverter Y ) ( u_core.a_reg SE ) ( u_core.b_reg SE ) "
+                        "+ USE SIGNAL ;")
+    text = text.replace(f"\nNETS {count} ;", f"\nNETS {count + 1} ;")
+    placed = tmp_path / "placed.def"
+    placed.write_text(text)
+    lefs = [TECH_LEF] + [PLATFORM / "lef" / name for name in
+                         ("asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef", "fakeram_256x64.lef")]
+    args = [placed, "--start-def", placed, "--flow-dir", case / "flow", "--rtl-dir", case / "rtl"]
+    for lef in lefs:
+        args += ["--lef", lef]
+    result = run("check_floorplan.py", *args)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "SE of u_core.a_reg is driven by an inverted scan_en" in result.stdout, result.stdout
