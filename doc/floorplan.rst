@@ -187,6 +187,14 @@ The block pins are 1 um stubs at the strap ends: M7 on the north and south edges
 edges. The IR analysis must feed each rail at these points alone, since a feed along the whole of every M7
 strap shows a drop that the SoC cannot deliver.
 
+The supply of a block pin runs along its own strap to the first crossing of its net before it spreads. With
+the two nets half a pitch apart, that crossing lay 1.5 to 3 um inside the core for VDD but 4.6 to 6 um for
+VSS at every edge, which made the VSS drop about 40% larger than the VDD drop (3.04% against 2.19% in the first
+sign-off analysis). At every edge where a net's first strap of the other direction lies more than 2.5 um
+inside the core, one more strap of that net now runs along the edge: on the current floorplan four VSS straps,
+on M6 along the south and north edges and on M7 along the west and east edges. The grid then takes 23.5% of M6
+and 23.2% of M7.
+
 Routing layers
 --------------
 

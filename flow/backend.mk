@@ -4,7 +4,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_DIR := $(PNR_DIR)/views
 PYTHON_EXE ?= python3
 
-.PHONY: $(BACKEND_STAGES) gds views handoff
+.PHONY: $(BACKEND_STAGES) gds views handoff picture
 
 # A stage reads the library procs, its own script, the clock report, the database before it,
 # the layout SDC and the stack.
@@ -62,3 +62,8 @@ $(addprefix $(VIEW_DIR)/$(TOP).,lef v sdc spef): $(VIEW_DIR)/$(TOP)_ss.lib
 	test -s $@
 views: $(VIEW_FILES)
 handoff: $(PNR_DIR)/final.gds $(VIEW_FILES)
+
+# README picture of the routed design: M3 and M4 show the channels, the macro row and the band
+picture: $(PNR_DIR)/layout.png
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(ROOT)/scripts/layout_picture.py $(GDS_LEFS)
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $< $@ $(addprefix --lef ,$(GDS_LEFS)) --layers M3 M4

@@ -20,6 +20,7 @@ foreach port [all_inputs -no_clocks] {
   set clock_ports [lsearch -all -inline -not -exact $clock_ports [get_full_name $port]]
 }
 set port_buffers 0
+set port_buffer_cells {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
@@ -38,13 +39,20 @@ foreach bterm [$block getBTerms] {
   if {$bare} {
     set box [$bterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location \
-      -buffer_name port_buffer -net_name port_net
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location \
+      -buffer_name port_buffer -net_name port_net]
+    lappend port_buffer_cells $buffer
     incr port_buffers
   }
 }
 global_connect
 detailed_placement
+
+# Timing repair removes buffers that it finds needless, and took the one on ring_rst_n, whose
+# path has slack to spare. The port buffers are therefore kept as they are.
+if {$port_buffers > 0} {
+  set_dont_touch $port_buffer_cells
+}
 puts "port buffers: $port_buffers"
 
 # Clock wires are estimated on M5, where the trunks run. The platform's mean of all layers
@@ -158,8 +166,10 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 
-# the delay cells are weak, so slew limits are mended after them
+# The delay cells are weak, so slew limits are mended after them, and the few hold ends that
+# this undoes are repaired once more with buffers.
 repair_design
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_legality.rpt
 

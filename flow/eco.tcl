@@ -56,6 +56,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $delay_cells
   repair_design
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1

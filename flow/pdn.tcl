@@ -19,13 +19,63 @@ set top_width 0.544
 set top_pitch 6.144
 set m5_width 0.504
 set m5_pitch 3.072
+set m6_offset 1.0
+set m7_offset 2.0
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 1.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width $top_width -pitch $top_pitch -offset 1.0 -snap_to_grid -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width $top_width -pitch $top_pitch -offset 2.0 -snap_to_grid -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $top_width -pitch $top_pitch -offset $m6_offset -snap_to_grid -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width $top_width -pitch $top_pitch -offset $m7_offset -snap_to_grid -extend_to_boundary
+
+# Edge straps. Each block pin is a strap end on the die edge, and its supply runs along that
+# strap to the first crossing of its own net before it spreads. With the nets alternating at half
+# the pitch, that crossing lay 3 to 6 um in for one net at every edge: at 0.74 ohm/um of M7 the
+# VSS drop came out 40% above VDD's. Where a net's first crossing lies more than 2.5 um inside
+# the core edge, a strap of that net runs along the edge. (The grid builder takes the offset as a
+# strap's centre but wants a whole width of room above it, hence the asymmetry of the two edges.)
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set edge_reach 2.5
+set edge_inset 0.05
+set strap_spacing 0.2
+set edge_straps {}
+foreach {layer offset extent} [list M6 $m6_offset $core_height M7 $m7_offset $core_width] {
+  foreach net {VDD VSS} shift [list 0.0 [expr {$top_pitch / 2.0}]] {
+    set first($net) [expr {$offset + $shift}]
+    set last($net) [expr {$offset + $shift + $top_pitch * int(floor(($extent - $offset - $shift) / $top_pitch))}]
+  }
+  # at the edge itself, or else just inside the other net's outermost strap
+  set pitch_clear [expr {$top_width + $strap_spacing}]
+  foreach net {VDD VSS} other {VSS VDD} {
+    if {$first($net) > $edge_reach} {
+      set centre [expr {$top_width / 2.0 + $edge_inset}]
+      if {$first($other) - $pitch_clear < $centre} {
+        set centre [expr {$first($other) + $pitch_clear}]
+      }
+      if {$centre < $first($net) - $pitch_clear} {
+        lappend edge_straps $layer $net $centre
+      }
+    }
+    if {$extent - $last($net) > $edge_reach} {
+      set centre [expr {$extent - $top_width - $edge_inset}]
+      if {$last($other) + $pitch_clear > $centre} {
+        set centre [expr {$last($other) - $pitch_clear}]
+      }
+      if {$centre > $last($net) + $pitch_clear} {
+        lappend edge_straps $layer $net $centre
+      }
+    }
+  }
+}
+foreach {layer net centre} $edge_straps {
+  add_pdn_stripe -grid core -layer $layer -width $top_width -pitch [expr {2.0 * $core_width}] \
+    -offset $centre -number_of_straps 1 -nets $net -extend_to_boundary
+  puts "edge strap: $net on $layer at [format %.3f $centre] um from the core origin"
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
