@@ -66,7 +66,7 @@ routed-checks:
 	  --simulator "$(call simulate,{filelist},{top})"
 
 signoff: full reset-check routed-checks
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # generated files
 vectors:
