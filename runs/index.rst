@@ -69,3 +69,23 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 74,201
      - 28,175 (with macros)
+   * - place-2
+     - 6f7ab08
+     - placement
+     - -84.5 before sizing, 0 after
+     - -2,076, 0
+     - -
+     - -
+     - -
+     - 70,503
+     - 28,212 (with macros)
+   * - rel-1
+     - e591681
+     - finish
+     - +17.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 77,703
+     - 11,112
