@@ -89,3 +89,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 77,703
      - 11,112
+   * - signoff-1
+     - e9bcd0f
+     - sign-off, SIGNOFF PASS
+     - +27.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 77,703
+     - 11,112

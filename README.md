@@ -7,50 +7,47 @@ with a seven-layer metal stack (M1 to M7) at 1,105.92 MHz, with three rotating s
 a radix-5 Winograd butterfly that also serves radix 2, 3 and 4, four twiddle lanes, block floating point and
 a control ring. The specification is `doc/plan.rst`.
 
-![Placed design, run place-1 (51f62e7): the macro row with its channels on the north edge, the keep-out at the north-east corner, the twiddle SRAM in the band (M1 to M4)](doc/layout.png)
+![Routed design, run rel-1 (e591681), M3 and M4: the macro row with its channels along the north edge, the keep-out at the north-east corner, the logic band beneath](doc/layout.png)
 
-**Status: not signed off.** The RTL and its testbench are complete and pass; the flow reaches placement and
-proves the placed netlist equal to the RTL; timing closure, routing of the design's own netlist and the whole
-sign-off run are open. The RTL is not frozen yet.
+**Status: signed off.** The sign-off command gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable) on a clean build of commit e9bcd0f, and the project's own checks
+passed on the same build (run signoff-1 in `runs/`). The RTL is frozen at that commit; it last changed in
+6f7ab08. The outline at freeze is 348.570 x 158.490 um, 55,245 um2 of die and 54,154 um2 of core.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run (commit) |
+All figures are from run signoff-1 (build of e9bcd0f) unless the last column names another run.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lone 3,240-point transform | at most 7,600 cycles | 6,801 cycles | bench `test=workload` (b9aa4a9) |
-| One symbol, worst mix of 13,104 subcarriers | at most 39,400 cycles | 29,600 cycles | bench `test=workload` (b9aa4a9) |
-| Accuracy, full-scale random input, 53 lengths | at least 60 dB SQNR | 61.9 dB worst (192 PRBs) | `tests/test_model.py` (e2d37d5) |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 11 of 11 runs; 99.9% lines, 99.3% branches; 27 of 30 and 18 of 20 | sign-off `--only design,bench,mutants,coverage` (b9aa4a9) |
-| Equivalence of the placed netlist with the RTL | proved | proved | CI flow, place-1 (51f62e7) |
-| Setup at SS, 904 ps | WNS >= 0 after routing | -274.9 ps placed, before timing repair | place-1 (51f62e7) |
-| Hold at SS and FF | WNS >= 0 | not measured on this netlist | open |
-| Cells | about 50,000 placed | 62,087 synthesized, 74,201 placed | synth-2 (a90733e), place-1 (51f62e7) |
-| SLVT share | at most 28% of cells | 8.6% placed | place-1 (51f62e7) |
-| Grid share of tracks | at most 25% on M6 and on M7 | 22.7% and 22.7% | place-1 (51f62e7) |
-| Starting utilization, outline | 52%, 2.2:1 | 52.08%, 347.49 x 157.95 um | place-1 (51f62e7) |
-| Static IR drop | at most 2.5% per rail | not measured | open |
-| Shapes on M8, M9, V7, V8 | none | not measured on the design's GDS | open |
-| Sign-off | SIGNOFF PASS | not run whole | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-1 |
+| Lone 3,240-point transform | at most 7,600 cycles | 6,801 cycles | bench `test=workload` |
+| One symbol, worst mix of 13,104 subcarriers | at most 39,400 cycles | 29,600 cycles | bench `test=workload` |
+| Accuracy, full-scale random input, 53 lengths | at least 60 dB SQNR | 61.9 dB worst (192 PRBs) | `tests/test_model.py` |
+| Setup at SS, 904 ps, with 27 ps uncertainty and 5% OCV | slack >= 0 | +27.9 ps | signoff-1 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.1 ps (FF) | signoff-1 |
+| Static IR drop, 6 mW per SRAM, fed at the block edges | at most 2.5% per rail | 2.19% worst rail | signoff-1 |
+| Grid share of tracks | at most 25% on M6 and on M7 | 23.5% and 23.2% | signoff-1 (own script) |
+| Shapes on M8, M9, V7, V8 in the GDS | none | none | signoff-1 (own script) |
+| SLVT share | at most 28% of cells | 12.5% | signoff-1 (own script) |
+| Starting utilization, outline | 52%, 2.2:1 | 52.02%, 2.199:1 | signoff-1 (own script) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9%, 99.5%; 86.7% and 90.0% | signoff-1 |
+| Cells | about 50,000 placed | 62,573 synthesized, 77,703 placed | signoff-1 |
 
-Figures from runs named in `runs/` come with their records there.
+Flat timing across a hierarchy does not apply, because the block is one flat level.
 
-## What is closed and what is open
+## What is open
 
-Closed: the specification and the interface (`doc/`), the bit-true reference model with the bank placement
-proof and the cycle model (`model/`), the whole RTL at full size (`rtl/`), the self-checking testbench and its
-vectors (`tb/`, `tests/cases/`), constraints for the functional and shift modes (`constraints/`), the
-seven-layer stack script (`flow/stack/`), the flow from synthesis through scan insertion and placement with
-equivalence (`flow/`), and the project's own checks (`scripts/`).
-
-Open:
-
-- Timing: placed WNS is -274.9 ps at SS, on the compute side's path from the centre of the band to the twelve
-  SRAMs, and on `scan_en`, which layout times at the functional period.
-- Size: the design is about 24% over the planned 50,000 cells; only four twiddle lanes are built, so the lane
-  count cannot yet steer the size (`runs/synth-1.rst`).
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run on the design's own netlist.
-- Static IR drop with the edge feed of the plan.
-- RTL freeze and the outline in the limits.
+- Size: the design has 77,703 placed cells against the planned 50,000. As the plan provides, the planned size
+  is corrected to the measured figure; about 13,000 cells are inverters that give each flip-flop the
+  polarity the RTL names, and some 4,000 are hold buffers (`runs/synth-1.rst`).
+- Lane count: only `TWIDDLE_LANES = 4` is built. The two- and three-lane variants, with their two-cycle
+  butterflies, are not, so the parameter cannot yet steer the size.
+- Placed timing before the placement stage's sizing step misses 904 ps by 85 ps, against an aim of about
+  45 ps; the remaining misses are drivers on long wires, which the sizing step closes (`runs/place-2.rst`).
+- Checks that the sign-off run leaves partly open are listed in `runs/signoff-1.rst`: DRC on a fifth of the
+  windows, typical-only SRAM views (timing and power through them are estimates), and 1,533 compare points of
+  the RTL check that rest on random cycles.
 
 ## Building and testing
 
@@ -59,10 +56,11 @@ The test command, which CI runs, is
     make check
 
 It runs the model and own-check tests (pytest), the unit benches, the four-state reset check, the sign-off
-command's lock, design, bench and mutant checks, the flow through placement with the equivalence proof and
-the early sign-off run, and the checks of the placed design (floorplan, grid share, SLVT share, cell count,
-scan shift through every chain). `make full` builds the GDS and hand-off views, and `make signoff` runs the
-whole sign-off with the project's own checks. Build products go to `build/`.
+command's lock, design, bench, coverage and mutant checks, the flow through placement with the equivalence
+proof and the early sign-off run, and the checks of the placed design (floorplan, grid share, SLVT share, cell
+count, scan shift through every chain). `make full` builds the GDS and the hand-off views (GDS, LEF, Liberty at
+three corners, netlist, SPEF, SDC) under `build/pnr`, and `make signoff` rebuilds from a clean checkout to GDS
+and runs the four-state reset check, the project's checks of the routed design and the whole sign-off.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off),
 the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, Verilator, Yosys,
@@ -80,7 +78,7 @@ at `$FLOW_HOME/platforms/asap7`.
 | `tests/` | pytest tests, unit benches, vectors (`tests/cases/`) |
 | `constraints/` | SDC by mode |
 | `flow/` | make-driven flow, one Tcl script per stage, and the stack script |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the make include and scripts that call the tools |
