@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and read only the requirements
 and the plan. Each finding below gives the case that fails, its severity, the fix taken into the
-specification, and the test or run that covers it. A second review of the plan added the cases R1 to R5. The
-status column says whether the covering test or run exists and passes on the design as it stands; the
-README gives the commit.
+specification, and the test or run that covers it. A second review of the plan added the cases R1 to R5,
+and C1 records a later change of the architecture with the cases that were checked for it. Every covering test
+or run named below exists and passed on the signed-off design (run signoff-1 and the CI checks of its commit).
 
 Ordinary operation
 ------------------
