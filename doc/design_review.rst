@@ -1,8 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements
-and the plan. Each finding below gives the case that fails, its severity, the fix taken into the
+The plan was reviewed before design work against the requirements and the plan alone. Each finding below gives the case that fails, its severity, the fix taken into the
 specification, and the test or run that covers it. A second review of the plan added the cases R1 to R5,
 and C1 records a later change of the architecture with the cases that were checked for it. Every covering test
 or run named below exists and passed on the signed-off design (run signoff-1 and the CI checks of its commit).

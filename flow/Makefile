@@ -58,13 +58,13 @@ $(SYNTH_DIR)/1_synth.v: $(INPUTS)/synth.sha
 	  > $(SYNTH_DIR)/reports/synth_units.txt
 	cat $(SYNTH_DIR)/reports/synth_units.txt
 
-# Layout stages. Every stage reads the helpers (flow/*.tcl that are no stage), its own script, the
+# Layout stages. Every stage reads the common scripts (flow/*.tcl that are no stage), its own script, the
 # database before it, and the RTL, in which the scan scripts find the synchronisers.
 STAGE_SCRIPTS := $(addprefix $(ROOT)/flow/,$(addsuffix .tcl,$(STAGES)))
-FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS) $(ROOT)/flow/export.tcl,$(wildcard $(ROOT)/flow/*.tcl))
+FLOW_COMMON = $(filter-out $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS) $(ROOT)/flow/export.tcl,$(wildcard $(ROOT)/flow/*.tcl))
 
 define layout_stage
-INPUT_FILES_$(1) = $$(FLOW_HELPERS) $(ROOT)/flow/$(1).tcl $(2) $(SYNTH_DIR)/1_synth.sdc $$(STACK_FILES) $$(RTL_FILES)
+INPUT_FILES_$(1) = $$(FLOW_COMMON) $(ROOT)/flow/$(1).tcl $(2) $(SYNTH_DIR)/1_synth.sdc $$(STACK_FILES) $$(RTL_FILES)
 INPUT_TEXT_$(1) = $$(TOOL_VERSIONS)
 $(INPUTS)/$(1).sha: $(2)
 $(1): $(PNR_DIR)/$(1).odb
