@@ -95,3 +95,8 @@ max = 7600
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 39400
+
+[[goal]]
+figure = "die_area_um2"
+min = 55240
+max = 55250
