@@ -398,7 +398,7 @@ def check_chains(design, rtl_dir, faults):
             faults.append(f"chains: functional flop {unescape(name)} ({component.master}) is not scanned")
         if name in scan_flops and is_synchronizer(name, sync_names):
             faults.append(f"chains: synchronizer stage {unescape(name)} is scanned")
-    for name in scan_flops:
+    for name in sorted(scan_flops):
         net = netlist.pin_net.get((name, "SE"))
         port, inversions = netlist.root_and_inversions(net) if net else (None, 0)
         if port != "scan_en":
