@@ -61,6 +61,9 @@ routed-checks:
 	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
 	$(PYTHON) scripts/cell_count.py $(PNR)/final.def
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(BUILD)/flow/1_synth.hier.v --top $(TOP) \
+	  --out $(BUILD)/checks/cell_classes.md
 	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
