@@ -84,7 +84,11 @@ model-figures:
 clean:
 	rm -rf $(BUILD)/*
 
-# README picture of a placed or routed DEF
+# README picture of a placed or routed DEF, and the routed metal for the run record
 PICTURE_DEF ?= $(PNR)/final.def
+PICTURE_GDS ?= $(PNR)/final.gds
+PICTURE_RUN ?= $(error name the build in PICTURE_RUN, e.g. PICTURE_RUN="build of e9bcd0f (run signoff-1)")
 picture:
-	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS))
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(BUILD)/flow/1_synth.hier.v --top $(TOP) \
+	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --caption "$(TOP), $(PICTURE_RUN)" \
+	  --gds $(PICTURE_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --routed-png runs/layout-routed.png

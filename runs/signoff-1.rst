@@ -60,3 +60,7 @@ power is what Liberty and the specification's 6 mW state; ASAP7 has no antenna r
 points of the RTL check rest on random cycles (the lanes' multiplier halves), although the equivalence check
 with the synthesized netlist is a full proof. Six mutants survive within the bars; the verification chapter
 gives each one's reason.
+
+Two pictures were made from this build afterwards with ``make picture``: the floorplan with the cells by unit
+(``doc/layout.png``, shown in the README) and the routed signal layers M2 to M5 (``layout-routed.png``). The
+grid's M6 and M7 straps are left out of the second, since they would cover the signal routing.

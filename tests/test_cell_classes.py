@@ -44,3 +44,13 @@ def test_cannot_judge_without_hierarchy(tmp_path):
                              "--hier", str(tmp_path / "missing.v"), "--top", "mini"],
                             capture_output=True, text=True, timeout=120)
     assert result.returncode == 2 and "cannot judge" in result.stdout
+
+
+def test_picture_refuses_a_floorplan_without_the_srams(tmp_path):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "layout_picture.py"), str(CASES / "good.def"),
+                             str(tmp_path / "layout.png"), "--hier", str(CASES / "hier.v"), "--top", "mini",
+                             "--lef", str(CASES / "cells.lef"), "--caption", "case"],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "0 data SRAMs and 0 twiddle SRAMs, 12 and 1 expected" in result.stdout
+    assert not (tmp_path / "layout.png").exists()

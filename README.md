@@ -7,7 +7,7 @@ with a seven-layer metal stack (M1 to M7) at 1,105.92 MHz, with three rotating s
 a radix-5 Winograd butterfly that also serves radix 2, 3 and 4, four twiddle lanes, block floating point and
 a control ring. The specification is `doc/plan.rst`.
 
-![Routed design, run rel-1 (e591681), M3 and M4: the macro row with its channels along the north edge, the keep-out at the north-east corner, the logic band beneath](doc/layout.png)
+![Floorplan of the build of e9bcd0f (run signoff-1): the twelve data SRAMs along the north edge, named by bank and set, with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, and the standard cells coloured by unit (grey: buffers and repair cells added in layout); made by `make picture`](doc/layout.png)
 
 **Status: signed off.** The sign-off command gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable) on a clean build of commit e9bcd0f, and the project's own checks
