@@ -61,6 +61,9 @@ routed-checks:
 	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
 	$(PYTHON) scripts/cell_count.py $(PNR)/final.def
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(BUILD)/flow/1_synth.hier.v --top $(TOP) \
+	  --out $(BUILD)/checks/cell_classes.md
 	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
@@ -81,7 +84,11 @@ model-figures:
 clean:
 	rm -rf $(BUILD)/*
 
-# README picture of a placed or routed DEF
+# README picture of a placed or routed DEF, and the routed metal for the run record
 PICTURE_DEF ?= $(PNR)/final.def
+PICTURE_GDS ?= $(PNR)/final.gds
+PICTURE_RUN ?= $(error name the build in PICTURE_RUN, e.g. PICTURE_RUN="build of e9bcd0f (run signoff-1)")
 picture:
-	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS))
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(BUILD)/flow/1_synth.hier.v --top $(TOP) \
+	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --caption "$(TOP), $(PICTURE_RUN)" \
+	  --gds $(PICTURE_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --routed-png runs/layout-routed.png
