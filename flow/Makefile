@@ -29,9 +29,11 @@ all: place
 
 # Each stage has a list of its inputs' hashes, rewritten only when one changes, so a stage is
 # redone when the content of what it reads changes and not when a file is merely touched.
+# Paths are listed from the project root, so a build copied from another clone is reused.
 $(INPUTS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(INPUT_TEXT_$*)"; sha256sum $(INPUT_FILES_$*); } > $@.new
+	@{ echo "$(INPUT_TEXT_$*)"; for file in $(INPUT_FILES_$*); do \
+	  sum=$$(sha256sum < $$file) || exit 1; echo "$${sum%% *}  $${file#$(ROOT)/}"; done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 # seven-layer stack
