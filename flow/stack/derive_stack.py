@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -10,6 +11,14 @@ KEPT_CUTS = [f"V{n}" for n in range(1, 7)]
 # the product drops these; anything the kit stacks above them (V9, Pad) goes too
 DROPPED = ["V7", "M8", "V8", "M9"]
 TOP_LEVEL = 7
+# The kit files this script has been checked on (ASAP7 as the flow scripts ship it). Another release
+# may move layers or rules in ways the edits below do not follow, so it stops the build until checked.
+KNOWN_KIT = {
+    "lef": "7694bf4f8ef2f9745e4579f454788a0cf048e8605320f32d1d83ec540ed4ca41",
+    "tracks": "4693c8fc81cf9095ed7fba61e778ec81c16c3cadc747f9ce388acf38f8331632",
+    "rc": "eee105e64dee89d0758aef17f88cc2ac8bb24fef41ce5841e8459381aa722b9a",
+    "rules": "32a117e5e866d3de1406e8f18d65b6f1857781f156638941a4769e25ef5252cc",
+}
 
 
 def fail(message):
@@ -184,6 +193,14 @@ def main():
     for path in sources.values():
         if not path.is_file():
             fail(f"kit file {path} is missing")
+    unknown = []
+    for key, path in sources.items():
+        digest = hashlib.sha256(path.read_bytes()).hexdigest()
+        if digest != KNOWN_KIT[key]:
+            unknown.append(f"{path} (sha256 {digest})")
+    if unknown:
+        fail("kit not recognised, these files differ from the ASAP7 release the script was checked on: "
+             + ", ".join(unknown))
 
     args.out.mkdir(parents=True, exist_ok=True)
     removed = derive_lef(sources["lef"], args.out / "asap7_tech_7m.lef")
