@@ -72,3 +72,6 @@ endef
 
 # four-state simulation, for scripts that need the simulator: $(call simulate,FILELIST,TOP)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2)
+
+# a layout Tcl script run by hand from the project root, for the project's own checks
+layout_command = $(ROUTER) -exit -no_splash -threads $(THREADS)
