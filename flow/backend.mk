@@ -39,26 +39,40 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(ROOT)/flow/gds.py $(GDS_LEFS) $(GDS
 	$(PYTHON_EXE) $(ROOT)/flow/gds.py --def $< --top $(TOP) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --out $@
 
-# Hand-off views, one session a corner, from the layout SDC less its driving cells
-$(VIEW_DIR)/views.sdc: $(SYNTH_DIR)/1_synth.sdc
+# Hand-off views, one session for each mode and corner, from each mode's SDC less its driving cells
+VIEW_MODES := func shift
+$(VIEW_DIR)/views_func.sdc: $(SYNTH_DIR)/1_synth.sdc
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
+$(VIEW_DIR)/views_shift.sdc: $(ROOT)/constraints/shift.sdc $(wildcard $(ROOT)/constraints/*.sdc) $(ROOT)/flow/flatten_sdc.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/flow/flatten_sdc.py $< $@.flat
+	grep -v '^[[:space:]]*set_driving_cell' $@.flat > $@
+	! grep -q set_driving_cell $@
 
-define view_corner
-$(VIEW_DIR)/$(TOP)_$(1).lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(VIEW_DIR)/views.sdc $(ROOT)/flow/views.tcl \
-  $(ROOT)/flow/common.tcl $$(STACK_FILES)
+define view_session
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(VIEW_DIR)/views_$(1).sdc \
+  $(ROOT)/flow/views.tcl $(ROOT)/flow/common.tcl $$(STACK_FILES)
 	$$(if $$(value run_layout_script),,$$(error tools/tools.mk has no run_layout_script macro))
-	$$(call run_layout_script,flow/views.tcl,views_$(1),IN_DB=$(PNR_DIR)/final.odb VIEW_CORNER=$(1) \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_SPEF=$(PNR_DIR)/final.spef)
+	$$(call run_layout_script,flow/views.tcl,views_$(1)_$(2),IN_DB=$(PNR_DIR)/final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/views_$(1).sdc VIEW_SPEF=$(PNR_DIR)/final.spef)
 	test -s $$@
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_session,$(mode),$(corner)))))
 
-# the slow session also writes the abstract, netlist, SDC and parasitics
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
-  $(addprefix $(VIEW_DIR)/$(TOP).,lef v sdc spef)
-$(addprefix $(VIEW_DIR)/$(TOP).,lef v sdc spef): $(VIEW_DIR)/$(TOP)_ss.lib
+# ASAP7 has one set of extraction rules, so the parasitics of every corner are the finish stage's one extraction
+$(VIEW_DIR)/$(TOP)_%.spef: $(PNR_DIR)/final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# the functional slow session also writes the abstract and netlist, and each mode's slow session its SDC
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEW_MODELS) $(addprefix $(VIEW_DIR)/$(TOP).,lef v) $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+$(addprefix $(VIEW_DIR)/$(TOP).,lef v): $(VIEW_DIR)/$(TOP)_func_ss.lib
+	test -s $@
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_%_ss.lib
 	test -s $@
 views: $(VIEW_FILES)
 handoff: $(PNR_DIR)/final.gds $(VIEW_FILES)
