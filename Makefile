@@ -18,7 +18,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: tools-present check test unit-test bench-check flow-check placed-checks routed-checks reset-check signoff full \
-  vectors len_rom model-figures clean picture
+  vectors len_rom model-figures clean picture handoff-checks views-commit
 
 tools-present:
 	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys; do \
@@ -65,10 +65,29 @@ routed-checks:
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
 
-signoff: full reset-check routed-checks
+signoff: full reset-check routed-checks handoff-checks
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
+# Hand-off views checked against the routed block. VIEWS_BUILD names the build in the generated tables.
+VIEWS := $(PNR)/views
+VIEWS_BUILD ?= build of commit $(shell git rev-parse --short HEAD)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+handoff-checks:
+	$(MAKE) -C flow views THREADS=$(THREADS)
+	$(PYTHON) scripts/check_abstract.py $(VIEWS)/$(TOP).lef --def $(PNR)/final.def --macro-lef $(MACRO_LEFS) \
+	  --pin-map $(BUILD)/checks/pin_map.rst --source "the $(VIEWS_BUILD)"
+	$(PYTHON) scripts/check_timing_model.py --views $(VIEWS) --database $(PNR)/final.odb --spef $(PNR)/final.spef \
+	  --runner "env STACK_DIR=$(BUILD)/stack PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(layout_command)" \
+	  --build "$(VIEWS_BUILD)" --out $(BUILD)/checks/timing_model
+
 # generated files
+VIEWS_COMMITTED := $(TOP).lef $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).lib))
+views-commit: handoff-checks
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
+	cp $(BUILD)/checks/pin_map.rst views/pin_map.rst
+	cp $(BUILD)/checks/timing_model/table.rst views/timing_model.rst
+
 vectors:
 	$(PYTHON) -m model.gen_vectors
 
