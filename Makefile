@@ -78,7 +78,7 @@ handoff-checks:
 	  --pin-map $(BUILD)/checks/pin_map.rst --source "the $(VIEWS_BUILD)"
 	$(PYTHON) scripts/check_timing_model.py --views $(VIEWS) --database $(PNR)/final.odb --spef $(PNR)/final.spef \
 	  --runner "env STACK_DIR=$(BUILD)/stack PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(layout_command)" \
-	  --build "$(VIEWS_BUILD)" --out $(BUILD)/checks/timing_model
+	  --build "$(VIEWS_BUILD)" --budget-load 4 --out $(BUILD)/checks/timing_model
 
 # generated files
 VIEWS_COMMITTED := $(TOP).lef $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).lib))
@@ -87,6 +87,7 @@ views-commit: handoff-checks
 	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
 	cp $(BUILD)/checks/pin_map.rst views/pin_map.rst
 	cp $(BUILD)/checks/timing_model/table.rst views/timing_model.rst
+	cp $(BUILD)/checks/timing_model/budgets.rst views/budgets.rst
 
 vectors:
 	$(PYTHON) -m model.gen_vectors

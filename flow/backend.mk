@@ -53,7 +53,7 @@ $(VIEW_DIR)/views_shift.sdc: $(ROOT)/constraints/shift.sdc $(wildcard $(ROOT)/co
 
 define view_session
 $(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(VIEW_DIR)/views_$(1).sdc \
-  $(ROOT)/flow/views.tcl $(ROOT)/flow/common.tcl $$(STACK_FILES)
+  $(ROOT)/flow/views.tcl $(ROOT)/flow/common.tcl $(ROOT)/scripts/clock_report.tcl $$(STACK_FILES)
 	$$(if $$(value run_layout_script),,$$(error tools/tools.mk has no run_layout_script macro))
 	$$(call run_layout_script,flow/views.tcl,views_$(1)_$(2),IN_DB=$(PNR_DIR)/final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 	  VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/views_$(1).sdc VIEW_SPEF=$(PNR_DIR)/final.spef)

@@ -37,6 +37,12 @@ set model [file join $view_dir ${top}_${mode}_$corner.lib]
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $model
 stamp_generator $model "/*" " */"
 
+# clock arrival at the registers and macros, for the SoC tree to balance against
+if {$mode eq "func"} {
+  source [file join [file dirname $::env(FLOW_DIR)] scripts clock_report.tcl]
+  clock_report [file join $view_dir ${top}_clocks_$corner.rpt]
+}
+
 # the mode's SDC as read here, with every port budget resolved to numbers
 if {$corner eq "ss"} {
   set constraints [file join $view_dir ${top}_$mode.sdc]
