@@ -1,25 +1,222 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places the two instances of ``arganil_idft``. The port list and the
-protocols are in the interface chapter of the specification.
+``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
+SoC places two instances. The port list and the protocols are in the interface chapter of the
+specification. Every figure below comes from the release build of commit e9bcd0f, which passed the whole
+sign-off run. The views are regenerated from the final build, so the figures will move with it.
 
 Views
 -----
 
-The hand-off views are the GDS, a LEF abstract, a Liberty timing model for each corner, the routed netlist,
-its SPEF and the SDC of each mode, all on the seven-layer stack. ``make handoff`` builds them from a clean
-checkout. The stack script (``flow/stack/``) derives the seven-layer technology LEF, track set-up and RC
-set-up from the installed ASAP7 kit, and the SoC flow must use the same derived files. The kit's DRC and LVS
-decks apply unchanged. The block has no shape on M8, M9 or their vias.
+``make full`` builds the GDS and every view below from a clean checkout. ``make handoff-checks`` checks the
+abstract and the timing views against the routed block, and ``make views-commit`` copies the checked LEF and
+Liberty views into ``views/``. Sign-off then holds the committed copies equal to the built ones. Two builds of
+the views from one routed database were compared and are identical byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``build/pnr/final.gds``
+     - Stream-in. The SRAM cells are empty (see the limits below).
+   * - Abstract
+     - ``views/arganil_idft.lef``
+     - Placement and routing of the SoC
+   * - Timing models
+     - ``views/arganil_idft_MODE_CORNER.lib``, MODE ``func`` or ``shift``, CORNER ``ss``, ``tt`` or ``ff``
+     - Timing of the SoC in that mode and corner
+   * - Routed netlist
+     - ``build/pnr/views/arganil_idft.v``
+     - Flat timing, simulation and LVS of the SoC. Taps, fillers and decaps are left out.
+   * - Parasitics
+     - ``build/pnr/views/arganil_idft_CORNER.spef``
+     - Flat timing with the routed netlist (``read_spef -path``)
+   * - Constraints
+     - ``build/pnr/views/arganil_idft_func.sdc``, ``arganil_idft_shift.sdc``
+     - The block's own constraints in each mode, for flat timing
+   * - Stack
+     - ``flow/stack/derive_stack.py``, ``flow/stack/check_stack.py``
+     - Seven-layer technology LEF, tracks, RC and extraction rules for the SoC flow
+
+.. list-table:: Views by mode and corner
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Liberty
+     - SDC
+     - SPEF
+     - Checks
+   * - Functional
+     - SS (0.63 V, 100 C)
+     - ``arganil_idft_func_ss.lib``
+     - ``arganil_idft_func.sdc``
+     - ``arganil_idft_ss.spef``
+     - Setup and hold
+   * - Functional
+     - TT
+     - ``arganil_idft_func_tt.lib``
+     - ``arganil_idft_func.sdc``
+     - ``arganil_idft_tt.spef``
+     - Typical timing and power
+   * - Functional
+     - FF
+     - ``arganil_idft_func_ff.lib``
+     - ``arganil_idft_func.sdc``
+     - ``arganil_idft_ff.spef``
+     - Hold
+   * - Shift
+     - SS, TT, FF
+     - ``arganil_idft_shift_CORNER.lib``
+     - ``arganil_idft_shift.sdc``
+     - as above
+     - Setup at SS, hold at SS and FF
+
+Each model is written in a session that holds one mode and one corner, because with several corners loaded
+the fast model takes the slow clock-to-output. The session reads the mode's SDC without its
+``set_driving_cell`` lines, since a driver on the clock port would be counted into every arc. The written
+SDC of each mode has its port budgets resolved to the mean clock arrival at the registers
+(``-reference_pin``) and no driving cells. It names internal pins, so it serves flat timing of the block
+inside the SoC, where the SoC's own constraints set the drivers.
+
+The shift models are needed because the SoC times its scan paths in shift mode, with ``scan_mode`` and
+``scan_en`` at 1. In this build they differ from the functional models only in the minimum period of
+``core_clk`` (1,212.6 ps in shift mode at SS, against the functional 904 ps) and by under 1 ps in the clock
+tree arcs. The scan port arcs are the same in both.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction, made by the flow
+with the rules of the derived stack. Sign-off extracts afresh with the kit's rules and its own via
+resistances. The total net capacitance is 186.0 pF in the view and 167.2 pF in sign-off's extraction, so
+the view is about 11% heavier. The Liberty models are timed on the view's SPEF.
+
+Timing models
+-------------
+
+A model's setup and hold constraints include the block's 5% on-chip variation but no clock uncertainty,
+which the SoC applies itself. Its clock-to-output arcs carry no variation, and the SoC must
+derate the instance like any cell, with ``set_timing_derate -early 0.95 -late 1.05`` on its cell delays.
+The model leaves out path exceptions with ``-through`` or ``-to``, so a path under such an exception is
+timed tighter than in the block.
+
+``make handoff-checks`` compares each model with the block's own timing (``scripts/check_timing_model.py``).
+The block is timed on the routed database with its SPEF, at the same corner and with the mode's clocks,
+derates and case analysis, each probed port against its clock at the clock port. The model's tables are read
+at ideal edges and at the port's load plus its pin capacitance. A figure that differs by more than 3 ps, a
+missing arc or a port without a timed path fails the check. In this build every one of the 144 figures lies
+within 0.9 ps.
+
+.. include:: ../views/timing_model.rst
+
+Clocks
+------
+
+``core_clk`` must come from the 30.72 MHz NR reference multiplied by 36 (1,105.92 MHz, 904 ps). ``ring_clk``
+is asynchronous to it and runs at 200 MHz at most. In shift mode both run at 100 MHz. Both clocks enter on the
+south edge.
+
+The SoC tree must balance each clock pin of the block against its own registers at the insertion delay
+below, which is the mean arrival at the block's registers with an ideal edge at the clock pin. The port
+budgets of the interface count from that mean. The figures come from the clock report of each functional
+view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``).
+
+.. list-table:: Insertion delay in ps, release build of commit e9bcd0f
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Min to max
+     - Port registers from the mean
+     - SRAM clock pins
+   * - ``core_clk``
+     - SS
+     - 11,092
+     - 303.0
+     - 287.2 to 333.9
+     - 11.3
+     - 258.0 to 312.7
+   * - ``core_clk``
+     - TT
+     - 11,092
+     - 224.9
+     - 212.8 to 247.2
+     - 7.7
+     - 199.2 to 232.9
+   * - ``core_clk``
+     - FF
+     - 11,092
+     - 181.1
+     - 170.7 to 199.3
+     - 9.9
+     - 166.4 to 189.1
+   * - ``ring_clk``
+     - SS
+     - 152
+     - 77.3
+     - 76.5 to 77.9
+     - 0.7
+     -
+   * - ``ring_clk``
+     - TT
+     - 152
+     - 59.2
+     - 58.6 to 59.8
+     - 0.6
+     -
+   * - ``ring_clk``
+     - FF
+     - 152
+     - 48.9
+     - 48.3 to 49.5
+     - 0.6
+     -
+
+Port budgets
+------------
+
+The functional SDC gives the equalizer and the demapper 400 ps of input delay and 450 ps of output delay on
+``core_clk``, and the ring 2.0 ns each way on ``ring_clk``, all from the mean register arrival. The models
+state the block's side of these budgets as below. A negative setup means that data may arrive after the edge
+at the clock pin, because the clock reaches the registers later than the data.
+
+.. include:: ../views/budgets.rst
+
+Pins and floorplan
+------------------
+
+The outline is 348.57 x 158.49 um. Samples and descriptors enter on the west edge and outputs leave on the
+east edge. The ring, clocks, resets and test ports are on the south edge. The table is generated from the
+abstract by ``scripts/check_abstract.py``, which also checks every pin against its edge and layer.
+
+.. include:: ../views/pin_map.rst
+
+The north-east corner holds a square keep-out for the SoC's voltage and temperature monitor, from
+(308.88, 118.80) to (348.57, 158.49) um, 39.69 um on a side. The layout has a routing blockage there on M1 to
+M7 and a placement blockage. The abstract obstructs M1 to M7 over the whole outline, the macro field and the
+keep-out included, and has no shape on M8, M9, V7 or V8. Because the abstract is a plain rectangle, the SoC
+flow must be allowed to place the monitor inside the keep-out, for example from a copy of the abstract with
+the corner cut out of every obstruction.
+
+Power
+-----
+
+The supply pins are the ends of the block's M7 straps on the north and south edges and of its M6 straps on
+the east and west edges (``VDD`` and ``VSS`` rows of the pin map). The SoC grid, which also ends at M7, must
+join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.19%
+(15.3 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
+comes on top of it.
 
 Clocks and resets
 -----------------
 
-``core_clk`` must come from the 30.72 MHz NR reference multiplied by 36. ``ring_clk`` is asynchronous to it
-and runs at 200 MHz at most. Both enter on the south edge. The block synchronizes both resets itself, on both
-edges, so the reset pins may be driven from any domain. A reset must last at least three cycles of its own
-clock to be seen, and the clock must run during it.
+The block synchronizes both resets itself, on both edges, so the reset pins may be driven from any domain.
+A reset must last at least three cycles of its own clock to be seen, and the clock must run during it.
 
 The sample stream carries no framing. The equalizer must therefore restart both its descriptor and its
 sample stream at an allocation boundary whenever it asserts the engine's core reset, and must not send the
@@ -31,7 +228,8 @@ Control ring
 The ring master keeps at most one access outstanding on the whole ring and waits for each completion before
 the next request. A completion with status RESET means that the access had no effect and can be sent again
 once the core is out of reset. After a ring reset of the block, the master must read back any register that
-it was writing when the reset came, because that completion was lost.
+it was writing when the reset came, because that completion was lost. ``ring_id`` is strapped at the SoC
+level and is timed like a ring input.
 
 Software sequence after a core reset:
 
@@ -40,20 +238,43 @@ Software sequence after a core reset:
 #. Write CTRL.enable = 1.
 #. To change the table later: write CTRL.enable = 0, poll STATUS until idle = 1, then write the table.
 
-Floorplan and power
--------------------
-
-Samples and descriptors enter on the west edge and outputs leave on the east edge; the ring, clocks, resets
-and test ports are on the south edge. The north-east corner holds a square keep-out on all layers, a quarter of
-the block height on a side, for the SoC's voltage and temperature monitor.
-
-The block's supply pins are the ends of its M7 straps on the north and south edges and of its M6 straps on
-the east and west edges. The SoC grid, which also ends at M7, must join the block there. The static IR drop
-limit of 2.5% is the block's own share; the SoC's drop up to the block edge comes on top of it.
-
 Test
 ----
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation. In shift mode both clocks run at 100 MHz and
 the sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk`` and chain 15
-on ``ring_clk``. The synchronizer flip-flops are not on any chain.
+on ``ring_clk``. The synchronizer flip-flops are not on any chain. Both models hold ``scan_mode`` and
+``scan_en`` by case analysis, so neither has an arc for them. The SoC must settle them between shift cycles,
+which the block's layout allowed with eleven core periods (9.94 ns) of setup.
+
+Stack script
+------------
+
+The SoC flow derives the stack from its installed ASAP7 kit with the block's own script and must use the
+same derived files::
+
+    python3 flow/stack/derive_stack.py --platform $FLOW_HOME/platforms/asap7 --out STACK
+    python3 flow/stack/check_stack.py STACK --platform $FLOW_HOME/platforms/asap7
+
+The first command writes ``asap7_tech_7m.lef``, ``make_tracks.tcl``, ``setRC.tcl`` and
+``rcx_patterns.rules`` with M8, M9, their vias and the pad layer removed. It stops on a kit that it does not
+recognise: each of the four kit files must have the SHA-256 of the ASAP7 release on which the script was
+checked, and the layers it keeps or removes must stand in the expected order. The second command fails if
+any derived file still names a removed layer, lacks one of M1 to M7 or V1 to V6, or if the extraction rules
+do not count seven layers, and if a cell or SRAM view of the kit draws on a removed layer. The kit's DRC and
+LVS decks apply unchanged.
+
+Limits of the hand-off
+----------------------
+
+- The SRAM macros have a typical Liberty view only. Timing through them at SS and FF uses that view with a
+  10% derate, so the block's slack on SRAM paths, the SRAM clock pins' share of the clock tree arcs and the
+  power figures of the sign-off run are estimates. The SoC inherits the same estimate through the models.
+- The SRAMs have no layout in the kit. Their cells in the GDS are empty, so DRC and LVS inside them, and
+  any check that needs their drawn shapes, rest on the SoC's own macro views.
+- The SPEF and the models use the flow's extraction, which is about 11% heavier in capacitance than
+  sign-off's. There is one RC corner.
+- The models have no noise or crosstalk view, and no arc for ``scan_mode`` or ``scan_en``.
+- The abstract obstructs the keep-out, as described under Pins and floorplan.
+- The check of the models covers 24 ports at the three corners, not every port. The budget table reads every
+  port of the models without a block timing run.
