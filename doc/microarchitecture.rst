@@ -153,6 +153,75 @@ when ``q`` wraps, plus ``t`` steps. A dual radix-2 stage pairs ``q`` and ``q+1``
 banks, rows and groups, then per-bank access lists. A word goes to the second access cycle of the window when
 an earlier word of the same window uses its bank, so each access cycle touches each bank at most once.
 
+Twiddle lanes and passes
+------------------------
+
+The number of twiddle lanes L is the parameter ``TWIDDLE_LANES`` of ``arganil_idft`` (2, 3 or 4). A radix-r
+butterfly has r - 1 twiddled outputs. A stage whose r - 1 exceeds L issues every window twice, back to back,
+as two ordinary windows that differ only in their pass bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Pass
+     - Outputs written
+     - Lane k (0 to L-1) takes
+   * - 0
+     - 0 to L (output 0 direct)
+     - output 1 + k with twiddle W^(k+1)
+   * - 1
+     - L + 1 to r - 1
+     - output L + 1 + k with twiddle W^(L+1+k)
+
+Both passes read the same r words from the source set and feed the butterfly exactly the same slots, so
+the butterfly computes the same outputs twice and each pass keeps its own share. The write lists of a pass
+name only the words of that pass, a subset of the window's words, so each access cycle still touches each
+bank at most once. The twiddle generator is given the same phase in both passes and still makes W to W^4;
+each lane selects its power by the pass bit.
+
+Re-reading is safe because a stage reads one set of its pair and writes the other, so its source is never
+written while the stage runs. The address generator asserts that the source and destination sets of every
+window differ, and the compute loop asserts that no write reaches a word of a first pass before its second
+pass has read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - Radix
+     - L = 4
+     - L = 3
+     - L = 2
+   * - 2 (dual)
+     - one pass
+     - one pass
+     - one pass
+   * - 3
+     - one pass
+     - one pass
+     - one pass
+   * - 4
+     - one pass
+     - one pass
+     - two passes
+   * - 5
+     - one pass
+     - two passes
+     - two passes
+
+A dual radix 2 has three lane outputs, of which the middle one (output 2, the first output of the second
+butterfly) has the twiddle 1.0. The lane returns such an input unchanged, so with two lanes output 2 bypasses
+the lanes through a second three-cycle delay beside that of output 0, and lane 1 takes output 3 with W. The
+dual radix 2 therefore stays single-pass at every lane count.
+
+The block floating point peak takes only the words written in a pass. A stage's peak is the maximum over
+every pass of every window, and the stage's last flag rides on the second pass of its last window. Because
+each pass is an ordinary window, the 14-cycle read-to-write loop, the phase rule (reads in window cycles 0
+and 1, writes in 2 and 3) and the four-entry context ring are unchanged, and the scheduler's turnaround of 16
+cycles after a stage's last window stays as it is. A two-pass stage simply has twice as many windows. The
+arithmetic does not depend on L, so every lane count produces bit for bit the same outputs.
+
 Compute loop
 ------------
 
