@@ -1,4 +1,6 @@
-module addr_gen (
+module addr_gen #(
+  parameter int TWIDDLE_LANES = 4
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_enable,
@@ -32,6 +34,7 @@ module addr_gen (
   output logic [2:0]            window_shift,
   output logic [4:0]            window_user,
   output logic                  window_last,
+  output logic                  window_pass,
   output logic                  window_final,
   output logic [2:0]            window_next_code,
   output logic [31:0]           window_phase,
@@ -111,6 +114,8 @@ module addr_gen (
   logic [9:0]   active_q;
   logic [31:0]  active_phase;
 
+  logic         active_two_pass;
+  logic         active_pass;
   logic         active_dual;
   logic         active_last;
   logic         active_half;
@@ -236,6 +241,11 @@ module addr_gen (
   end
   assign load_dual = load_radix == 2'd0;
 
+  // a radix with more twiddled outputs than lanes runs every window twice
+  logic load_two_pass;
+
+  assign load_two_pass = (load_radix == 2'd3 && TWIDDLE_LANES < 4) || (load_radix == 2'd2 && TWIDDLE_LANES < 3);
+
   // radix code of the following stage, or the drain's after the last
   always_comb begin
     next_code = 3'd4;
@@ -255,6 +265,7 @@ module addr_gen (
     active_dst <= next_dst;
     active_shift <= next_shift;
     active_radix <= load_radix;
+    active_two_pass <= load_two_pass;
     active_final <= next_stage == setup_count - 3'd1;
     active_next_code <= next_code;
     active_distance <= product_distance;
@@ -292,6 +303,11 @@ module addr_gen (
   assign active_last = active_dual ? (active_read_base + 10'd2 >= active_distance) : (active_read_base + 10'd1 == active_distance);
   assign active_half = active_dual && (active_read_base + 10'd1 == active_distance);
 
+  // the counters hold over the first pass, so the second pass repeats the window
+  logic window_done;
+
+  assign window_done = !active_two_pass || active_pass;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active_valid <= 1'b0;
@@ -299,7 +315,7 @@ module addr_gen (
     else if (active_load) begin
       active_valid <= 1'b1;
     end
-    else if (count_step && active_last) begin
+    else if (count_step && active_last && window_done) begin
       active_valid <= 1'b0;
     end
   end
@@ -308,12 +324,17 @@ module addr_gen (
 
   always_ff @(posedge count_clk) begin
     if (active_load) begin
+      active_pass <= 1'b0;
       active_read_base <= '0;
       active_write_base <= '0;
       active_q <= '0;
       active_phase <= '0;
     end
+    else if (!window_done) begin
+      active_pass <= 1'b1;
+    end
     else begin
+      active_pass <= 1'b0;
       active_read_base <= active_read_base + active_advance;
       if (!active_dual && active_q + 10'd1 == active_stride) begin
         active_q <= '0;
@@ -330,6 +351,8 @@ module addr_gen (
   // window pipeline, word indices
   logic            index_valid;
   logic [4:0]      index_word_valid;
+  logic [4:0]      index_write_valid;
+  logic            index_pass;
   logic [4:0][9:0] index_read_word;
   logic [4:0][9:0] index_write_word;
   logic [2:0]      index_count;
@@ -346,6 +369,41 @@ module addr_gen (
     end
   end
 
+  // words read, and words written in this pass (the count covers the written positions)
+  localparam logic [4:0] FIRST_PASS_WORDS = 5'((1 << (TWIDDLE_LANES + 1)) - 1);
+
+  logic [4:0] word_valid_next;
+  logic [4:0] write_valid_next;
+  logic [2:0] count_next;
+  logic [2:0] radix_size;
+
+  always_comb begin
+    case (active_radix)
+      2'd0: word_valid_next = active_half ? 5'b00011 : 5'b01111;
+      2'd1: word_valid_next = 5'b00111;
+      2'd2: word_valid_next = 5'b01111;
+      default: word_valid_next = 5'b11111;
+    endcase
+    case (active_radix)
+      2'd0: radix_size = active_half ? 3'd2 : 3'd4;
+      2'd1: radix_size = 3'd3;
+      2'd2: radix_size = 3'd4;
+      default: radix_size = 3'd5;
+    endcase
+    if (!active_two_pass) begin
+      write_valid_next = word_valid_next;
+      count_next = radix_size;
+    end
+    else if (!active_pass) begin
+      write_valid_next = word_valid_next & FIRST_PASS_WORDS;
+      count_next = 3'(TWIDDLE_LANES + 1);
+    end
+    else begin
+      write_valid_next = word_valid_next & ~FIRST_PASS_WORDS;
+      count_next = radix_size - 3'(TWIDDLE_LANES);
+    end
+  end
+
   clk_gate u_word_clock_gate (.clk(clk), .enable(count_step), .test_enable(test_enable), .gclk(index_clk));
 
   always_ff @(posedge index_clk) begin
@@ -355,19 +413,11 @@ module addr_gen (
       index_read_word[k] <= active_read_base + active_read_offset[k-1];
       index_write_word[k] <= active_write_base + active_write_offset[k-1];
     end
-    case (active_radix)
-      2'd0: index_word_valid <= active_half ? 5'b00011 : 5'b01111;
-      2'd1: index_word_valid <= 5'b00111;
-      2'd2: index_word_valid <= 5'b01111;
-      default: index_word_valid <= 5'b11111;
-    endcase
-    case (active_radix)
-      2'd0: index_count <= active_half ? 3'd2 : 3'd4;
-      2'd1: index_count <= 3'd3;
-      2'd2: index_count <= 3'd4;
-      default: index_count <= 3'd5;
-    endcase
-    index_last <= active_last;
+    index_word_valid <= word_valid_next;
+    index_write_valid <= write_valid_next;
+    index_count <= count_next;
+    index_pass <= active_pass;
+    index_last <= active_last && window_done;
     index_phase <= active_phase;
   end
 
@@ -402,7 +452,7 @@ module addr_gen (
         if (index_word_valid[j] && read_bank[j] == read_bank[k]) begin
           read_group[k] = 1'b1;
         end
-        if (index_word_valid[j] && write_bank[j] == write_bank[k]) begin
+        if (index_write_valid[j] && write_bank[j] == write_bank[k]) begin
           write_group[k] = 1'b1;
         end
       end
@@ -410,6 +460,7 @@ module addr_gen (
   end
 
   logic [4:0]      placed_word_valid;
+  logic [4:0]      placed_write_valid;
   logic [4:0][1:0] placed_read_bank;
   logic [4:0][1:0] placed_write_bank;
   logic [4:0]      placed_read_group;
@@ -423,6 +474,7 @@ module addr_gen (
 
   always_ff @(posedge placed_clk) begin
     placed_word_valid <= index_word_valid;
+    placed_write_valid <= index_write_valid;
     placed_read_bank <= read_bank;
     placed_write_bank <= write_bank;
     placed_read_group <= read_group;
@@ -430,6 +482,26 @@ module addr_gen (
     for (int k = 0; k < 5; k++) begin
       placed_read_row[k] <= active_base + index_read_word[k][9:2];
       placed_write_row[k] <= active_base + index_write_word[k][9:2];
+    end
+  end
+
+  // Output k of a window is written from assembly position k, except in a second pass, where lane j
+  // carries output L+1+j to position j+1, and in a dual radix 2 with two lanes, where output 2 takes the
+  // second direct delay at position 3 and output 3 comes from lane 1 at position 2.
+  logic [4:0][2:0] write_position;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      write_position[k] = 3'(k);
+      if (index_pass) begin
+        write_position[k] = 3'(k - TWIDDLE_LANES);
+      end
+      else if (TWIDDLE_LANES == 2 && active_dual && k == 2) begin
+        write_position[k] = 3'd3;
+      end
+      else if (TWIDDLE_LANES == 2 && active_dual && k == 3) begin
+        write_position[k] = 3'd2;
+      end
     end
   end
 
@@ -447,10 +519,10 @@ module addr_gen (
             window_read_ce[g][b] = 1'b1;
             window_read_row[g][b] = placed_read_row[k];
           end
-          if (placed_word_valid[k] && placed_write_bank[k] == 2'(b) && placed_write_group[k] == 1'(g)) begin
+          if (placed_write_valid[k] && placed_write_bank[k] == 2'(b) && placed_write_group[k] == 1'(g)) begin
             window_write_ce[g][b] = 1'b1;
             window_write_row[g][b] = placed_write_row[k];
-            window_write_word[g][b] = 3'(k);
+            window_write_word[g][b] = write_position[k];
           end
         end
       end
@@ -468,6 +540,7 @@ module addr_gen (
   assign window_shift = active_shift;
   assign window_user = active_user;
   assign window_last = index_last;
+  assign window_pass = index_pass;
   assign window_final = active_final;
   assign window_next_code = active_next_code;
   assign window_phase = index_phase;
@@ -481,11 +554,19 @@ module addr_gen (
           for (int i = 0; i < j; i++) begin
             assert (!(index_word_valid[k] && index_word_valid[j] && index_word_valid[i] && read_bank[i] == read_bank[k] && read_bank[j] == read_bank[k]))
               else $error("addr_gen: three reads in bank %0d", read_bank[k]);
-            assert (!(index_word_valid[k] && index_word_valid[j] && index_word_valid[i] && write_bank[i] == write_bank[k] && write_bank[j] == write_bank[k]))
+            assert (!(index_write_valid[k] && index_write_valid[j] && index_write_valid[i] && write_bank[i] == write_bank[k] && write_bank[j] == write_bank[k]))
               else $error("addr_gen: three writes in bank %0d", write_bank[k]);
           end
         end
       end
+    end
+  end
+
+  // a second pass re-reads its source, which the stage never writes
+  always_ff @(posedge clk) begin
+    if (!rst && window_valid) begin
+      assert (window_src != window_dst)
+        else $error("addr_gen: stage reads and writes set %0d", window_src);
     end
   end
 

@@ -1,4 +1,6 @@
-module arganil_idft (
+module arganil_idft #(
+  parameter int TWIDDLE_LANES = 4
+) (
   input  logic          core_clk,
   input  logic          ring_clk,
   input  logic          core_rst_n,
@@ -29,8 +31,6 @@ module arganil_idft (
   input  logic [15:0]   scan_in,
   output logic [15:0]   scan_out
 );
-
-  localparam int TWIDDLE_LANES = 4;
 
   // resets
   logic core_rst;
@@ -232,13 +232,14 @@ module arganil_idft (
   logic [2:0]            window_shift;
   logic [4:0]            window_user;
   logic                  window_last;
+  logic                  window_pass;
   logic                  window_final;
   logic [2:0]            window_next_code;
   logic [31:0]           window_phase;
   logic [31:0]           window_step;
   logic                  addr_busy;
 
-  addr_gen u_addr_gen (
+  addr_gen #(.TWIDDLE_LANES(TWIDDLE_LANES)) u_addr_gen (
     .clk            (core_clk),
     .rst            (core_rst),
     .test_enable    (test_enable),
@@ -268,6 +269,7 @@ module arganil_idft (
     .window_shift      (window_shift),
     .window_user       (window_user),
     .window_last       (window_last),
+    .window_pass       (window_pass),
     .window_final      (window_final),
     .window_next_code  (window_next_code),
     .window_phase      (window_phase),
@@ -313,6 +315,7 @@ module arganil_idft (
     .window_shift      (window_shift),
     .window_user       (window_user),
     .window_last       (window_last),
+    .window_pass       (window_pass),
     .window_final      (window_final),
     .window_next_code  (window_next_code),
     .window_phase      (window_phase),

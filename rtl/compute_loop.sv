@@ -24,6 +24,7 @@ module compute_loop #(
   input  logic [2:0]            window_shift,
   input  logic [4:0]            window_user,
   input  logic                  window_last,
+  input  logic                  window_pass,
   input  logic                  window_final,
   input  logic [2:0]            window_next_code,
   input  logic [31:0]           window_phase,
@@ -53,6 +54,9 @@ module compute_loop #(
   output logic                  busy
 );
 
+  // assembly positions: output 0, the lanes, and with two lanes the dual radix 2's untwiddled output 2
+  localparam int POSITIONS = (TWIDDLE_LANES == 2) ? 4 : TWIDDLE_LANES + 1;
+
   // window context, one entry per window in flight
   typedef struct packed {
     logic [1:0]      dst;
@@ -65,6 +69,7 @@ module compute_loop #(
     logic [2:0]      shift;
     logic [4:0]      user;
     logic            last;
+    logic            pass;
     logic            final_stage;
     logic [2:0]      next_code;
   } context_t;
@@ -104,6 +109,7 @@ module compute_loop #(
     incoming.shift = window_shift;
     incoming.user = window_user;
     incoming.last = window_last;
+    incoming.pass = window_pass;
     incoming.final_stage = window_final;
     incoming.next_code = window_next_code;
   end
@@ -292,12 +298,31 @@ module compute_loop #(
     end
   end
 
+  // slot control beside the data
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] slot;
+    logic [2:0] count;
+    logic       last;
+    logic       pass;
+    logic       dual;
+    logic [4:0] user;
+    logic       final_stage;
+    logic [2:0] next_code;
+  } slot_control_t;
+
+  slot_control_t [6:0] control_pipe;
+  slot_control_t       feed_control;
+  slot_control_t       lane_control;
+  slot_control_t       peak_control;
+  slot_control_t [BFP_LATENCY-1:0] peak_pipe;
+
   // butterfly and twiddle lanes
   logic             bfly_valid;
   logic [4:0][31:0] bfly_y;
   logic             tw_valid;
   logic [3:0][35:0] tw_value;
-  logic [3:0][31:0] lane_z;
+  logic [TWIDDLE_LANES-1:0][31:0] lane_z;
 
   bfly_wfta5 u_bfly (
     .clk       (clk),
@@ -376,43 +401,75 @@ module compute_loop #(
     .tw_busy   (tw_busy)
   );
 
-  // one lane for each butterfly output 1 to 4; the window schedule assumes all four
+  // Lane k takes output k+1 and W^(k+1) in a first pass, output L+1+k and W^(L+1+k) in a second.
+  // With two lanes a dual radix 2 sends output 3 through lane 1, because output 2 bypasses the lanes.
+  slot_control_t    bfly_control;
+  logic [TWIDDLE_LANES-1:0][31:0] lane_x;
+  logic [TWIDDLE_LANES-1:0][35:0] lane_tw;
+
+  assign bfly_control = control_pipe[3];
+
   for (genvar k = 0; k < TWIDDLE_LANES; k++) begin : g_lane
+    if (TWIDDLE_LANES == 2 && k == 1) begin : g_three
+      always_comb begin
+        if (bfly_control.pass) begin
+          lane_x[k] = bfly_y[4];
+          lane_tw[k] = tw_value[3];
+        end
+        else if (bfly_control.dual) begin
+          lane_x[k] = bfly_y[3];
+          lane_tw[k] = tw_value[2];
+        end
+        else begin
+          lane_x[k] = bfly_y[2];
+          lane_tw[k] = tw_value[1];
+        end
+      end
+    end
+    else if (TWIDDLE_LANES + 1 + k <= 4) begin : g_two
+      assign lane_x[k] = bfly_control.pass ? bfly_y[TWIDDLE_LANES+1+k] : bfly_y[k+1];
+      assign lane_tw[k] = bfly_control.pass ? tw_value[TWIDDLE_LANES+k] : tw_value[k];
+    end
+    else begin : g_one
+      assign lane_x[k] = bfly_y[k+1];
+      assign lane_tw[k] = tw_value[k];
+    end
+
     tw_lane u_lane (
       .clk   (clk),
-      .in_x  (bfly_y[k+1]),
-      .in_tw (tw_value[k]),
+      .in_x  (lane_x[k]),
+      .in_tw (lane_tw[k]),
       .out_z (lane_z[k])
     );
   end
 
+  // outputs that bypass the lanes, delayed by the lane latency
   logic [2:0][31:0] direct_delay;
+  logic [POSITIONS-1:0][31:0] lane_word;
 
   always_ff @(posedge clk) begin
     direct_delay <= {direct_delay[1:0], bfly_y[0]};
   end
 
-  // slot control beside the data
-  typedef struct packed {
-    logic       valid;
-    logic [1:0] slot;
-    logic [2:0] count;
-    logic       last;
-    logic [4:0] user;
-    logic       final_stage;
-    logic [2:0] next_code;
-  } slot_control_t;
+  if (TWIDDLE_LANES == 2) begin : g_bypass
+    logic [2:0][31:0] bypass_delay;
 
-  slot_control_t [6:0] control_pipe;
-  slot_control_t       feed_control;
-  slot_control_t       lane_control;
-  slot_control_t       peak_control;
-  slot_control_t [BFP_LATENCY-1:0] peak_pipe;
+    always_ff @(posedge clk) begin
+      bypass_delay <= {bypass_delay[1:0], bfly_y[2]};
+    end
+
+    assign lane_word = {bypass_delay[2], lane_z, direct_delay[2]};
+  end
+  else begin : g_direct
+    assign lane_word = {lane_z, direct_delay[2]};
+  end
 
   assign feed_control.valid = feed_valid;
   assign feed_control.slot = feed_slot;
   assign feed_control.count = feed_context.count;
   assign feed_control.last = feed_context.last && feed_slot == 2'd3;
+  assign feed_control.pass = feed_context.pass;
+  assign feed_control.dual = feed_context.radix == 2'd0;
   assign feed_control.user = feed_context.user;
   assign feed_control.final_stage = feed_context.final_stage;
   assign feed_control.next_code = feed_context.next_code;
@@ -439,14 +496,11 @@ module compute_loop #(
   assign peak_control = peak_pipe[BFP_LATENCY-1];
 
   // word assembly
-  logic [4:0][31:0]      lane_word;
-  logic [4:0][3:0][31:0] assembly;
-
-  assign lane_word = {lane_z, direct_delay[2]};
+  logic [POSITIONS-1:0][3:0][31:0] assembly;
 
   for (genvar t = 0; t < 4; t++) begin : g_slot
-    logic             slot_clk;
-    logic [4:0][31:0] slot_q;
+    logic                       slot_clk;
+    logic [POSITIONS-1:0][31:0] slot_q;
 
     clk_gate u_slot_clock_gate (.clk(clk), .enable(lane_control.valid && lane_control.slot == 2'(t)), .test_enable(test_enable), .gclk(slot_clk));
 
@@ -454,7 +508,7 @@ module compute_loop #(
       slot_q <= lane_word;
     end
 
-    for (genvar k = 0; k < 5; k++) begin : g_word
+    for (genvar k = 0; k < POSITIONS; k++) begin : g_word
       assign assembly[k][t] = slot_q[k];
     end
   end
@@ -467,7 +521,7 @@ module compute_loop #(
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       write_data[b] = '0;
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < POSITIONS; k++) begin
         logic [127:0] picked;
         picked = {128{write_pick[b][k]}} & assembly[k];
         if (write_first[b]) begin
@@ -484,20 +538,31 @@ module compute_loop #(
     compute_wdata <= write_data;
   end
 
-  // stage peak
-  logic       bfp_valid;
+  // stage peak over the positions written; a second pass holds output 0 again and leaves it out
+  logic        bfp_valid;
   logic [15:0] bfp_peak;
+  logic [4:0][31:0] peak_word;
+
+  always_comb begin
+    peak_word = '0;
+    for (int k = 0; k < POSITIONS; k++) begin
+      peak_word[k] = lane_word[k];
+    end
+    if (lane_control.pass) begin
+      peak_word[0] = '0;
+    end
+  end
 
   bfp u_bfp (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (lane_control.valid),
     .in_count  (lane_control.count),
-    .in_y0     (lane_word[0]),
-    .in_y1     (lane_word[1]),
-    .in_y2     (lane_word[2]),
-    .in_y3     (lane_word[3]),
-    .in_y4     (lane_word[4]),
+    .in_y0     (peak_word[0]),
+    .in_y1     (peak_word[1]),
+    .in_y2     (peak_word[2]),
+    .in_y3     (peak_word[3]),
+    .in_y4     (peak_word[4]),
     .in_last   (lane_control.last),
     .out_valid (bfp_valid),
     .out_peak  (bfp_peak)
@@ -563,6 +628,54 @@ module compute_loop #(
       if (control_pipe[3].valid) begin
         assert (tw_valid)
           else $error("compute_loop: twiddle not aligned with the lanes");
+      end
+    end
+  end
+
+  // a second pass follows its first pass directly and reads the same words
+  logic                 previous_valid;
+  logic                 previous_pass;
+  logic [1:0]           previous_src;
+  logic [1:0][3:0]      previous_read_ce;
+  logic [1:0][3:0][7:0] previous_read_row;
+  logic [4:0]           previous_word_valid;
+  logic [31:0]          previous_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      previous_valid <= 1'b0;
+    end
+    else if (phase == 2'd3) begin
+      previous_valid <= window_valid;
+    end
+    if (phase == 2'd3) begin
+      previous_pass <= window_pass;
+      previous_src <= window_src;
+      previous_read_ce <= window_read_ce;
+      previous_read_row <= window_read_row;
+      previous_word_valid <= window_word_valid;
+      previous_phase <= window_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && phase == 2'd3 && window_valid && window_pass) begin
+      assert (previous_valid && !previous_pass)
+        else $error("compute_loop: second pass without its first pass");
+      assert (window_src == previous_src && window_read_ce == previous_read_ce && window_read_row == previous_read_row
+              && window_word_valid == previous_word_valid && window_phase == previous_phase)
+        else $error("compute_loop: second pass reads other words than its first pass");
+    end
+  end
+
+  // no write reaches a word of the previous window's reads before the next window has read it again
+  always_ff @(posedge clk) begin
+    if (!rst && (phase == 2'd2 || phase == 2'd3) && compute_we != 4'b0000 && previous_valid) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int g = 0; g < 2; g++) begin
+          assert (!(previous_read_ce[g][b] && compute_select[previous_src][b] && compute_addr[b] == previous_read_row[g][b]))
+            else $error("compute_loop: write to a source word in bank %0d between two passes", b);
+        end
       end
     end
   end

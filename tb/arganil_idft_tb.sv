@@ -1,4 +1,6 @@
-module arganil_idft_tb;
+module arganil_idft_tb #(
+  parameter int TWIDDLE_LANES = 4
+);
 
   localparam int DEPTH = 131072;
   localparam int STARVE_LIMIT = 3000;
@@ -52,7 +54,7 @@ module arganil_idft_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  arganil_idft dut (
+  arganil_idft #(.TWIDDLE_LANES(TWIDDLE_LANES)) dut (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
     .core_rst_n     (core_rst_n),
