@@ -1,5 +1,10 @@
+// a build at another lane count defines ARGANIL_TWIDDLE_LANES; the shipped value is the default
+`ifndef ARGANIL_TWIDDLE_LANES
+`define ARGANIL_TWIDDLE_LANES 4
+`endif
+
 module arganil_idft #(
-  parameter int TWIDDLE_LANES = 4
+  parameter int TWIDDLE_LANES = `ARGANIL_TWIDDLE_LANES
 ) (
   input  logic          core_clk,
   input  logic          ring_clk,

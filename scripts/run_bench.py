@@ -15,7 +15,7 @@ def build(design, lanes, out):
     cells = os.path.join(kit, 'verilog', 'stdcell', 'asap7sc7p5t_SEQ_RVT_TT_220101.v')
     files = ['tests/unit/ring/kit_lint.vlt'] + design['files'] + ['tb/models/fakeram_256x128.sv', 'tb/models/fakeram_256x64.sv'] + bench['files']
     command = ['verilator', '--binary', '--timing', '--assert', '-j', '4', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-SPECIFYIGN',
-               '--timescale', '1ns/1ps', '--top-module', bench['top'], '-GTWIDDLE_LANES=%d' % lanes,
+               '--timescale', '1ns/1ps', '--top-module', bench['top'], '+define+ARGANIL_TWIDDLE_LANES=%d' % lanes,
                '-Mdir', os.path.join(out, 'obj'), '-v', cells] + files
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, 'build.log'), 'w') as log:

@@ -1,6 +1,4 @@
-module arganil_idft_tb #(
-  parameter int TWIDDLE_LANES = 4
-);
+module arganil_idft_tb;
 
   localparam int DEPTH = 131072;
   localparam int STARVE_LIMIT = 3000;
@@ -54,7 +52,7 @@ module arganil_idft_tb #(
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  arganil_idft #(.TWIDDLE_LANES(TWIDDLE_LANES)) dut (
+  arganil_idft dut (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
     .core_rst_n     (core_rst_n),
