@@ -40,7 +40,14 @@ foreach unit $::env(SYNTH_KEEP) {
 }
 set_reset_inputs $::env(SYNTH_RESETS)
 
-read_rtl -top $top -ignore_assertions {*}$::env(RTL_FILES)
+# top parameters as NAME=VALUE words, none for the shipped values
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $setting
+  }
+}
+read_rtl -top $top -ignore_assertions {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # clock gates stay as instantiated, also one whose enable turns out constant

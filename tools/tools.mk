@@ -16,7 +16,7 @@ define run_synthesis
 	mkdir -p $(SYNTH_DIR)/reports
 	cd $(ROOT) && env TOP=$(TOP) OUT_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) STACK_DIR=$(STACK_DIR) \
 	  THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_RESETS="$(SYNTH_RESETS)" \
-	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" RTL_FILES="$(RTL_FILES)" SDC=$(ROOT)/constraints/func.sdc \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" RTL_FILES="$(RTL_FILES)" SDC=$(ROOT)/constraints/func.sdc \
 	  $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001|OUT-012|Warning" $(SYNTH_DIR)/synth.log | grep -v BASE-00 || true
