@@ -17,6 +17,7 @@ SYNTH_RESETS := core_rst_n ring_rst_n
 SYNTH_VT ?= LVT RVT SLVT
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?=
+SYNTH_PARAMETERS ?=
 
 # layout stages in order; each starts from the one before
 STAGES := floorplan pdn scan_swap place scan_stitch place_detail
@@ -47,7 +48,7 @@ $(STACK_DIR)/asap7_tech_7m.lef: $(INPUTS)/stack.sha
 # synthesis
 INPUT_FILES_synth = $(RTL_FILES) $(ROOT)/tools/synth.tcl $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl \
   $(STACK_DIR)/asap7_tech_7m.lef $(STACK_DIR)/setRC.tcl $(ROOT)/flow/flatten_sdc.py $(ROOT)/flow/unit_report.py
-INPUT_TEXT_synth = $(TOP) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_KEEP) $(SYNTH_RESETS) $(TOOL_VERSIONS)
+INPUT_TEXT_synth = $(TOP) $(SYNTH_PARAMETERS) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_KEEP) $(SYNTH_RESETS) $(TOOL_VERSIONS)
 $(INPUTS)/synth.sha: $(STACK_DIR)/asap7_tech_7m.lef
 synth: $(SYNTH_DIR)/1_synth.v
 $(SYNTH_DIR)/1_synth.v: $(INPUTS)/synth.sha
