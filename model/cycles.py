@@ -1,3 +1,4 @@
+import argparse
 import itertools
 import math
 import sys
@@ -12,16 +13,17 @@ TURNAROUND = 16
 LOAD_TO_COMPUTE = 4
 BATCH_FINISH = 4
 DRAIN_LATENCY = 4
+LANES = 4
 
 
 class Allocation:
-    def __init__(self, length, legal=True):
+    def __init__(self, length, legal=True, lanes=LANES):
         self.length = length
         self.legal = legal and arith.legal_len(length)
         self.words = 3 * length
         self.beats = 3 * length
         self.rows = math.ceil(self.words / 4)
-        self.stage_cycles = stage_cycles(self.words) if self.legal else []
+        self.stage_cycles = stage_cycles(self.words, lanes) if self.legal else []
         self.set = None
         self.loaded = None
         self.computed = None
@@ -29,11 +31,18 @@ class Allocation:
         self.last_out = None
 
 
-def stage_cycles(words):
+def passes(radix, lanes=LANES):
+    # radix 2 runs two butterflies a window and needs at most two lanes
+    if radix == 2:
+        return 1
+    return 2 if radix - 1 > lanes else 1
+
+
+def stage_cycles(words, lanes=LANES):
     result = []
     for radix, stride, span in arith.stages(words):
         windows = (stride + 1) // 2 if radix == 2 else stride * span
-        result.append(4 * windows)
+        result.append(4 * windows * passes(radix, lanes))
     return result
 
 
@@ -225,16 +234,17 @@ def simulate(allocations, stall_start=None, stall_cycles=0, limit=2_000_000):
             'symbol': last_out - first_in + 1, 'after_input': last_out - last_in}
 
 
-def transform_cycles(length=270):
-    return simulate([Allocation(length)])['after_input']
+def transform_cycles(length=270, lanes=LANES):
+    return simulate([Allocation(length, lanes=lanes)])['after_input']
 
 
-def symbol_cycles(carriers):
-    allocations = [Allocation(length) for carrier in carriers for length in carrier]
+def symbol_cycles(carriers, lanes=LANES):
+    allocations = [Allocation(length, lanes=lanes) for carrier in carriers for length in carrier]
     return simulate(allocations)['symbol']
 
 
-# 273 PRBs per carrier: most radix-3 stages per point, few large users, or many small ones
+# 273 PRBs per carrier: most radix-3 stages per point, most radix-4 stages per point (the heaviest with
+# two lanes), few large users, or many small ones
 CARRIERS = [
     [243, 27, 3],
     [243, 27, 2, 1],
@@ -245,26 +255,36 @@ CARRIERS = [
     [270, 3],
     [81, 81, 81, 27, 3],
     [1] * 273,
+    [256] + [1] * 17,
+    [1] * 17 + [256],
+    [256, 16, 1],
+    [16, 1, 256],
 ]
 
 
-# result of worst_mix(), kept for the vector generator
+# results of worst_mix() at four, three and two lanes, kept for the vector generator
 WORST_MIX = [[243] + [1] * 30, [3, 27, 243], [243, 27, 2, 1], [1] * 30 + [243]]
+WORST_MIX_THREE_LANES = [[270, 3], [1] * 30 + [243], [270, 3], [1] * 30 + [243]]
+WORST_MIX_TWO_LANES = [[256] + [1] * 17, [1] * 17 + [256], [256] + [1] * 17, [1] * 17 + [256]]
+WORST_MIXES = {4: WORST_MIX, 3: WORST_MIX_THREE_LANES, 2: WORST_MIX_TWO_LANES}
+
+# the workload run plays all three; its symbol figure is the largest
+BENCH_MIXES = [WORST_MIX, WORST_MIX_THREE_LANES, WORST_MIX_TWO_LANES]
 
 
-def worst_mix():
+def worst_mix(lanes=LANES):
     best = None
     for carriers in itertools.product(CARRIERS, repeat=4):
-        value = symbol_cycles(list(carriers))
+        value = symbol_cycles(list(carriers), lanes)
         if best is None or value > best[0]:
             best = (value, list(carriers))
     return best
 
 
-def l4_cases():
+def l4_cases(lanes=LANES):
     result = {}
-    for name, make in (('l4_big', lambda: [Allocation(n) for n in [270, 3] * 4]),
-                       ('l4_small', lambda: [Allocation(1) for _ in range(1092)])):
+    for name, make in (('l4_big', lambda: [Allocation(n, lanes=lanes) for n in [270, 3] * 4]),
+                       ('l4_small', lambda: [Allocation(1, lanes=lanes) for _ in range(1092)])):
         plain = simulate(make())
         stalled = simulate(make(), stall_start=plain['first_out'], stall_cycles=2000)
         result[name] = (plain['symbol'], stalled['symbol'])
@@ -272,14 +292,21 @@ def l4_cases():
 
 
 def main():
-    print('transform_cycles %d (len 270, last input beat to last output beat)' % transform_cycles())
-    value, carriers = worst_mix()
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--lanes', type=int, default=LANES, choices=(2, 3, 4))
+    args = parser.parse_args()
+    lanes = args.lanes
+    print('lanes %d' % lanes)
+    print('transform_cycles %d (len 270, last input beat to last output beat)' % transform_cycles(lanes=lanes))
+    value, carriers = worst_mix(lanes)
     print('symbol_cycles %d (worst mix found: %s)' % (value, ' | '.join(','.join(map(str, c)) for c in carriers)))
-    if carriers != WORST_MIX:
-        print('worst mix differs from WORST_MIX')
-        return 1
-    for name, (plain, stalled) in l4_cases().items():
+    bench = [symbol_cycles(mix, lanes) for mix in BENCH_MIXES]
+    print('symbol_cycles of the bench mixes %s' % ', '.join('%d' % value for value in bench))
+    for name, (plain, stalled) in l4_cases(lanes).items():
         print('%s %d, with a 2,000-cycle output stall %d' % (name, plain, stalled))
+    if carriers != WORST_MIXES[lanes]:
+        print('worst mix differs from the one kept for %d lanes' % lanes)
+        return 1
     return 0
 
 

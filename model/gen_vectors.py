@@ -145,6 +145,14 @@ def build():
         case.add_random(rng, word)
     cases.append(case)
 
+    for name, seed, mix in (('symbol_worst3', 12, cycles.WORST_MIX_THREE_LANES),
+                            ('symbol_worst2', 13, cycles.WORST_MIX_TWO_LANES)):
+        case = Case(name)
+        rng = np.random.default_rng(seed)
+        for word in carrier_stream(mix):
+            case.add_random(rng, word)
+        cases.append(case)
+
     case = Case('lengths')
     rng = np.random.default_rng(3)
     for number, length in enumerate(arith.LEGAL_LENS):

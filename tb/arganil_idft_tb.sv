@@ -920,14 +920,23 @@ module arganil_idft_tb;
     $display("case %s done at cycle %0d: %0d beats checked", case_name, cycle, out_seen);
   endtask
 
-  // runs
+  // runs, the workload with the worst symbol mixes that the cycle model finds at four, three and two lanes
   task automatic run_workload();
+    string  symbol_cases[3] = '{"symbol_worst", "symbol_worst3", "symbol_worst2"};
+    longint symbol_worst = 0;
+
     play("lone3240");
     report_case();
     $display("FIGURE transform_cycles %0d", last_out_cycle - last_smp_cycle);
-    play("symbol_worst");
-    report_case();
-    $display("FIGURE symbol_cycles %0d", last_out_cycle - first_in_cycle);
+    foreach (symbol_cases[i]) begin
+      play(symbol_cases[i]);
+      report_case();
+      $display("case %s: %0d symbol cycles", symbol_cases[i], last_out_cycle - first_in_cycle);
+      if (last_out_cycle - first_in_cycle > symbol_worst) begin
+        symbol_worst = last_out_cycle - first_in_cycle;
+      end
+    end
+    $display("FIGURE symbol_cycles %0d", symbol_worst);
   endtask
 
   task automatic run_plain(input string name);
