@@ -17,15 +17,15 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: tools-present check test unit-test bench-check flow-check placed-checks routed-checks reset-check signoff full \
-  vectors len_rom model-figures clean picture
+.PHONY: tools-present check test unit-test bench-check bench bench-lanes bench-lanes-short flow-check placed-checks \
+  routed-checks reset-check signoff full vectors len_rom model-figures synth-lanes clean picture
 
 tools-present:
 	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # continuous integration
-check: test unit-test reset-check bench-check flow-check placed-checks
+check: test unit-test reset-check bench-check bench-lanes-short flow-check placed-checks
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -40,6 +40,24 @@ reset-check:
 
 bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+# the bench at a lane count other than the shipped one; the workload run is checked against the cycle model
+LANES ?= 4
+BENCH_TESTS ?=
+BENCH_DIR = $(BUILD)/bench/L$(LANES)
+bench:
+	$(PYTHON) scripts/run_bench.py --lanes $(LANES) --out $(BENCH_DIR) --jobs $(THREADS) $(if $(BENCH_TESTS),--tests $(BENCH_TESTS))
+	@if [ -z "$(BENCH_TESTS)" ] || echo ",$(BENCH_TESTS)," | grep -q ",workload,"; then \
+	  $(PYTHON) scripts/bench_figures.py $(BENCH_DIR)/workload.log --lanes $(LANES); fi
+
+bench-lanes:
+	$(MAKE) bench LANES=2
+	$(MAKE) bench LANES=3
+	$(MAKE) bench LANES=4
+
+bench-lanes-short:
+	$(MAKE) bench LANES=2 BENCH_TESTS=workload,lengths
+	$(MAKE) bench LANES=3 BENCH_TESTS=workload,lengths
 
 flow-check:
 	$(MAKE) -C flow place equivalence early THREADS=$(THREADS)
@@ -76,7 +94,11 @@ len_rom:
 	$(PYTHON) -m model.gen_len_rom
 
 model-figures:
-	$(PYTHON) -m model.cycles
+	$(PYTHON) -m model.cycles --lanes $(LANES)
+
+# synthesis at a lane count, in a build folder of its own
+synth-lanes:
+	$(MAKE) -C flow synth BUILD=$(BUILD)/synth_L$(LANES) THREADS=$(THREADS) SYNTH_PARAMETERS="TWIDDLE_LANES=$(LANES)"
 
 clean:
 	rm -rf $(BUILD)/*
