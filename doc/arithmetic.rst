@@ -91,9 +91,11 @@ Powers, each rounded once from the exact products::
     mul(a, b) = (round((ar br - ai bi) / 2^16), round((ar bi + ai br) / 2^16))
     sq(a)     = (round((ar ar - ai ai) / 2^16), round(2 ar ai / 2^16))
 
-Three multipliers can form mul and two can form sq, as long as the exact sums are rounded once. Lane k (1 to 4)
-receives W^k for radix 3, 4 and 5 (the core ignores lanes beyond r - 1). For dual radix 2, lanes 1 and 3
-receive W and lanes 2 and 4 receive exactly 1.0 (65536, 0). Components reach at most 65539 in magnitude. The
+Three multipliers can form mul and two can form sq, as long as the exact sums are rounded once. Butterfly
+output k (1 to 4) is multiplied by W^k for radix 3, 4 and 5 (the core ignores outputs beyond r - 1). For dual
+radix 2, outputs 1 and 3 are multiplied by W and output 2 by exactly 1.0 (65536, 0). Which lane takes which
+output depends on the lane count and the pass, as the microarchitecture chapter describes; the products
+do not. Components reach at most 65539 in magnitude. The
 largest error against the exact twiddle is 1.0 LSB for W and 5.4 LSB for W4.
 
 Butterfly

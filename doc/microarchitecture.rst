@@ -26,8 +26,8 @@ engine. The arithmetic is in the arithmetic chapter and the ports in the interfa
    * - ``addr_gen``
      - Stage set-up, window iteration, word placement, per-bank access lists, twiddle phase
    * - ``compute_loop``
-     - Bank port schedule, word staging, slot feed with the input shift, ``bfly_wfta5``, ``tw_gen``, four
-       ``tw_lane``, word assembly, ``bfp``, loop checks
+     - Bank port schedule, word staging, slot feed with the input shift, ``bfly_wfta5``, ``tw_gen``,
+       ``TWIDDLE_LANES`` instances of ``tw_lane`` with their input select, word assembly, ``bfp``, loop checks
    * - ``buf_banks``
      - Twelve ``sram_256x128`` (three sets of four banks), owner select per macro, read set select
    * - ``out_unit``
@@ -153,6 +153,14 @@ when ``q`` wraps, plus ``t`` steps. A dual radix-2 stage pairs ``q`` and ``q+1``
 banks, rows and groups, then per-bank access lists. A word goes to the second access cycle of the window when
 an earlier word of the same window uses its bank, so each access cycle touches each bank at most once.
 
+In a two-pass stage the window counters hold over the first pass, so the second pass presents the same
+word indices, banks, rows and twiddle phase with the pass bit set. The read lists hold all r words in both
+passes. The write lists and the count that ``bfp`` uses hold only the words of the pass, and each write
+names the assembly position of its word: position k for output k in a first pass, position k - L for output
+k in a second pass, and with two lanes positions 3 and 2 for outputs 2 and 3 of a dual radix 2. The write
+groups are formed over the written words alone. The stage's last flag is set on the second pass of its last
+window.
+
 Twiddle lanes and passes
 ------------------------
 
@@ -246,7 +254,7 @@ The loop of one window, counted from its first read cycle W (window cycle 0):
        (round half up); slot 3 comes from a shadow copy because the next window's staging starts at W+5
    * - W+7 to W+10
      - Butterfly outputs of slots 0 to 3 enter the lanes with the twiddles of ``tw_gen`` (phase of slot 0
-       given at W-1, TW_LATENCY = 8)
+       given at W-1, TW_LATENCY = 8), each lane through a select of output and twiddle by the pass bit
    * - W+10 to W+13
      - Lane outputs and the delayed output 0 are assembled into words and fed to ``bfp``
    * - W+13
@@ -261,8 +269,16 @@ writes in window cycles 2 and 3. Two windows never use a bank in the same cycle,
 can follow a stage of another directly, whichever sets they use. A four-entry ring of window contexts holds
 what the later cycles need (write lists, radix, shift, user). Assertions check that reads happen only in
 window cycles 0 and 1, writes only in 2 and 3, that every write cycle had a read 14 cycles before, that the
-twiddles are valid when the lanes take them, and that a peak only follows the last slot of a stage.
+twiddles are valid when the lanes take them, and that a peak only follows the last slot of a stage. For the
+passes they check that a second pass directly follows its first pass with the same source set, read lists,
+words and twiddle phase, and that no write in the window cycles 2 and 3 after a window's reads reaches one
+of the words it read.
 ``buf_banks`` asserts that no macro is addressed by two ports in one cycle.
+
+The lane select is a 2:1 multiplexer (3:1 for lane 1 with two lanes) between the butterfly's output
+register and the lane's pre-add register, driven by the pass bit of the slot control. It is not registered:
+synthesis estimates at least 68 ps of slack into the pre-add registers at every lane count. Output 0 takes a
+three-cycle delay beside the lanes, and with two lanes so does output 2 of the butterfly.
 
 The macros lie up to 260 um from the loop, so nothing is decoded between the port registers and the
 macro pins. Each macro has its own select flops, one for enable and address and one for each 16 bits of the

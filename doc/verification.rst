@@ -11,7 +11,9 @@ found as well as one in the design.
 Testbench
 ---------
 
-The bench instantiates the block once as ``dut`` with its default parameters. ``core_clk`` takes its period
+The bench instantiates the block once as ``dut`` with its default parameters. A build at another lane count
+defines ``ARGANIL_TWIDDLE_LANES``, which sets the default of ``TWIDDLE_LANES``, so the bench itself never
+overrides a parameter. ``core_clk`` takes its period
 from the plusarg ``+period_ns`` (0.904 ns), and ``ring_clk`` runs at 5.0 ns with a first edge 1.3717 ns
 after time zero, so the two clocks never keep a fixed phase. ``ring_id`` is strapped to a different value
 in each run. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not checked,
@@ -180,8 +182,9 @@ identifiers in the design review table.
      - Checks beyond every run's
      - Covers
    * - ``test=workload``
-     - Case ``lone3240``, then ``symbol_worst`` (one symbol of the worst four-carrier mix), both at full
-       input rate with ``out_ready`` always high.
+     - Case ``lone3240``, then ``symbol_worst``, ``symbol_worst3`` and ``symbol_worst2`` (one symbol each
+       of the worst four-carrier mix at four, three and two lanes), all at full input rate with
+       ``out_ready`` always high.
      - Prints the two throughput figures (below).
      - O1, O3, B5, L2
    * - ``test=lengths``
@@ -270,8 +273,8 @@ The workload run prints two lines that the sign-off bench check reads.
        takes its last output beat
      - 7,600
    * - ``symbol_cycles``
-     - From the edge that takes the first descriptor or sample beat of the symbol to the edge that takes
-       its last output beat
+     - From the edge that takes the first descriptor or sample beat of a symbol to the edge that takes
+       its last output beat, the largest over the three symbol cases
      - 39,400
 
 Run times
@@ -375,6 +378,53 @@ of the rounding base in the radix-3 product sum (C0 for radix 3 is -6 times 2^12
 the sum are the constant 2,048 and the inverted bit never carries into the kept bits), bit 28 of the step
 before a multiplication by 5 in the address generator (the step is then at most 0x0444_4450 for every legal
 length), and the compute loop's clock gate enable held at 1 (it only clocks idle registers).
+
+Lane counts
+-----------
+
+The arithmetic does not depend on the lane count, so every lane count uses the same vectors and the same
+expected outputs. The runs at each count are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Runs
+   * - ``make bench LANES=N``
+     - Every run of the bench at N lanes (``scripts/run_bench.py``), then the figure check on the workload run
+   * - ``make bench-lanes``
+     - The above at 2, 3 and 4 lanes
+   * - ``make bench-lanes-short`` (in ``make check``)
+     - The workload and lengths runs at 2 and 3 lanes, which cover radix 2 to 5, single and two-pass
+       stages, and the figure check
+
+The figure check (``scripts/bench_figures.py``) compares transform_cycles and symbol_cycles of the workload
+run with the cycle model at the same lane count and fails when a figure lies more than 3% above or 1% below
+the model, or above its target. It was seen to fail on the logs in ``tests/cases/bench_figures``
+(``tests/test_bench_figures.py``). The assertions of the two passes were seen to fail on the RTL with the
+window counters advanced between the passes (a second pass that reads other words) and with the first write
+group sent to the source set (a write to a word that a second pass reads again).
+
+.. list-table:: Workload figures by lane count (``make bench-lanes``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - L = 4
+     - L = 3
+     - L = 2
+     - Target
+   * - transform_cycles
+     - 6,801
+     - 7,449
+     - 7,449
+     - 7,600
+   * - symbol_cycles
+     - 29,600
+     - 30,140
+     - 34,540
+     - 39,400
 
 Running the bench
 -----------------

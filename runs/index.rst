@@ -99,3 +99,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 77,703
      - 11,112
+   * - lanes-1
+     - 44ffdf9 at 2, 3 and 4 lanes
+     - synthesis
+     - -131, -166, -150 (estimate)
+     - -10,401, -63,240, -7,389 (estimate)
+     - -
+     - -
+     - -
+     - 55,634, 57,577, 63,027
+     - 8,111, 8,377, 9,066
