@@ -41,8 +41,10 @@ Flat timing across a hierarchy does not apply, because the block is one flat lev
 - Size: the design has 77,703 placed cells against the planned 50,000. As the plan provides, the planned size
   is corrected to the measured figure; about 13,000 cells are inverters that give each flip-flop the
   polarity the RTL names, and some 4,000 are hold buffers (`runs/synth-1.rst`).
-- Lane count: only `TWIDDLE_LANES = 4` is built. The two- and three-lane variants, with their two-cycle
-  butterflies, are not, so the parameter cannot yet steer the size.
+- Lane count: `TWIDDLE_LANES` (2, 3 or 4) is a parameter of the top, with radix 4 and 5 in two passes when
+  they have more twiddled outputs than lanes. The shipped value is still 4. Two lanes synthesize to 55,634
+  cells and three to 57,577, against 63,027 at four; the lone transform then takes 7,449 cycles on the bench
+  (target 7,600) and the worst symbol 34,540 and 30,140 (target 39,400) (`runs/lanes-1.rst`).
 - Placed timing before the placement stage's sizing step misses 904 ps by 85 ps, against an aim of about
   45 ps; the remaining misses are drivers on long wires, which the sizing step closes (`runs/place-2.rst`).
 - Checks that the sign-off run leaves partly open are listed in `runs/signoff-1.rst`: DRC on a fifth of the
@@ -56,11 +58,13 @@ The test command, which CI runs, is
     make check
 
 It runs the model and own-check tests (pytest), the unit benches, the four-state reset check, the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through placement with the equivalence
+command's lock, design, bench, coverage and mutant checks, the workload and lengths runs of the bench at two
+and three lanes, the flow through placement with the equivalence
 proof and the early sign-off run, and the checks of the placed design (floorplan, grid share, SLVT share, cell
 count, scan shift through every chain). `make full` builds the GDS and the hand-off views (GDS, LEF, Liberty at
 three corners, netlist, SPEF, SDC) under `build/pnr`, and `make signoff` rebuilds from a clean checkout to GDS
 and runs the four-state reset check, the project's checks of the routed design and the whole sign-off.
+`make bench-lanes` runs every run of the bench at 2, 3 and 4 lanes, and `make bench LANES=N` at one count.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off),
 the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, Verilator, Yosys,
