@@ -1,4 +1,4 @@
-// a build at another lane count defines ARGANIL_TWIDDLE_LANES; the shipped value is the default
+// builds at another lane count define ARGANIL_TWIDDLE_LANES
 `ifndef ARGANIL_TWIDDLE_LANES
 `define ARGANIL_TWIDDLE_LANES 4
 `endif
