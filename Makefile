@@ -96,9 +96,14 @@ len_rom:
 model-figures:
 	$(PYTHON) -m model.cycles --lanes $(LANES)
 
-# synthesis at a lane count, in a build folder of its own
+# synthesis at a lane count and its equivalence proof, in a build folder of its own; the proof's reference
+# takes the lane count from a define file read ahead of the RTL
+LANES_DIR = $(BUILD)/synth_L$(LANES)
 synth-lanes:
-	$(MAKE) -C flow synth BUILD=$(BUILD)/synth_L$(LANES) THREADS=$(THREADS) SYNTH_PARAMETERS="TWIDDLE_LANES=$(LANES)"
+	mkdir -p $(LANES_DIR)
+	echo '`define ARGANIL_TWIDDLE_LANES $(LANES)' > $(LANES_DIR)/lanes.sv
+	$(MAKE) -C flow synth equivalence_synth BUILD=$(LANES_DIR) THREADS=$(THREADS) \
+	  SYNTH_PARAMETERS="TWIDDLE_LANES=$(LANES)" RTL_FILES="$(LANES_DIR)/lanes.sv $(sort $(wildcard $(ROOT)/rtl/*.sv))"
 
 clean:
 	rm -rf $(BUILD)/*
