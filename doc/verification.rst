@@ -334,7 +334,9 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. With the runs above it
-catches 27 of 30 and 18 of 20 (90% in both). Four mutants that survived an earlier draw are now caught by
+catches 26 of 30 and 18 of 20 on the RTL with the lane parameter (27 of 30 before it); the fourth survivor
+over all modules is bit 28 of the address generator's step before a multiplication by 5, which is back in
+the draw and is unobservable, as described below. Four mutants that survived an earlier draw are now caught by
 tests added for them:
 
 .. list-table::

@@ -7,7 +7,7 @@ measured the cost and the gain of each count on the RTL of commit 44ffdf9. Synth
 in a build folder of its own, single-threaded and side by side, with the project's script and the slow
 corner::
 
-    make synth-lanes LANES=2 THREADS=1      (likewise LANES=3 and LANES=4; build/synth_L2 and so on)
+    make synth-lanes LANES=2 THREADS=1      (likewise 3 and 4, into build/synth_L2 and so on)
 
 The unchanged RTL of 490f133, synthesized the same way, gave 62,573 cells and a timing estimate of -213 ps,
 so the four-lane build costs 454 cells (0.7%) for the pass logic and the new assertions' registers that
@@ -96,6 +96,11 @@ The lane select was timed with the static timing engine on each netlist (ideal c
 path into a lane's pre-add registers has 188 ps of slack at two lanes, 68 ps at three (lane 1, which has no
 select) and 160 ps at four, so the select is not registered.
 
+The two- and three-lane netlists were proved equal to the RTL at their lane count (``make synth-lanes``,
+which runs the equivalence proof after synthesis; its reference reads the lane define ahead of the RTL)::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
 Cycles
 ------
 
@@ -154,5 +159,6 @@ Not run
 No layout was made at two or three lanes, so the placed cell counts are not known. At four lanes the placed
 design of place-2 held 70,503 cells and the finished one of rel-1 77,703, against about 62,500 synthesized
 here, so layout adds 13% to 24%. By that ratio even the two-lane build lands at about 63,000 to 69,000 placed
-cells, above the plan's 50,000. Equivalence of the two- and three-lane netlists
-was not checked, and the sign-off mutant and coverage checks run only at the shipped count.
+cells, above the plan's 50,000. The sign-off mutant and coverage checks run only at the
+shipped count: at four lanes they pass (26 of 30 and 18 of 20 mutants caught, the bar being 26 and 14), with
+the pass logic idle.
