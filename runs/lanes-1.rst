@@ -96,10 +96,9 @@ The lane select was timed with the static timing engine on each netlist (ideal c
 path into a lane's pre-add registers has 188 ps of slack at two lanes, 68 ps at three (lane 1, which has no
 select) and 160 ps at four, so the select is not registered.
 
-The two- and three-lane netlists were proved equal to the RTL at their lane count (``make synth-lanes``,
-which runs the equivalence proof after synthesis; its reference reads the lane define ahead of the RTL)::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+The two- and three-lane netlists were proved equal to the RTL at their lane count by the equivalence proof
+that ``make synth-lanes`` runs after synthesis. Its reference reads the lane define ahead of the RTL, and it
+holds two lanes and the bypass delay at L = 2 and three lanes at L = 3.
 
 Cycles
 ------
