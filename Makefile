@@ -18,7 +18,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: tools-present check test unit-test bench-check bench bench-lanes bench-lanes-short flow-check placed-checks \
-  routed-checks reset-check signoff full vectors len_rom model-figures synth-lanes clean picture
+  routed-checks reset-check signoff full vectors len_rom model-figures synth-lanes place-lanes clean picture
 
 tools-present:
 	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys; do \
@@ -99,11 +99,16 @@ model-figures:
 # synthesis at a lane count and its equivalence proof, in a build folder of its own; the proof's reference
 # takes the lane count from a define file read ahead of the RTL
 LANES_DIR = $(BUILD)/synth_L$(LANES)
+LANES_FLOW = $(MAKE) -C flow BUILD=$(LANES_DIR) THREADS=$(THREADS) SYNTH_PARAMETERS="TWIDDLE_LANES=$(LANES)" \
+  RTL_FILES="$(LANES_DIR)/lanes.sv $(sort $(wildcard $(ROOT)/rtl/*.sv))"
 synth-lanes:
 	mkdir -p $(LANES_DIR)
 	echo '`define ARGANIL_TWIDDLE_LANES $(LANES)' > $(LANES_DIR)/lanes.sv
-	$(MAKE) -C flow synth equivalence_synth BUILD=$(LANES_DIR) THREADS=$(THREADS) \
-	  SYNTH_PARAMETERS="TWIDDLE_LANES=$(LANES)" RTL_FILES="$(LANES_DIR)/lanes.sv $(sort $(wildcard $(ROOT)/rtl/*.sv))"
+	$(LANES_FLOW) synth equivalence_synth
+
+place-lanes: synth-lanes
+	$(LANES_FLOW) place
+	$(PYTHON) scripts/cell_count.py $(LANES_DIR)/pnr/place_detail.def
 
 clean:
 	rm -rf $(BUILD)/*

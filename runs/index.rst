@@ -101,11 +101,11 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 11,112
    * - lanes-1
      - 44ffdf9 at 2, 3 and 4 lanes
-     - synthesis
-     - -131, -166, -150 (estimate)
-     - -10,401, -63,240, -7,389 (estimate)
+     - placement
+     - -7.1, -47.2, -58.6 after sizing
+     - -16, -320, -280
      - -
      - -
      - -
-     - 55,634, 57,577, 63,027
-     - 8,111, 8,377, 9,066
+     - 64,017, 66,118, 71,597 (synthesis 55,634, 57,577, 63,027)
+     - 8,111, 8,377, 9,066 (synthesis)

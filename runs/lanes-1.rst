@@ -152,12 +152,54 @@ The bench runs 1.4% to 2.1% above the model on the figures it reports. On the si
 that mix is not the largest there. The lone transform costs the same with two and three lanes, because its
 only two-pass stage is the radix-5 one (648 cycles more).
 
+Placement
+---------
+
+Each count was then placed with the project's flow through detailed placement (``make place-lanes LANES=N
+THREADS=4``, build/synth_LN/pnr), and the unchanged RTL of 490f133 the same way. Timing is the placed
+estimate at the slow corner after the sizing step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Placed design
+     - L = 2
+     - L = 3
+     - L = 4
+     - 490f133
+   * - standard cells (``scripts/cell_count.py``)
+     - 64,017
+     - 66,118
+     - 71,597
+     - 70,486
+   * - against 50,000
+     - +28.0%
+     - +32.2%
+     - +43.2%
+     - +41.0%
+   * - WNS (ps)
+     - -7.1
+     - -47.2
+     - -58.6
+     - 0
+   * - TNS (ps)
+     - -16
+     - -320
+     - -280
+     - 0
+
+The worst placed paths at three and four lanes lie inside the twiddle generator (``cos_base3`` to
+``w_diff4``, started by a flip-flop output with a 247 ps slew) and in the lanes' product and output stages.
+None ends at a lane's pre-add register, so the select adds nothing to them. The generator's RTL did not
+change, and the unchanged RTL placed at 0 ps in the same flow, so the four-lane miss is the spread of
+synthesis and placement after a small change elsewhere, and it is open: it was not routed, and whether the
+later repair steps close it is unknown. Two lanes come nearest the plan's 50,000 cells and still miss it by
+28%.
+
 Not run
 -------
 
-No layout was made at two or three lanes, so the placed cell counts are not known. At four lanes the placed
-design of place-2 held 70,503 cells and the finished one of rel-1 77,703, against about 62,500 synthesized
-here, so layout adds 13% to 24%. By that ratio even the two-lane build lands at about 63,000 to 69,000 placed
-cells, above the plan's 50,000. The sign-off mutant and coverage checks run only at the
-shipped count: at four lanes they pass (26 of 30 and 18 of 20 mutants caught, the bar being 26 and 14), with
-the pass logic idle.
+No layout went past detailed placement at two or three lanes. The sign-off mutant and coverage checks run
+only at the shipped count: at four lanes they pass (26 of 30 and 18 of 20 mutants caught, the bar being 26
+and 14), with the pass logic idle.
