@@ -42,8 +42,8 @@ Flat timing across a hierarchy does not apply, because the block is one flat lev
   is corrected to the measured figure; about 13,000 cells are inverters that give each flip-flop the
   polarity the RTL names, and some 4,000 are hold buffers (`runs/synth-1.rst`).
 - Lane count: `TWIDDLE_LANES` (2, 3 or 4) is a parameter of the top, with radix 4 and 5 in two passes when
-  they have more twiddled outputs than lanes. The shipped value is still 4. Two lanes synthesize to 55,634
-  cells and three to 57,577, against 63,027 at four; the lone transform then takes 7,449 cycles on the bench
+  they have more twiddled outputs than lanes. The shipped value is still 4. Two lanes place at 64,017 cells
+  and three at 66,118, against 71,597 at four; the lone transform then takes 7,449 cycles on the bench
   (target 7,600) and the worst symbol 34,540 and 30,140 (target 39,400) (`runs/lanes-1.rst`).
 - Placed timing before the placement stage's sizing step misses 904 ps by 85 ps, against an aim of about
   45 ps; the remaining misses are drivers on long wires, which the sizing step closes (`runs/place-2.rst`).
