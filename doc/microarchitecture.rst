@@ -26,8 +26,8 @@ engine. The arithmetic is in the arithmetic chapter and the ports in the interfa
    * - ``addr_gen``
      - Stage set-up, window iteration, word placement, per-bank access lists, twiddle phase
    * - ``compute_loop``
-     - Bank port schedule, word staging, slot feed with the input shift, ``bfly_wfta5``, ``tw_gen``, four
-       ``tw_lane``, word assembly, ``bfp``, loop checks
+     - Bank port schedule, word staging, slot feed with the input shift, ``bfly_wfta5``, ``tw_gen``,
+       ``TWIDDLE_LANES`` instances of ``tw_lane`` with their input select, word assembly, ``bfp``, loop checks
    * - ``buf_banks``
      - Twelve ``sram_256x128`` (three sets of four banks), owner select per macro, read set select
    * - ``out_unit``
@@ -153,6 +153,83 @@ when ``q`` wraps, plus ``t`` steps. A dual radix-2 stage pairs ``q`` and ``q+1``
 banks, rows and groups, then per-bank access lists. A word goes to the second access cycle of the window when
 an earlier word of the same window uses its bank, so each access cycle touches each bank at most once.
 
+In a two-pass stage the window counters hold over the first pass, so the second pass presents the same
+word indices, banks, rows and twiddle phase with the pass bit set. The read lists hold all r words in both
+passes. The write lists and the count that ``bfp`` uses hold only the words of the pass, and each write
+names the assembly position of its word: position k for output k in a first pass, position k - L for output
+k in a second pass, and with two lanes positions 3 and 2 for outputs 2 and 3 of a dual radix 2. The write
+groups are formed over the written words alone. The stage's last flag is set on the second pass of its last
+window.
+
+Twiddle lanes and passes
+------------------------
+
+The number of twiddle lanes L is the parameter ``TWIDDLE_LANES`` of ``arganil_idft`` (2, 3 or 4). A radix-r
+butterfly has r - 1 twiddled outputs. A stage whose r - 1 exceeds L issues every window twice, back to back,
+as two ordinary windows that differ only in their pass bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Pass
+     - Outputs written
+     - Lane k (0 to L-1) takes
+   * - 0
+     - 0 to L (output 0 direct)
+     - output 1 + k with twiddle W^(k+1)
+   * - 1
+     - L + 1 to r - 1
+     - output L + 1 + k with twiddle W^(L+1+k)
+
+Both passes read the same r words from the source set and feed the butterfly exactly the same slots, so
+the butterfly computes the same outputs twice and each pass keeps its own share. The write lists of a pass
+name only the words of that pass, a subset of the window's words, so each access cycle still touches each
+bank at most once. The twiddle generator is given the same phase in both passes and still makes W to W^4;
+each lane selects its power by the pass bit.
+
+Re-reading is safe because a stage reads one set of its pair and writes the other, so its source is never
+written while the stage runs. The address generator asserts that the source and destination sets of every
+window differ, and the compute loop asserts that no write reaches a word of a first pass before its second
+pass has read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - Radix
+     - L = 4
+     - L = 3
+     - L = 2
+   * - 2 (dual)
+     - one pass
+     - one pass
+     - one pass
+   * - 3
+     - one pass
+     - one pass
+     - one pass
+   * - 4
+     - one pass
+     - one pass
+     - two passes
+   * - 5
+     - one pass
+     - two passes
+     - two passes
+
+A dual radix 2 has three lane outputs, of which the middle one (output 2, the first output of the second
+butterfly) has the twiddle 1.0. The lane returns such an input unchanged, so with two lanes output 2 bypasses
+the lanes through a second three-cycle delay beside that of output 0, and lane 1 takes output 3 with W. The
+dual radix 2 therefore stays single-pass at every lane count.
+
+The block floating point peak takes only the words written in a pass. A stage's peak is the maximum over
+every pass of every window, and the stage's last flag rides on the second pass of its last window. Because
+each pass is an ordinary window, the 14-cycle read-to-write loop, the phase rule (reads in window cycles 0
+and 1, writes in 2 and 3) and the four-entry context ring are unchanged, and the scheduler's turnaround of 16
+cycles after a stage's last window stays as it is. A two-pass stage simply has twice as many windows. The
+arithmetic does not depend on L, so every lane count produces bit for bit the same outputs.
+
 Compute loop
 ------------
 
@@ -177,7 +254,7 @@ The loop of one window, counted from its first read cycle W (window cycle 0):
        (round half up); slot 3 comes from a shadow copy because the next window's staging starts at W+5
    * - W+7 to W+10
      - Butterfly outputs of slots 0 to 3 enter the lanes with the twiddles of ``tw_gen`` (phase of slot 0
-       given at W-1, TW_LATENCY = 8)
+       given at W-1, TW_LATENCY = 8), each lane through a select of output and twiddle by the pass bit
    * - W+10 to W+13
      - Lane outputs and the delayed output 0 are assembled into words and fed to ``bfp``
    * - W+13
@@ -192,8 +269,16 @@ writes in window cycles 2 and 3. Two windows never use a bank in the same cycle,
 can follow a stage of another directly, whichever sets they use. A four-entry ring of window contexts holds
 what the later cycles need (write lists, radix, shift, user). Assertions check that reads happen only in
 window cycles 0 and 1, writes only in 2 and 3, that every write cycle had a read 14 cycles before, that the
-twiddles are valid when the lanes take them, and that a peak only follows the last slot of a stage.
+twiddles are valid when the lanes take them, and that a peak only follows the last slot of a stage. For the
+passes they check that a second pass directly follows its first pass with the same source set, read lists,
+words and twiddle phase, and that no write in the window cycles 2 and 3 after a window's reads reaches one
+of the words it read.
 ``buf_banks`` asserts that no macro is addressed by two ports in one cycle.
+
+The lane select is a 2:1 multiplexer (3:1 for lane 1 with two lanes) between the butterfly's output
+register and the lane's pre-add register, driven by the pass bit of the slot control. It is not registered:
+synthesis estimates at least 68 ps of slack into the pre-add registers at every lane count. Output 0 takes a
+three-cycle delay beside the lanes, and with two lanes so does output 2 of the butterfly.
 
 The macros lie up to 260 um from the loop, so nothing is decoded between the port registers and the
 macro pins. Each macro has its own select flops, one for enable and address and one for each 16 bits of the
