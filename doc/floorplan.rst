@@ -20,8 +20,10 @@ the core area less the part of the keep-out that lies in the core:
    u = \frac{A_{cells} + A_{macros}}{(W - 2m)(H - 2m) - (H/4 - m)^2} = 0.52, \qquad W = 2.2\, H
 
 with a core margin m of 1.08 um (four rows). The script counts each flip-flop that the scan swap will replace
-at the area of its scan twin, solves the quadratic for H, and rounds both core sides to whole rows of
-0.27 um so that the keep-out edges fall on the row and site grid.
+at the area of its scan twin. Up to the RTL freeze it solved the quadratic for H and rounded both core sides
+to whole rows of 0.27 um, so that the keep-out edges fall on the row and site grid. Since the freeze the
+outline is fixed at the size that this gave for the frozen netlist, and the script fails when a later
+netlist starts more than one point away from 52%. The cell figures below are those of run place-3.
 
 .. list-table::
    :header-rows: 1
@@ -30,19 +32,19 @@ at the area of its scan twin, solves the quadratic for H, and rounds both core s
    * - Quantity
      - Value
    * - Standard cells after the scan swap
-     - 8,208 um2 (11,261 scan flip-flops)
+     - 9,751 um2 (11,251 scan flip-flops)
    * - Macros (12 x 16.72 x 84 um, 1 x 16.72 x 42 um)
      - 17,556 um2
    * - Die
-     - 338.040 x 153.630 um (2.2004:1)
+     - 348.570 x 158.490 um (2.1993:1)
    * - Core
-     - 335.880 x 151.470 um, 1.08 um inside the die
+     - 346.410 x 156.330 um, 1.08 um inside the die
    * - Starting utilization
-     - 52.1%
+     - 51.9%
    * - Keep-out
-     - 38.61 um square at the north-east corner (H/4 = 38.41 um, rounded up to whole rows)
+     - 39.69 um square at the north-east corner (H/4 = 39.62 um, rounded up to whole rows)
    * - Logic band under the macro row
-     - 67.46 um high
+     - 72.31 um high
 
 The keep-out is a hard placement blockage and a routing blockage on each of M1 to M7. Rows are trimmed to end
 1 um west of it, and the power grid is cut at its edges.

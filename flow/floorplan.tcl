@@ -39,9 +39,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline from the starting utilization, counted against the core less the keep-out
+# The outline keeps its size at the RTL freeze, so a later netlist keeps the die. Its starting
+# utilization, counted against the core less the keep-out, must stay within a point of 52%.
+set die_width 348.570
+set die_height 158.490
 set utilization 0.52
-set aspect 2.2
 set keepout_fraction 0.25
 set margin 1.08
 set site_name asap7sc7p5t
@@ -52,18 +54,15 @@ foreach lib [[ord::get_db] getLibs] {
     set site_width [expr {double([$site getWidth]) / $dbu}]
   }
 }
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {$aspect - $keepout_fraction * $keepout_fraction}]
-set b [expr {-(2.0 * $margin * ($aspect + 1.0) - 2.0 * $keepout_fraction * $margin)}]
-set c [expr {3.0 * $margin * $margin - $needed}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# core sides are whole multiples of the row height (five sites), so the keep-out stays square on the grid
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+set core_width [expr {$die_width - 2.0 * $margin}]
 set keepout_side [snap_up [expr {$keepout_fraction * $die_height}] $row_height]
+set core_area [expr {$core_width * $core_height}]
+set keepout_core [expr {($keepout_side - $margin) * ($keepout_side - $margin)}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout_core)}]
+if {abs($start_utilization - $utilization) > 0.01} {
+  error "starting utilization [format %.4f $start_utilization] in the frozen outline, [format %.2f $utilization] wanted"
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -216,9 +215,6 @@ place_pins -hor_layers M4 -ver_layers M5 \
   -exclude top:$keepout_lx-$die_width
 
 # report
-set core_area [expr {$core_width * $core_height}]
-set keepout_core [expr {($keepout_side - $margin) * ($keepout_side - $margin)}]
-set start_utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout_core)}]
 set report [open $report_dir/floorplan.rpt w]
 puts $report "die_um [format %.3f $die_width] [format %.3f $die_height]"
 puts $report "core_um [format %.3f $core_lx] [format %.3f $core_ly] [format %.3f $core_ux] [format %.3f $core_uy]"
