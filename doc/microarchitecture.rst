@@ -203,7 +203,9 @@ The macros lie up to 260 um from the loop, so nothing is decoded between the por
 macro pins. Each macro has its own select flops, one for enable and address and one for each 16 bits of the
 write data, and the drain has one select flop per macro as well. The write data of each bank is registered in
 the cycle before its write, from a one-hot word select, and this register is placed beside the bank's
-three macros. Only the set multiplexers under the macros lie between these flops and the pins.
+three macros. Only the set multiplexers under the macros lie between these flops and the pins. On the read
+side, the set read in the previous cycle is held one-hot in flops of each bank, for the compute port and the
+drain port alike, so that each flop selects 128 bits of read data.
 
 The loop runs on its own clock gate (``u_loop_clock_gate``), enabled while a window is in flight, the
 twiddle pipeline is busy, a table write is pending, or the core is in reset.

@@ -29,8 +29,8 @@ module buf_banks (
   logic [2:0][3:0]        select_comp;
   logic [2:0][3:0]        select_load;
   logic [2:0][3:0]        select_drain;
-  logic [1:0]             compute_read_set;
-  logic [1:0]             drain_read_set;
+  logic [3:0][2:0]        compute_read_pick;
+  logic [3:0][2:0]        drain_read_pick;
 
   for (genvar s = 0; s < 3; s++) begin : g_set
     for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -62,27 +62,26 @@ module buf_banks (
     end
   end
 
-  // read data of the set read in the previous cycle
+  // Read data of the set read in the previous cycle. Each bank has its own one-hot set flops, since a
+  // single pair of set flops for all 512 multiplexers of a port needed a deep buffer tree.
   always_ff @(posedge clk) begin
-    compute_read_set <= compute_set;
-    drain_read_set <= drain_set;
+    for (int b = 0; b < 4; b++) begin
+      compute_read_pick[b][0] <= compute_set != 2'd1 && compute_set != 2'd2;
+      compute_read_pick[b][1] <= compute_set == 2'd1;
+      compute_read_pick[b][2] <= compute_set == 2'd2;
+      drain_read_pick[b][0] <= drain_set != 2'd1 && drain_set != 2'd2;
+      drain_read_pick[b][1] <= drain_set == 2'd1;
+      drain_read_pick[b][2] <= drain_set == 2'd2;
+    end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      compute_rdata[b] = rdata[0][b];
-      drain_rdata[b] = rdata[0][b];
-      if (compute_read_set == 2'd1) begin
-        compute_rdata[b] = rdata[1][b];
-      end
-      if (compute_read_set == 2'd2) begin
-        compute_rdata[b] = rdata[2][b];
-      end
-      if (drain_read_set == 2'd1) begin
-        drain_rdata[b] = rdata[1][b];
-      end
-      if (drain_read_set == 2'd2) begin
-        drain_rdata[b] = rdata[2][b];
+      compute_rdata[b] = '0;
+      drain_rdata[b] = '0;
+      for (int s = 0; s < 3; s++) begin
+        compute_rdata[b] = compute_rdata[b] | ({128{compute_read_pick[b][s]}} & rdata[s][b]);
+        drain_rdata[b] = drain_rdata[b] | ({128{drain_read_pick[b][s]}} & rdata[s][b]);
       end
     end
   end
