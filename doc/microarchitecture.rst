@@ -71,13 +71,9 @@ load queue. The bank and row of the next beat are computed one beat ahead, and t
 two cycles after the transfer (one register for the port and one on the long write data path along the
 macro row). Beats of an illegal allocation, and all its ``3 len`` beats, are taken and dropped.
 
-The input peak (largest magnitude of I or Q over the allocation) is built over three register stages. The
-first holds the larger magnitude of each pair of components. The second holds the running maximum, the
-largest of the four pair maxima and the value so far (taken as 0 at the first beat of an allocation), so
-that its loop is one compare deep and is placed beside the pair registers. The third is a copy of it, which
-crosses the logic band toward the scheduler. One cycle after the last beat the shift of the first transform
-stage is computed from the copy with the limit of the first radix, and the user entry gets the shift and its
-first exponent.
+The input peak (largest magnitude of I or Q over the allocation) is built over two register stages. One
+cycle after the last beat the first stage's shift is computed with the limit of the first radix, and the
+user entry gets the shift and its first exponent.
 
 Sets, batches and users
 -----------------------

@@ -309,10 +309,10 @@ module in_unit (
 
   // input peak over three register stages
   logic [3:0][15:0] peak_pair;
-  logic [15:0]      peak_run;
+  logic [15:0]      peak_beat;
   logic [15:0]      peak_acc;
   logic [2:0]       peak_valid;
-  logic             peak_first;
+  logic [1:0]       peak_first;
   logic [1:0]       peak_last;
   logic [1:0][4:0]  peak_user;
   logic [1:0][2:0]  peak_code;
@@ -332,15 +332,13 @@ module in_unit (
     for (int i = 0; i < 4; i++) begin
       peak_pair[i] <= max16(magnitude(smp_word[32*i +: 16]), magnitude(smp_word[32*i+16 +: 16]));
     end
-    peak_first <= head_word == 11'd0;
+    peak_beat <= max4(peak_pair);
+    peak_first <= {peak_first[0], head_word == 11'd0};
     peak_last <= {peak_last[0], head_end};
     peak_user <= {peak_user[0], head_user};
     peak_code <= {peak_code[0], head_code};
-    if (peak_valid[0]) begin
-      peak_run <= max5(peak_first ? 16'd0 : peak_run, peak_pair);
-    end
-    peak_acc <= peak_run;
     if (peak_valid[1]) begin
+      peak_acc <= peak_first[1] ? peak_beat : max16(peak_acc, peak_beat);
       done_user <= peak_user[1];
       done_code <= peak_code[1];
     end
@@ -375,20 +373,16 @@ module in_unit (
     max16 = (a > b) ? a : b;
   endfunction
 
-  // The running maximum is the largest of five from all ten comparisons at once. Its loop stays one
-  // compare deep beside the pair registers, and only the copy in peak_acc crosses to the scheduler.
-  function automatic logic [15:0] max5(input logic [15:0] held, input logic [3:0][15:0] pair);
-    logic [4:0][15:0] value;
-    logic [4:0]       wins;
-    value = {pair, held};
-    wins[0] = value[0] >= value[1] && value[0] >= value[2] && value[0] >= value[3] && value[0] >= value[4];
-    wins[1] = value[1] > value[0] && value[1] >= value[2] && value[1] >= value[3] && value[1] >= value[4];
-    wins[2] = value[2] > value[0] && value[2] > value[1] && value[2] >= value[3] && value[2] >= value[4];
-    wins[3] = value[3] > value[0] && value[3] > value[1] && value[3] > value[2] && value[3] >= value[4];
-    wins[4] = !(wins[0] || wins[1] || wins[2] || wins[3]);
-    max5 = '0;
-    for (int i = 0; i < 5; i++) begin
-      max5 = max5 | ({16{wins[i]}} & value[i]);
+  // largest of four from all six comparisons at once, one compare deep
+  function automatic logic [15:0] max4(input logic [3:0][15:0] value);
+    logic [3:0] wins;
+    wins[0] = value[0] >= value[1] && value[0] >= value[2] && value[0] >= value[3];
+    wins[1] = value[1] > value[0] && value[1] >= value[2] && value[1] >= value[3];
+    wins[2] = value[2] > value[0] && value[2] > value[1] && value[2] >= value[3];
+    wins[3] = !(wins[0] || wins[1] || wins[2]);
+    max4 = '0;
+    for (int i = 0; i < 4; i++) begin
+      max4 = max4 | ({16{wins[i]}} & value[i]);
     end
   endfunction
 
