@@ -197,6 +197,17 @@ inside the core, one more strap of that net now runs along the edge: on the curr
 on M6 along the south and north edges and on M7 along the west and east edges. The grid then takes 23.5% of M6
 and 23.2% of M7.
 
+Placement regions
+-----------------
+
+Global placement holds the beat and accumulator registers of the input peak (``peak_beat`` and ``peak_acc``
+in ``in_unit``, 32 flip-flops) in a region 20 um square. It lies 15 um to 35 um east of the core's west edge,
+centred on the middle of the ``smp_data`` pins and kept within the logic band. The accumulator
+compares each beat with its own value, so the two registers must stand together. Left free, the accumulator
+was placed 230 um east, near the scheduler that reads it, and the path from the beat register through the
+compare carried that wire. The script
+stops when the region does not hold exactly these 32 registers.
+
 Routing layers
 --------------
 

@@ -142,6 +142,44 @@ if {[llength $faults] > 0} {
   error "[llength $faults] placement pre-checks failed"
 }
 
+# The input peak's beat and accumulator registers stand together near the sample port, under the macro
+# row. Left free, the accumulator went 230 um east toward the scheduler, and the path from the beat
+# register through the compare carried that wire.
+set macro_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend macro_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+  }
+}
+set macro_y [tcl::mathfunc::min {*}$macro_y]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set sample_y {}
+foreach bterm [$block getBTerms] {
+  if {[string match smp_data* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend sample_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set peak_y [expr {([tcl::mathfunc::min {*}$sample_y] + [tcl::mathfunc::max {*}$sample_y]) / 2.0 - 10.0}]
+set peak_y [tcl::mathfunc::min $peak_y [expr {$macro_y - 21.0}]]
+set peak_y [tcl::mathfunc::max $peak_y [expr {$core_ly + 1.0}]]
+set peak_region [odb::dbRegion_create $block input_peak]
+odb::dbBox_create $peak_region [expr {round(($core_lx + 15.0) * $dbu)}] [expr {round($peak_y * $dbu)}] \
+  [expr {round(($core_lx + 35.0) * $dbu)}] [expr {round(($peak_y + 20.0) * $dbu)}]
+set peak_group [odb::dbGroup_create $peak_region input_peak]
+set peak_registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_in_unit\.peak_(beat|acc)\M} [$inst getName]]} {
+    $peak_group addInst $inst
+    incr peak_registers
+  }
+}
+if {$peak_registers != 32} {
+  error "expected 32 input peak registers, found $peak_registers"
+}
+
 # timing-driven global placement; the logic band is filled to about this density
 set place_density 0.55
 global_placement -timing_driven -routability_driven -density $place_density
