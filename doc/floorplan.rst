@@ -32,7 +32,7 @@ netlist starts more than one point away from 52%. The cell figures below are tho
    * - Quantity
      - Value
    * - Standard cells after the scan swap
-     - 9,751 um2 (11,251 scan flip-flops)
+     - 9,855 um2 (11,252 scan flip-flops)
    * - Macros (12 x 16.72 x 84 um, 1 x 16.72 x 42 um)
      - 17,556 um2
    * - Die
@@ -40,7 +40,7 @@ netlist starts more than one point away from 52%. The cell figures below are tho
    * - Core
      - 346.410 x 156.330 um, 1.08 um inside the die
    * - Starting utilization
-     - 51.9%
+     - 52.05%
    * - Keep-out
      - 39.69 um square at the north-east corner (H/4 = 39.62 um, rounded up to whole rows)
    * - Logic band under the macro row

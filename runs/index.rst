@@ -99,3 +99,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 77,703
      - 11,112
+   * - place-3
+     - e8430d0
+     - placement
+     - -47.3 before sizing, 0 after
+     - -611, 0
+     - -
+     - -
+     - -
+     - 70,902
+     - 28,264 (with macros)

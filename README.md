@@ -11,8 +11,10 @@ a control ring. The specification is `doc/plan.rst`.
 
 **Status: signed off.** The sign-off command gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable) on a clean build of commit e9bcd0f, and the project's own checks
-passed on the same build (run signoff-1 in `runs/`). The RTL is frozen at that commit; it last changed in
-6f7ab08. The outline at freeze is 348.570 x 158.490 um, 55,245 um2 of die and 54,154 um2 of core.
+passed on the same build (run signoff-1 in `runs/`). The RTL was frozen at that commit, where it last changed
+in 6f7ab08. The read set select of `buf_banks` has changed since (run place-3), so the sign-off holds for
+e9bcd0f and not yet for the present RTL. The outline is fixed at its size at freeze, 348.570 x 158.490 um,
+55,245 um2 of die and 54,154 um2 of core.
 
 ## Targets and results
 
@@ -43,8 +45,9 @@ Flat timing across a hierarchy does not apply, because the block is one flat lev
   polarity the RTL names, and some 4,000 are hold buffers (`runs/synth-1.rst`).
 - Lane count: only `TWIDDLE_LANES = 4` is built. The two- and three-lane variants, with their two-cycle
   butterflies, are not, so the parameter cannot yet steer the size.
-- Placed timing before the placement stage's sizing step misses 904 ps by 85 ps, against an aim of about
-  45 ps; the remaining misses are drivers on long wires, which the sizing step closes (`runs/place-2.rst`).
+- Placed timing before the placement stage's sizing step misses 904 ps by 47 ps, against an aim of about
+  45 ps. The misses left are logic depth in `compute_loop` and `out_unit`, which the sizing step closes only
+  narrowly: at one of three placement seeds it leaves -25 ps (`runs/place-3.rst`).
 - Checks that the sign-off run leaves partly open are listed in `runs/signoff-1.rst`: DRC on a fifth of the
   windows, typical-only SRAM views (timing and power through them are estimates), and 1,533 compare points of
   the RTL check that rest on random cycles.
