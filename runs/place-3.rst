@@ -96,8 +96,10 @@ Results
 
 The 416 cells more (0.6%) lie within the spread of the seeds below. The starting utilization is 52.05% in
 the fixed outline. The equivalence check of the placed netlist with the
-RTL (``make -C flow equivalence``) proved it, and the testbench passed (``signoff run ... --only bench``,
-15 of 15 items, 6,801 and 29,600 cycles as before).
+RTL (``make -C flow equivalence``) proved it. The testbench passed (``signoff run ... --only bench``, 15 of 15
+items, 6,801 and 29,600 cycles as before), and so did the design, coverage and mutant checks of the sign-off
+command (``--only design,coverage,mutants``). The floorplan, grid share, SLVT share, cell count and scan shift
+checks of ``make placed-checks`` passed on this build.
 
 Placement seeds
 ---------------
@@ -170,5 +172,7 @@ the peak region alone, while 490f133 unchanged closed at all three seeds, and ev
 ``compute_loop``. The later stages repair setup again, but a placement that the sizing step leaves short of
 0 is one seed away for any change to this design.
 
-Not checked: the clock tree, routing and sign-off stages on this build, and an equivalence proof between the
-RTL before and after the read set change (the testbench covers it).
+Not checked: the clock tree, routing and sign-off stages on this build. Equivalence of the RTL before and
+after the read set change is not proved. The equivalence check of the synthesized netlist of 490f133 against
+the new RTL ended without an answer after 27 minutes (exit 2, no relation found between the two encodings of
+the read set), so only the testbench covers the change.
