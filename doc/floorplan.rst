@@ -20,8 +20,10 @@ the core area less the part of the keep-out that lies in the core:
    u = \frac{A_{cells} + A_{macros}}{(W - 2m)(H - 2m) - (H/4 - m)^2} = 0.52, \qquad W = 2.2\, H
 
 with a core margin m of 1.08 um (four rows). The script counts each flip-flop that the scan swap will replace
-at the area of its scan twin, solves the quadratic for H, and rounds both core sides to whole rows of
-0.27 um so that the keep-out edges fall on the row and site grid.
+at the area of its scan twin. Up to the RTL freeze it solved the quadratic for H and rounded both core sides
+to whole rows of 0.27 um, so that the keep-out edges fall on the row and site grid. Since the freeze the
+outline is fixed at the size that this gave for the frozen netlist, and the script fails when a later
+netlist starts more than one point away from 52%. The cell figures below are those of run place-3.
 
 .. list-table::
    :header-rows: 1
@@ -30,19 +32,19 @@ at the area of its scan twin, solves the quadratic for H, and rounds both core s
    * - Quantity
      - Value
    * - Standard cells after the scan swap
-     - 8,208 um2 (11,261 scan flip-flops)
+     - 9,855 um2 (11,252 scan flip-flops)
    * - Macros (12 x 16.72 x 84 um, 1 x 16.72 x 42 um)
      - 17,556 um2
    * - Die
-     - 338.040 x 153.630 um (2.2004:1)
+     - 348.570 x 158.490 um (2.1993:1)
    * - Core
-     - 335.880 x 151.470 um, 1.08 um inside the die
+     - 346.410 x 156.330 um, 1.08 um inside the die
    * - Starting utilization
-     - 52.1%
+     - 52.05%
    * - Keep-out
-     - 38.61 um square at the north-east corner (H/4 = 38.41 um, rounded up to whole rows)
+     - 39.69 um square at the north-east corner (H/4 = 39.62 um, rounded up to whole rows)
    * - Logic band under the macro row
-     - 67.46 um high
+     - 72.31 um high
 
 The keep-out is a hard placement blockage and a routing blockage on each of M1 to M7. Rows are trimmed to end
 1 um west of it, and the power grid is cut at its edges.
@@ -194,6 +196,17 @@ sign-off analysis). At every edge where a net's first strap of the other directi
 inside the core, one more strap of that net now runs along the edge: on the current floorplan four VSS straps,
 on M6 along the south and north edges and on M7 along the west and east edges. The grid then takes 23.5% of M6
 and 23.2% of M7.
+
+Placement regions
+-----------------
+
+Global placement holds the beat and accumulator registers of the input peak (``peak_beat`` and ``peak_acc``
+in ``in_unit``, 32 flip-flops) in a region 20 um square. It lies 15 um to 35 um east of the core's west edge,
+centred on the middle of the ``smp_data`` pins and kept within the logic band. The accumulator
+compares each beat with its own value, so the two registers must stand together. Left free, the accumulator
+was placed 230 um east, near the scheduler that reads it, and the path from the beat register through the
+compare carried that wire. The script
+stops when the region does not hold exactly these 32 registers.
 
 Routing layers
 --------------

@@ -109,3 +109,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 64,017, 66,118, 71,597 (synthesis 55,634, 57,577, 63,027)
      - 8,111, 8,377, 9,066 (synthesis)
+   * - place-3
+     - e8430d0
+     - placement
+     - -47.3 before sizing, 0 after
+     - -611, 0
+     - -
+     - -
+     - -
+     - 70,902
+     - 28,264 (with macros)
