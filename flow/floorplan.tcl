@@ -39,8 +39,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# The outline keeps its size at the RTL freeze, so a later netlist keeps the die. Its starting
-# utilization, counted against the core less the keep-out, must stay within a point of 52%.
+# The outline keeps its size at the RTL freeze (52% starting utilization then), so a later netlist
+# keeps the die. A smaller netlist lowers the utilization; one that would pass 53% stops here.
 set die_width 348.570
 set die_height 158.490
 set utilization 0.52
@@ -60,8 +60,9 @@ set keepout_side [snap_up [expr {$keepout_fraction * $die_height}] $row_height]
 set core_area [expr {$core_width * $core_height}]
 set keepout_core [expr {($keepout_side - $margin) * ($keepout_side - $margin)}]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout_core)}]
-if {abs($start_utilization - $utilization) > 0.01} {
-  error "starting utilization [format %.4f $start_utilization] in the frozen outline, [format %.2f $utilization] wanted"
+puts "starting utilization [format %.4f $start_utilization] in the frozen outline"
+if {$start_utilization > $utilization + 0.01} {
+  error "starting utilization [format %.4f $start_utilization] in the frozen outline, at most [format %.2f $utilization] wanted"
 }
 
 initialize_floorplan \

@@ -20,6 +20,7 @@ ASPECT = 2.2
 ASPECT_TOLERANCE = 0.005
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
+FROZEN_DIE_UM = (348.570, 158.490)
 KEEPOUT_FRACTION = 0.25
 ROW_SPARE_UM = 5.0
 CHANNEL_UM = (9.0, 11.0)
@@ -112,6 +113,9 @@ def check_outline(design, faults):
     aspect = (x1 - x0) / (y1 - y0)
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         faults.append(f"outline: {design.um(x1 - x0):.2f} x {design.um(y1 - y0):.2f} um is {aspect:.3f}:1, not {ASPECT}:1")
+    size = (design.um(x1 - x0), design.um(y1 - y0))
+    if any(abs(a - b) > 0.0005 for a, b in zip(size, FROZEN_DIE_UM)):
+        faults.append(f"outline: {size[0]:.3f} x {size[1]:.3f} um is not the frozen {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
     return aspect
 
 
@@ -126,7 +130,8 @@ def check_utilization(start, faults):
         macro = start.macros[component.master]
         cells += macro.width * macro.height * start.dbu * start.dbu
     utilization = cells / free
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    # the outline was sized to 52% at the RTL freeze and stays; a later netlist may only be smaller
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
         faults.append(f"utilization: starting utilization {utilization:.1%}, target {UTILIZATION:.0%}")
     return utilization
 

@@ -45,6 +45,7 @@ def test_check_floorplan_reports_every_fault_of_the_bad_floorplan():
     assert result.returncode == 1, result.stdout + result.stderr
     expected = [
         "outline: 300.00 x 150.00 um is 2.000:1",
+        "outline: 300.000 x 150.000 um is not the frozen 348.570 x 158.490 um",
         "utilization: starting utilization",
         "keep-out: no routing blockage on M7",
         "g_set[1].g_bank[1].u_sram.u_macro is N, pairs need FN",
