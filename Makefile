@@ -41,8 +41,8 @@ reset-check:
 bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
-# the bench at a lane count other than the shipped one; the workload run is checked against the cycle model
-LANES ?= 4
+# the bench at one lane count (2 ships); the workload run is checked against the cycle model
+LANES ?= 2
 BENCH_TESTS ?=
 BENCH_DIR = $(BUILD)/bench/L$(LANES)
 bench:
@@ -56,8 +56,8 @@ bench-lanes:
 	$(MAKE) bench LANES=4
 
 bench-lanes-short:
-	$(MAKE) bench LANES=2 BENCH_TESTS=workload,lengths
 	$(MAKE) bench LANES=3 BENCH_TESTS=workload,lengths
+	$(MAKE) bench LANES=4 BENCH_TESTS=workload,lengths
 
 flow-check:
 	$(MAKE) -C flow place equivalence early THREADS=$(THREADS)

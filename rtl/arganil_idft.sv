@@ -1,6 +1,6 @@
 // builds at another lane count define ARGANIL_TWIDDLE_LANES
 `ifndef ARGANIL_TWIDDLE_LANES
-`define ARGANIL_TWIDDLE_LANES 4
+`define ARGANIL_TWIDDLE_LANES 2
 `endif
 
 module arganil_idft #(

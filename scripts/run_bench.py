@@ -47,7 +47,7 @@ def run_one(binary, plusargs, out, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--lanes', type=int, default=4, choices=(2, 3, 4))
+    parser.add_argument('--lanes', type=int, default=2, choices=(2, 3, 4))
     parser.add_argument('--tests', default='', help='comma-separated test names; all of design.json by default')
     parser.add_argument('--out', required=True)
     parser.add_argument('--jobs', type=int, default=4)

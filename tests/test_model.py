@@ -148,8 +148,9 @@ def test_transform_cycles():
 
 def test_symbol_cycles_worst_mix():
     from model import cycles
-    assert sum(sum(carrier) for carrier in cycles.WORST_MIX) == 4 * 273
-    assert cycles.symbol_cycles(cycles.WORST_MIX) <= 39400
+    for lanes, mix in cycles.WORST_MIXES.items():
+        assert sum(sum(carrier) for carrier in mix) == 4 * 273
+        assert cycles.symbol_cycles(mix, lanes) <= 39400
 
 
 def test_l4_cases_finish():
