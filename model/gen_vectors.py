@@ -139,6 +139,11 @@ def build():
     case.add_random(np.random.default_rng(1), engine.encode(0, 0, 0, 270))
     cases.append(case)
 
+    # the longest lone transform at two lanes (model/cycles.py), which is not the longest length
+    case = Case('lone3072')
+    case.add_random(np.random.default_rng(16), engine.encode(0, 0, 0, 256))
+    cases.append(case)
+
     case = Case('symbol_worst')
     rng = np.random.default_rng(2)
     for word in carrier_stream(cycles.WORST_MIX):
@@ -230,6 +235,14 @@ def build():
         case.add_random(rng, word)
     cases.append(case)
 
+    # two radix-4 and two radix-5 stages, which run in two passes at two lanes (radix 5 also at three), for a
+    # core reset between the passes
+    case = Case('reset_pass')
+    rng = np.random.default_rng(15)
+    for word in carrier_stream([[16, 25]]):
+        case.add_random(rng, word)
+    cases.append(case)
+
     case = Case('enable_mix')
     rng = np.random.default_rng(11)
     for word in carrier_stream([[3, 20, 9, 1]]):
@@ -257,7 +270,7 @@ def main():
         'twiddle_table.hex is the table to load through the ring, entry 0 first.',
         'fullscale holds full-scale DC (32767 on I and Q) and a full-scale tone (bin N/3 + 1) at every legal length.',
         'The file format is given in doc/verification.rst and the arithmetic in doc/arithmetic.rst.',
-        'Estimated cycles come from model/cycles.py (first input beat to last output beat).',
+        'Estimated cycles come from model/cycles.py at %d lanes (first input beat to last output beat).' % cycles.LANES,
         '',
         '=============  ===========  ============  ============  ================',
         'case           descriptors  sample beats  output beats  estimated cycles',

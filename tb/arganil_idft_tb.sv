@@ -871,6 +871,10 @@ module arganil_idft_tb;
   task automatic core_reset_assert();
     @(posedge core_clk);
     #(0.1ns);
+    core_reset_now();
+  endtask
+
+  task automatic core_reset_now();
     core_rst_n = 1'b0;
     core_reset_window = 1'b1;
     @(posedge core_clk);
@@ -928,6 +932,9 @@ module arganil_idft_tb;
     play("lone3240");
     report_case();
     $display("FIGURE transform_cycles %0d", last_out_cycle - last_smp_cycle);
+    play("lone3072");
+    report_case();
+    $display("case lone3072: %0d cycles from the last input beat to the last output beat", last_out_cycle - last_smp_cycle);
     foreach (symbol_cases[i]) begin
       play(symbol_cases[i]);
       report_case();
@@ -1125,6 +1132,85 @@ module arganil_idft_tb;
     wait_streams();
     repeat (64) @(posedge core_clk);
     report_case();
+
+    reset_between_passes();
+  endtask
+
+  function automatic bit two_pass_radix(input logic [1:0] radix);
+    return (radix == 2'd3 && dut.TWIDDLE_LANES < 4) || (radix == 2'd2 && dut.TWIDDLE_LANES < 3);
+  endfunction
+
+  // Core resets that reach the core around the two passes of a window, one cycle apart. The cuts fall in a
+  // second stage, which reads the set that the next batch's first stage writes, so a stale pass bit or a stale
+  // pass check shows in the fresh batch that follows each cut.
+  task automatic reset_between_passes();
+    int between;
+    int pending;
+    if (dut.TWIDDLE_LANES == 4) begin
+      $display("reset between passes: not applicable, no stage runs in two passes at four lanes");
+      return;
+    end
+    between = 0;
+    pending = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      pass_cut(delay, between, pending);
+    end
+    $display("core reset around two passes at 12 points: %0d after a first pass only, %0d with a second pass pending",
+             between, pending);
+    if (between == 0 || pending == 0) begin
+      fail("the core resets did not fall between the two passes of a window");
+    end
+  endtask
+
+  task automatic note_window(inout bit first_only);
+    if (dut.window_valid) begin
+      first_only = !dut.window_pass && two_pass_radix(dut.window_radix);
+    end
+  endtask
+
+  task automatic pass_cut(input int delay, inout int between, inout int pending);
+    logic [1:0] load_set;
+    int first_passes;
+    bit first_only;
+    use_case("reset_pass");
+    restart_streams();
+    first_passes = 0;
+    load_set = 2'd3;
+    while (first_passes < 2) begin
+      @(posedge core_clk);
+      #(0.1ns);
+      if (cycle - last_progress > STALL_LIMIT) fatal("no two-pass window seen in case reset_pass");
+      if (dut.window_valid && !dut.window_pass && two_pass_radix(dut.window_radix)) begin
+        if (load_set == 2'd3) load_set = dut.window_src;
+        if (dut.window_src != load_set) first_passes++;
+      end
+    end
+    first_only = 1'b1;
+    repeat (delay) begin
+      @(posedge core_clk);
+      #(0.1ns);
+      note_window(first_only);
+    end
+    fork
+      core_reset_now();
+      while (!dut.core_rst) begin
+        @(posedge core_clk);
+        #(0.1ns);
+        if (!dut.core_rst) note_window(first_only);
+      end
+    join
+    if (first_only) between++;
+    if (dut.u_addr_gen.active_two_pass && dut.u_addr_gen.active_pass) pending++;
+    use_case("reset_pass");
+    restart_streams();
+    repeat (20) @(posedge core_clk);
+    core_reset_release();
+    desc_forbidden = 1'b0;
+    reg_write_after_reset(REG_CTRL, 32'h1);
+    wait_streams();
+    repeat (64) @(posedge core_clk);
+    report_case();
+    expect_counters();
   endtask
 
   // a write that may meet the ring side's late view of a core reset is sent again
