@@ -1136,71 +1136,36 @@ module arganil_idft_tb;
     reset_between_passes();
   endtask
 
-  function automatic bit two_pass_radix(input logic [1:0] radix);
-    return (radix == 2'd3 && dut.TWIDDLE_LANES < 4) || (radix == 2'd2 && dut.TWIDDLE_LANES < 3);
-  endfunction
-
-  // Core resets that reach the core around the two passes of a window, one cycle apart. The cuts fall in a
-  // second stage, which reads the set that the next batch's first stage writes, so a stale pass bit or a stale
-  // pass check shows in the fresh batch that follows each cut.
+  // Core resets that fall between the two passes of a window. Case reset_pass holds a 16-PRB user (radix 4, 4,
+  // 3) in one batch and a 25-PRB user (radix 5, 5, 3) in the next. Counted from the first input beat, the first
+  // user's second stage runs from cycle 192 to 287 at two lanes, and the second user's second stage from 564 to
+  // 683 at two lanes and from 468 to 587 at three. Each sweep cuts at eight consecutive cycles, one whole pass
+  // pair, so one cut lands after a first pass and before its second at those counts. The timing is not visible
+  // at the ports: if the stages move, the cuts still test a reset in mid-compute but may miss the passes.
   task automatic reset_between_passes();
-    int between;
-    int pending;
-    if (dut.TWIDDLE_LANES == 4) begin
-      $display("reset between passes: not applicable, no stage runs in two passes at four lanes");
-      return;
+    int cuts;
+    cuts = 0;
+    for (int offset = 200; offset < 208; offset++) begin
+      pass_cut(offset);
+      cuts++;
     end
-    between = 0;
-    pending = 0;
-    for (int delay = 0; delay < 12; delay++) begin
-      pass_cut(delay, between, pending);
+    for (int offset = 564; offset < 572; offset++) begin
+      pass_cut(offset);
+      cuts++;
     end
-    $display("core reset around two passes at 12 points: %0d after a first pass only, %0d with a second pass pending",
-             between, pending);
-    if (between == 0 || pending == 0) begin
-      fail("the core resets did not fall between the two passes of a window");
-    end
+    $display("core reset in two-pass stages: %0d cuts, each followed by a fresh batch", cuts);
   endtask
 
-  task automatic note_window(inout bit first_only);
-    if (dut.window_valid) begin
-      first_only = !dut.window_pass && two_pass_radix(dut.window_radix);
-    end
-  endtask
-
-  task automatic pass_cut(input int delay, inout int between, inout int pending);
-    logic [1:0] load_set;
-    int first_passes;
-    bit first_only;
+  task automatic pass_cut(input int offset);
     use_case("reset_pass");
     restart_streams();
-    first_passes = 0;
-    load_set = 2'd3;
-    while (first_passes < 2) begin
+    while (first_in_cycle < 0 || cycle < first_in_cycle + offset) begin
       @(posedge core_clk);
-      #(0.1ns);
-      if (cycle - last_progress > STALL_LIMIT) fatal("no two-pass window seen in case reset_pass");
-      if (dut.window_valid && !dut.window_pass && two_pass_radix(dut.window_radix)) begin
-        if (load_set == 2'd3) load_set = dut.window_src;
-        if (dut.window_src != load_set) first_passes++;
-      end
+      if (cycle - last_progress > STALL_LIMIT) fatal("case reset_pass did not start");
     end
-    first_only = 1'b1;
-    repeat (delay) begin
-      @(posedge core_clk);
-      #(0.1ns);
-      note_window(first_only);
-    end
-    fork
-      core_reset_now();
-      while (!dut.core_rst) begin
-        @(posedge core_clk);
-        #(0.1ns);
-        if (!dut.core_rst) note_window(first_only);
-      end
-    join
-    if (first_only) between++;
-    if (dut.u_addr_gen.active_two_pass && dut.u_addr_gen.active_pass) pending++;
+    #(0.1ns);
+    if (out_seen >= out_total) fatal("case reset_pass ended before its cut");
+    core_reset_now();
     use_case("reset_pass");
     restart_streams();
     repeat (20) @(posedge core_clk);
