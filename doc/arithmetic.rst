@@ -93,9 +93,9 @@ Powers, each rounded once from the exact products::
 
 Three multipliers can form mul and two can form sq, as long as the exact sums are rounded once. Butterfly
 output k (1 to 4) is multiplied by W^k for radix 3, 4 and 5 (the core ignores outputs beyond r - 1). For dual
-radix 2, outputs 1 and 3 are multiplied by W and output 2 by exactly 1.0 (65536, 0). Which lane takes which
-output depends on the lane count and the pass, as the microarchitecture chapter describes; the products
-do not. Components reach at most 65539 in magnitude. The
+radix 2, outputs 1 and 3 are multiplied by W and output 2 by exactly 1.0 (65536, 0), so the generator's four
+outputs are then W, 1.0, W and 1.0. Which lane takes which output and which generator output depends on the
+lane count and the pass, as the microarchitecture chapter describes. The products do not. Components reach at most 65539 in magnitude. The
 largest error against the exact twiddle is 1.0 LSB for W and 5.4 LSB for W4.
 
 Butterfly
@@ -165,12 +165,13 @@ are delayed to the output stage. Both pairs of a dual radix 2 are exact sums and
 Twiddle lanes
 -------------
 
-Lane k multiplies butterfly output yk by the twiddle Tk::
+A lane multiplies the butterfly output y that it is given by the twiddle T that it is given::
 
     zr = round((yr Tr - yi Ti) / 2^16),   zi = round((yr Ti + yi Tr) / 2^16)
 
 Three multipliers can be used, provided the exact sums are rounded once. Output y0 bypasses the lanes.
-With 1.0 as twiddle the lane returns its input unchanged.
+With 1.0 as twiddle the lane returns its input unchanged, which is why the output of a dual radix 2 that
+takes 1.0 may bypass the lanes instead.
 
 Block floating point
 --------------------

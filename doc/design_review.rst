@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements and the plan alone. Each finding below gives the case that fails, its severity, the fix taken into the
 specification, and the test or run that covers it. A second review of the plan added the cases R1 to R5,
 and C1 records a later change of the architecture with the cases that were checked for it. Every covering test
-or run named below exists and passed on the signed-off design (run signoff-1 and the CI checks of its commit).
+or run named in those sections exists and passed on the signed-off design (run signoff-1 and the CI checks of
+its commit). A review of the lane change added T1 to T7, and C2 records that change. Their covering tests and
+runs passed on the two-lane RTL, which has been placed but not routed or signed off.
 
 Ordinary operation
 ------------------
@@ -211,3 +213,106 @@ Changes after the review
      - The two tables were about 3,000 flip-flops, some 8,000 cells with their multiplexers, against a budget
        of 50,000 cells.
      - Model cycle figures (throughput chapter); bench ``test=l4``, ``test=illegal`` and ``test=prb273``.
+
+Review of the lane change
+-------------------------
+
+The lane change (C2) was reviewed against the specification and the requirements by an engineer who had no
+part in it. Each finding gives the case, its severity, the fix and the covering test, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At two lanes and 24 points (stages 3 then 2), output 3 of the dual radix 2 must take W. The lane table
+       gave lane 1 the generator's second output, which is exactly 1.0 in dual mode, and the arithmetic
+       chapter numbered the lanes 1 to 4, so word 4, slots 1 to 3, would have been written without a twiddle.
+     - high
+     - The specification now states what the RTL does: at two lanes output 2 bypasses the lanes, and lane 1
+       takes output 3 with the generator's third output, which is W in dual mode. The lanes are numbered 0
+       to L - 1 throughout, with a table of lane sources at two lanes. The RTL was already right.
+     - Bench ``test=lengths`` at two lanes: every legal length bit for bit, among them every length with a
+       dual radix 2 (the sign-off bench check).
+   * - T2
+     - The throughput chapter gave 4 M / r cycles for every stage and the largest cost per point for M = 3^k,
+       which is false at two lanes (256 PRBs: 7,168 cycles, 2.33 a point). The verification chapter named no
+       bench runner, define or figure at two or three lanes.
+     - medium
+     - The throughput chapter gives 8 M / r for a two-pass stage, the heaviest user and the worst mix at each
+       lane count from the cycle model (``symbol_worst2`` and ``symbol_worst3``), and the bench figures. The
+       verification chapter describes the lane define, the bench runner and the runs at each count.
+     - Cycle model at 2, 3 and 4 lanes; bench ``test=workload`` at each count (``make bench-lanes``), whose
+       figures the figure check holds to the model.
+   * - T3
+     - At two lanes a lone 3,072-point (256-PRB) transform takes about 8,050 cycles, above 7,600, and is
+       slower than the 3,240-point one.
+     - medium
+     - The design is not changed. The throughput chapter gives the longest lone transform at each lane count
+       from the model (at two lanes 3,072 points, 8,028 cycles) and states that the requirement's bound names
+       the 3,240-point transform, which holds at every count (7,449 cycles at two lanes). The 3,072-point
+       figure is an open item.
+     - Cycle model over every legal length; bench ``test=workload``, which times a lone 3,072-point
+       transform (8,115 cycles at two lanes).
+   * - T4
+     - The chapters gave a turnaround of 16 cycles between a user's stages, while stage issue gives 36 cycles
+       from first reads to first reads, and the throughput sum of 6,700 added up to 6,701.
+     - low
+     - The RTL waits 32 cycles after a stage's last window, the cycle model books 16, and the bench's 6,801
+       and 7,449 are the model plus 16 cycles a stage and 5 cycles of allowances. The sum is explained: the
+       figure is a difference of cycle numbers, one less than the sum of the costs.
+     - Bench ``test=workload`` at each count against the model (``scripts/bench_figures.py``).
+   * - T5
+     - A core reset between the two passes of a window: the reset list named no pass bit, so a kept bit would
+       issue the first window after the reset as a second pass, and the check that holds a first pass's
+       words could wait for a second pass that never comes.
+     - low
+     - The pass bit is cleared whenever a stage is loaded, and the active and pending stages are reset, so a
+       stage always starts in pass 0. The pass checks compare each window with the one before it only, and
+       their valid bit is reset. The reset section states both. The RTL was already right.
+     - Bench ``test=core_reset``: 16 core resets across two-pass stages, each followed by a fresh batch
+       checked bit for bit. It fails on the RTL with the pass bit kept across a stage load.
+   * - T6
+     - At three lanes another user's last writes reach the source set of a two-pass stage while the stage
+       runs, so a check written from "its source is never written while the stage runs" fails on a legal
+       case.
+     - low
+     - The argument is made per region: the source words of a stage are never written during the stage,
+       because the users' regions are disjoint, while the set itself can be written.
+     - The compute loop's assertion on the words a window read, in every bench run at two lanes.
+   * - T7
+     - Four-lane statements left in the plan's unit table, the module table and the arithmetic chapter, a
+       pass-1 row that named outputs up to L + 1 + k for every lane, and the lane count called a parameter
+       where builds set it by a define.
+     - low
+     - The tables and the arithmetic chapter speak of L lanes, the pass-1 row stops at k = r - 2 - L, and the
+       chapters name both the parameter and the define that sets its default.
+     - Review of the chapters; ``make synth-lanes`` and ``make bench LANES=N`` use the define.
+
+Changes after the review of the lane change
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Change and the case checked
+     - Severity
+     - Reason
+     - Covered by
+   * - C2
+     - The lane count becomes a parameter with a define for its default, and two lanes ship. Radix 4 and 5
+       run in two passes at two lanes, radix 5 at three. Checked: every bench run at 2, 3 and 4 lanes, the
+       equivalence proof of the netlist at each count, and both throughput targets at each count.
+     - low
+     - Two lanes give the fewest cells (55,634 synthesized, 64,017 placed, against 63,027 and 71,597 at four)
+       while the lone 3,240-point transform (7,449 cycles) and the worst symbol (34,540) stay within their
+       targets.
+     - Run lanes-1; bench at 2, 3 and 4 lanes (``make bench-lanes``); the sign-off bench, coverage and mutant
+       checks at two lanes.

@@ -127,8 +127,9 @@ is registered: one cycle picks the user, one reads its entry into a request, and
 address generator can take it. The user's current set is then set to the destination of that stage (the other
 set of the pair), and the user stays in flight until the result of the stage returns with its peak. Stages of
 different users therefore fill the loop turnaround. A user alone waits for its own result: the first reads of
-its next stage come 36 cycles (nine windows) after the first reads of its last window, which costs the lone
-3,240-point transform about 190 cycles over its six stages.
+its next stage come 36 cycles (nine windows) after the first reads of its last window, so 32 cycles pass
+after the window's own four. This costs the lone 3,240-point transform 192 cycles over its six stages, 96 more
+than the cycle model books (throughput chapter).
 
 The result of a stage arrives three cycles after its last lane output (the latency of ``bfp``). The
 scheduler registers it, computes the next shift from the peak and the limit of the next stage (or of the
@@ -164,34 +165,30 @@ window.
 Twiddle lanes and passes
 ------------------------
 
-The number of twiddle lanes L is the parameter ``TWIDDLE_LANES`` of ``arganil_idft`` (2, 3 or 4). A radix-r
-butterfly has r - 1 twiddled outputs. A stage whose r - 1 exceeds L issues every window twice, back to back,
-as two ordinary windows that differ only in their pass bit:
+The design ships with two twiddle lanes. The lane count L is the parameter ``TWIDDLE_LANES`` of
+``arganil_idft`` (2, 3 or 4), whose default is the define ``ARGANIL_TWIDDLE_LANES`` (2). A build at three or
+four lanes defines it, for the simulator on its command line (``+define+ARGANIL_TWIDDLE_LANES=3``) and for
+synthesis and the equivalence proof in a file read ahead of the RTL (``make synth-lanes LANES=3``), so no
+instance overrides the parameter.
+
+A radix-r butterfly has r - 1 twiddled outputs. A stage whose r - 1 exceeds L issues every window twice,
+back to back, as two ordinary windows that differ only in their pass bit. Here lanes are numbered k = 0 to
+L - 1, and the twiddle generator's four outputs are named by the power they carry for radix 3 to 5, W to W^4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 12 30 58
 
    * - Pass
      - Outputs written
-     - Lane k (0 to L-1) takes
+     - Lane k takes
    * - 0
      - 0 to L (output 0 direct)
-     - output 1 + k with twiddle W^(k+1)
+     - Output k + 1 with W^(k+1), for k = 0 to L - 1
    * - 1
      - L + 1 to r - 1
-     - output L + 1 + k with twiddle W^(L+1+k)
-
-Both passes read the same r words from the source set and feed the butterfly exactly the same slots, so
-the butterfly computes the same outputs twice and each pass keeps its own share. The write lists of a pass
-name only the words of that pass, a subset of the window's words, so each access cycle still touches each
-bank at most once. The twiddle generator is given the same phase in both passes and still makes W to W^4;
-each lane selects its power by the pass bit.
-
-Re-reading is safe because a stage reads one set of its pair and writes the other, so its source is never
-written while the stage runs. The address generator asserts that the source and destination sets of every
-window differ, and the compute loop asserts that no write reaches a word of a first pass before its second
-pass has read it.
+     - Output L + 1 + k with W^(L+1+k), for k = 0 to r - 2 - L. The other lanes run, but their results are not
+       written.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +197,7 @@ pass has read it.
    * - Radix
      - L = 4
      - L = 3
-     - L = 2
+     - L = 2 (shipped)
    * - 2 (dual)
      - one pass
      - one pass
@@ -218,17 +215,55 @@ pass has read it.
      - two passes
      - two passes
 
-A dual radix 2 has three lane outputs, of which the middle one (output 2, the first output of the second
-butterfly) has the twiddle 1.0. The lane returns such an input unchanged, so with two lanes output 2 bypasses
-the lanes through a second three-cycle delay beside that of output 0, and lane 1 takes output 3 with W. The
-dual radix 2 therefore stays single-pass at every lane count.
+Both passes read the same r words from the source set and feed the butterfly exactly the same slots, so
+the butterfly computes the same outputs twice and each pass keeps its own share. The write lists of a pass
+name only the words of that pass, a subset of the window's words, so each access cycle still touches each
+bank at most once. The twiddle generator is given the same phase in both passes.
+
+A dual radix 2 has three twiddled outputs. Outputs 1 and 3 take W and output 2 takes exactly 1.0, so in this
+mode the generator sends W on its first and third outputs and 1.0 on its second and fourth (arithmetic
+chapter). With three or four lanes, lane k takes output k + 1 and the generator's output k + 1 as for any
+single-pass radix, and lane 1 returns output 2 unchanged. With two lanes, output 2 bypasses the lanes through
+a second three-cycle delay beside that of output 0, and lane 1 takes output 3 with the generator's third
+output, which is W in this mode. Lane 1 therefore selects among three sources at two lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Window, at L = 2
+     - Lane 0 takes
+     - Lane 1 takes
+   * - First pass, or radix 3
+     - Output 1, first output (W)
+     - Output 2, second output (W^2)
+   * - Second pass
+     - Output 3, third output (W^3)
+     - Output 4, fourth output (W^4)
+   * - Dual radix 2
+     - Output 1, first output (W)
+     - Output 3, third output (W)
+
+The dual radix 2 therefore stays single-pass at every lane count. The bench runs every legal length bit for
+bit at two lanes, which holds the dual radix 2 of every length with an odd power of two to the model.
+
+The source words of a stage are never written while the stage runs, so the second pass reads what the first
+read. The argument is made per region and not per set. A stage reads its user's region in one set of the
+pair and writes the same rows of the other set, and the regions of the users of a batch are disjoint. The
+source set itself can be written during the stage: the last writes of another user's stage reach it up to 15
+cycles after that stage's last window started, while the next stage may start reading the same set four
+cycles after it. Those writes go to the other user's rows. The address generator asserts that the source and
+destination sets of every window differ. The compute loop asserts that a second pass follows its first pass
+directly with the same source set, read lists and twiddle phase, and that no write in the two write cycles
+after a window's reads reaches a word that the window read (the same bank and row of its source set), which
+holds a first pass's words until its second pass has read them.
 
 The block floating point peak takes only the words written in a pass. A stage's peak is the maximum over
 every pass of every window, and the stage's last flag rides on the second pass of its last window. Because
 each pass is an ordinary window, the 14-cycle read-to-write loop, the phase rule (reads in window cycles 0
-and 1, writes in 2 and 3) and the four-entry context ring are unchanged, and the scheduler's turnaround of 16
-cycles after a stage's last window stays as it is. A two-pass stage simply has twice as many windows. The
-arithmetic does not depend on L, so every lane count produces bit for bit the same outputs.
+and 1, writes in 2 and 3) and the four-entry context ring are unchanged, and so is a user's wait for its own
+result between its stages (stage issue). A two-pass stage simply has twice as many windows. The arithmetic
+does not depend on L, so every lane count produces bit for bit the same outputs.
 
 Compute loop
 ------------
@@ -362,14 +397,18 @@ Reset
 
 ``core_rst`` comes from ``reset_sync`` (both edges through two flops) and is the synchronous reset of every
 control register of the core domain: set roles, batches, the table's pointers, count and flags, the offer state, the
-load queue, credits, stage slots, window valid bits, the context ring, the drain tokens and the output and
-skid valid bits. Data registers (staging, assembly, sums, table contents) are not reset; nothing reads them
+load queue, credits, the address generator's pending and active stage valid bits, window valid bits, the
+context ring, the drain tokens and the output and skid valid bits. Data registers (staging, assembly, sums, table contents) are not reset; nothing reads them
 before a valid bit marks them. Both clock gates are enabled while ``core_rst`` is high, so the gated registers
 see the reset. ``desc_ready``, ``smp_ready`` and ``out_valid`` are their flops ANDed with ``~core_rst``, so no
 transfer completes from the first reset cycle on, and in the first cycle after the reset the ready flops
 still hold 0.
 
 A core reset drops all work in flight: the buffer contents stay in the SRAMs but no region refers to them,
-and the first descriptor after the reset opens a new batch in set 0. An allocation in the middle of its
+and the first descriptor after the reset opens a new batch in set 0. The pass bit is not reset, because
+every stage starts in pass 0: the bit is cleared whenever a stage is loaded into the address generator, so
+a reset between the two passes of a window leaves no second pass behind. The pass checks of the compute loop
+compare each window with the one before it only, and take a new one in every window slot (with its valid
+bit reset), so a pass that a reset cut off leaves nothing for them to wait on. An allocation in the middle of its
 output ends without ``out_last``. The twiddle table in ``tw_gen`` keeps its contents, because the reset does
 not write the SRAM. The ring node is reset by its own synchronizer and does not affect the engine.

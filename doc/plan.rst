@@ -58,8 +58,8 @@ Units
      - One radix-5 Winograd small-DFT datapath with semi-complex multipliers; radix 2 (two at once), 3 and 4
        by zeroed inputs and unit or zero coefficients
    * - ``tw_lane``
-     - Complex multiplier after the butterfly outputs, ``TWIDDLE_LANES`` lanes (2 to 4); with fewer than r - 1
-       lanes a radix-r stage runs every window in two passes
+     - Complex multiplier after the butterfly outputs, ``TWIDDLE_LANES`` lanes (two ship, three or four by a
+       define); with fewer than r - 1 lanes a radix-r stage runs every window in two passes
    * - ``tw_gen``
      - Twiddle generator: quarter-circle table in one ``sram_256x64``, fine-angle correction, powers W to W^4
    * - ``bfp``
