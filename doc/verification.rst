@@ -11,9 +11,11 @@ found as well as one in the design.
 Testbench
 ---------
 
-The bench instantiates the block once as ``dut`` with its default parameters. A build at another lane count
-defines ``ARGANIL_TWIDDLE_LANES``, which sets the default of ``TWIDDLE_LANES``, so the bench itself never
-overrides a parameter. ``core_clk`` takes its period
+The bench instantiates the block once as ``dut`` with its default parameters, and reaches nothing inside it.
+The lane count is the default of ``TWIDDLE_LANES``, set by the define ``ARGANIL_TWIDDLE_LANES`` (2 unless the
+build defines it), so the sign-off checks, which build without defines, run the shipped two lanes and the
+bench runner builds three and four lanes with ``+define+ARGANIL_TWIDDLE_LANES=N`` (lane counts, below).
+``core_clk`` takes its period
 from the plusarg ``+period_ns`` (0.904 ns), and ``ring_clk`` runs at 5.0 ns with a first edge 1.3717 ns
 after time zero, so the two clocks never keep a fixed phase. ``ring_id`` is strapped to a different value
 in each run. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not checked,
@@ -182,11 +184,12 @@ identifiers in the design review table.
      - Checks beyond every run's
      - Covers
    * - ``test=workload``
-     - Case ``lone3240``, then ``symbol_worst``, ``symbol_worst3`` and ``symbol_worst2`` (one symbol each
-       of the worst four-carrier mix at four, three and two lanes), all at full input rate with
-       ``out_ready`` always high.
-     - Prints the two throughput figures (below).
-     - O1, O3, B5, L2
+     - Case ``lone3240``, then ``lone3072`` (the longest lone transform at two lanes), then ``symbol_worst``,
+       ``symbol_worst3`` and ``symbol_worst2`` (one symbol each of the worst four-carrier mix at four, three
+       and two lanes), all at full input rate with ``out_ready`` always high.
+     - Prints the two throughput figures (below), and the cycles of the lone 3,072-point transform, which
+       have no limit.
+     - O1, O3, B5, L2, T2, T3
    * - ``test=lengths``
      - Case ``lengths``: one allocation of each of the 53 legal lengths at full rate.
      - Every length's output bit for bit.
@@ -226,12 +229,17 @@ identifiers in the design review table.
        with ``out_ready`` at 80% and a SCRATCH write crossing the reset, and ``reset_after`` again. Then 49
        TBL_HI writes of a wrong table entry 0, each crossed by a core reset asserted 48 down to 0 core cycles
        after its data word, with the right entry written back after every OK, and ``reset_after`` once more.
+       Then case ``reset_pass`` (a 16-PRB user in one batch, a 25-PRB user in the next) cut by a core reset
+       at 16 points, eight consecutive cycles in the second radix-4 stage of the first user and eight in the
+       second radix-5 stage of the second, counted from the first input beat, each followed by
+       ``reset_pass`` from its start.
      - Ring accesses during the reset complete with RESET. The access after the reset is OK with effect, or
        RESET without effect and then OK when sent again. Registers are back at their reset values (CTRL 0, ERRORS, DONE, TBL_ADDR, SCRATCH 0),
        so the crossing access is not repeated. Nothing is taken until CTRL.enable is written. The following
        allocations are exact without reloading the table. The table writes get both OK and RESET, and a
-       write answered RESET has left the table unchanged (the last ``reset_after`` is exact).
-     - L3, R2, R3
+       write answered RESET has left the table unchanged (the last ``reset_after`` is exact). Every
+       ``reset_pass`` after a cut is exact, with no assertion of the passes firing.
+     - L3, R2, R3, T5
    * - ``test=ring_reset``
      - Case ``mix_random`` with gaps and back-pressure. During it, ring resets that cut a SCRATCH write
        between its header and data word and then at every ring cycle of the access, a read sent while the
@@ -280,8 +288,8 @@ The workload run prints two lines that the sign-off bench check reads.
 Run times
 ---------
 
-All runs pass on the RTL. The sign-off bench check measured 9.9 to 13.1 s of simulation for the eleven runs
-together (Verilator 5.046, one thread each), inside the 40 s it allows. The illegal run is the longest,
+All runs pass on the RTL. The sign-off bench check at two lanes measured 14.8 s of simulation for the eleven
+runs together (Verilator 5.046, one thread each), inside the 40 s it allows. The illegal run is the longest,
 because of its 65,540 error headers.
 
 .. list-table::
@@ -292,41 +300,42 @@ because of its 65,540 error headers.
      - Core cycles
      - CPU (s)
    * - ``test=workload``
-     - 66,390
-     - 0.8
+     - 140,820
+     - 1.7
    * - ``test=lengths``
-     - 115,400
-     - 1.6
+     - 140,350
+     - 1.4
    * - ``test=mix +seed=1``
-     - 49,598
-     - 0.8
+     - 54,216
+     - 0.7
    * - ``test=mix +seed=2``
-     - 50,820
-     - 0.4
+     - 55,273
+     - 0.8
    * - ``test=prb273``
      - 32,878
-     - 0.3
-   * - ``test=l4``
-     - 71,760
-     - 0.7
-   * - ``test=illegal``
-     - 434,426
-     - 4.3
-   * - ``test=fullscale``
-     - 206,218
-     - 2.8
-   * - ``test=core_reset``
-     - 48,807
-     - 0.5
-   * - ``test=ring_reset``
-     - 48,519
-     - 0.6
-   * - ``test=enable``
-     - 32,015
      - 0.4
+   * - ``test=l4``
+     - 74,354
+     - 1.1
+   * - ``test=illegal``
+     - 434,603
+     - 4.0
+   * - ``test=fullscale``
+     - 258,149
+     - 3.4
+   * - ``test=core_reset``
+     - 73,862
+     - 0.9
+   * - ``test=ring_reset``
+     - 53,204
+     - 0.3
+   * - ``test=enable``
+     - 32,269
+     - 0.2
 
-The workload run gave transform_cycles = 6,801 and symbol_cycles = 29,600. Across all runs the bench
-reaches 1,792 of the 1,794 lines of the RTL (99.9%) and 577 of its 581 branches (99.3%). What is left is
+At the shipped two lanes the workload run gave transform_cycles = 7,449 and symbol_cycles = 34,540, and a
+lone 3,072-point transform took 8,115 cycles. In the sign-off coverage check at two lanes the bench reaches
+1,885 of the 1,887 lines of the RTL (99.9%) and 614 of its 617 branches (99.5%). What is left is
 CTRL.enable falling while the input unit inspects an offered descriptor, a request that waits in the ring
 node for the acknowledge of a request cut by a ring reset, and a completion that waits for a free ring cycle.
 
@@ -334,9 +343,9 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. With the runs above it
-catches 26 of 30 and 18 of 20 on the RTL with the lane parameter (27 of 30 before it); the fourth survivor
-over all modules is bit 28 of the address generator's step before a multiplication by 5, which is back in
-the draw and is unobservable, as described below. Four mutants that survived an earlier draw are now caught by
+catches 26 of 30 and 18 of 20 at two lanes (bars 26 and 14), the same as at four lanes with the lane
+parameter (27 of 30 before it). The survivors are those listed below as unobservable, and the fourth over all
+modules is bit 28 of the address generator's step before a multiplication by 5, which is back in the draw. Four mutants that survived an earlier draw are now caught by
 tests added for them:
 
 .. list-table::
@@ -385,7 +394,8 @@ Lane counts
 -----------
 
 The arithmetic does not depend on the lane count, so every lane count uses the same vectors and the same
-expected outputs. The runs at each count are:
+expected outputs. The sign-off checks and ``make bench`` run the shipped two lanes. The runs at each count
+are:
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +404,13 @@ expected outputs. The runs at each count are:
    * - Command
      - Runs
    * - ``make bench LANES=N``
-     - Every run of the bench at N lanes (``scripts/run_bench.py``), then the figure check on the workload run
+     - Every run of the bench at N lanes (``scripts/run_bench.py``, N = 2 by default), then the figure check
+       on the workload run
    * - ``make bench-lanes``
      - The above at 2, 3 and 4 lanes
    * - ``make bench-lanes-short`` (in ``make check``)
-     - The workload and lengths runs at 2 and 3 lanes, which cover radix 2 to 5, single and two-pass
-       stages, and the figure check
+     - The workload and lengths runs at 3 and 4 lanes, with the figure check. The sign-off bench check in
+       ``make check`` runs every run at two lanes, so CI covers every count.
 
 The figure check (``scripts/bench_figures.py``) compares transform_cycles and symbol_cycles of the workload
 run with the cycle model at the same lane count and fails when a figure lies more than 3% above or 1% below
@@ -407,6 +418,16 @@ the model, or above its target. It was seen to fail on the logs in ``tests/cases
 (``tests/test_bench_figures.py``). The assertions of the two passes were seen to fail on the RTL with the
 window counters advanced between the passes (a second pass that reads other words) and with the first write
 group sent to the source set (a write to a word that a second pass reads again).
+
+The bench cannot see where a core reset of ``reset_pass`` lands, because it stays at the ports. Where the cuts
+land was seen once with a probe of the window interface in a copy of the bench that was not kept, because
+the sign-off design check allows no probe inside the design. At two lanes all 16 cuts, and at three lanes the
+eight in the radix-5 stage, fall in two-pass stages. At each of these counts some cuts reach the core after
+a first pass and before its second, and some while the address generator holds the second pass still to be
+issued. At four lanes the cuts fall in single-pass stages. The sweep was seen to fail at two and three lanes
+on the RTL with the pass bit kept when a stage is loaded (a second pass without its first, caught by the
+compute loop's assertion). A change of the stage timing can move the cuts off the passes without any
+failure, so the probe must be repeated when the timing of the scheduler or the address generator changes.
 
 .. list-table:: Workload figures by lane count (``make bench-lanes``)
    :header-rows: 1

@@ -109,3 +109,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 64,017, 66,118, 71,597 (synthesis 55,634, 57,577, 63,027)
      - 8,111, 8,377, 9,066 (synthesis)
+   * - lanes-2
+     - RTL of 59a02a2 at 2 lanes
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
