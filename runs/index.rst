@@ -119,3 +119,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 70,902
      - 28,264 (with macros)
+   * - lanes-2
+     - RTL of 59a02a2 at 2 lanes
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

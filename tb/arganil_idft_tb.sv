@@ -871,6 +871,10 @@ module arganil_idft_tb;
   task automatic core_reset_assert();
     @(posedge core_clk);
     #(0.1ns);
+    core_reset_now();
+  endtask
+
+  task automatic core_reset_now();
     core_rst_n = 1'b0;
     core_reset_window = 1'b1;
     @(posedge core_clk);
@@ -928,6 +932,9 @@ module arganil_idft_tb;
     play("lone3240");
     report_case();
     $display("FIGURE transform_cycles %0d", last_out_cycle - last_smp_cycle);
+    play("lone3072");
+    report_case();
+    $display("case lone3072: %0d cycles from the last input beat to the last output beat", last_out_cycle - last_smp_cycle);
     foreach (symbol_cases[i]) begin
       play(symbol_cases[i]);
       report_case();
@@ -1125,6 +1132,50 @@ module arganil_idft_tb;
     wait_streams();
     repeat (64) @(posedge core_clk);
     report_case();
+
+    reset_between_passes();
+  endtask
+
+  // Core resets that fall between the two passes of a window. Case reset_pass holds a 16-PRB user (radix 4, 4,
+  // 3) in one batch and a 25-PRB user (radix 5, 5, 3) in the next. Counted from the first input beat, the first
+  // user's second stage runs from cycle 192 to 287 at two lanes, and the second user's second stage from 564 to
+  // 683 at two lanes and from 468 to 587 at three. Each sweep cuts at eight consecutive cycles, one whole pass
+  // pair, so one cut lands after a first pass and before its second at those counts. The timing is not visible
+  // at the ports: if the stages move, the cuts still test a reset in mid-compute but may miss the passes.
+  task automatic reset_between_passes();
+    int cuts;
+    cuts = 0;
+    for (int offset = 200; offset < 208; offset++) begin
+      pass_cut(offset);
+      cuts++;
+    end
+    for (int offset = 564; offset < 572; offset++) begin
+      pass_cut(offset);
+      cuts++;
+    end
+    $display("core reset in two-pass stages: %0d cuts, each followed by a fresh batch", cuts);
+  endtask
+
+  task automatic pass_cut(input int offset);
+    use_case("reset_pass");
+    restart_streams();
+    while (first_in_cycle < 0 || cycle < first_in_cycle + offset) begin
+      @(posedge core_clk);
+      if (cycle - last_progress > STALL_LIMIT) fatal("case reset_pass did not start");
+    end
+    #(0.1ns);
+    if (out_seen >= out_total) fatal("case reset_pass ended before its cut");
+    core_reset_now();
+    use_case("reset_pass");
+    restart_streams();
+    repeat (20) @(posedge core_clk);
+    core_reset_release();
+    desc_forbidden = 1'b0;
+    reg_write_after_reset(REG_CTRL, 32'h1);
+    wait_streams();
+    repeat (64) @(posedge core_clk);
+    report_case();
+    expect_counters();
   endtask
 
   // a write that may meet the ring side's late view of a core reset is sent again
