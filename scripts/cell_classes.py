@@ -14,8 +14,9 @@ INSERTED = [
     ("port buffers", re.compile(r"^port_buffer\d+$"), re.compile(r"^BUF")),
     ("hold buffers", re.compile(r"^hold\d+$"), re.compile(r"^BUF")),
     ("hold delay cells", re.compile(r"^hold\d+$"), re.compile(r"^HB\d")),
-    # hold repair resizes some setup buffers into delay cells and keeps their names
-    ("setup repair buffers", re.compile(r"^rebuffer\d+$"), re.compile(r"^(BUF|INV|CKINV|HB\d)")),
+    # hold repair resizes some repair buffers into delay cells and keeps their names
+    ("repair buffers resized into delay cells", re.compile(r"^(rebuffer|load_slew)\d+$"), re.compile(r"^HB\d")),
+    ("setup repair buffers", re.compile(r"^rebuffer\d+$"), re.compile(r"^(BUF|INV|CKINV)")),
     ("setup repair rebuilt logic", re.compile(r"^remap\d+$"), re.compile(r".")),
     ("design-rule repair buffers", re.compile(r"^load_slew\d+$"), re.compile(r"^(BUF|INV|CKINV)")),
 ]
