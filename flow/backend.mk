@@ -1,5 +1,5 @@
 BACKEND_STAGES := cts route eco finish
-BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,$(addsuffix .tcl,$(BACKEND_STAGES) views))
+BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,$(addsuffix .tcl,$(BACKEND_STAGES) views scan_leaf_order))
 VIEW_CORNERS := ss tt ff
 VIEW_DIR := $(PNR_DIR)/views
 PYTHON_EXE ?= python3
@@ -23,6 +23,7 @@ backend_previous := $(PNR_DIR)/$(LAST_STAGE).odb
 SIGNOFF_SPEF = $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/SS.spef $(BUILD)/signoff/$(TOP)/parasitics/FF.spef)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage),$(backend_previous)))$(eval backend_previous := $(PNR_DIR)/$(stage).odb))
 INPUT_FILES_eco += $(SIGNOFF_SPEF)
+INPUT_FILES_cts += $(ROOT)/flow/scan_leaf_order.tcl $(ROOT)/flow/scan_cells.tcl
 
 # the finish stage writes the sign-off database, DEF, netlist and parasitics beside its own
 FINAL_FILES := $(addprefix $(PNR_DIR)/final.,odb def v spef)
@@ -67,3 +68,21 @@ handoff: $(PNR_DIR)/final.gds $(VIEW_FILES)
 picture: $(PNR_DIR)/layout.png
 $(PNR_DIR)/layout.png: $(PNR_DIR)/final.def $(ROOT)/scripts/layout_picture.py $(GDS_LEFS)
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $< $@ $(addprefix --lef ,$(GDS_LEFS)) --layers M3 M4
+
+# Hold cells by the path they sit on: the finished database with its extraction, and the same start
+# and end pairs on the routed database that the ECO stage started from
+HOLD_DIR := $(BUILD)/checks/hold
+HOLD_TIMING = SDC=$(SYNTH_DIR)/1_synth.sdc SCAN_FREE=1
+.PHONY: hold_report
+hold_report: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(ROOT)/scripts/hold_paths.tcl $(ROOT)/scripts/hold_table.py
+	mkdir -p $(HOLD_DIR)
+	$(call run_layout_script,scripts/hold_paths.tcl,hold_place_detail,IN_DB=$(PNR_DIR)/place_detail.odb HOLD_LIST=$(HOLD_DIR)/place_detail.names)
+	$(call run_layout_script,scripts/hold_paths.tcl,hold_cts,IN_DB=$(PNR_DIR)/cts.odb HOLD_LIST=$(HOLD_DIR)/cts.names)
+	$(call run_layout_script,scripts/hold_paths.tcl,hold_route_names,IN_DB=$(PNR_DIR)/route.odb HOLD_LIST=$(HOLD_DIR)/route.names)
+	$(call run_layout_script,scripts/hold_paths.tcl,hold_final,$(HOLD_TIMING) IN_DB=$(PNR_DIR)/final.odb \
+	  HOLD_SPEF=$(PNR_DIR)/final.spef HOLD_OUT=$(HOLD_DIR)/final_cells.csv)
+	$(call run_layout_script,scripts/hold_paths.tcl,hold_route,$(HOLD_TIMING) IN_DB=$(PNR_DIR)/route.odb \
+	  HOLD_SPEF=$(PNR_DIR)/eco_before.spef HOLD_OUT=$(HOLD_DIR)/route_pairs.csv HOLD_PAIRS=$(HOLD_DIR)/final_cells.csv)
+	$(PYTHON_EXE) $(ROOT)/scripts/hold_table.py $(HOLD_DIR)/final_cells.csv --before $(HOLD_DIR)/route_pairs.csv \
+	  $(foreach stage,place_detail cts route,--stage $(stage)=$(HOLD_DIR)/$(stage).names) > $(HOLD_DIR)/hold_classes.txt
+	cat $(HOLD_DIR)/hold_classes.txt

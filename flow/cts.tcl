@@ -126,6 +126,8 @@ clock_tree_synthesis \
   -max_sink_slew $max_sink_slew \
   -apply_ndr none
 
+source $::env(FLOW_DIR)/scan_leaf_order.tcl
+
 # Trunks and the macro clock wires get double spacing on M4 to M7, which halves their coupling
 # to neighbouring signals. Double width is not used: the router cannot keep a wider wire on
 # these layers, whose vias are only as wide as the least width, and writes such a rule's wire

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import csv
 import statistics
 import sys
@@ -129,7 +130,7 @@ def main():
         total.update(stage_count)
     print(" | ".join(["all", str(len(cells))] + [str(total[stage]) for stage in stage_names]))
 
-    details = Counter((row["class"], row["detail"].split("/")[0]) for row in cells.values())
+    details = Counter((row["class"], re.sub(r"\[\d+\]$", "", row["detail"].split("/")[0])) for row in cells.values())
     print()
     for (name, detail), count in sorted(details.items(), key=lambda item: -item[1]):
         print(f"{name} {detail} {count}")
