@@ -296,13 +296,24 @@ foreach chain $chains port $ports {
 }
 lappend stitched [list [lindex $ring_port 0] [leaf_order $ring_insts]]
 
-# stitch, each chain from the end nearer its scan_in port
+proc port_distance {inst bterm} {
+  lassign [leaf_centre $inst] x y
+  set box [$bterm getBBox]
+  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+# Stitch each chain in the direction that brings both ends nearer their ports. The port paths
+# have eleven periods in the layout constraints but one in mission mode at sign-off, so only
+# their length keeps them short.
 set leaf_report [open [file join $::env(REPORT_DIR) cts_scan_chains.rpt] w]
 set leaf_steps 0
 foreach entry $stitched {
   lassign $entry index flops
-  set in_x [port_centre_x [chain_port scan_in $index]]
-  if {abs([lindex [leaf_centre [lindex $flops end]] 0] - $in_x) < abs([lindex [leaf_centre [lindex $flops 0]] 0] - $in_x)} {
+  set scan_in [chain_port scan_in $index]
+  set scan_out [chain_port scan_out $index]
+  set forward [expr {[port_distance [lindex $flops 0] $scan_in] + [port_distance [lindex $flops end] $scan_out]}]
+  set backward [expr {[port_distance [lindex $flops end] $scan_in] + [port_distance [lindex $flops 0] $scan_out]}]
+  if {$backward < $forward} {
     set flops [lreverse $flops]
   }
   set net $heads($index)
