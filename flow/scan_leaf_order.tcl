@@ -169,130 +169,30 @@ proc leaf_order {insts} {
   set last_x {}
   set last_y {}
   foreach item $keyed {
-    set members [dict get $groups [lindex $item 2]]
+    set left [dict get $groups [lindex $item 2]]
     if {$last_x eq {}} {
-      lassign [leaf_centre [lindex $members 0]] last_x last_y
+      lassign [leaf_centre [lindex $left 0]] last_x last_y
     }
-    set points [group_walk $members $last_x $last_y]
-    foreach point $points {
-      lappend order [lindex $point 0]
-    }
-    lassign [lrange [lindex $points end] 1 2] last_x last_y
-  }
-  return $order
-}
-
-# one leaf group from the flop nearest a point, by nearest neighbours, then untangled
-proc group_walk {members last_x last_y} {
-  set left $members
-  set points {}
-  while {[llength $left] > 0} {
-    set best 0
-    set best_distance {}
-    set position 0
-    foreach inst $left {
-      lassign [leaf_centre $inst] x y
-      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-      if {$best_distance eq {} || $distance < $best_distance} {
-        set best $position
-        set best_distance $distance
+    set points {}
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance {}
+      set position 0
+      foreach inst $left {
+        lassign [leaf_centre $inst] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+        incr position
       }
-      incr position
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lassign [leaf_centre $inst] last_x last_y
+      lappend points [list $inst $last_x $last_y]
     }
-    set inst [lindex $left $best]
-    set left [lreplace $left $best $best]
-    lassign [leaf_centre $inst] last_x last_y
-    lappend points [list $inst $last_x $last_y]
-  }
-  return [untangle $points]
-}
-
-proc port_point {bterm} {
-  set box [$bterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The port paths of a chain have eleven periods in the layout constraints but one in mission
-# mode at sign-off, so only their length keeps them short. A chain therefore starts in the leaf
-# group nearest its scan_in port and ends in the one nearest its scan_out port, and takes the
-# groups between by nearest centres.
-proc chain_walk {flops scan_in scan_out} {
-  set groups [dict create]
-  foreach inst $flops {
-    dict lappend groups [leaf_driver $inst] $inst
-  }
-  lassign [port_point $scan_in] in_x in_y
-  lassign [port_point $scan_out] out_x out_y
-  set first {}
-  set last {}
-  set first_distance {}
-  foreach inst $flops {
-    lassign [leaf_centre $inst] x y
-    set distance [expr {abs($x - $in_x) + abs($y - $in_y)}]
-    if {$first_distance eq {} || $distance < $first_distance} {
-      set first [leaf_driver $inst]
-      set first_distance $distance
-    }
-  }
-  set last_distance {}
-  foreach inst $flops {
-    set leaf [leaf_driver $inst]
-    if {$leaf eq $first && [dict size $groups] > 1} {
-      continue
-    }
-    lassign [leaf_centre $inst] x y
-    set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
-    if {$last_distance eq {} || $distance < $last_distance} {
-      set last $leaf
-      set last_distance $distance
-    }
-  }
-
-  set centres [dict create]
-  dict for {leaf members} $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $members {
-      lassign [leaf_centre $inst] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    dict set centres $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-  }
-  set sequence [list $first]
-  set left [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact [dict keys $groups] $first] $last]
-  lassign [dict get $centres $first] x0 y0
-  while {[llength $left] > 0} {
-    set best 0
-    set best_distance {}
-    set position 0
-    foreach leaf $left {
-      lassign [dict get $centres $leaf] x y
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      if {$best_distance eq {} || $distance < $best_distance} {
-        set best $position
-        set best_distance $distance
-      }
-      incr position
-    }
-    set leaf [lindex $left $best]
-    set left [lreplace $left $best $best]
-    lappend sequence $leaf
-    lassign [dict get $centres $leaf] x0 y0
-  }
-  if {$last ne $first} {
-    lappend sequence $last
-  }
-
-  set order {}
-  set last_x $in_x
-  set last_y $in_y
-  foreach leaf $sequence {
-    if {$leaf eq $last && $leaf ne $first} {
-      set points [lreverse [group_walk [dict get $groups $leaf] $out_x $out_y]]
-    } else {
-      set points [group_walk [dict get $groups $leaf] $last_x $last_y]
-    }
+    set points [untangle $points]
     foreach point $points {
       lappend order [lindex $point 0]
     }
@@ -396,12 +296,26 @@ foreach chain $chains port $ports {
 }
 lappend stitched [list [lindex $ring_port 0] [leaf_order $ring_insts]]
 
-# stitch
+proc port_distance {inst bterm} {
+  lassign [leaf_centre $inst] x y
+  set box [$bterm getBBox]
+  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+# Stitch each chain in the direction that brings both ends nearer their ports. The port paths
+# have eleven periods in the layout constraints but one in mission mode at sign-off, so only
+# their length keeps them short.
 set leaf_report [open [file join $::env(REPORT_DIR) cts_scan_chains.rpt] w]
 set leaf_steps 0
 foreach entry $stitched {
   lassign $entry index flops
-  set flops [chain_walk $flops [chain_port scan_in $index] [chain_port scan_out $index]]
+  set scan_in [chain_port scan_in $index]
+  set scan_out [chain_port scan_out $index]
+  set forward [expr {[port_distance [lindex $flops 0] $scan_in] + [port_distance [lindex $flops end] $scan_out]}]
+  set backward [expr {[port_distance [lindex $flops end] $scan_in] + [port_distance [lindex $flops 0] $scan_out]}]
+  if {$backward < $forward} {
+    set flops [lreverse $flops]
+  }
   set net $heads($index)
   set previous_leaf {}
   set steps 0
