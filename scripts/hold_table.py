@@ -54,6 +54,17 @@ def stage_of(cell, stages, last):
     return last
 
 
+# Sign-off times shift with scan_en and scan_mode held at 1 and mission mode with both at 0, so a
+# path from those ports is timed in neither.
+def mode_of(row):
+    port = row["detail"].split("/")[0]
+    if row["class"] == "scan_shift" or (row["class"] == "input_port" and port == "scan_in"):
+        return "shift"
+    if row["class"] == "input_port" and port in ("scan_en", "scan_mode"):
+        return "constant"
+    return "func"
+
+
 def median(values):
     return statistics.median(values) if values else float("nan")
 
@@ -67,6 +78,7 @@ def main():
     parser.add_argument("--last-stage", default="eco")
     parser.add_argument("--scene", default="ff", help="scene of the cause figures")
     parser.add_argument("--scenes", default="ss,ff")
+    parser.add_argument("--margin", type=float, default=10.0, help="hold margin of the repair, ps")
     args = parser.parse_args()
     scenes = args.scenes.split(",")
     scene = args.scene
@@ -97,9 +109,10 @@ def main():
     for row in cells.values():
         by_class[row["class"]].append(row)
 
-    header = ["class", "cells"] + stage_names + ["endpoints", f"worst at {'/'.join(scenes)}"]
+    modes = ("func", "shift", "constant")
+    header = ["class", "cells"] + stage_names + ["endpoints", f"worst at {'/'.join(scenes)}", "/".join(modes)]
     if before is not None:
-        header += ["slack", "skew", "data", "check", "other leaf", "pair um"]
+        header += ["under 0", f"under {args.margin:g}", "slack", "skew", "data", "check", "other leaf", "pair um"]
     print(" | ".join(header))
     total = Counter()
     for name in sorted(by_class, key=lambda key: -len(by_class[key])):
@@ -107,7 +120,9 @@ def main():
         stage_count = Counter(first_stage[row["cell"]] for row in rows)
         scene_count = Counter(row["worst_scene"] for row in rows)
         fields = [name, str(len(rows))] + [str(stage_count[stage]) for stage in stage_names]
-        fields += [str(len({row["end"] for row in rows})), "/".join(str(scene_count[item]) for item in scenes)]
+        mode_count = Counter(mode_of(row) for row in rows)
+        fields += [str(len({row["end"] for row in rows})), "/".join(str(scene_count[item]) for item in scenes),
+                   "/".join(str(mode_count[item]) for item in modes)]
         if before is not None:
             # Each end once, with the delay of hold cells already on its path taken out, so the figures
             # are those of the path as the logic and the tree left it.
@@ -115,7 +130,9 @@ def main():
             for row in rows:
                 ends.setdefault(row["end"], before[row["cell"]])
             timed = list(ends.values())
-            slack = median([row[f"slack_{scene}"] - row[f"hold_cells_{scene}"] for row in timed])
+            slacks = [row[f"slack_{scene}"] - row[f"hold_cells_{scene}"] for row in timed]
+            fields += [str(sum(1 for value in slacks if value < 0)), str(sum(1 for value in slacks if value < args.margin))]
+            slack = median(slacks)
             skew = median([row[f"capture_{scene}"] - row[f"launch_{scene}"] + row[f"crpr_{scene}"] for row in timed])
             data = median([row[f"data_{scene}"] - row[f"hold_cells_{scene}"] for row in timed])
             check = median([row[f"check_{scene}"] for row in timed])

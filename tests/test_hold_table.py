@@ -15,8 +15,9 @@ def test_hold_table_counts_classes_and_stages():
     result = run(CASE / "cells.csv", "--before", CASE / "cells.csv", "--stage", f"cts={CASE / 'cts.names'}")
     assert result.returncode == 0, result.stdout + result.stderr
     lines = result.stdout.splitlines()
-    assert lines[1].split(" | ") == ["scan_shift", "3", "1", "2", "2", "0/3", "9.0", "7.0", "36.5", "14.0", "2", "2.0"]
-    assert lines[2].split(" | ")[:6] == ["input_port", "1", "0", "1", "1", "0/1"]
+    assert lines[1].split(" | ") == ["scan_shift", "3", "1", "2", "2", "0/3", "0/3/0", "0", "1",
+                                     "9.0", "7.0", "36.5", "14.0", "2", "2.0"]
+    assert lines[2].split(" | ")[:9] == ["input_port", "1", "0", "1", "1", "0/1", "1/0/0", "1", "1"]
     assert lines[3] == "all | 4 | 1 | 3"
 
 
