@@ -99,3 +99,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 77,703
      - 11,112
+   * - hold-1
+     - d0a2c42
+     - finish, sign-off timing
+     - +18.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 74,296
+     - 10,905
