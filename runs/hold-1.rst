@@ -306,7 +306,8 @@ Results
 
 The figures of the flow are those of ``eco_summary.rpt`` and ``finish_summary.rpt``. Sign-off's figures come from
 ``signoff run signoff/arganil_idft.toml --only timing --out build/so_timing -j 8`` on the new build (electrical,
-parasitics, slack and corners passed, slack with 36 of 36 items) and from signoff-1 for the release build. ``make routed-checks`` passed
+parasitics, slack and corners passed, slack with 36 of 36 items) and from signoff-1 for the release build. The
+run was stopped in its later audit of the timing, after 21 minutes, so it printed no verdict line. ``make routed-checks`` passed
 on the new build: the grid share (M6 23.5%, M7 23.2%), the SLVT share, the cell count, the GDS layers and the
 scan shift through all sixteen chains (chains 0 to 14 of 739 or 740, chain 15 of 146, 11,232 registers).
 
