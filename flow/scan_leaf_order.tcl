@@ -84,8 +84,16 @@ proc chain_tail {index} {
     if {![is_chain_buffer $driver]} {
       break
     }
+    # A port buffer drives the functional loads of the last flop as well. They go back on the
+    # buffer's input, so that moving the chain's end leaves them on their own flop.
+    set input [[$driver findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $reader} {
+        set_reader_net $iterm $input
+      }
+    }
     set reader [$driver findITerm A]
-    set net [$reader getNet]
+    set net $input
   }
   error "scan_out\[$index\] is read from no scan flop"
 }
@@ -214,6 +222,21 @@ proc port_centre_x {bterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# the port buffers are dont_touch, which bars even a new input net
+proc set_reader_net {reader net} {
+  set held 0
+  if {[string match *dbITerm* $reader] && [[$reader getInst] isDoNotTouch]} {
+    set held 1
+    [$reader getInst] setDoNotTouch 0
+  }
+  $reader disconnect
+  if {$net ne "NULL"} {
+    $reader connect $net
+  }
+  if {$held} {
+    [$reader getInst] setDoNotTouch 1
+  }
+}
 # chain ends as stitched after placement
 set chain_count 16
 set ring_flops [dict create]
@@ -252,21 +275,6 @@ foreach inst [$leaf_block getInsts] {
   set si [$inst findITerm SI]
   lappend old_nets [[$si getNet] getName]
   $si disconnect
-}
-# the port buffers are dont_touch, which bars even a new input net
-proc set_reader_net {reader net} {
-  set held 0
-  if {[string match *dbITerm* $reader] && [[$reader getInst] isDoNotTouch]} {
-    set held 1
-    [$reader getInst] setDoNotTouch 0
-  }
-  $reader disconnect
-  if {$net ne "NULL"} {
-    $reader connect $net
-  }
-  if {$held} {
-    [$reader getInst] setDoNotTouch 1
-  }
 }
 foreach index [array names tails] {
   lappend old_nets [[$tails($index) getNet] getName]
