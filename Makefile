@@ -76,6 +76,7 @@ full:
 	$(MAKE) -C flow gds handoff THREADS=$(THREADS)
 
 routed-checks:
+	$(MAKE) -C flow equivalence_routed THREADS=$(THREADS)
 	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
 	$(PYTHON) scripts/cell_count.py $(PNR)/final.def

@@ -25,7 +25,7 @@ LAST_STAGE := place_detail
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all stack synth place equivalence equivalence_synth early clean_synth clean_pnr $(STAGES) FORCE
+.PHONY: all stack synth place equivalence equivalence_synth equivalence_routed early clean_synth clean_pnr $(STAGES) FORCE
 all: place
 
 # Each stage has a list of its inputs' hashes, rewritten only when one changes, so a stage is
@@ -90,6 +90,10 @@ equivalence: $(PNR_DIR)/$(LAST_STAGE).def
 
 equivalence_synth: $(SYNTH_DIR)/1_synth.v
 	$(call run_equivalence,$(SYNTH_DIR)/1_synth.v)
+
+# the routed netlist, after the chains are restitched at the clock tree
+equivalence_routed: $(PNR_DIR)/final.v
+	$(call run_equivalence,$(PNR_DIR)/final.v)
 
 early: $(PNR_DIR)/$(LAST_STAGE).def
 	$(call run_early,build/pnr/$(LAST_STAGE).def)
