@@ -4,10 +4,10 @@ Floorplan
 The block is a rectangle 2.2 times as wide as it is high. Twelve data SRAMs stand in one row along the north
 edge, the logic band lies beneath them, and a square keep-out for the SoC's voltage and temperature monitor
 takes the north-east corner. Samples and descriptors enter on the west edge and output leaves on the east
-edge, so data crosses the band from west to east under the memories that buffer it. The floorplan script
-derives every size below from the synthesized netlist and the macro views, places each object by query, and
-fails when a size does not fit. The figures in this section come from the current synthesized netlist and
-change with it until RTL freeze, when the outline is fixed.
+edge, so data crosses the band from west to east under the memories that buffer it. The outline has been
+fixed since the RTL freeze. The floorplan script sets it, derives the other sizes from the synthesized netlist
+and the macro views, places each object by query, and fails when a size does not fit. The figures in this
+chapter come from the release build at two twiddle lanes, run signoff-2, unless another run is named.
 
 Outline
 -------
@@ -20,10 +20,14 @@ the core area less the part of the keep-out that lies in the core:
    u = \frac{A_{cells} + A_{macros}}{(W - 2m)(H - 2m) - (H/4 - m)^2} = 0.52, \qquad W = 2.2\, H
 
 with a core margin m of 1.08 um (four rows). The script counts each flip-flop that the scan swap will replace
-at the area of its scan twin. Up to the RTL freeze it solved the quadratic for H and rounded both core sides
-to whole rows of 0.27 um, so that the keep-out edges fall on the row and site grid. Since the freeze the
-outline is fixed at the size that this gave for the frozen netlist, and the script fails when a later
-netlist starts more than one point away from 52%. The cell figures below are those of run place-3.
+at the area of its scan twin. Up to the RTL freeze it sized the outline for u = 0.52: it solved the quadratic
+for H and rounded both core sides to whole rows of 0.27 um, so that the keep-out edges fall on the row and
+site grid. The frozen netlist, with four twiddle lanes, started at 52.02% (run signoff-1).
+
+Since the freeze the die is 348.570 x 158.490 um, and the floorplan script and the floorplan check both fail
+on any other outline. A smaller netlist lowers the starting utilization, and the script stops only when a
+netlist would start above 53%. The shipped netlist has two lanes, each about 2,900 cells and 292 flip-flops
+(run lanes-1), so its cells take 8,883 um2 against about 9,840 um2 at the freeze, and it starts at 50.20%.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +36,17 @@ netlist starts more than one point away from 52%. The cell figures below are tho
    * - Quantity
      - Value
    * - Standard cells after the scan swap
-     - 9,855 um2 (11,252 scan flip-flops)
+     - 8,883 um2 (10,660 scan flip-flops)
    * - Macros (12 x 16.72 x 84 um, 1 x 16.72 x 42 um)
      - 17,556 um2
    * - Die
      - 348.570 x 158.490 um (2.1993:1)
    * - Core
      - 346.410 x 156.330 um, 1.08 um inside the die
+   * - Core less the keep-out
+     - 52,664 um2
    * - Starting utilization
-     - 52.05%
+     - 50.20% (52.02% at the freeze)
    * - Keep-out
      - 39.69 um square at the north-east corner (H/4 = 39.62 um, rounded up to whole rows)
    * - Logic band under the macro row
