@@ -61,8 +61,8 @@ Macro row
 The data SRAMs (fakeram_256x128) are ordered by bank and then by set, so that bank 0 of sets 0, 1 and 2
 comes first, then bank 1, and so on. Each set multiplexer then sits under the three macros of its bank.
 All pins of the macro lie on one long edge on M4, with the read data at the south end, nearest the logic.
-The macros are mirrored in pairs: the western macro of a pair is flipped about its vertical axis (MY) and
-the eastern one is not (R0), so both pin edges face a shared channel. The backs of neighbouring pairs abut.
+The macros are mirrored in pairs: the western macro of a pair is flipped about its vertical axis (MY, FN in
+the DEF) and the eastern one is not (R0, N in the DEF), so both pin edges face a shared channel.
 
 .. list-table::
    :header-rows: 1
@@ -76,45 +76,49 @@ the eastern one is not (R0), so both pin edges face a shared channel. The backs 
    * - 0, 1
      - 0/0, 0/1
      - MY, R0
-     - 1.08, 27.81
+     - 1.080, 27.810
      - channel 0
    * - 2, 3
      - 0/2, 1/0
      - MY, R0
-     - 44.55, 71.28
+     - 44.658, 71.388
      - channel 1
    * - 4, 5
      - 1/1, 1/2
      - MY, R0
-     - 88.02, 114.75
+     - 88.236, 114.966
      - channel 2
    * - 6, 7
      - 2/0, 2/1
      - MY, R0
-     - 131.49, 158.22
+     - 131.814, 158.544
      - channel 3
    * - 8, 9
      - 2/2, 3/0
      - MY, R0
-     - 174.96, 201.69
+     - 175.392, 202.122
      - channel 4
    * - 10, 11
      - 3/1, 3/2
      - MY, R0
-     - 218.43, 245.16
+     - 218.970, 245.700
      - channel 5
 
-The row is flush with the west and north edges of the core. A channel is 10 um wide and holds routing only.
+The row is flush with the west edge of the core. Its south edge is at 73.392 um on the 0.048 um pin grid,
+which leaves the macro tops 0.018 um under the north edge of the core. A channel is 10 um wide and holds
+routing only.
 It has no rows and carries a hard placement blockage from the macros' south edge to the die edge, so that
 no short untapped rows arise there. The pins escape on M4 into the channel and run south on M3, M5 and M7,
 also over the macros, whose obstructions end at M4.
 
-The row is 260.80 um long: 200.64 um of macros, six channels of 10.01 um and 0.02 um between pairs, since
-every macro is placed on the 0.054 um site grid. It ends 37.55 um west of the keep-out, and the floorplan
-script stops when less than 5 um would be left.
+The backs of neighbouring pairs stand at least two sites (0.108 um) apart. Placed on the site grid alone they
+came 0.02 um apart, and the M4 bars of the two macros then broke the M4 spacing rule across the gap. The row
+is 261.34 um long: 200.64 um of macros, six channels of 10.01 um and five gaps of 0.128 um between pairs,
+since every macro is placed on the 0.054 um site grid. It ends 46.46 um west of the keep-out, and the
+floorplan script stops when less than 5 um would be left.
 
 The twiddle SRAM (fakeram_256x64) stands upright on the south edge of the core under the middle of the macro
-row, where the twiddle generator is placed, with its pins facing east (MY).
+row, where the twiddle generator is placed, with its pins facing east (MY). Its west edge is at 123.390 um.
 
 Pins
 ----
