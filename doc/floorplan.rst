@@ -123,38 +123,47 @@ row, where the twiddle generator is placed, with its pins facing east (MY). Its 
 Pins
 ----
 
+The last column gives the extent of the pin centres along their edge in the release build.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 24 14 8 30 24
 
    * - Ports
      - Edge
      - Layer
      - Span
+     - Placed (um)
    * - ``desc_*``, ``smp_*``
      - West
      - M4
      - Logic band, under the macro row
+     - y 1.16 to 72.30 (164 pins)
    * - ``out_*``
      - East
      - M4
      - South of the keep-out
+     - y 41.68 to 54.25 (132 pins)
    * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
      - South
      - M5
      - 16 um about the middle of the edge
+     - x 176.46 to 182.22
    * - ``ring_in_*``, ``ring_out_*``, ``ring_id``
      - South
      - M5
      - East of the twiddle SRAM to 60 um east of the middle
+     - x 173.00 to 181.74 (70 pins)
    * - ``scan_*``
      - South
      - M5
      - Anywhere on the edge
+     - x 0.78 to 347.72 (34 pins)
    * - ``VDD``, ``VSS``
      - North and south, east and west
      - M7, M6
      - Ends of the M7 and M6 straps
+     - 107 and 109 on M7, 45 and 47 on M6
 
 No signal pin is placed along the twiddle SRAM or the keep-out.
 
@@ -203,9 +212,9 @@ The supply of a block pin runs along its own strap to the first crossing of its 
 the two nets half a pitch apart, that crossing lay 1.5 to 3 um inside the core for VDD but 4.6 to 6 um for
 VSS at every edge, which made the VSS drop about 40% larger than the VDD drop (3.04% against 2.19% in the first
 sign-off analysis). At every edge where a net's first strap of the other direction lies more than 2.5 um
-inside the core, one more strap of that net now runs along the edge: on the current floorplan four VSS straps,
-on M6 along the south and north edges and on M7 along the west and east edges. The grid then takes 23.5% of M6
-and 23.2% of M7.
+inside the core, one more strap of that net now runs along the edge. On the frozen outline these are four VSS
+straps, on M6 along the south and north edges (1.744 and 155.736 um above the core origin) and on M7 along the
+west and east edges (0.322 and 345.320 um east of it). The grid then takes 23.5% of M6 and 23.2% of M7.
 
 Placement regions
 -----------------
