@@ -220,12 +220,29 @@ Placement regions
 -----------------
 
 Global placement holds the beat and accumulator registers of the input peak (``peak_beat`` and ``peak_acc``
-in ``in_unit``, 32 flip-flops) in a region 20 um square. It lies 15 um to 35 um east of the core's west edge,
-centred on the middle of the ``smp_data`` pins and kept within the logic band. The accumulator
-compares each beat with its own value, so the two registers must stand together. Left free, the accumulator
-was placed 230 um east, near the scheduler that reads it, and the path from the beat register through the
-compare carried that wire. The script
-stops when the region does not hold exactly these 32 registers.
+in ``in_unit``, 32 flip-flops) in the region ``input_peak``, 20 um square, 15 um to 35 um east of the core's
+west edge. The accumulator compares each beat with its own value, so the two registers must stand together.
+Left free, the accumulator was placed 230 um east, near the scheduler that reads it, and the path from the
+beat register through the compare carried that wire (run place-3). The placement script stops when the
+region does not hold exactly these 32 registers.
+
+The region is centred on the middle of the ``smp_data`` pins, but its top must stay 1 um under the macro
+row, and it is lowered when the pins stand higher than that allows. In the release build the ``smp_data``
+pins span 60.01 um to 72.20 um, so the region is lowered by 3.72 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - Lower left (um)
+     - Upper right (um)
+   * - ``input_peak``
+     - 16.080, 52.392
+     - 36.080, 72.392
+
+Cells that repair inserts can join the group. In the release build it holds the 32 registers, one hold
+buffer and one setup repair buffer.
 
 Routing layers
 --------------
