@@ -252,37 +252,68 @@ Signals route on M2 to M7 and clocks on M4 to M7.
 Scan
 ----
 
-After the floorplan, every flip-flop except the stages of ``sync_2ff`` and ``reset_sync`` is replaced by its
+After the floorplan, every flip-flop except the 12 stages of ``sync_2ff`` and ``reset_sync`` is replaced by its
 scan twin (``DFFHQN`` by ``SDFH`` of the same drive, ``DFFLQN`` by ``SDFL``). The scan flip-flops have only an
 inverting output, so each chain inverts at every stage, and none has an asynchronous reset, which the RTL
 avoids. ``SE`` of every scan flip-flop is tied to ``scan_en``, which gets its buffer tree from the design
 repair after placement.
 
-After global placement the flip-flops are stitched by location. They are ordered column by column in
-columns of 4.32 um, up one column and down the next, and the core order is cut into fifteen chains whose
-lengths differ by one at most. The chains are matched to ports 0 to 14 in order of their position along the
-south edge, and the ``ring_clk`` flip-flops form chain 15. A chain starts at the end nearer its ``scan_in``
-port. No chain mixes clocks, so no lockup latch is needed.
+The chains are stitched twice. After global placement the flip-flops are stitched by location. They are
+ordered column by column in columns of 4.32 um, up one column and down the next, and the core order is cut
+into fifteen chains whose lengths differ by one at most. The chains are matched to ports 0 to 14 in order of
+their position along the south edge, and the ``ring_clk`` flip-flops form chain 15. A chain starts at the end
+nearer its ``scan_in`` port. No chain mixes clocks, so no lockup latch is needed.
+
+Right after the clock tree is built, the chains are restitched by clock leaf. The flip-flops of each clock
+are grouped by the leaf buffer that drives their clock pin. The groups are ordered by their mean position in
+columns of 40 um (about one leaf cluster), up one column and down the next, and inside a group each
+flip-flop is followed by its nearest neighbour. A stretch of the walk is then reversed wherever that
+shortens it. The core order is cut into fifteen balanced chains again and matched to the ports by position,
+chain 15 keeps the ``ring_clk`` flip-flops, and each chain is stitched in the direction that brings both its
+ends nearer their ports.
+
+The restitch is there for hold in shift mode. A shift path is a single clock-to-QN hop, and the skew between
+two leaves (up to 30 ps at FF) was enough to make most of them need a hold cell. In build rel-1, stitched by
+location, 4,001 of the 4,005 scan hold cells sat between flip-flops on different leaves (run hold-1). Along
+one leaf the launch and capture clocks are the same net, so only the step from one leaf to the next can still
+need a hold cell.
+
+Where a port buffer drives ``scan_out``, it also feeds the functional loads of the chain's last flip-flop.
+Before the chain's end moves, these loads are put back on the buffer's input, so that they stay on the
+flip-flop that drove them. Buffers left driving nothing but a former ``SI`` net are removed (one in the
+release build).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 18 18 40
 
    * - Chain
      - Clock
-     - Length (current netlist)
-   * - 0 to 14
+     - Length
+     - Steps between leaves
+   * - 0 to 9, 11 to 14
      - ``core_clk``
-     - 740 or 741
+     - 701
+     - 30 to 55 a chain
+   * - 10
+     - ``core_clk``
+     - 700
+     - 29
    * - 15
      - ``ring_clk``
-     - 149
+     - 146
+     - 6
+
+The sixteen chains hold 10,660 flip-flops and take 590 steps between leaves in all (the clock tree stage's
+chain report of the release build). The stitch by location gives the same lengths.
 
 Checks
 ------
 
-``scripts/check_floorplan.py`` holds the placed DEF and the flow scripts to this section: outline ratio,
-starting utilization (on the DEF written after the scan swap), keep-out, macro row order, orientation,
-channels and spare length, pin edges, chains and routing layers. ``scripts/grid_share.py`` reports the share
-of M6 and M7 tracks that the grid takes. Both exit with 1 on a missed target and 2 when their inputs cannot
-be read. With the current netlist both pass, and the grid takes 22.5% of M6 and 22.7% of M7.
+``scripts/check_floorplan.py`` holds the placed DEF and the flow scripts to this chapter: outline and frozen
+die, starting utilization (on the DEF written after the scan swap), keep-out, macro row order, orientation,
+channels and spare length, pin edges, chains and routing layers. The chains it reads are those stitched by
+location, since it runs on the DEF of detailed placement. ``scripts/grid_share.py`` reports the share of M6
+and M7 tracks that the grid takes. Both exit with 1 on a missed target and 2 when their inputs cannot be
+read. On the release build both pass, with a starting utilization of 50.20% and the grid on 23.5% of M6 and
+23.2% of M7 in the routed DEF.
