@@ -6,7 +6,7 @@ Arganil-IDFT is the uplink de-precoder of a 5G base-station baseband SoC. For ev
 OFDM symbol it returns the inverse DFT of the allocation's equalized subcarriers, in natural order, to the
 soft demapper. One instance serves four 100 MHz NR carriers (13,104 subcarriers a symbol), and the SoC holds
 two. The block is one flat hardened level, ``arganil_idft``, on ASAP7 with a seven-layer metal stack (M1 to
-M7), clocked at 1,105.92 MHz, with about 50,000 placed cells and 13 SRAM macros.
+M7), clocked at 1,105.92 MHz, with about 67,000 placed standard cells and 13 SRAM macros.
 
 Function
 ========
@@ -73,6 +73,138 @@ Units
 
 The wrappers ``sram_256x128``, ``sram_256x64``, ``clk_gate``, ``sync_2ff`` and ``reset_sync`` hold the
 macros, the integrated clock gates and the synchronizers.
+
+Size
+====
+
+The release build at two twiddle lanes (run signoff-2) has 66,923 placed standard cells, not counting
+3,488 tap cells and the decap and fill cells. The units hold 53,588 of them, including 10,672 registers
+and 4,809 inverters behind register outputs, since the scan flip-flops have an inverting output (QN) only.
+Repair after placement adds 12,341 buffers and cells, 9,042 of them for setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 18 12 15 15
+
+   * - Unit
+     - Registers
+     - Flop-output inverters
+     - Clock gates
+     - Other logic
+     - Total
+   * - ``in_unit``
+     - 637
+     - 469
+     - 2
+     - 1,262
+     - 2,370
+   * - ``sched``
+     - 2,005
+     - 525
+     - 32
+     - 3,794
+     - 6,356
+   * - ``addr_gen``
+     - 638
+     - 421
+     - 7
+     - 2,296
+     - 3,362
+   * - ``compute_loop``
+     - 2,960
+     - 954
+     - 16
+     - 5,469
+     - 9,399
+   * - ``bfly_wfta5``
+     - 810
+     - 556
+     - 0
+     - 4,230
+     - 5,596
+   * - ``tw_gen``
+     - 1,205
+     - 629
+     - 0
+     - 8,108
+     - 9,942
+   * - ``tw_lane``
+     - 584
+     - 206
+     - 0
+     - 4,882
+     - 5,672
+   * - ``bfp``
+     - 149
+     - 137
+     - 0
+     - 721
+     - 1,007
+   * - ``buf_banks``
+     - 24
+     - 37
+     - 0
+     - 2,710
+     - 2,771
+   * - ``out_unit``
+     - 1,233
+     - 536
+     - 4
+     - 3,880
+     - 5,653
+   * - ``ring_node``
+     - 417
+     - 333
+     - 0
+     - 668
+     - 1,418
+   * - top level
+     - 10
+     - 6
+     - 2
+     - 24
+     - 42
+   * - All units
+     - 10,672
+     - 4,809
+     - 63
+     - 38,044
+     - 53,588
+
+The compute loop row holds the loop's own logic, without the butterfly, generator and lanes below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Class
+     - Placed cells
+   * - Logic of the units
+     - 53,588
+   * - Clock tree
+     - 814
+   * - Port buffers
+     - 180
+   * - Hold buffers
+     - 1,275
+   * - Hold delay cells
+     - 1,474
+   * - Repair buffers resized into delay cells by hold repair
+     - 71
+   * - Setup repair buffers
+     - 7,393
+   * - Setup repair rebuilt logic
+     - 1,649
+   * - Design-rule repair buffers
+     - 479
+   * - Standard cells
+     - 66,923
+   * - Tap cells
+     - 3,488
+   * - SRAM macros
+     - 13
+
+Both tables are the output of ``scripts/cell_classes.py`` on the routed DEF with the synthesized hierarchy.
 
 Throughput
 ==========
