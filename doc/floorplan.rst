@@ -24,10 +24,11 @@ at the area of its scan twin. Up to the RTL freeze it sized the outline for u = 
 for H and rounded both core sides to whole rows of 0.27 um, so that the keep-out edges fall on the row and
 site grid. The frozen netlist, with four twiddle lanes, started at 52.02% (run signoff-1).
 
-Since the freeze the die is 348.570 x 158.490 um, and the floorplan script and the floorplan check both fail
-on any other outline. A smaller netlist lowers the starting utilization, and the script stops only when a
-netlist would start above 53%. The shipped netlist has two lanes, each about 2,900 cells and 292 flip-flops
-(run lanes-1), so its cells take 8,883 um2 against about 9,840 um2 at the freeze, and it starts at 50.20%.
+Since the freeze the floorplan script sets the die to 348.570 x 158.490 um, and the floorplan check fails on
+any other outline. A smaller netlist lowers the starting utilization, and the script stops only when a
+netlist would start above 53%. The shipped netlist has two twiddle lanes where the frozen one had four, and a
+lane is about 2,900 cells and 292 flip-flops (run lanes-1). Its cells take 8,883 um2, against about
+9,840 um2 that 52.02% gives for the frozen netlist, so it starts at 50.20%.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +279,9 @@ location, 4,001 of the 4,005 scan hold cells sat between flip-flops on different
 one leaf the launch and capture clocks are the same net, so only the step from one leaf to the next can still
 need a hold cell.
 
-Where a port buffer drives ``scan_out``, it also feeds the functional loads of the chain's last flip-flop.
-Before the chain's end moves, these loads are put back on the buffer's input, so that they stay on the
-flip-flop that drove them. Buffers left driving nothing but a former ``SI`` net are removed (one in the
+A port buffer on ``scan_out`` can also feed functional loads of the chain's last flip-flop. Before the
+chain's end moves, these loads are put back on the buffer's input, so that they stay on the flip-flop that
+drove them. Buffers left driving nothing but a former ``SI`` net are removed (one in the
 release build).
 
 .. list-table::
