@@ -318,3 +318,7 @@ location, since it runs on the DEF of detailed placement. ``scripts/grid_share.p
 and M7 tracks that the grid takes. Both exit with 1 on a missed target and 2 when their inputs cannot be
 read. On the release build both pass, with a starting utilization of 50.20% and the grid on 23.5% of M6 and
 23.2% of M7 in the routed DEF.
+
+The restitched chains are checked on the routed netlist by ``scripts/scan_shift.py``, which shifts a pattern
+of 1,434 bits through every chain in the simulator. On the release build it traces all 16 chains and
+10,660 flip-flops, with chains 10 and 15 non-inverting because of their even length.
