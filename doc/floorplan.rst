@@ -20,8 +20,8 @@ the core area less the part of the keep-out that lies in the core:
    u = \frac{A_{cells} + A_{macros}}{(W - 2m)(H - 2m) - (H/4 - m)^2} = 0.52, \qquad W = 2.2\, H
 
 with a core margin m of 1.08 um (four rows). The script counts each flip-flop that the scan swap will replace
-at the area of its scan twin. Up to the RTL freeze it sized the outline for u = 0.52: it solved the quadratic
-for H and rounded both core sides to whole rows of 0.27 um, so that the keep-out edges fall on the row and
+at the area of its scan twin. Up to the RTL freeze it sized the outline for u = 0.52, solving the quadratic
+for H and rounding both core sides to whole rows of 0.27 um, so that the keep-out edges fall on the row and
 site grid. The frozen netlist, with four twiddle lanes, started at 52.02% (run signoff-1).
 
 Since the freeze the floorplan script sets the die to 348.570 x 158.490 um, and the floorplan check fails on
