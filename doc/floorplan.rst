@@ -4,10 +4,10 @@ Floorplan
 The block is a rectangle 2.2 times as wide as it is high. Twelve data SRAMs stand in one row along the north
 edge, the logic band lies beneath them, and a square keep-out for the SoC's voltage and temperature monitor
 takes the north-east corner. Samples and descriptors enter on the west edge and output leaves on the east
-edge, so data crosses the band from west to east under the memories that buffer it. The floorplan script
-derives every size below from the synthesized netlist and the macro views, places each object by query, and
-fails when a size does not fit. The figures in this section come from the current synthesized netlist and
-change with it until RTL freeze, when the outline is fixed.
+edge, so data crosses the band from west to east under the memories that buffer it. The outline has been
+fixed since the RTL freeze. The floorplan script sets it, derives the other sizes from the synthesized netlist
+and the macro views, places each object by query, and fails when a size does not fit. The figures in this
+chapter come from the release build at two twiddle lanes, run signoff-2, unless another run is named.
 
 Outline
 -------
@@ -20,10 +20,15 @@ the core area less the part of the keep-out that lies in the core:
    u = \frac{A_{cells} + A_{macros}}{(W - 2m)(H - 2m) - (H/4 - m)^2} = 0.52, \qquad W = 2.2\, H
 
 with a core margin m of 1.08 um (four rows). The script counts each flip-flop that the scan swap will replace
-at the area of its scan twin. Up to the RTL freeze it solved the quadratic for H and rounded both core sides
-to whole rows of 0.27 um, so that the keep-out edges fall on the row and site grid. Since the freeze the
-outline is fixed at the size that this gave for the frozen netlist, and the script fails when a later
-netlist starts more than one point away from 52%. The cell figures below are those of run place-3.
+at the area of its scan twin. Up to the RTL freeze it sized the outline for u = 0.52, solving the quadratic
+for H and rounding both core sides to whole rows of 0.27 um, so that the keep-out edges fall on the row and
+site grid. The frozen netlist, with four twiddle lanes, started at 52.02% (run signoff-1).
+
+Since the freeze the floorplan script sets the die to 348.570 x 158.490 um, and the floorplan check fails on
+any other outline. A smaller netlist lowers the starting utilization, and the script stops only when a
+netlist would start above 53%. The shipped netlist has two twiddle lanes where the frozen one had four, and a
+lane is about 2,900 cells and 292 flip-flops (run lanes-1). Its cells take 8,883 um2, against about
+9,840 um2 that 52.02% gives for the frozen netlist, so it starts at 50.20%.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +37,17 @@ netlist starts more than one point away from 52%. The cell figures below are tho
    * - Quantity
      - Value
    * - Standard cells after the scan swap
-     - 9,855 um2 (11,252 scan flip-flops)
+     - 8,883 um2 (10,660 scan flip-flops)
    * - Macros (12 x 16.72 x 84 um, 1 x 16.72 x 42 um)
      - 17,556 um2
    * - Die
      - 348.570 x 158.490 um (2.1993:1)
    * - Core
      - 346.410 x 156.330 um, 1.08 um inside the die
+   * - Core less the keep-out
+     - 52,664 um2
    * - Starting utilization
-     - 52.05%
+     - 50.20% (52.02% at the freeze)
    * - Keep-out
      - 39.69 um square at the north-east corner (H/4 = 39.62 um, rounded up to whole rows)
    * - Logic band under the macro row
@@ -55,8 +62,8 @@ Macro row
 The data SRAMs (fakeram_256x128) are ordered by bank and then by set, so that bank 0 of sets 0, 1 and 2
 comes first, then bank 1, and so on. Each set multiplexer then sits under the three macros of its bank.
 All pins of the macro lie on one long edge on M4, with the read data at the south end, nearest the logic.
-The macros are mirrored in pairs: the western macro of a pair is flipped about its vertical axis (MY) and
-the eastern one is not (R0), so both pin edges face a shared channel. The backs of neighbouring pairs abut.
+The macros are mirrored in pairs: the western macro of a pair is flipped about its vertical axis (MY, FN in
+the DEF) and the eastern one is not (R0, N in the DEF), so both pin edges face a shared channel.
 
 .. list-table::
    :header-rows: 1
@@ -70,81 +77,94 @@ the eastern one is not (R0), so both pin edges face a shared channel. The backs 
    * - 0, 1
      - 0/0, 0/1
      - MY, R0
-     - 1.08, 27.81
+     - 1.080, 27.810
      - channel 0
    * - 2, 3
      - 0/2, 1/0
      - MY, R0
-     - 44.55, 71.28
+     - 44.658, 71.388
      - channel 1
    * - 4, 5
      - 1/1, 1/2
      - MY, R0
-     - 88.02, 114.75
+     - 88.236, 114.966
      - channel 2
    * - 6, 7
      - 2/0, 2/1
      - MY, R0
-     - 131.49, 158.22
+     - 131.814, 158.544
      - channel 3
    * - 8, 9
      - 2/2, 3/0
      - MY, R0
-     - 174.96, 201.69
+     - 175.392, 202.122
      - channel 4
    * - 10, 11
      - 3/1, 3/2
      - MY, R0
-     - 218.43, 245.16
+     - 218.970, 245.700
      - channel 5
 
-The row is flush with the west and north edges of the core. A channel is 10 um wide and holds routing only.
+The row is flush with the west edge of the core. Its south edge is at 73.392 um on the 0.048 um pin grid,
+which leaves the macro tops 0.018 um under the north edge of the core. A channel is 10 um wide and holds
+routing only.
 It has no rows and carries a hard placement blockage from the macros' south edge to the die edge, so that
 no short untapped rows arise there. The pins escape on M4 into the channel and run south on M3, M5 and M7,
 also over the macros, whose obstructions end at M4.
 
-The row is 260.80 um long: 200.64 um of macros, six channels of 10.01 um and 0.02 um between pairs, since
-every macro is placed on the 0.054 um site grid. It ends 37.55 um west of the keep-out, and the floorplan
-script stops when less than 5 um would be left.
+The backs of neighbouring pairs stand at least two sites (0.108 um) apart. Placed on the site grid alone they
+came 0.02 um apart, and the M4 bars of the two macros then broke the M4 spacing rule across the gap. The row
+is 261.34 um long: 200.64 um of macros, six channels of 10.01 um and five gaps of 0.128 um between pairs,
+since every macro is placed on the 0.054 um site grid. It ends 46.46 um west of the keep-out, and the
+floorplan script stops when less than 5 um would be left.
 
 The twiddle SRAM (fakeram_256x64) stands upright on the south edge of the core under the middle of the macro
-row, where the twiddle generator is placed, with its pins facing east (MY).
+row, where the twiddle generator is placed, with its pins facing east (MY). Its west edge is at 123.390 um.
 
 Pins
 ----
 
+The last column gives the extent of the pin centres along their edge in the release build.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 24 14 8 30 24
 
    * - Ports
      - Edge
      - Layer
      - Span
+     - Placed (um)
    * - ``desc_*``, ``smp_*``
      - West
      - M4
      - Logic band, under the macro row
+     - y 1.16 to 72.30 (164 pins)
    * - ``out_*``
      - East
      - M4
      - South of the keep-out
+     - y 41.68 to 54.25 (132 pins)
    * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
      - South
      - M5
      - 16 um about the middle of the edge
+     - x 176.46 to 182.22
    * - ``ring_in_*``, ``ring_out_*``, ``ring_id``
      - South
      - M5
      - East of the twiddle SRAM to 60 um east of the middle
+     - x 173.00 to 181.74 (70 pins)
    * - ``scan_*``
      - South
      - M5
      - Anywhere on the edge
+     - x 0.78 to 347.72 (34 pins)
    * - ``VDD``, ``VSS``
      - North and south, east and west
      - M7, M6
      - Ends of the M7 and M6 straps
+     - 107 and 109 on M7, 45 and 47 on M6
 
 No signal pin is placed along the twiddle SRAM or the keep-out.
 
@@ -193,20 +213,37 @@ The supply of a block pin runs along its own strap to the first crossing of its 
 the two nets half a pitch apart, that crossing lay 1.5 to 3 um inside the core for VDD but 4.6 to 6 um for
 VSS at every edge, which made the VSS drop about 40% larger than the VDD drop (3.04% against 2.19% in the first
 sign-off analysis). At every edge where a net's first strap of the other direction lies more than 2.5 um
-inside the core, one more strap of that net now runs along the edge: on the current floorplan four VSS straps,
-on M6 along the south and north edges and on M7 along the west and east edges. The grid then takes 23.5% of M6
-and 23.2% of M7.
+inside the core, one more strap of that net now runs along the edge. On the frozen outline these are four VSS
+straps, on M6 along the south and north edges (1.744 and 155.736 um above the core origin) and on M7 along the
+west and east edges (0.322 and 345.320 um east of it). The grid then takes 23.5% of M6 and 23.2% of M7.
 
 Placement regions
 -----------------
 
 Global placement holds the beat and accumulator registers of the input peak (``peak_beat`` and ``peak_acc``
-in ``in_unit``, 32 flip-flops) in a region 20 um square. It lies 15 um to 35 um east of the core's west edge,
-centred on the middle of the ``smp_data`` pins and kept within the logic band. The accumulator
-compares each beat with its own value, so the two registers must stand together. Left free, the accumulator
-was placed 230 um east, near the scheduler that reads it, and the path from the beat register through the
-compare carried that wire. The script
-stops when the region does not hold exactly these 32 registers.
+in ``in_unit``, 32 flip-flops) in the region ``input_peak``, 20 um square, 15 um to 35 um east of the core's
+west edge. The accumulator compares each beat with its own value, so the two registers must stand together.
+Left free, the accumulator was placed 230 um east, near the scheduler that reads it, and the path from the
+beat register through the compare carried that wire (run place-3). The placement script stops when the
+region does not hold exactly these 32 registers.
+
+The region is centred on the middle of the ``smp_data`` pins, but its top must stay 1 um under the macro
+row, and it is lowered when the pins stand higher than that allows. In the release build the ``smp_data``
+pins span 60.01 um to 72.20 um, so the region is lowered by 3.72 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - Lower left (um)
+     - Upper right (um)
+   * - ``input_peak``
+     - 16.080, 52.392
+     - 36.080, 72.392
+
+Cells that repair inserts can join the group. In the release build it holds the 32 registers, one hold
+buffer and one setup repair buffer.
 
 Routing layers
 --------------
@@ -216,37 +253,72 @@ Signals route on M2 to M7 and clocks on M4 to M7.
 Scan
 ----
 
-After the floorplan, every flip-flop except the stages of ``sync_2ff`` and ``reset_sync`` is replaced by its
+After the floorplan, every flip-flop except the 12 stages of ``sync_2ff`` and ``reset_sync`` is replaced by its
 scan twin (``DFFHQN`` by ``SDFH`` of the same drive, ``DFFLQN`` by ``SDFL``). The scan flip-flops have only an
 inverting output, so each chain inverts at every stage, and none has an asynchronous reset, which the RTL
 avoids. ``SE`` of every scan flip-flop is tied to ``scan_en``, which gets its buffer tree from the design
 repair after placement.
 
-After global placement the flip-flops are stitched by location. They are ordered column by column in
-columns of 4.32 um, up one column and down the next, and the core order is cut into fifteen chains whose
-lengths differ by one at most. The chains are matched to ports 0 to 14 in order of their position along the
-south edge, and the ``ring_clk`` flip-flops form chain 15. A chain starts at the end nearer its ``scan_in``
-port. No chain mixes clocks, so no lockup latch is needed.
+The chains are stitched twice. After global placement the flip-flops are stitched by location. They are
+ordered column by column in columns of 4.32 um, up one column and down the next, and the core order is cut
+into fifteen chains whose lengths differ by one at most. The chains are matched to ports 0 to 14 in order of
+their position along the south edge, and the ``ring_clk`` flip-flops form chain 15. A chain starts at the end
+nearer its ``scan_in`` port. No chain mixes clocks, so no lockup latch is needed.
+
+Right after the clock tree is built, the chains are restitched by clock leaf. The flip-flops of each clock
+are grouped by the leaf buffer that drives their clock pin. The groups are ordered by their mean position in
+columns of 40 um (about one leaf cluster), up one column and down the next, and inside a group each
+flip-flop is followed by its nearest neighbour. A stretch of the walk is then reversed wherever that
+shortens it. The core order is cut into fifteen balanced chains again and matched to the ports by position,
+chain 15 keeps the ``ring_clk`` flip-flops, and each chain is stitched in the direction that brings both its
+ends nearer their ports.
+
+The restitch is there for hold in shift mode. A shift path is a single clock-to-QN hop, and the skew between
+two leaves (up to 30 ps at FF) was enough to make most of them need a hold cell. In build rel-1, stitched by
+location, 4,001 of the 4,005 scan hold cells sat between flip-flops on different leaves (run hold-1). Along
+one leaf the launch and capture clocks are the same net, so only the step from one leaf to the next can still
+need a hold cell.
+
+A port buffer on ``scan_out`` can also feed functional loads of the chain's last flip-flop. Before the
+chain's end moves, these loads are put back on the buffer's input, so that they stay on the flip-flop that
+drove them. Buffers left driving nothing but a former ``SI`` net are removed (one in the
+release build).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 18 18 40
 
    * - Chain
      - Clock
-     - Length (current netlist)
-   * - 0 to 14
+     - Length
+     - Steps between leaves
+   * - 0 to 9, 11 to 14
      - ``core_clk``
-     - 740 or 741
+     - 701
+     - 30 to 55 a chain
+   * - 10
+     - ``core_clk``
+     - 700
+     - 29
    * - 15
      - ``ring_clk``
-     - 149
+     - 146
+     - 6
+
+The sixteen chains hold 10,660 flip-flops and take 590 steps between leaves in all (the clock tree stage's
+chain report of the release build). The stitch by location gives the same lengths.
 
 Checks
 ------
 
-``scripts/check_floorplan.py`` holds the placed DEF and the flow scripts to this section: outline ratio,
-starting utilization (on the DEF written after the scan swap), keep-out, macro row order, orientation,
-channels and spare length, pin edges, chains and routing layers. ``scripts/grid_share.py`` reports the share
-of M6 and M7 tracks that the grid takes. Both exit with 1 on a missed target and 2 when their inputs cannot
-be read. With the current netlist both pass, and the grid takes 22.5% of M6 and 22.7% of M7.
+``scripts/check_floorplan.py`` holds the placed DEF and the flow scripts to this chapter: outline and frozen
+die, starting utilization (on the DEF written after the scan swap), keep-out, macro row order, orientation,
+channels and spare length, pin edges, chains and routing layers. The chains it reads are those stitched by
+location, since it runs on the DEF of detailed placement. ``scripts/grid_share.py`` reports the share of M6
+and M7 tracks that the grid takes. Both exit with 1 on a missed target and 2 when their inputs cannot be
+read. On the release build both pass, with a starting utilization of 50.20% and the grid on 23.5% of M6 and
+23.2% of M7 in the routed DEF.
+
+The restitched chains are checked on the routed netlist by ``scripts/scan_shift.py``, which shifts a pattern
+of 1,434 bits through every chain in the simulator. On the release build it traces all 16 chains and
+10,660 flip-flops, with chains 10 and 15 non-inverting because of their even length.
