@@ -325,3 +325,64 @@ in for the old tail stay where they were.
 
 Floorplan, section Scan, still describes the stitch after global placement alone and lists chain lengths of an
 older netlist. The ECO stage's repair was not run with sign-off's parasitics.
+
+Release build at two lanes
+--------------------------
+
+The restitch first broke the function of the two-lane build. The port buffers that ``flow/cts.tcl`` puts on the
+``scan_out`` ports drive the whole net of the last flip-flop of a chain, its functional loads included, and the
+restitch moved the buffer's input to the new last flip-flop, loads and all. Sign-off's equivalence and RTL checks
+then found 114 registers whose next state differed from the synthesized netlist (the butterfly's real parts and
+two ring node words), and the crossings check a path from ``u_ring_node.out_data_q[16]`` on ``ring_clk`` to
+``u_ring_node.act_wdata[19]`` on ``core_clk``. The placed netlist was proved equal to the RTL and the netlist after
+the tree was not, which put the fault in the clock tree stage. The restitch now puts such loads back on the
+buffer's input before it moves the chain's end (commit f4203d5), and the equivalence proof of the routed netlist
+runs among the routed checks. On the rebuilt layout the proof, and sign-off's equivalence, RTL and crossings
+checks, passed.
+
+The release build (commit 3523b30 content, ``make -C flow hold_report THREADS=4``) holds 2,820 hold cells, 521
+of them from the ECO stage:
+
+.. list-table:: ``build/checks/hold/hold_classes.txt``, release build
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - CTS
+     - Route
+     - ECO
+     - Ends under 0 / 10 ps
+   * - SRAM inputs
+     - 1,643
+     - 1,599
+     - 21
+     - 23
+     - 119 / 193
+   * - input ports
+     - 473
+     - 394
+     - 7
+     - 71
+     - 136 / 141
+   * - scan shift, Q to SI
+     - 368
+     - 108
+     - 2
+     - 258
+     - 21 / 98
+   * - register to register
+     - 206
+     - 72
+     - 0
+     - 134
+     - 0 / 4
+   * - output ports
+     - 130
+     - 95
+     - 0
+     - 35
+     - 0 / 86
+
+Of the 368 scan cells, 367 sit on a step between leaves. The SRAM inputs are now the largest class; their cause
+(about 50 ps of library hold on typical-only macro views, and the macros clocked after their drivers) is not
+addressed by the chain order and stays open.
