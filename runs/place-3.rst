@@ -176,3 +176,20 @@ Not checked: the clock tree, routing and sign-off stages on this build. Equivale
 after the read set change is not proved. The equivalence check of the synthesized netlist of 490f133 against
 the new RTL ended without an answer after 27 minutes (exit 2, no relation found between the two encodings of
 the read set), so only the testbench covers the change.
+
+Release build at two lanes
+--------------------------
+
+The shipped two-lane netlist in the frozen outline (starting utilization 50.20%), placed with the same seed
+(release build of run signoff-2, ``place_detail_unsized.rpt``), misses 904 ps by 131.6 ps before the sizing step
+(TNS -626.9 ps, 23 endpoints) and meets it after (0 / 0, ``place_detail_summary.rpt``). The six worst endpoints
+are address pins of the SRAMs of set 2, banks 0 and 1 (-131.6 to -36.8 ps), the class that the seed runs above
+show at seeds 2 and 3: one AO32x1 set multiplexer on a channel wire. Next come a lane's ``out_z`` and ``k3_low``
+(-33.3 ps) and the twiddle generator's ``w2_diff6`` (-12.6 ps), logic depth as above. The aim of about -45 ps
+before sizing is missed on this build. The figure moves by tens of picoseconds with any netlist change at a fixed
+seed, so the record keeps both the best run (-47.3 ps, e8430d0, four lanes) and this one.
+
+What stands against the aim is the channel driver: a register per bank for the write data cost 2,655 cells and
+a placement region at the middle of the row cost up to 1,729 cells and failed the sizing step at two of three
+seeds, so neither is in the flow. The three attempts on this target are the RTL and region changes of place-2,
+the peak region and read-set flops of this run, and the two driver fixes just named.
