@@ -3,16 +3,18 @@ Integration notes
 
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the
-specification. Every figure below comes from the release build of commit e9bcd0f, which passed the whole
-sign-off run. The views are regenerated from the final build, so the figures will move with it.
+specification. The block ships with two twiddle lanes. Every figure below comes from the release
+build, run signoff-2, of commit RELEASE. The views are regenerated from the final build, so the figures will
+move with it.
 
 Views
 -----
 
 ``make full`` builds the GDS and every view below from a clean checkout. ``make handoff-checks`` checks the
 abstract and the timing views against the routed block, and ``make views-commit`` copies the checked LEF and
-Liberty views into ``views/``. Sign-off then holds the committed copies equal to the built ones. Two builds of
-the views from one routed database were compared and are identical byte for byte.
+Liberty views into ``views/`` together with the generated tables included below. Sign-off's rebuilt check
+then holds the committed copies equal to the views that the run has just built. Two builds of the views from
+one routed database were compared and are identical byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +87,10 @@ SDC of each mode has its port budgets resolved to the mean clock arrival at the 
 inside the SoC, where the SoC's own constraints set the drivers.
 
 The shift models are needed because the SoC times its scan paths in shift mode, with ``scan_mode`` and
-``scan_en`` at 1. In this build they differ from the functional models only in the minimum period of
-``core_clk`` (1,212.6 ps in shift mode at SS, against the functional 904 ps) and by under 1 ps in the clock
-tree arcs. The scan port arcs are the same in both.
+``scan_en`` at 1. In this build the minimum period of ``core_clk`` at SS is 890.7 ps in both modes, against
+the clock's 904 ps, so the scan paths set no longer period than the functional ones. The shift models differ
+from the functional models only in the minimum pulse width of ``core_clk`` at TT and FF, by 0.25 ps at most,
+and in the minimum periods, by under 0.01 ps. The scan port arcs are the same in both.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction, made by the flow
 with the rules of the derived stack. Sign-off extracts afresh with the kit's rules and its own via
@@ -108,7 +111,7 @@ The block is timed on the routed database with its SPEF, at the same corner and 
 derates and case analysis, each probed port against its clock at the clock port. The model's tables are read
 at ideal edges and at the port's load plus its pin capacitance. A figure that differs by more than 3 ps, a
 missing arc or a port without a timed path fails the check. In this build every one of the 144 figures lies
-within 0.9 ps.
+within 1.0 ps.
 
 .. include:: ../views/timing_model.rst
 
@@ -124,7 +127,7 @@ below, which is the mean arrival at the block's registers with an ideal edge at 
 budgets of the interface count from that mean. The figures come from the clock report of each functional
 view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``).
 
-.. list-table:: Insertion delay in ps, release build of commit e9bcd0f
+.. list-table:: Insertion delay in ps, release build (run signoff-2)
    :header-rows: 1
 
    * - Clock
@@ -136,45 +139,45 @@ view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``).
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 11,092
-     - 303.0
-     - 287.2 to 333.9
-     - 11.3
-     - 258.0 to 312.7
+     - 10,520
+     - 288.1
+     - 277.3 to 304.2
+     - 5.1
+     - 244.8 to 297.1
    * - ``core_clk``
      - TT
-     - 11,092
-     - 224.9
-     - 212.8 to 247.2
-     - 7.7
-     - 199.2 to 232.9
+     - 10,520
+     - 212.9
+     - 201.4 to 221.4
+     - 6.7
+     - 188.0 to 224.1
    * - ``core_clk``
      - FF
-     - 11,092
-     - 181.1
-     - 170.7 to 199.3
-     - 9.9
-     - 166.4 to 189.1
+     - 10,520
+     - 170.7
+     - 158.0 to 180.3
+     - 9.6
+     - 156.0 to 182.8
    * - ``ring_clk``
      - SS
      - 152
-     - 77.3
-     - 76.5 to 77.9
-     - 0.7
+     - 51.6
+     - 50.4 to 52.8
+     - 1.2
      -
    * - ``ring_clk``
      - TT
      - 152
-     - 59.2
-     - 58.6 to 59.8
-     - 0.6
+     - 39.6
+     - 38.6 to 40.7
+     - 1.2
      -
    * - ``ring_clk``
      - FF
      - 152
-     - 48.9
-     - 48.3 to 49.5
-     - 0.6
+     - 32.8
+     - 32.0 to 34.0
+     - 1.2
      -
 
 Port budgets
