@@ -13,8 +13,9 @@ Views
 ``make full`` builds the GDS and every view below from a clean checkout. ``make handoff-checks`` checks the
 abstract and the timing views against the routed block, and ``make views-commit`` copies the checked LEF and
 Liberty views into ``views/`` together with the generated tables included below. Sign-off's rebuilt check
-then holds the committed copies equal to the views that the run has just built. Two builds of the views from
-one routed database were compared and are identical byte for byte.
+then holds the committed copies equal to the views that the run has just built. The release build was made
+twice by ``make full`` from the same sources. The two runs gave routed databases, netlists, SPEF files and
+views that are identical byte for byte, and GDS files that differ only in their date stamps.
 
 .. list-table::
    :header-rows: 1
