@@ -3,9 +3,9 @@ Integration notes
 
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the
-specification. The block ships with two twiddle lanes. Every figure below comes from the release
-build, run signoff-2, of commit RELEASE. The views are regenerated from the final build, so the figures will
-move with it.
+specification. The block ships with two twiddle lanes. Every figure below comes from the release build,
+run signoff-2, of commit RELEASE, which passed the whole sign-off run. The views are regenerated from the
+final build, so the figures will move with it.
 
 Views
 -----
@@ -95,8 +95,8 @@ and in the minimum periods, by under 0.01 ps. The scan port arcs are the same in
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction, made by the flow
 with the rules of the derived stack. Sign-off extracts afresh with the kit's rules and its own via
-resistances. The total net capacitance is 186.0 pF in the view and 167.2 pF in sign-off's extraction, so
-the view is about 11% heavier. The Liberty models are timed on the view's SPEF.
+resistances. The total net capacitance is 168.2 pF in the view and 150.8 pF in sign-off's extraction, so
+the view is about 12% heavier. The Liberty models are timed on the view's SPEF.
 
 Timing models
 -------------
@@ -212,8 +212,8 @@ Power
 
 The supply pins are the ends of the block's M7 straps on the north and south edges and of its M6 straps on
 the east and west edges (``VDD`` and ``VSS`` rows of the pin map). The SoC grid, which also ends at M7, must
-join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.19%
-(15.3 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
+join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.21%
+(15.5 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
 comes on top of it.
 
 Clocks and resets
@@ -276,7 +276,7 @@ Limits of the hand-off
   power figures of the sign-off run are estimates. The SoC inherits the same estimate through the models.
 - The SRAMs have no layout in the kit. Their cells in the GDS are empty, so DRC and LVS inside them, and
   any check that needs their drawn shapes, rest on the SoC's own macro views.
-- The SPEF and the models use the flow's extraction, which is about 11% heavier in capacitance than
+- The SPEF and the models use the flow's extraction, which is about 12% heavier in capacitance than
   sign-off's. There is one RC corner.
 - The models have no noise or crosstalk view, and no arc for ``scan_mode`` or ``scan_en``.
 - The abstract obstructs the keep-out, as described under Pins and floorplan.
