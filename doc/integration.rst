@@ -4,7 +4,7 @@ Integration notes
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the
 specification. The block ships with two twiddle lanes. Every figure below comes from the release build,
-run signoff-2, of commit RELEASE, which passed the whole sign-off run. The views are regenerated from the
+run signoff-2, of commit 3029acb, which passed the whole sign-off run. The views are regenerated from the
 final build, so the figures will move with it.
 
 Views
