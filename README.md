@@ -7,59 +7,91 @@ with a seven-layer metal stack (M1 to M7) at 1,105.92 MHz, with three rotating s
 a radix-5 Winograd butterfly that also serves radix 2, 3 and 4, two twiddle lanes, block floating point and
 a control ring. The specification is `doc/plan.rst`.
 
-![Floorplan of the build of e9bcd0f (run signoff-1): the twelve data SRAMs along the north edge, named by bank and set, with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, and the standard cells coloured by unit (grey: buffers and repair cells added in layout); made by `make picture`](doc/layout.png)
+![Floorplan of the release build (run signoff-2): the twelve data SRAMs along the north edge, named by bank and set, with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, and the standard cells coloured by unit (grey: buffers and repair cells added in layout); made by `make picture`](doc/layout.png)
 
-**Status: signed off at four lanes; two lanes ship and are not yet routed.** The sign-off command gave
-`SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable) on a
-clean build of commit e9bcd0f, which has four twiddle lanes, and the project's own checks passed on the same
-build (run signoff-1 in `runs/`). The outline of that build is 348.570 x 158.490 um, 55,245 um2 of die and
-54,154 um2 of core. The lane count has since become a parameter, and two lanes ship. The two-lane RTL passes
-the bench at every lane count and the sign-off's lock, design, bench, coverage and mutant checks, and it has
-been placed (run lanes-1), but it has not been routed or signed off.
+## Release 1.0
+
+Release 1.0 is commit 3029acb (tag `v1.0`), with two twiddle lanes. On a clean clone of that commit,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` built the layout and the views, ran the project's own checks and
+the whole sign-off command, and gave `SIGNOFF PASS` (29 checks passed; frozen, antenna, levels, faults and
+record not applicable; run signoff-2). `signoff run signoff/arganil_idft.toml --release` on the same build gave
+RELEASE_VERDICT (run release-1). Both runs are recorded in `runs/`.
+
+The hand-off views of that build are the GDS, the LEF abstract, Liberty models for the functional and the
+shift mode at SS, TT and FF, the routed netlist, SPEF at each corner and the SDC of each mode, all on the
+seven-layer stack. `make full` writes them to `build/pnr/views/` (GDS `build/pnr/final.gds`). The abstract and
+the Liberty models are also committed in `views/`, and sign-off's rebuilt check holds them equal to the build.
+The stack script (`flow/stack/`) is part of the hand-off. `doc/integration.rst` says which view serves which
+mode and corner, and gives the clock insertion delays, port budgets, pin map, supply pins and the limits of
+the hand-off.
 
 ## Targets and results
 
-Layout figures are from run signoff-1 (build of e9bcd0f, four lanes). Cycle, coverage and mutant figures are
-from the shipped two-lane RTL, as the last column says.
+Every figure is from run signoff-2 (release build of 3029acb) unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-1 |
-| Lone 3,240-point transform | at most 7,600 cycles | 7,449 cycles | bench `test=workload`, two lanes (lanes-2) |
-| One symbol, worst mix of 13,104 subcarriers | at most 39,400 cycles | 34,540 cycles | bench `test=workload`, two lanes (lanes-2) |
-| Accuracy, full-scale random input, 53 lengths | at least 60 dB SQNR | 61.9 dB worst (192 PRBs) | `tests/test_model.py` |
-| Setup at SS, 904 ps, with 27 ps uncertainty and 5% OCV | slack >= 0 | +27.9 ps | signoff-1 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.1 ps (FF) | signoff-1 |
-| Static IR drop, 6 mW per SRAM, fed at the block edges | at most 2.5% per rail | 2.19% worst rail | signoff-1 |
-| Grid share of tracks | at most 25% on M6 and on M7 | 23.5% and 23.2% | signoff-1 (own script) |
-| Shapes on M8, M9, V7, V8 in the GDS | none | none | signoff-1 (own script) |
-| SLVT share | at most 28% of cells | 12.5% | signoff-1 (own script) |
-| Starting utilization, outline | 52%, 2.2:1 | 52.02%, 2.199:1 | signoff-1 (own script) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9%, 99.5%; 86.7% and 90.0% | lanes-2 (sign-off RTL checks at two lanes) |
-| Cells | about 50,000 placed | 55,634 synthesized, 64,017 placed (two lanes) | lanes-1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-2 |
+| Lone 3,240-point transform | at most 7,600 cycles | 7,449 cycles | signoff-2 (bench `test=workload`) |
+| One symbol, worst mix of 13,104 subcarriers | at most 39,400 cycles | 34,540 cycles | signoff-2 (bench `test=workload`) |
+| Accuracy, full-scale random input, 53 lengths | at least 60 dB SQNR | 61.9 dB worst (192 PRBs) | `tests/test_model.py` (bit-true model, which the bench matches bit for bit) |
+| Setup at SS, 904 ps, with 27 ps uncertainty and 5% OCV | slack >= 0 | +19.3 ps | signoff-2 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | signoff-2 |
+| Static IR drop, 6 mW per SRAM, fed at the block edges | at most 2.5% per rail | 2.21% worst rail | signoff-2 |
+| Grid share of tracks | at most 25% on M6 and on M7 | 23.5% and 23.2% | signoff-2 (own script) |
+| Shapes on M8, M9, V7, V8 in the GDS | none | none | signoff-2 (own script) |
+| SLVT share | at most 28% of cells | 7.9% | signoff-2 (own script) |
+| Outline | 2.2:1, 52% starting utilization, fixed at RTL freeze | 348.570 x 158.490 um (2.199:1) as frozen; 50.20% with two lanes | signoff-2 (own script) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9%, 99.5%; 86.7% and 90.0% | signoff-2 |
+| Cells | about 50,000 placed | 55,557 synthesized, 66,923 placed | signoff-2 |
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
 
+Placed cells of the release build by class (`scripts/cell_classes.py`, part of `make routed-checks`):
+
+| Class | Cells |
+|---|--:|
+| Logic of the units | 38,044 |
+| Registers (scan flip-flops) | 10,672 |
+| Inverters at flip-flop outputs | 4,809 |
+| Clock gates | 63 |
+| Clock tree | 814 |
+| Port buffers | 180 |
+| Hold buffers and delay cells | 2,820 |
+| Setup repair buffers and rebuilt logic | 9,042 |
+| Design-rule repair buffers | 479 |
+| All standard cells (taps, decaps and fill not counted) | 66,923 |
+
+The per-unit table is in `doc/plan.rst` (Size), which now gives the measured size as the planned one.
+
 ## What is open
 
-- Layout at two lanes: the shipped two-lane design has been placed (64,017 cells, -7.1 ps WNS before
-  routing) but not routed, and the sign-off run, the hand-off views in `views/` and every layout figure
-  above are of the four-lane build of e9bcd0f.
-- Size: two lanes place at 64,017 cells against the planned 50,000 (28% over; four lanes routed at 77,703).
-  As the plan provides, the planned size is corrected to the measured figure; about 13,000 cells of the
-  four-lane build are inverters that give each flip-flop the polarity the RTL names, and some 4,000 are
-  hold buffers (`runs/synth-1.rst`).
-- Longest lone transform at two lanes: a lone 3,072-point (256-PRB) transform takes 8,115 cycles on the
-  bench (cycle model 8,028), above 7,600. The requirement's bound names the 3,240-point transform, which
-  takes 7,449 cycles at two lanes, so the design is not changed for it (throughput chapter).
-- Three or four lanes: `TWIDDLE_LANES` takes its default from the define `ARGANIL_TWIDDLE_LANES` (2).
-  `make bench LANES=3` and `make synth-lanes LANES=3` (likewise 4) build another count; three lanes place
-  at 66,118 cells and four at 71,597, with a worst symbol of 30,140 and 29,600 cycles (`runs/lanes-1.rst`).
-- Placed timing before the placement stage's sizing step misses 904 ps by 85 ps, against an aim of about
-  45 ps; the remaining misses are drivers on long wires, which the sizing step closes (`runs/place-2.rst`).
-- Checks that the sign-off run leaves partly open are listed in `runs/signoff-1.rst`: DRC on a fifth of the
-  windows, typical-only SRAM views (timing and power through them are estimates), and 1,533 compare points of
-  the RTL check that rest on random cycles.
+- Size: 66,923 placed cells against the planned 50,000 (34% over) with the fewest lanes the requirement
+  accepts. As the plan provides, the planned size is corrected to the measured figure, and the table above is
+  the reason: scan flip-flops with only an inverted output bring 4,809 inverters, and timing repair adds
+  about 9,000 buffers and rebuilt gates.
+- Longest lone transform at two lanes: a lone 3,072-point (256-PRB) transform takes 8,115 cycles on the bench
+  (cycle model 8,028), above 7,600. The requirement's bound names the 3,240-point transform, which takes 7,449
+  cycles, so the design is not changed for it (throughput chapter). Three or four lanes keep every lone
+  transform within 7,600; `make bench LANES=3` and `make synth-lanes LANES=3` (likewise 4) build them, and
+  `runs/lanes-1.rst` gives their cells and cycles.
+- Placed timing before the placement stage's sizing step: -131.6 ps on the release build (SRAM address pins
+  behind single set multiplexers on the channel wires), against an aim of about -45 ps. The best run reached
+  -47.3 ps (four lanes, place-3); the figure moves by tens of picoseconds with any netlist change. The sizing
+  step closes it, and the routed design meets timing (`runs/place-3.rst`).
+- Hold: chains restitched by clock leaf took the hold cells from 6,175 to 2,820; the largest class left is at
+  the SRAM inputs (1,643 cells), whose 50 ps library hold on typical-only views is not addressed
+  (`runs/hold-1.rst`).
+- DRC: each draw of the deck covers 112 of the die's 560 windows. DRC_SEEDS_SENTENCE
+- Estimates: the SRAMs have typical timing views only, so paths and power through them are estimates;
+  1,268 of 33,926 compare points of sign-off's RTL check rest on random cycles (the equivalence proofs of the
+  synthesized and routed netlists are complete).
+- The cycle model books 16 turnaround cycles between a user's stages where the RTL takes 32, so the bench runs
+  1.4% to 2.1% above the model.
+- The placed input unit lies mostly near the middle of the band, not at the west end that the floorplan
+  chapter plans; only its peak registers are held beside the sample pins.
+- The mutant score over all modules (86.7%) is one mutant above the 85% bar; the survivors are explained in
+  the verification chapter.
 
 ## Building and testing
 
