@@ -139,3 +139,23 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 74,296
      - 10,905
+   * - signoff-2
+     - 3029acb, two lanes
+     - sign-off, SIGNOFF PASS
+     - +19.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 66,923
+     - 9,906
+   * - release-1
+     - 3029acb (v1.0)
+     - sign-off with the release bars, SIGNOFF PASS
+     - +19.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 66,923
+     - 9,906

@@ -15,7 +15,7 @@ Release 1.0 is commit 3029acb (tag `v1.0`), with two twiddle lanes. On a clean c
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` built the layout and the views, ran the project's own checks and
 the whole sign-off command, and gave `SIGNOFF PASS` (29 checks passed; frozen, antenna, levels, faults and
 record not applicable; run signoff-2). `signoff run signoff/arganil_idft.toml --release` on the same build gave
-RELEASE_VERDICT (run release-1). Both runs are recorded in `runs/`.
+`SIGNOFF PASS` as well (30 checks passed, the record check among them; run release-1). Both runs are recorded in `runs/`.
 
 The hand-off views of that build are the GDS, the LEF abstract, Liberty models for the functional and the
 shift mode at SS, TT and FF, the routed netlist, SPEF at each corner and the SDC of each mode, all on the
