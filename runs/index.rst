@@ -159,3 +159,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 66,923
      - 9,906
+   * - drc-1
+     - 3029acb (v1.0)
+     - DRC, four more draws, PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 66,923
+     - 9,906

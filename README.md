@@ -82,7 +82,9 @@ The per-unit table is in `doc/plan.rst` (Size), which now gives the measured siz
 - Hold: chains restitched by clock leaf took the hold cells from 6,175 to 2,820; the largest class left is at
   the SRAM inputs (1,643 cells), whose 50 ps library hold on typical-only views is not addressed
   (`runs/hold-1.rst`).
-- DRC: each draw of the deck covers 112 of the die's 560 windows. DRC_SEEDS_SENTENCE
+- DRC: each draw of the deck covers 112 of the die's 560 windows. Four more draws (seeds 2 to 5) found no
+  violation; together the five draws judged about 243 distinct windows, so about 57% of the die, most of it
+  over the macro row and the keep-out, was not judged by any draw (`runs/drc-1.rst`).
 - Estimates: the SRAMs have typical timing views only, so paths and power through them are estimates;
   1,268 of 33,926 compare points of sign-off's RTL check rest on random cycles (the equivalence proofs of the
   synthesized and routed netlists are complete).
@@ -90,8 +92,10 @@ The per-unit table is in `doc/plan.rst` (Size), which now gives the measured siz
   1.4% to 2.1% above the model.
 - The placed input unit lies mostly near the middle of the band, not at the west end that the floorplan
   chapter plans; only its peak registers are held beside the sample pins.
-- The mutant score over all modules (86.7%) is one mutant above the 85% bar; the survivors are explained in
-  the verification chapter.
+- The mutant score over all modules is at its bar: 26 of 30 caught, where 85% needs 26. The four survivors of
+  that draw are explained in the verification chapter as unobservable.
+- The abstract obstructs the keep-out on M1 to M7, as the hand-off asks, so the monitor that the SoC places
+  there overlaps an obstructed area of the block's view; the integration notes leave that to chip level.
 
 ## Building and testing
 
