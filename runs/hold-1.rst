@@ -386,3 +386,7 @@ of them from the ECO stage:
 Of the 368 scan cells, 367 sit on a step between leaves. The SRAM inputs are now the largest class; their cause
 (about 50 ps of library hold on typical-only macro views, and the macros clocked after their drivers) is not
 addressed by the chain order and stays open.
+
+At sign-off the worst hold slack at FF is +9.8 ps on the release build (run signoff-2), against +9.1 ps on the
+four-lane build with 6,175 hold cells (run signoff-1). The hold uncertainty of 8 ps and the repair margin of
+10 ps are unchanged.
