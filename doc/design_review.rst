@@ -217,8 +217,9 @@ Changes after the review
 Review of the lane change
 -------------------------
 
-The lane change (C2) was reviewed against the specification and the requirements by an engineer who had no
-part in it. Each finding gives the case, its severity, the fix and the covering test, as above.
+The lane change (C2) was reviewed apart from its design: the review read only the requirements and the changed
+chapters, and worked concrete cases through them at two, three and four lanes. Each finding gives the case, its
+severity, the fix and the covering test, as above.
 
 .. list-table::
    :header-rows: 1
