@@ -150,7 +150,7 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 66,923
      - 9,906
    * - release-1
-     - 3029acb (v1.0)
+     - 3029acb (release 1.0)
      - sign-off with the release bars, SIGNOFF PASS
      - +19.3
      - 0
@@ -160,7 +160,7 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 66,923
      - 9,906
    * - drc-1
-     - 3029acb (v1.0)
+     - 3029acb (release 1.0)
      - DRC, four more draws, PASS
      - -
      - -

@@ -1,7 +1,7 @@
 release-1: release 1.0
 ======================
 
-Release 1.0 is commit 3029acb (tag ``v1.0``), the two-lane configuration with the views regenerated from its
+Release 1.0 is commit 3029acb, the two-lane configuration with the views regenerated from its
 own build. Two whole sign-off runs judged one clean build of a fresh clone of that commit:
 
 .. list-table::

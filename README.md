@@ -11,7 +11,7 @@ a control ring. The specification is `doc/plan.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit 3029acb (tag `v1.0`), with two twiddle lanes. On a clean clone of that commit,
+Release 1.0 is commit 3029acb, with two twiddle lanes. On a clean clone of that commit,
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` built the layout and the views, ran the project's own checks and
 the whole sign-off command, and gave `SIGNOFF PASS` (29 checks passed; frozen, antenna, levels, faults and
 record not applicable; run signoff-2). `signoff run signoff/arganil_idft.toml --release` on the same build gave
