@@ -347,9 +347,11 @@ module compute_loop #(
   logic [31:0] tw_acc;
   logic [31:0] tw_step;
   logic [1:0]  tw_radix;
+  logic        tw_pass;
   logic        tw_in_valid;
   logic [31:0] tw_in_phase;
   logic [1:0]  tw_in_radix;
+  logic        tw_in_pass;
   logic        tw_first;
   logic        tw_clk;
 
@@ -374,6 +376,7 @@ module compute_loop #(
       tw_acc <= window_phase + window_step;
       tw_step <= window_step;
       tw_radix <= window_radix;
+      tw_pass <= window_pass;
     end
     else begin
       tw_acc <= tw_acc + tw_step;
@@ -383,13 +386,15 @@ module compute_loop #(
   assign tw_in_valid = tw_first || tw_run != 3'd0;
   assign tw_in_phase = tw_first ? window_phase : tw_acc;
   assign tw_in_radix = tw_first ? window_radix : tw_radix;
+  assign tw_in_pass = tw_first ? window_pass : tw_pass;
 
-  tw_gen u_tw_gen (
+  tw_gen #(.TWIDDLE_LANES(TWIDDLE_LANES)) u_tw_gen (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (tw_in_valid),
     .in_phase  (tw_in_phase),
     .in_radix  (tw_in_radix),
+    .in_pass   (tw_in_pass),
     .out_valid (tw_valid),
     .out_tw1   (tw_value[0]),
     .out_tw2   (tw_value[1]),
@@ -402,7 +407,8 @@ module compute_loop #(
   );
 
   // Lane k takes output k+1 and W^(k+1) in a first pass, output L+1+k and W^(L+1+k) in a second.
-  // With two lanes a dual radix 2 sends output 3 through lane 1, because output 2 bypasses the lanes.
+  // With two lanes a dual radix 2 sends output 3 through lane 1, because output 2 bypasses the lanes,
+  // and the generator itself gives each lane the power of its pass on its first two outputs.
   slot_control_t    bfly_control;
   logic [TWIDDLE_LANES-1:0][31:0] lane_x;
   logic [TWIDDLE_LANES-1:0][35:0] lane_tw;
@@ -414,17 +420,20 @@ module compute_loop #(
       always_comb begin
         if (bfly_control.pass) begin
           lane_x[k] = bfly_y[4];
-          lane_tw[k] = tw_value[3];
         end
         else if (bfly_control.dual) begin
           lane_x[k] = bfly_y[3];
-          lane_tw[k] = tw_value[2];
         end
         else begin
           lane_x[k] = bfly_y[2];
-          lane_tw[k] = tw_value[1];
         end
       end
+
+      assign lane_tw[k] = tw_value[1];
+    end
+    else if (TWIDDLE_LANES == 2) begin : g_first
+      assign lane_x[k] = bfly_control.pass ? bfly_y[3] : bfly_y[1];
+      assign lane_tw[k] = tw_value[0];
     end
     else if (TWIDDLE_LANES + 1 + k <= 4) begin : g_two
       assign lane_x[k] = bfly_control.pass ? bfly_y[TWIDDLE_LANES+1+k] : bfly_y[k+1];

@@ -1,9 +1,12 @@
-module tw_gen (
+module tw_gen #(
+  parameter int TWIDDLE_LANES = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
   input  logic [31:0] in_phase,
   input  logic [1:0]  in_radix,
+  input  logic        in_pass,
   output logic        out_valid,
   output logic [35:0] out_tw1,
   output logic [35:0] out_tw2,
@@ -170,114 +173,224 @@ module tw_gen (
     w_diff4 <= w_diff_next;
   end
 
-  // square of W as (re + im)(re - im) and re im
-  logic [1:0]  radix5;
-  logic [35:0] w5;
-  logic signed [17:0] w_re5;
-  logic signed [17:0] w_sum5;
-  logic signed [17:0] w_diff5;
-  logic signed [28:0] square_a_high;
-  logic signed [28:0] square_a_low;
-  logic signed [26:0] square_b_high;
-  logic signed [27:0] square_b_low;
+  if (TWIDDLE_LANES == 2) begin : g_shared
+    logic pass1;
+    logic pass2;
+    logic pass3;
+    logic pass4;
 
-  always_ff @(posedge clk) begin
-    radix5 <= radix4;
-    w5 <= {w_im4, w_re4};
-    w_re5 <= w_re4;
-    w_sum5 <= w_sum4;
-    w_diff5 <= w_diff4;
-    square_a_high <= 29'(w_sum4) * 29'(signed'(w_diff4[17:9]));
-    square_a_low <= 29'(w_sum4) * 29'({1'b0, w_diff4[8:0]});
-    square_b_high <= 27'(w_re4) * 27'(signed'(w_im4[17:9]));
-    square_b_low <= 28'(w_re4) * 28'({1'b0, w_im4[8:0]});
+    always_ff @(posedge clk) begin
+      pass1 <= in_pass;
+      pass2 <= pass1;
+      pass3 <= pass2;
+      pass4 <= pass3;
+    end
+
+    // The second pass of a phase comes four cycles after its first, when the first pass's W^2 is in the
+    // output register. The squarer then squares that W^2 instead of W, and the cube multiplies it by W.
+    logic signed [17:0] kept_re;
+    logic signed [17:0] kept_im;
+    logic signed [17:0] kept_sum;
+    logic signed [17:0] kept_diff;
+    logic signed [17:0] square_re;
+    logic signed [17:0] square_im;
+    logic signed [17:0] square_sum;
+    logic signed [17:0] square_diff;
+
+    assign square_re = pass4 ? kept_re : w_re4;
+    assign square_im = pass4 ? kept_im : w_im4;
+    assign square_sum = pass4 ? kept_sum : w_sum4;
+    assign square_diff = pass4 ? kept_diff : w_diff4;
+
+    // squarer in both passes, cube in the second
+    logic        pass5;
+    logic        dual5;
+    logic [35:0] w5;
+    logic signed [28:0] square_a_high;
+    logic signed [28:0] square_a_low;
+    logic signed [26:0] square_b_high;
+    logic signed [27:0] square_b_low;
+    logic signed [28:0] cube_k1_high;
+    logic signed [28:0] cube_k1_low;
+    logic signed [27:0] cube_k2_high;
+    logic signed [28:0] cube_k2_low;
+    logic signed [27:0] cube_k3_high;
+    logic signed [28:0] cube_k3_low;
+
+    always_ff @(posedge clk) begin
+      pass5 <= pass4;
+      dual5 <= radix4 == DUAL2;
+      w5 <= {w_im4, w_re4};
+      square_a_high <= 29'(square_sum) * 29'(signed'(square_diff[17:9]));
+      square_a_low <= 29'(square_sum) * 29'({1'b0, square_diff[8:0]});
+      square_b_high <= 27'(square_re) * 27'(signed'(square_im[17:9]));
+      square_b_low <= 28'(square_re) * 28'({1'b0, square_im[8:0]});
+      cube_k1_high <= 29'(w_re4) * 29'(signed'(kept_sum[17:9]));
+      cube_k1_low <= 29'(w_re4) * 29'({1'b0, kept_sum[8:0]});
+      cube_k2_high <= 28'(w_diff4) * 28'(signed'(kept_re[17:9]));
+      cube_k2_low <= 29'(w_diff4) * 29'({1'b0, kept_re[8:0]});
+      cube_k3_high <= 28'(w_sum4) * 28'(signed'(kept_im[17:9]));
+      cube_k3_low <= 29'(w_sum4) * 29'({1'b0, kept_im[8:0]});
+    end
+
+    logic [33:0] square_re_full;
+    logic [33:0] square_im_full;
+    logic [33:0] cube_k1;
+    logic [33:0] cube_re_full;
+    logic [33:0] cube_im_full;
+    logic [35:0] square;
+    logic [35:0] cube;
+
+    assign square_re_full = (34'(square_a_high) <<< 9) + 34'(square_a_low) + 34'd32768;
+    assign square_im_full = (34'(square_b_high) <<< 10) + (34'(square_b_low) <<< 1) + 34'd32768;
+    assign cube_k1 = (34'(cube_k1_high) <<< 9) + 34'(cube_k1_low) + 34'd32768;
+    assign cube_re_full = cube_k1 - (34'(cube_k3_high) <<< 9) - 34'(cube_k3_low);
+    assign cube_im_full = cube_k1 - (34'(cube_k2_high) <<< 9) - 34'(cube_k2_low);
+    assign square = {square_im_full[33:16], square_re_full[33:16]};
+    assign cube = {cube_im_full[33:16], cube_re_full[33:16]};
+
+    // lane twiddles: W and W^2 in a first pass, W^3 and W^4 in a second, W and W in a dual radix 2
+    logic [35:0] first6;
+    logic [35:0] second6;
+    logic [35:0] first7;
+    logic [35:0] second7;
+
+    always_ff @(posedge clk) begin
+      first6 <= pass5 ? cube : w5;
+      second6 <= dual5 ? w5 : square;
+      first7 <= first6;
+      second7 <= second6;
+    end
+
+    always_ff @(posedge clk) begin
+      out_tw1 <= first7;
+      out_tw2 <= second7;
+      kept_sum <= second7[17:0] + second7[35:18];
+      kept_diff <= second7[17:0] - second7[35:18];
+    end
+
+    assign kept_re = out_tw2[17:0];
+    assign kept_im = out_tw2[35:18];
+    assign out_tw3 = '0;
+    assign out_tw4 = '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst && in_valid && in_pass) begin
+        assert (valid[3] && !pass4 && radix4 != DUAL2)
+          else $error("tw_gen: second pass without a first pass four cycles before");
+      end
+    end
   end
+  else begin : g_full
+    // square of W as (re + im)(re - im) and re im
+    logic [1:0]  radix5;
+    logic [35:0] w5;
+    logic signed [17:0] w_re5;
+    logic signed [17:0] w_sum5;
+    logic signed [17:0] w_diff5;
+    logic signed [28:0] square_a_high;
+    logic signed [28:0] square_a_low;
+    logic signed [26:0] square_b_high;
+    logic signed [27:0] square_b_low;
 
-  logic [33:0] w2_re_full;
-  logic [33:0] w2_im_full;
-  logic signed [17:0] w2_re_next;
-  logic signed [17:0] w2_im_next;
+    always_ff @(posedge clk) begin
+      radix5 <= radix4;
+      w5 <= {w_im4, w_re4};
+      w_re5 <= w_re4;
+      w_sum5 <= w_sum4;
+      w_diff5 <= w_diff4;
+      square_a_high <= 29'(w_sum4) * 29'(signed'(w_diff4[17:9]));
+      square_a_low <= 29'(w_sum4) * 29'({1'b0, w_diff4[8:0]});
+      square_b_high <= 27'(w_re4) * 27'(signed'(w_im4[17:9]));
+      square_b_low <= 28'(w_re4) * 28'({1'b0, w_im4[8:0]});
+    end
 
-  assign w2_re_full = (34'(square_a_high) <<< 9) + 34'(square_a_low) + 34'd32768;
-  assign w2_im_full = (34'(square_b_high) <<< 10) + (34'(square_b_low) <<< 1) + 34'd32768;
-  assign w2_re_next = w2_re_full[33:16];
-  assign w2_im_next = w2_im_full[33:16];
+    logic [33:0] w2_re_full;
+    logic [33:0] w2_im_full;
+    logic signed [17:0] w2_re_next;
+    logic signed [17:0] w2_im_next;
 
-  logic [1:0]  radix6;
-  logic [35:0] w6;
-  logic signed [17:0] w_re6;
-  logic signed [17:0] w_sum6;
-  logic signed [17:0] w_diff6;
-  logic signed [17:0] w2_re6;
-  logic signed [17:0] w2_im6;
-  logic signed [17:0] w2_sum6;
-  logic signed [17:0] w2_diff6;
+    assign w2_re_full = (34'(square_a_high) <<< 9) + 34'(square_a_low) + 34'd32768;
+    assign w2_im_full = (34'(square_b_high) <<< 10) + (34'(square_b_low) <<< 1) + 34'd32768;
+    assign w2_re_next = w2_re_full[33:16];
+    assign w2_im_next = w2_im_full[33:16];
 
-  always_ff @(posedge clk) begin
-    radix6 <= radix5;
-    w6 <= w5;
-    w_re6 <= w_re5;
-    w_sum6 <= w_sum5;
-    w_diff6 <= w_diff5;
-    w2_re6 <= w2_re_next;
-    w2_im6 <= w2_im_next;
-    w2_sum6 <= w2_re_next + w2_im_next;
-    w2_diff6 <= w2_re_next - w2_im_next;
-  end
+    logic [1:0]  radix6;
+    logic [35:0] w6;
+    logic signed [17:0] w_re6;
+    logic signed [17:0] w_sum6;
+    logic signed [17:0] w_diff6;
+    logic signed [17:0] w2_re6;
+    logic signed [17:0] w2_im6;
+    logic signed [17:0] w2_sum6;
+    logic signed [17:0] w2_diff6;
 
-  // cube as W2 times W with three products, fourth power as the square of W2
-  logic [1:0]  radix7;
-  logic [35:0] w7;
-  logic [35:0] w2_7;
-  logic signed [28:0] cube_k1_high;
-  logic signed [28:0] cube_k1_low;
-  logic signed [27:0] cube_k2_high;
-  logic signed [28:0] cube_k2_low;
-  logic signed [27:0] cube_k3_high;
-  logic signed [28:0] cube_k3_low;
-  logic signed [28:0] fourth_a_high;
-  logic signed [28:0] fourth_a_low;
-  logic signed [26:0] fourth_b_high;
-  logic signed [27:0] fourth_b_low;
+    always_ff @(posedge clk) begin
+      radix6 <= radix5;
+      w6 <= w5;
+      w_re6 <= w_re5;
+      w_sum6 <= w_sum5;
+      w_diff6 <= w_diff5;
+      w2_re6 <= w2_re_next;
+      w2_im6 <= w2_im_next;
+      w2_sum6 <= w2_re_next + w2_im_next;
+      w2_diff6 <= w2_re_next - w2_im_next;
+    end
 
-  always_ff @(posedge clk) begin
-    radix7 <= radix6;
-    w7 <= w6;
-    w2_7 <= {w2_im6, w2_re6};
-    cube_k1_high <= 29'(w_re6) * 29'(signed'(w2_sum6[17:9]));
-    cube_k1_low <= 29'(w_re6) * 29'({1'b0, w2_sum6[8:0]});
-    cube_k2_high <= 28'(w_diff6) * 28'(signed'(w2_re6[17:9]));
-    cube_k2_low <= 29'(w_diff6) * 29'({1'b0, w2_re6[8:0]});
-    cube_k3_high <= 28'(w_sum6) * 28'(signed'(w2_im6[17:9]));
-    cube_k3_low <= 29'(w_sum6) * 29'({1'b0, w2_im6[8:0]});
-    fourth_a_high <= 29'(w2_sum6) * 29'(signed'(w2_diff6[17:9]));
-    fourth_a_low <= 29'(w2_sum6) * 29'({1'b0, w2_diff6[8:0]});
-    fourth_b_high <= 27'(w2_re6) * 27'(signed'(w2_im6[17:9]));
-    fourth_b_low <= 28'(w2_re6) * 28'({1'b0, w2_im6[8:0]});
-  end
+    // cube as W2 times W with three products, fourth power as the square of W2
+    logic [1:0]  radix7;
+    logic [35:0] w7;
+    logic [35:0] w2_7;
+    logic signed [28:0] cube_k1_high;
+    logic signed [28:0] cube_k1_low;
+    logic signed [27:0] cube_k2_high;
+    logic signed [28:0] cube_k2_low;
+    logic signed [27:0] cube_k3_high;
+    logic signed [28:0] cube_k3_low;
+    logic signed [28:0] fourth_a_high;
+    logic signed [28:0] fourth_a_low;
+    logic signed [26:0] fourth_b_high;
+    logic signed [27:0] fourth_b_low;
 
-  logic [33:0] cube_k1;
-  logic [33:0] w3_re_full;
-  logic [33:0] w3_im_full;
-  logic [33:0] w4_re_full;
-  logic [33:0] w4_im_full;
-  logic [35:0] w3;
-  logic [35:0] w4;
+    always_ff @(posedge clk) begin
+      radix7 <= radix6;
+      w7 <= w6;
+      w2_7 <= {w2_im6, w2_re6};
+      cube_k1_high <= 29'(w_re6) * 29'(signed'(w2_sum6[17:9]));
+      cube_k1_low <= 29'(w_re6) * 29'({1'b0, w2_sum6[8:0]});
+      cube_k2_high <= 28'(w_diff6) * 28'(signed'(w2_re6[17:9]));
+      cube_k2_low <= 29'(w_diff6) * 29'({1'b0, w2_re6[8:0]});
+      cube_k3_high <= 28'(w_sum6) * 28'(signed'(w2_im6[17:9]));
+      cube_k3_low <= 29'(w_sum6) * 29'({1'b0, w2_im6[8:0]});
+      fourth_a_high <= 29'(w2_sum6) * 29'(signed'(w2_diff6[17:9]));
+      fourth_a_low <= 29'(w2_sum6) * 29'({1'b0, w2_diff6[8:0]});
+      fourth_b_high <= 27'(w2_re6) * 27'(signed'(w2_im6[17:9]));
+      fourth_b_low <= 28'(w2_re6) * 28'({1'b0, w2_im6[8:0]});
+    end
 
-  assign cube_k1 = (34'(cube_k1_high) <<< 9) + 34'(cube_k1_low) + 34'd32768;
-  assign w3_re_full = cube_k1 - (34'(cube_k3_high) <<< 9) - 34'(cube_k3_low);
-  assign w3_im_full = cube_k1 - (34'(cube_k2_high) <<< 9) - 34'(cube_k2_low);
-  assign w4_re_full = (34'(fourth_a_high) <<< 9) + 34'(fourth_a_low) + 34'd32768;
-  assign w4_im_full = (34'(fourth_b_high) <<< 10) + (34'(fourth_b_low) <<< 1) + 34'd32768;
-  assign w3 = {w3_im_full[33:16], w3_re_full[33:16]};
-  assign w4 = {w4_im_full[33:16], w4_re_full[33:16]};
+    logic [33:0] cube_k1;
+    logic [33:0] w3_re_full;
+    logic [33:0] w3_im_full;
+    logic [33:0] w4_re_full;
+    logic [33:0] w4_im_full;
+    logic [35:0] w3;
+    logic [35:0] w4;
 
-  // lanes 2 and 4 of a dual radix 2 take exactly 1.0
-  always_ff @(posedge clk) begin
-    out_tw1 <= w7;
-    out_tw2 <= (radix7 == DUAL2) ? ONE : w2_7;
-    out_tw3 <= (radix7 == DUAL2) ? w7 : w3;
-    out_tw4 <= (radix7 == DUAL2) ? ONE : w4;
+    assign cube_k1 = (34'(cube_k1_high) <<< 9) + 34'(cube_k1_low) + 34'd32768;
+    assign w3_re_full = cube_k1 - (34'(cube_k3_high) <<< 9) - 34'(cube_k3_low);
+    assign w3_im_full = cube_k1 - (34'(cube_k2_high) <<< 9) - 34'(cube_k2_low);
+    assign w4_re_full = (34'(fourth_a_high) <<< 9) + 34'(fourth_a_low) + 34'd32768;
+    assign w4_im_full = (34'(fourth_b_high) <<< 10) + (34'(fourth_b_low) <<< 1) + 34'd32768;
+    assign w3 = {w3_im_full[33:16], w3_re_full[33:16]};
+    assign w4 = {w4_im_full[33:16], w4_re_full[33:16]};
+
+    // lanes 2 and 4 of a dual radix 2 take exactly 1.0
+    always_ff @(posedge clk) begin
+      out_tw1 <= w7;
+      out_tw2 <= (radix7 == DUAL2) ? ONE : w2_7;
+      out_tw3 <= (radix7 == DUAL2) ? w7 : w3;
+      out_tw4 <= (radix7 == DUAL2) ? ONE : w4;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -12,3 +12,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tw_gen.sv" -match "*_round'*"
 
 // the top bit of each table field is zero in a legal table
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tw_gen.sv" -match "*'table_data'*"
+
+// only the two-lane form reads the pass bit
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tw_gen.sv" -match "*'in_pass'*"

@@ -1,4 +1,6 @@
-module tw_gen_tb;
+module tw_gen_tb #(
+  parameter int LANES = 4
+);
 
   localparam int LATENCY = 8;
   localparam int STRIDE = 10;
@@ -9,6 +11,7 @@ module tw_gen_tb;
   logic        in_valid;
   logic [31:0] in_phase;
   logic [1:0]  in_radix;
+  logic        in_pass;
   logic        out_valid;
   logic [35:0] out_tw [4];
   logic        tbl_we;
@@ -16,12 +19,13 @@ module tw_gen_tb;
   logic [63:0] tbl_data;
   logic        tw_busy;
 
-  tw_gen dut (
+  tw_gen #(.TWIDDLE_LANES(LANES)) dut (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
     .in_phase  (in_phase),
     .in_radix  (in_radix),
+    .in_pass   (in_pass),
     .out_valid (out_valid),
     .out_tw1   (out_tw[0]),
     .out_tw2   (out_tw[1]),
@@ -41,10 +45,13 @@ module tw_gen_tb;
   int          total;
   int          sent;
   int          checked;
+  int          second_checked;
   int          errors;
   int          cycle;
   int          last_sent_cycle;
   int          history [int];
+  bit          history_pass [int];
+  int          second_pass [int];
   string       dir;
 
   task automatic fail(input string text);
@@ -54,8 +61,26 @@ module tw_gen_tb;
     end
   endtask
 
+  // With two lanes each output carries the power of its lane in the pass: W and W^2 in a first pass,
+  // W^3 and W^4 in a second, W and W in a dual radix 2 (radix code 0).
+  function automatic int power_index(input int index, input bit pass, input int k);
+    int code;
+    code = int'(vectors[index * STRIDE + 1][1:0]);
+    if (LANES != 2) begin
+      return k;
+    end
+    if (pass) begin
+      return k + 2;
+    end
+    if (code == 0 && k == 1) begin
+      return 2;
+    end
+    return k;
+  endfunction
+
   task automatic check_outputs();
     int index;
+    bit pass;
     logic expected_valid;
     logic expected_busy;
     expected_valid = history.exists(cycle - LATENCY);
@@ -68,16 +93,26 @@ module tw_gen_tb;
     end
     if (expected_valid) begin
       index = history[cycle - LATENCY];
-      for (int k = 0; k < 4; k++) begin
+      pass = history_pass[cycle - LATENCY];
+      for (int k = 0; k < (LANES == 2 ? 2 : 4); k++) begin
         logic [35:0] expected;
-        expected = {vectors[index * STRIDE + 3 + 2 * k][3:0], vectors[index * STRIDE + 2 + 2 * k]};
+        int power;
+        power = power_index(index, pass, k);
+        expected = {vectors[index * STRIDE + 3 + 2 * power][3:0], vectors[index * STRIDE + 2 + 2 * power]};
         if (out_tw[k] !== expected) begin
-          fail($sformatf("vector %0d phase %08x radix code %0d lane %0d: got %09x expected %09x", index,
-                         vectors[index * STRIDE], vectors[index * STRIDE + 1][1:0], k + 1, out_tw[k], expected));
+          fail($sformatf("vector %0d phase %08x radix code %0d pass %0d output %0d: got %09x expected %09x", index,
+                         vectors[index * STRIDE], vectors[index * STRIDE + 1][1:0], pass, k + 1, out_tw[k],
+                         expected));
         end
       end
-      checked++;
+      if (pass) begin
+        second_checked++;
+      end
+      else begin
+        checked++;
+      end
       history.delete(cycle - LATENCY);
+      history_pass.delete(cycle - LATENCY);
     end
   endtask
 
@@ -94,6 +129,7 @@ module tw_gen_tb;
     $readmemh({dir, "/table.hex"}, table_words);
     sent = 0;
     checked = 0;
+    second_checked = 0;
     errors = 0;
     cycle = 0;
     last_sent_cycle = -100;
@@ -101,6 +137,7 @@ module tw_gen_tb;
     in_valid = 1'b0;
     in_phase = '0;
     in_radix = '0;
+    in_pass = 1'b0;
     tbl_we = 1'b0;
     tbl_addr = '0;
     tbl_data = '0;
@@ -126,16 +163,35 @@ module tw_gen_tb;
     tbl_we = 1'b0;
     cycle++;
 
-    while (checked < total && cycle < 1000 + 4 * total) begin
+    // With two lanes radix codes 2 and 3 (radix 4 and 5) repeat their phase as a second pass exactly four
+    // cycles later, and a cycle that holds a second pass takes no new vector.
+    while ((checked < total || history.size() != 0) && cycle < 1000 + 8 * total) begin
       @(negedge clk);
       check_outputs();
-      in_valid = $urandom_range(0, 9) < 8 && sent < total;
+      in_valid = 1'b0;
       in_phase = $urandom();
       in_radix = $urandom();
-      if (in_valid) begin
+      in_pass = LANES == 2 ? 1'($urandom()) : 1'b0;
+      if (second_pass.exists(cycle)) begin
+        in_valid = 1'b1;
+        in_phase = vectors[second_pass[cycle] * STRIDE];
+        in_radix = vectors[second_pass[cycle] * STRIDE + 1][1:0];
+        in_pass = 1'b1;
+        history[cycle] = second_pass[cycle];
+        history_pass[cycle] = 1'b1;
+        last_sent_cycle = cycle;
+        second_pass.delete(cycle);
+      end
+      else if ($urandom_range(0, 9) < 8 && sent < total) begin
+        in_valid = 1'b1;
         in_phase = vectors[sent * STRIDE];
         in_radix = vectors[sent * STRIDE + 1][1:0];
+        in_pass = 1'b0;
         history[cycle] = sent;
+        history_pass[cycle] = 1'b0;
+        if (LANES == 2 && in_radix[1]) begin
+          second_pass[cycle + 4] = sent;
+        end
         last_sent_cycle = cycle;
         sent++;
       end
@@ -148,7 +204,8 @@ module tw_gen_tb;
       $display("BENCH FAIL tw_gen: %0d mismatches in %0d vectors", errors, total);
       $fatal(1, "BENCH FAIL");
     end
-    $display("tw_gen: %0d vectors, all twiddles match the model", total);
+    $display("tw_gen at %0d lanes: %0d vectors and %0d second passes, all twiddles match the model", LANES, total,
+             second_checked);
     $display("BENCH PASS");
     $finish;
   end
