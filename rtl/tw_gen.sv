@@ -187,25 +187,41 @@ module tw_gen #(
     end
 
     // The second pass of a phase comes four cycles after its first, when the first pass's W^2 is in the
-    // output register. The squarer then squares that W^2 instead of W, and the cube multiplies it by W.
+    // output register. The squarer then takes that W^2 instead of W, and the cube multiplies it by W.
+    // Operands are registered after the select, so that no multiplexer stands in front of a multiplier.
     logic signed [17:0] kept_re;
     logic signed [17:0] kept_im;
-    logic signed [17:0] kept_sum;
-    logic signed [17:0] kept_diff;
-    logic signed [17:0] square_re;
-    logic signed [17:0] square_im;
-    logic signed [17:0] square_sum;
-    logic signed [17:0] square_diff;
-
-    assign square_re = pass4 ? kept_re : w_re4;
-    assign square_im = pass4 ? kept_im : w_im4;
-    assign square_sum = pass4 ? kept_sum : w_sum4;
-    assign square_diff = pass4 ? kept_diff : w_diff4;
-
-    // squarer in both passes, cube in the second
     logic        pass5;
     logic        dual5;
-    logic [35:0] w5;
+    logic signed [17:0] w_re5;
+    logic signed [17:0] w_im5;
+    logic signed [17:0] w_sum5;
+    logic signed [17:0] w_diff5;
+    logic signed [17:0] square_re5;
+    logic signed [17:0] square_im5;
+    logic signed [17:0] square_sum5;
+    logic signed [17:0] square_diff5;
+
+    assign kept_re = out_tw2[17:0];
+    assign kept_im = out_tw2[35:18];
+
+    always_ff @(posedge clk) begin
+      pass5 <= pass4;
+      dual5 <= radix4 == DUAL2;
+      w_re5 <= w_re4;
+      w_im5 <= w_im4;
+      w_sum5 <= w_sum4;
+      w_diff5 <= w_diff4;
+      square_re5 <= pass4 ? kept_re : w_re4;
+      square_im5 <= pass4 ? kept_im : w_im4;
+      square_sum5 <= pass4 ? kept_re + kept_im : w_sum4;
+      square_diff5 <= pass4 ? kept_re - kept_im : w_diff4;
+    end
+
+    // squarer in both passes, cube in the second
+    logic        pass6;
+    logic        dual6;
+    logic [35:0] w6;
     logic signed [28:0] square_a_high;
     logic signed [28:0] square_a_low;
     logic signed [26:0] square_b_high;
@@ -218,19 +234,19 @@ module tw_gen #(
     logic signed [28:0] cube_k3_low;
 
     always_ff @(posedge clk) begin
-      pass5 <= pass4;
-      dual5 <= radix4 == DUAL2;
-      w5 <= {w_im4, w_re4};
-      square_a_high <= 29'(square_sum) * 29'(signed'(square_diff[17:9]));
-      square_a_low <= 29'(square_sum) * 29'({1'b0, square_diff[8:0]});
-      square_b_high <= 27'(square_re) * 27'(signed'(square_im[17:9]));
-      square_b_low <= 28'(square_re) * 28'({1'b0, square_im[8:0]});
-      cube_k1_high <= 29'(w_re4) * 29'(signed'(kept_sum[17:9]));
-      cube_k1_low <= 29'(w_re4) * 29'({1'b0, kept_sum[8:0]});
-      cube_k2_high <= 28'(w_diff4) * 28'(signed'(kept_re[17:9]));
-      cube_k2_low <= 29'(w_diff4) * 29'({1'b0, kept_re[8:0]});
-      cube_k3_high <= 28'(w_sum4) * 28'(signed'(kept_im[17:9]));
-      cube_k3_low <= 29'(w_sum4) * 29'({1'b0, kept_im[8:0]});
+      pass6 <= pass5;
+      dual6 <= dual5;
+      w6 <= {w_im5, w_re5};
+      square_a_high <= 29'(square_sum5) * 29'(signed'(square_diff5[17:9]));
+      square_a_low <= 29'(square_sum5) * 29'({1'b0, square_diff5[8:0]});
+      square_b_high <= 27'(square_re5) * 27'(signed'(square_im5[17:9]));
+      square_b_low <= 28'(square_re5) * 28'({1'b0, square_im5[8:0]});
+      cube_k1_high <= 29'(w_re5) * 29'(signed'(square_sum5[17:9]));
+      cube_k1_low <= 29'(w_re5) * 29'({1'b0, square_sum5[8:0]});
+      cube_k2_high <= 28'(w_diff5) * 28'(signed'(square_re5[17:9]));
+      cube_k2_low <= 29'(w_diff5) * 29'({1'b0, square_re5[8:0]});
+      cube_k3_high <= 28'(w_sum5) * 28'(signed'(square_im5[17:9]));
+      cube_k3_low <= 29'(w_sum5) * 29'({1'b0, square_im5[8:0]});
     end
 
     logic [33:0] square_re_full;
@@ -250,27 +266,19 @@ module tw_gen #(
     assign cube = {cube_im_full[33:16], cube_re_full[33:16]};
 
     // lane twiddles: W and W^2 in a first pass, W^3 and W^4 in a second, W and W in a dual radix 2
-    logic [35:0] first6;
-    logic [35:0] second6;
     logic [35:0] first7;
     logic [35:0] second7;
 
     always_ff @(posedge clk) begin
-      first6 <= pass5 ? cube : w5;
-      second6 <= dual5 ? w5 : square;
-      first7 <= first6;
-      second7 <= second6;
+      first7 <= pass6 ? cube : w6;
+      second7 <= dual6 ? w6 : square;
     end
 
     always_ff @(posedge clk) begin
       out_tw1 <= first7;
       out_tw2 <= second7;
-      kept_sum <= second7[17:0] + second7[35:18];
-      kept_diff <= second7[17:0] - second7[35:18];
     end
 
-    assign kept_re = out_tw2[17:0];
-    assign kept_im = out_tw2[35:18];
     assign out_tw3 = '0;
     assign out_tw4 = '0;
 
