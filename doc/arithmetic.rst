@@ -54,8 +54,8 @@ first.
 Twiddle generator
 -----------------
 
-The generator reads one table entry a cycle and returns four twiddles in the format {Q[17:0], I[17:0]},
-signed with 16 fraction bits (1.0 = 65536).
+The generator reads one table entry a cycle and returns twiddles in the format {Q[17:0], I[17:0]}, signed
+with 16 fraction bits (1.0 = 65536).
 
 Coarse angle and fine angle (phase is unsigned 32 bits)::
 
@@ -91,11 +91,12 @@ Powers, each rounded once from the exact products::
     mul(a, b) = (round((ar br - ai bi) / 2^16), round((ar bi + ai br) / 2^16))
     sq(a)     = (round((ar ar - ai ai) / 2^16), round(2 ar ai / 2^16))
 
-Three multipliers can form mul and two can form sq, as long as the exact sums are rounded once. Butterfly
-output k (1 to 4) is multiplied by W^k for radix 3, 4 and 5 (the core ignores outputs beyond r - 1). For dual
-radix 2, outputs 1 and 3 are multiplied by W and output 2 by exactly 1.0 (65536, 0), so the generator's four
-outputs are then W, 1.0, W and 1.0. Which lane takes which output and which generator output depends on the
-lane count and the pass, as the microarchitecture chapter describes. The products do not. Components reach at most 65539 in magnitude. The
+Three multipliers can form mul and two can form sq, as long as the exact sums are rounded once. W4 is the
+square of the rounded W2, whether W2 was formed in the same cycle or, with two lanes, kept from the first
+pass of the same phase. Butterfly output k (1 to 4) is multiplied by W^k for radix 3, 4 and 5 (the core
+ignores outputs beyond r - 1). For dual radix 2, outputs 1 and 3 are multiplied by W and output 2 by exactly
+1.0 (65536, 0). Which lane takes which output and which power depends on the lane count and the pass, as the
+microarchitecture chapter describes. The products do not. Components reach at most 65539 in magnitude. The
 largest error against the exact twiddle is 1.0 LSB for W and 5.4 LSB for W4.
 
 Butterfly

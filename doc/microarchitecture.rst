@@ -173,7 +173,7 @@ instance overrides the parameter.
 
 A radix-r butterfly has r - 1 twiddled outputs. A stage whose r - 1 exceeds L issues every window twice,
 back to back, as two ordinary windows that differ only in their pass bit. Here lanes are numbered k = 0 to
-L - 1, and the twiddle generator's four outputs are named by the power they carry for radix 3 to 5, W to W^4.
+L - 1, and the twiddles are named by the power they carry for radix 3 to 5, W to W^4.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +218,17 @@ L - 1, and the twiddle generator's four outputs are named by the power they carr
 Both passes read the same r words from the source set and feed the butterfly exactly the same slots, so
 the butterfly computes the same outputs twice and each pass keeps its own share. The write lists of a pass
 name only the words of that pass, a subset of the window's words, so each access cycle still touches each
-bank at most once. The twiddle generator is given the same phase in both passes.
+bank at most once. The twiddle generator is given the same phase and the pass bit in both passes.
 
-A dual radix 2 has three twiddled outputs. Outputs 1 and 3 take W and output 2 takes exactly 1.0, so in this
-mode the generator sends W on its first and third outputs and 1.0 on its second and fourth (arithmetic
-chapter). With three or four lanes, lane k takes output k + 1 and the generator's output k + 1 as for any
-single-pass radix, and lane 1 returns output 2 unchanged. With two lanes, output 2 bypasses the lanes through
-a second three-cycle delay beside that of output 0, and lane 1 takes output 3 with the generator's third
-output, which is W in this mode. Lane 1 therefore selects among three sources at two lanes:
+A dual radix 2 has three twiddled outputs. Outputs 1 and 3 take W and output 2 takes exactly 1.0
+(arithmetic chapter). With three or four lanes, lane k takes output k + 1 and the generator's output k + 1 as
+for any single-pass radix. In this mode the generator sends W on its first and third outputs and 1.0 on its
+second and fourth, so lane 1 returns output 2 unchanged. With two lanes, output 2 bypasses the lanes through
+a second three-cycle delay beside that of output 0, and lane 1 takes output 3 with W.
+
+With two lanes the generator has one output per lane and puts on it the power that the lane needs in the
+pass (twiddle generator, below), so the lanes select only the butterfly output. Lane 1 selects among three
+outputs:
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +238,14 @@ output, which is W in this mode. Lane 1 therefore selects among three sources at
      - Lane 0 takes
      - Lane 1 takes
    * - First pass, or radix 3
-     - Output 1, first output (W)
-     - Output 2, second output (W^2)
+     - Output 1 with W
+     - Output 2 with W^2
    * - Second pass
-     - Output 3, third output (W^3)
-     - Output 4, fourth output (W^4)
+     - Output 3 with W^3
+     - Output 4 with W^4
    * - Dual radix 2
-     - Output 1, first output (W)
-     - Output 3, third output (W)
+     - Output 1 with W
+     - Output 3 with W
 
 The dual radix 2 therefore stays single-pass at every lane count. The bench runs every legal length bit for
 bit at two lanes, which holds the dual radix 2 of every length with an odd power of two to the model.
@@ -264,6 +267,72 @@ each pass is an ordinary window, the 14-cycle read-to-write loop, the phase rule
 and 1, writes in 2 and 3) and the four-entry context ring are unchanged, and so is a user's wait for its own
 result between its stages (stage issue). A two-pass stage simply has twice as many windows. The arithmetic
 does not depend on L, so every lane count produces bit for bit the same outputs.
+
+Twiddle generator
+-----------------
+
+``tw_gen`` takes one phase a cycle and returns its twiddles eight cycles later (``TW_LATENCY``). The phase
+of slot 0 is given in the cycle in which the address generator presents the window, and slots 1 to 3 follow
+in the next three cycles, so the generator runs every cycle while windows follow each other. Cycles are
+counted from the one in which the phase is given (cycle 0). The first four cycles are the same at every lane
+count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Registered at the end of the cycle
+   * - 0
+     - Table entry nearest to the phase (the macro's output register), quadrant and fine angle
+   * - 1
+     - Quadrant fold, fine angle theta, the table fields rounded to 18 bits
+   * - 2
+     - Fine products theta s16 and theta c16 in halves, the bases c and s
+   * - 3
+     - W, with W_re + W_im and W_re - W_im for the products that follow
+
+With three or four lanes the generator forms every power in every cycle. The squarer forms W^2 in cycles 4
+(products) and 5 (sums, with the sum and difference of W^2). In cycle 6 a second squarer forms the products of
+W^4 and three products form those of W^3, and cycle 7 sums them into the output registers. The outputs carry
+W, W^2, W^3 and W^4, or W, 1.0, W and 1.0 for a dual radix 2.
+
+With two lanes each pass needs only two powers, and the second pass of a phase reaches the generator exactly
+four cycles after its first. The generator therefore has one squarer and one three-product cube, shared by
+the passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - First pass, radix 3, dual radix 2
+     - Second pass
+   * - 4
+     - Operands: W
+     - Operands: W, and the W^2 that the first pass left in the second output register, with its sum and
+       difference
+   * - 5
+     - Squarer products of W^2 (the cube's products are not used)
+     - Squarer products of W^4, cube products of W^2 W
+   * - 6
+     - Lane twiddles W and W^2 (W and W for a dual radix 2)
+     - Lane twiddles W^3 and W^4
+   * - 7
+     - Output registers
+     - Output registers
+
+The first pass's W^2 stands in the second output register during exactly the cycle in which the second
+pass's W is in its cycle 4, which is why a second pass must follow its first pass by four cycles. The compute
+loop asserts that a second pass follows its first pass directly with the same twiddle phase, and the
+generator asserts that every second pass had a first pass, other than a dual radix 2, four cycles before. The
+operands are registered after the pass select, so that no multiplexer stands in front of a multiplier.
+Outputs 3 and 4 are tied to zero. Three and four lanes keep the full form above. The products and their
+rounding are those of the arithmetic chapter at every lane count.
+
+A core reset clears the generator's valid bits, and every stage starts in its first pass (reset, below), so
+after a reset no second pass reaches the generator without its first. A table write is accepted only while the engine is
+idle, which includes an empty twiddle pipeline, so both passes of a window read the same table.
 
 Compute loop
 ------------
@@ -289,7 +358,8 @@ The loop of one window, counted from its first read cycle W (window cycle 0):
        (round half up); slot 3 comes from a shadow copy because the next window's staging starts at W+5
    * - W+7 to W+10
      - Butterfly outputs of slots 0 to 3 enter the lanes with the twiddles of ``tw_gen`` (phase of slot 0
-       given at W-1, TW_LATENCY = 8), each lane through a select of output and twiddle by the pass bit
+       given at W-1, TW_LATENCY = 8), each lane through a select of the output by the pass bit, and with
+       three or four lanes of the twiddle as well
    * - W+10 to W+13
      - Lane outputs and the delayed output 0 are assembled into words and fed to ``bfp``
    * - W+13
@@ -312,8 +382,10 @@ of the words it read.
 
 The lane select is a 2:1 multiplexer (3:1 for lane 1 with two lanes) between the butterfly's output
 register and the lane's pre-add register, driven by the pass bit of the slot control. It is not registered:
-synthesis estimates at least 68 ps of slack into the pre-add registers at every lane count. Output 0 takes a
-three-cycle delay beside the lanes, and with two lanes so does output 2 of the butterfly.
+synthesis estimates at least 68 ps of slack into the pre-add registers at every lane count. With three or
+four lanes the pass bit selects the twiddle as well, while with two lanes the generator's output goes
+straight to the lane. Output 0 takes a three-cycle delay beside the lanes, and with two lanes so does output
+2 of the butterfly.
 
 The macros lie up to 260 um from the loop, so nothing is decoded between the port registers and the
 macro pins. Each macro has its own select flops, one for enable and address and one for each 16 bits of the

@@ -62,6 +62,7 @@ Units
        define); with fewer than r - 1 lanes a radix-r stage runs every window in two passes
    * - ``tw_gen``
      - Twiddle generator: quarter-circle table in one ``sram_256x64``, fine-angle correction, powers W to W^4
+       (with two lanes, the two powers of each pass from one squarer and one cube product)
    * - ``bfp``
      - Peak of each stage's output for block floating point
    * - ``sched``
