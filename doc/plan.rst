@@ -83,6 +83,10 @@ The release build at two twiddle lanes (run signoff-2) has 66,923 placed standar
 and 4,809 inverters behind register outputs, since the scan flip-flops have an inverting output (QN) only.
 Repair after placement adds 12,341 buffers and cells, 9,042 of them for setup.
 
+Since that build the twiddle generator forms only the two powers of each pass at two lanes (run lanes-3),
+which takes 1,945 cells out of it in synthesis and leaves the design at 53,666 synthesized cells. The tables
+below stay those of the release build until the next layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 16 18 12 15 15

@@ -169,3 +169,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 66,923
      - 9,906
+   * - lanes-3
+     - 516f36b at 2, 3 and 4 lanes
+     - synthesis
+     - -13, -70, -24 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 53,666, 57,257, 61,991 (2 lanes before: 55,557)
+     - 7,838, 8,368, 8,973 (synthesis)
