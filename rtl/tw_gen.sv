@@ -189,6 +189,7 @@ module tw_gen #(
     // The second pass of a phase comes four cycles after its first, when the first pass's W^2 is in the
     // output register. The squarer then takes that W^2 instead of W, and the cube multiplies it by W.
     // Operands are registered after the select, so that no multiplexer stands in front of a multiplier.
+    // The cube has its own copy of the kept W^2, which it uses only in a second pass.
     logic signed [17:0] kept_re;
     logic signed [17:0] kept_im;
     logic        pass5;
@@ -201,6 +202,9 @@ module tw_gen #(
     logic signed [17:0] square_im5;
     logic signed [17:0] square_sum5;
     logic signed [17:0] square_diff5;
+    logic signed [17:0] cube_re5;
+    logic signed [17:0] cube_im5;
+    logic signed [17:0] cube_sum5;
 
     assign kept_re = out_tw2[17:0];
     assign kept_im = out_tw2[35:18];
@@ -216,6 +220,9 @@ module tw_gen #(
       square_im5 <= pass4 ? kept_im : w_im4;
       square_sum5 <= pass4 ? kept_re + kept_im : w_sum4;
       square_diff5 <= pass4 ? kept_re - kept_im : w_diff4;
+      cube_re5 <= kept_re;
+      cube_im5 <= kept_im;
+      cube_sum5 <= kept_re + kept_im;
     end
 
     // squarer in both passes, cube in the second
@@ -241,12 +248,12 @@ module tw_gen #(
       square_a_low <= 29'(square_sum5) * 29'({1'b0, square_diff5[8:0]});
       square_b_high <= 27'(square_re5) * 27'(signed'(square_im5[17:9]));
       square_b_low <= 28'(square_re5) * 28'({1'b0, square_im5[8:0]});
-      cube_k1_high <= 29'(w_re5) * 29'(signed'(square_sum5[17:9]));
-      cube_k1_low <= 29'(w_re5) * 29'({1'b0, square_sum5[8:0]});
-      cube_k2_high <= 28'(w_diff5) * 28'(signed'(square_re5[17:9]));
-      cube_k2_low <= 29'(w_diff5) * 29'({1'b0, square_re5[8:0]});
-      cube_k3_high <= 28'(w_sum5) * 28'(signed'(square_im5[17:9]));
-      cube_k3_low <= 29'(w_sum5) * 29'({1'b0, square_im5[8:0]});
+      cube_k1_high <= 29'(w_re5) * 29'(signed'(cube_sum5[17:9]));
+      cube_k1_low <= 29'(w_re5) * 29'({1'b0, cube_sum5[8:0]});
+      cube_k2_high <= 28'(w_diff5) * 28'(signed'(cube_re5[17:9]));
+      cube_k2_low <= 29'(w_diff5) * 29'({1'b0, cube_re5[8:0]});
+      cube_k3_high <= 28'(w_sum5) * 28'(signed'(cube_im5[17:9]));
+      cube_k3_low <= 29'(w_sum5) * 29'({1'b0, cube_im5[8:0]});
     end
 
     logic [33:0] square_re_full;
