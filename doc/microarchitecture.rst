@@ -326,13 +326,14 @@ The first pass's W^2 stands in the second output register during exactly the cyc
 pass's W is in its cycle 4, which is why a second pass must follow its first pass by four cycles. The compute
 loop asserts that a second pass follows its first pass directly with the same twiddle phase, and the
 generator asserts that every second pass had a first pass, other than a dual radix 2, four cycles before. The
-operands are registered after the pass select, so that no multiplexer stands in front of a multiplier.
+operands are registered after the pass select, so that no multiplexer stands in front of a multiplier, and
+the cube has its own copy of the kept W^2, so that each operand register feeds one multiplier.
 Outputs 3 and 4 are tied to zero. Three and four lanes keep the full form above. The products and their
 rounding are those of the arithmetic chapter at every lane count.
 
 A core reset clears the generator's valid bits, and every stage starts in its first pass (reset, below), so
-after a reset no second pass reaches the generator without its first. A table write is accepted only while the engine is
-idle, which includes an empty twiddle pipeline, so both passes of a window read the same table.
+after a reset no second pass reaches the generator without its first. A table write is accepted only while the
+engine is idle, which includes an empty twiddle pipeline, so both passes of a window read the same table.
 
 Compute loop
 ------------

@@ -84,8 +84,9 @@ and 4,809 inverters behind register outputs, since the scan flip-flops have an i
 Repair after placement adds 12,341 buffers and cells, 9,042 of them for setup.
 
 Since that build the twiddle generator forms only the two powers of each pass at two lanes (run lanes-3),
-which takes 1,945 cells out of it in synthesis and leaves the design at 53,666 synthesized cells. The tables
-below stay those of the release build until the next layout.
+which takes 2,026 cells out of it in synthesis and leaves the design at 53,082 synthesized and 61,486 placed
+cells, before the clock tree and routing. The tables below stay those of the release build until the next
+layout.
 
 .. list-table::
    :header-rows: 1

@@ -170,12 +170,12 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 66,923
      - 9,906
    * - lanes-3
-     - 516f36b at 2, 3 and 4 lanes
-     - synthesis
-     - -13, -70, -24 (estimate)
+     - 4d7c42e at 2, 3 and 4 lanes
+     - placement at 2 lanes, synthesis at 3 and 4
+     - 0 after sizing (-27.1 before) at 2 lanes, -70 and -24 (estimate) at 3 and 4
+     - 0 at 2 lanes
      - -
      - -
      - -
-     - -
-     - 53,666, 57,257, 61,991 (2 lanes before: 55,557)
-     - 7,838, 8,368, 8,973 (synthesis)
+     - 61,486 placed at 2 lanes (64,091 before), synthesis 53,082, 57,257, 61,991
+     - 7,767, 8,368, 8,973 (synthesis)
