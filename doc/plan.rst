@@ -62,6 +62,7 @@ Units
        define); with fewer than r - 1 lanes a radix-r stage runs every window in two passes
    * - ``tw_gen``
      - Twiddle generator: quarter-circle table in one ``sram_256x64``, fine-angle correction, powers W to W^4
+       (with two lanes, the two powers of each pass from one squarer and one cube product)
    * - ``bfp``
      - Peak of each stage's output for block floating point
    * - ``sched``
@@ -81,6 +82,11 @@ The release build at two twiddle lanes (run signoff-2) has 66,923 placed standar
 3,488 tap cells and the decap and fill cells. The units hold 53,588 of them, including 10,672 registers
 and 4,809 inverters behind register outputs, since the scan flip-flops have an inverting output (QN) only.
 Repair after placement adds 12,341 buffers and cells, 9,042 of them for setup.
+
+Since that build the twiddle generator forms only the two powers of each pass at two lanes (run lanes-3),
+which takes 2,026 cells out of it in synthesis and leaves the design at 53,082 synthesized and 61,486 placed
+cells, before the clock tree and routing. The tables below stay those of the release build until the next
+layout.
 
 .. list-table::
    :header-rows: 1
