@@ -128,6 +128,64 @@ clock_tree_synthesis \
 
 source $::env(FLOW_DIR)/scan_leaf_order.tcl
 
+# SRAM clock lead
+# The builder delays each SRAM buffer to the register mean through buffers that drive SRAM buffers
+# alone. Every macro input has about 50 ps of library hold, so each SRAM buffer is moved to the
+# input of such a buffer, level by level, while it gains at most 45 ps at SS, and emptied buffers
+# are removed. The lead is taken from the setup slack of the SRAM input paths.
+set sram_lead_limit 45
+estimate_parasitics -placement
+foreach entry $sram_clocks {
+  lassign $entry inst index root
+  set sram_start($index) [clock_latency_of [get_pins sram_clock_buffer_$index/A] ss core_clk]
+}
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach entry $sram_clocks {
+    lassign $entry inst index root
+    set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+    set feed [$input getNet]
+    set driver_term [$feed getFirstOutput]
+    if {$driver_term eq "NULL"} {
+      continue
+    }
+    set driver [$driver_term getInst]
+    if {![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set other_loads 0
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal] && ![string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
+        incr other_loads
+      }
+    }
+    set lead [expr {$sram_start($index) - [clock_latency_of [get_pins [$driver getName]/A] ss core_clk]}]
+    if {$other_loads > 0 || $lead > $sram_lead_limit} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    set loads 0
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $feed
+    }
+    set moved 1
+  }
+  estimate_parasitics -placement
+}
+foreach entry $sram_clocks {
+  lassign $entry inst index root
+  set sram_lead($index) [expr {$sram_start($index) - [clock_latency_of [get_pins sram_clock_buffer_$index/A] ss core_clk]}]
+}
+
 # Trunks and the macro clock wires get double spacing on M4 to M7, which halves their coupling
 # to neighbouring signals. Double width is not used: the router cannot keep a wider wire on
 # these layers, whose vias are only as wide as the least width, and writes such a rule's wire
@@ -164,6 +222,20 @@ repair_timing -setup -setup_margin 0
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the dont-use list bars
 # with the other sub-unit cells. One of them gives the delay of several buffers in less area.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# The estimate prices the SRAM clock wires, which run 85 um up the channel on M7, at the
+# resistance of M5 and puts the macros about 40 ps late at FF. Their input pins are therefore
+# left out of hold repair here and repaired in the ECO stage on extracted wires.
+set sram_inputs {}
+foreach entry $sram_clocks {
+  lassign $entry inst index root
+  foreach pin [get_pins -of_objects [get_cells -hierarchical [$inst getName]] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend sram_inputs $pin
+    }
+  }
+}
+set_false_path -hold -to $sram_inputs
+
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
@@ -172,6 +244,7 @@ set_dont_use $delay_cells
 # this undoes are repaired once more with buffers.
 repair_design
 repair_timing -hold -hold_margin 10
+unset_path_exceptions -hold -to $sram_inputs
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_legality.rpt
 
@@ -181,7 +254,8 @@ set report [open $report_dir/cts_srams.rpt w]
 foreach entry $sram_clocks {
   lassign $entry inst index root
   set feed [[[$block findInst sram_clock_buffer_$index] findITerm A] getNet]
-  puts $report "[$inst getName]: sram_clock_buffer_$index on [$feed getName] (clock net before the tree: $root)"
+  puts $report [format "%s: sram_clock_buffer_%d on %s (clock net before the tree: %s), lead %.1f ps at SS" \
+    [$inst getName] $index [$feed getName] $root $sram_lead($index)]
 }
 close $report
 report_cts -out_file $report_dir/cts_tree.rpt
