@@ -64,8 +64,8 @@ set_wire_rc -clock -layer M5
 # the clock net and driven by that buffer alone before the tree is built. The macro clock pin
 # lies at the far north end of the pin edge, 84 um from the nearest row, so no register leaf
 # can take it on. The tree builder counts the time through such a buffer of the design, so it
-# balances the macro with the registers: the macros are neither on a branch of their own nor
-# left early, which would cost hold buffers on every address and data pin.
+# balances the macro with the registers, and the SRAM clock lead below then moves it ahead by a
+# bounded amount.
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_clocks {}
 set index 0
