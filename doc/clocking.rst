@@ -44,9 +44,8 @@ width, and writes such wire as plain wire without the rule's spacing.
 SRAM clocks
 -----------
 
-A tree builder that puts the macros on a branch of their own clocks them well ahead of the
-registers that write them, and every address and data pin then needs hold buffers. Before the tree
-is built, the clock pin of each of the thirteen SRAMs is therefore taken off its net and driven by
+A tree builder that puts the macros on a branch of their own does not balance them against the
+registers that write them, so their clock arrival is left to chance. Before the tree is built, the clock pin of each of the thirteen SRAMs is therefore taken off its net and driven by
 a buffer of its own (``sram_clock_buffer_N``, ``BUFx8``) at the mouth of its channel, whose input
 joins the clock net that the macro was on: the free ``core_clk`` for the data SRAMs and the compute
 loop's gated clock for the twiddle SRAM. The macro clock pin lies at the far north end of the pin
@@ -62,17 +61,67 @@ clock gates, and none of them lies near the macro row. Fed beside the nearest le
 40 to 70 ps late, and one whose nearest leaf hung off the root came 189 ps early. Both cost hold
 buffers on the macro pins.
 
-The estimate before routing prices the channel wires slower than they route, so the routed data
-SRAMs are clocked somewhat before the register mean (see the table below). The clock slew at some
-data SRAM pins exceeds 60 ps at the typical corner. That lies well within the macro's own table
-(227 ps), and sign-off holds only register clock pins to its 60 ps limit.
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Every macro input has a library hold time of 50 ps at every corner, so a macro clocked with the
+registers that write it needs hold buffers on most of its data pins. After the tree is built, each
+SRAM buffer is therefore moved up the tree, one level at a time, to the input of the tree buffer that
+drives it. A step is taken only where every load of that tree buffer is an SRAM buffer, so no
+register clock changes, and only while the SRAM buffer input gains at most 45 ps at SS on the
+estimate. A tree buffer left without loads is removed. ``cts_srams.rpt`` lists the net that feeds
+each SRAM buffer and the lead it gained.
+
+The lead is taken from the setup slack of the paths into the SRAMs and given to the read paths. On
+the release build the worst setup slack at SS into an SRAM was 61.9 ps (``wd_in`` of set 1, bank 3,
+with its hold cells), so a lead of 45 ps keeps these paths above the worst path of the flow
+(13.3 ps). Hold on the read paths is not at risk, because the macro's clock-to-output time is
+218 ps.
+
+At the clock pin the lead is about two thirds of that at the buffer input, since the SRAM buffer then
+takes the slower edge of a higher net.
+
+.. list-table:: Lead of the SRAM clocks, estimate at the buffer input and routed at the clock pin
+   :header-rows: 1
+
+   * - SRAMs
+     - Estimate, SS (ps)
+     - Routed, SS (ps)
+     - Routed, FF (ps)
+   * - banks 0 to 2 of every set
+     - 30.1 to 37.8
+     - 19.9 to 30.3
+     - 10.6 to 17.1
+   * - bank 3 of set 0
+     - 16.8
+     - 15.8
+     - 9.2
+   * - bank 3 of sets 1 and 2
+     - 41.1 to 41.3
+     - 41.8 to 42.4
+     - 24.4 to 24.8
+   * - twiddle table
+     - 25.5
+     - 24.7
+     - 14.5
+
+The estimate before routing prices the SRAM clock wires far slower than they route. Each wire runs
+about 85 um up the channel, on M7 once routed, but the estimate takes the resistance of M5 for every
+leaf clock net. For set 1, bank 0 at FF it gives 83.5 ps from the last tree buffer to the macro pin,
+against 33.1 ps extracted, and puts most macros 30 to 50 ps later than they route. The clock tree
+stage therefore leaves the SRAM input pins out of its hold repair, through a hold false path that
+is taken back after the repair. Their hold is repaired in the ECO stage on extracted wires, with the
+same 10 ps margin.
+
+The clock slew at the data SRAM pins reaches 73 ps at the typical corner. That lies well within the
+macro's own table (227 ps), and sign-off holds only register clock pins to its 60 ps limit.
 
 Timing after the tree
 ---------------------
 
 Port budgets count from the mean clock arrival at the registers, so after the tree the stage sets
 ``::clock_tree_built``, reads the SDC again and repairs setup at SS and hold at SS and FF (10 ps hold margin)
-with both corners loaded. Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
+with both corners loaded, hold at the SRAM inputs excepted. Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
 dont-use list otherwise bars together with the other sub-unit cells. Detailed placement then legalizes the
 new cells. On global routes only setup is repaired, since they show about twice the clock skew that the
 routed tree extracts. Hold is repaired again on extracted wires in the ECO stage.
@@ -92,26 +141,26 @@ Measured on the routed layout with the flow's own extraction, midway between ear
      - Most (ps)
      - Port registers from mean (ps)
    * - ``core_clk`` SS
-     - 282.7
-     - 296.3
-     - 309.5
-     - 13.5
+     - 291.0
+     - 302.2
+     - 320.2
+     - 4.9
    * - ``core_clk`` FF
-     - 165.1
-     - 174.8
-     - 188.8
-     - 8.3
+     - 165.3
+     - 177.5
+     - 189.8
+     - 12.2
    * - ``ring_clk`` SS
-     - 98.5
-     - 99.7
-     - 101.0
-     - 1.3
+     - 79.9
+     - 80.9
+     - 82.2
+     - 1.2
    * - ``ring_clk`` FF
-     - 60.6
-     - 61.7
-     - 63.1
-     - 1.4
+     - 44.3
+     - 45.2
+     - 46.4
+     - 1.2
 
-The data SRAM clock pins arrive 3 to 39 ps (SS) before the register mean of ``core_clk``, and the twiddle
-SRAM 6 ps before it. The largest register clock slew at the typical corner is 25 ps, and the slew at the
-SRAM clock pins 17 to 78 ps.
+The data SRAM clock pins arrive 23 to 63 ps (SS) and 3 to 25 ps (FF) before the register mean of
+``core_clk``, and the twiddle SRAM 16 ps (SS) and 8 ps (FF) before it. The largest register clock slew at
+the typical corner is 27 ps.
