@@ -169,3 +169,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 66,923
      - 9,906
+   * - hold-2
+     - 21ef50d
+     - finish, sign-off timing and logic
+     - +13.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 65,199
+     - 9,770
