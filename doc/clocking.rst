@@ -67,8 +67,8 @@ SRAM clock lead
 Every macro input has a library hold time of 50 ps at every corner, so a macro clocked with the
 registers that write it needs hold buffers on most of its data pins. After the tree is built, each
 SRAM buffer is therefore moved up the tree, one level at a time, to the input of the tree buffer that
-drives it. A step is taken only where every load of that tree buffer is an SRAM buffer, so no
-register clock changes, and only while the SRAM buffer input gains at most 45 ps at SS on the
+drives it. A step is taken only where every load of that tree buffer is an SRAM buffer, so every
+register keeps its clock path, and only while the SRAM buffer input gains at most 45 ps at SS on the
 estimate. A tree buffer left without loads is removed. ``cts_srams.rpt`` lists the net that feeds
 each SRAM buffer and the lead it gained.
 
@@ -78,8 +78,8 @@ with its hold cells), so a lead of 45 ps keeps these paths above the worst path 
 (13.3 ps). Hold on the read paths is not at risk, because the macro's clock-to-output time is
 218 ps.
 
-At the clock pin the lead is about two thirds of that at the buffer input, since the SRAM buffer then
-takes the slower edge of a higher net.
+For banks 0 to 2 the lead at the clock pin is about two thirds of that at the buffer input, since the
+SRAM buffer then takes the slower edge of a higher net.
 
 .. list-table:: Lead of the SRAM clocks, estimate at the buffer input and routed at the clock pin
    :header-rows: 1

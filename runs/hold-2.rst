@@ -39,15 +39,15 @@ Fix
 
 1. Each SRAM buffer is moved up the tree, one level at a time, to the input of the tree buffer that drives it,
    where every load of that buffer is an SRAM buffer. It stops once the next step would gain more than 45 ps at
-   SS at the buffer input. Emptied tree buffers are removed. No register clock changes.
+   SS at the buffer input. Emptied tree buffers are removed. Every register keeps its clock path.
 2. The SRAM input pins are taken out of the stage's hold repair by a hold false path, which is removed after the
    repair. The ECO stage repairs them on extracted wires with the flow's 10 ps margin.
 
 The bound comes from the paths into the SRAMs. Their worst setup slack at SS on the release build was 61.9 ps
 (``wd_in`` of set 1, bank 3, hold cells included), and 45 ps less still lies above the flow's worst path of
 13.3 ps. The read paths gain what the input paths lose. The routed lead at the clock pins is 9 to 25 ps at FF
-and 16 to 42 ps at SS. It falls short of the estimate at the buffer input, because the SRAM buffer then takes
-the slower edge of a higher net.
+and 16 to 42 ps at SS. For banks 0 to 2 it falls short of the estimate at the buffer input, because the SRAM
+buffer then takes the slower edge of a higher net.
 
 A second version also let the lead pass tree buffers that drive registers as well. No SRAM had such a step
 within 45 ps, so it gave the same database and was dropped.
