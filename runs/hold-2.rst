@@ -50,7 +50,10 @@ and 16 to 42 ps at SS. For banks 0 to 2 it falls short of the estimate at the bu
 buffer then takes the slower edge of a higher net.
 
 A second version also let the lead pass tree buffers that drive registers as well. No SRAM had such a step
-within 45 ps, so it gave the same database and was dropped.
+within 45 ps, so it gave the same database and was dropped. A third raised the bound to 56 ps and let the lead
+pass such a buffer where the SRAM buffer lay within 40 um of it. Only the twiddle table moved (42.1 ps at the
+buffer input), while the next step of set 0, bank 3 stayed above the bound on the estimate. It was stopped
+after the clock tree stage and not carried through.
 
 Hold cells by class
 -------------------
