@@ -166,8 +166,14 @@ Results
 The SRAM slacks come from the finished database with the flow's extraction. The input paths gained setup
 although their clock came earlier, because most of their hold cells are gone. The sign-off figures come
 from ``signoff run signoff/arganil_idft.toml --only timing,logic --out build/so_check -j 4`` on the new
-build, in which size, structure, equivalence, crossings, electrical, parasitics, slack (36 of 36 items) and
-corners passed. The worst setup path at SS in mission mode now lies inside the butterfly
+build. All thirteen groups that it ran passed (size, structure, equivalence, crossings, electrical,
+parasitics, slack with 36 of 36 items, corners, rtl, exceptions, constrained, clocks and sdc), in 33 minutes,
+and it ended as it must with the other groups left out::
+
+    figures: synth_cells=55557 period_ns=0.904 setup_slack_ns=0.024288 hold_slack_ns=0.001856 ...
+    SIGNOFF PARTIAL arganil_idft (not signed off): 13 passed; not applicable: frozen; not run: lock, ...
+
+The worst setup path at SS in mission mode now lies inside the butterfly
 (``u_compute_loop.u_bfly.m1_re[1]``). ``make routed-checks`` passed: the equivalence proof of the routed
 netlist, the grid share (M6 23.5%, M7 23.2%), the SLVT share, the cell count, the GDS layers and the scan
 shift through all sixteen chains.
