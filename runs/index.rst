@@ -179,3 +179,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 61,486 placed at 2 lanes (64,091 before), synthesis 53,082, 57,257, 61,991
      - 7,767, 8,368, 8,973 (synthesis)
+   * - hold-2
+     - 21ef50d
+     - finish, sign-off timing and logic
+     - +13.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 65,199
+     - 9,770
