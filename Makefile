@@ -34,6 +34,7 @@ unit-test:
 	bash tests/unit/datapath/run.sh
 	bash tests/unit/ring/run.sh
 	bash tests/unit/core/run.sh
+	bash tests/unit/twiddle/run.sh
 
 reset-check:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck

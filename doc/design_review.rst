@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements and the plan a
 specification, and the test or run that covers it. A second review of the plan added the cases R1 to R5,
 and C1 records a later change of the architecture with the cases that were checked for it. Every covering test
 or run named in those sections exists and passed on the signed-off design (run signoff-1 and the CI checks of
-its commit). A review of the lane change added T1 to T7, and C2 records that change. Their covering tests and
+its commit). A review of the lane change added T1 to T7, and C2 records that change; C3 records the generator change, whose review found no failing case. Their covering tests and
 runs passed on the two-lane RTL, which has been placed but not routed or signed off.
 
 Ordinary operation
@@ -317,3 +317,43 @@ Changes after the review of the lane change
        targets.
      - Run lanes-1; bench at 2, 3 and 4 lanes (``make bench-lanes``); the sign-off bench, coverage and mutant
        checks at two lanes.
+   * - C3
+     - At two lanes the twiddle generator builds only the powers of each pass: W and W^2 in the first, W^3 and
+       W^4 in the second, which squares the W^2 kept from the first pass and multiplies it by W. Three and
+       four lanes keep the full form. Checked: the bench bit for bit at 2, 3 and 4 lanes, the generator
+       window bench, and the equivalence proof of the two-lane netlist.
+     - low
+     - The generator was the largest unit (9,942 placed cells) and built four powers where two lanes use
+       two. It drops from 10,160 to 8,134 synthesized cells.
+     - Run lanes-3; ``tests/unit/twiddle/run.sh``; bench at 2, 3 and 4 lanes (``make bench-lanes``).
+
+Review of the generator change
+------------------------------
+
+The twiddle generator sized to the lanes (C3) was reviewed apart from its design, from the requirements, the
+changed sections of the microarchitecture and arithmetic chapters, and the RTL of the generator and the compute
+loop. The review worked these cases at two lanes, and the last one at three and four: both passes of a radix-5
+window, a radix-4 stage, the dual radix 2 and radix 3, a core reset between the two passes of a window, a table
+load through the ring while stages run, back-to-back windows of different radices with a single-pass window
+after a two-pass one, and the full form. It found no case that fails, so this review adds no finding. The cases
+are held by tests that stay in the unit tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Covered by
+   * - Both passes of radix 4 and 5, radix 3, dual radix 2, and windows of random radix, phase and step,
+       back to back or with gaps, at 2, 3 and 4 lanes
+     - Generator window bench (``tests/unit/twiddle/run.sh``): 980 windows in compute-loop order, every
+       twiddle against the model bit for bit; the top-level bench at each lane count
+   * - A core reset between the two passes of a window
+     - The window bench cuts about one window in ten with a core reset, at every slot, and the next window
+       starts in the first cycle after it; the top-level ``test=core_reset`` cuts 14 of its 59 resets between
+       two passes, and a probe bound into that run fails unless at least one reset does
+   * - A second pass alone, or one cycle late
+     - The generator's assertion on the pass spacing; the window bench must catch both faults
+   * - A table write beside a twiddle request
+     - The generator's table assertion; the window bench must catch the fault, and the ring's ``test=enable``
+       shows that the ring refuses the write while work runs
