@@ -169,3 +169,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 66,923
      - 9,906
+   * - polarity-1
+     - 7c5c817 (registers kept, logic built freely)
+     - finish, sign-off logic checks
+     - +32.2 (finish stage)
+     - 0
+     - +10.0
+     - -
+     - 0 (router)
+     - 65,580
+     - 9,806

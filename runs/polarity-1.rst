@@ -1,0 +1,269 @@
+polarity-1: inverters behind the flip-flop outputs
+==================================================
+
+The release build (run signoff-2, 3029acb) has 4,809 inverters fed by a flip-flop output. Every scan
+flip-flop of the kit (SDFH and SDFL) has an inverting output only, and synthesis keeps each register at the
+polarity of the RTL, so a register whose value is read true needs an inverter behind QN unless its readers
+absorb the inversion. The run looked for places where a register can hold the complement instead, or where
+the inversion can be absorbed, while the equivalence proofs of the flow and sign-off's ``rtl`` and ``equiv``
+checks still pass. The synthesis settings named below are given in ``tools/README.rst`` (Synthesis).
+
+Counts in the synthesized netlist use the rule of ``scripts/cell_classes.py`` (an inverter whose input is a
+QN, directly or through buffers), applied to the flat netlist by a script outside the repository. Counts of
+the routed design are those of ``scripts/cell_classes.py`` on ``build/pnr/final.def``. Every build ran in the
+worktree's own build folder at ``THREADS=4``.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Attempt
+     - Inverters, synthesis
+     - Inverters, routed
+     - Result
+   * - Release build (registers paired with the source, own polarity)
+     - 5,458
+     - 4,809
+     - reference
+   * - 1. Complements allowed, registers still paired with the source
+     - 5,458
+     - -
+     - The netlist is byte for byte the release one. Registers that are paired with the source by name
+       are never stored inverted, whether complements are allowed or not.
+   * - 2. Logic built freely, every register kept at its own polarity
+     - 5,154
+     - 4,576
+     - All proofs and sign-off's ``logic`` group pass. No register holds its complement, but the logic
+       between the registers absorbs more of the inversions. Adopted.
+   * - 3a. Registers free to merge and to hold the complement
+     - 5,313
+     - -
+     - 2,693 registers hold their complement, 252 are merged and 89 more removed (10,331 of 10,672 left).
+       The synthesized netlist is proved equal to the RTL (exit 0). Not laid out, because sign-off cannot
+       follow merged registers, nor, as 3b shows, complemented ones.
+   * - 3b. Complement stored at the scan swap
+     - 5,458 (4,372 after the swap)
+     - 3,992
+     - Sign-off's ``equiv`` and ``rtl`` fail, and the flow's proof of the placed netlist ends without an
+       answer. Not kept.
+
+At high synthesis effort both register settings left more inverters (5,920 with the logic built freely,
+with 53,122 cells, and 5,951 with the registers paired). An area goal with the registers paired gave 5,403.
+
+Complement at the scan swap
+---------------------------
+
+Attempt 3b changed ``flow/scan_swap.tcl`` so that a flip-flop whose QN feeds one inverter alone, and whose D
+comes from an inverter, takes that inverter's input on D and drives the net behind the output inverter from
+QN. The output inverter goes, and the data inverter as well where nothing else reads it. This is the
+register-to-register move (in the routed release netlist, 1,347 inverters behind a QN feed a D pin). At the
+swap 1,015 flip-flops stored their complement and 1,607 inverters went. A second form, which replaces the
+gate before D by its inverting twin where only the flip-flop reads it (AO21 and AOI21, XOR2 and XNOR2 and
+so on, no xp cells), raised that to 1,726 flip-flops and 2,318 inverters at the swap. It was not laid out.
+
+The layout with the first form reached 64,522 placed cells (66,923 in the release) and met timing at the finish
+stage, but sign-off's checks refused it::
+
+    FAIL  equiv        3 of 6 items passed, 303 s
+            fail registers: 7709 of 10673 registers' next states differ from the synthesised netlist
+    FAIL  rtl          3 of 6 items passed, 552 s
+            fail registers: 7687 of 10633 registers' next states differ from the RTL
+
+Sign-off pairs registers by name and compares their next states at the same polarity. One complemented
+register changes the next state of every register that reads it, hence 7,709 points and not 1,015. The
+checks have no setting for a register that holds its complement, and listing these registers under
+``[[retimed]]`` would leave most of the design to random runs. The flow's proof of the placed netlist,
+which matches registers freely, ended without an answer (exit 2) after 1,776 s, having found no relation
+between the registers. The proof of the synthesized netlist of 3a, guided by the same synthesis, had passed
+within two minutes. A proof that pairs registers one to one and accepts inverted pairs cannot be used,
+because the open values of the RTL can only be matched with free registers. A proof of the second form on
+the netlist after the swap was stopped at 1,440 s without an answer.
+
+Before and after
+----------------
+
+Inverters fed by a flip-flop output, by unit. The synthesized columns count the flat netlist, the routed
+ones ``final.def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesis, release
+     - Synthesis, attempt 2
+     - Routed, release
+     - Routed, attempt 2
+     - Routed, attempt 3b
+   * - in_unit
+     - 587
+     - 560
+     - 469
+     - 442
+     - 327
+   * - sched
+     - 539
+     - 435
+     - 525
+     - 437
+     - 479
+   * - addr_gen
+     - 452
+     - 451
+     - 421
+     - 443
+     - 327
+   * - compute_loop
+     - 1,269
+     - 1,192
+     - 954
+     - 863
+     - 649
+   * - bfly_wfta5
+     - 584
+     - 561
+     - 556
+     - 558
+     - 472
+   * - tw_gen
+     - 687
+     - 692
+     - 629
+     - 638
+     - 474
+   * - tw_lane
+     - 299
+     - 315
+     - 206
+     - 247
+     - 212
+   * - bfp
+     - 129
+     - 132
+     - 137
+     - 137
+     - 133
+   * - buf_banks
+     - 24
+     - 24
+     - 37
+     - 39
+     - 49
+   * - out_unit
+     - 547
+     - 446
+     - 536
+     - 426
+     - 533
+   * - ring_node
+     - 336
+     - 340
+     - 333
+     - 339
+     - 332
+   * - top
+     - 5
+     - 6
+     - 6
+     - 7
+     - 5
+   * - all units
+     - 5,458
+     - 5,154
+     - 4,809
+     - 4,576
+     - 3,992
+
+Placed cells by class and timing, from ``cell_classes.py`` and the flow's reports
+(``place_detail_unsized.rpt``, ``finish_summary.rpt``). The setup figures are those of the flow's finish
+stage, not of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release
+     - Attempt 2
+     - Attempt 3b
+   * - Synthesized standard cells
+     - 55,557
+     - 55,319
+     - 55,557
+   * - Logic of the units
+     - 53,588
+     - 54,215
+     - 53,167
+   * - Setup repair buffers
+     - 7,393
+     - 7,223
+     - 7,597
+   * - Setup repair rebuilt logic
+     - 1,649
+     - 616
+     - 285
+   * - Hold buffers and delay cells
+     - 2,820
+     - 2,083
+     - 2,109
+   * - Clock tree, port and design-rule buffers
+     - 1,473
+     - 1,443
+     - 1,364
+   * - All placed standard cells
+     - 66,923
+     - 65,580
+     - 64,522
+   * - Setup WNS before the placement sizing step
+     - -131.6 ps
+     - -146.8 ps
+     - -68.4 ps
+   * - Setup WNS at finish
+     - +13.3 ps
+     - +32.2 ps
+     - +12.5 ps
+   * - Hold WNS at finish
+     - +10.4 ps
+     - +10.0 ps
+     - +10.2 ps
+   * - SLVT share
+     - 7.9%
+     - 11.8%
+     - 9.3%
+
+Attempt 2 takes 233 inverters off the routed design and 1,343 cells in all, most of them from the setup
+repair's rebuilt logic and from hold cells. The placed WNS before sizing moved the other way by 15 ps,
+within the tens of picoseconds that any netlist change brings (run place-3).
+
+Proofs and checks on attempt 2
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make -C flow equivalence_synth`` (synthesized netlist, run in a side build folder on the same
+       netlist byte for byte)
+     - exit 0, 72 s
+   * - ``make -C flow equivalence`` (placed netlist)
+     - exit 0, 86 s
+   * - ``make routed-checks THREADS=4`` (routed proof, grid share, SLVT share, cell count, classes, GDS
+       layers, scan shift through 16 chains)
+     - exit 0, every check PASS
+   * - The flow's proof job on a copy of the routed netlist with the data of
+       ``u_out_unit.drain_select[0]`` inverted, to see that the proof fails on a polarity fault
+     - exit 1 after about 6 minutes (a difference at an SRAM enable)
+   * - ``signoff run signoff/arganil_idft.toml --only logic --out build/so_logic -j 4``
+     - SIGNOFF PARTIAL (the verdict of a run with ``--only``). Size, structure, equiv, crossings and rtl
+       passed, rtl with 7 of 7 items and 1,271 of 33,926 compare points on random cycles (1,268 in the
+       release).
+
+What was not checked
+--------------------
+
+The whole sign-off was not run on attempt 2, so slack, IR drop, DRC, LVS, the gate-level simulation and
+the rebuilt check of the views are open. The views committed in ``views/`` belong to the release build and
+differ from those of this netlist. The README and the size table of ``doc/plan.rst`` still give the
+release figures. The second form of attempt 3b was counted at the swap only.
