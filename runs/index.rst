@@ -171,7 +171,7 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 9,906
    * - polarity-1
      - 7c5c817 (registers kept, logic built freely)
-     - finish, sign-off logic checks
+     - sign-off logic PASS, slack FAIL (scan_out[6] -40.4 ps)
      - +32.2 (finish stage)
      - 0
      - +10.0

@@ -37,7 +37,8 @@ Attempts
      - 5,154
      - 4,576
      - All proofs and sign-off's ``logic`` group pass. No register holds its complement, but the logic
-       between the registers absorbs more of the inversions. Adopted.
+       between the registers absorbs more of the inversions. Committed. The build misses sign-off's setup
+       at one scan output (below).
    * - 3a. Registers free to merge and to hold the complement
      - 5,313
      - -
@@ -260,10 +261,28 @@ Proofs and checks on attempt 2
        passed, rtl with 7 of 7 items and 1,271 of 33,926 compare points on random cycles (1,268 in the
        release).
 
+Sign-off timing of attempt 2
+----------------------------
+
+``signoff run signoff/arganil_idft.toml --only slack,electrical --out build/so_slack -j 4`` passed the
+electrical check (13 of 13 items) and failed slack on one output port::
+
+    FAIL  slack        35 of 36 items passed, 859 s
+            fail output_setup/func/SS: -0.040397 ns (at least 0), u_compute_loop.g_slot[1].slot_q[35]$_DFF_P_/QN to scan_out[6]; 1 of 182 endpoints miss, by 0.0404 ns in all
+    figures: period_ns=0.904 setup_slack_ns=-0.040397 hold_slack_ns=0.009635
+
+Every path between registers meets setup. The failing path runs from the last flip-flop of chain 6, which
+also has nine functional readers, through a pair of inverters and a buffer that repair placed, to
+``scan_out[6]`` (arrival 787 ps against 747 ps required). The layout times the core chains' scan outputs
+over eleven periods (``SCAN_FREE`` in ``constraints/func.sdc``), while sign-off's functional mode times
+them within one period and the 450 ps output delay, so repair does not see this path. The release build
+met it by the placement of its chain ends, and this build does not. The fix belongs in the layout's
+treatment of the scan outputs and was not made here, so attempt 2 does not pass sign-off as it stands.
+
 What was not checked
 --------------------
 
-The whole sign-off was not run on attempt 2, so slack, IR drop, DRC, LVS, the gate-level simulation and
-the rebuilt check of the views are open. The views committed in ``views/`` belong to the release build and
+The whole sign-off was not run on attempt 2, so IR drop, DRC, LVS, the gate-level simulation and the
+rebuilt check of the views are open. The views committed in ``views/`` belong to the release build and
 differ from those of this netlist. The README and the size table of ``doc/plan.rst`` still give the
 release figures. The second form of attempt 3b was counted at the swap only.
