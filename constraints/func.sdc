@@ -52,13 +52,12 @@ set_output_delay {*}$at_ring -min 0 [get_ports {scan_out[15]}]
 
 source [file join [file dirname [info script]] crossings.sdc]
 
-# With scan left free for layout, the test ports of the core chains would be timed at the core period.
+# With scan left free for layout, the test inputs of the core chains would be timed at the core period.
 # scan_en and scan_mode are constant in mission mode and change only between shift cycles of 10 ns,
-# and scan_in and scan_out carry only shift data, so their setup gets eleven core periods (9.94 ns).
-# Hold stays at the launch edge, where shift repair needs it.
+# and scan_in carries only shift data, so their setup gets eleven core periods (9.94 ns). Hold stays at
+# the launch edge, where shift repair needs it. scan_out keeps the single period, because sign-off's
+# functional mode times it so, and the last flip-flop of a chain can have functional readers as well.
 if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE) == 1} {
   set_multicycle_path -setup 11 -from $core_test_in
   set_multicycle_path -hold 10 -from $core_test_in
-  set_multicycle_path -setup 11 -to $core_test_out
-  set_multicycle_path -hold 10 -to $core_test_out
 }
