@@ -170,12 +170,12 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 66,923
      - 9,906
    * - polarity-1
-     - 7c5c817 (registers kept, logic built freely)
-     - sign-off logic PASS, slack FAIL (scan_out[6] -40.4 ps)
-     - +32.2 (finish stage)
+     - 348c4ed (registers kept, logic built freely)
+     - finish, sign-off logic, slack and electrical PASS
+     - +67.5
      - 0
-     - +10.0
+     - +8.8
      - -
      - 0 (router)
-     - 65,580
-     - 9,806
+     - 65,466
+     - 9,788

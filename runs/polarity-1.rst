@@ -35,10 +35,10 @@ Attempts
        are never stored inverted, whether complements are allowed or not.
    * - 2. Logic built freely, every register kept at its own polarity
      - 5,154
-     - 4,576
-     - All proofs and sign-off's ``logic`` group pass. No register holds its complement, but the logic
-       between the registers absorbs more of the inversions. Committed. The build misses sign-off's setup
-       at one scan output (below).
+     - 4,567
+     - All proofs and sign-off's ``logic``, ``slack`` and ``electrical`` checks pass. No register holds
+       its complement, but the logic between the registers absorbs more of the inversions. Committed,
+       with the scan output constraint below.
    * - 3a. Registers free to merge and to hold the complement
      - 5,313
      - -
@@ -102,55 +102,55 @@ ones ``final.def``.
      - 587
      - 560
      - 469
-     - 442
+     - 435
      - 327
    * - sched
      - 539
      - 435
      - 525
-     - 437
+     - 436
      - 479
    * - addr_gen
      - 452
      - 451
      - 421
-     - 443
+     - 440
      - 327
    * - compute_loop
      - 1,269
      - 1,192
      - 954
-     - 863
+     - 859
      - 649
    * - bfly_wfta5
      - 584
      - 561
      - 556
-     - 558
+     - 560
      - 472
    * - tw_gen
      - 687
      - 692
      - 629
-     - 638
+     - 637
      - 474
    * - tw_lane
      - 299
      - 315
      - 206
-     - 247
+     - 252
      - 212
    * - bfp
      - 129
      - 132
      - 137
-     - 137
+     - 136
      - 133
    * - buf_banks
      - 24
      - 24
      - 37
-     - 39
+     - 41
      - 49
    * - out_unit
      - 547
@@ -162,7 +162,7 @@ ones ``final.def``.
      - 336
      - 340
      - 333
-     - 339
+     - 338
      - 332
    * - top
      - 5
@@ -174,7 +174,7 @@ ones ``final.def``.
      - 5,458
      - 5,154
      - 4,809
-     - 4,576
+     - 4,567
      - 3,992
 
 Placed cells by class and timing, from ``cell_classes.py`` and the flow's reports
@@ -194,27 +194,27 @@ stage, not of sign-off.
      - 55,557
    * - Logic of the units
      - 53,588
-     - 54,215
+     - 54,449
      - 53,167
    * - Setup repair buffers
      - 7,393
-     - 7,223
+     - 7,206
      - 7,597
    * - Setup repair rebuilt logic
      - 1,649
-     - 616
+     - 215
      - 285
    * - Hold buffers and delay cells
      - 2,820
-     - 2,083
+     - 2,168
      - 2,109
    * - Clock tree, port and design-rule buffers
      - 1,473
-     - 1,443
+     - 1,428
      - 1,364
    * - All placed standard cells
      - 66,923
-     - 65,580
+     - 65,466
      - 64,522
    * - Setup WNS before the placement sizing step
      - -131.6 ps
@@ -222,18 +222,18 @@ stage, not of sign-off.
      - -68.4 ps
    * - Setup WNS at finish
      - +13.3 ps
-     - +32.2 ps
+     - +37.5 ps
      - +12.5 ps
    * - Hold WNS at finish
      - +10.4 ps
-     - +10.0 ps
+     - +10.2 ps
      - +10.2 ps
    * - SLVT share
      - 7.9%
-     - 11.8%
+     - 10.7%
      - 9.3%
 
-Attempt 2 takes 233 inverters off the routed design and 1,343 cells in all, most of them from the setup
+Attempt 2 takes 242 inverters off the routed design and 1,457 cells in all, most of them from the setup
 repair's rebuilt logic and from hold cells. The placed WNS before sizing moved the other way by 15 ps,
 within the tens of picoseconds that any netlist change brings (run place-3).
 
@@ -249,40 +249,71 @@ Proofs and checks on attempt 2
        netlist byte for byte)
      - exit 0, 72 s
    * - ``make -C flow equivalence`` (placed netlist)
-     - exit 0, 86 s
+     - exit 0, 76 s
    * - ``make routed-checks THREADS=4`` (routed proof, grid share, SLVT share, cell count, classes, GDS
        layers, scan shift through 16 chains)
      - exit 0, every check PASS
-   * - The flow's proof job on a copy of the routed netlist with the data of
+   * - The flow's proof job on a copy of the first layout's routed netlist with the data of
        ``u_out_unit.drain_select[0]`` inverted, to see that the proof fails on a polarity fault
      - exit 1 after about 6 minutes (a difference at an SRAM enable)
    * - ``signoff run signoff/arganil_idft.toml --only logic --out build/so_logic -j 4``
      - SIGNOFF PARTIAL (the verdict of a run with ``--only``). Size, structure, equiv, crossings and rtl
-       passed, rtl with 7 of 7 items and 1,271 of 33,926 compare points on random cycles (1,268 in the
+       passed, rtl with 7 of 7 items and 1,272 of 33,926 compare points on random cycles (1,268 in the
        release).
 
 Sign-off timing of attempt 2
 ----------------------------
 
-``signoff run signoff/arganil_idft.toml --only slack,electrical --out build/so_slack -j 4`` passed the
-electrical check (13 of 13 items) and failed slack on one output port::
+The first layout of attempt 2 failed sign-off's slack check on one output port
+(``signoff run signoff/arganil_idft.toml --only slack,electrical --out build/so_slack -j 4``)::
 
     FAIL  slack        35 of 36 items passed, 859 s
             fail output_setup/func/SS: -0.040397 ns (at least 0), u_compute_loop.g_slot[1].slot_q[35]$_DFF_P_/QN to scan_out[6]; 1 of 182 endpoints miss, by 0.0404 ns in all
-    figures: period_ns=0.904 setup_slack_ns=-0.040397 hold_slack_ns=0.009635
 
-Every path between registers meets setup. The failing path runs from the last flip-flop of chain 6, which
-also has nine functional readers, through a pair of inverters and a buffer that repair placed, to
-``scan_out[6]`` (arrival 787 ps against 747 ps required). The layout times the core chains' scan outputs
-over eleven periods (``SCAN_FREE`` in ``constraints/func.sdc``), while sign-off's functional mode times
-them within one period and the 450 ps output delay, so repair does not see this path. The release build
-met it by the placement of its chain ends, and this build does not. The fix belongs in the layout's
-treatment of the scan outputs and was not made here, so attempt 2 does not pass sign-off as it stands.
+Every path between registers met setup. The failing path ran from the last flip-flop of chain 6, which also
+has nine functional readers, through a pair of inverters and a buffer that repair placed, to ``scan_out[6]``
+(arrival 787 ps against 747 ps required). Layout timed the scan outputs of the core chains over eleven
+periods (``SCAN_FREE`` in ``constraints/func.sdc``), while sign-off's functional mode times them within one
+period and the 450 ps output delay, so repair never saw the path. The release build met it only by where
+its chain ends were placed.
+
+The eleven periods now apply to the test inputs alone, and layout times ``scan_out`` as sign-off does. The
+netlist from synthesis is unchanged. The layout was built again and judged by the same command::
+
+    PASS  electrical   13 of 13 items passed, 1012 s
+    PASS  slack        36 of 36 items passed, 1015 s
+    figures: period_ns=0.904 setup_slack_ns=0.067495 hold_slack_ns=0.008752
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release (signoff-2)
+     - Attempt 2, scan outputs over eleven periods
+     - Attempt 2, scan outputs within one period
+   * - Setup slack, SS
+     - +19.3 ps
+     - -40.4 ps (``scan_out[6]``)
+     - +67.5 ps
+   * - Hold slack, worst corner
+     - +9.8 ps
+     - +9.6 ps
+     - +8.8 ps
+   * - Placed standard cells
+     - 66,923
+     - 65,580
+     - 65,466
+   * - Inverters behind flip-flop outputs
+     - 4,809
+     - 4,576
+     - 4,567
+
+The tables above and the proofs below are of the second layout.
 
 What was not checked
 --------------------
 
-The whole sign-off was not run on attempt 2, so IR drop, DRC, LVS, the gate-level simulation and the
-rebuilt check of the views are open. The views committed in ``views/`` belong to the release build and
+The whole sign-off was not run on attempt 2, so IR drop, DRC, LVS, the gate-level simulation, the
+benches and the rebuilt check of the views are open. The views committed in ``views/`` belong to the release build and
 differ from those of this netlist. The README and the size table of ``doc/plan.rst`` still give the
 release figures. The second form of attempt 3b was counted at the swap only.
