@@ -189,3 +189,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 65,199
      - 9,770
+   * - polarity-1
+     - 348c4ed (registers kept, logic built freely)
+     - finish, sign-off logic, slack and electrical PASS
+     - +67.5
+     - 0
+     - +8.8
+     - -
+     - 0 (router)
+     - 65,466
+     - 9,788
