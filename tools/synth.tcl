@@ -29,8 +29,8 @@ read_lef [file join $platform lef fakeram_256x128.lef]
 read_lef [file join $platform lef fakeram_256x64.lef]
 flow_source [file join $::env(STACK_DIR) setRC.tcl]
 
-# every register kept with its own value, so that the netlist pairs with the RTL register by register
-set_register_policy free
+# registers as written, so that the netlist pairs with the RTL register by register
+set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
