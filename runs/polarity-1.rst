@@ -37,8 +37,8 @@ Attempts
      - 5,154
      - 4,567
      - All proofs and sign-off's ``logic``, ``slack`` and ``electrical`` checks pass. No register holds
-       its complement, but the logic between the registers absorbs more of the inversions. Committed,
-       with the scan output constraint below.
+       its complement, but the logic between the registers absorbs more of the inversions. Taken back on the two-lane
+       generator's netlist (see the last section); the scan output constraint below stays.
    * - 3a. Registers free to merge and to hold the complement
      - 5,313
      - -
@@ -317,3 +317,32 @@ The whole sign-off was not run on attempt 2, so IR drop, DRC, LVS, the gate-leve
 benches and the rebuilt check of the views are open. The views committed in ``views/`` belong to the release build and
 differ from those of this netlist. The README and the size table of ``doc/plan.rst`` still give the
 release figures. The second form of attempt 3b was counted at the swap only.
+
+On the two-lane generator's netlist
+-----------------------------------
+
+Attempt 2 was measured on the release netlist. With the sized twiddle generator (run lanes-3) and the SRAM clock
+lead (run hold-2) in the same tree, the same setting went the other way in synthesis, which gives the same
+netlist at any thread count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Registers paired (``keep``)
+     - Logic built freely (attempt 2)
+   * - Synthesized cells (``synth_units.txt``)
+     - 53,082
+     - 53,863
+   * - Inverters behind flip-flop outputs, routed
+     - 4,798
+     - 4,604
+   * - Placed standard cells, routed
+     - 62,648 (``THREADS=4``)
+     - 63,570 (``THREADS=8``)
+
+The free policy took 194 inverters off and added 781 cells elsewhere, so synthesis keeps the registers paired
+with the source. The inverters behind flip-flop outputs stay an open item: sign-off pairs registers by name and
+polarity, so the complement cannot be stored (3a, 3b), and building the logic freely does not pay on the
+shipped netlist.
