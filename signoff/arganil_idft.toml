@@ -85,3 +85,8 @@ built = "build/pnr/views/arganil_idft.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/pnr/views/*.lib"
+
+# placed standard cells, held at the figure of release 1.1; the plan aims at 50,000
+[[goal]]
+figure = "placed_cells"
+max = 63000
