@@ -199,3 +199,43 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0 (router)
      - 65,466
      - 9,788
+   * - place-4
+     - 3029acb, two lanes, channel mouths, twiddle generator region, padding
+     - placement
+     - -10.3 before sizing, 0 after
+     - -10, 0
+     - -
+     - -
+     - -
+     - 60,381
+     - -
+   * - place-4
+     - as above, ECO stage with two rounds
+     - sign-off timing, slack passed, electrical FAILED (port buffer)
+     - +10.1
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 65,290
+     - -
+   * - integrate-1
+     - generator, SRAM clock lead, scan outputs in one period (build C)
+     - finish, routed checks
+     - +15.2
+     - 0
+     - +10.1
+     - -
+     - -
+     - 62,373
+     - -
+   * - integrate-1
+     - build C with the placement of place-4 (build D)
+     - finish, setup FAILED
+     - -14.2
+     - -122.8
+     - +11.8
+     - -
+     - -
+     - 60,961
+     - -
