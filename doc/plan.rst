@@ -78,15 +78,14 @@ macros, the integrated clock gates and the synchronizers.
 Size
 ====
 
-The release build at two twiddle lanes (run signoff-2) has 66,923 placed standard cells, not counting
-3,488 tap cells and the decap and fill cells. The units hold 53,588 of them, including 10,672 registers
-and 4,809 inverters behind register outputs, since the scan flip-flops have an inverting output (QN) only.
-Repair after placement adds 12,341 buffers and cells, 9,042 of them for setup.
-
-Since that build the twiddle generator forms only the two powers of each pass at two lanes (run lanes-3),
-which takes 2,026 cells out of it in synthesis and leaves the design at 53,082 synthesized and 61,486 placed
-cells, before the clock tree and routing. The tables below stay those of the release build until the next
-layout.
+The build of release 1.1 at two twiddle lanes (run signoff-3) has 62,373 placed standard cells, not counting
+3,488 tap cells and the decap and fill cells. The units hold 51,844 of them, including 10,497 registers and
+4,820 inverters behind register outputs, since the scan flip-flops have an inverting output (QN) only and
+sign-off pairs every register with the RTL at its own polarity (run polarity-1). Repair adds
+9,594 buffers and cells, 8,082 of them for setup. Most setup buffers come from timing-driven global placement
+itself (8,453 in the placed design, before the later stages remove some), and they serve paths of 16 to 25
+gates in the compute loop (run integrate-1). The plan's 50,000
+placed cells are not reached; release 1.0 had 66,923 (run signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -100,114 +99,127 @@ layout.
      - Total
    * - ``in_unit``
      - 637
-     - 469
+     - 462
      - 2
-     - 1,262
-     - 2,370
+     - 1,302
+     - 2,403
    * - ``sched``
      - 2,005
-     - 525
+     - 555
      - 32
-     - 3,794
-     - 6,356
+     - 3,911
+     - 6,503
    * - ``addr_gen``
      - 638
-     - 421
+     - 426
      - 7
-     - 2,296
-     - 3,362
+     - 2,322
+     - 3,393
    * - ``compute_loop``
-     - 2,960
-     - 954
+     - 2,961
+     - 1,035
      - 16
-     - 5,469
-     - 9,399
+     - 5,500
+     - 9,512
    * - ``bfly_wfta5``
      - 810
-     - 556
+     - 570
      - 0
-     - 4,230
-     - 5,596
+     - 3,924
+     - 5,304
    * - ``tw_gen``
-     - 1,205
-     - 629
+     - 1,029
+     - 501
      - 0
-     - 8,108
-     - 9,942
+     - 6,423
+     - 7,953
    * - ``tw_lane``
      - 584
-     - 206
+     - 246
      - 0
-     - 4,882
-     - 5,672
+     - 4,662
+     - 5,492
    * - ``bfp``
      - 149
      - 137
      - 0
-     - 721
-     - 1,007
+     - 719
+     - 1,005
    * - ``buf_banks``
      - 24
-     - 37
+     - 47
      - 0
-     - 2,710
-     - 2,771
+     - 2,722
+     - 2,793
    * - ``out_unit``
      - 1,233
-     - 536
+     - 533
      - 4
-     - 3,880
-     - 5,653
+     - 4,274
+     - 6,044
    * - ``ring_node``
      - 417
-     - 333
+     - 303
      - 0
-     - 668
-     - 1,418
+     - 688
+     - 1,408
    * - top level
      - 10
-     - 6
+     - 5
      - 2
-     - 24
-     - 42
+     - 17
+     - 34
    * - All units
-     - 10,672
-     - 4,809
+     - 10,497
+     - 4,820
      - 63
-     - 38,044
-     - 53,588
+     - 36,464
+     - 51,844
 
 The compute loop row holds the loop's own logic, without the butterfly, generator and lanes below it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Class
-     - Placed cells
+     - Release 1.1
+     - Release 1.0
    * - Logic of the units
+     - 51,844
      - 53,588
    * - Clock tree
+     - 753
      - 814
    * - Port buffers
+     - 182
      - 180
    * - Hold buffers
+     - 617
      - 1,275
    * - Hold delay cells
+     - 511
      - 1,474
    * - Repair buffers resized into delay cells by hold repair
+     - 2
      - 71
    * - Setup repair buffers
+     - 7,600
      - 7,393
    * - Setup repair rebuilt logic
+     - 482
      - 1,649
    * - Design-rule repair buffers
+     - 382
      - 479
    * - Standard cells
+     - 62,373
      - 66,923
    * - Tap cells
      - 3,488
+     - 3,488
    * - SRAM macros
+     - 13
      - 13
 
 Both tables are the output of ``scripts/cell_classes.py`` on the routed DEF with the synthesized hierarchy.
