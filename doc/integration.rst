@@ -3,9 +3,11 @@ Integration notes
 
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the
-specification. The block ships with two twiddle lanes. Every figure below comes from the release build,
-run signoff-2, of commit 3029acb, which passed the whole sign-off run. The views are regenerated from the
-final build, so the figures will move with it.
+specification. The block ships with two twiddle lanes. Every figure below comes from the build of release 1.1,
+run signoff-3, of commit 61e05e2, which passed the whole sign-off run. The views are regenerated from each
+release's build, so the figures move with it. Release 1.1 keeps the outline, the macro places, the grid and
+the pin edges of release 1.0, but the pin placer puts each pin within its edge segment from the netlist, so
+pins may move along their edge between releases; the pin map below is that of release 1.1.
 
 Views
 -----
@@ -13,9 +15,9 @@ Views
 ``make full`` builds the GDS and every view below from a clean checkout. ``make handoff-checks`` checks the
 abstract and the timing views against the routed block, and ``make views-commit`` copies the checked LEF and
 Liberty views into ``views/`` together with the generated tables included below. Sign-off's rebuilt check
-then holds the committed copies equal to the views that the run has just built. The release build was made
-twice by ``make full`` from the same sources. The two runs gave routed databases, netlists, SPEF files and
-views that are identical byte for byte, and GDS files that differ only in their date stamps.
+then holds the committed copies equal to the views that the run has just built. The build of release 1.1
+was made twice by ``make full THREADS=7`` from the same sources, in a working tree and in a clean clone. The
+two runs gave synthesized and routed netlists, routed DEF files and views that are identical byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +90,10 @@ SDC of each mode has its port budgets resolved to the mean clock arrival at the 
 inside the SoC, where the SoC's own constraints set the drivers.
 
 The shift models are needed because the SoC times its scan paths in shift mode, with ``scan_mode`` and
-``scan_en`` at 1. In this build the minimum period of ``core_clk`` at SS is 890.7 ps in both modes, against
+``scan_en`` at 1. In this build the minimum period of ``core_clk`` at SS is 888.8 ps in both modes, against
 the clock's 904 ps, so the scan paths set no longer period than the functional ones. The shift models differ
-from the functional models only in the minimum pulse width of ``core_clk`` at TT and FF, by 0.25 ps at most,
-and in the minimum periods, by under 0.01 ps. The scan port arcs are the same in both.
+from the functional models only in the minimum pulse width of ``core_clk`` at FF, by 0.2 ps, and in the
+minimum periods, by under 0.01 ps. The scan port arcs are the same in both.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction, made by the flow
 with the rules of the derived stack. Sign-off extracts afresh with the kit's rules and its own via
@@ -112,7 +114,7 @@ The block is timed on the routed database with its SPEF, at the same corner and 
 derates and case analysis, each probed port against its clock at the clock port. The model's tables are read
 at ideal edges and at the port's load plus its pin capacitance. A figure that differs by more than 3 ps, a
 missing arc or a port without a timed path fails the check. In this build every one of the 144 figures lies
-within 1.0 ps.
+within 0.5 ps.
 
 .. include:: ../views/timing_model.rst
 
@@ -128,7 +130,7 @@ below, which is the mean arrival at the block's registers with an ideal edge at 
 budgets of the interface count from that mean. The figures come from the clock report of each functional
 view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``).
 
-.. list-table:: Insertion delay in ps, release build (run signoff-2)
+.. list-table:: Insertion delay in ps, build of release 1.1 (run signoff-3)
    :header-rows: 1
 
    * - Clock
@@ -140,44 +142,44 @@ view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``).
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 10,520
-     - 288.1
-     - 277.3 to 304.2
-     - 5.1
-     - 244.8 to 297.1
+     - 10,345
+     - 281.8
+     - 272.1 to 293.2
+     - 9.1
+     - 246.1 to 278.2
    * - ``core_clk``
      - TT
-     - 10,520
-     - 212.9
-     - 201.4 to 221.4
-     - 6.7
-     - 188.0 to 224.1
+     - 10,345
+     - 208.1
+     - 199.3 to 219.5
+     - 10.9
+     - 188.2 to 204.6
    * - ``core_clk``
      - FF
-     - 10,520
-     - 170.7
-     - 158.0 to 180.3
-     - 9.6
-     - 156.0 to 182.8
+     - 10,345
+     - 167.0
+     - 157.8 to 179.1
+     - 11.7
+     - 156.2 to 167.7
    * - ``ring_clk``
      - SS
      - 152
-     - 51.6
-     - 50.4 to 52.8
-     - 1.2
+     - 55.1
+     - 53.8 to 56.1
+     - 1.3
      -
    * - ``ring_clk``
      - TT
      - 152
-     - 39.6
-     - 38.6 to 40.7
+     - 42.1
+     - 40.9 to 42.9
      - 1.2
      -
    * - ``ring_clk``
      - FF
      - 152
-     - 32.8
-     - 32.0 to 34.0
+     - 34.7
+     - 33.5 to 35.5
      - 1.2
      -
 
