@@ -7,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from slvt_share import PLACED, CannotJudge, classify, read_components  # noqa: E402
 
-PLANNED_CELLS = 67000
+PLANNED_CELLS = 50000
 MACROS = {"fakeram_256x128": 12, "fakeram_256x64": 1}
 
 
