@@ -78,32 +78,35 @@ with its hold cells), so a lead of 45 ps keeps these paths above the worst path 
 (13.3 ps). Hold on the read paths is not at risk, because the macro's clock-to-output time is
 218 ps.
 
-For banks 0 to 2 the lead at the clock pin is about two thirds of that at the buffer input, since the
-SRAM buffer then takes the slower edge of a higher net.
+In the build of release 1.1 (run signoff-3) the tree builder feeds banks 0 to 2 of every set and the twiddle
+table from leaf nets that also clock registers, so their buffers take no step. Bank 3 of each set gains 25 to
+32 ps at its buffer input. Every SRAM clock pin still arrives before the register mean, as the table gives
+from the finish stage's clock report (``finish_clocks.rpt``).
 
-.. list-table:: Lead of the SRAM clocks, estimate at the buffer input and routed at the clock pin
+.. list-table:: SRAM clock lead at the buffer input and arrival at the clock pin from the register mean,
+   build of release 1.1
    :header-rows: 1
 
    * - SRAMs
-     - Estimate, SS (ps)
-     - Routed, SS (ps)
-     - Routed, FF (ps)
+     - Lead, estimate, SS (ps)
+     - Pin from mean, SS (ps)
+     - Pin from mean, FF (ps)
    * - banks 0 to 2 of every set
-     - 30.1 to 37.8
-     - 19.9 to 30.3
-     - 10.6 to 17.1
+     - 0
+     - -26.4 to -32.9
+     - +0.7 to -6.6
    * - bank 3 of set 0
-     - 16.8
-     - 15.8
-     - 9.2
+     - 31.9
+     - -35.7
+     - -10.8
    * - bank 3 of sets 1 and 2
-     - 41.1 to 41.3
-     - 41.8 to 42.4
-     - 24.4 to 24.8
+     - 24.8 to 25.4
+     - -20.1 to -22.7
+     - -5.2 to -8.2
    * - twiddle table
-     - 25.5
-     - 24.7
-     - 14.5
+     - 0
+     - -3.6
+     - -3.6
 
 The estimate before routing prices the SRAM clock wires far slower than they route. Each wire runs
 about 85 um up the channel, on M7 once routed, but the estimate takes the resistance of M5 for every
@@ -129,7 +132,7 @@ routed tree extracts. Hold is repaired again on extracted wires in the ECO stage
 Results
 -------
 
-Measured on the routed layout with the flow's own extraction, midway between early and late arrival.
+Measured on the routed layout of release 1.1 (run signoff-3) with the flow's own extraction, midway between early and late arrival (``finish_clocks.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -141,26 +144,26 @@ Measured on the routed layout with the flow's own extraction, midway between ear
      - Most (ps)
      - Port registers from mean (ps)
    * - ``core_clk`` SS
-     - 291.0
-     - 302.2
-     - 320.2
-     - 4.9
+     - 286.3
+     - 296.0
+     - 307.4
+     - 9.1
    * - ``core_clk`` FF
-     - 165.3
-     - 177.5
-     - 189.8
-     - 12.2
+     - 164.5
+     - 173.7
+     - 185.9
+     - 11.7
    * - ``ring_clk`` SS
-     - 79.9
-     - 80.9
-     - 82.2
-     - 1.2
+     - 88.6
+     - 89.9
+     - 90.9
+     - 1.3
    * - ``ring_clk`` FF
-     - 44.3
-     - 45.2
-     - 46.4
+     - 47.7
+     - 48.9
+     - 49.7
      - 1.2
 
-The data SRAM clock pins arrive 23 to 63 ps (SS) and 3 to 25 ps (FF) before the register mean of
-``core_clk``, and the twiddle SRAM 16 ps (SS) and 8 ps (FF) before it. The largest register clock slew at
+The data SRAM clock pins arrive 20 to 36 ps (SS) and up to 11 ps (FF) before the register mean of
+``core_clk``, and the twiddle SRAM 3.6 ps before it at both corners. The largest register clock slew at
 the typical corner is 27 ps.

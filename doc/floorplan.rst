@@ -7,7 +7,8 @@ takes the north-east corner. Samples and descriptors enter on the west edge and 
 edge, so data crosses the band from west to east under the memories that buffer it. The outline has been
 fixed since the RTL freeze. The floorplan script sets it, derives the other sizes from the synthesized netlist
 and the macro views, places each object by query, and fails when a size does not fit. The figures in this
-chapter come from the release build at two twiddle lanes, run signoff-2, unless another run is named.
+chapter come from the build of release 1.0 at two twiddle lanes, run signoff-2, unless another run is named.
+Release 1.1 keeps this floorplan and placement, and its smaller netlist starts at 49.54% (run signoff-3).
 
 Outline
 -------
@@ -47,7 +48,7 @@ lane is about 2,900 cells and 292 flip-flops (run lanes-1). Its cells take 8,883
    * - Core less the keep-out
      - 52,664 um2
    * - Starting utilization
-     - 50.20% (52.02% at the freeze)
+     - 49.54% in release 1.1, 50.20% in release 1.0 (52.02% at the freeze)
    * - Keep-out
      - 39.69 um square at the north-east corner (H/4 = 39.62 um, rounded up to whole rows)
    * - Logic band under the macro row

@@ -239,3 +239,23 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 60,961
      - -
+   * - signoff-3
+     - 61e05e2 (release 1.1)
+     - whole sign-off with --record, SIGNOFF PASS
+     - +22.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 62,373
+     - 9,405
+   * - size-1
+     - 3029acb against 61e05e2
+     - cells, area and power of both releases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 66,923 and 62,373
+     - 9,906 and 9,405
