@@ -259,3 +259,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 66,923 and 62,373
      - 9,906 and 9,405
+   * - release-2
+     - 61e05e2 (release 1.1)
+     - sign-off with the release bars, SIGNOFF PASS
+     - +22.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 62,373
+     - 9,405
