@@ -269,3 +269,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,373
      - 9,405
+   * - drc-2
+     - 61e05e2 (release 1.1)
+     - DRC, two more draws, PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 62,373
+     - 9,405

@@ -98,9 +98,9 @@ releases.
   cycles, so the design is not changed for it (throughput chapter). Three or four lanes keep every lone
   transform within 7,600; `make bench LANES=3` and `make synth-lanes LANES=3` (likewise 4) build them, and
   `runs/lanes-1.rst` and `runs/lanes-3.rst` give their cells and cycles.
-- DRC: each draw of the deck covers 112 of the die's 560 windows. On release 1.0 four more draws (seeds 2 to 5)
-  found no violation and together judged about 243 distinct windows; release 1.1 was judged by the default draw
-  only (`runs/drc-1.rst`).
+- DRC: each draw of the deck covers 112 of the die's 560 windows. On release 1.1 two more draws (seeds 2 and 3)
+  found no violation (`runs/drc-2.rst`); on release 1.0 five draws together judged about 243 distinct windows
+  (`runs/drc-1.rst`), so most of the macro row, its channels and the keep-out stay unjudged.
 - Estimates: the SRAMs have typical timing views only, so paths and power through them are estimates;
   1,191 of 33,401 compare points of sign-off's RTL check rest on random cycles (the equivalence proofs of the
   synthesized and routed netlists are complete).
