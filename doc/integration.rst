@@ -222,7 +222,8 @@ Clocks and resets
 -----------------
 
 The block synchronizes both resets itself, on both edges, so the reset pins may be driven from any domain.
-A reset must last at least three cycles of its own clock to be seen, and the clock must run during it.
+A reset pin must stay low for at least three ``ring_clk`` cycles (15 ns), so that both domains see it, and
+both clocks must run during it.
 
 The sample stream carries no framing. The equalizer must therefore restart both its descriptor and its
 sample stream at an allocation boundary whenever it asserts the engine's core reset, and must not send the

@@ -248,8 +248,8 @@ Packets
 
 The words of a packet travel in consecutive ring cycles. A node consumes a request whose node field equals
 ``ring_id``, together with the data word of a write. Every consumed request, including a refused one,
-produces exactly one completion from that node. Its data word holds the register value for a read and 0
-for a write.
+produces exactly one completion from that node. Its data word holds the register value for a read with
+status OK, and 0 for a write and for every completion whose status is not OK.
 
 .. list-table:: Completion status
    :header-rows: 1
@@ -293,8 +293,8 @@ handshake with held data, and a completion returns once the core side has acted.
    * - 0x00
      - ID
      - RO
-     - 0x1DF70100
-     - Block identification
+     - 0x1DF70102
+     - [31:8] block identification (0x1DF701), [7:0] revision
    * - 0x01
      - CTRL
      - RW
@@ -309,12 +309,12 @@ handshake with held data, and a completion returns once the core side has acted.
      - STATUS_CLEAR
      - WO
      -
-     - Writing 1 to bit 8 clears the sticky bit
+     - Writing 1 to bit 8 clears the sticky bit STATUS[8]. Writing 1 to bit 16 clears ERRORS
    * - 0x04
      - ERRORS
      - RO
      - 0
-     - [15:0] illegal descriptors received, saturating
+     - [15:0] illegal descriptors received, saturating at 65,535
    * - 0x05
      - DONE
      - RO
@@ -345,6 +345,20 @@ STATUS[0] (idle) is high when nothing is loading, computing or draining and the 
 Bits of a register that the table does not name read as 0 and ignore writes. A read of a write-only register
 completes OK with data 0.
 
+Release 1.2 reads revision 0x02 in ID[7:0]. Releases 1.0 and 1.1 read 0x1DF70100 (revision 0x00) and have
+no ERRORS clear: there a write of bit 16 completes OK and ERRORS keeps its value, so software checks that
+ID[7:0] is at least 0x02 before it relies on the clear.
+
+An illegal descriptor counts in ERRORS on the third rising edge of ``core_clk`` after the edge that takes it
+(its count edge). A write to STATUS_CLEAR takes effect on one core clock edge (its clear edge), which comes
+after the ring edge that takes the write's data word from ``ring_in`` and before the completion header leaves
+on ``ring_out``. Both bits of the write act on that edge. The position of the clear edge within that window
+depends on the two clocks' phase, so an illegal descriptor whose count edge falls inside the window may or
+may not be counted in the value after the clear. Every descriptor that counts before the data word is taken
+is cleared, and every one that counts after the completion header leaves is counted. Since the ring master
+sends a request only after the completion of the previous one, every read that follows a clear's completion
+sees the clear.
+
 Operation
 ---------
 
@@ -355,6 +369,8 @@ transforms without further attention.
 
 Where requests meet
 -------------------
+
+Each reset pin must stay low for at least three ``ring_clk`` cycles (15 ns), so that both domains see it.
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +394,19 @@ Where requests meet
      - From the core cycle after the write takes effect, which is before its completion leaves the node, no
        descriptor is taken (``desc_ready`` low). The samples of the descriptors already taken are still taken,
        and everything taken is computed and drained. STATUS[0] rises when all of it has left.
+   * - ERRORS cleared (STATUS_CLEAR bit 16) on the count edge of an illegal descriptor
+     - The clear acts first and the descriptor counts after it, so ERRORS reads 1. No illegal descriptor is
+       lost to a clear, and none that counted before it is kept.
+   * - ERRORS cleared while it holds 65,535
+     - ERRORS is 0 and counts again from the next illegal descriptor.
+   * - STATUS_CLEAR write with bits 8 and 16 both set
+     - STATUS[8] and ERRORS are both cleared in the same cycle. Each bit acts alone when only one is set.
    * - Table write while the engine is enabled or not idle
      - Refused with status REFUSED. STATUS[8] is set and stays set until cleared. The table and TBL_ADDR do not
        change.
    * - Core reset alone (``core_rst_n`` low), at any time
-     - The reset is registered by a two-flop synchronizer on both edges. From the first core cycle in which the
+     - The reset is registered by a two-flop synchronizer on both edges, and ends on the second rising edge of
+       ``core_clk`` after the pin rises. From the first core cycle in which the
        synchronized reset is high, ``desc_ready``, ``smp_ready`` and ``out_valid`` are low, and no transfer on
        any core port takes place. All work in flight is dropped: an allocation in the middle of its output ends
        without ``out_last``. Registers return to their reset values, so CTRL.enable is 0. The twiddle table
@@ -393,8 +417,11 @@ Where requests meet
        and the next sample beat start a fresh allocation: the sample stream has no framing, so the equalizer
        must restart both streams at an allocation boundary together with the engine's core reset.
    * - Ring reset alone (``ring_rst_n`` low)
-     - Clears the ring node's ring side only. ``ring_out_valid`` is low and ring words are ignored while it
-       lasts. Registers, the table and all traffic on the streams are unaffected. An access in progress loses
+     - Clears the ring node's ring side only. Like the core reset it is synchronized on both edges, and it ends
+       on the second rising edge of ``ring_clk`` after the pin rises. ``ring_out_valid`` is low and ring words are
+       ignored while it lasts, so it can cut a packet on ``ring_out`` after its first word. The master treats a
+       completion header without its data word as a lost completion, and a node that receives a write header
+       without its data word answers BAD_ADDRESS (below). Registers, the table and all traffic on the streams are unaffected. An access in progress loses
        its completion; it may or may not have taken effect, so the master reads back what it needs. No access is
        performed twice.
    * - First ring cycle after the ring reset ends
@@ -412,3 +439,44 @@ Where requests meet
    * - A ring access crossing a core reset
      - Completes with RESET, or with OK if the core side had already acted before the reset reached it. It is
        never repeated after the reset.
+   * - ERRORS clear and a core reset
+     - A clear that completes OK before the reset and the reset itself both leave ERRORS at 0. A clear that
+       reaches the core side during the reset completes with RESET and has no effect, and ERRORS is 0 from the
+       reset anyway. After the reset ends, ERRORS counts the illegal descriptors taken since, and a clear acts
+       normally once the ring side has seen the reset end (see above).
+   * - ERRORS clear and a ring reset
+     - As for any access: if the ring reset cuts the write, its completion is lost and the clear may or may
+       not have taken effect. It never takes effect twice, so a read of ERRORS after the ring reset returns
+       either the count since the clear or the count without it.
+
+Test mode
+---------
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation. Either one high opens every clock gate, so every
+register behind a gate loads on every core clock edge. The ring node and the registers of the register table
+have no clock gate. With ``scan_en`` high every flip-flop other than the synchronizers shifts along its
+chain from ``scan_in`` to ``scan_out`` on the rising edge of its own clock: chains 0 to 14 on ``core_clk``
+and chain 15 on ``ring_clk``, both run at the shift mode's 10 ns with both resets inactive (high). The
+integration notes give the chains' lengths and the pin map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - Behaviour
+   * - ``scan_mode`` raised, ``scan_en`` low, entered with STATUS[0] high (idle) and before any shift, streams
+       idle
+     - The ring node and the registers work as in functional operation: every access completes with the
+       status and data that the register table gives, and STATUS reads idle while ``desc_valid`` and
+       ``smp_valid`` stay low. The engine's function is not defined with its clock gates open, so the streams
+       must stay idle.
+   * - ``scan_en`` high (shift)
+     - No output other than ``scan_out`` has a defined value, and the ring and stream inputs must be idle.
+       Once a shift has taken place the registers, the twiddle table and the buffers hold no defined value,
+       and every output stays undefined until the exit below has ended.
+   * - Leaving test mode
+     - Both resets are asserted while ``scan_en`` is still high. Then ``scan_en`` and ``scan_mode`` fall, and
+       both resets stay asserted for at least three ``ring_clk`` cycles after that. From then on the block
+       behaves as after any reset, except that the twiddle table must be loaded again before CTRL.enable is
+       set.
