@@ -48,13 +48,14 @@ def run_one(binary, plusargs, out, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--lanes', type=int, default=2, choices=(2, 3, 4))
-    parser.add_argument('--tests', default='', help='comma-separated test names; all of design.json by default')
+    parser.add_argument('--design', default='design.json')
+    parser.add_argument('--tests', default='', help='comma-separated test names; all of the design file by default')
     parser.add_argument('--out', required=True)
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--timeout', type=int, default=1800)
     args = parser.parse_args()
 
-    design = json.load(open('design.json'))
+    design = json.load(open(args.design))
     runs = design['bench']['plusargs']
     if args.tests:
         wanted = args.tests.split(',')

@@ -3,13 +3,14 @@ include $(ROOT)/tools/tools.mk
 
 XCHECK_DIR ?= $(ROOT)/build/ring/reset_xcheck
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RTL_LIST = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_LIST = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 XCHECK_FILES = $(addprefix $(ROOT)/,$(RTL_LIST)) $(ROOT)/tb/models/fakeram_256x128.sv \
                $(ROOT)/tb/models/fakeram_256x64.sv $(CELL_MODELS) $(ROOT)/scripts/reset_xcheck/reset_xcheck_tb.sv
 
 .PHONY: reset_xcheck
 reset_xcheck:
-	@test -n "$(RTL_LIST)" || { echo "reset_xcheck: no RTL files in design.json"; exit 1; }
+	@test -n "$(RTL_LIST)" || { echo "reset_xcheck: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@for file in $(XCHECK_FILES); do \
 	  test -f $$file || { echo "reset_xcheck: missing $$file"; exit 1; }; \
 	done
