@@ -309,6 +309,183 @@ release build).
 The sixteen chains hold 10,660 flip-flops and take 590 steps between leaves in all (the clock tree stage's
 chain report of the release build). The stitch by location gives the same lengths.
 
+Spare cells
+-----------
+
+Release 1.2 carries 216 spare cells and 48 tie cells in its base layers, so that a later fix can be made in the
+metal layers alone. They stand in 24 clusters, each of nine spares with one TIELO and one TIEHI cell of its
+own. ``eco/spares.tcl`` inserts them. The ECO runs it on the routed database of release 1.1 once the patch is
+in, and the fresh flow on the placed database of the new RTL. The figures below come from release 1.1's own
+routed and placed databases, on which the script places the same 24 clusters.
+
+The fixes expected are in the control logic of ``ring_node``, ``sched``, ``in_unit``, ``out_unit`` and
+``addr_gen``: a decode of an address or a state, an enable or a clear, a select in front of a register, a
+counter or compare bit, and at most a state bit more. The change of release 1.2, which clears the error count
+on a write to the status clear register, is of this kind. The kinds follow from that. All are of the regular
+threshold voltage, like 89% of the control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 46
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a fix
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 48
+     - Decodes, and with an inverter any two-input AND or OR
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 24
+     - Decodes of active-low terms
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 48
+     - The inverted select of a multiplexer, an inverted condition, or a buffer for a longer connection
+   * - AO22
+     - ``AO22x1_ASAP7_75t_R``
+     - 48
+     - A 2:1 multiplexer with its select and an inverted select, since the kit has no MUX2 cell
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 24
+     - A counter bit, an equality compare or a parity
+   * - Scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 24
+     - A state bit or a pipeline stage, with its scan pins ready to be stitched
+   * - Tie cells
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 24 + 24
+     - The inputs of the cluster, and a constant of either value for a fix
+
+A cluster holds one flip-flop, one XOR2, two AO22, two NAND2, one NOR2 and two inverters. Every cluster can
+thus make two multiplexer bits with their inverted select, a decode and a register bit.
+
+Placement
+~~~~~~~~~
+
+The core is divided into a grid of 8 by 4 regions of 43.30 x 39.08 um, named ``c0r0`` at the south-west corner
+to ``c7r3`` at the north-east corner. Every region whose rows cover at least a sixth of its area takes one
+cluster at the centroid of its rows. These are the 16 regions of the logic band and three east of the macro
+row (``c6r2``, ``c7r2`` and ``c6r3``). The macro row leaves no free rows elsewhere, and the keep-out leaves
+``c7r3`` too few.
+
+Five more clusters go where the control logic lies. The registers of the five control units are found by
+instance name and counted in bins of 5 um. One cluster at a time is placed on the bin that most shortens the
+distance from those registers to their nearest cluster. In the release 1.1 placement this gives a second
+cluster to ``c4r0``, ``c5r0``, ``c6r0``, ``c6r1`` and ``c7r0``. These five follow the placement that the
+script is given, and the 19 others the rows alone. The cells of a cluster take the free sites nearest its
+centre, and none lies more than 4.3 um from it.
+
+Every existing instance is locked while detailed placement legalizes the new cells, and its own status is set
+back afterwards. The new cells are placed on free sites by the script, so the legalizer moves none of them, and
+``check_placement`` passes on both databases. The routed database is filled, so its fillers are removed first
+and the finish stage fills the rows again. The route stage has also filled up to 30% of the free sites with
+decaps where the static drop is largest, and left some regions with no free stretch as wide as a flip-flop near
+the cluster centre. A cell that finds no free site within 5 um of its centre therefore takes decap sites, and
+those decaps are removed. On the routed database of release 1.1 these are 52 of its 28,771 decaps (776 sites).
+The tie nets of the ECO are left for its route stage.
+
+Cells are named ``spare_<region>_<cluster>_<kind>_<n>`` (``spare_c6r0_1_ao22_0``), the ties
+``spare_<region>_<cluster>_tielo`` and ``_tiehi`` and their nets ``spare_<region>_<cluster>_lo`` and ``_hi``.
+
+Tied inputs and dont_touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied to a tie cell of its own cluster and every output is left unconnected. The
+inputs of the NOR2 go to TIEHI and all other inputs to TIELO, since a NAND2 with both inputs low and a NOR2
+with both inputs high leak half as much as in the other state or less (54 against 101 pW and 31 against
+107 pW at the typical corner). The clock, data, scan enable and scan input of each flip-flop are tied low, so that it is no
+clock sink and stands on no scan chain. A fix that uses a flip-flop also stitches it into a chain.
+
+The spare logic cells and the tie cells are dont_touch, so that repair neither removes nor resizes them and
+leaves the tie cells' fanout as it is. The flip-flops are not, since the clock tree builder stops at a
+dont_touch instance, and their tied clock keeps them out of the tree instead. The tie nets are not dont_touch
+either, so that a fix can take a pin off them. A fix clears the dont_touch of the cells it takes before it
+connects them.
+
+Distance to the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_distance.py`` gives, for the registers of each unit, the Manhattan distance between cell
+origins to the nearest spare of each kind. On the routed database of release 1.1 with its spares, the control
+units read as follows (maximum and mean, in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 12 12
+
+   * - Unit
+     - Registers
+     - AO22
+     - INV
+     - NAND2
+     - NOR2
+     - SDFH
+     - XOR2
+   * - ``in_unit``
+     - 637
+     - 39.3 / 18.6
+     - 39.0 / 18.6
+     - 40.1 / 19.1
+     - 40.4 / 19.5
+     - 40.8 / 19.0
+     - 39.7 / 19.2
+   * - ``sched``
+     - 2,005
+     - 25.7 / 12.5
+     - 25.3 / 12.4
+     - 25.2 / 12.5
+     - 27.3 / 13.0
+     - 26.5 / 12.8
+     - 25.9 / 12.9
+   * - ``addr_gen``
+     - 638
+     - 25.5 / 11.9
+     - 25.6 / 11.5
+     - 25.7 / 11.5
+     - 25.9 / 11.7
+     - 26.8 / 12.4
+     - 26.0 / 12.0
+   * - ``out_unit``
+     - 1,233
+     - 28.1 / 12.9
+     - 26.6 / 12.4
+     - 28.1 / 12.8
+     - 28.1 / 13.1
+     - 28.2 / 13.0
+     - 27.8 / 13.0
+   * - ``ring_node``
+     - 417
+     - 26.9 / 14.6
+     - 28.7 / 15.6
+     - 26.7 / 14.3
+     - 26.4 / 14.6
+     - 27.3 / 15.2
+     - 27.9 / 15.6
+   * - All units
+     - 10,497
+     - 39.3 / 15.9
+     - 39.2 / 15.8
+     - 40.1 / 15.9
+     - 40.4 / 16.4
+     - 40.8 / 16.3
+     - 39.7 / 16.3
+
+The farthest registers are those of the sample word of ``in_unit``, in the north-west corner of the band next
+to the ``smp_data`` pins, about 40 um from the cluster of ``c0r1``.
+
+Cell count
+~~~~~~~~~~
+
+Spare and tie cells are placed standard cells, so the placed-cell goal of 63,000 counts all 264 of them. Only
+tap, decap and fill cells are left out of it. With them the 62,373 cells of release 1.1 become 62,637, and the
+patch of release 1.2 adds about a hundred more. The cell classes list them as two classes of their own (spare
+cells and spare tie cells), apart from the units and from the cells that the flow inserts.
+
 Checks
 ------
 

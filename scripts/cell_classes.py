@@ -19,6 +19,8 @@ INSERTED = [
     ("setup repair buffers", re.compile(r"^rebuffer\d+$"), re.compile(r"^(BUF|INV|CKINV)")),
     ("setup repair rebuilt logic", re.compile(r"^remap\d+$"), re.compile(r".")),
     ("design-rule repair buffers", re.compile(r"^load_slew\d+$"), re.compile(r"^(BUF|INV|CKINV)")),
+    ("spare cells", re.compile(r"^spare_"), re.compile(r"^(INV|NAND|NOR|XOR|XNOR|AND|OR|AO|OA|SDF)")),
+    ("spare tie cells", re.compile(r"^spare_"), re.compile(r"^TIE(HI|LO)x")),
 ]
 PHYSICAL = [("tap cells", re.compile(r"^TAPCELL")), ("decap cells", re.compile(r"^DECAP")),
             ("fill cells", re.compile(r"^FILLER"))]

@@ -352,6 +352,7 @@ def main():
     parser.add_argument("--macro-models", action="append", help="folder of macro models (default tb/models)")
     parser.add_argument("--timeout", type=int, default=900, help="seconds the simulator may take")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", help="name prefix of spare flip-flops, which stay off the chains")
     args = parser.parse_args()
     clocks = args.clock or ["core_clk", "ring_clk"]
     high = args.high or ["scan_en", "scan_mode", "core_rst_n", "ring_rst_n"]
@@ -396,6 +397,10 @@ def main():
             bad.add(index)
     scan_flops = [n for n, m in chains.masters.items() if SCAN_FLOP.match(m)]
     stray = [n for n in scan_flops if n not in seen]
+    if args.spare_prefix:
+        spares = [n for n in stray if n.startswith(args.spare_prefix)]
+        stray = [n for n in stray if not n.startswith(args.spare_prefix)]
+        print(f"{len(spares)} spare scan flip-flops ({args.spare_prefix}*) off the chains")
     if stray:
         faults.append(f"{len(stray)} scan registers on no chain, e.g. {stray[0]}")
 

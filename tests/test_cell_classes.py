@@ -27,10 +27,21 @@ def test_every_cell_lands_in_one_class():
     assert output.strip().endswith("cell_classes: PASS (15 of 15 components)")
 
 
+def test_spares_and_their_ties_are_a_class_of_their_own():
+    status, output = cell_classes("spares.def")
+    assert status == 0, output
+    assert "| sched | 1 | 2 | 0 | 0 | 3 |" in output
+    assert "| top | 0 | 0 | 1 | 1 | 2 |" in output
+    assert "| spare cells | 2 |" in output
+    assert "| spare tie cells | 2 |" in output
+    assert output.strip().endswith("cell_classes: PASS (19 of 19 components)")
+
+
 @pytest.mark.parametrize("def_name, message", [
     ("unclassified.def", "FAIL 1 cells fit no class, e.g. u_newblock._09_ (OR2x2_ASAP7_75t_R)"),
     ("wrong_master.def", "FAIL 1 cells fit no class, e.g. hold12 (NAND2x1_ASAP7_75t_R)"),
     ("count.def", "FAIL COMPONENTS declares 16, 15 read"),
+    ("spare_delay.def", "FAIL 1 cells fit no class, e.g. spare_c0r0_0_delay_0 (HB1xp67_ASAP7_75t_R)"),
 ])
 def test_fails_on_unclassified_cell_or_count(def_name, message):
     status, output = cell_classes(def_name)
