@@ -17,6 +17,7 @@ UNIT_COLOURS = {
     "ring_node": 0x637939, "top": 0x000000,
 }
 INSERTED_COLOUR = 0xb0b0b0
+SPARE_COLOUR = 0xff00ff
 SRAM_COLOUR = 0x202020
 CHANNEL_COLOUR = 0x5a8fd0
 KEEPOUT_COLOUR = 0xc00000
@@ -112,6 +113,7 @@ def floorplan_picture(args):
     picture = Picture(units)
     unit_layers = {unit: picture.layer(UNIT_COLOURS[unit], SOLID) for unit in UNITS}
     inserted_layer = picture.layer(INSERTED_COLOUR, SOLID)
+    spare_layer = picture.layer(SPARE_COLOUR, SOLID)
     channel_layer = picture.layer(CHANNEL_COLOUR, HATCHED)
     keepout_layer = picture.layer(KEEPOUT_COLOUR, CROSS_HATCHED, 2)
     sram_layer = picture.layer(SRAM_COLOUR, HOLLOW, 2)
@@ -120,6 +122,7 @@ def floorplan_picture(args):
 
     counts = Counter()
     srams = []
+    spare_marks = []
     for name, (master, status, x, y, orient) in components.items():
         label = classify(name, master, unit_paths, top_names, inverters)
         if label is None:
@@ -134,6 +137,9 @@ def floorplan_picture(args):
         elif isinstance(label, tuple):
             picture.top.shapes(unit_layers[label[0]]).insert(box)
             counts[label[0]] += 1
+        elif label in ("spare cells", "spare tie cells"):
+            spare_marks.append(box.center())
+            counts["spares"] += 1
         else:
             picture.top.shapes(inserted_layer).insert(box)
             counts["inserted"] += 1
@@ -161,14 +167,21 @@ def floorplan_picture(args):
     picture.text(text_layer, "keep-out", keepouts[0].center().x, keepouts[0].center().y, centred=True)
     picture.top.shapes(die_layer).insert(die)
 
+    # a spare cell is too small to see at this scale, so each is drawn as a 2 um square on top
+    half = units
+    for centre in spare_marks:
+        picture.top.shapes(spare_layer).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+
     # legend in rows under the die
     um = units
     columns = 4
     column = die.width() / columns
     row = 6 * um
     entries = [(unit_layers[unit], f"{unit} ({counts[unit]:,})") for unit in UNITS]
-    entries += [(inserted_layer, f"added in layout ({counts['inserted']:,})"),
-                (channel_layer, "routing channel"), (keepout_layer, "keep-out (monitor)"),
+    entries += [(inserted_layer, f"added in layout ({counts['inserted']:,})")]
+    if counts["spares"]:
+        entries += [(spare_layer, f"spare and tie cells ({counts['spares']:,})")]
+    entries += [(channel_layer, "routing channel"), (keepout_layer, "keep-out (monitor)"),
                 (sram_layer, "SRAM, bank and set")]
     legend_top = die.bottom - 8 * um
     for position, (layer, caption) in enumerate(entries):
