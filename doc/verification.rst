@@ -18,8 +18,8 @@ bench runner builds three and four lanes with ``+define+ARGANIL_TWIDDLE_LANES=N`
 ``core_clk`` takes its period
 from the plusarg ``+period_ns`` (0.904 ns), and ``ring_clk`` runs at 5.0 ns with a first edge 1.3717 ns
 after time zero, so the two clocks never keep a fixed phase. ``ring_id`` is strapped to a different value
-in each run. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not checked,
-because after chain stitching it carries the last flip-flop of each chain.
+in each run. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0 outside the test-mode run (below), and
+``scan_out`` is never checked, because after chain stitching it carries the last flip-flop of each chain.
 
 The bench drives every input and samples every output at the falling edge of the clock of its interface.
 A transfer is counted at the falling edge before the rising edge that takes it, when valid and ready are
@@ -128,6 +128,12 @@ The other edges cannot be reached this way. The drain's edge for s = 2 (32,766) 
 stage can write, and the edges of radix 3 and 4 for s = 2 after a stage, and of radix 2 for s = 1 from
 above, need a twiddled output close to full scale.
 
+Two cases serve the ERRORS clear. ``errors_small`` holds three illegal descriptors of three kinds between
+two legal users, for exact counts. ``errors_burst`` holds 1,500 illegal descriptors with a one-PRB user after
+every tenth. Seven in ten have length zero and no samples, so that they count every few core cycles and many
+count edges fall inside the window of a clear. The others drop samples: a length with a prime factor above
+5, an allocation that ends past PRB 273, and three of length 271.
+
 Checks in every run
 -------------------
 
@@ -159,15 +165,16 @@ Checks in every run
        ``ring_rst_n``.
    * - Completion form
      - A completion names another node, opcode or address, has a status above 3, has no data word in the
-       next ring cycle, or carries data for a write.
+       next ring cycle, or carries data for a write or with a status other than OK.
    * - Ring words
      - A word appears on ``ring_out`` that is neither the completion of the access in progress nor a word
        that the node must not consume, or such a word does not appear unchanged exactly one ring cycle later
        (two when it meets a completion's data word). The node consumes only read and write requests for its
        own number, so a word for another node, or a word for this node with another opcode, must pass.
    * - Registers
-     - DONE differs from the headers received since the last core reset (modulo 2^16), ERRORS from the
-       illegal descriptors taken (saturating), or STATUS from idle with the expected sticky bit.
+     - ID differs from 0x1DF70102, DONE from the headers received since the last core reset (modulo 2^16),
+       ERRORS from the illegal descriptors taken since the last core reset or clear (saturating), or STATUS
+       from idle with the expected sticky bit.
 
 Runs
 ----
@@ -194,9 +201,9 @@ identifiers in the design review table.
      - Case ``lengths``: one allocation of each of the 53 legal lengths at full rate.
      - Every length's output bit for bit.
      - O1, L2
-   * - ``test=mix +seed=N``
-     - Case ``mix_random`` with random valid gaps of 10 to 40% and ``out_ready`` high 50 to 90% of cycles,
-       both taken from the seed.
+   * - ``test=mix +seeds=1,2``
+     - Case ``mix_random`` once for each seed, with random valid gaps of 10 to 40% and ``out_ready`` high 50
+       to 90% of cycles, both taken from the seed.
      - Hold rules under random back-pressure.
      - R1
    * - ``test=prb273``
@@ -211,9 +218,11 @@ identifiers in the design review table.
      - L4, R1, R4
    * - ``test=illegal``
      - Case ``illegal`` with 15% input gaps and 70% ``out_ready``. Then the same case followed by 65,540
-       descriptors of length zero, with the output held for the first 6,000 cycles.
+       descriptors of length zero, with the output held for the first 6,000 cycles. Then an ERRORS clear and
+       case ``errors_small``.
      - ERRORS equals the illegal descriptors exactly, then saturates at 0xFFFF. DONE wraps. The samples of
-       the loaded allocations finish while error headers fill the order table.
+       the loaded allocations finish while error headers fill the order table. The clear at 0xFFFF leaves 0
+       in the first read after it, and ERRORS then counts 3.
      - R4
    * - ``test=fullscale``
      - Case ``fullscale``: full-scale DC and a full-scale tone at every legal length. Then case
@@ -263,6 +272,58 @@ identifiers in the design review table.
        with bit 8 at 1 clears it.
        After enabling again the rest of the case is exact.
      - L5
+   * - ``test=errors``
+     - Case ``errors_small`` and STATUS_CLEAR writes with neither bit, bit 16, bit 8 and both, the sticky bit
+       set by a table write while enabled. Case ``errors_burst`` without gaps, then with 30% gaps and 70%
+       ``out_ready``, with a clear after every 20 to 80 ring cycles of intake (below). A clear completed just before a core
+       reset, clears crossed by a core reset 48 down to 0 core cycles after their data word in steps of 3, and
+       a clear as the first access after a reset, each followed by ``errors_small``. Ring resets that cut a
+       clear between its header and data word and at every ring cycle of the access, each after
+       ``errors_small``.
+     - ERRORS is read as the first access after every clear. Each bit acts alone, and a write without it
+       leaves its register. Every clear in the burst drops a count within its window (below). ERRORS is
+       0 after every core reset and then counts exactly the descriptors taken since. A clear crossing a core
+       reset completes OK or RESET, and both are seen. After a cut clear ERRORS reads 0 or the count before
+       it, 0 when its completion had arrived, both are seen, and the exact count that follows shows that no
+       clear acted twice.
+     -
+   * - ``test=test_mode``
+     - Case ``errors_small``, then test mode (below), then ``errors_small`` again.
+     - With ``scan_mode`` alone every access completes as in functional operation and STATUS reads idle.
+       After leaving test mode every register reads its reset value and the case is exact.
+     -
+
+The clears of the errors run are checked against the timing in the register section of the interface
+chapter. An illegal descriptor counts on the third core edge after the edge that takes it, and the bench
+knows that edge. A clear acts on a core edge between the ring edge that takes its data word and the one that
+launches its completion header, which the bench cannot see. So it drops at least the descriptors whose count
+edge comes before the first of these ring edges, and at most those whose count edge comes before the second.
+After each clear the descriptor stream pauses until everything taken has counted, and the count then read
+gives the number dropped exactly. A read is held to the same kind of window, between the ring edge that
+takes its request and the one that launches its completion. On the RTL the window of a clear is 25 ns
+(five ring cycles), and the run fails unless at least four clears of each pass have a count edge inside it. Which side of the clear
+such a descriptor falls on is not visible, so a clear that loses the descriptor counting on its own edge,
+instead of counting it after the clear, passes every run.
+
+Test mode
+---------
+
+The test-mode run follows the test mode section of the interface chapter. It raises ``scan_mode`` with the
+engine idle and the streams idle, and holds ``out_ready`` low. With ``scan_mode`` alone it reads ID, CTRL,
+DONE, ERRORS and STATUS, writes and reads SCRATCH, passes a write for another node and an overlapped request,
+gets BAD_ADDRESS for a write to ERRORS, sets and clears the sticky bit, clears ERRORS, and writes one table
+entry with CTRL.enable at 0. The stream ports are not judged, because the engine's function is not defined
+with its clock gates open. Both clocks then run at the shift mode's 10 ns, and ``scan_en`` is raised with
+random bits on ``scan_in`` for 800 cycles of each clock with ``scan_mode`` high and 800 more with it low.
+The longest chain holds 740 flip-flops. Both resets are asserted before ``scan_en`` falls, the clocks return
+to their functional periods, and the resets stay low for 16 more ring cycles as at power-up. The table is
+then loaded again.
+
+In a netlist with scan chains a shift loads every flip-flop from its chain, so any output can change and the
+SRAMs can be written. The bench therefore stops judging the stream ports when ``scan_mode`` rises and the
+ring output when ``scan_en`` rises, and starts again only after both resets have been held for 12 ring
+cycles, with the reset port checks first. The RTL has no chains (``scan_out`` is tied to 0), so there the
+run only opens the clock gates.
 
 Figures
 -------
@@ -288,9 +349,10 @@ The workload run prints two lines that the sign-off bench check reads.
 Run times
 ---------
 
-All runs pass on the RTL. The sign-off bench check at two lanes measured 14.8 s of simulation for the eleven
-runs together (Verilator 5.046, one thread each), inside the 40 s it allows. The illegal run is the longest,
-because of its 65,540 error headers.
+All runs pass on the RTL of release 1.2. Its sign-off bench check at two lanes measured 11.4 s of simulation
+for the twelve runs together (Verilator 5.046, one thread each), inside the 40 s it allows. The illegal run
+is the longest, because of its 65,540 error headers. The two mix seeds share one run, so that the bench stays
+within the twelve runs that the sign-off design check allows.
 
 .. list-table::
    :header-rows: 1
@@ -301,52 +363,55 @@ because of its 65,540 error headers.
      - CPU (s)
    * - ``test=workload``
      - 140,820
-     - 1.7
+     - 1.1
    * - ``test=lengths``
      - 140,350
-     - 1.4
-   * - ``test=mix +seed=1``
-     - 54,216
+     - 1.2
+   * - ``test=mix +seeds=1,2``
+     - 80,748
      - 0.7
-   * - ``test=mix +seed=2``
-     - 55,273
-     - 0.8
    * - ``test=prb273``
      - 32,878
-     - 0.4
+     - 0.2
    * - ``test=l4``
      - 74,354
-     - 1.1
+     - 0.6
    * - ``test=illegal``
-     - 434,603
-     - 4.0
+     - 435,190
+     - 3.2
    * - ``test=fullscale``
      - 258,149
-     - 3.4
+     - 2.0
    * - ``test=core_reset``
      - 73,862
-     - 0.9
+     - 0.5
    * - ``test=ring_reset``
      - 53,204
-     - 0.3
+     - 0.4
    * - ``test=enable``
      - 32,269
      - 0.2
+   * - ``test=errors``
+     - 97,192
+     - 0.8
+   * - ``test=test_mode``
+     - 61,808
+     - 0.4
 
 At the shipped two lanes the workload run gave transform_cycles = 7,449 and symbol_cycles = 34,540, and a
 lone 3,072-point transform took 8,115 cycles. In the sign-off coverage check at two lanes the bench reaches
-1,885 of the 1,887 lines of the RTL (99.9%) and 614 of its 617 branches (99.5%). What is left is
+1,886 of the 1,888 lines of the RTL (99.9%) and 614 of its 617 branches (99.5%). What is left is
 CTRL.enable falling while the input unit inspects an offered descriptor, a request that waits in the ring
 node for the acknowledge of a request cut by a ring reset, and a completion that waits for a free ring cycle.
 
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. With the runs above it
-catches 26 of 30 and 18 of 20 at two lanes (bars 26 and 14), the same as at four lanes with the lane
-parameter (27 of 30 before it). The survivors are those listed below as unobservable, and the fourth over all
-modules is bit 28 of the address generator's step before a multiplication by 5, which is back in the draw. Four mutants that survived an earlier draw are now caught by
-tests added for them:
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On the RTL of release
+1.2 the runs above catch 26 of 30 and 18 of 20 at two lanes (bars 26 and 14), with the same draw and the
+same survivors as on release 1.1. The survivors are those listed below as unobservable, and the fourth over
+all modules is bit 28 of the address generator's step before a multiplication by 5, which is back in the
+draw. Four mutants that survived an earlier draw are now caught by tests added for them:
 
 .. list-table::
    :header-rows: 1
@@ -380,9 +445,14 @@ The survivors cannot be caught by any stimulus that the specification allows:
    * - ``out_unit``: no reset of the drain token register after the first
      - Only a synchronized reset of one cycle shows it. A core reset must last at least three cycles
        (integration notes), and the first token register, which is reset, is copied into it in the second
-   * - Clock gate test input held at 0, ``scan_mode`` held at 0 in ``scan_en | scan_mode``
-     - Seen only when a test input rises, which never happens in functional operation. The check sets such
-       mutants aside only when its analysis finishes, which it did not on this design
+   * - Test input of the clock gate of allocation table entry 7 held at 0
+     - In the test-mode run no port differs from the RTL in any cycle. The entry's registers are written
+       before they are read, and with ``scan_en`` high nothing is judged
+   * - ``scan_mode`` held at 0 in ``scan_en | scan_mode``
+     - With ``scan_mode`` alone the clock gates stay shut, and in the test-mode run the only port that differs
+       is ``out_data`` while ``out_valid`` is low, which holds the last beat where the RTL loads 0. The
+       specification defines neither that value nor the stream ports in test mode. The check sets both
+       mutants aside only when its analysis finishes, which it does not on this design
 
 Three survivors of the earlier draw left the draw when the RTL changed, and are unobservable as well: bit 9
 of the rounding base in the radix-3 product sum (C0 for radix 3 is -6 times 2^12, so the low twelve bits of
@@ -469,3 +539,20 @@ expected output beat fails the prb273 run at that beat. The checks added for the
 mutants named there, the final ``reset_after`` of the core_reset run fails when entry 0 is left wrong, the
 sweep fails when it is cut to its first six points (no OK), and a STATUS_CLEAR write with bit 8 set in place
 of the one without fails the enable run.
+
+The checks of release 1.2 were seen to fail on copies of the RTL with one fault each. An ERRORS clear that
+never acts fails the errors, illegal and test-mode runs, and one that ignores a full count fails the illegal
+run. A clear on bit 8, a clear on any STATUS_CLEAR write, bit 16 clearing STATUS[8] as well, and a clear
+delayed by 24 core cycles (past its completion, so the exact reads still pass) fail the errors run, the last
+at the window of the second clear in the burst. The old ID fails every run, and a
+RESET completion with data 1 fails the core_reset and errors runs. In the test-mode run, a ring output shut
+while ``scan_mode`` is high, and ``out_valid`` held high once ``scan_en`` has risen, fail, and outputs that
+toggle at random while ``scan_en`` is high pass. A clear that loses the descriptor counting on its own edge
+passes, as described above.
+
+The test-mode run passes on the synthesized netlist of release 1.2 in sign-off's gate simulation, from three
+random starts and from all ones, where the netlist has no chains yet. It also passes on a copy of that
+netlist, kept out of the repository, with a multiplexer in front of the D input of every flip-flop but the 12
+synchronizer stages, stitched into 15 chains of 689 flip-flops on ``core_clk`` and one of 146 on
+``ring_clk``. There the shift raises ``out_valid`` in about half of its core cycles and ``ring_out_valid`` in
+about half of its ring cycles, and the run fails at once when the monitors are left on while shifting.

@@ -108,6 +108,41 @@ class Case:
         return len(self.descriptors), len(self.beats), len(out), estimate
 
 
+def illegal_descriptor(number, kind):
+    # kind 0 has length zero and no samples; the others drop 3 len beats: a length with a prime factor above 5,
+    # a length above 270, an allocation that ends past PRB 273
+    carrier = number % 4
+    user = number % 512
+    if kind == 0:
+        return engine.encode(carrier, user, number % 273, 0)
+    if kind == 1:
+        return engine.encode(carrier, user, 0, (7, 11, 13, 14)[number % 4])
+    if kind == 2:
+        return engine.encode(carrier, user, 0, 271)
+    return engine.encode(carrier, user, 273 - number % 3, 2 + number % 3)
+
+
+def errors_burst_case():
+    # a long run of illegal descriptors, mostly without samples so that they count at a high rate, for ERRORS
+    # clears that meet their count edges; a 1-PRB user after every ten keeps the engine computing
+    case = Case('errors_burst')
+    rng = np.random.default_rng(17)
+    for number in range(1500):
+        if number % 500 == 250:
+            kind = 2
+        elif number % 10 == 3:
+            kind = 1
+        elif number % 10 == 6:
+            kind = 3
+        else:
+            kind = 0
+        word = illegal_descriptor(number, kind) | int(rng.integers(0, 8))
+        case.add_random(rng, word)
+        if number % 10 == 9:
+            case.add_random(rng, engine.encode(number % 4, (number + 256) % 512, 0, 1))
+    return case
+
+
 def peak_limits_case():
     # a peak on each side of every shift edge that the arithmetic can reach: loaded, written by the first stage,
     # and for the drain after radix 2 written by the second stage
@@ -246,6 +281,17 @@ def build():
     case = Case('enable_mix')
     rng = np.random.default_rng(11)
     for word in carrier_stream([[3, 20, 9, 1]]):
+        case.add_random(rng, word)
+    cases.append(case)
+
+    cases.append(errors_burst_case())
+
+    # three illegal descriptors of three kinds between two legal users
+    case = Case('errors_small')
+    rng = np.random.default_rng(18)
+    words = [illegal_descriptor(0, 0), engine.encode(1, 1, 0, 1), illegal_descriptor(1, 1), illegal_descriptor(2, 3),
+             engine.encode(0, 4, 0, 2)]
+    for word in words:
         case.add_random(rng, word)
     cases.append(case)
     return cases

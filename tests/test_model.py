@@ -210,3 +210,28 @@ def test_peak_limits_case():
     assert sum(len(found) == 2 for found in sides.values()) >= 20
     assert (2, 'drain', 1) in sides
     assert sides[(1, 5, 3)] == {2, 3}
+
+
+@pytest.mark.parametrize('kind', range(4))
+def test_illegal_descriptor_kinds(kind):
+    from model import gen_vectors
+    for number in range(12):
+        word = gen_vectors.illegal_descriptor(number, kind)
+        assert not engine.legal(word), (kind, number)
+        assert (engine.decode(word)['length'] == 0) == (kind == 0)
+
+
+def test_errors_cases():
+    from model import gen_vectors
+    cases = {case.name: case for case in gen_vectors.build() if case.name.startswith('errors_')}
+    small = [word for word in cases['errors_small'].descriptors if not engine.legal(word)]
+    assert len(small) == 3
+    assert len({engine.decode(word)['length'] for word in small}) == 3
+
+    # every kind of illegal descriptor, most of them without samples so that they count faster than the ring reads
+    burst = [engine.decode(word) for word in cases['errors_burst'].descriptors if not engine.legal(word)]
+    assert len(burst) == 1500
+    assert sum(fields['length'] == 0 for fields in burst) > len(burst) // 2
+    assert any(fields['length'] > 270 for fields in burst)
+    assert any(0 < fields['length'] <= 270 and not arith.legal_len(fields['length']) for fields in burst)
+    assert any(arith.legal_len(fields['length']) and fields['start'] + fields['length'] > 273 for fields in burst)
