@@ -1,17 +1,20 @@
 SHELL := /bin/bash
 ROOT := $(abspath .)
 TOP := arganil_idft
-CONFIG := signoff/$(TOP).toml
+BASE_CONFIG := signoff/$(TOP).toml
 THREADS ?= 4
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := $(ROOT)/build
-PNR := $(BUILD)/pnr
+# the routed build of the release, set in eco/eco.mk
+PNR = $(ECO_LAYOUT)
 STACK_LEF := $(BUILD)/stack/asap7_tech_7m.lef
 export FLOW_HOME
 
 include tools/tools.mk
+include eco/eco.mk
+CONFIG := $(ECO_CONFIG)
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -24,7 +27,7 @@ tools-present:
 	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# continuous integration
+# continuous integration, on release 1.2: the bench and the fresh flow through placement run on the patched copy
 check: test unit-test reset-check bench-check bench-lanes-short flow-check placed-checks
 
 test:
@@ -36,18 +39,18 @@ unit-test:
 	bash tests/unit/core/run.sh
 	bash tests/unit/twiddle/run.sh
 
-reset-check:
-	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
+reset-check: eco-src
+	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck DESIGN_JSON=eco/design.json
 
-bench-check:
+bench-check: eco-src
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 # the bench at one lane count (2 ships); the workload run is checked against the cycle model
 LANES ?= 2
 BENCH_TESTS ?=
 BENCH_DIR = $(BUILD)/bench/L$(LANES)
-bench:
-	$(PYTHON) scripts/run_bench.py --lanes $(LANES) --out $(BENCH_DIR) --jobs $(THREADS) $(if $(BENCH_TESTS),--tests $(BENCH_TESTS))
+bench: eco-src
+	$(PYTHON) scripts/run_bench.py --design eco/design.json --lanes $(LANES) --out $(BENCH_DIR) --jobs $(THREADS) $(if $(BENCH_TESTS),--tests $(BENCH_TESTS))
 	@if [ -z "$(BENCH_TESTS)" ] || echo ",$(BENCH_TESTS)," | grep -q ",workload,"; then \
 	  $(PYTHON) scripts/bench_figures.py $(BENCH_DIR)/workload.log --lanes $(LANES); fi
 
@@ -60,32 +63,31 @@ bench-lanes-short:
 	$(MAKE) bench LANES=3 BENCH_TESTS=workload,lengths
 	$(MAKE) bench LANES=4 BENCH_TESTS=workload,lengths
 
-flow-check:
-	$(MAKE) -C flow place equivalence early THREADS=$(THREADS)
+flow-check: fresh-flow
 
+# the fresh flow's placement, with its spare cells
+FRESH := $(ECO)/pnr
 placed-checks:
-	$(PYTHON) scripts/check_floorplan.py $(PNR)/place_detail.def --start-def $(PNR)/scan_swap.def \
-	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --flow-dir flow --rtl-dir rtl
-	$(PYTHON) scripts/grid_share.py $(PNR)/place_detail.def --tech-lef $(STACK_LEF)
-	$(PYTHON) scripts/slvt_share.py $(PNR)/place_detail.def
-	$(PYTHON) scripts/cell_count.py $(PNR)/place_detail.def
-	$(PYTHON) scripts/scan_shift.py $(PNR)/place_detail.v --chains 16 --out $(BUILD)/checks/scan_shift \
+	$(PYTHON) scripts/check_floorplan.py $(FRESH)/place_detail.def --start-def $(FRESH)/scan_swap.def \
+	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --flow-dir flow --rtl-dir $(ECO_SRC)/rtl
+	$(PYTHON) scripts/grid_share.py $(FRESH)/spares.def --tech-lef $(STACK_LEF)
+	$(PYTHON) scripts/slvt_share.py $(FRESH)/spares.def
+	$(PYTHON) scripts/cell_count.py $(FRESH)/spares.def
+	$(PYTHON) scripts/scan_shift.py $(FRESH)/place_detail.v --chains 16 --out $(BUILD)/checks/scan_shift \
 	  --simulator "$(call simulate,{filelist},{top})"
 
 # layout to GDS, the sign-off command and the project's own checks on the routed design
-full:
-	$(MAKE) -C flow gds handoff THREADS=$(THREADS)
+full: eco-full
 
-routed-checks:
-	$(MAKE) -C flow equivalence_routed THREADS=$(THREADS)
+routed-checks: eco-equivalence
 	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
 	$(PYTHON) scripts/cell_count.py $(PNR)/final.def
 	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(BUILD)/flow/1_synth.hier.v --top $(TOP) \
+	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(ECO)/flow/1_synth.hier.v --top $(TOP) \
 	  --out $(BUILD)/checks/cell_classes.md
 	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
-	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --out $(BUILD)/checks/scan_shift_final \
+	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
 
 signoff: full reset-check routed-checks handoff-checks
@@ -144,6 +146,6 @@ PICTURE_DEF ?= $(PNR)/final.def
 PICTURE_GDS ?= $(PNR)/final.gds
 PICTURE_RUN ?= $(error name the build in PICTURE_RUN, e.g. PICTURE_RUN="build of e9bcd0f (run signoff-1)")
 picture:
-	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(BUILD)/flow/1_synth.hier.v --top $(TOP) \
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(ECO)/flow/1_synth.hier.v --top $(TOP) \
 	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --caption "$(TOP), $(PICTURE_RUN)" \
 	  --gds $(PICTURE_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --routed-png runs/layout-routed.png

@@ -268,6 +268,28 @@ a scan flip-flop; chains are formed by clock domain, fifteen balanced chains on 
 ``ring_clk``. Clock gates are integrated clock-gating cells whose test enable is ``scan_en`` or
 ``scan_mode``.
 
+Releases
+========
+
+Release 1.0 (commit 3029acb) was the first signed-off layout, and release 1.1 (commit 61e05e2) sized the
+twiddle generator to the lanes. Release 1.2 changes the register interface only, and is made as an ECO on the
+routed database of release 1.1.
+
+ERRORS counts illegal descriptors and saturates at 65,535. Before release 1.2 only a core reset cleared it,
+and a core reset also ends all traffic on the streams, so software could not restart the count of a running
+engine. Writing 1 to bit 16 of STATUS_CLEAR now clears it. ID[7:0] becomes the revision (0x02), so that
+software can tell a block with the clear from one without. Nothing else changes: the vectors and the SRAM
+models are those of release 1.1, and the data function is the same bit for bit. The interface chapter gives the
+registers, the outcome where the clear meets a count or a reset, and what test mode does.
+
+The RTL, the bench and the flow of release 1.1 stay as they are, so that the flow rebuilds its routed
+database, which is checked against the release before anything is patched in. The change is a patch to a copy
+of the RTL and of the bench (``eco/``). A script compares the synthesized netlists of the two RTLs and writes
+the cells and connections to add and remove, and the ECO stages place them in free sites with every other cell
+held, route the touched nets and repair only the paths that need it. Release 1.2 also carries spare cells for
+later metal-only fixes (floorplan chapter). Its own sign-off configuration holds the placement, the clock tree,
+the pins and the outline of release 1.1 frozen.
+
 Targets
 =======
 
