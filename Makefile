@@ -33,11 +33,13 @@ check: test unit-test reset-check bench-check bench-lanes-short flow-check place
 test:
 	$(PYTHON) -m pytest -q tests
 
-unit-test:
+# the unit benches of release 1.1's units, and the ERRORS clear of release 1.2's ring node
+unit-test: eco-src
 	bash tests/unit/datapath/run.sh
 	bash tests/unit/ring/run.sh
 	bash tests/unit/core/run.sh
 	bash tests/unit/twiddle/run.sh
+	bash tests/unit/errors/run.sh
 
 reset-check: eco-src
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck DESIGN_JSON=eco/design.json
@@ -87,6 +89,8 @@ routed-checks: eco-equivalence
 	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(ECO)/flow/1_synth.hier.v --top $(TOP) \
 	  --out $(BUILD)/checks/cell_classes.md
 	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
+	$(PYTHON) scripts/spare_distance.py $(PNR)/final.def --hier $(ECO)/flow/1_synth.hier.v --top $(TOP) \
+	  --out $(BUILD)/checks/spare_distance.rst
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
 

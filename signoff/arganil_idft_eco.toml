@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/eco/flow/1_synth.v"
-def = "build/eco/pnr/final.def"
-gds = "build/eco/pnr/final.gds"
+def = "build/eco/layout/final.def"
+gds = "build/eco/layout/final.gds"
 
 
 # Release 1.2 is release 1.1's routed database with the functional patch and the spare cells. The start is
@@ -110,11 +110,11 @@ sources.VSS = [["M7", 346.400, 0.500], ["M7", 1.402, 157.990], ["M7", 1.402, 0.5
 
 [[rebuilt]]
 committed = "views/arganil_idft.lef"
-built = "build/eco/pnr/views/arganil_idft.lef"
+built = "build/eco/layout/views/arganil_idft.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/eco/pnr/views/*.lib"
+built = "build/eco/layout/views/*.lib"
 
 # placed standard cells, spare and tie cells included, held at the figure of release 1.1 plus the patch and
 # the spares; the plan aims at 50,000
