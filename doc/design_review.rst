@@ -357,3 +357,93 @@ are held by tests that stay in the unit tests:
    * - A table write beside a twiddle request
      - The generator's table assertion; the window bench must catch the fault, and the ring's ``test=enable``
        shows that the ring refuses the write while work runs
+
+Review of the ERRORS clear and test mode
+----------------------------------------
+
+The change of release 1.2 (STATUS_CLEAR bit 16 clears ERRORS, ID[7:0] is the revision, and the interface
+chapter gains a test-mode section) was reviewed apart from its design, from the requirements and the changed
+interface chapter alone. The review worked through these cases: a clear on the count edge of an illegal
+descriptor, a clear at 65,535, a clear just before, just after and across a core reset, a ring reset during
+the write, a read of ERRORS first after the clear, bits 8 and 16 in one write, a read of ID on each release,
+and test mode with ``scan_mode`` alone, with ``scan_en``, and on leaving it. The faults it showed were fixed in
+the chapter before the bench was written from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clear while illegal descriptors flow: neither the cycle in which a descriptor counts nor the cycle
+       in which the clear acts was tied to a port event, so the value after the clear could not be predicted.
+     - high
+     - A descriptor counts on the third core edge after the edge that takes it. The clear acts on one core
+       edge between the ring edge that takes its data word and the ring edge of its completion header, and a
+       descriptor that counts inside that window may or may not be cleared.
+     - Bench ``test=errors`` (70 clears in two passes of ``errors_burst``, each checked against its window);
+       the ring node's unit bench ``tests/unit/errors/run.sh`` for the clear and the count on one edge
+   * - E2
+     - Test mode with ``scan_mode`` alone: the rule that the registers work as usual contradicted the open
+       clock gates and the undefined state after a shift, and had no entry condition.
+     - high
+     - The ring node and the registers have no clock gate. The rule holds when test mode is entered idle and
+       before any shift, with the streams idle and their outputs undefined.
+     - Bench ``test=test_mode`` (register, table and clear accesses with ``scan_mode`` high)
+   * - E3
+     - A shift: the shift clocks, their phase and the reset levels were not given, so ``scan_out`` could not
+       be predicted.
+     - high
+     - Both clocks run at the shift mode's 10 ns with both resets inactive, each chain on its own clock, and
+       the integration notes give the chains.
+     - Scan shift simulation through every chain of the placed and the routed netlist
+       (``scripts/scan_shift.py``); bench ``test=test_mode`` (800 shift cycles with ``scan_mode`` high and low)
+   * - E4
+     - Leaving test mode: with the resets asserted after ``scan_mode`` falls, the block runs for some cycles
+       from the shifted state and may take a descriptor or drive the ring.
+     - medium
+     - Both resets are asserted while ``scan_en`` is still high and stay asserted for three ring cycles after
+       the test inputs fall.
+     - Bench ``test=test_mode`` (reset values read back, table reloaded, case ``errors_small`` exact)
+   * - E5
+     - A core reset of 2.7 ns can fall between two ring edges and is then never seen on the ring side, and
+       "the first cycle after a reset" had no reference edge.
+     - medium
+     - Each reset pin stays low for at least three ring cycles (15 ns). A reset ends on the second rising
+       edge of its clock after the pin rises.
+     - Bench ``test=core_reset`` and ``test=ring_reset`` (accesses and transfers in the first cycle after
+       each reset, resets of 20 core cycles or more)
+   * - E6
+     - A ring reset that falls while a completion leaves cuts it after its header, which the chapter did not
+       allow for.
+     - medium
+     - The chapter states the cut, and that the master treats a header without its data word as a lost
+       completion.
+     - Bench ``test=ring_reset`` and ``test=errors`` (ring resets at every ring cycle of a write)
+   * - E7
+     - The data word of a read completion whose status is not OK was not given.
+     - medium
+     - It is 0.
+     - The bench's ring monitor, in every run
+   * - E8
+     - A clear in the first ring cycles after a core reset: one row said it acts normally, another that the
+       ring side still answers RESET.
+     - low
+     - The clear acts normally once the ring side has seen the reset end.
+     - Bench ``test=errors`` (a clear as the first access after a reset)
+   * - E9
+     - The register table said that the clear sets ERRORS to 0, where a count on the same edge leaves 1.
+     - low
+     - The table says that bit 16 clears ERRORS, and the outcome on a count edge stands in one place.
+     - As E1
+   * - E10
+     - The revision wording said that every later release reads 0x02, and gave software no way to detect the
+       clear on older releases.
+     - low
+     - Release 1.2 reads revision 0x02, and software checks that the revision is at least 0x02 before it
+       relies on the clear.
+     - Every bench run reads ID (0x1DF70102)

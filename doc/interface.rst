@@ -470,7 +470,7 @@ integration notes give the chains' lengths and the pin map.
      - The ring node and the registers work as in functional operation: every access completes with the
        status and data that the register table gives, and STATUS reads idle while ``desc_valid`` and
        ``smp_valid`` stay low. The engine's function is not defined with its clock gates open, so the streams
-       must stay idle.
+       must stay idle, and their outputs have no defined value (``out_ready`` may take any value).
    * - ``scan_en`` high (shift)
      - No output other than ``scan_out`` has a defined value, and the ring and stream inputs must be idle.
        Once a shift has taken place the registers, the twiddle table and the buffers hold no defined value,

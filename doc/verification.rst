@@ -1,8 +1,9 @@
 Verification
 ============
 
-The top-level testbench, ``tb/arganil_idft_tb.sv``, drives ``arganil_idft`` at its ports only and checks it
-against the interface chapter of the specification and against the reference model. The model writes the
+The top-level testbench of release 1.2 is ``tb/arganil_idft_tb.sv`` with ``eco/tb.patch`` applied (``make
+eco-src`` writes the copy to ``build/eco/src/tb``), since the bench of release 1.1 stays as it was. It drives
+``arganil_idft`` at its ports only and checks it against the interface chapter of the specification and against the reference model. The model writes the
 stimulus and the expected output of every case into ``tests/cases/``, and the bench compares every output
 beat with it exactly, in order. Everything else the bench checks (framing, headers, handshakes, registers,
 the ring protocol, the reset rules) it derives from the specification itself, so a fault in the vectors is
@@ -303,7 +304,15 @@ gives the number dropped exactly. A read is held to the same kind of window, bet
 takes its request and the one that launches its completion. On the RTL the window of a clear is 25 ns
 (five ring cycles), and the run fails unless at least four clears of each pass have a count edge inside it. Which side of the clear
 such a descriptor falls on is not visible, so a clear that loses the descriptor counting on its own edge,
-instead of counting it after the clear, passes every run.
+instead of counting it after the clear, passes every run of this bench.
+
+That case is held by the ring node's own unit bench (``tests/unit/errors/run.sh``, in ``make unit-test``),
+which reads the node's inner signals to find the clear edge. It places an error pulse so that its count edge
+falls one edge before, on and one edge after the clear edge of a bit 16 and of a bits 8 and 16 write, from
+counts of 0, 5, 65,534 and 65,535, and checks ERRORS in the register and through the ring (0, 1 and 1). It
+then runs 600 rounds of random pulse trains around clears and reads against a count kept by the chapter's rule.
+It failed on three faulty copies of the node: a clear that wins over a count on its edge, a clear that drops
+that count at 65,535, and bit 8 alone clearing ERRORS.
 
 Test mode
 ---------
@@ -315,7 +324,7 @@ gets BAD_ADDRESS for a write to ERRORS, sets and clears the sticky bit, clears E
 entry with CTRL.enable at 0. The stream ports are not judged, because the engine's function is not defined
 with its clock gates open. Both clocks then run at the shift mode's 10 ns, and ``scan_en`` is raised with
 random bits on ``scan_in`` for 800 cycles of each clock with ``scan_mode`` high and 800 more with it low.
-The longest chain holds 740 flip-flops. Both resets are asserted before ``scan_en`` falls, the clocks return
+The longest chain holds 689 flip-flops. Both resets are asserted before ``scan_en`` falls, the clocks return
 to their functional periods, and the resets stay low for 16 more ring cycles as at power-up. The table is
 then loaded again.
 

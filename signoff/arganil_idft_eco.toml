@@ -34,8 +34,16 @@ except = [
   "u_ring_node._1871_", "u_ring_node._1872_", "u_ring_node._1873_", "u_ring_node._1874_",
   "u_ring_node._1875_", "u_ring_node._1876_", "u_ring_node._1877_", "u_ring_node._1878_",
   "u_ring_node._1879_", "u_ring_node._1880_",
+  # the 24 spare scan flip-flops, added with their clock pins tied low; the clock tree check counts every
+  # added flip-flop, although none of them is a sink of a clock
+  "spare_c0r0_0_sdfh_0", "spare_c0r1_0_sdfh_0", "spare_c1r0_0_sdfh_0", "spare_c1r1_0_sdfh_0",
+  "spare_c2r0_0_sdfh_0", "spare_c2r1_0_sdfh_0", "spare_c3r0_0_sdfh_0", "spare_c3r1_0_sdfh_0",
+  "spare_c4r0_0_sdfh_0", "spare_c4r0_1_sdfh_0", "spare_c4r1_0_sdfh_0", "spare_c5r0_0_sdfh_0",
+  "spare_c5r0_1_sdfh_0", "spare_c5r1_0_sdfh_0", "spare_c6r0_0_sdfh_0", "spare_c6r0_1_sdfh_0",
+  "spare_c6r1_0_sdfh_0", "spare_c6r1_1_sdfh_0", "spare_c6r2_0_sdfh_0", "spare_c6r3_0_sdfh_0",
+  "spare_c7r0_0_sdfh_0", "spare_c7r0_1_sdfh_0", "spare_c7r1_0_sdfh_0", "spare_c7r2_0_sdfh_0",
 ]
-reason = "the functional patch of release 1.2 removes the ring node's gates that the changed ERRORS and read-data cones leave without loads"
+reason = "the functional patch of release 1.2 removes the ring node's gates that the changed ERRORS and read-data cones leave without loads, and the spare cells add 24 scan flip-flops whose clock pins are tied low"
 
 [[mode]]
 name = "func"
