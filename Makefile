@@ -102,7 +102,7 @@ VIEWS := $(PNR)/views
 VIEWS_BUILD ?= build of commit $(shell git rev-parse --short HEAD)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 handoff-checks:
-	$(MAKE) -C flow views THREADS=$(THREADS)
+	$(MAKE) eco-views THREADS=$(THREADS)
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/check_abstract.py $(VIEWS)/$(TOP).lef --def $(PNR)/final.def --macro-lef $(MACRO_LEFS) \
 	  --pin-map $(BUILD)/checks/pin_map.rst --source "the $(VIEWS_BUILD)"

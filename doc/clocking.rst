@@ -132,7 +132,7 @@ routed tree extracts. Hold is repaired again on extracted wires in the ECO stage
 Results
 -------
 
-Measured on the routed layout of release 1.1 (run signoff-3) with the flow's own extraction, midway between early and late arrival (``finish_clocks.rpt``).
+Measured on the routed layout of release 1.1 (run signoff-3) with the flow's own extraction, midway between early and late arrival (``finish_clocks.rpt``). Release 1.2 keeps this tree, its cells, places and sinks, as sign-off's frozen check holds (run signoff-4).
 
 .. list-table::
    :header-rows: 1

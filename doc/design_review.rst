@@ -6,7 +6,9 @@ specification, and the test or run that covers it. A second review of the plan a
 and C1 records a later change of the architecture with the cases that were checked for it. Every covering test
 or run named in those sections exists and passed on the signed-off design (run signoff-1 and the CI checks of
 its commit). A review of the lane change added T1 to T7, and C2 records that change; C3 records the generator change, whose review found no failing case. The covering tests and
-runs of T1 to T7 passed on release 1.0 (run signoff-2), and those of C3 on release 1.1 (run signoff-3).
+runs of T1 to T7 passed on release 1.0 (run signoff-2), and those of C3 on release 1.1 (run signoff-3). A review
+of the change of release 1.2 added E1 to E10, whose tests and runs passed on release 1.2 (run signoff-4 and the
+unit benches of ``make check``).
 
 Ordinary operation
 ------------------

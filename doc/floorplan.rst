@@ -315,8 +315,8 @@ Spare cells
 Release 1.2 carries 216 spare cells and 48 tie cells in its base layers, so that a later fix can be made in the
 metal layers alone. They stand in 24 clusters, each of nine spares with one TIELO and one TIEHI cell of its
 own. ``eco/spares.tcl`` inserts them. The ECO runs it on the routed database of release 1.1 once the patch is
-in, and the fresh flow on the placed database of the new RTL. The figures below come from release 1.1's own
-routed and placed databases, on which the script places the same 24 clusters.
+in, and the fresh flow on the placed database of the new RTL. The figures below come from the build of release 1.2
+(run signoff-4); on release 1.1's own placed database the script places the same 24 clusters.
 
 The fixes expected are in the control logic of ``ring_node``, ``sched``, ``in_unit``, ``out_unit`` and
 ``addr_gen``: a decode of an address or a state, an enable or a clear, a select in front of a register, a
@@ -411,8 +411,8 @@ Distance to the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/spare_distance.py`` gives, for the registers of each unit, the Manhattan distance between cell
-origins to the nearest spare of each kind. On the routed database of release 1.1 with its spares, the control
-units read as follows (maximum and mean, in um).
+origins to the nearest spare of each kind. In the build of release 1.2 (run signoff-4) the control units read as
+follows (maximum and mean, in um); the record of that run has every unit.
 
 .. list-table::
    :header-rows: 1

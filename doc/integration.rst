@@ -2,22 +2,24 @@ Integration notes
 =================
 
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
-SoC places two instances. The port list and the protocols are in the interface chapter of the
-specification. The block ships with two twiddle lanes. Every figure below comes from the build of release 1.1,
-run signoff-3, of commit 61e05e2, which passed the whole sign-off run. The views are regenerated from each
-release's build, so the figures move with it. Release 1.1 keeps the outline, the macro places, the grid and
-the pin edges of release 1.0, but the pin placer puts each pin within its edge segment from the netlist, so
-pins may move along their edge between releases; the pin map below is that of release 1.1.
+SoC places two instances. The port list and the protocols are in the interface chapter of the specification.
+The block ships with two twiddle lanes. Every figure below that is not named as release 1.1's comes from the
+build of release 1.2 (run signoff-4, commit 7fdca67), which passed the whole sign-off run. The views
+are regenerated from each release's build, so the figures move with it. Release 1.2 is the routed database of
+release 1.1 with a functional patch and spare cells added in free sites, and keeps its placement, clock tree,
+pins and outline.
 
 Views
 -----
 
-``make full`` builds the GDS and every view below from a clean checkout. ``make handoff-checks`` checks the
-abstract and the timing views against the routed block, and ``make views-commit`` copies the checked LEF and
-Liberty views into ``views/`` together with the generated tables included below. Sign-off's rebuilt check
-then holds the committed copies equal to the views that the run has just built. The build of release 1.1
-was made twice by ``make full THREADS=7`` from the same sources, in a working tree and in a clean clone. The
-two runs gave synthesized and routed netlists, routed DEF files and views that are identical byte for byte.
+``make full`` builds the GDS and every view below from a clean checkout. It first rebuilds the routed database
+of release 1.1 and stops unless its netlist and DEF equal the release's, then patches that database and builds
+the views from the result. ``make handoff-checks`` checks the abstract and the timing views against the routed
+block, and ``make views-commit`` copies the checked LEF and Liberty views into ``views/`` together with the
+generated tables included below. Sign-off's rebuilt check then holds the committed copies equal to the views
+that the run has just built. The build of release 1.2 was made by ``make full THREADS=7`` in a working tree
+and again in a clean clone for run signoff-4. The two gave routed netlists, DEF and SPEF files and views that
+are identical byte for byte, and GDS files that differ only in their time stamps.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ two runs gave synthesized and routed netlists, routed DEF files and views that a
      - File
      - Use
    * - Layout
-     - ``build/pnr/final.gds``
+     - ``build/eco/layout/final.gds``
      - Stream-in. The SRAM cells are empty (see the limits below).
    * - Abstract
      - ``views/arganil_idft.lef``
@@ -36,13 +38,14 @@ two runs gave synthesized and routed netlists, routed DEF files and views that a
      - ``views/arganil_idft_MODE_CORNER.lib``, MODE ``func`` or ``shift``, CORNER ``ss``, ``tt`` or ``ff``
      - Timing of the SoC in that mode and corner
    * - Routed netlist
-     - ``build/pnr/views/arganil_idft.v``
-     - Flat timing, simulation and LVS of the SoC. Taps, fillers and decaps are left out.
+     - ``build/eco/layout/views/arganil_idft.v``
+     - Flat timing, simulation and LVS of the SoC. Taps, fillers and decaps are left out, the spare and tie
+       cells are in it.
    * - Parasitics
-     - ``build/pnr/views/arganil_idft_CORNER.spef``
+     - ``build/eco/layout/views/arganil_idft_CORNER.spef``
      - Flat timing with the routed netlist (``read_spef -path``)
    * - Constraints
-     - ``build/pnr/views/arganil_idft_func.sdc``, ``arganil_idft_shift.sdc``
+     - ``build/eco/layout/views/arganil_idft_func.sdc``, ``arganil_idft_shift.sdc``
      - The block's own constraints in each mode, for flat timing
    * - Stack
      - ``flow/stack/derive_stack.py``, ``flow/stack/check_stack.py``
@@ -90,15 +93,18 @@ SDC of each mode has its port budgets resolved to the mean clock arrival at the 
 inside the SoC, where the SoC's own constraints set the drivers.
 
 The shift models are needed because the SoC times its scan paths in shift mode, with ``scan_mode`` and
-``scan_en`` at 1. In this build the minimum period of ``core_clk`` at SS is 888.8 ps in both modes, against
-the clock's 904 ps, so the scan paths set no longer period than the functional ones. The shift models differ
-from the functional models only in the minimum pulse width of ``core_clk`` at FF, by 0.2 ps, and in the
-minimum periods, by under 0.01 ps. The scan port arcs are the same in both.
+``scan_en`` at 1. In this build the minimum period of ``core_clk`` at SS is 898.7 ps in both modes, against
+the clock's 904 ps and release 1.1's 888.8 ps, so the scan paths set no longer period than the functional
+ones. The period is now set by the ERRORS count of the ring node, which the patch rebuilt. The shift models
+differ from the functional models only in the minimum pulse width of ``core_clk`` at FF, by 0.2 ps, in single
+entries of three other pulse-width tables, by 0.01 ps, and in the minimum periods, by under 0.01 ps. The scan
+port arcs are the same in both.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction, made by the flow
 with the rules of the derived stack. Sign-off extracts afresh with the kit's rules and its own via
-resistances. The total net capacitance is 168.2 pF in the view and 150.8 pF in sign-off's extraction, so
-the view is about 12% heavier. The Liberty models are timed on the view's SPEF.
+resistances. The total net capacitance is 160.5 pF in the view and 143.9 pF in sign-off's extraction, so
+the view is about 12% heavier. Release 1.1's view held 160.4 pF. The Liberty models are timed on the view's
+SPEF.
 
 Timing models
 -------------
@@ -128,9 +134,10 @@ south edge.
 The SoC tree must balance each clock pin of the block against its own registers at the insertion delay
 below, which is the mean arrival at the block's registers with an ideal edge at the clock pin. The port
 budgets of the interface count from that mean. The figures come from the clock report of each functional
-view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``).
+view session (``build/eco/layout/views/arganil_idft_clocks_CORNER.rpt``). The clock tree is that of release
+1.1 and the spare flip-flops are no clock sinks, so every figure equals release 1.1's within 0.1 ps.
 
-.. list-table:: Insertion delay in ps, build of release 1.1 (run signoff-3)
+.. list-table:: Insertion delay in ps, build of release 1.2 (run signoff-4)
    :header-rows: 1
 
    * - Clock
@@ -164,7 +171,7 @@ view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``).
    * - ``ring_clk``
      - SS
      - 152
-     - 55.1
+     - 55.2
      - 53.8 to 56.1
      - 1.3
      -
@@ -178,7 +185,7 @@ view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``).
    * - ``ring_clk``
      - FF
      - 152
-     - 34.7
+     - 34.8
      - 33.5 to 35.5
      - 1.2
      -
@@ -214,9 +221,10 @@ Power
 
 The supply pins are the ends of the block's M7 straps on the north and south edges and of its M6 straps on
 the east and west edges (``VDD`` and ``VSS`` rows of the pin map). The SoC grid, which also ends at M7, must
-join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.21%
-(15.5 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
-comes on top of it.
+join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.16%
+(15.1 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
+comes on top of it. The power of sign-off's workload run is 144.6 mW, of which 117.9 mW in the SRAM macros.
+Both figures equal release 1.1's (run signoff-3) to the digits given.
 
 Clocks and resets
 -----------------
@@ -249,10 +257,11 @@ Test
 ----
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation. In shift mode both clocks run at 100 MHz and
-the sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk`` and chain 15
-on ``ring_clk``. The synchronizer flip-flops are not on any chain. Both models hold ``scan_mode`` and
-``scan_en`` by case analysis, so neither has an arc for them. The SoC must settle them between shift cycles,
-which the block's layout allowed with eleven core periods (9.94 ns) of setup.
+the sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk``, with 689 or
+690 registers each, and chain 15 on ``ring_clk``, with 146. The 10,485 registers on the chains are those of
+release 1.1. The synchronizer flip-flops and the spare flip-flops are not on any chain. Both models hold
+``scan_mode`` and ``scan_en`` by case analysis, so neither has an arc for them. The SoC must settle them
+between shift cycles, which the block's layout allowed with eleven core periods (9.94 ns) of setup.
 
 Stack script
 ------------
@@ -270,6 +279,124 @@ checked, and the layers it keeps or removes must stand in the expected order. Th
 any derived file still names a removed layer, lacks one of M1 to M7 or V1 to V6, or if the extraction rules
 do not count seven layers, and if a cell or SRAM view of the kit draws on a removed layer. The kit's DRC and
 LVS decks apply unchanged.
+
+Changes from release 1.1
+------------------------
+
+No port changed. The abstract is identical to release 1.1's, so every pin, the outline, the keep-out and the
+supply pins stay where they were, and the pin map above holds for both releases. Three registers behave
+differently, all in the ring node:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - Release 1.1
+     - Release 1.2
+   * - ID (0x00)
+     - 0x1DF70100, revision 0x00
+     - 0x1DF70102, revision 0x02 in ID[7:0]
+   * - STATUS_CLEAR (0x03)
+     - Bit 8 clears STATUS[8]. A write of bit 16 completes OK and has no effect.
+     - Bit 8 clears STATUS[8] and bit 16 clears ERRORS, on the same core edge when both are set
+   * - ERRORS (0x04)
+     - Cleared by a core reset only
+     - Also cleared by STATUS_CLEAR bit 16. An illegal descriptor that counts on the edge of the clear
+       counts after it, so ERRORS then reads 1.
+
+Software must read ID[7:0] and rely on the clear only when it is 0x02 or more. The interface chapter of the
+specification gives the outcome where a clear meets a count, a saturated count or either reset.
+
+No register was added or removed. The patch gives new input logic to the sixteen ERRORS flip-flops and to bit
+1 of the ring node's read-data register, which carries the new revision bit. It adds 93 cells, 92 in the ring
+node and one inverter on the output of the core reset synchronizer, and removes the 70 gates of the ring node
+that the new logic leaves without loads. Sign-off's frozen check finds every other cell of release 1.1 in its
+place and at its size, and the pins and the outline unchanged. Its clock-tree item lists only the 24 spare
+flip-flops, whose clock pins are tied low.
+
+The new ERRORS logic takes the synchronized core reset, so the output of the core reset synchronizer drives
+four more pins. Its clock-to-output at SS rises from 53.5 to 78.3 ps, and the paths that start there are up to
+36 ps later. Among them are the paths to ``desc_ready``, ``smp_ready`` and ``out_valid``, which the reset
+holds low. Their late clock-to-output at SS in the timing model table is 20.1, 10.7 and 35.7 ps later than in
+release 1.1 (544.3, 579.7 and 610.3 ps), and the budget table above gives the new figures.
+
+.. list-table:: Sign-off figures against release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run signoff-4)
+     - Release 1.1 (run signoff-3)
+   * - Setup slack, SS, functional mode
+     - +19.7 ps (ERRORS count)
+     - +22.3 ps
+   * - Hold slack, worst corner (FF)
+     - +7.6 ps
+     - +7.6 ps
+   * - Clock latency, skew, port skew (``core_clk``, SS)
+     - 293 ps, 28.1 ps, 17.8 ps
+     - 293 ps, 28.1 ps, 17.8 ps
+   * - Placed standard cells
+     - 62,660
+     - 62,373
+   * - Cell area
+     - 9,436 um2
+     - 9,405 um2
+
+Spare and tie cells
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 carries 216 spare cells and 48 tie cells for later metal-only fixes. Both are counted in classes
+of their own, apart from the logic of the units. The spares are named ``spare_<region>_<cluster>_<kind>_<n>``
+and the tie cells ``spare_<region>_<cluster>_tielo`` and ``_tiehi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Kind
+     - Cell
+     - Count
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 48
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 24
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 48
+   * - AO22
+     - ``AO22x1_ASAP7_75t_R``
+     - 48
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 24
+   * - Scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 24
+   * - Tie cells
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 24 + 24
+
+They stand in 24 clusters of nine spares and two tie cells, one cluster in each of 19 regions of an 8 by 4
+grid over the core and five more near the control registers, and no cell lies more than 4.3 um from the centre
+of its cluster. Every input of a spare is tied to a tie cell of its own cluster, the inputs of the NOR2 high
+and all others low, and every output is unconnected. The clock, data and scan pins of the flip-flops are tied
+low, so they are no clock sinks and stand on no chain. The spare logic cells and the tie cells, 240 of the
+264, are dont_touch in the database, and the flip-flops are not. The cells are in the GDS and in the routed
+netlist, so a flat flow of the SoC must keep them although their outputs drive nothing. The floorplan chapter
+of the specification gives the reasons for the kinds, the places and the ties.
+
+Release 1.1
+~~~~~~~~~~~
+
+The RTL, the bench, the flow and the constraints in this checkout are those of release 1.1, so it still builds
+that release. ``make base`` rebuilds its routed database in ``build/pnr/`` at seven threads, and
+``make base-check`` holds it to the release's netlist and DEF, which a build from an export of commit 61e05e2
+gave byte for byte (run base-1). The whole release, views and sign-off included, is built from its commit
+61e05e2 with ``make signoff THREADS=7`` (run signoff-3).
 
 Limits of the hand-off
 ----------------------

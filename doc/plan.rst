@@ -85,7 +85,10 @@ sign-off pairs every register with the RTL at its own polarity (run polarity-1).
 9,594 buffers and cells, 8,082 of them for setup. Most setup buffers come from timing-driven global placement
 itself (8,453 in the placed design, before the later stages remove some), and they serve paths of 16 to 25
 gates in the compute loop (run integrate-1). The plan's 50,000
-placed cells are not reached; release 1.0 had 66,923 (run signoff-2).
+placed cells are not reached; release 1.0 had 66,923 (run signoff-2). Release 1.2 (run signoff-4) keeps every
+cell of release 1.1, and its patch adds 93 cells to the ring node and the top level and removes 70, so the
+units hold 51,867. With the 216 spare cells and their 48 tie cells it has 62,660 placed standard cells, which
+the placed-cell goal of its sign-off configuration (63,000) counts in full.
 
 .. list-table::
    :header-rows: 1

@@ -81,7 +81,11 @@ Timing of the finished database by the stage's own extraction:
      - +10.1
 
 The new count is the block's worst path at +5.3 ps, against +15.2 ps by the same measure for release 1.1, so
-the ECO's margin on this chain is small. The rest of the block is timed as in release 1.1.
+the ECO's margin on this chain is small; sign-off read +19.7 ps on the same path (run signoff-4). The patch
+also puts four more loads on the core reset synchronizer's output (an inverter and three inputs of the new
+count's logic), which raises its clock-to-output at SS from 53.5 to 78.3 ps. The late output times of
+``desc_ready``, ``smp_ready`` and ``out_valid``, which that reset gates, rise by 20.1, 10.7 and 35.7 ps and
+stay within their budgets (integration notes). The rest of the block is timed as in release 1.1.
 
 Checks on the same build: 62,660 placed standard cells (release 1.1: 62,373; +93 - 70 + 264), SLVT share
 10.84%, grid share M6 23.5% and M7 23.2%, no shape above M7, the scan shift through all 16 chains with the

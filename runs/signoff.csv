@@ -14,3 +14,18 @@ arganil_idft,setup_slack_ns,0.022277
 arganil_idft,synth_cells,53082
 arganil_idft,timed_endpoints,45808
 arganil_idft,wire_length_um,832002
+arganil_idft_eco,bench_symbol_cycles,34540
+arganil_idft_eco,bench_transform_cycles,7449
+arganil_idft_eco,cell_area_um2,9436.48
+arganil_idft_eco,core_area_um2,54154.3
+arganil_idft_eco,die_area_um2,55244.9
+arganil_idft_eco,excepted_endpoints,324
+arganil_idft_eco,exceptions,10
+arganil_idft_eco,hold_slack_ns,0.007571
+arganil_idft_eco,max_delays_ns,0.904
+arganil_idft_eco,period_ns,0.904
+arganil_idft_eco,power_mw,144.553
+arganil_idft_eco,setup_slack_ns,0.019655
+arganil_idft_eco,synth_cells,53344
+arganil_idft_eco,timed_endpoints,45808
+arganil_idft_eco,wire_length_um,832582
