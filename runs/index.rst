@@ -279,3 +279,33 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,373
      - 9,405
+   * - base-1
+     - 61e05e2 (release 1.1), rebuilt twice
+     - routed and finished, digests equal
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 62,373
+     - 9,405
+   * - eco-1
+     - release 1.1 with the patch of release 1.2
+     - ECO patch, spares, route, finish
+     - +5.3 (own extraction)
+     - 0
+     - +10.1 (own extraction)
+     - 0
+     - 0
+     - 62,660
+     - 9,436
+   * - signoff-4
+     - 7fdca67 (release 1.2)
+     - whole sign-off with --record, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 62,660
+     - 9,436
