@@ -145,8 +145,10 @@ eco-equivalence: $(ECO_LAYOUT)/final.v
 # ECO adds, and sign-off's early run on it. It shows that the RTL and the flow still place together.
 .PHONY: fresh-flow
 fresh-flow: PNR_DIR := $(ECO)/pnr
+fresh-flow: STACK_DIR := $(ECO)/stack
 fresh-flow: eco-synth
 	$(MAKE) -C flow place equivalence BUILD=$(ECO) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL)"
+	$(MAKE) -C flow stack
 	$(call run_layout_script,eco/spares.tcl,fresh_spares,IN_DB=$(ECO)/pnr/place_detail.odb OUT_DB=$(ECO)/pnr/spares.odb \
 	  STAGE=fresh_spares SDC=$(ECO)/flow/1_synth.sdc SCAN_FREE=1)
 	$(call run_export,$(ECO)/pnr/spares)
