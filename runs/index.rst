@@ -309,3 +309,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,660
      - 9,436
+   * - release-3
+     - 7fdca67 (release 1.2)
+     - sign-off with the release bars, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 62,660
+     - 9,436
