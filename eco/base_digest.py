@@ -1,4 +1,4 @@
-"""SHA-256 digests of the ECO's base: the routed netlist and DEF of release 1.1."""
+"""SHA-256 digests of an ECO's base: the routed netlist and DEF of the release it starts from."""
 import argparse
 import hashlib
 import os
@@ -52,9 +52,8 @@ def check(path):
     return not faults
 
 
-def write(path, files):
-    lines = ['# routed netlist and DEF of release 1.1 (commit 61e05e2), built by make base; written by',
-             '# eco/base_digest.py --write']
+def write(path, files, release):
+    lines = ['# routed netlist and DEF of %s; written by' % release, '# eco/base_digest.py --write']
     for name in files:
         lines.append('%s  %s' % (digest(name), relative(name)))
     with open(path, 'w') as handle:
@@ -67,12 +66,14 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument('--check', metavar='LIST')
     action.add_argument('--write', metavar='LIST')
+    parser.add_argument('--release', default='release 1.1 (commit 61e05e2), built by make base',
+                        help='the release and build that the digests describe')
     parser.add_argument('files', nargs='*')
     args = parser.parse_args()
     if args.write:
         if not args.files:
             parser.error('--write needs the files')
-        write(args.write, args.files)
+        write(args.write, args.files, args.release)
         return 0
     try:
         return 0 if check(args.check) else 1

@@ -1,0 +1,17 @@
+VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 3 ;
+    - a INVx2_ASAP7_75t_R + PLACED ( 1000 1000 ) N ;
+    - b INVx2_ASAP7_75t_R + PLACED ( 3000 1000 ) N ;
+    - c INVx2_ASAP7_75t_R + PLACED ( 5000 1000 ) N ;
+END COMPONENTS
+NETS 3 ;
+    - n1 ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M2 ( 1100 1050 ) ( 3100 * ) ;
+    - n2 ( b Y ) ( c A ) + USE SIGNAL
+      + ROUTED M2 ( 3100 1050 ) ( 5100 * ) ;
+    - n\[3\] ( c Y ) ( a A ) + USE SIGNAL
+      + ROUTED M6 ( 5100 1050 ) ( 1100 * ) ;
+END NETS
+END DESIGN
