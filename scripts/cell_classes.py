@@ -165,7 +165,25 @@ def unit_of(name, unit_paths, top_names):
     return None
 
 
-def classify(name, master, unit_paths, top_names, inverters):
+def read_used_spares(path):
+    """Spares that a metal fix uses, with the instance path of the unit they now belong to."""
+    owners = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CannotJudge(f"cannot read {path}: {error}")
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["owner"]:
+            if len(words) != 3:
+                raise CannotJudge(f"{path}: cannot read '{line}'")
+            owners[words[1]] = words[2]
+    if not owners:
+        raise CannotJudge(f"{path}: no used spares")
+    return owners
+
+
+def classify(name, master, unit_paths, top_names, inverters, used=None):
     for label, pattern in PHYSICAL:
         if pattern.match(master):
             return label
@@ -174,6 +192,10 @@ def classify(name, master, unit_paths, top_names, inverters):
     if not STANDARD_CELL.search(master):
         return None
     inserted = [(label, masters) for label, names, masters in INSERTED if names.match(name)]
+    original = name
+    if used and name in used:
+        inserted = []
+        name = used[name] + "." + name
     if inserted:
         return next((label for label, masters in inserted if masters.match(master)), None)
     unit = unit_of(name, unit_paths, top_names)
@@ -183,7 +205,7 @@ def classify(name, master, unit_paths, top_names, inverters):
         return (unit, "registers")
     if CLOCK_GATE.match(master):
         return (unit, "clock gates")
-    if name in inverters:
+    if original in inverters:
         return (unit, "flop-output inverters")
     return (unit, "logic")
 
@@ -211,10 +233,16 @@ def main():
     parser.add_argument("--hier", required=True, help="hierarchical synthesized netlist")
     parser.add_argument("--top", default="arganil_idft")
     parser.add_argument("--out", help="write the table here too")
+    parser.add_argument("--used-spares", help="metal fix patch whose owner lines give the spares it uses; they "
+                        "count as cells of their unit")
     args = parser.parse_args()
     try:
         components, declared, nets, _ = read_def(args.def_file)
         unit_paths, top_names = read_hierarchy(args.hier, args.top)
+        used = read_used_spares(args.used_spares) if args.used_spares else {}
+        missing = sorted(set(used) - set(components))
+        if missing:
+            raise CannotJudge(f"used spare {missing[0]} is not in {args.def_file}")
     except (CannotJudge, ValueError, IndexError) as error:
         print(f"cell_classes: cannot judge: {error}")
         return 2
@@ -227,7 +255,7 @@ def main():
     classes = Counter()
     unclassified = []
     for name, (master, *_) in components.items():
-        label = classify(name, master, unit_paths, top_names, inverters)
+        label = classify(name, master, unit_paths, top_names, inverters, used)
         if label is None:
             unclassified.append(f"{name} ({master})")
         else:

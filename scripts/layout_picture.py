@@ -9,7 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from cell_classes import UNITS, CannotJudge, classify, flop_outputs, read_def, read_hierarchy  # noqa: E402
+from cell_classes import UNITS, CannotJudge, classify, flop_outputs, read_def, read_hierarchy, read_used_spares  # noqa: E402
 
 UNIT_COLOURS = {
     "in_unit": 0x1f77b4, "sched": 0xff7f0e, "addr_gen": 0x2ca02c, "compute_loop": 0xd62728, "bfly_wfta5": 0x9467bd,
@@ -18,6 +18,7 @@ UNIT_COLOURS = {
 }
 INSERTED_COLOUR = 0xb0b0b0
 SPARE_COLOUR = 0xff00ff
+USED_SPARE_COLOUR = 0x00c000
 SRAM_COLOUR = 0x202020
 CHANNEL_COLOUR = 0x5a8fd0
 KEEPOUT_COLOUR = 0xc00000
@@ -114,6 +115,8 @@ def floorplan_picture(args):
     unit_layers = {unit: picture.layer(UNIT_COLOURS[unit], SOLID) for unit in UNITS}
     inserted_layer = picture.layer(INSERTED_COLOUR, SOLID)
     spare_layer = picture.layer(SPARE_COLOUR, SOLID)
+    used_layer = picture.layer(USED_SPARE_COLOUR, SOLID)
+    used = read_used_spares(args.used_spares) if args.used_spares else {}
     channel_layer = picture.layer(CHANNEL_COLOUR, HATCHED)
     keepout_layer = picture.layer(KEEPOUT_COLOUR, CROSS_HATCHED, 2)
     sram_layer = picture.layer(SRAM_COLOUR, HOLLOW, 2)
@@ -123,7 +126,12 @@ def floorplan_picture(args):
     counts = Counter()
     srams = []
     spare_marks = []
+    used_marks = []
     for name, (master, status, x, y, orient) in components.items():
+        if name in used:
+            used_marks.append(footprint(x, y, orient, sizes[master], units).center())
+            counts["used"] += 1
+            continue
         label = classify(name, master, unit_paths, top_names, inverters)
         if label is None:
             raise CannotJudge(f"{name} ({master}) fits no class")
@@ -171,6 +179,9 @@ def floorplan_picture(args):
     half = units
     for centre in spare_marks:
         picture.top.shapes(spare_layer).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+    for centre in used_marks:
+        picture.top.shapes(used_layer).insert(db.Box(centre.x - 2 * half, centre.y - 2 * half, centre.x + 2 * half,
+                                                     centre.y + 2 * half))
 
     # legend in rows under the die
     um = units
@@ -181,6 +192,8 @@ def floorplan_picture(args):
     entries += [(inserted_layer, f"added in layout ({counts['inserted']:,})")]
     if counts["spares"]:
         entries += [(spare_layer, f"spare and tie cells ({counts['spares']:,})")]
+    if counts["used"]:
+        entries += [(used_layer, f"spares used by the metal fix ({counts['used']:,})")]
     entries += [(channel_layer, "routing channel"), (keepout_layer, "keep-out (monitor)"),
                 (sram_layer, "SRAM, bank and set")]
     legend_top = die.bottom - 8 * um
@@ -241,6 +254,7 @@ def main():
     parser.add_argument("--gds", help="routed GDS for the metal picture")
     parser.add_argument("--layer-map", help="KLayout technology file of the GDS")
     parser.add_argument("--routed-png")
+    parser.add_argument("--used-spares", help="metal fix patch whose owner lines give the spares it uses")
     args = parser.parse_args()
     try:
         floorplan_picture(args)

@@ -6,9 +6,10 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from cell_classes import PLACED, UNITS, CannotJudge, classify, read_def, read_hierarchy  # noqa: E402
+from cell_classes import PLACED, UNITS, CannotJudge, classify, read_def, read_hierarchy, read_used_spares  # noqa: E402
 
 KIND = re.compile(r"^([A-Z][A-Z0-9]*?)x(p?\d)")
+REGION = re.compile(r"^spare_(c\d+r\d+)_")
 
 
 def spare_kind(master):
@@ -39,10 +40,16 @@ def main():
     parser.add_argument("--hier", required=True, help="hierarchical synthesized netlist")
     parser.add_argument("--top", default="arganil_idft")
     parser.add_argument("--out", help="write the table here too")
+    parser.add_argument("--used-spares", help="metal fix patch whose owner lines give the spares it uses; "
+                        "distances are then to the spares left")
     args = parser.parse_args()
     try:
         components, _, _, outline = read_def(args.def_file)
         unit_paths, top_names = read_hierarchy(args.hier, args.top)
+        used = read_used_spares(args.used_spares) if args.used_spares else {}
+        missing = sorted(set(used) - set(components))
+        if missing:
+            raise CannotJudge(f"used spare {missing[0]} is not in {args.def_file}")
     except (CannotJudge, ValueError, IndexError) as error:
         print(f"spare_distance: cannot judge: {error}")
         return 2
@@ -51,9 +58,24 @@ def main():
     per_micron = outline["units"]
     registers = defaultdict(list)
     spares = defaultdict(list)
+    regions = defaultdict(lambda: defaultdict(lambda: [0, 0]))
     for name, (master, status, x, y, _) in components.items():
+        if name in used:
+            kind = spare_kind(master)
+            region = REGION.match(name)
+            if kind is None or region is None:
+                faults.append(f"used spare {name} ({master}) is of no kind or region")
+            else:
+                regions[region.group(1)][kind][0] += 1
+            if master.startswith("SDF"):
+                unit = classify(used[name] + "." + name, master, unit_paths, top_names, set())
+                if isinstance(unit, tuple):
+                    registers[unit[0]].append((x / per_micron, y / per_micron))
+            continue
         label = classify(name, master, unit_paths, top_names, set())
         if label == "spare cells":
+            if used and spare_kind(master) and REGION.match(name):
+                regions[REGION.match(name).group(1)][spare_kind(master)][1] += 1
             kind = spare_kind(master)
             if kind is None:
                 faults.append(f"spare {name} ({master}) is of no kind")
@@ -91,6 +113,15 @@ def main():
                    for kind in kinds])
 
     text = rst_table(header, rows)
+    if used:
+        used_kinds = sorted({kind for counts in regions.values() for kind in counts})
+        usage = [[region] + [f"{regions[region][kind][0]} / {regions[region][kind][1]}" for kind in used_kinds]
+                 for region in sorted(regions, key=lambda item: [int(part) for part in re.findall(r"\d+", item)])
+                 if any(regions[region][kind][0] for kind in used_kinds)]
+        totals = ["all regions"] + [f"{sum(regions[r][kind][0] for r in regions)} / "
+                                    f"{sum(regions[r][kind][1] for r in regions)}" for kind in used_kinds]
+        text += "\n\nSpares used / left in the regions that gave spares, and over all regions\n\n"
+        text += rst_table(["Region"] + used_kinds, usage + [totals])
     print(text)
     if args.out:
         with open(args.out, "w") as handle:

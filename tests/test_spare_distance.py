@@ -56,3 +56,30 @@ def test_cannot_judge_without_spares_or_hierarchy(tmp_path):
     assert status == 2 and "cannot judge: no spare cells" in output
     status, output = spare_distance("good.def", hier=tmp_path / "missing.v")
     assert status == 2 and "cannot judge" in output
+
+
+def test_used_spares_leave_the_distances_and_count_as_their_unit(tmp_path):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "spare_distance.py"), str(CASES / "good.def"),
+                             "--hier", str(CASES / "hier.v"), "--top", "mini", "--used-spares", str(CASES / "used.txt")],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    # the NAND2 at (12, 0) and the SDFH are used: the one NAND2 left is at (48, 0.54), and no SDFH is left
+    assert lines[1].split() == ["Unit", "Registers", "NAND2", "(1)"]
+    assert lines[4].split()[:2] == ["ring_node", "2"]
+    assert ["c0r0", "1", "/", "0", "1", "/", "0"] in [line.split() for line in lines]
+    assert ["all", "regions", "1", "/", "1", "1", "/", "0"] in [line.split() for line in lines]
+    classes = subprocess.run([sys.executable, str(ROOT / "scripts" / "cell_classes.py"), str(CASES / "good.def"),
+                              "--hier", str(CASES / "hier.v"), "--top", "mini", "--used-spares", str(CASES / "used.txt")],
+                             capture_output=True, text=True, timeout=120)
+    assert "| ring_node | 2 | 0 | 0 | 1 | 3 |" in classes.stdout, classes.stdout
+    assert "| spare cells | 1 |" in classes.stdout, classes.stdout
+
+
+def test_used_spare_missing_from_the_layout_cannot_be_judged():
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "spare_distance.py"), str(CASES / "good.def"),
+                             "--hier", str(CASES / "hier.v"), "--top", "mini",
+                             "--used-spares", str(CASES / "used_absent.txt")],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 2
+    assert "used spare spare_c9r0_0_nand2_0 is not in" in result.stdout
