@@ -8,7 +8,7 @@ or run named in those sections exists and passed on the signed-off design (run s
 its commit). A review of the lane change added T1 to T7, and C2 records that change; C3 records the generator change, whose review found no failing case. The covering tests and
 runs of T1 to T7 passed on release 1.0 (run signoff-2), and those of C3 on release 1.1 (run signoff-3). A review
 of the change of release 1.2 added E1 to E10, whose tests and runs passed on release 1.2 (run signoff-4 and the
-unit benches of ``make check``).
+unit benches of ``make check``). A review of the halt on error of release 1.3 added H1 to H9.
 
 Ordinary operation
 ------------------
@@ -448,4 +448,97 @@ the chapter before the bench was written from it:
      - low
      - Release 1.2 reads revision 0x02, and software checks that the revision is at least 0x02 before it
        relies on the clear.
-     - Every bench run reads ID (0x1DF70102)
+     - Every bench run reads ID (0x1DF70102 on release 1.2, 0x1DF70103 on release 1.3)
+
+Review of halt on error
+-----------------------
+
+The change of release 1.3 (CTRL[1] halt on error, ID 0x1DF70103) was reviewed from the interface chapter, the
+plan and the sections Loading and Core side of the microarchitecture and ring chapters, without the RTL or the
+bench. Taking edge T0, count edge T0+3 and write edge W are those of the interface chapter. The review worked
+the three collision rows of the CTRL table cell by cell, an ERRORS clear on the halting count edge, two illegal
+descriptors back to back, a core reset during the drain and the ID rules of every release, and found them
+consistent. The exact edge of the clear cannot be seen at the ports, so a check of it needs the ring node's
+unit bench, as for the ERRORS clear. The faults below were fixed in the chapters, with every number taken from
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A descriptor taken at T0 with the next one offered in the following cycle: the interface chapter took
+       descriptors at least six core edges apart, Loading about five cycles from offer to transfer, and the
+       bound that no descriptor follows the illegal one rested on the disputed figure.
+     - medium
+     - Loading gives the offer edge by edge. ``desc_ready_q`` is set no earlier than T0+5, so takes are at
+       least six edges apart, and the spacing is stated there only. The bound needs only that edge to come
+       after T0+3.
+     - Bench ``test=enable,halt`` (no descriptor taken after the halting one, takes at least six core edges apart)
+   * - H2
+     - A descriptor waiting at the port after a halt, with enable set again on W: the bound "fifth core edge
+       after the write edge" had no stated basis and W cannot be seen at the ports.
+     - medium
+     - A waiting descriptor is decoded again from W+1 and taken on W+5 at the earliest. W is at the earliest
+       the fourth core edge after the ring edge that follows the one taking the write's data word, so the take
+       comes no earlier than the ninth core edge after that ring edge.
+     - Bench ``test=enable,halt`` (first descriptor after enable is set again, against the ring edge of the data
+       word)
+   * - H3
+     - A grant raises ``desc_ready`` on the edge W on which software clears enable: the descriptor is taken
+       on W+1, which the row on clearing enable forbade.
+     - medium
+     - The row allows exactly this one take, on the edge after the write edge. Halt on error shows that it
+       cannot follow a count edge, because ``desc_ready`` is raised no earlier than T0+5.
+     - Bench ``test=enable,halt`` (no descriptor taken after the completion of a write that clears enable). The take
+       on W+1 is not observable at the ports.
+   * - H4
+     - CTRL = 0x1, an illegal descriptor taken at T0 and a write of 0x3: "sets halt while an illegal
+       descriptor lies between its taking edge and its count edge" read both as a write edge inside that
+       interval (always a stop) and as a write in flight (a stop that depends on the phase).
+     - medium
+     - The case is a descriptor taken while the write is in flight, between the ring edge of its data word
+       and its completion header. A write edge before the count edge (T0 to T0+2) always stops the engine,
+       and one on the count edge (T0+3) or later does not.
+     - Bench ``test=enable,halt`` (both outcomes accepted, no other). The edge rule is not observable at the ports.
+       The ring node's unit bench (``tests/unit/halt``) places the write edge from three edges before to three
+       after the count edge and checks each outcome.
+   * - H5
+     - A write of TBL_ADDR = 0 during the drain after a halt: the table-write row read as if it were refused,
+       where the ring chapter accepts writes of TBL_ADDR and TBL_LO at any time.
+     - medium
+     - Both table rows state that only TBL_HI is checked, and that TBL_ADDR and TBL_LO writes complete OK at
+       any time, during the drain included.
+     - Bench ``test=enable,halt`` (TBL_ADDR written during the drain, the table load after STATUS[0] rises)
+   * - H6
+     - ERRORS at 65,535, then CTRL = 0x3 and an illegal descriptor: the clear was tied to the count, which a
+       saturated ERRORS does not make, and "ERRORS includes it" was false at saturation and after a clear.
+     - medium
+     - Enable is cleared on T0+3 whether or not ERRORS saturates. ERRORS includes the descriptor unless it
+       was saturated on the count edge or cleared after it.
+     - Bench ``test=illegal`` (a halt with ERRORS at 65,535), and the unit bench ``tests/unit/halt`` (the clear at 65,535 on its edge)
+   * - H7
+     - A re-enabling write cut by a ring reset during the drain: the row said that CTRL keeps 0x2 and also
+       that the cut write may have taken effect, and it let an illegal descriptor count during the drain.
+     - low
+     - CTRL keeps 0x2 unless a CTRL write cut by the reset took effect. The halt's independence of the ring
+       side is stated once, with the mechanism.
+     - Bench ``test=enable,halt`` (ring reset during the drain, CTRL read back)
+   * - H8
+     - A write that clears halt on the count edge halts with CTRL = 0x0, and a write after it lets later
+       descriptors be taken: the chapter and the plan stated the outcome of a halt without condition.
+     - low
+     - Both hold unless a CTRL write is in flight at the count edge, and the final CTRL value also needs
+       enable to be set only after STATUS[0] rises.
+     - Bench ``test=enable,halt`` (CTRL writes across the count edge, each outcome of the table accepted)
+   * - H9
+     - "sets enable to the written bit 0 again" read as "sets enable to 0 again", against a read of 0x3 in the
+       first column of the table.
+     - low
+     - The chapter says bit 0 and bit 1 of the written data.
+     - As H8

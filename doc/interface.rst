@@ -293,13 +293,13 @@ handshake with held data, and a completion returns once the core side has acted.
    * - 0x00
      - ID
      - RO
-     - 0x1DF70102
+     - 0x1DF70103
      - [31:8] block identification (0x1DF701), [7:0] revision
    * - 0x01
      - CTRL
      - RW
      - 0
-     - [0] enable
+     - [0] enable, [1] halt on error (halt)
    * - 0x02
      - STATUS
      - RO
@@ -345,9 +345,11 @@ STATUS[0] (idle) is high when nothing is loading, computing or draining and the 
 Bits of a register that the table does not name read as 0 and ignore writes. A read of a write-only register
 completes OK with data 0.
 
-Release 1.2 reads revision 0x02 in ID[7:0]. Releases 1.0 and 1.1 read 0x1DF70100 (revision 0x00) and have
-no ERRORS clear: there a write of bit 16 completes OK and ERRORS keeps its value, so software checks that
-ID[7:0] is at least 0x02 before it relies on the clear.
+Release 1.3 reads revision 0x03 in ID[7:0], release 1.2 reads 0x02, and releases 1.0 and 1.1 read 0x1DF70100
+(revision 0x00). Releases before 1.3 have no halt on error. There a write of CTRL[1] completes OK and has no
+effect, CTRL[1] reads 0, and an illegal descriptor never clears CTRL.enable. Releases before 1.2 also have no
+ERRORS clear, so a write of STATUS_CLEAR bit 16 completes OK and ERRORS keeps its value. Software checks that
+ID[7:0] is at least 0x02 before it relies on the clear, and at least 0x03 before it relies on halt.
 
 An illegal descriptor counts in ERRORS on the third rising edge of ``core_clk`` after the edge that takes it
 (its count edge). A write to STATUS_CLEAR takes effect on one core clock edge (its clear edge), which comes
@@ -391,9 +393,11 @@ Each reset pin must stay low for at least three ``ring_clk`` cycles (15 ns), so 
        of the port (``desc_ready`` low) until a set is free for loading. A freed set goes first to the oldest
        closed batch as its compute partner.
    * - CTRL.enable cleared with work in flight
-     - From the core cycle after the write takes effect, which is before its completion leaves the node, no
-       descriptor is taken (``desc_ready`` low). The samples of the descriptors already taken are still taken,
-       and everything taken is computed and drained. STATUS[0] rises when all of it has left.
+     - The write takes effect on one core edge before its completion leaves the node. A descriptor whose
+       ``desc_ready`` was raised on that edge is still taken, on the next core edge, and it is the only one
+       taken after the edge. From then on ``desc_ready`` stays low until enable is set again. The samples of
+       the descriptors already taken are still taken, and everything taken is computed and drained. STATUS[0]
+       rises when all of it has left.
    * - ERRORS cleared (STATUS_CLEAR bit 16) on the count edge of an illegal descriptor
      - The clear acts first and the descriptor counts after it, so ERRORS reads 1. No illegal descriptor is
        lost to a clear, and none that counted before it is kept.
@@ -401,9 +405,9 @@ Each reset pin must stay low for at least three ``ring_clk`` cycles (15 ns), so 
      - ERRORS is 0 and counts again from the next illegal descriptor.
    * - STATUS_CLEAR write with bits 8 and 16 both set
      - STATUS[8] and ERRORS are both cleared in the same cycle. Each bit acts alone when only one is set.
-   * - Table write while the engine is enabled or not idle
+   * - TBL_HI write while the engine is enabled or not idle
      - Refused with status REFUSED. STATUS[8] is set and stays set until cleared. The table and TBL_ADDR do not
-       change.
+       change. Only TBL_HI is checked, so writes of TBL_ADDR and TBL_LO complete OK at any time.
    * - Core reset alone (``core_rst_n`` low), at any time
      - The reset is registered by a two-flop synchronizer on both edges, and ends on the second rising edge of
        ``core_clk`` after the pin rises. From the first core cycle in which the
@@ -448,6 +452,107 @@ Each reset pin must stay low for at least three ``ring_clk`` cycles (15 ns), so 
      - As for any access: if the ring reset cuts the write, its completion is lost and the clear may or may
        not have taken effect. It never takes effect twice, so a read of ERRORS after the ring reset returns
        either the count since the clear or the count without it.
+
+Halt on error
+-------------
+
+Firmware that traces a fault in the descriptor stream sets CTRL.halt together with CTRL.enable (a write of
+0x3 to CTRL). While halt is 1, the first illegal descriptor stops the intake, so that DONE, ERRORS and the
+output end at that descriptor. halt is 0 after a core reset, and keeps its value through a ring reset and
+through every halt, so the engine stops again at the next illegal descriptor once enable is set again.
+
+An illegal descriptor clears CTRL.enable on its count edge, the third rising edge of ``core_clk`` after its
+taking edge, when halt was 1 before that edge. The clear depends on the taking edge alone. It takes place
+whether or not ERRORS counts the descriptor (ERRORS may be saturated at 65,535), and it does not depend on the
+ring side, so a count edge that falls during a ring reset clears enable as well. From then on the engine
+behaves as after a write that clears enable. The samples of the descriptors already taken, the illegal one's
+included, are still taken, everything taken is computed and drained, and STATUS[0] rises when all of it has
+left.
+
+Unless a CTRL write is in flight at the count edge, no descriptor after the illegal one is taken until software
+sets enable again. A write that clears enable lets one more descriptor be taken on the edge after its write
+edge, but only when ``desc_ready`` was raised on the write edge itself. The input unit raises ``desc_ready``
+only on an edge before which enable was 1, and for a following descriptor no earlier than the fifth core edge
+after a taking edge (microarchitecture chapter, Loading). That edge comes after the count edge, so
+``desc_ready`` stays low from the illegal descriptor's taking edge on. When in addition software sets enable
+only after STATUS[0] rises, the last header sent by then is the illegal descriptor's error header, DONE
+includes it, and CTRL reads 0x2. ERRORS includes it unless ERRORS was saturated on its count edge or was
+cleared after it.
+
+A CTRL write takes effect on one core edge (its write edge) inside the same window as a STATUS_CLEAR write
+(Registers, above). On that edge halt always takes bit 1 of the written data. An illegal descriptor whose count
+edge comes after the write edge uses the written halt. On the count edge itself the clear acts on the halt held
+before the edge and wins over the written enable bit. A write edge after the count edge sets enable to bit 0
+of the written data. The table gives what CTRL reads once the write has completed and the descriptor has
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - CTRL before, then the write
+     - Count edge before the write edge
+     - Count edge on the write edge
+     - Count edge after the write edge
+   * - 0x3, then 0x3 (sets enable)
+     - 0x3
+     - 0x2
+     - 0x2
+   * - 0x3, then 0x1 (clears halt)
+     - 0x1
+     - 0x0
+     - 0x1
+   * - 0x1, then 0x3 (sets halt)
+     - 0x3
+     - 0x3
+     - 0x2
+
+The position of the write edge within its window depends on the two clocks' phase. A descriptor that counts
+before the ring edge that takes the write's data word gives the first column, one that counts after the
+completion header leaves gives the last, and one that counts inside the window may give any of the three.
+An illegal descriptor that is taken while a write that sets halt is in flight (between the ring edge that
+takes its data word and its completion header) counts in ERRORS as usual, and halt reads 1 after the
+completion. The descriptor stops the engine when the write edge comes before its count edge, which always holds
+for a write edge between its taking edge and its count edge, and it does not when the write edge is its count
+edge or a later one. At the ports either outcome can occur, depending on the phase, and if the engine is not
+stopped, the next illegal descriptor stops it. Software reads CTRL back after a write that can meet a count
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ERRORS cleared (STATUS_CLEAR bit 16) on the count edge, or in a window that holds it
+     - The clear has no effect on halt or enable, and enable is cleared on the count edge as usual. ERRORS
+       follows the rule of the Registers section, so a clear on the count edge leaves it at 1.
+   * - Second illegal descriptor
+     - Two descriptors are never taken on the same edge, so no other descriptor counts on the halting one's
+       count edge. An illegal descriptor behind the halting one waits at the port while enable is 0. It is
+       taken once enable is set again, and with halt still 1 it clears enable on its own count edge.
+   * - Core reset at any point of a halt, the count edge included
+     - The reset wins. CTRL (halt and enable) and ERRORS are 0 after it, and the work in flight is dropped as
+       for any core reset. halt must be set again.
+   * - Ring reset while the engine drains after a halt
+     - The core side is unaffected. The drain goes on, STATUS[0] rises, and ERRORS and DONE keep their values.
+       CTRL keeps 0x2 unless a CTRL write cut by the ring reset took effect. Such a write may or may not have
+       taken effect, as for any access, so software reads CTRL back.
+   * - First descriptor offered after enable is set again
+     - The descriptor that follows the halting one in the stream, held at the port by the source, is the
+       first taken, once, and its allocation is placed and sent like any other. The input unit decodes it
+       again from the edge after the write edge, so it is taken on the fifth core edge after the write edge
+       at the earliest (microarchitecture chapter, Loading). The write edge is at the earliest the fourth core
+       edge after the ring edge that follows the one that takes the write's data word. At the ports the
+       descriptor is therefore taken no earlier than the ninth core edge after that ring edge, and it can be
+       taken before the write's completion leaves the node. Its samples follow as usual.
+   * - Table load after a halt
+     - Only a TBL_HI write is checked. It is accepted when, on its write edge, enable is 0 and STATUS[0]
+       already reads 1. After a halt this holds once the illegal descriptor's samples have been taken and
+       everything taken has left, and it lasts until software sets enable again. halt need not be cleared. A
+       TBL_HI write sent after a read of STATUS that returned STATUS[0] = 1 is accepted, and one that takes
+       effect earlier is refused. Writes of TBL_ADDR and TBL_LO complete OK at any time, during the drain
+       included, so TBL_ADDR can be set before STATUS[0] rises.
 
 Test mode
 ---------

@@ -60,9 +60,20 @@ a free entry of the allocation table, a legal one a free entry and room in the o
 granted descriptor raises ``desc_ready`` for exactly one cycle; because the source holds it, the transfer takes
 place at the end of that cycle, and the scheduler commits the table entry and the region on the same edge.
 ``desc_ready_q`` is set only while CTRL.enable is 1, and ``desc_ready`` is ``desc_ready_q & ~rst``, so the
-last descriptor that can be taken after enable is cleared is taken in the first cycle in which enable reads 0;
-a grant that meets a cleared enable is dropped, nothing is committed, and the
-descriptor is offered again later. A descriptor takes about five cycles from offer to transfer.
+last descriptor that can be taken after enable is cleared is taken in the first cycle in which enable reads 0,
+on the core edge after the one that clears it. A grant that meets a cleared enable is dropped and nothing is
+committed.
+
+An offer that nothing holds up passes through fixed edges. Let k be the edge that registers ``desc_valid``
+with ``desc_ready`` low. The descriptor is decoded on k+1, which happens only when enable was 1 before that
+edge, the scheduler registers the offer on k+2 and grants it on k+3, ``desc_ready_q`` is set on k+4 and the
+transfer takes place on k+5. A legal descriptor that finds no open batch first opens one, which adds two
+edges. A decoded offer that sees enable at 0 without a grant returns to idle, and is decoded again after
+enable is set. The registered copy is 0 on a taking edge T, because ``desc_ready`` was high before it, so the
+next descriptor has k = T+1 at the earliest. ``desc_ready_q`` is therefore set no earlier than T+5, and two
+descriptors are taken at least six core edges apart. A descriptor that waits at the port while enable is 0 has
+its copy registered already, so after the edge W that sets enable it is decoded on W+1 and taken on W+5 at the
+earliest.
 
 The sample port counts credits, the beats of taken allocations not yet received. ``smp_ready`` is raised
 for the next cycle only when the credits still exceed the beats that may already be in flight, so the port

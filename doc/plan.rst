@@ -276,7 +276,8 @@ Releases
 
 Release 1.0 (commit 3029acb) was the first signed-off layout, and release 1.1 (commit 61e05e2) sized the
 twiddle generator to the lanes. Release 1.2 changes the register interface only, and is made as an ECO on the
-routed database of release 1.1.
+routed database of release 1.1. Release 1.3 changes it again, as a metal-only change on the routed database of
+release 1.2.
 
 ERRORS counts illegal descriptors and saturates at 65,535. Before release 1.2 only a core reset cleared it,
 and a core reset also ends all traffic on the streams, so software could not restart the count of a running
@@ -292,6 +293,14 @@ the cells and connections to add and remove, and the ECO stages place them in fr
 held, route the touched nets and repair only the paths that need it. Release 1.2 also carries spare cells for
 later metal-only fixes (floorplan chapter). Its own sign-off configuration holds the placement, the clock tree,
 the pins and the outline of release 1.1 frozen.
+
+Firmware that traces a fault in the equalizer's descriptors needs the engine to stop taking allocations at the
+first illegal one, so that DONE, ERRORS and the output show where the stream went wrong. In release 1.3,
+CTRL[1] (halt on error) makes an illegal descriptor clear CTRL.enable on its count edge, with the effect of
+software clearing it, and ID[7:0] becomes 0x03. Nothing else changes. The change is wired from the spare cells
+of release 1.2 (``eco/metal/``). The interface chapter gives the register, shows that no descriptor after the
+illegal one is taken until software sets enable again unless a CTRL write is in flight at its count edge, and
+gives the outcome where the halt meets a register write or a reset.
 
 Targets
 =======

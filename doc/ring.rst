@@ -115,6 +115,8 @@ An access is decoded from ``req_addr`` and ``req_write``.
 
 The engine's status inputs are registered, so STATUS and the TBL_HI check see them one core cycle late. Each
 ``err_pulse`` and ``done_pulse`` cycle is registered and counted; ERRORS stops at 0xFFFF and DONE wraps.
+While CTRL[1] (halt) is 1, a registered ``err_pulse`` also clears CTRL.enable on the edge on which it counts,
+saturated or not, and this clear wins over a CTRL write performed on the same edge.
 ``tbl_we`` can be high in the first core cycle of a core reset, for a write that was performed in the cycle
 before it, so the table memory must take that write.
 
