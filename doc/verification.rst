@@ -1,8 +1,10 @@
 Verification
 ============
 
-The top-level testbench of release 1.2 is ``tb/arganil_idft_tb.sv`` with ``eco/tb.patch`` applied (``make
-eco-src`` writes the copy to ``build/eco/src/tb``), since the bench of release 1.1 stays as it was. It drives
+The top-level testbench of release 1.3 is ``tb/arganil_idft_tb.sv`` with ``eco/tb.patch`` and then
+``eco/metal/tb.patch`` applied (``make metal-src`` writes the copy to ``build/metal/src/tb``). The bench of
+release 1.2 is the copy with ``eco/tb.patch`` alone (``make eco-src``, ``build/eco/src/tb``), and the bench
+of release 1.1 stays as it was. It drives
 ``arganil_idft`` at its ports only and checks it against the interface chapter of the specification and against the reference model. The model writes the
 stimulus and the expected output of every case into ``tests/cases/``, and the bench compares every output
 beat with it exactly, in order. Everything else the bench checks (framing, headers, handshakes, registers,
@@ -53,8 +55,8 @@ whose clock tree adds delta cycles.
 Every run starts with both resets low for 12 ring cycles, reads ID, STATUS and CTRL, passes one read and
 one write for another node through the ring, loads the 256 table entries (TBL_ADDR once, then TBL_LO and
 TBL_HI for each, every completion OK), reads TBL_ADDR and TBL_LO back and sets CTRL.enable. The enable run
-does the same steps one at a time between its register checks. Every run ends by reading DONE, ERRORS and
-STATUS.
+does the same steps one at a time between its register checks. Every run ends by reading ID, CTRL, DONE,
+ERRORS and STATUS. A plusarg ``+test=A,B`` plays run A and then run B after a single start, the start of A.
 
 Vector files
 ------------
@@ -135,6 +137,14 @@ every tenth. Seven in ten have length zero and no samples, so that they count ev
 count edges fall inside the window of a clear. The others drop samples: a length with a prime factor above
 5, an allocation that ends past PRB 273, and three of length 271.
 
+Three cases serve the halt on error. ``halt_stream`` holds 20 descriptors, eight of them illegal and of every
+kind, among legal users of one to six PRBs. Counted from 0, the illegal ones are descriptors 3, 6, 7, 10, 12,
+15, 17 and 18, so two pairs stand back to back, and descriptor 12 has a length of 271 PRBs (813 sample
+beats). ``halt_sweep`` repeats 48 times an illegal descriptor of length zero followed by two one-PRB users,
+so that each unit places one count edge against one register write. ``halt_small`` holds one illegal
+descriptor of length zero (descriptor 1) between legal users. ``python3 -m model.gen_vectors NAME ...`` writes
+the named cases alone and leaves every other folder, the table and the case list as they are.
+
 Checks in every run
 -------------------
 
@@ -172,10 +182,18 @@ Checks in every run
        that the node must not consume, or such a word does not appear unchanged exactly one ring cycle later
        (two when it meets a completion's data word). The node consumes only read and write requests for its
        own number, so a word for another node, or a word for this node with another opcode, must pass.
+   * - Descriptor spacing
+     - Two descriptors are taken less than six core edges apart (microarchitecture chapter, Loading).
+   * - Halted intake
+     - After an illegal descriptor taken while CTRL.halt is known to be 1, ``desc_ready`` is high or a
+       descriptor is taken before a CTRL write that sets enable again has been sent, or the first descriptor
+       after that write is taken before the ninth core edge after the ring edge that follows the one that
+       takes the write's data word.
    * - Registers
-     - ID differs from 0x1DF70102, DONE from the headers received since the last core reset (modulo 2^16),
-       ERRORS from the illegal descriptors taken since the last core reset or clear (saturating), or STATUS
-       from idle with the expected sticky bit.
+     - ID differs from 0x1DF70103 (0x1DF70102 on release 1.2), CTRL from both bits of the last value
+       written (enable cleared by a halt, both bits by a core reset), DONE from the headers received since
+       the last core reset (modulo 2^16), ERRORS from the illegal descriptors taken since the last core reset
+       or clear (saturating), or STATUS from idle with the expected sticky bit.
 
 Runs
 ----
@@ -219,12 +237,13 @@ identifiers in the design review table.
      - L4, R1, R4
    * - ``test=illegal``
      - Case ``illegal`` with 15% input gaps and 70% ``out_ready``. Then the same case followed by 65,540
-       descriptors of length zero, with the output held for the first 6,000 cycles. Then an ERRORS clear and
-       case ``errors_small``.
+       descriptors of length zero, with the output held for the first 6,000 cycles. Then case ``halt_small``
+       with CTRL = 0x3 while ERRORS holds 0xFFFF. Then an ERRORS clear and case ``errors_small``.
      - ERRORS equals the illegal descriptors exactly, then saturates at 0xFFFF. DONE wraps. The samples of
-       the loaded allocations finish while error headers fill the order table. The clear at 0xFFFF leaves 0
-       in the first read after it, and ERRORS then counts 3.
-     - R4
+       the loaded allocations finish while error headers fill the order table. The saturated count still
+       halts the intake at the illegal descriptor (halt checks, below). The clear at 0xFFFF leaves 0 in the
+       first read after it, and ERRORS then counts 3.
+     - R4, H6
    * - ``test=fullscale``
      - Case ``fullscale``: full-scale DC and a full-scale tone at every legal length. Then case
        ``peak_limits``: 98 short allocations, each with one peak placed on one side of a shift edge of the
@@ -258,13 +277,13 @@ identifiers in the design review table.
        completes OK. SCRATCH holds the old or the new value, the new one when the completion had arrived.
        CTRL stays set and the stream is exact.
      - R3, R5
-   * - ``test=enable``
+   * - ``test=enable`` (first part of ``test=enable,halt``)
      - Register map checks and a table write while enabled and idle. Then case ``enable_mix`` with only its
        first two descriptors offered, CTRL.enable cleared in the middle of the second one's samples with the
        output held, and the remaining descriptors offered while the engine is disabled.
      - Writes to read-only and unmapped addresses, and a write header without its data word, give
        BAD_ADDRESS with no effect. Words for this node with each of the 14 opcodes that are not requests
-       (a completion header with its data word) pass unchanged, unanswered and without effect. Unnamed bits and write-only registers read 0. A request sent while the node
+       (a completion header with its data word) pass unchanged, unanswered and without effect. Unnamed bits and write-only registers read 0, and CTRL[1] reads back as written. A request sent while the node
        holds another comes back unchanged one ring cycle later and the first completes. A word for another
        node that arrives as a completion leaves comes out one cycle late, behind the completion. A table write
        while enabled, or while work is held, gives REFUSED, sets STATUS[8] and leaves TBL_ADDR. Once STATUS
@@ -273,6 +292,13 @@ identifiers in the design review table.
        with bit 8 at 1 clears it.
        After enabling again the rest of the case is exact.
      - L5
+   * - ``test=halt`` (second part of ``test=enable,halt``)
+     - Case ``halt_stream`` with halt at 0, with 20% input gaps and 80% ``out_ready``. Then the same case
+       under halt, four sweeps of ``halt_sweep`` and core resets around a halt in ``halt_small`` (halt on
+       error, below).
+     - With halt at 0 every illegal descriptor passes and CTRL reads 0x1. Under halt every check of the
+       section below.
+     - H1 to H5, H7 to H9
    * - ``test=errors``
      - Case ``errors_small`` and STATUS_CLEAR writes with neither bit, bit 16, bit 8 and both, the sticky bit
        set by a table write while enabled. Case ``errors_burst`` without gaps, then with 30% gaps and 70%
@@ -313,6 +339,88 @@ counts of 0, 5, 65,534 and 65,535, and checks ERRORS in the register and through
 then runs 600 rounds of random pulse trains around clears and reads against a count kept by the chapter's rule.
 It failed on three faulty copies of the node: a clear that wins over a count on its edge, a clear that drops
 that count at 65,535, and bit 8 alone clearing ERRORS.
+
+Halt on error
+-------------
+
+The halt checks follow the section on halt on error of the interface chapter. The bench keeps its own copy of
+CTRL, taken from every write that completes OK. An illegal descriptor taken while the copy holds halt = 1 is
+the halting descriptor. From its taking edge on, ``desc_ready`` must stay low and no descriptor may be taken
+until a CTRL write that sets enable again has been sent. The first descriptor after that write must come no
+earlier than the ninth core edge after the ring edge that follows the one that takes the write's data word.
+After each halt the bench reads STATUS until STATUS[0] rises, and then requires that exactly the descriptors up
+to the halting one were taken, with all of their samples and all of their output beats (the last one the
+error header), and that CTRL reads 0x2 and DONE, ERRORS and STATUS read as in every run.
+
+The halt part of ``test=enable,halt`` runs ``halt_stream`` under halt (CTRL = 0x3) first. Each of its eight
+illegal descriptors halts the intake, and CTRL = 0x3 starts it again. Around the halts the run does the
+following:
+
+* The samples of the first halting descriptor are held back after five beats and the output is held. A
+  TBL_ADDR and a TBL_LO write complete OK, and TBL_HI is refused while the samples are missing and again while
+  only the output is held. Once STATUS[0] has risen, the same TBL_HI write is accepted without clearing halt,
+  and TBL_ADDR advances.
+* A ring reset of seven ring cycles falls while the second halt drains with the output held. CTRL still reads
+  0x2 and DONE and ERRORS keep their values.
+* Descriptor 7 waits behind the halting descriptor 6, is the first taken after CTRL = 0x3 and halts again.
+* A ring reset is held from before descriptor 10 is offered until two core cycles after its count edge, and
+  the descriptor still halts the intake.
+* With halt kept, software writes CTRL = 0x2 while nothing is in flight, and the illegal descriptor 12 that
+  is offered after the completion is not taken.
+* The last four halts, two of them back to back, come with 25% input gaps and 70% ``out_ready``.
+
+Four sweeps then play ``halt_sweep``, each with one register write for each of its 48 units. The illegal
+descriptor of unit n is offered n - 12 core cycles after the write is started, so that its count edge moves
+from before the write's window to after it. CTRL is read once the write has completed and the descriptor has
+counted. A CTRL write edge comes no earlier than the fourth core edge after the ring edge that follows the one
+that takes the write's data word, and before the ring edge that launches its completion header. A count edge up
+to the third core edge after that ring edge must give the first column of the chapter's table, one at or after
+the completion edge the last column, and one in between any of the three columns and no other value. For the
+ERRORS clear the window opens at the ring edge of the data word, as in the Registers section of the chapter.
+Whenever CTRL reads enable at 0, no descriptor after the illegal one may have been taken.
+
+.. list-table:: Sweeps of the halt run
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - CTRL before, then the write
+     - Accepted values
+     - Seen in the sign-off bench check (run times, below): units before, inside and after the window
+   * - 0x3, then CTRL = 0x3
+     - 0x3, inside 0x3 or 0x2, 0x2
+     - 22, 20 and 6 units. CTRL read 0x3 22 times and 0x2 26 times
+   * - 0x3, then CTRL = 0x1
+     - 0x1, inside 0x1 or 0x0, 0x1
+     - 26, 18 and 4 units. CTRL read 0x1 47 times and 0x0 once
+   * - 0x1, then CTRL = 0x3
+     - 0x3, inside 0x3 or 0x2, 0x2
+     - 25, 18 and 5 units. CTRL read 0x3 26 times and 0x2 22 times
+   * - 0x3, then STATUS_CLEAR bit 16
+     - CTRL 0x2. ERRORS 0, inside 0 or 1, 1
+     - 16, 27 and 5 units. ERRORS read 0 and 1 24 times each
+
+A sweep fails unless at least two units fall before the window, eight inside it and two after it. Last, a
+core reset is asserted at eleven points of a halt in ``halt_small``, from before the illegal descriptor is
+taken to past its count edge, and once while the engine drains with the output held (six of the eleven came
+after the taking edge). CTRL, ERRORS and DONE must read 0 after each reset, and with CTRL = 0x1 alone the case
+then runs through.
+
+The edge of the clear cannot be seen at the ports. A clear one edge early, a clear that uses the halt written
+on its own edge, and a CTRL write that wins over the clear on the same edge change CTRL only when the count
+edge lies inside the window, where every column is accepted, so they pass this bench. A clear one edge late is
+caught only when a write edge falls on its earliest core edge, one edge after a count edge, which depends on
+the phase. The unit bench of the ring node below checks the edge itself.
+
+The unit bench ``tests/unit/halt`` (in ``make check``) drives the ring node of release 1.3 alone, from its
+ring port and its registered illegal-descriptor pulse, and compares ``reg_enable``, ``halt`` and ERRORS with a
+model of the chapter's rules after every core edge. Directed parts place a CTRL write from three edges before
+to three edges after the count edge for five pairs of old and written values, clear ERRORS on, before and
+after a halting count edge from 5 and from 65,535, and put ring and core resets around a count edge; a random
+part runs 1,000 rounds of writes, clears, reads, resets and pulse trains. It failed on nine faulty copies of
+the node: the halt ignored, the clear one edge late, the clear one edge early, a clear that uses the halt
+written on its own edge, a CTRL write that wins over the clear, halt cleared by a ring reset, no clear at a
+saturated ERRORS, and no clear when ERRORS is cleared on the count edge. The third, fourth and fifth of these
+pass the top-level bench.
 
 Test mode
 ---------
@@ -358,10 +466,13 @@ The workload run prints two lines that the sign-off bench check reads.
 Run times
 ---------
 
-All runs pass on the RTL of release 1.2. Its sign-off bench check at two lanes measured 11.4 s of simulation
-for the twelve runs together (Verilator 5.046, one thread each), inside the 40 s it allows. The illegal run
-is the longest, because of its 65,540 error headers. The two mix seeds share one run, so that the bench stays
-within the twelve runs that the sign-off design check allows.
+All runs pass on the RTL of release 1.3. A sign-off bench check at two lanes (``--only lock,design,bench``)
+on the working checkout measured 20.3 s of simulation for the twelve runs together
+(Verilator 5.046, one thread each), inside the 40 s it allows. The illegal run is the longest, because of its
+65,540 error headers. The two mix seeds share one run, and the halt run follows the enable run in one run, so
+that the bench stays within the twelve runs that the sign-off design check allows. On the same machine the
+illegal run of the bench without the halt checks took 7.1 s, against 3.2 s recorded for release 1.2, so most
+of the rise comes from the machine.
 
 .. list-table::
    :header-rows: 1
@@ -371,56 +482,60 @@ within the twelve runs that the sign-off design check allows.
      - Core cycles
      - CPU (s)
    * - ``test=workload``
-     - 140,820
-     - 1.1
-   * - ``test=lengths``
-     - 140,350
-     - 1.2
-   * - ``test=mix +seeds=1,2``
-     - 80,748
-     - 0.7
-   * - ``test=prb273``
-     - 32,878
-     - 0.2
-   * - ``test=l4``
-     - 74,354
-     - 0.6
-   * - ``test=illegal``
-     - 435,190
-     - 3.2
-   * - ``test=fullscale``
-     - 258,149
+     - 140,920
      - 2.0
+   * - ``test=lengths``
+     - 140,450
+     - 2.1
+   * - ``test=mix +seeds=1,2``
+     - 80,848
+     - 1.1
+   * - ``test=prb273``
+     - 32,977
+     - 0.3
+   * - ``test=l4``
+     - 74,454
+     - 0.9
+   * - ``test=illegal``
+     - 436,091
+     - 5.7
+   * - ``test=fullscale``
+     - 258,248
+     - 3.0
    * - ``test=core_reset``
-     - 73,862
-     - 0.5
+     - 73,962
+     - 1.0
    * - ``test=ring_reset``
-     - 53,204
-     - 0.4
-   * - ``test=enable``
-     - 32,269
-     - 0.2
-   * - ``test=errors``
-     - 97,192
+     - 53,304
      - 0.8
+   * - ``test=enable,halt``
+     - 86,528
+     - 1.2
+   * - ``test=errors``
+     - 97,291
+     - 1.4
    * - ``test=test_mode``
-     - 61,808
-     - 0.4
+     - 61,908
+     - 0.9
 
 At the shipped two lanes the workload run gave transform_cycles = 7,449 and symbol_cycles = 34,540, and a
-lone 3,072-point transform took 8,115 cycles. In the sign-off coverage check at two lanes the bench reaches
-1,886 of the 1,888 lines of the RTL (99.9%) and 614 of its 617 branches (99.5%). What is left is
-CTRL.enable falling while the input unit inspects an offered descriptor, a request that waits in the ring
-node for the acknowledge of a request cut by a ring reset, and a completion that waits for a free ring cycle.
+lone 3,072-point transform took 8,115 cycles. In the sign-off coverage check of release 1.3 at two lanes
+(``--only coverage,mutants`` on the working checkout) the bench reaches all 1,892 lines
+of the RTL (100%) and 617 of its 619 branches (99.7%), against 99.9% and 99.5% on release 1.2. What is left
+is a request that waits in the ring node for the acknowledge of a request cut by a ring reset, and a
+completion that waits for a free ring cycle. CTRL.enable falling while the input unit inspects an offered
+descriptor, which the bench of release 1.2 did not reach, is now reached.
 
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On the RTL of release
-1.2 the runs above catch 26 of 30 and 18 of 20 at two lanes (bars 26 and 14), with the same draw and the
-same survivors as on release 1.1. The survivors are those listed below as unobservable, and the fourth over
-all modules is bit 28 of the address generator's step before a multiplication by 5, which is back in the
-draw. Four mutants that survived an earlier draw are now caught by tests added for them:
+1.3 the runs above catch 26 of 30 and 18 of 20 at two lanes (bars 26 and 14), in the same check as the
+coverage above. Release 1.2 gave the same scores. The draw
+moved with the RTL change: it now holds the halt clear of the ring node stuck at 0, which the halt part of
+``test=enable,halt`` catches, and two mutants that the check proved equivalent were replaced. The six
+survivors are those of release 1.2, four over all modules and two in control logic, listed below. Four mutants
+that survived an earlier draw are caught by tests added for them:
 
 .. list-table::
    :header-rows: 1
@@ -462,12 +577,13 @@ The survivors cannot be caught by any stimulus that the specification allows:
        is ``out_data`` while ``out_valid`` is low, which holds the last beat where the RTL loads 0. The
        specification defines neither that value nor the stream ports in test mode. The check sets both
        mutants aside only when its analysis finishes, which it does not on this design
+   * - ``addr_gen``: bit 28 of the step held at 0 before a multiplication by 5
+     - The step is at most 0x0444_4450 for every legal length, so bit 28 is always 0
 
-Three survivors of the earlier draw left the draw when the RTL changed, and are unobservable as well: bit 9
-of the rounding base in the radix-3 product sum (C0 for radix 3 is -6 times 2^12, so the low twelve bits of
-the sum are the constant 2,048 and the inverted bit never carries into the kept bits), bit 28 of the step
-before a multiplication by 5 in the address generator (the step is then at most 0x0444_4450 for every legal
-length), and the compute loop's clock gate enable held at 1 (it only clocks idle registers).
+Two survivors of an earlier draw left the draw when the RTL changed, and are unobservable as well: bit 9 of
+the rounding base in the radix-3 product sum (C0 for radix 3 is -6 times 2^12, so the low twelve bits of the
+sum are the constant 2,048 and the inverted bit never carries into the kept bits), and the compute loop's clock
+gate enable held at 1 (it only clocks idle registers).
 
 Lane counts
 -----------
@@ -558,6 +674,59 @@ RESET completion with data 1 fails the core_reset and errors runs. In the test-m
 while ``scan_mode`` is high, and ``out_valid`` held high once ``scan_en`` has risen, fail, and outputs that
 toggle at random while ``scan_en`` is high pass. A clear that loses the descriptor counting on its own edge
 passes, as described above.
+
+The halt checks of release 1.3 were seen to fail on copies of its RTL with one fault each in the ring node,
+kept out of the repository. Each copy ran ``test=halt``,
+``test=enable`` and ``test=illegal`` with the bench above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Fault
+     - Runs that fail
+     - First failure
+   * - Halt ignored
+     - halt, illegal
+     - ``desc_ready`` high while descriptor 3 of ``halt_stream`` holds the intake halted, and descriptor 4
+       taken
+   * - Enable cleared two core edges late
+     - halt
+     - ``desc_ready`` high after the halting descriptor 6
+   * - Enable cleared one core edge late
+     - halt
+     - Unit 24 of the sweep 0x3, then 0x3: count edge 7.6 ns after the data word (first column), CTRL reads
+       0x2. The same unit of the sweep 0x3, then 0x1 reads 0x0
+   * - halt kept through a core reset
+     - halt
+     - CTRL reads 0x2 after a core reset
+   * - halt cleared by the halt itself
+     - halt, illegal
+     - CTRL reads 0x0 after the first halt
+   * - halt cleared by a ring reset
+     - halt
+     - CTRL reads 0x0 after the ring reset during the drain
+   * - halt cleared by an ERRORS clear
+     - halt
+     - CTRL reads 0x0 in the ERRORS sweep
+   * - CTRL reads enable alone
+     - halt, enable, illegal
+     - CTRL reads 0x1 after a write of 0x3
+   * - Enable also cleared by every header sent under halt
+     - halt
+     - Watchdog, after the intake stopped behind the legal descriptor 9
+   * - No clear while ERRORS is saturated
+     - illegal
+     - ``desc_ready`` high while descriptor 1 of ``halt_small`` holds the intake halted
+   * - Enable cleared one core edge early
+     - none
+     - Not visible at the ports (above)
+   * - Clear uses the halt written on its edge
+     - none
+     - Not visible at the ports (above)
+   * - CTRL write wins over the clear on its edge
+     - none
+     - Not visible at the ports (above)
 
 The test-mode run passes on the synthesized netlist of release 1.2 in sign-off's gate simulation, from three
 random starts and from all ones, where the netlist has no chains yet. It also passes on a copy of that

@@ -143,6 +143,33 @@ def errors_burst_case():
     return case
 
 
+def halt_stream_case():
+    # illegal descriptors of every kind among legal users, two pairs of them back to back, for the halt on error:
+    # each one stops the intake when halt is set, and the bench sets enable again after it
+    case = Case('halt_stream')
+    rng = np.random.default_rng(19)
+    words = [engine.encode(0, 0, 0, 2), engine.encode(1, 1, 0, 1), engine.encode(2, 2, 0, 4), illegal_descriptor(3, 1),
+             engine.encode(3, 4, 0, 1), engine.encode(0, 5, 2, 3), illegal_descriptor(6, 0), illegal_descriptor(7, 3),
+             engine.encode(1, 8, 1, 2), engine.encode(2, 9, 4, 5), illegal_descriptor(10, 0), engine.encode(3, 11, 1, 1),
+             illegal_descriptor(12, 2), engine.encode(0, 13, 5, 3), engine.encode(1, 14, 3, 6), illegal_descriptor(15, 1),
+             engine.encode(2, 16, 9, 1), illegal_descriptor(17, 0), illegal_descriptor(18, 0), engine.encode(3, 19, 2, 2)]
+    for word in words:
+        case.add_random(rng, word | int(rng.integers(0, 8)))
+    return case
+
+
+def halt_sweep_case(units):
+    # an illegal descriptor of length zero and two one-PRB users, repeated, so that each unit places one count
+    # edge at a chosen point of a register write's window
+    case = Case('halt_sweep')
+    rng = np.random.default_rng(20)
+    for unit in range(units):
+        case.add_random(rng, illegal_descriptor(unit, 0))
+        case.add_random(rng, engine.encode(unit % 4, (unit + 100) % 512, unit % 200, 1))
+        case.add_random(rng, engine.encode((unit + 1) % 4, (unit + 300) % 512, 0, 1))
+    return case
+
+
 def peak_limits_case():
     # a peak on each side of every shift edge that the arithmetic can reach: loaded, written by the first stage,
     # and for the drain after radix 2 written by the second stage
@@ -294,6 +321,16 @@ def build():
     for word in words:
         case.add_random(rng, word)
     cases.append(case)
+
+    cases.append(halt_stream_case())
+    cases.append(halt_sweep_case(48))
+
+    # one illegal descriptor between legal users, for core resets around its count edge
+    case = Case('halt_small')
+    rng = np.random.default_rng(21)
+    for word in [engine.encode(0, 1, 0, 1), illegal_descriptor(1, 0), engine.encode(1, 2, 0, 2), engine.encode(2, 3, 0, 1)]:
+        case.add_random(rng, word)
+    cases.append(case)
     return cases
 
 
@@ -303,6 +340,16 @@ def write_table():
 
 
 def main():
+    # named cases alone leave every other folder, the table and the case list as they are
+    names = sys.argv[1:]
+    if names:
+        known = {case.name: case for case in build()}
+        for name in names:
+            if name not in known:
+                print('unknown case %s' % name)
+                return 1
+            print('%-13s  %11d  %12d  %12d  %16d' % ((name,) + known[name].write()))
+        return 0
     write_table()
     rows = []
     for case in build():
