@@ -23,6 +23,20 @@ def without_outputs(text, names):
     return text
 
 
+def renamed(text, pairs):
+    # a register of a metal fix sits on a spare cell; the copy gives it the synthesized name, which the
+    # synthesis hints know
+    for pair in pairs:
+        old, _, new = pair.partition("=")
+        if not new:
+            sys.exit(f"eqcheck_job: --rename wants OLD=NEW, not {pair}")
+        pattern = rf"(?<![\w$.\\])\\?{re.escape(old)}(?=[\s(])"
+        text, count = re.subn(pattern, lambda match: f"\\{new} ", text)
+        if count != 1:
+            sys.exit(f"eqcheck_job: cell {old} is named {count} times in the netlist, not once")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -42,6 +56,7 @@ def main():
     parser.add_argument("--paired", action="store_true")
     parser.add_argument("--reset", action="append", default=[])
     parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--rename", action="append", default=[], help="OLD=NEW: a cell's name in the copy")
     args = parser.parse_args()
 
     inputs = args.out / "in"
@@ -49,7 +64,8 @@ def main():
         sys.exit(f"eqcheck_job: {inputs} lacks the reference ref.v and ref.v.boxes")
     if not args.netlist.is_file():
         sys.exit(f"eqcheck_job: netlist {args.netlist} is missing")
-    (inputs / "net.v").write_text(without_outputs(args.netlist.read_text(), args.remove_output))
+    text = without_outputs(args.netlist.read_text(), args.remove_output)
+    (inputs / "net.v").write_text(renamed(text, args.rename))
 
     # where the RTL leaves a value open, the netlist may take any value there
     open_values = {"x", "undriven", "full_case", "parallel_case"}

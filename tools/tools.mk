@@ -52,7 +52,8 @@ define run_layout_script
 	  || { tail -40 $(PNR_DIR)/logs/$(2).log; exit 1; }
 endef
 
-# equivalence of a layout netlist with the RTL, scan held off; $(1) the netlist
+# equivalence of a layout netlist with the RTL, scan held off; $(1) the netlist. EQ_RENAME lists OLD=NEW names
+# of cells for the netlist's copy.
 EQ_DIR = $(BUILD)/eqcheck
 define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
@@ -60,7 +61,8 @@ define run_equivalence
 	  --ignore-assertions --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 $(ROOT)/tools/eqcheck_job.py --netlist $(1) --out $(EQ_DIR) --top $(TOP) --stages $(SYNTH_DIR)/stages \
-	  --clocks "core_clk ring_clk" --hold scan_en=0 --remove-output scan_out --wall 1800 --threads $(THREADS) $(foreach pin,$(SYNTH_RESETS),--reset $(pin)=0) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+	  --clocks "core_clk ring_clk" --hold scan_en=0 --remove-output scan_out --wall 1800 --threads $(THREADS) $(foreach pin,$(SYNTH_RESETS),--reset $(pin)=0) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach pair,$(EQ_RENAME),--rename '$(pair)')
 	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; test $$status -eq 0 || { echo "equivalence: exit $$status (0 is a proof)"; exit 1; }
 endef
