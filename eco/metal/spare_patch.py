@@ -748,6 +748,8 @@ class SparePatch:
         owners += [(hookup["spare"], cell.split(".")[0]) for cell, hookup in sorted(self.register_hookup.items())]
         lines += ["", "# spares used, with the unit whose registers they feed"]
         lines += [f"owner {spare} {unit}" for spare, unit in owners]
+        lines += ["", "# spare flip-flops that hold new registers, with the register's synthesized name"]
+        lines += [f"holds {hookup['spare']} {cell}" for cell, hookup in sorted(self.register_hookup.items())]
         lines += ["", "# register inputs moved to the patch"]
         for position, key in enumerate(self.outputs):
             cell = key.rsplit("/", 1)[0]

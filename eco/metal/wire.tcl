@@ -86,6 +86,7 @@ foreach line $lines {
     use {lappend uses [lrange $fields 1 end]}
     connect {lappend connects [lrange $fields 1 end]}
     owner {}
+    holds {}
     default {error "cannot read patch line: $line"}
   }
 }
