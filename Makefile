@@ -34,14 +34,15 @@ check: test unit-test reset-check bench-check bench-lanes-short flow-check place
 test:
 	$(PYTHON) -m pytest -q tests
 
-# the unit benches of release 1.1's units, and the ERRORS clear and halt on error of release 1.3's ring node
-unit-test: metal-src
+# The unit benches of release 1.1's units, the ERRORS clear of release 1.2's ring node, and the halt on error
+# of release 1.3's, whose bench also holds the ERRORS clear of release 1.3 edge by edge.
+unit-test: eco-src metal-src
 	bash tests/unit/datapath/run.sh
 	bash tests/unit/ring/run.sh
 	bash tests/unit/core/run.sh
 	bash tests/unit/twiddle/run.sh
-	ERRORS_RTL=$(METAL_SRC)/rtl bash tests/unit/errors/run.sh
-	HALT_RTL=$(METAL_SRC)/rtl bash tests/unit/halt/run.sh
+	bash tests/unit/errors/run.sh
+	bash tests/unit/halt/run.sh
 
 reset-check: metal-src
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck DESIGN_JSON=eco/metal/design.json
