@@ -478,6 +478,48 @@ follows (maximum and mean, in um); the record of that run has every unit.
 The farthest registers are those of the sample word of ``in_unit``, in the north-west corner of the band next
 to the ``smp_data`` pins, about 40 um from the cluster of ``c0r1``.
 
+Use in release 1.3
+~~~~~~~~~~~~~~~~~~
+
+The metal fix of release 1.3 (halt on error) is the first use of the spares. It needs a register and new
+input logic for three registers of the ring node, whose control registers lie in ``c4r0`` and ``c5r0``. The
+patch generator maps that logic onto the spare kinds, and every gate takes the free spare of its kind nearest
+the pins it connects. It took ten spares from four clusters, two of them the extra clusters placed for the
+control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Kind
+     - Used
+     - As
+   * - AO22
+     - 6
+     - A 2:1 multiplexer (1), an AND2 with B1 and B2 on TIELO (2), an AO21 with B2 on TIEHI (2) and an
+       AND of the old input with an OR (1)
+   * - Inverter
+     - 2
+     - The register's true value from its QN, and one inverted decode
+   * - NOR2
+     - 1
+     - A decode of an active-low select
+   * - Scan flip-flop
+     - 1
+     - CTRL[1], clocked from the leaf of the nearest ring node register and stitched into chain 5
+   * - NAND2, XOR2
+     - 0
+     -
+
+The longest connection of a used spare spans 50 um between cell origins, and the patched paths keep at
+least 93 ps of setup slack at SS in the fix's own timing (run metal-1), so the choice of places held. The choice of kinds did not quite: the logic of a register change is a
+select in front of a register, ANDed with its conditions, and it maps onto AO22 rather than onto NAND2.
+Regions ``c4r0`` and ``c5r0`` now have one AO22 left each, and the farthest ring node register is 53.8 um from
+an unused AO22 where it was 26.9 um. A new set of base layers should therefore give each cluster three AO22 and
+one NAND2 in place of two and two, and the two control clusters of ``c4r0`` and ``c5r0`` a second flip-flop.
+The kinds and counts of release 1.2's spares stay as they are, since a metal fix cannot change them. The
+distances to the spares left are in the record of run signoff-5.
+
 Cell count
 ~~~~~~~~~~
 

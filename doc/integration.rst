@@ -3,23 +3,24 @@ Integration notes
 
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the specification.
-The block ships with two twiddle lanes. Every figure below that is not named as release 1.1's comes from the
-build of release 1.2 (run signoff-4, commit 7fdca67), which passed the whole sign-off run. The views
-are regenerated from each release's build, so the figures move with it. Release 1.2 is the routed database of
-release 1.1 with a functional patch and spare cells added in free sites, and keeps its placement, clock tree,
-pins and outline.
+The block ships with two twiddle lanes. Every figure below that is not named as an earlier release's comes
+from the build of release 1.3 (run signoff-5), which passed the whole sign-off run. The views are regenerated
+from each release's build, so the figures move with it. Release 1.2 is the routed database of release 1.1 with
+a functional patch and spare cells added in free sites, and keeps its placement, clock tree, pins and outline.
+Release 1.3 is release 1.2's routed database with a fix in metal alone, wired from those spare cells: every
+cell stays where it is and as it is, and the masks from V4 up are those of release 1.2.
 
 Views
 -----
 
 ``make full`` builds the GDS and every view below from a clean checkout. It first rebuilds the routed database
-of release 1.1 and stops unless its netlist and DEF equal the release's, then patches that database and builds
+of release 1.1 and stops unless its netlist and DEF equal the release's, then patches that database into
+release 1.2, stops unless release 1.2's netlist and DEF equal that release's, applies the metal fix and builds
 the views from the result. ``make handoff-checks`` checks the abstract and the timing views against the routed
 block, and ``make views-commit`` copies the checked LEF and Liberty views into ``views/`` together with the
 generated tables included below. Sign-off's rebuilt check then holds the committed copies equal to the views
-that the run has just built. The build of release 1.2 was made by ``make full THREADS=7`` in a working tree
-and again in a clean clone for run signoff-4. The two gave routed netlists, DEF and SPEF files and views that
-are identical byte for byte, and GDS files that differ only in their time stamps.
+that the run has just built. The build of release 1.3 was made in a working tree and again in a clean clone for
+run signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ are identical byte for byte, and GDS files that differ only in their time stamps
      - File
      - Use
    * - Layout
-     - ``build/eco/layout/final.gds``
+     - ``build/metal/layout/final.gds``
      - Stream-in. The SRAM cells are empty (see the limits below).
    * - Abstract
      - ``views/arganil_idft.lef``
@@ -38,14 +39,14 @@ are identical byte for byte, and GDS files that differ only in their time stamps
      - ``views/arganil_idft_MODE_CORNER.lib``, MODE ``func`` or ``shift``, CORNER ``ss``, ``tt`` or ``ff``
      - Timing of the SoC in that mode and corner
    * - Routed netlist
-     - ``build/eco/layout/views/arganil_idft.v``
+     - ``build/metal/layout/views/arganil_idft.v``
      - Flat timing, simulation and LVS of the SoC. Taps, fillers and decaps are left out, the spare and tie
        cells are in it.
    * - Parasitics
-     - ``build/eco/layout/views/arganil_idft_CORNER.spef``
+     - ``build/metal/layout/views/arganil_idft_CORNER.spef``
      - Flat timing with the routed netlist (``read_spef -path``)
    * - Constraints
-     - ``build/eco/layout/views/arganil_idft_func.sdc``, ``arganil_idft_shift.sdc``
+     - ``build/metal/layout/views/arganil_idft_func.sdc``, ``arganil_idft_shift.sdc``
      - The block's own constraints in each mode, for flat timing
    * - Stack
      - ``flow/stack/derive_stack.py``, ``flow/stack/check_stack.py``
@@ -102,7 +103,7 @@ port arcs are the same in both.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction, made by the flow
 with the rules of the derived stack. Sign-off extracts afresh with the kit's rules and its own via
-resistances. The total net capacitance is 160.5 pF in the view and 143.9 pF in sign-off's extraction, so
+resistances. The total net capacitance is 160.6 pF in the view and 144.0 pF in sign-off's extraction, so
 the view is about 12% heavier. Release 1.1's view held 160.4 pF. The Liberty models are timed on the view's
 SPEF.
 
@@ -134,10 +135,11 @@ south edge.
 The SoC tree must balance each clock pin of the block against its own registers at the insertion delay
 below, which is the mean arrival at the block's registers with an ideal edge at the clock pin. The port
 budgets of the interface count from that mean. The figures come from the clock report of each functional
-view session (``build/eco/layout/views/arganil_idft_clocks_CORNER.rpt``). The clock tree is that of release
-1.1 and the spare flip-flops are no clock sinks, so every figure equals release 1.1's within 0.1 ps.
+view session (``build/metal/layout/views/arganil_idft_clocks_CORNER.rpt``). The clock tree is that of release
+1.1, with one more sink, the spare flip-flop that holds CTRL[1], so every figure equals release 1.1's within
+0.1 ps.
 
-.. list-table:: Insertion delay in ps, build of release 1.2 (run signoff-4)
+.. list-table:: Insertion delay in ps, build of release 1.3 (run signoff-5)
    :header-rows: 1
 
    * - Clock
@@ -149,44 +151,44 @@ view session (``build/eco/layout/views/arganil_idft_clocks_CORNER.rpt``). The cl
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 10,345
+     - 10,346
      - 281.8
      - 272.1 to 293.2
      - 9.1
      - 246.1 to 278.2
    * - ``core_clk``
      - TT
-     - 10,345
-     - 208.1
+     - 10,346
+     - 208.2
      - 199.3 to 219.5
      - 10.9
      - 188.2 to 204.6
    * - ``core_clk``
      - FF
-     - 10,345
+     - 10,346
      - 167.0
-     - 157.8 to 179.1
+     - 157.8 to 179.2
      - 11.7
      - 156.2 to 167.7
    * - ``ring_clk``
      - SS
      - 152
-     - 55.2
-     - 53.8 to 56.1
-     - 1.3
+     - 55.3
+     - 53.9 to 56.2
+     - 1.4
      -
    * - ``ring_clk``
      - TT
      - 152
-     - 42.1
+     - 42.2
      - 40.9 to 42.9
-     - 1.2
+     - 1.3
      -
    * - ``ring_clk``
      - FF
      - 152
      - 34.8
-     - 33.5 to 35.5
+     - 33.6 to 35.6
      - 1.2
      -
 
@@ -280,6 +282,69 @@ any derived file still names a removed layer, lacks one of M1 to M7 or V1 to V6,
 do not count seven layers, and if a cell or SRAM view of the kit draws on a removed layer. The kit's DRC and
 LVS decks apply unchanged.
 
+Changes from release 1.2
+------------------------
+
+No port changed, and no cell was added, removed, moved or resized. Two registers of the ring node behave
+differently:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - ID (0x00)
+     - 0x1DF70102, revision 0x02
+     - 0x1DF70103, revision 0x03
+   * - CTRL (0x01)
+     - [0] enable. Bit 1 reads 0 and ignores writes.
+     - [0] enable, [1] halt on error: RW, 0 after a core reset, kept through a ring reset. While it is 1, an
+       illegal descriptor clears enable on its count edge, so that no later descriptor is taken and all that
+       was taken drains.
+
+Software must read ID[7:0] and rely on the halt only when it is 0x03 or more. The interface chapter of the
+specification gives the clear edge and the outcome where it meets a CTRL write, an ERRORS clear, a second
+illegal descriptor or either reset.
+
+The change is wired from ten of release 1.2's 216 spare cells, in clusters ``c4r0_0``, ``c4r0_1``,
+``c5r0_0`` and ``c5r0_1`` next to the ring node: six AO22, two inverters and a NOR2 give the new inputs of
+``enable``, of bits 0 and 1 of the read-data register and of CTRL[1], and the spare flip-flop
+``spare_c5r0_0_sdfh_0`` holds CTRL[1]. Its clock pin is on the clock tree leaf of ``u_ring_node.done_q`` and it
+stands in scan chain 5, which is now 691 flip-flops long. The 31 nets that the fix touches were routed again
+on M1 to M4, and every other net keeps its wire. The fix therefore changes the masks of M1, V1, M2, V2, M3, V3
+and M4. The base layers and V4, M5, V5, M6, V6 and M7 are those of release 1.2, which sign-off's frozen check
+holds. The cell table counts the used spares as logic and registers of the ring node, and 206 spares and the
+48 tie cells are left.
+
+.. list-table:: Sign-off figures against release 1.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (run signoff-5)
+     - Release 1.2 (run signoff-4)
+   * - Setup slack, SS, functional mode
+     - +19.0 ps (ERRORS count)
+     - +19.7 ps
+   * - Hold slack, worst corner (FF)
+     - +7.6 ps
+     - +7.6 ps
+   * - Clock latency, skew, port skew (``core_clk``, SS)
+     - 293 ps, 28.1 ps, 17.8 ps
+     - 293 ps, 28.1 ps, 17.8 ps
+   * - Placed standard cells
+     - 62,660
+     - 62,660
+   * - Power, workload run
+     - 144.5 mW
+     - 144.6 mW
+
+The worst path is still release 1.2's ERRORS count, 0.7 ps later because the clock leaf that the new
+flip-flop joins carries one more sink. The timing models move by a fraction of a picosecond, and the minimum
+period at SS in the functional model rises from 898.7 to 899.3 ps.
+
 Changes from release 1.1
 ------------------------
 
@@ -347,8 +412,9 @@ release 1.1 (544.3, 579.7 and 610.3 ps), and the budget table above gives the ne
 Spare and tie cells
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 carries 216 spare cells and 48 tie cells for later metal-only fixes. Both are counted in classes
-of their own, apart from the logic of the units. The spares are named ``spare_<region>_<cluster>_<kind>_<n>``
+Release 1.2 carries 216 spare cells and 48 tie cells for later metal-only fixes, and release 1.3 uses ten of
+the spares. The spares left and the tie cells are counted in classes of their own, apart from the logic of the
+units. The spares are named ``spare_<region>_<cluster>_<kind>_<n>``
 and the tie cells ``spare_<region>_<cluster>_tielo`` and ``_tiehi``.
 
 .. list-table::
@@ -389,8 +455,13 @@ low, so they are no clock sinks and stand on no chain. The spare logic cells and
 netlist, so a flat flow of the SoC must keep them although their outputs drive nothing. The floorplan chapter
 of the specification gives the reasons for the kinds, the places and the ties.
 
-Release 1.1
-~~~~~~~~~~~
+Releases 1.2 and 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-full`` builds release 1.2's routed database and views in ``build/eco/layout/`` from this checkout,
+and ``make metal-base-check`` holds its netlist and DEF to the digests of that release's build
+(``eco/metal/base.sha256``). The whole of release 1.2, with its sign-off, is built from its commit 7fdca67 with
+``make signoff THREADS=7`` (run signoff-4).
 
 The RTL, the bench, the flow and the constraints in this checkout are those of release 1.1, so it still builds
 that release. ``make base`` rebuilds its routed database in ``build/pnr/`` at seven threads, and

@@ -88,7 +88,9 @@ gates in the compute loop (run integrate-1). The plan's 50,000
 placed cells are not reached; release 1.0 had 66,923 (run signoff-2). Release 1.2 (run signoff-4) keeps every
 cell of release 1.1, and its patch adds 93 cells to the ring node and the top level and removes 70, so the
 units hold 51,867. With the 216 spare cells and their 48 tie cells it has 62,660 placed standard cells, which
-the placed-cell goal of its sign-off configuration (63,000) counts in full.
+the placed-cell goal of its sign-off configuration (63,000) counts in full. Release 1.3 (run signoff-5) changes
+no cell: it wires ten of the spares into the ring node, so the units hold 51,877 and 206 spares are left, and the
+placed count stays 62,660.
 
 .. list-table::
    :header-rows: 1

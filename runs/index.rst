@@ -319,3 +319,23 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,660
      - 9,436
+   * - metal-1
+     - release 1.2 with the metal fix of release 1.3
+     - metal fix: wire, route (top layer M4, every other net held), finish
+     - +4.7 (own extraction)
+     - 0
+     - +10.1 (own extraction)
+     - 0
+     - 0
+     - 62,660
+     - 9,436
+   * - signoff-5
+     - 7751de8 (release 1.3)
+     - whole sign-off with --record, SIGNOFF PASS
+     - +19.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 62,660
+     - 9,436
