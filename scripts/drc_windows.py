@@ -36,7 +36,9 @@ def read_routes(path, names):
                         points[current] = []
                 if current and re.search(r"\b(ROUTED|NEW)\b", line):
                     last = None
-                    for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", line):
+                    # a patch is RECT ( dx1 dy1 dx2 dy2 ) at the point before it, which holds it
+                    path = re.sub(r"RECT\s*\([^)]*\)", " ", line)
+                    for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", path):
                         x = last[0] if x == "*" else int(x)
                         y = last[1] if y == "*" else int(y)
                         if last is not None:
