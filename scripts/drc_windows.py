@@ -75,6 +75,7 @@ def judged_windows(folder, die, units, columns, rows):
     width = (die[2] - die[0]) / columns
     height = (die[3] - die[1]) / rows
     judged = set()
+    unplaced = []
     for clip in clips:
         layout = db.Layout()
         layout.read(str(clip))
@@ -87,7 +88,9 @@ def judged_windows(folder, die, units, columns, rows):
         tall = [box for box in boxes if box.height() > max(20, 4 * box.width())]
         wide = [box for box in boxes if box.width() > max(20, 4 * box.height())]
         if not tall or not wide:
-            raise CannotJudge(f"{clip}: no stripes give the window")
+            # a clip of the keep-out or the macro field may hold no stripe; it is counted, and judges nothing
+            unplaced.append(clip.name)
+            continue
         left = max(box.left for box in tall) * units
         right = min(box.right for box in tall) * units
         bottom = max(box.bottom for box in wide) * units
@@ -100,7 +103,9 @@ def judged_windows(folder, die, units, columns, rows):
                 y = die[1] + (row + 0.5) * height
                 if left <= x <= right and bottom <= y <= top:
                     judged.add((column, row))
-    return judged, len(clips)
+    if len(unplaced) == len(clips):
+        raise CannotJudge(f"{folder}: no clip has stripes that give its window")
+    return judged, len(clips), len(unplaced)
 
 
 def main():
@@ -123,16 +128,16 @@ def main():
         draws = []
         for item in args.drc:
             name, _, folder = item.partition("=")
-            judged, count = judged_windows(folder, die, units, args.columns, args.rows)
-            draws.append((name, judged, count))
+            judged, count, unplaced = judged_windows(folder, die, units, args.columns, args.rows)
+            draws.append((name, judged, count, unplaced))
     except (CannotJudge, OSError, ValueError) as error:
         print(f"drc_windows: cannot judge: {error}")
         return 2
 
-    header = ["Window (column, row)"] + [name for name, _, _ in draws]
+    header = ["Window (column, row)"] + [name for name, *_ in draws]
     rows = []
     for cell in sorted(rewired):
-        rows.append([f"{cell[0]}, {cell[1]}"] + ["judged" if cell in judged else "-" for _, judged, _ in draws])
+        rows.append([f"{cell[0]}, {cell[1]}"] + ["judged" if cell in judged else "-" for _, judged, *_ in draws])
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
@@ -141,9 +146,10 @@ def main():
     for row in rows:
         print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(rule)
-    union = set().union(*(judged for _, judged, _ in draws))
-    for name, judged, count in draws:
-        print(f"{name}: {count} clips, {len(judged & rewired)} of the {len(rewired)} rewired windows judged")
+    union = set().union(*(judged for _, judged, *_ in draws))
+    for name, judged, count, unplaced in draws:
+        print(f"{name}: {count} clips ({unplaced} without stripes, not placed), {len(judged & rewired)} of the "
+              f"{len(rewired)} rewired windows judged")
     print(f"drc_windows: {len(rewired & union)} of {len(rewired)} windows with rewired wires judged by some draw, "
           f"{len(rewired - union)} by none ({args.columns} x {args.rows} windows over the die)")
     return 0

@@ -46,7 +46,7 @@ def test_rewired_windows_judged_or_not(tmp_path):
     assert ["1,", "0", "judged", "-"] in rows
     assert ["3,", "1", "-", "judged"] in rows
     assert ["0,", "0", "-", "-"] in rows
-    assert "default: 2 clips, 1 of the 5 rewired windows judged" in result.stdout
+    assert "default: 2 clips (0 without stripes, not placed), 1 of the 5 rewired windows judged" in result.stdout
     assert "drc_windows: 2 of 5 windows with rewired wires judged by some draw, 3 by none" in result.stdout
 
 
@@ -56,7 +56,11 @@ def test_clip_without_stripes_cannot_be_judged(tmp_path):
     clip(folder / "window0.gds", 9.5, -0.5, 20.5, 10.5, stripes=False)
     result = run(tmp_path, f"default={folder}")
     assert result.returncode == 2
-    assert "no stripes give the window" in result.stdout
+    assert "no clip has stripes that give its window" in result.stdout
+    clip(folder / "window1.gds", 29.5, 9.5, 40.5, 20.5)
+    result = run(tmp_path, f"default={folder}")
+    assert result.returncode == 0, result.stdout
+    assert "default: 2 clips (1 without stripes, not placed), 1 of the 5 rewired windows judged" in result.stdout
     empty = tmp_path / "empty"
     empty.mkdir()
     result = run(tmp_path, f"default={empty}")
