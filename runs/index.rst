@@ -339,3 +339,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,660
      - 9,436
+   * - release-4
+     - 7751de8 (release 1.3)
+     - sign-off with the release bars, SIGNOFF PASS
+     - +19.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 62,660
+     - 9,436
