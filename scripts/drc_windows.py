@@ -91,10 +91,11 @@ def judged_windows(folder, die, units, columns, rows):
             # a clip of the keep-out or the macro field may hold no stripe; it is counted, and judges nothing
             unplaced.append(clip.name)
             continue
-        left = max(box.left for box in tall) * units
-        right = min(box.right for box in tall) * units
-        bottom = max(box.bottom for box in wide) * units
-        top = min(box.top for box in wide) * units
+        # the longest of each are the grid's straps; a long signal wire may stand beside them
+        upright = max(tall, key=lambda box: box.height())
+        flat = max(wide, key=lambda box: box.width())
+        left, right = upright.left * units, upright.right * units
+        bottom, top = flat.bottom * units, flat.top * units
         if left >= right or bottom >= top:
             raise CannotJudge(f"{clip}: its stripes share no area")
         for column in range(columns):

@@ -20,6 +20,8 @@ def clip(path, left, bottom, right, top, stripes=True):
         cell.shapes(tall).insert(db.DBox(left, 0, right, 50))
         cell.shapes(wide).insert(db.DBox(0, bottom, 100, top))
     cell.shapes(small).insert(db.DBox(left + 1, bottom + 1, left + 1.1, bottom + 1.3))
+    # a long signal wire beside the strap, which must not narrow the window
+    cell.shapes(layout.layer(30, 0)).insert(db.DBox(left + 0.2, 0, left + 0.4, 30))
     layout.write(str(path))
 
 
