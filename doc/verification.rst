@@ -466,8 +466,9 @@ The workload run prints two lines that the sign-off bench check reads.
 Run times
 ---------
 
-All runs pass on the RTL of release 1.3. A sign-off bench check at two lanes (``--only lock,design,bench``)
-on the working checkout measured 20.3 s of simulation for the twelve runs together
+All runs pass on the RTL of release 1.3. The bench check of run signoff-5 at two lanes measured 21.6 s of
+simulation for the twelve runs together (20.3 s in a bench check of the working checkout, whose CPU times are
+below)
 (Verilator 5.046, one thread each), inside the 40 s it allows. The illegal run is the longest, because of its
 65,540 error headers. The two mix seeds share one run, and the halt run follows the enable run in one run, so
 that the bench stays within the twelve runs that the sign-off design check allows. On the same machine the
@@ -519,8 +520,8 @@ of the rise comes from the machine.
      - 0.9
 
 At the shipped two lanes the workload run gave transform_cycles = 7,449 and symbol_cycles = 34,540, and a
-lone 3,072-point transform took 8,115 cycles. In the sign-off coverage check of release 1.3 at two lanes
-(``--only coverage,mutants`` on the working checkout) the bench reaches all 1,892 lines
+lone 3,072-point transform took 8,115 cycles. In the coverage check of run signoff-5 at two lanes the bench
+reaches all 1,892 lines
 of the RTL (100%) and 617 of its 619 branches (99.7%), against 99.9% and 99.5% on release 1.2. What is left
 is a request that waits in the ring node for the acknowledge of a request cut by a ring reset, and a
 completion that waits for a free ring cycle. CTRL.enable falling while the input unit inspects an offered

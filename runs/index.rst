@@ -349,3 +349,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,660
      - 9,436
+   * - drc-3
+     - 7751de8 (release 1.3)
+     - DRC draws of seeds 2 to 5, PASS each
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 62,660
+     - 9,436

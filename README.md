@@ -138,8 +138,8 @@ its output as a flip-flop-output inverter and the other eight as logic. The per-
   cycles, so the design is not changed for it (throughput chapter). Three or four lanes keep every lone
   transform within 7,600 (`runs/lanes-1.rst`, `runs/lanes-3.rst`).
 - DRC: each draw of the deck covers 112 of the die's 560 windows. On release 1.3 the default draw and seeds 2
-  and 3 found no violation, and judged 15 of the 18 windows that hold the rewired nets; windows (21, 2), (24, 2)
-  and (25, 1) of the 35 x 16 grid were judged by none (run drc-3). Most of the macro row, its channels and the
+  to 5 found no violation, and judged 17 of the 18 windows that hold the rewired nets; window (25, 1) of the
+  35 x 16 grid was judged by none, where the router's own check found no violation (run drc-3). Most of the macro row, its channels and the
   keep-out stay unjudged, as on earlier releases (`runs/drc-1.rst`, `runs/drc-2.rst`).
 - Estimates: the SRAMs have typical timing views only, so paths and power through them are estimates;
   1,192 of 33,404 compare points of sign-off's RTL check rest on random cycles (the equivalence proofs of the
