@@ -4,8 +4,8 @@ Integration notes
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the specification.
 The block ships with two twiddle lanes. Every figure below that is not named as an earlier release's comes
-from the build of release 1.3 (run signoff-5), which passed the whole sign-off run. The views are regenerated
-from each release's build, so the figures move with it. Release 1.2 is the routed database of release 1.1 with
+from the build of release 1.3 (run signoff-5, commit 7751de8), which passed the whole sign-off run. The views
+are regenerated from each release's build, so the figures move with it. Release 1.2 is the routed database of release 1.1 with
 a functional patch and spare cells added in free sites, and keeps its placement, clock tree, pins and outline.
 Release 1.3 is release 1.2's routed database with a fix in metal alone, wired from those spare cells: every
 cell stays where it is and as it is, and the masks from V4 up are those of release 1.2.
