@@ -60,15 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=lengths",
-      "+test=mix +seed=1",
-      "+test=mix +seed=2",
+      "+test=mix +seeds=1,2",
       "+test=prb273",
       "+test=l4",
       "+test=illegal",
       "+test=fullscale",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=enable"
+      "+test=enable,halt",
+      "+test=errors",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -40,7 +40,9 @@ module ring_node (
   localparam logic [7:0] ADDR_TBL_HI = 8'h08;
   localparam logic [7:0] ADDR_SCRATCH = 8'h09;
 
-  localparam logic [31:0] ID_VALUE = 32'h1DF7_0100;
+  localparam logic [31:0] ID_VALUE = 32'h1DF7_0103;
+  localparam int CLEAR_REFUSED_BIT = 8;
+  localparam int CLEAR_ERRORS_BIT = 16;
 
   typedef enum logic [2:0] {
     RING_IDLE,
@@ -287,6 +289,7 @@ module ring_node (
 
   // registers
   logic        enable;
+  logic        halt;
   logic        refused;
   logic [15:0] errors;
   logic [15:0] done_count;
@@ -296,8 +299,13 @@ module ring_node (
   logic        table_allowed;
   logic        perform;
 
+  logic        errors_clear;
+  logic        halt_stop;
+
   assign table_allowed = !enable && idle_q;
   assign perform = act && !ring_rst_core;
+  assign errors_clear = perform && act_write && (act_addr == ADDR_STATUS_CLEAR) && act_wdata[CLEAR_ERRORS_BIT];
+  assign halt_stop = halt && err_q;
 
   // access decode
   logic [1:0]  status_next;
@@ -320,7 +328,7 @@ module ring_node (
     else begin
       case (act_addr)
         ADDR_ID: data_next = ID_VALUE;
-        ADDR_CTRL: data_next = {31'd0, enable};
+        ADDR_CTRL: data_next = {30'd0, halt, enable};
         ADDR_STATUS: data_next = {23'd0, refused, 4'd0, draining_q, computing_q, loading_q, idle_q};
         ADDR_STATUS_CLEAR: data_next = 32'd0;
         ADDR_ERRORS: data_next = {16'd0, errors};
@@ -351,6 +359,7 @@ module ring_node (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       enable <= 1'b0;
+      halt <= 1'b0;
       refused <= 1'b0;
       table_addr <= 8'd0;
       table_low <= 32'd0;
@@ -363,9 +372,10 @@ module ring_node (
         case (act_addr)
           ADDR_CTRL: begin
             enable <= act_wdata[0];
+            halt <= act_wdata[1];
           end
           ADDR_STATUS_CLEAR: begin
-            if (act_wdata[8]) begin
+            if (act_wdata[CLEAR_REFUSED_BIT]) begin
               refused <= 1'b0;
             end
           end
@@ -391,6 +401,11 @@ module ring_node (
           end
         endcase
       end
+
+      // an illegal descriptor under halt clears enable on its count edge, over a CTRL write of that edge
+      if (halt_stop) begin
+        enable <= 1'b0;
+      end
     end
   end
 
@@ -409,7 +424,11 @@ module ring_node (
       done_count <= 16'd0;
     end
     else begin
-      if (err_q && (errors != 16'hFFFF)) begin
+      // a clear restarts the count, and an error of the same cycle counts after it
+      if (errors_clear) begin
+        errors <= {15'd0, err_q};
+      end
+      else if (err_q && (errors != 16'hFFFF)) begin
         errors <= errors + 16'd1;
       end
       if (done_q) begin
