@@ -1,21 +1,18 @@
 SHELL := /bin/bash
 ROOT := $(abspath .)
 TOP := arganil_idft
-BASE_CONFIG := signoff/$(TOP).toml
+CONFIG := signoff/$(TOP).toml
 THREADS ?= 4
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := $(ROOT)/build
-# the routed build of the release, set in eco/metal/metal.mk
-PNR = $(METAL_LAYOUT)
+PNR := $(BUILD)/pnr
+SYNTH := $(BUILD)/flow
 STACK_LEF := $(BUILD)/stack/asap7_tech_7m.lef
 export FLOW_HOME
 
 include tools/tools.mk
-include eco/eco.mk
-include eco/metal/metal.mk
-CONFIG := $(METAL_CONFIG)
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -28,15 +25,13 @@ tools-present:
 	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# continuous integration, on release 1.3: the bench and the fresh flow through placement run on the patched copy
+# continuous integration
 check: test unit-test reset-check bench-check bench-lanes-short flow-check placed-checks
 
 test:
 	$(PYTHON) -m pytest -q tests
 
-# The unit benches of release 1.1's units, the ERRORS clear of release 1.2's ring node, and the halt on error
-# of release 1.3's, whose bench also holds the ERRORS clear of release 1.3 edge by edge.
-unit-test: eco-src metal-src
+unit-test:
 	bash tests/unit/datapath/run.sh
 	bash tests/unit/ring/run.sh
 	bash tests/unit/core/run.sh
@@ -44,18 +39,18 @@ unit-test: eco-src metal-src
 	bash tests/unit/errors/run.sh
 	bash tests/unit/halt/run.sh
 
-reset-check: metal-src
-	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck DESIGN_JSON=eco/metal/design.json
+reset-check:
+	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
 
-bench-check: metal-src
+bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 # the bench at one lane count (2 ships); the workload run is checked against the cycle model
 LANES ?= 2
 BENCH_TESTS ?=
 BENCH_DIR = $(BUILD)/bench/L$(LANES)
-bench: metal-src
-	$(PYTHON) scripts/run_bench.py --design eco/metal/design.json --lanes $(LANES) --out $(BENCH_DIR) --jobs $(THREADS) $(if $(BENCH_TESTS),--tests $(BENCH_TESTS))
+bench:
+	$(PYTHON) scripts/run_bench.py --design design.json --lanes $(LANES) --out $(BENCH_DIR) --jobs $(THREADS) $(if $(BENCH_TESTS),--tests $(BENCH_TESTS))
 	@if [ -z "$(BENCH_TESTS)" ] || echo ",$(BENCH_TESTS)," | grep -q ",workload,"; then \
 	  $(PYTHON) scripts/bench_figures.py $(BENCH_DIR)/workload.log --lanes $(LANES); fi
 
@@ -68,32 +63,36 @@ bench-lanes-short:
 	$(MAKE) bench LANES=3 BENCH_TESTS=workload,lengths
 	$(MAKE) bench LANES=4 BENCH_TESTS=workload,lengths
 
-flow-check: metal-fresh-flow
+flow-check:
+	$(MAKE) -C flow place equivalence early THREADS=$(THREADS)
 
-# the fresh flow's placement, with its spare cells
-FRESH := $(METAL)/pnr
+# the placed design, with its spare cells
+PLACED_STAGE := place_detail
+PLACED := $(PNR)/$(PLACED_STAGE)
 placed-checks:
-	$(PYTHON) scripts/check_floorplan.py $(FRESH)/place_detail.def --start-def $(FRESH)/scan_swap.def \
-	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --flow-dir flow --rtl-dir $(METAL_SRC)/rtl
-	$(PYTHON) scripts/grid_share.py $(FRESH)/spares.def --tech-lef $(STACK_LEF)
-	$(PYTHON) scripts/slvt_share.py $(FRESH)/spares.def
-	$(PYTHON) scripts/cell_count.py $(FRESH)/spares.def
-	$(PYTHON) scripts/scan_shift.py $(FRESH)/place_detail.v --chains 16 --out $(BUILD)/checks/scan_shift \
+	$(PYTHON) scripts/check_floorplan.py $(PLACED).def --start-def $(PNR)/scan_swap.def \
+	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --flow-dir flow --rtl-dir rtl
+	$(PYTHON) scripts/grid_share.py $(PLACED).def --tech-lef $(STACK_LEF)
+	$(PYTHON) scripts/slvt_share.py $(PLACED).def
+	$(PYTHON) scripts/cell_count.py $(PLACED).def
+	$(PYTHON) scripts/scan_shift.py $(PLACED).v --chains 16 --out $(BUILD)/checks/scan_shift \
 	  --simulator "$(call simulate,{filelist},{top})"
 
 # layout to GDS, the sign-off command and the project's own checks on the routed design
-full: metal-full
+full:
+	$(MAKE) -C flow gds handoff THREADS=$(THREADS)
 
-routed-checks: metal-equivalence
+routed-checks:
+	$(MAKE) -C flow equivalence_routed THREADS=$(THREADS)
 	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
 	$(PYTHON) scripts/cell_count.py $(PNR)/final.def
 	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(METAL)/flow/1_synth.hier.v --top $(TOP) \
-	  --used-spares eco/metal/patch.txt --out $(BUILD)/checks/cell_classes.md
+	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
+	  --out $(BUILD)/checks/cell_classes.md
 	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
-	$(PYTHON) scripts/spare_distance.py $(PNR)/final.def --hier $(METAL)/flow/1_synth.hier.v --top $(TOP) \
-	  --used-spares eco/metal/patch.txt --out $(BUILD)/checks/spare_distance.rst
+	$(PYTHON) scripts/spare_distance.py $(PNR)/final.def --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
+	  --out $(BUILD)/checks/spare_distance.rst
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
 
@@ -105,7 +104,7 @@ VIEWS := $(PNR)/views
 VIEWS_BUILD ?= build of commit $(shell git rev-parse --short HEAD)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 handoff-checks:
-	$(MAKE) metal-views THREADS=$(THREADS)
+	$(MAKE) -C flow views THREADS=$(THREADS)
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/check_abstract.py $(VIEWS)/$(TOP).lef --def $(PNR)/final.def --macro-lef $(MACRO_LEFS) \
 	  --pin-map $(BUILD)/checks/pin_map.rst --source "the $(VIEWS_BUILD)"
@@ -153,7 +152,6 @@ PICTURE_DEF ?= $(PNR)/final.def
 PICTURE_GDS ?= $(PNR)/final.gds
 PICTURE_RUN ?= $(error name the build in PICTURE_RUN, e.g. PICTURE_RUN="build of e9bcd0f (run signoff-1)")
 picture:
-	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(METAL)/flow/1_synth.hier.v --top $(TOP) \
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
 	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --caption "$(TOP), $(PICTURE_RUN)" \
-	  --gds $(PICTURE_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --routed-png runs/layout-routed.png \
-	  --used-spares eco/metal/patch.txt
+	  --gds $(PICTURE_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --routed-png runs/layout-routed.png

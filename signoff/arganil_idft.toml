@@ -86,7 +86,16 @@ built = "build/pnr/views/arganil_idft.lef"
 committed = "views/*.lib"
 built = "build/pnr/views/*.lib"
 
-# placed standard cells, held at the figure of release 1.1; the plan aims at 50,000
+# Goals of release 2.0 against release 1.3 (runs signoff-5 and release-4). The plan aims at 50,000 placed
+# cells, spare and tie cells included; the setup repair goal of 3,000 cells is reported by the cell classes.
 [[goal]]
 figure = "placed_cells"
-max = 63000
+max = 59000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.019
+
+[[goal]]
+figure = "power_mw"
+max = 144.5

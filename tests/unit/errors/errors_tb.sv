@@ -454,7 +454,7 @@ module errors_tb;
     ring_rst_n = 1'b1;
     ring_idle(12);
 
-    expect_read(A_ID, 32'h1DF7_0102);
+    expect_read(A_ID, 32'h1DF7_0103);
     read_errors(0);
 
     foreach (STARTS[s]) begin

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl_dir=${ERRORS_RTL:-build/eco/src/rtl}
+rtl_dir=${ERRORS_RTL:-rtl}
 out=${ERRORS_BUILD:-$root/build/errors}
 here=tests/unit/errors
 bench=errors_tb
@@ -19,7 +19,7 @@ fi
 rtl=""
 for module in sync_2ff reset_sync ring_node; do
   if [ ! -f "$rtl_dir/$module.sv" ]; then
-    echo "FAIL missing $rtl_dir/$module.sv (make eco-src writes the release 1.2 copy)"
+    echo "FAIL missing $rtl_dir/$module.sv"
     echo "FAIL errors bench"
     exit 1
   fi

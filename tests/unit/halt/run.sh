@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl_dir=${HALT_RTL:-build/metal/src/rtl}
+rtl_dir=${HALT_RTL:-rtl}
 out=${HALT_BUILD:-$root/build/halt}
 here=$root/tests/unit/halt
 bench=halt_tb
@@ -19,7 +19,7 @@ fi
 rtl=""
 for module in sync_2ff reset_sync ring_node; do
   if [ ! -f "$rtl_dir/$module.sv" ]; then
-    echo "FAIL missing $rtl_dir/$module.sv (make metal-src writes the release 1.3 copy)"
+    echo "FAIL missing $rtl_dir/$module.sv"
     echo "FAIL halt bench"
     exit 1
   fi
