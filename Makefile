@@ -155,3 +155,16 @@ picture:
 	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
 	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --caption "$(TOP), $(PICTURE_RUN)" \
 	  --gds $(PICTURE_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --routed-png runs/layout-routed.png
+
+# Release 1.3 built from its own commit. Its routed DEF is the start of the frozen check of the pins, pin
+# order, outline and ports of this release (signoff/arganil_idft_pins.toml).
+RELEASE_13 := $(BUILD)/release_1.3
+RELEASE_13_COMMIT := 7751de8
+.PHONY: release-1.3 pins-frozen
+release-1.3:
+	mkdir -p $(RELEASE_13)/src
+	git archive $(RELEASE_13_COMMIT) | tar -x -C $(RELEASE_13)/src
+	$(MAKE) -C $(RELEASE_13)/src metal-full THREADS=7
+
+pins-frozen: release-1.3
+	signoff run signoff/$(TOP)_pins.toml --only frozen -j $(THREADS) --out $(BUILD)/signoff/pins
