@@ -13,6 +13,7 @@ STACK_LEF := $(BUILD)/stack/asap7_tech_7m.lef
 export FLOW_HOME
 
 include tools/tools.mk
+include eco/eco.mk
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
