@@ -67,6 +67,10 @@ def main(argv=None):
             if is_register(master):
                 if pin in INPUT_DATA:
                     found.add((unit_of(sink), register_class(sink)))
+                else:
+                    found.add((unit_of(sink), "(register scan and clock pins)"))
+            elif cell_classes.CLOCK_GATE.match(master):
+                found.add((unit_of(sink), "(clock gate enables)"))
             elif cell_classes.MACRO.match(master):
                 found.add((unit_of(sink), "(macro pins)"))
             elif master:
