@@ -170,7 +170,8 @@ A lane multiplies the butterfly output y that it is given by the twiddle T that 
 
     zr = round((yr Tr - yi Ti) / 2^16),   zi = round((yr Ti + yi Tr) / 2^16)
 
-Three multipliers can be used, provided the exact sums are rounded once. Output y0 bypasses the lanes.
+Each sum is formed modulo 2^32, which keeps the 16 bits of the result exact, and rounded once. Output y0
+bypasses the lanes.
 With 1.0 as twiddle the lane returns its input unchanged, which is why the output of a dual radix 2 that
 takes 1.0 may bypass the lanes instead.
 

@@ -393,11 +393,30 @@ of the words it read.
 ``buf_banks`` asserts that no macro is addressed by two ports in one cycle.
 
 The lane select is a 2:1 multiplexer (3:1 for lane 1 with two lanes) between the butterfly's output
-register and the lane's pre-add register, driven by the pass bit of the slot control. It is not registered:
-synthesis estimates at least 68 ps of slack into the pre-add registers at every lane count. With three or
-four lanes the pass bit selects the twiddle as well, while with two lanes the generator's output goes
-straight to the lane. Output 0 takes a three-cycle delay beside the lanes, and with two lanes so does output
-2 of the butterfly.
+register and the lane's first stage, driven by the pass bit of the slot control. With three or four lanes the
+pass bit selects the twiddle as well, while with two lanes the generator's output goes straight to the lane.
+Output 0 takes a three-cycle delay beside the lanes, and with two lanes so does output 2 of the butterfly.
+
+A lane forms both parts of its product as sums of rows modulo 2^32. Each of the nine radix-4 digits of
+a twiddle part selects 0, y or 2y of a sample part, negated for a negative digit, and each part of the product
+has 18 such rows and one row of constants (the rounding half, the sign corrections and the +1 of the two top
+digits). No carry crosses more than a nibble before the last stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Lane cycle
+     - Registered at the end of the cycle
+   * - 1
+     - Six rows for each part, after three levels of 3:2 compression of the 19 rows (``re_rows``,
+       ``im_rows``, only the bits that can be set)
+   * - 2
+     - Three more levels leave two rows. The sum of each nibble of the two, its carry out, and whether it
+       passes a carry in on (``re_sums``, ``im_sums``)
+   * - 3
+     - The carries between the nibbles are resolved, and the upper 16 bits of each part are registered
+       (``out_z``)
 
 The macros lie up to 260 um from the loop, so nothing is decoded between the port registers and the
 macro pins. Each macro has its own select flops, one for enable and address and one for each 16 bits of the
