@@ -396,6 +396,8 @@ The lane select is a 2:1 multiplexer (3:1 for lane 1 with two lanes) between the
 register and the lane's first stage, driven by the pass bit of the slot control. With three or four lanes the
 pass bit selects the twiddle as well, while with two lanes the generator's output goes straight to the lane.
 Output 0 takes a three-cycle delay beside the lanes, and with two lanes so does output 2 of the butterfly.
+A second pass neither writes output 0 nor counts it in the peak, so output 0 is cleared as it enters its
+last delay register, and ``bfp`` takes the assembled words as they are.
 
 A lane forms both parts of its product as sums of rows modulo 2^32. Each of the nine radix-4 digits of
 a twiddle part selects 0, y or 2y of a sample part, negated for a negative digit, and each part of the product

@@ -456,8 +456,11 @@ module compute_loop #(
   logic [2:0][31:0] direct_delay;
   logic [POSITIONS-1:0][31:0] lane_word;
 
+  // A second pass neither writes output 0 nor counts it in the peak, so output 0 is cleared as it enters
+  // its last delay register rather than in front of bfp.
   always_ff @(posedge clk) begin
-    direct_delay <= {direct_delay[1:0], bfly_y[0]};
+    direct_delay[1:0] <= {direct_delay[0], bfly_y[0]};
+    direct_delay[2] <= control_pipe[5].pass ? '0 : direct_delay[1];
   end
 
   if (TWIDDLE_LANES == 2) begin : g_bypass
@@ -547,20 +550,12 @@ module compute_loop #(
     compute_wdata <= write_data;
   end
 
-  // stage peak over the positions written; a second pass holds output 0 again and leaves it out
+  // stage peak over the positions written
   logic        bfp_valid;
   logic [15:0] bfp_peak;
   logic [4:0][31:0] peak_word;
 
-  always_comb begin
-    peak_word = '0;
-    for (int k = 0; k < POSITIONS; k++) begin
-      peak_word[k] = lane_word[k];
-    end
-    if (lane_control.pass) begin
-      peak_word[0] = '0;
-    end
-  end
+  assign peak_word = 160'(lane_word);
 
   bfp u_bfp (
     .clk       (clk),
