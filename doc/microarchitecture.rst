@@ -420,6 +420,27 @@ digits). No carry crosses more than a nibble before the last stage:
      - The carries between the nibbles are resolved, and the upper 16 bits of each part are registered
        (``out_z``)
 
+``bfp`` compares components by the key {v xor s, s} of a component v with sign s, which orders components as
+their magnitudes do, and compares two keys by their bytes. The magnitude is the key's upper 15 bits plus its
+lowest bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bfp cycle
+     - Registered at the end of the cycle
+   * - 1
+     - The larger key of each counted word, 0 for a word that is not counted
+   * - 2
+     - The larger key of words 0 and 1, and the largest key of words 2 to 4
+   * - 3
+     - The running maximum of the stage, and at the last slot of the stage the peak key with the carries of
+       its increment into nibbles 1 to 3
+
+The increment of the peak key follows the peak register, on the path to the scheduler's result register,
+so the peak still reaches the scheduler three cycles after the last lane output.
+
 The macros lie up to 260 um from the loop, so nothing is decoded between the port registers and the
 macro pins. Each macro has its own select flops, one for enable and address and one for each 16 bits of the
 write data, and the drain has one select flop per macro as well. The write data of each bank is registered in

@@ -15,7 +15,25 @@ module bfp (
 
   localparam int BFP_LATENCY = 3;
 
-  // magnitudes of the counted outputs, larger part of each
+  // Components are compared by the key {v ^ sign, sign}, which orders them as their magnitudes do. The
+  // magnitude is the key's upper 15 bits plus its lowest bit. That increment follows the peak register,
+  // whose nibble carries are registered beside it, so that no compare waits for a carry.
+  function automatic logic [15:0] key(input logic [15:0] value);
+    key = {value[14:0] ^ {15{value[15]}}, value[15]};
+  endfunction
+
+  // a > b from the compares of the two bytes
+  function automatic logic above(input logic [15:0] a, input logic [15:0] b);
+    above = a[15:8] > b[15:8] || (a[15:8] == b[15:8] && a[7:0] > b[7:0]);
+  endfunction
+
+  function automatic logic [3:1] nibble_carries(input logic [12:0] ranked);
+    nibble_carries[1] = ranked[0] & (&ranked[4:1]);
+    nibble_carries[2] = nibble_carries[1] & (&ranked[8:5]);
+    nibble_carries[3] = nibble_carries[2] & (&ranked[12:9]);
+  endfunction
+
+  // larger component of each counted output
   logic [31:0] words [5];
   logic [15:0] largest [5];
 
@@ -27,11 +45,11 @@ module bfp (
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      logic [15:0] magnitude_re;
-      logic [15:0] magnitude_im;
-      magnitude_re = words[k][15] ? -words[k][15:0] : words[k][15:0];
-      magnitude_im = words[k][31] ? -words[k][31:16] : words[k][31:16];
-      largest[k] = (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
+      logic [15:0] key_re;
+      logic [15:0] key_im;
+      key_re = key(words[k][15:0]);
+      key_im = key(words[k][31:16]);
+      largest[k] = above(key_re, key_im) ? key_re : key_im;
       if (!in_valid || 3'(k) >= in_count) begin
         largest[k] = '0;
       end
@@ -62,8 +80,18 @@ module bfp (
   logic [15:0] peak_low;
   logic [15:0] peak_high;
 
-  assign peak_low = (peak1[0] > peak1[1]) ? peak1[0] : peak1[1];
-  assign peak_high = (peak1[2] > peak1[3]) ? peak1[2] : peak1[3];
+  always_comb begin
+    peak_low = above(peak1[0], peak1[1]) ? peak1[0] : peak1[1];
+    if (above(peak1[2], peak1[3]) && above(peak1[2], peak1[4])) begin
+      peak_high = peak1[2];
+    end
+    else if (above(peak1[3], peak1[4])) begin
+      peak_high = peak1[3];
+    end
+    else begin
+      peak_high = peak1[4];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,16 +102,30 @@ module bfp (
     end
     last2 <= last1;
     peak2[0] <= peak_low;
-    peak2[1] <= (peak_high > peak1[4]) ? peak_high : peak1[4];
+    peak2[1] <= peak_high;
   end
 
   // running maximum, restarted after the last butterfly of a stage
   logic [15:0] running;
-  logic [15:0] newest;
   logic [15:0] total;
+  logic [3:1]  total_carries;
+  logic [15:0] peak;
+  logic [3:1]  peak_carries;
 
-  assign newest = (peak2[0] > peak2[1]) ? peak2[0] : peak2[1];
-  assign total = (newest > running) ? newest : running;
+  always_comb begin
+    if (above(peak2[0], peak2[1]) && above(peak2[0], running)) begin
+      total = peak2[0];
+      total_carries = nibble_carries(peak2[0][12:0]);
+    end
+    else if (above(peak2[1], running)) begin
+      total = peak2[1];
+      total_carries = nibble_carries(peak2[1][12:0]);
+    end
+    else begin
+      total = running;
+      total_carries = nibble_carries(running[12:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -97,7 +139,18 @@ module bfp (
       end
     end
     if (valid2 && last2) begin
-      out_peak <= total;
+      peak <= total;
+      peak_carries <= total_carries;
+    end
+  end
+
+  // magnitude of the peak
+  always_comb begin
+    logic [15:0] upper;
+    upper = {1'b0, peak[15:1]};
+    out_peak[3:0] = upper[3:0] + 4'(peak[0]);
+    for (int n = 1; n < 4; n++) begin
+      out_peak[4*n +: 4] = upper[4*n +: 4] + 4'(peak_carries[n]);
     end
   end
 
