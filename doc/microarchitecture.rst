@@ -435,8 +435,7 @@ lowest bit.
    * - 2
      - The larger key of words 0 and 1, and the largest key of words 2 to 4
    * - 3
-     - The running maximum of the stage, and at the last slot of the stage the peak key with the carries of
-       its increment into nibbles 1 to 3
+     - The running maximum of the stage, and at the last slot of the stage the peak key
 
 The increment of the peak key follows the peak register, on the path to the scheduler's result register,
 so the peak still reaches the scheduler three cycles after the last lane output.

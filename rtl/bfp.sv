@@ -16,8 +16,8 @@ module bfp (
   localparam int BFP_LATENCY = 3;
 
   // Components are compared by the key {v ^ sign, sign}, which orders them as their magnitudes do. The
-  // magnitude is the key's upper 15 bits plus its lowest bit. That increment follows the peak register,
-  // whose nibble carries are registered beside it, so that no compare waits for a carry.
+  // magnitude is the key's upper 15 bits plus its lowest bit. That increment follows the peak register, on
+  // the path to the scheduler, so that no compare waits for a carry.
   function automatic logic [15:0] key(input logic [15:0] value);
     key = {value[14:0] ^ {15{value[15]}}, value[15]};
   endfunction
@@ -25,12 +25,6 @@ module bfp (
   // a > b from the compares of the two bytes
   function automatic logic above(input logic [15:0] a, input logic [15:0] b);
     above = a[15:8] > b[15:8] || (a[15:8] == b[15:8] && a[7:0] > b[7:0]);
-  endfunction
-
-  function automatic logic [3:1] nibble_carries(input logic [12:0] ranked);
-    nibble_carries[1] = ranked[0] & (&ranked[4:1]);
-    nibble_carries[2] = nibble_carries[1] & (&ranked[8:5]);
-    nibble_carries[3] = nibble_carries[2] & (&ranked[12:9]);
   endfunction
 
   // larger component of each counted output
@@ -108,22 +102,17 @@ module bfp (
   // running maximum, restarted after the last butterfly of a stage
   logic [15:0] running;
   logic [15:0] total;
-  logic [3:1]  total_carries;
   logic [15:0] peak;
-  logic [3:1]  peak_carries;
 
   always_comb begin
     if (above(peak2[0], peak2[1]) && above(peak2[0], running)) begin
       total = peak2[0];
-      total_carries = nibble_carries(peak2[0][12:0]);
     end
     else if (above(peak2[1], running)) begin
       total = peak2[1];
-      total_carries = nibble_carries(peak2[1][12:0]);
     end
     else begin
       total = running;
-      total_carries = nibble_carries(running[12:0]);
     end
   end
 
@@ -140,17 +129,20 @@ module bfp (
     end
     if (valid2 && last2) begin
       peak <= total;
-      peak_carries <= total_carries;
     end
   end
 
-  // magnitude of the peak
+  // magnitude of the peak, the carry into each nibble formed from all bits below it
   always_comb begin
     logic [15:0] upper;
+    logic        carry;
     upper = {1'b0, peak[15:1]};
-    out_peak[3:0] = upper[3:0] + 4'(peak[0]);
-    for (int n = 1; n < 4; n++) begin
-      out_peak[4*n +: 4] = upper[4*n +: 4] + 4'(peak_carries[n]);
+    for (int n = 0; n < 4; n++) begin
+      carry = peak[0];
+      for (int b = 0; b < 4 * n; b++) begin
+        carry = carry & upper[b];
+      end
+      out_peak[4*n +: 4] = upper[4*n +: 4] + 4'(carry);
     end
   end
 
