@@ -393,11 +393,52 @@ of the words it read.
 ``buf_banks`` asserts that no macro is addressed by two ports in one cycle.
 
 The lane select is a 2:1 multiplexer (3:1 for lane 1 with two lanes) between the butterfly's output
-register and the lane's pre-add register, driven by the pass bit of the slot control. It is not registered:
-synthesis estimates at least 68 ps of slack into the pre-add registers at every lane count. With three or
-four lanes the pass bit selects the twiddle as well, while with two lanes the generator's output goes
-straight to the lane. Output 0 takes a three-cycle delay beside the lanes, and with two lanes so does output
-2 of the butterfly.
+register and the lane's first stage, driven by the pass bit of the slot control. With three or four lanes the
+pass bit selects the twiddle as well, while with two lanes the generator's output goes straight to the lane.
+Output 0 takes a three-cycle delay beside the lanes, and with two lanes so does output 2 of the butterfly.
+A second pass neither writes output 0 nor counts it in the peak, so output 0 is cleared as it enters its
+last delay register, and ``bfp`` takes the assembled words as they are.
+
+A lane forms both parts of its product as sums of rows modulo 2^32. Each of the nine radix-4 digits of
+a twiddle part selects 0, y or 2y of a sample part, negated for a negative digit, and each part of the product
+has 18 such rows and one row of constants (the rounding half, the sign corrections and the +1 of the two top
+digits). No carry crosses more than a nibble before the last stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Lane cycle
+     - Registered at the end of the cycle
+   * - 1
+     - Six rows for each part, after three levels of 3:2 compression of the 19 rows (``re_rows``,
+       ``im_rows``, only the bits that can be set)
+   * - 2
+     - Three more levels leave two rows. The sum of each nibble of the two, its carry out, and whether it
+       passes a carry in on (``re_sums``, ``im_sums``)
+   * - 3
+     - The carries between the nibbles are resolved, and the upper 16 bits of each part are registered
+       (``out_z``)
+
+``bfp`` compares components by the key {v xor s, s} of a component v with sign s, which orders components as
+their magnitudes do, and compares two keys by their bytes. The magnitude is the key's upper 15 bits plus its
+lowest bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bfp cycle
+     - Registered at the end of the cycle
+   * - 1
+     - The larger key of each counted word, 0 for a word that is not counted
+   * - 2
+     - The larger key of words 0 and 1, and the largest key of words 2 to 4
+   * - 3
+     - The running maximum of the stage, and at the last slot of the stage the peak key
+
+The increment of the peak key follows the peak register, on the path to the scheduler's result register,
+so the peak still reaches the scheduler three cycles after the last lane output.
 
 The macros lie up to 260 um from the loop, so nothing is decoded between the port registers and the
 macro pins. Each macro has its own select flops, one for enable and address and one for each 16 bits of the
