@@ -85,14 +85,22 @@ Fine correction, W = (c + j s)(1 + j theta), all values in 2^-30 except where no
     wi    = s + round(theta * c16 / 2^12)
     W     = (round(wr / 2^14), round(wi / 2^14))          (Q.16, 18 bits signed)
 
+Both roundings of a component can be made in one sum, which gives the same W::
+
+    W_re = (c 2^12 + 2^25 + 2047 - theta s16) >> 26
+    W_im = (s 2^12 + 2^25 + 2048 + theta c16) >> 26
+
+The subtracted product takes 2047 as its half, because c - round(p / 2^12) = (c 2^12 + 2047 - p) >> 12.
+
 Powers, each rounded once from the exact products::
 
     W2 = sq(W),  W3 = mul(W2, W),  W4 = sq(W2)
     mul(a, b) = (round((ar br - ai bi) / 2^16), round((ar bi + ai br) / 2^16))
     sq(a)     = (round((ar ar - ai ai) / 2^16), round(2 ar ai / 2^16))
 
-Three multipliers can form mul and two can form sq, as long as the exact sums are rounded once. W4 is the
-square of the rounded W2, whether W2 was formed in the same cycle or, with two lanes, kept from the first
+Three multipliers can form mul and two can form sq, as long as the exact sums are rounded once. The partial
+products may be added in any order and held in carry-save form between registers for the same reason. W4 is
+the square of the rounded W2, whether W2 was formed in the same cycle or, with two lanes, kept from the first
 pass of the same phase. Butterfly output k (1 to 4) is multiplied by W^k for radix 3, 4 and 5 (the core
 ignores outputs beyond r - 1). For dual radix 2, outputs 1 and 3 are multiplied by W and output 2 by exactly
 1.0 (65536, 0). Which lane takes which output and which power depends on the lane count and the pass, as the

@@ -285,7 +285,11 @@ Twiddle generator
 ``tw_gen`` takes one phase a cycle and returns its twiddles eight cycles later (``TW_LATENCY``). The phase
 of slot 0 is given in the cycle in which the address generator presents the window, and slots 1 to 3 follow
 in the next three cycles, so the generator runs every cycle while windows follow each other. Cycles are
-counted from the one in which the phase is given (cycle 0). The first four cycles are the same at every lane
+counted from the one in which the phase is given (cycle 0).
+
+Products and wide sums cross a register as two words. Their rows are reduced in full adders to a sum word
+and a carry word, and the carry chain of the two runs in the next cycle. A product is formed from the
+radix-4 Booth digits of one operand, nine rows for 18 bits. The first four cycles are the same at every lane
 count:
 
 .. list-table::
@@ -295,18 +299,36 @@ count:
    * - Cycle
      - Registered at the end of the cycle
    * - 0
-     - Table entry nearest to the phase (the macro's output register), quadrant and fine angle
+     - Table entry nearest to the phase (the macro's output register), quadrant, fine angle theta as two
+       words of the five shifted copies of delta and the rounding half
    * - 1
-     - Quadrant fold, fine angle theta, the table fields rounded to 18 bits
+     - Quadrant fold (a negated field is kept inverted, with its negate bit), the rounding bit of each field
+       to 18 bits, theta
    * - 2
-     - Fine products theta s16 and theta c16 in halves, the bases c and s
+     - W_re and W_im as two words each: the Booth rows of theta times s16 or c16, the field and the
+       rounding constants of both roundings
    * - 3
-     - W, with W_re + W_im and W_re - W_im for the products that follow
+     - W
 
-With three or four lanes the generator forms every power in every cycle. The squarer forms W^2 in cycles 4
-(products) and 5 (sums, with the sum and difference of W^2). In cycle 6 a second squarer forms the products of
-W^4 and three products form those of W^3, and cycle 7 sums them into the output registers. The outputs carry
-W, W^2, W^3 and W^4, or W, 1.0, W and 1.0 for a dual radix 2.
+With three or four lanes the generator forms every power in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Registered at the end of the cycle
+   * - 3
+     - Also W_re + W_im and W_re - W_im, from the upper 18 bits of the words of cycle 2 and the carries out
+       of their lower 26
+   * - 4
+     - Squarer rows of W^2, (re + im)(re - im) and 2 re im, as two words each
+   * - 5
+     - W^2, its sum and its difference
+   * - 6
+     - Three products of W^3 and the squarer of W^2 (W^4), as three words per component
+   * - 7
+     - Output registers: W, W^2, W^3 and W^4, or W, 1.0, W and 1.0 for a dual radix 2
 
 With two lanes each pass needs only two powers, and the second pass of a phase reaches the generator exactly
 four cycles after its first. The generator therefore has one squarer and one three-product cube, shared by
@@ -320,15 +342,16 @@ the passes:
      - First pass, radix 3, dual radix 2
      - Second pass
    * - 4
-     - Operands: W
-     - Operands: W, and the W^2 that the first pass left in the second output register, with its sum and
-       difference
+     - Operands: W, W_re + W_im and W_re - W_im
+     - Operands: W with its sum and difference, and the W^2 that the first pass left in the second output
+       register, with its sum and difference
    * - 5
-     - Squarer products of W^2 (the cube's products are not used)
-     - Squarer products of W^4, cube products of W^2 W
+     - Squarer products of W^2 as two words each (the cube's products are not used)
+     - Squarer products of W^4, the three cube products of W^2 W, as two words each
    * - 6
-     - Lane twiddles W and W^2 (W and W for a dual radix 2)
-     - Lane twiddles W^3 and W^4
+     - Lane twiddles W and W^2 (W and W for a dual radix 2), each component as the upper 18 bits of two
+       words and the carry out of their lower 16
+     - Lane twiddles W^3 and W^4 in the same form
    * - 7
      - Output registers
      - Output registers
@@ -338,9 +361,11 @@ pass's W is in its cycle 4, which is why a second pass must follow its first pas
 loop asserts that a second pass follows its first pass directly with the same twiddle phase, and the
 generator asserts that every second pass had a first pass, other than a dual radix 2, four cycles before. The
 operands are registered after the pass select, so that no multiplexer stands in front of a multiplier, and
-the cube has its own copy of the kept W^2, so that each operand register feeds one multiplier.
-Outputs 3 and 4 are tied to zero. Three and four lanes keep the full form above. The products and their
-rounding are those of the arithmetic chapter at every lane count.
+the cube has its own copy of the kept W^2, so that each operand register feeds one multiplier. The cube's
+products (W_re - W_im) W2_re and (W_re + W_im) W2_im are formed negated, so that both of its components are
+sums. The lane twiddles are selected in cycle 6, before their registers, and cycle 7 only completes the carry
+of the upper words. Outputs 3 and 4 are tied to zero. The products and their rounding are those of the
+arithmetic chapter at every lane count.
 
 A core reset clears the generator's valid bits, and every stage starts in its first pass (reset, below), so
 after a reset no second pass reaches the generator without its first. A table write is accepted only while the
