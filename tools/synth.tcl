@@ -61,9 +61,17 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-# a dearer leaky twin holds the SLVT share down where it runs high
+# Placement's wires need time that the estimate does not give: aim at a share of the period, and price
+# the leaky twins higher where the SLVT share runs high. Each call replaces the one before, so one call.
+set estimate {}
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
+  lappend estimate aim $::env(SYNTH_AIM)
+}
 if {[info exists ::env(SYNTH_LEAK_PRICE)] && $::env(SYNTH_LEAK_PRICE) ne ""} {
-  set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+  lappend estimate leak_price $::env(SYNTH_LEAK_PRICE)
+}
+if {[llength $estimate]} {
+  set_layout_estimate -figures $estimate
 }
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages [file join $out stages]
