@@ -16,6 +16,8 @@ SYNTH_KEEP := $(filter $(UNITS),$(basename $(notdir $(RTL_FILES))))
 SYNTH_RESETS := core_rst_n ring_rst_n
 SYNTH_VT ?= LVT RVT SLVT
 SYNTH_EFFORT ?= medium
+# share of the clock period that synthesis aims at, the rest left for the wires of placement
+SYNTH_AIM ?= 1
 SYNTH_LEAK_PRICE ?=
 SYNTH_PARAMETERS ?=
 
@@ -50,7 +52,7 @@ $(STACK_DIR)/asap7_tech_7m.lef: $(INPUTS)/stack.sha
 # synthesis
 INPUT_FILES_synth = $(RTL_FILES) $(ROOT)/tools/synth.tcl $(wildcard $(ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl \
   $(STACK_DIR)/asap7_tech_7m.lef $(STACK_DIR)/setRC.tcl $(ROOT)/flow/flatten_sdc.py $(ROOT)/flow/unit_report.py
-INPUT_TEXT_synth = $(TOP) $(SYNTH_PARAMETERS) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_KEEP) $(SYNTH_RESETS) $(TOOL_VERSIONS)
+INPUT_TEXT_synth = $(TOP) $(SYNTH_PARAMETERS) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_AIM) $(SYNTH_LEAK_PRICE) $(SYNTH_KEEP) $(SYNTH_RESETS) $(TOOL_VERSIONS)
 $(INPUTS)/synth.sha: $(STACK_DIR)/asap7_tech_7m.lef
 synth: $(SYNTH_DIR)/1_synth.v
 $(SYNTH_DIR)/1_synth.v: $(INPUTS)/synth.sha
