@@ -59,6 +59,9 @@ presented to the scheduler, which decides from registered state whether it can b
 a free entry of the allocation table, a legal one a free entry and room in the open batch of the load set. A
 granted descriptor raises ``desc_ready`` for exactly one cycle; because the source holds it, the transfer takes
 place at the end of that cycle, and the scheduler commits the table entry and the region on the same edge.
+The decoded descriptor does not change from the edge before the scheduler sees the offer until the take, so
+the scheduler reads its error bit from three registered copies, which share the bit's hundred-odd loads, and
+writes the entry's base row from the one registered at the grant.
 ``desc_ready_q`` is set only while CTRL.enable is 1, and ``desc_ready`` is ``desc_ready_q & ~rst``, so the
 last descriptor that can be taken after enable is cleared is taken in the first cycle in which enable reads 0,
 on the core edge after the one that clears it. A grant that meets a cleared enable is dropped and nothing is
@@ -135,7 +138,8 @@ Stage issue
 Users of the computing batch are issued stage by stage, round robin from the user after the last one issued.
 A user is a candidate when it belongs to the batch, has stages left, and has no stage in flight. The choice
 is registered: one cycle picks the user, one reads its entry into a request, and the request waits until the
-address generator can take it. The user's current set is then set to the destination of that stage (the other
+address generator can take it. The pointer of the round robin is held as a mask of the users at or after it,
+and the pick is the lowest candidate in the mask, or else the lowest candidate, found in one search over both. The user's current set is then set to the destination of that stage (the other
 set of the pair), and the user stays in flight until the result of the stage returns with its peak. Stages of
 different users therefore fill the loop turnaround. A user alone waits for its own result: the first reads of
 its next stage come 36 cycles (nine windows) after the first reads of its last window, so 32 cycles pass

@@ -124,14 +124,22 @@ module sched (
   logic commit_legal;
   logic open_batch;
 
+  // The decoded descriptor holds from the edge before the offer is seen until it is taken, so a copy of
+  // place_error one cycle old is exact wherever it is read. Three copies split its hundred-odd loads.
+  logic [2:0] error_copy;
+
+  always_ff @(posedge clk) begin
+    error_copy <= {3{place_error}};
+  end
+
   assign placing = place_grant || take_slot;
-  assign grant_error = place_valid && place_seen && place_error && count != 6'd32 && !placing;
-  assign grant_legal = place_valid && place_seen && !place_error && count != 6'd32 && !placing
+  assign grant_error = place_valid && place_seen && error_copy[0] && count != 6'd32 && !placing;
+  assign grant_legal = place_valid && place_seen && !error_copy[0] && count != 6'd32 && !placing
                        && load_open && !load_closing && place_fits;
-  assign open_batch = !load_open && !closed_valid && any_free && place_valid && place_seen && !place_error
+  assign open_batch = !load_open && !closed_valid && any_free && place_valid && place_seen && !error_copy[0]
                       && !placing;
   assign commit = take_slot && place_take;
-  assign commit_legal = commit && !place_error;
+  assign commit_legal = commit && !error_copy[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,7 +160,8 @@ module sched (
     end
   end
 
-  // descriptor and region of an entry, written once, on clock-gated flops
+  // Descriptor and region of an entry, written once, on clock-gated flops. The base row is the one
+  // registered at the grant, since load_next_row holds from the grant to the take.
   for (genvar i = 0; i < 32; i++) begin : g_entry
     logic        entry_clk;
     logic        entry_write;
@@ -166,8 +175,8 @@ module sched (
 
     always_ff @(posedge entry_clk) begin
       desc_q <= place_desc[31:3];
-      error_q <= place_error;
-      base_q <= load_next_row[7:0];
+      error_q <= error_copy[1];
+      base_q <= place_base;
     end
 
     assign entry_desc[i] = desc_q;
@@ -188,26 +197,15 @@ module sched (
   logic [4:0]  pick_index;
   logic [4:0]  pick_next;
   logic        pick_found;
-  logic [4:0]  round_pointer;
+  logic [31:0] round_mask;
 
   assign candidate = compute_mask & ~entry_inflight & ~entry_computed;
 
+  // the lowest candidate in the round mask, else the lowest of all, as one search over both
   always_comb begin
-    candidate_upper = candidate & ~((32'd1 << round_pointer) - 32'd1);
+    candidate_upper = candidate & round_mask;
     pick_found = candidate != 32'd0;
-    pick_next = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (candidate[i]) begin
-        pick_next = 5'(i);
-      end
-    end
-    if (candidate_upper != 32'd0) begin
-      for (int i = 31; i >= 0; i--) begin
-        if (candidate_upper[i]) begin
-          pick_next = 5'(i);
-        end
-      end
-    end
+    pick_next = 5'(lowest_one({candidate, candidate_upper}));
   end
 
   // stage results, entry update a cycle after the shift
@@ -295,7 +293,7 @@ module sched (
       compute_mask <= '0;
       compute_finish <= '0;
       pick_state <= PICK_IDLE;
-      round_pointer <= '0;
+      round_mask <= '1;
       req_valid <= 1'b0;
     end
     else begin
@@ -320,8 +318,8 @@ module sched (
           if (tail == 5'(i)) begin
             entry_set[i] <= load_set;
             entry_stage[i] <= '0;
-            entry_computed[i] <= place_error;
-            entry_done[i] <= place_error;
+            entry_computed[i] <= error_copy[2];
+            entry_done[i] <= error_copy[2];
           end
         end
       end
@@ -334,12 +332,12 @@ module sched (
       end
       else if (commit && load_open) begin
         load_span <= load_span + 6'd1;
-        load_users <= load_users + 6'(!place_error);
+        load_users <= load_users + 6'(!error_copy[0]);
       end
       load_pending <= load_pending + 6'(commit_legal) - 6'(load_done);
 
       // the open batch closes when the next does not fit, the table is full, or the compute pair is free
-      if (place_valid && place_seen && !placing && !place_error && load_open && load_users != 6'd0
+      if (place_valid && place_seen && !placing && !error_copy[0] && load_open && load_users != 6'd0
           && (!place_fits || count == 6'd32)) begin
         load_closing <= 1'b1;
       end
@@ -388,7 +386,7 @@ module sched (
         for (int i = 0; i < 32; i++) begin
           compute_mask[i] <= 6'(5'(5'(i) - closed_first)) < closed_span;
         end
-        round_pointer <= closed_first;
+        round_mask <= after_pointer(closed_first);
       end
 
       // stage issue
@@ -419,7 +417,7 @@ module sched (
                 entry_set[i] <= req_dst;
               end
             end
-            round_pointer <= req_user + 5'd1;
+            round_mask <= after_user(req_user);
             pick_state <= PICK_IDLE;
           end
         end
@@ -489,5 +487,35 @@ module sched (
 
   assign computing = compute_valid || closed_valid || pick_state != PICK_IDLE;
   assign table_empty = count == 6'd0;
+
+  // the round pointer as a mask of the users at or after it, given the pointer or the user before it
+  function automatic logic [31:0] after_pointer(input logic [4:0] pointer);
+    for (int i = 0; i < 32; i++) begin
+      after_pointer[i] = 5'(i) >= pointer;
+    end
+  endfunction
+
+  function automatic logic [31:0] after_user(input logic [4:0] user);
+    for (int i = 0; i < 32; i++) begin
+      after_user[i] = 5'(i) > user || user == 5'd31;
+    end
+  endfunction
+
+  // index of the lowest set bit, by halves in six levels; all ones when none is set
+  function automatic logic [5:0] lowest_one(input logic [63:0] bits);
+    logic [63:0]      any;
+    logic [63:0][5:0] index;
+    for (int i = 0; i < 64; i++) begin
+      any[i] = bits[i];
+      index[i] = '0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        index[i] = any[2*i] ? index[2*i] : (index[2*i+1] | 6'(1 << level));
+        any[i] = any[2*i] || any[2*i+1];
+      end
+    end
+    lowest_one = index[0];
+  endfunction
 
 endmodule
