@@ -80,14 +80,19 @@ earliest.
 
 The sample port counts credits, the beats of taken allocations not yet received. ``smp_ready`` is raised
 for the next cycle only when the credits still exceed the beats that may already be in flight, so the port
-never takes a beat that has no allocation. Beats are matched to allocations in order through a two-entry
-load queue. The bank and row of the next beat are computed one beat ahead, and the write goes to the buffers
-two cycles after the transfer (one register for the port and one on the long write data path along the
-macro row). Beats of an illegal allocation, and all its ``3 len`` beats, are taken and dropped.
+never takes a beat that has no allocation. That test compares with at most two, so it counts the credits
+and the beats of a descriptor being taken only up to three. The beats of the decoded descriptor hold for at
+least three cycles before its take, so their forms for the credit update are registered a cycle after the
+decode. Beats are matched to allocations in order through a two-entry load queue. The bank and row of the
+next beat, whether the next beat is the allocation's last, and the row of the current word are all kept one
+beat ahead, and the write goes to the buffers two cycles after the transfer (one register for the port and
+one on the long write data path along the macro row). Beats of an illegal allocation, and all its
+``3 len`` beats, are taken and dropped.
 
-The input peak (largest magnitude of I or Q over the allocation) is built over two register stages. One
-cycle after the last beat the first stage's shift is computed with the limit of the first radix, and the
-user entry gets the shift and its first exponent.
+The peak of each beat (largest magnitude of I or Q) is built over two register stages, and the next stage
+registers the beat's shift with the limit of the first radix. The shift never falls as the peak grows, so the
+shift of the allocation is the largest shift of its beats. One cycle after the last beat's shift the user
+entry gets that largest shift and its first exponent.
 
 Sets, batches and users
 -----------------------

@@ -172,7 +172,8 @@ module in_unit (
     pending_a1 <= rom_a1;
     pending_a2 <= rom_a2;
     pending_first_code <= {1'b0, rom_stage_radix[1:0]};
-    place_rows <= 8'((rom_words + 10'd3) >> 2);
+    // rows of 3 len words, taken from the length itself rather than after the table
+    place_rows <= rom_legal ? 8'((11'(desc_word[11:3]) + 11'({desc_word[11:3], 1'b0}) + 11'd3) >> 2) : 8'd0;
   end
 
   // sample port, credits in beats of placed allocations
@@ -180,50 +181,76 @@ module in_unit (
   logic        smp_taken;
   logic [127:0] smp_word;
   logic [11:0] credit;
+  logic        credit_smp_taken;   // copies of the taken flags for the credit update, for fanout
+  logic        credit_desc_taken;
+  logic [11:0] credit_step;
   logic [11:0] credit_next;
+  logic [11:0] beats_less_one;
+  logic [1:0]  beats_small;
+  logic [1:0]  credit_small;
+  logic [1:0]  added_small;
 
   assign smp_ready = smp_ready_q & ~rst;
 
-  always_comb begin
-    credit_next = credit;
-    if (desc_taken) begin
-      credit_next = credit_next + 12'(pending_beats);
-    end
-    if (smp_taken) begin
-      credit_next = credit_next - 12'd1;
-    end
+  // The decoded beats hold for at least three cycles before the take, so their forms for the credit
+  // update are registered a cycle after the decode.
+  always_ff @(posedge clk) begin
+    beats_less_one <= 12'(pending_beats) - 12'd1;
+    beats_small <= (pending_beats > 11'd3) ? 2'd3 : 2'(pending_beats);
   end
+
+  always_comb begin
+    case ({credit_desc_taken, credit_smp_taken})
+      2'b10: credit_step = 12'(pending_beats);
+      2'b11: credit_step = beats_less_one;
+      2'b01: credit_step = 12'hfff;
+      default: credit_step = '0;
+    endcase
+  end
+
+  assign credit_next = credit + credit_step;
+
+  // the ready test compares with at most two, so credits and beats count only up to three
+  assign credit_small = (credit[11:2] != '0) ? 2'd3 : credit[1:0];
+  assign added_small = credit_desc_taken ? beats_small : 2'd0;
 
   always_ff @(posedge clk) begin
     smp_word <= smp_data;
     if (rst) begin
       smp_taken <= 1'b0;
+      credit_smp_taken <= 1'b0;
+      credit_desc_taken <= 1'b0;
       smp_ready_q <= 1'b0;
       credit <= '0;
     end
     else begin
       smp_taken <= smp_valid & smp_ready;
+      credit_smp_taken <= smp_valid & smp_ready;
+      credit_desc_taken <= desc_valid & desc_ready;
       credit <= credit_next;
-      smp_ready_q <= credit_next > 12'(smp_ready_q);
+      smp_ready_q <= 3'(credit_small) + 3'(added_small) > 3'(smp_ready_q) + 3'(credit_smp_taken);
     end
   end
 
   // load queue and word placement
-  logic [10:0] head_word_next;
   logic       push;
   logic [1:0] bank_next;
   logic       head_end;
+  logic       head_final;
+  logic [7:0] word_row;
 
-  assign head_end = smp_taken && head_word + 11'd1 == head_beats;
-  assign head_word_next = head_end ? 11'd0 : head_word + 11'd1;
+  // head_final (the next beat is the head's last) and word_row (the row of head_word) are kept a beat
+  // ahead, so neither the end test nor the next row waits for an adder after the transfer
+  assign head_end = smp_taken && head_final;
 
   // an allocation of zero beats has nothing to load
-  assign push = desc_taken && pending_beats != 11'd0;
+  assign push = desc_taken && beats_small != 2'd0;
 
+  // the bank is only taken for a beat within the allocation
   bank_placement u_place (
-    .word     (head_word_next[9:0]),
-    .place_a1 (head_end ? next_a1 : head_a1),
-    .place_a2 (head_end ? next_a2 : head_a2),
+    .word     (10'(head_word + 11'd1)),
+    .place_a1 (head_a1),
+    .place_a2 (head_a2),
     .bank     (bank_next)
   );
 
@@ -232,6 +259,8 @@ module in_unit (
       head_valid <= 1'b0;
       next_valid <= 1'b0;
       head_word <= '0;
+      head_final <= head_beats == 11'd1;
+      word_row <= head_base;
     end
     else begin
       if (head_end && next_valid) begin
@@ -246,6 +275,8 @@ module in_unit (
         head_word <= '0;
         head_bank <= '0;
         head_row <= next_base;
+        head_final <= next_beats == 11'd1;
+        word_row <= next_base;
         next_valid <= push;
       end
       else if (push && (!head_valid || head_end)) begin
@@ -261,15 +292,21 @@ module in_unit (
         head_word <= '0;
         head_bank <= '0;
         head_row <= place_base;
+        head_final <= pending_beats == 11'd1;
+        word_row <= place_base;
       end
       else if (head_end) begin
         head_valid <= 1'b0;
         head_word <= '0;
+        head_final <= head_beats == 11'd1;
+        word_row <= head_base;
       end
       else if (smp_taken) begin
-        head_word <= head_word_next;
+        head_word <= head_word + 11'd1;
         head_bank <= bank_next;
-        head_row <= head_base + 8'(head_word_next[9:2]);
+        head_row <= word_row + 8'(head_word[1:0] == 2'd3);
+        head_final <= head_word + 11'd2 == head_beats;
+        word_row <= word_row + 8'(head_word[1:0] == 2'd3);
       end
 
       if (push && (head_end && next_valid || head_valid && !head_end)) begin
@@ -307,10 +344,9 @@ module in_unit (
     load_wdata <= smp_word;
   end
 
-  // input peak over three register stages
+  // input peak and its shift over three register stages
   logic [3:0][15:0] peak_pair;
   logic [15:0]      peak_beat;
-  logic [15:0]      peak_acc;
   logic [2:0]       peak_valid;
   logic [1:0]       peak_first;
   logic [1:0]       peak_last;
@@ -318,7 +354,10 @@ module in_unit (
   logic [1:0][2:0]  peak_code;
   logic             peak_done;
   logic [4:0]       done_user;
-  logic [2:0]       done_code;
+  logic [2:0]       beat_shift;
+  logic             beat_first;
+  logic [2:0]       earlier_shift;
+  logic [2:0]       first_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -338,19 +377,24 @@ module in_unit (
     peak_user <= {peak_user[0], head_user};
     peak_code <= {peak_code[0], head_code};
     if (peak_valid[1]) begin
-      peak_acc <= peak_first[1] ? peak_beat : max16(peak_acc, peak_beat);
+      beat_shift <= next_shift;
+      beat_first <= peak_first[1];
+      earlier_shift <= first_shift;
       done_user <= peak_user[1];
-      done_code <= peak_code[1];
     end
   end
 
-  logic [2:0] first_shift;
+  // The shift grows with the peak, so the shift of the allocation's peak is the largest shift of its
+  // beats. Each beat's shift is taken as the beat's peak is registered, and the largest one a cycle later.
+  logic [2:0] next_shift;
 
   bfp_shift u_first_shift (
-    .peak      (peak_acc),
-    .next_code (done_code),
-    .shift     (first_shift)
+    .peak      (peak_beat),
+    .next_code (peak_code[1]),
+    .shift     (next_shift)
   );
+
+  assign first_shift = (beat_first || beat_shift > earlier_shift) ? beat_shift : earlier_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,7 +423,7 @@ module in_unit (
     wins[0] = value[0] >= value[1] && value[0] >= value[2] && value[0] >= value[3];
     wins[1] = value[1] > value[0] && value[1] >= value[2] && value[1] >= value[3];
     wins[2] = value[2] > value[0] && value[2] > value[1] && value[2] >= value[3];
-    wins[3] = !(wins[0] || wins[1] || wins[2]);
+    wins[3] = value[3] > value[0] && value[3] > value[1] && value[3] > value[2];
     max4 = '0;
     for (int i = 0; i < 4; i++) begin
       max4 = max4 | ({16{wins[i]}} & value[i]);
