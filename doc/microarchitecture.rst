@@ -162,15 +162,21 @@ Address generator
 A stage request (user, length, stage index, base row, source and destination sets, shift) is taken into a
 one-entry slot and set up while the previous stage is still issuing. The set-up reads ``len_rom`` and walks
 the stages once, one radix a cycle, to form the stride ``s`` (product of the earlier radices), the distance
-``D = M / r`` (product of the other radices) and the twiddle step ``s R_N mod 2^32``. The multiples of ``D`` and
-``s`` follow in one more cycle. A new stage becomes active when the previous one has issued its last window.
+``D = M / r`` (product of the other radices) and the twiddle step ``s R_N mod 2^32``. The radix and the stage
+tests of each set-up cycle are registered a cycle ahead of it, and the decode of the stage to be loaded
+(radix, passes, last stage, code of the following stage) is registered while the set-up runs. The multiples of
+``D`` and ``s`` follow in one more cycle. A new stage becomes active when the previous one has issued its last
+window.
 
 One vector butterfly is issued every four cycles, in window cycle 0. Within a stage ``q`` runs fastest and ``p``
 slowest, so the read base ``q + s p`` simply counts up, and the read words are that base plus ``k D``. The
 write base ``q + s r p`` counts up with ``q`` and jumps by ``1 + (r-1) s`` when ``q`` wraps; the write words are
 that base plus ``k s``. The twiddle phase of slot ``t`` is ``(4p + t) s R_N``: a base that grows by ``4 s R_N``
 when ``q`` wraps, plus ``t`` steps. A dual radix-2 stage pairs ``q`` and ``q+1`` in one window (four words); when
-``s`` is odd the last window holds one butterfly. The window is formed over three cycles: word indices, then
+``s`` is odd the last window holds one butterfly. The tests of the next step (``q`` wraps, last window, a window
+of one butterfly) and the step of the write base are registered in the cycles between steps, and from the
+values that a load writes when a stage is loaded, since its first step follows the load directly. The phase
+base after the next wrap is added in halves in window cycles 1 and 2. The window is formed over three cycles: word indices, then
 banks, rows and groups, then per-bank access lists. A word goes to the second access cycle of the window when
 an earlier word of the same window uses its bank, so each access cycle touches each bank at most once.
 

@@ -88,8 +88,9 @@ module addr_gen #(
   logic [9:0]   product_stride;
   logic [9:0]   product_distance;
   logic [31:0]  product_step;
-  logic [2:0]   setup_factor;
-  logic [1:0]   setup_code;
+  logic [1:0]   product_code;
+  logic         product_below;
+  logic         product_other;
 
   // active stage
   logic         active_valid;
@@ -117,22 +118,15 @@ module addr_gen #(
   logic         active_two_pass;
   logic         active_pass;
   logic         active_dual;
-  logic         active_last;
-  logic         active_half;
   logic [9:0]   active_advance;
+  logic [31:0]  phase_sum;
+  logic [9:0]   write_step;
+  logic         step_wrap;
+  logic         step_last;
+  logic         step_half;
 
   assign req_ready = !next_full;
   assign busy = next_full || active_valid || setup_state != SETUP_IDLE;
-
-  always_comb begin
-    setup_code = setup_radix[1:0];
-    for (int i = 1; i < 6; i++) begin
-      if (setup_index == 3'(i)) begin
-        setup_code = setup_radix[2*i +: 2];
-      end
-    end
-  end
-  assign setup_factor = 3'(setup_code) + 3'd2;
 
   // the next stage becomes active at the end of window cycle 3, when the last bundle has been taken
   logic active_load;
@@ -215,45 +209,72 @@ module addr_gen #(
       product_step <= rom_recip;
     end
     else begin
-      if (setup_index < next_stage) begin
-        product_stride <= multiply_small10(product_stride, setup_factor);
-        product_step <= multiply_small32(product_step, setup_factor);
+      if (product_below) begin
+        product_stride <= multiply_code10(product_stride, product_code);
+        product_step <= multiply_code32(product_step, product_code);
       end
-      if (setup_index != next_stage) begin
-        product_distance <= multiply_small10(product_distance, setup_factor);
+      if (product_other) begin
+        product_distance <= multiply_code10(product_distance, product_code);
       end
+    end
+  end
+
+  // radix and stage tests of the following set-up cycle, registered a cycle ahead
+  always_ff @(posedge clk) begin
+    if (setup_start) begin
+      product_code <= rom_stage_radix[1:0];
+      product_below <= next_stage != 3'd0;
+      product_other <= next_stage != 3'd0;
+    end
+    else begin
+      product_code <= radix_of(setup_radix, setup_index + 3'd1);
+      product_below <= setup_index + 3'd1 < next_stage;
+      product_other <= setup_index + 3'd1 != next_stage;
     end
   end
 
   // active stage
+  logic [1:0] stage_radix;
+  logic [2:0] stage_next_code;
   logic [1:0] load_radix;
   logic       load_dual;
-
+  logic       load_two_pass;
+  logic       load_final;
   logic [2:0] next_code;
 
-  always_comb begin
-    load_radix = setup_radix[1:0];
-    for (int i = 1; i < 6; i++) begin
-      if (next_stage == 3'(i)) begin
-        load_radix = setup_radix[2*i +: 2];
-      end
-    end
-  end
-  assign load_dual = load_radix == 2'd0;
-
-  // a radix with more twiddled outputs than lanes runs every window twice
-  logic load_two_pass;
-
-  assign load_two_pass = (load_radix == 2'd3 && TWIDDLE_LANES < 4) || (load_radix == 2'd2 && TWIDDLE_LANES < 3);
+  assign stage_radix = radix_of(setup_radix, next_stage);
 
   // radix code of the following stage, or the drain's after the last
   always_comb begin
-    next_code = 3'd4;
+    stage_next_code = 3'd4;
     for (int i = 0; i < 5; i++) begin
       if (next_stage == 3'(i) && setup_count > 3'(i + 1)) begin
-        next_code = {1'b0, setup_radix[2*i+2 +: 2]};
+        stage_next_code = {1'b0, setup_radix[2*i+2 +: 2]};
       end
     end
+  end
+
+  // The request and the set-up fields hold from the set-up cycle to the load, which comes at least two
+  // cycles later, so the stage decode is registered on its way. A radix with more twiddled outputs than
+  // lanes runs every window twice.
+  always_ff @(posedge clk) begin
+    load_radix <= stage_radix;
+    load_dual <= stage_radix == 2'd0;
+    load_two_pass <= (stage_radix == 2'd3 && TWIDDLE_LANES < 4) || (stage_radix == 2'd2 && TWIDDLE_LANES < 3);
+    load_final <= next_stage == setup_count - 3'd1;
+    next_code <= stage_next_code;
+  end
+
+  // write base jump when q wraps, 1 + (r-1) s, with the 1 as the carry into the one sum
+  logic [9:0] load_jump;
+
+  always_comb begin
+    case (load_radix)
+      2'd1: load_jump = {product_stride[8:0], 1'b1};
+      2'd2: load_jump = 10'(({1'b0, product_stride, 1'b1} + {1'b0, product_stride[8:0], 2'b01}) >> 1);
+      2'd3: load_jump = {product_stride[7:0], 2'b01};
+      default: load_jump = 10'd1 + multiply_small10(product_stride, 3'd1);
+    endcase
   end
 
   clk_gate u_active_clock_gate (.clk(clk), .enable(active_load), .test_enable(test_enable), .gclk(active_clk));
@@ -266,7 +287,7 @@ module addr_gen #(
     active_shift <= next_shift;
     active_radix <= load_radix;
     active_two_pass <= load_two_pass;
-    active_final <= next_stage == setup_count - 3'd1;
+    active_final <= load_final;
     active_next_code <= next_code;
     active_distance <= product_distance;
     active_stride <= product_stride;
@@ -293,15 +314,50 @@ module addr_gen #(
       active_write_offset[1] <= {product_stride[8:0], 1'b0};
       active_write_offset[2] <= product_stride + {product_stride[8:0], 1'b0};
       active_write_offset[3] <= {product_stride[7:0], 2'b00};
-      active_jump <= 10'd1 + multiply_small10(product_stride, 3'(load_radix) + 3'd1);
+      active_jump <= load_jump;
     end
   end
 
   // window counters
   assign active_dual = active_radix == 2'd0;
   assign active_advance = active_dual ? 10'd2 : 10'd1;
-  assign active_last = active_dual ? (active_read_base + 10'd2 >= active_distance) : (active_read_base + 10'd1 == active_distance);
-  assign active_half = active_dual && (active_read_base + 10'd1 == active_distance);
+
+  // The tests and the write base step of the next count step are registered in the cycles between
+  // steps, and at the load from the values that the load writes, since the first step follows it
+  // directly.
+  always_ff @(posedge clk) begin
+    if (active_load) begin
+      step_wrap <= !load_dual && product_stride == 10'd1;
+      write_step <= load_dual ? 10'd2 : ((product_stride == 10'd1) ? load_jump : 10'd1);
+      step_last <= load_dual ? (product_distance <= 10'd2) : (product_distance == 10'd1);
+      step_half <= load_dual && product_distance == 10'd1;
+    end
+    else begin
+      step_wrap <= !active_dual && active_q + 10'd1 == active_stride;
+      write_step <= active_dual ? 10'd2 : ((active_q + 10'd1 == active_stride) ? active_jump : 10'd1);
+      step_last <= active_dual ? (active_read_base + 10'd2 >= active_distance) : (active_read_base + 10'd1 == active_distance);
+      step_half <= active_dual && (active_read_base + 10'd1 == active_distance);
+    end
+  end
+
+  // The phase after the next wrap, likewise, in halves over window cycles 1 and 2. The load sets the
+  // phase to 0, so there the sum is the step alone.
+  logic phase_clk;
+  logic phase_carry;
+
+  clk_gate u_phase_clock_gate (.clk(clk), .enable(active_load || phase == 2'd1 || phase == 2'd2), .test_enable(test_enable), .gclk(phase_clk));
+
+  always_ff @(posedge phase_clk) begin
+    if (active_load) begin
+      phase_sum <= {product_step[29:0], 2'b00};
+    end
+    else if (phase == 2'd1) begin
+      {phase_carry, phase_sum[15:0]} <= 17'(active_phase[15:0]) + 17'({active_step[13:0], 2'b00});
+    end
+    else begin
+      phase_sum[31:16] <= active_phase[31:16] + active_step[29:14] + 16'(phase_carry);
+    end
+  end
 
   // the counters hold over the first pass, so the second pass repeats the window
   logic window_done;
@@ -315,7 +371,7 @@ module addr_gen #(
     else if (active_load) begin
       active_valid <= 1'b1;
     end
-    else if (count_step && active_last && window_done) begin
+    else if (count_step && step_last && window_done) begin
       active_valid <= 1'b0;
     end
   end
@@ -336,14 +392,13 @@ module addr_gen #(
     else begin
       active_pass <= 1'b0;
       active_read_base <= active_read_base + active_advance;
-      if (!active_dual && active_q + 10'd1 == active_stride) begin
+      active_write_base <= active_write_base + write_step;
+      if (step_wrap) begin
         active_q <= '0;
-        active_write_base <= active_write_base + active_jump;
-        active_phase <= active_phase + {active_step[29:0], 2'b00};
+        active_phase <= phase_sum;
       end
       else begin
         active_q <= active_q + active_advance;
-        active_write_base <= active_write_base + active_advance;
       end
     end
   end
@@ -379,13 +434,13 @@ module addr_gen #(
 
   always_comb begin
     case (active_radix)
-      2'd0: word_valid_next = active_half ? 5'b00011 : 5'b01111;
+      2'd0: word_valid_next = step_half ? 5'b00011 : 5'b01111;
       2'd1: word_valid_next = 5'b00111;
       2'd2: word_valid_next = 5'b01111;
       default: word_valid_next = 5'b11111;
     endcase
     case (active_radix)
-      2'd0: radix_size = active_half ? 3'd2 : 3'd4;
+      2'd0: radix_size = step_half ? 3'd2 : 3'd4;
       2'd1: radix_size = 3'd3;
       2'd2: radix_size = 3'd4;
       default: radix_size = 3'd5;
@@ -417,7 +472,7 @@ module addr_gen #(
     index_write_valid <= write_valid_next;
     index_count <= count_next;
     index_pass <= active_pass;
-    index_last <= active_last && window_done;
+    index_last <= step_last && window_done;
     index_phase <= active_phase;
   end
 
@@ -570,6 +625,16 @@ module addr_gen #(
     end
   end
 
+  // radix code of a stage, that of stage 0 for an index beyond the last
+  function automatic logic [1:0] radix_of(input logic [11:0] radix, input logic [2:0] stage);
+    radix_of = radix[1:0];
+    for (int i = 1; i < 6; i++) begin
+      if (stage == 3'(i)) begin
+        radix_of = radix[2*i +: 2];
+      end
+    end
+  endfunction
+
   function automatic logic [9:0] multiply_small10(input logic [9:0] value, input logic [2:0] factor);
     case (factor)
       3'd2: multiply_small10 = {value[8:0], 1'b0};
@@ -579,13 +644,22 @@ module addr_gen #(
     endcase
   endfunction
 
-  // a radix-2 stage is always the last, so the step is never doubled
-  function automatic logic [31:0] multiply_small32(input logic [31:0] value, input logic [2:0] factor);
-    case (factor)
-      3'd3: multiply_small32 = value + {value[30:0], 1'b0};
-      3'd4: multiply_small32 = {value[29:0], 2'b00};
-      default: multiply_small32 = value + {value[29:0], 2'b00};
+  // times the radix of code 0 to 3 (2 to 5), with one sum for 3 and 5
+  function automatic logic [9:0] multiply_code10(input logic [9:0] value, input logic [1:0] code);
+    logic [9:0] added;
+    added = value + ((code == 2'd1) ? {value[8:0], 1'b0} : {value[7:0], 2'b00});
+    case (code)
+      2'd0: multiply_code10 = {value[8:0], 1'b0};
+      2'd2: multiply_code10 = {value[7:0], 2'b00};
+      default: multiply_code10 = added;
     endcase
+  endfunction
+
+  // a radix-2 stage is always the last, so the step is never doubled, and code 0 falls to the factor 5
+  function automatic logic [31:0] multiply_code32(input logic [31:0] value, input logic [1:0] code);
+    logic [31:0] added;
+    added = value + ((code == 2'd1) ? {value[30:0], 1'b0} : {value[29:0], 2'b00});
+    multiply_code32 = (code == 2'd2) ? {value[29:0], 2'b00} : added;
   endfunction
 
 endmodule
