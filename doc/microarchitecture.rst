@@ -442,13 +442,14 @@ row (four banks) per read. The pipeline after a read is:
    * - 0
      - Row address and the select flops of the user's final set at the macros
    * - 1
-     - Read data of the four banks put back in word order (the row's rotation) and registered
+     - Read data of the four banks put back in word order (the row's rotation) and registered, with the
+       inversion of each slot for quarter ``u`` and the rounding constant of the drain shift
    * - 2
-     - For each word the radix-4 sum across its slots for quarter ``u``, with the rounding constant of the drain
-       shift added, as one carry-save sum of the four slots and the constant
+     - For each word the radix-4 sum across its slots for quarter ``u`` with the rounding constant, reduced in
+       one carry-save tree to a sum and a carry word
    * - 3
-     - Shift, then realignment: the four new samples join up to three left over from the previous read, and
-       a beat is formed when four are present
+     - Sum and carry words added, shift, then realignment: the four new samples join up to three left over
+       from the previous read, and a beat is formed when four are present
 
 Quarter ``u`` of word ``k`` is output sample ``k + uM``, so when M is not a multiple of 4 a quarter starts in the
 middle of a beat, and the realignment register carries the remainder into the next quarter. The last row of

@@ -92,6 +92,11 @@ module out_unit (
     .bank     (rotation)
   );
 
+  // the row and the count of the last read follow from the 3 len words of a legal job
+  logic [1:0] last_words;
+
+  assign last_words = 2'(job_desc[4:3] + {job_desc[3], 1'b0});
+
   // a beat that finds the port and the skid register full is dropped, and its reads are issued again
   logic replay;
   logic pipe_empty;
@@ -160,8 +165,8 @@ module out_unit (
         job_base_q <= job_base;
         job_a1 <= rom_a1;
         job_a2 <= rom_a2;
-        last_row <= 8'((rom_words - 10'd1) >> 2);
-        last_count <= (rom_words[1:0] == 2'd0) ? 3'd4 : {1'b0, rom_words[1:0]};
+        last_row <= rom_legal ? 8'((11'(job_desc[11:3]) + 11'({job_desc[11:3], 1'b0}) - 11'd1) >> 2) : 8'hff;
+        last_count <= (!rom_legal || last_words == 2'd0) ? 3'd4 : {1'b0, last_words};
         row <= '0;
         quarter <= '0;
       end
@@ -173,31 +178,37 @@ module out_unit (
   // read data, then radix-4 across the slots with the rounding constant
   logic [3:0][127:0]     capture;
   logic [3:0][1:0][17:0] sum;
-  logic [17:0]           half;
+  logic [3:0][1:0][16:0] carry;
+  logic [2:0]            rounding;
   logic                  capture_clk;
-
-  assign half = {15'd0, token2.select[3:1]};
 
   clk_gate u_capture_clock_gate (.clk(clk), .enable(token1.valid && !token1.header), .test_enable(test_enable), .gclk(capture_clk));
 
-  // words put back in row order as they are captured, each with its own copy of the quarter's operation
+  // Words are put back in row order as they are captured. Each word and half has its own copy of the
+  // quarter's operation, as the inversion of each slot, and the rounding constant is formed here too.
+  // Quarter 1 adds j times the odd pair and quarter 3 subtracts it.
   typedef struct packed {
-    logic difference;
     logic swap;
-    logic negate_re;
-    logic negate_im;
+    logic negate_even;
+    logic negate_first;
+    logic negate_second;
   } operation_t;
 
-  operation_t [3:0] operation;
+  operation_t [3:0][1:0] operation;
 
   always_ff @(posedge capture_clk) begin
     for (int i = 0; i < 4; i++) begin
       capture[i] <= drain_rdata[2'(i) + token1.rotation];
-      operation[i].difference <= token1.quarter[0];
-      operation[i].swap <= token1.quarter[0];
-      operation[i].negate_re <= token1.quarter[0] ^ token1.quarter[1];
-      operation[i].negate_im <= token1.quarter[1];
+      for (int c = 0; c < 2; c++) begin
+        operation[i][c].swap <= token1.quarter[0];
+        operation[i][c].negate_even <= token1.quarter[0];
+      end
+      operation[i][0].negate_first <= token1.quarter[0] ^ token1.quarter[1];
+      operation[i][0].negate_second <= token1.quarter[1];
+      operation[i][1].negate_first <= token1.quarter[1];
+      operation[i][1].negate_second <= token1.quarter[0] ^ token1.quarter[1];
     end
+    rounding <= token1.select[3:1] + 3'(token1.quarter[0]) + 3'(token1.quarter[1]) + 3'(^token1.quarter);
   end
 
   always_ff @(posedge clk) begin
@@ -222,68 +233,58 @@ module out_unit (
 
   clk_gate u_sum_clock_gate (.clk(clk), .enable(token2.valid && !token2.header), .test_enable(test_enable), .gclk(sum_clk));
 
-  // The four slots and the rounding constant are summed in one carry-save tree. A negated slot is
-  // inverted, and its +1 joins the constant.
+  // The four slots and the rounding constant are reduced in one carry-save tree to a sum and a carry
+  // word, which the next stage adds. A negated slot is inverted, and its +1 joins the constant.
   always_ff @(posedge sum_clk) begin
     for (int i = 0; i < 4; i++) begin
-      logic [127:0] word;
-      logic         negate_even;
-      logic         negate_odd_re;
-      logic         negate_odd_im;
-      logic [17:0]  even_second_re;
-      logic [17:0]  even_second_im;
-      logic [17:0]  odd_first_re;
-      logic [17:0]  odd_first_im;
-      logic [17:0]  odd_second_re;
-      logic [17:0]  odd_second_im;
-      logic [17:0]  constant_re;
-      logic [17:0]  constant_im;
-      word = capture[i];
-      negate_even = operation[i].difference;
-      negate_odd_re = operation[i].negate_re ^ operation[i].difference;
-      negate_odd_im = operation[i].negate_im ^ operation[i].difference;
-      even_second_re = sext(word[79:64]) ^ {18{negate_even}};
-      even_second_im = sext(word[95:80]) ^ {18{negate_even}};
-      // quarter 1 adds j times the odd pair and quarter 3 subtracts it
-      if (operation[i].swap) begin
-        odd_first_re = sext(word[63:48]) ^ {18{operation[i].negate_re}};
-        odd_first_im = sext(word[47:32]) ^ {18{operation[i].negate_im}};
-        odd_second_re = sext(word[127:112]) ^ {18{negate_odd_re}};
-        odd_second_im = sext(word[111:96]) ^ {18{negate_odd_im}};
+      for (int c = 0; c < 2; c++) begin
+        logic [127:0] word;
+        logic [15:0]  odd_first;
+        logic [15:0]  odd_second;
+        word = capture[i];
+        if (operation[i][c].swap) begin
+          odd_first = word[48 - 16*c +: 16];
+          odd_second = word[112 - 16*c +: 16];
+        end
+        else begin
+          odd_first = word[32 + 16*c +: 16];
+          odd_second = word[96 + 16*c +: 16];
+        end
+        {sum[i][c], carry[i][c]} <= compress(sext(word[16*c +: 16]),
+                                             sext(word[64 + 16*c +: 16]) ^ {18{operation[i][c].negate_even}},
+                                             sext(odd_first) ^ {18{operation[i][c].negate_first}},
+                                             sext(odd_second) ^ {18{operation[i][c].negate_second}},
+                                             {15'd0, rounding});
       end
-      else begin
-        odd_first_re = sext(word[47:32]) ^ {18{operation[i].negate_re}};
-        odd_first_im = sext(word[63:48]) ^ {18{operation[i].negate_im}};
-        odd_second_re = sext(word[111:96]) ^ {18{negate_odd_re}};
-        odd_second_im = sext(word[127:112]) ^ {18{negate_odd_im}};
-      end
-      constant_re = half + 18'(negate_even) + 18'(operation[i].negate_re) + 18'(negate_odd_re);
-      constant_im = half + 18'(negate_even) + 18'(operation[i].negate_im) + 18'(negate_odd_im);
-      sum[i][0] <= sext(word[15:0]) + even_second_re + odd_first_re + odd_second_re + constant_re;
-      sum[i][1] <= sext(word[31:16]) + even_second_im + odd_first_im + odd_second_im + constant_im;
     end
   end
 
-  // shift, then pack samples into beats across quarter boundaries
+  // add, then pack samples into beats across quarter boundaries
   logic [3:0][31:0] fresh;
   logic [2:0][31:0] left;
   logic [1:0]       left_count;
+  logic [3:0][3:0]  left_one;
   logic [6:0][31:0] joined;
   logic [2:0]       total;
+  logic [1:0]       left_next;
   logic [129:0]     beat;
   logic             beat_valid;
 
+  // left_count is kept one-hot as well, one copy for each pair of joined words
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      fresh[i] = {drop_bits(sum[i][1], token3.select), drop_bits(sum[i][0], token3.select)};
+      fresh[i] = {drop_bits(sum[i][1] + {carry[i][1], 1'b0}, token3.select),
+                  drop_bits(sum[i][0] + {carry[i][0], 1'b0}, token3.select)};
     end
     for (int i = 0; i < 7; i++) begin
       joined[i] = '0;
-      if (i < 32'(left_count)) begin
-        joined[i] = left[i];
-      end
-      else if (i - 32'(left_count) < 4) begin
-        joined[i] = fresh[i - 32'(left_count)];
+      for (int k = 0; k < 4; k++) begin
+        if (i < k) begin
+          joined[i] = joined[i] | ({32{left_one[i/2][k]}} & left[i]);
+        end
+        else if (i - k < 4) begin
+          joined[i] = joined[i] | ({32{left_one[i/2][k]}} & fresh[i - k]);
+        end
       end
     end
     total = 3'(left_count) + token3.count;
@@ -301,13 +302,16 @@ module out_unit (
   logic left_clk;
 
   assign left_update = token3.valid && !token3.header && !replay;
+  assign left_next = (total >= 3'd4) ? 2'(total - 3'd4) : 2'(total);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       left_count <= '0;
+      left_one <= {4{4'b0001}};
     end
     else if (left_update) begin
-      left_count <= (total >= 3'd4) ? 2'(total - 3'd4) : 2'(total);
+      left_count <= left_next;
+      left_one <= {4{4'(1 << left_next)}};
     end
   end
 
@@ -382,8 +386,23 @@ module out_unit (
 
   assign draining = job_active || !pipe_empty || skid_valid || out_valid_q;
 
-  function automatic logic [17:0] sext(input logic [15:0] value);
-    sext = {{2{value[15]}}, value};
+  // five terms to a sum and a carry word in three levels of full adders; the carry word leaves out its
+  // low bit, which is always 0
+  function automatic logic [34:0] compress(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c,
+                                           input logic [17:0] d, input logic [17:0] e);
+    logic [17:0] sum1;
+    logic [17:0] carry1;
+    logic [17:0] sum2;
+    logic [17:0] carry2;
+    logic [17:0] sum3;
+    logic [17:0] carry3;
+    sum1 = a ^ b ^ c;
+    carry1 = {(a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]), 1'b0};
+    sum2 = sum1 ^ d ^ e;
+    carry2 = {(sum1[16:0] & d[16:0]) | (sum1[16:0] & e[16:0]) | (d[16:0] & e[16:0]), 1'b0};
+    sum3 = sum2 ^ carry1 ^ carry2;
+    carry3 = {(sum2[16:0] & carry1[16:0]) | (sum2[16:0] & carry2[16:0]) | (carry1[16:0] & carry2[16:0]), 1'b0};
+    compress = {sum3, carry3[17:1]};
   endfunction
 
   // the rounding constant is already in the sum
@@ -394,6 +413,10 @@ module out_unit (
         drop_bits = drop_bits | 16'($signed(value) >>> s);
       end
     end
+  endfunction
+
+  function automatic logic [17:0] sext(input logic [15:0] value);
+    sext = {{2{value[15]}}, value};
   endfunction
 
 endmodule
