@@ -371,15 +371,20 @@ module compute_loop #(
 
   clk_gate u_twiddle_clock_gate (.clk(clk), .enable(tw_in_valid), .test_enable(test_enable), .gclk(tw_clk));
 
+  // both sums are formed ahead of the select, which comes late from the window valid; keep holds them
+  // apart, since one adder after an operand select would put the select back in front
+  (* keep *) logic [31:0] tw_first_sum;
+  (* keep *) logic [31:0] tw_next_sum;
+
+  assign tw_first_sum = window_phase + window_step;
+  assign tw_next_sum = tw_acc + tw_step;
+
   always_ff @(posedge tw_clk) begin
+    tw_acc <= tw_first ? tw_first_sum : tw_next_sum;
     if (tw_first) begin
-      tw_acc <= window_phase + window_step;
       tw_step <= window_step;
       tw_radix <= window_radix;
       tw_pass <= window_pass;
-    end
-    else begin
-      tw_acc <= tw_acc + tw_step;
     end
   end
 
