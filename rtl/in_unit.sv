@@ -354,6 +354,7 @@ module in_unit (
   logic [1:0][2:0]  peak_code;
   logic             peak_done;
   logic [4:0]       done_user;
+  logic [2:0]       next_shift;
   logic [2:0]       beat_shift;
   logic             beat_first;
   logic [2:0]       earlier_shift;
@@ -386,8 +387,6 @@ module in_unit (
 
   // The shift grows with the peak, so the shift of the allocation's peak is the largest shift of its
   // beats. Each beat's shift is taken as the beat's peak is registered, and the largest one a cycle later.
-  logic [2:0] next_shift;
-
   bfp_shift u_first_shift (
     .peak      (peak_beat),
     .next_code (peak_code[1]),
