@@ -188,7 +188,8 @@ module out_unit (
   // quarter's operation, as the inversion of each slot, and the rounding constant is formed here too.
   // Quarter 1 adds j times the odd pair and quarter 3 subtracts it.
   typedef struct packed {
-    logic swap;
+    logic swap_first;
+    logic swap_second;
     logic negate_even;
     logic negate_first;
     logic negate_second;
@@ -200,7 +201,8 @@ module out_unit (
     for (int i = 0; i < 4; i++) begin
       capture[i] <= drain_rdata[2'(i) + token1.rotation];
       for (int c = 0; c < 2; c++) begin
-        operation[i][c].swap <= token1.quarter[0];
+        operation[i][c].swap_first <= token1.quarter[0];
+        operation[i][c].swap_second <= token1.quarter[0];
         operation[i][c].negate_even <= token1.quarter[0];
       end
       operation[i][0].negate_first <= token1.quarter[0] ^ token1.quarter[1];
@@ -242,14 +244,8 @@ module out_unit (
         logic [15:0]  odd_first;
         logic [15:0]  odd_second;
         word = capture[i];
-        if (operation[i][c].swap) begin
-          odd_first = word[48 - 16*c +: 16];
-          odd_second = word[112 - 16*c +: 16];
-        end
-        else begin
-          odd_first = word[32 + 16*c +: 16];
-          odd_second = word[96 + 16*c +: 16];
-        end
+        odd_first = operation[i][c].swap_first ? word[48 - 16*c +: 16] : word[32 + 16*c +: 16];
+        odd_second = operation[i][c].swap_second ? word[112 - 16*c +: 16] : word[96 + 16*c +: 16];
         {sum[i][c], carry[i][c]} <= compress(sext(word[16*c +: 16]),
                                              sext(word[64 + 16*c +: 16]) ^ {18{operation[i][c].negate_even}},
                                              sext(odd_first) ^ {18{operation[i][c].negate_first}},
