@@ -59,6 +59,9 @@ presented to the scheduler, which decides from registered state whether it can b
 a free entry of the allocation table, a legal one a free entry and room in the open batch of the load set. A
 granted descriptor raises ``desc_ready`` for exactly one cycle; because the source holds it, the transfer takes
 place at the end of that cycle, and the scheduler commits the table entry and the region on the same edge.
+The decoded descriptor does not change from the edge before the scheduler sees the offer until the take, so
+the scheduler reads its error bit from three registered copies, which share the bit's hundred-odd loads, and
+writes the entry's base row from the one registered at the grant.
 ``desc_ready_q`` is set only while CTRL.enable is 1, and ``desc_ready`` is ``desc_ready_q & ~rst``, so the
 last descriptor that can be taken after enable is cleared is taken in the first cycle in which enable reads 0,
 on the core edge after the one that clears it. A grant that meets a cleared enable is dropped and nothing is
@@ -77,14 +80,19 @@ earliest.
 
 The sample port counts credits, the beats of taken allocations not yet received. ``smp_ready`` is raised
 for the next cycle only when the credits still exceed the beats that may already be in flight, so the port
-never takes a beat that has no allocation. Beats are matched to allocations in order through a two-entry
-load queue. The bank and row of the next beat are computed one beat ahead, and the write goes to the buffers
-two cycles after the transfer (one register for the port and one on the long write data path along the
-macro row). Beats of an illegal allocation, and all its ``3 len`` beats, are taken and dropped.
+never takes a beat that has no allocation. That test compares with at most two, so it counts the credits
+and the beats of a descriptor being taken only up to three. The beats of the decoded descriptor hold for at
+least three cycles before its take, so their forms for the credit update are registered a cycle after the
+decode. Beats are matched to allocations in order through a two-entry load queue. The bank and row of the
+next beat, whether the next beat is the allocation's last, and the row of the current word are all kept one
+beat ahead, and the write goes to the buffers two cycles after the transfer (one register for the port and
+one on the long write data path along the macro row). Beats of an illegal allocation, and all its
+``3 len`` beats, are taken and dropped.
 
-The input peak (largest magnitude of I or Q over the allocation) is built over two register stages. One
-cycle after the last beat the first stage's shift is computed with the limit of the first radix, and the
-user entry gets the shift and its first exponent.
+The peak of each beat (largest magnitude of I or Q) is built over two register stages, and the next stage
+registers the beat's shift with the limit of the first radix. The shift never falls as the peak grows, so the
+shift of the allocation is the largest shift of its beats. One cycle after the last beat's shift the user
+entry gets that largest shift and its first exponent.
 
 Sets, batches and users
 -----------------------
@@ -135,7 +143,8 @@ Stage issue
 Users of the computing batch are issued stage by stage, round robin from the user after the last one issued.
 A user is a candidate when it belongs to the batch, has stages left, and has no stage in flight. The choice
 is registered: one cycle picks the user, one reads its entry into a request, and the request waits until the
-address generator can take it. The user's current set is then set to the destination of that stage (the other
+address generator can take it. The pointer of the round robin is held as a mask of the users at or after it,
+and the pick is the lowest candidate in the mask, or else the lowest candidate, found in one search over both. The user's current set is then set to the destination of that stage (the other
 set of the pair), and the user stays in flight until the result of the stage returns with its peak. Stages of
 different users therefore fill the loop turnaround. A user alone waits for its own result: the first reads of
 its next stage come 36 cycles (nine windows) after the first reads of its last window, so 32 cycles pass
@@ -153,15 +162,21 @@ Address generator
 A stage request (user, length, stage index, base row, source and destination sets, shift) is taken into a
 one-entry slot and set up while the previous stage is still issuing. The set-up reads ``len_rom`` and walks
 the stages once, one radix a cycle, to form the stride ``s`` (product of the earlier radices), the distance
-``D = M / r`` (product of the other radices) and the twiddle step ``s R_N mod 2^32``. The multiples of ``D`` and
-``s`` follow in one more cycle. A new stage becomes active when the previous one has issued its last window.
+``D = M / r`` (product of the other radices) and the twiddle step ``s R_N mod 2^32``. The radix and the stage
+tests of each set-up cycle are registered a cycle ahead of it, and the decode of the stage to be loaded
+(radix, passes, last stage, code of the following stage) is registered while the set-up runs. The multiples of
+``D`` and ``s`` follow in one more cycle. A new stage becomes active when the previous one has issued its last
+window.
 
 One vector butterfly is issued every four cycles, in window cycle 0. Within a stage ``q`` runs fastest and ``p``
 slowest, so the read base ``q + s p`` simply counts up, and the read words are that base plus ``k D``. The
 write base ``q + s r p`` counts up with ``q`` and jumps by ``1 + (r-1) s`` when ``q`` wraps; the write words are
 that base plus ``k s``. The twiddle phase of slot ``t`` is ``(4p + t) s R_N``: a base that grows by ``4 s R_N``
 when ``q`` wraps, plus ``t`` steps. A dual radix-2 stage pairs ``q`` and ``q+1`` in one window (four words); when
-``s`` is odd the last window holds one butterfly. The window is formed over three cycles: word indices, then
+``s`` is odd the last window holds one butterfly. The tests of the next step (``q`` wraps, last window, a window
+of one butterfly) and the step of the write base are registered in the cycles between steps, and from the
+values that a load writes when a stage is loaded, since its first step follows the load directly. The phase
+base after the next wrap is added in halves in window cycles 1 and 2. The window is formed over three cycles: word indices, then
 banks, rows and groups, then per-bank access lists. A word goes to the second access cycle of the window when
 an earlier word of the same window uses its bank, so each access cycle touches each bank at most once.
 
@@ -493,13 +508,14 @@ row (four banks) per read. The pipeline after a read is:
    * - 0
      - Row address and the select flops of the user's final set at the macros
    * - 1
-     - Read data of the four banks put back in word order (the row's rotation) and registered
+     - Read data of the four banks put back in word order (the row's rotation) and registered, with the
+       inversion of each slot for quarter ``u`` and the rounding constant of the drain shift
    * - 2
-     - For each word the radix-4 sum across its slots for quarter ``u``, with the rounding constant of the drain
-       shift added, as one carry-save sum of the four slots and the constant
+     - For each word the radix-4 sum across its slots for quarter ``u`` with the rounding constant, reduced in
+       one carry-save tree to a sum and a carry word
    * - 3
-     - Shift, then realignment: the four new samples join up to three left over from the previous read, and
-       a beat is formed when four are present
+     - Sum and carry words added, shift, then realignment: the four new samples join up to three left over
+       from the previous read, and a beat is formed when four are present
 
 Quarter ``u`` of word ``k`` is output sample ``k + uM``, so when M is not a multiple of 4 a quarter starts in the
 middle of a beat, and the realignment register carries the remainder into the next quarter. The last row of
