@@ -272,7 +272,7 @@ module ring_node_tb;
     for (int i = 0; i < 8; i++) begin
       #(0.11 * i);
       sent_at = ring_cycle + 1;
-      expect_read(A_ID, 32'h1DF7_0100);
+      expect_read(A_ID, 32'h1DF7_0103);
       if (ring_cycle - sent_at < 6 || ring_cycle - sent_at > 7) begin
         fail($sformatf("read completed %0d ring cycles after its header", ring_cycle - sent_at));
       end
@@ -290,11 +290,13 @@ module ring_node_tb;
     expect_access(1'b0, 8'hFF, 32'h0, BAD, 32'h0);
 
     expect_write(A_CTRL, 32'hFFFF_FFFF, OK);
-    expect_read(A_CTRL, 32'h1);
+    expect_read(A_CTRL, 32'h3);
     if (reg_enable !== 1'b1) begin
       fail("reg_enable not set");
     end
     expect_write(A_CTRL, 32'hFFFF_FFFE, OK);
+    expect_read(A_CTRL, 32'h2);
+    expect_write(A_CTRL, 32'h0, OK);
     expect_read(A_CTRL, 32'h0);
     if (reg_enable !== 1'b0) begin
       fail("reg_enable not cleared");
@@ -314,7 +316,7 @@ module ring_node_tb;
     expect_write(A_DONE, 32'h66, BAD);
     expect_write(8'h0A, 32'h1, BAD);
     expect_write(8'h80, 32'h1, BAD);
-    expect_read(A_ID, 32'h1DF7_0100);
+    expect_read(A_ID, 32'h1DF7_0103);
     expect_read(A_STATUS, 32'h1);
     expect_read(A_ERRORS, 32'h0);
     expect_read(A_DONE, 32'h0);
@@ -576,7 +578,7 @@ module ring_node_tb;
         fail($sformatf("ring reset %0d: access repeated or answered late", i));
       end
     end
-    expect_read(A_ID, 32'h1DF7_0100);
+    expect_read(A_ID, 32'h1DF7_0103);
     $display("ring reset: %0d cut writes took effect, %0d did not, %0d answered before the reset", ring_cut_taken,
              ring_cut_dropped, ring_cut_answered);
   endtask
