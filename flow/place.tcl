@@ -180,9 +180,153 @@ if {$peak_registers != 32} {
   error "expected 32 input peak registers, found $peak_registers"
 }
 
+# channel mouths
+# Every address, write data and enable pin of a data SRAM has a set multiplexer of its own. Left free,
+# timing-driven placement drew these gates toward the compute loop, up to 200 um from their macro, and the
+# pin wires were buffered back across the band. The logic that serves the two macros of a channel and
+# nothing else (the multiplexers and their select flops) is found from the macro pins and held in a box
+# at the channel's south end, so that the long wires start at registers.
+set data_srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend data_srams [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set data_srams [lsort -integer -index 0 $data_srams]
+set mouth_density 0.55
+set mouth_overhang 5.0
+set mouth_report [open $report_dir/place_mouths.rpt w]
+for {set channel 0} {$channel < [llength $data_srams] / 2} {incr channel} {
+  set west [lindex $data_srams [expr {2 * $channel}] 1]
+  set east [lindex $data_srams [expr {2 * $channel + 1}] 1]
+  set macros [list $west $east]
+
+  # fan-in of the macro inputs whose every load lies in the mouth, up to the registers
+  set members [dict create]
+  set pending {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend pending [$driver getInst]
+        }
+      }
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set next {}
+    foreach inst $pending {
+      if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set served 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          set served 0
+          break
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          if {!([dict exists $members [$load_inst getName]] || ($load_inst in $macros && [[$load getMTerm] getName] ne "clk"))} {
+            set served 0
+            break
+          }
+        }
+        if {!$served} {
+          break
+        }
+      }
+      if {!$served} {
+        lappend next $inst
+        continue
+      }
+      dict set members [$inst getName] $inst
+      set grown 1
+      if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set driver [[$iterm getNet] getFirstOutput]
+          if {$driver ne "NULL"} {
+            lappend next [$driver getInst]
+          }
+        }
+      }
+    }
+    set pending [lsort -unique $next]
+  }
+
+  # every address, write data and enable pin is driven from inside its mouth
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver NULL
+      if {[$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+      }
+      if {$driver eq "NULL" || ![dict exists $members [[$driver getInst] getName]]} {
+        close $mouth_report
+        error "[$macro getName]/[[$iterm getMTerm] getName] is driven from outside channel mouth $channel"
+      }
+    }
+  }
+
+  set area 0.0
+  set registers 0
+  dict for {name inst} $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+      incr registers
+    }
+  }
+  set mouth_lx [expr {double([[$west getBBox] xMax]) / $dbu - $mouth_overhang}]
+  set mouth_ux [expr {double([[$east getBBox] xMin]) / $dbu + $mouth_overhang}]
+  set mouth_uy [expr {double([[$west getBBox] yMin]) / $dbu}]
+  set mouth_ly [expr {$mouth_uy - $area / $mouth_density / ($mouth_ux - $mouth_lx)}]
+  set region [odb::dbRegion_create $block channel_mouth_$channel]
+  odb::dbBox_create $region [expr {round($mouth_lx * $dbu)}] [expr {round($mouth_ly * $dbu)}] \
+    [expr {round($mouth_ux * $dbu)}] [expr {round($mouth_uy * $dbu)}]
+  set group [odb::dbGroup_create $region channel_mouth_$channel]
+  dict for {name inst} $members {
+    $group addInst $inst
+  }
+  puts $mouth_report [format "channel mouth %d: %d cells, %d of them registers, %.1f um2, box x %.2f to %.2f, y %.2f to %.2f" \
+    $channel [dict size $members] $registers $area $mouth_lx $mouth_ux $mouth_ly $mouth_uy]
+}
+close $mouth_report
+
 # timing-driven global placement; the logic band is filled to about this density
 set place_density 0.55
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The mouths guide global placement alone. Every buffer that repair inserts later joins the group of
+# the cell it serves, and hold buffers filled a mouth until the ECO stage could not legalize it, so the
+# groups are dissolved here and legalization keeps the cells where global placement left them.
+foreach group [$block getGroups] {
+  if {![string match channel_mouth_* [$group getName]]} {
+    continue
+  }
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 estimate_parasitics -placement
 report_design_area > $report_dir/place_area.rpt
