@@ -324,6 +324,12 @@ the present flow, and 2,479 were inserted in the clock tree stage. That stage's 
 and it runs before the hold exception on the SRAM inputs is set, so the SRAM pins were repaired there on the
 estimated clock wires. At seed 2 the same stage inserted 707 hold cells and the routed design has 1,458.
 
+A copy of the clock tree script that sets the hold exception on the SRAM inputs before its setup repair took
+the same placement of seed 1 through the backend. The clock tree stage then inserted 423 hold cells, and the
+routed design has 1,303 hold cells (163 of them at SRAM pins), 5,069 setup repair cells and 60,311 standard
+cells, with setup at +15.4 ps and hold at +8.9 ps at the finish stage and no router violation. The flow's clock
+tree script is not changed by this run.
+
 Sign-off
 --------
 
@@ -346,7 +352,8 @@ Setup repair takes 5,812 cells on the routed design at seed 1 (5,827 and 5,890 a
 3,000. The setup slack at sign-off is +19.3 ps, and the finish stage's own figure is +11.3 ps at seed 1 and
 +26.2 ps at seed 3. Keeping the boxes through the flow (A) failed in the ECO stage's legalization, and the
 generator boxes (F) failed in detailed routing. The hold cells rose at every seed, and the clock tree stage's
-hold repair of the SRAM pins was not changed.
+hold repair of the SRAM pins stays as it was. The build with the changed copy of the clock tree script was not
+signed off and was run at seed 1 only.
 
 The routed netlist of the decided build at seed 1 was proved equal to the RTL (``make -C flow
 equivalence_routed``), and the scan shift traced all 16 chains and 10,486 registers. Its SLVT share is 10.24%,
