@@ -216,9 +216,6 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # repair after the tree: setup at SS, hold at SS and FF
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the dont-use list bars
 # with the other sub-unit cells. One of them gives the delay of several buffers in less area.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -235,6 +232,10 @@ foreach entry $sram_clocks {
   }
 }
 set_false_path -hold -to $sram_inputs
+
+# The setup repair also mends hold, so the SRAM inputs are left out before it too.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
