@@ -20,8 +20,8 @@ SYNTH_LEAK_PRICE ?=
 SYNTH_PARAMETERS ?=
 
 # layout stages in order; each starts from the one before
-STAGES := floorplan pdn scan_swap place scan_stitch place_detail
-LAST_STAGE := place_detail
+STAGES := floorplan pdn scan_swap place scan_stitch place_detail spares
+LAST_STAGE := spares
 
 include $(ROOT)/tools/tools.mk
 

@@ -34,6 +34,7 @@ SIGNAL_LAYERS = "M2-M7"
 CLOCK_LAYERS = "M4-M7"
 STACK_LAYERS = {f"M{k}" for k in range(1, 8)}
 UPRIGHT = {"N", "FN"}
+SPARE_TIE = re.compile(r"^spare_\w+_lo$")
 EDGE_OF_PORT = [
     (re.compile(r"^(desc|smp)_"), "west"),
     (re.compile(r"^out_"), "east"),
@@ -398,6 +399,14 @@ def check_chains(design, rtl_dir, faults):
     netlist = Netlist(design)
     sync_names = synchronizer_instances(rtl_dir)
     scan_flops = {n for n, c in components.items() if re.match(r"^SDF[HL]x\d", c.master)}
+    # a spare flop has its clock on its cluster's TIELO net and stands on no chain until a fix takes it
+    for name in sorted(n for n in scan_flops if SPARE_TIE.match(netlist.pin_net.get((n, "CLK"), ""))):
+        scan_flops.discard(name)
+        tie = netlist.pin_net[(name, "CLK")]
+        loose = [pin for pin in ("D", "SE", "SI") if netlist.pin_net.get((name, pin)) != tie]
+        if not name.startswith("spare_") or loose:
+            faults.append(f"chains: {unescape(name)} has its clock on {tie} but {', '.join(loose) or 'its name'} "
+                          f"not as a spare flop")
     for name, component in components.items():
         if re.match(r"^DFF", component.master) and not is_synchronizer(name, sync_names):
             faults.append(f"chains: functional flop {unescape(name)} ({component.master}) is not scanned")
