@@ -142,13 +142,99 @@ if {[llength $faults] > 0} {
   error "[llength $faults] placement pre-checks failed"
 }
 
-# The input peak's beat and accumulator registers stand together near the sample port, under the macro
-# row. Left free, the accumulator went 230 um east toward the scheduler, and the path from the beat
-# register through the compare carried that wire.
+# Input unit at the west end
+# The sample word, the peak and the load side of the input unit (handshake, credit, queue head and the
+# load done report) stand in a region at the west edge beside the smp_data pins, with the logic that
+# feeds them. The descriptor side serves the scheduler and stays free. Left free, the peak accumulator
+# once went 230 um east toward the scheduler, and the path from the beat register through the compare
+# carried that wire.
+set west_registers {smp_[a-z0-9_]+ peak_[a-z0-9_]+ done_[a-z0-9_]+ credit head_[a-z0-9_]+ load_(done|user|shift)}
+# The load port registers drive the write data, address and enable of all twelve SRAMs along the row.
+# At the west edge their wires crossed the whole row, so they stand under its middle instead.
+set load_registers {load_(wdata|addr|bank|set|ce)}
+set place_density 0.55
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+# registers of the input unit that the patterns name; each pattern must name some
+proc input_registers {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^u_in_unit\\.([join $patterns |])\\M" [$inst getName]] && [is_register $inst]} {
+      lappend found $inst
+    }
+  }
+  foreach pattern $patterns {
+    if {[llength [lsearch -all -regexp [lmap inst $found {$inst getName}] "^u_in_unit\\.$pattern\\M"]] == 0} {
+      error "no register u_in_unit.$pattern found"
+    }
+  }
+  return $found
+}
+
+# logic that feeds the given cells, up to the registers and ports, inside one unit
+proc fanin_logic {insts prefix} {
+  set seen [dict create]
+  foreach inst $insts {
+    dict set seen [$inst getName] 1
+  }
+  set found {}
+  set queue $insts
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        set name [$driver getName]
+        if {![$source isOutputSignal] || [dict exists $seen $name] || ![string match $prefix* $name] || [is_register $driver]} {
+          continue
+        }
+        dict set seen $name 1
+        lappend found $driver
+        lappend queue $driver
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc hold_in_region {name insts x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  return [format "%s %.3f %.3f %.3f %.3f cells %d area_um2 %.1f" $name $x0 $y0 $x1 $y1 [llength $insts] [cell_area $insts]]
+}
+
+set row_x {}
 set macro_y {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    lappend macro_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    set box [$inst getBBox]
+    lappend row_x [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+    lappend macro_y [expr {double([$box yMin]) / $dbu}]
   }
 }
 set macro_y [tcl::mathfunc::min {*}$macro_y]
@@ -162,26 +248,30 @@ foreach bterm [$block getBTerms] {
     lappend sample_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
 }
-set peak_y [expr {([tcl::mathfunc::min {*}$sample_y] + [tcl::mathfunc::max {*}$sample_y]) / 2.0 - 10.0}]
-set peak_y [tcl::mathfunc::min $peak_y [expr {$macro_y - 21.0}]]
-set peak_y [tcl::mathfunc::max $peak_y [expr {$core_ly + 1.0}]]
-set peak_region [odb::dbRegion_create $block input_peak]
-odb::dbBox_create $peak_region [expr {round(($core_lx + 15.0) * $dbu)}] [expr {round($peak_y * $dbu)}] \
-  [expr {round(($core_lx + 35.0) * $dbu)}] [expr {round(($peak_y + 20.0) * $dbu)}]
-set peak_group [odb::dbGroup_create $peak_region input_peak]
-set peak_registers 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_in_unit\.peak_(beat|acc)\M} [$inst getName]]} {
-    $peak_group addInst $inst
-    incr peak_registers
-  }
-}
-if {$peak_registers != 32} {
-  error "expected 32 input peak registers, found $peak_registers"
-}
 
-# timing-driven global placement; the logic band is filled to about this density
-set place_density 0.55
+# a square at the west edge, sized at the placement density, centred on the sample pins and kept
+# 1 um under the macro row
+set west_registers [input_registers $west_registers]
+set west_cells [concat $west_registers [fanin_logic $west_registers u_in_unit.]]
+set west_side [expr {sqrt([cell_area $west_cells] / $place_density)}]
+set west_y [expr {([tcl::mathfunc::min {*}$sample_y] + [tcl::mathfunc::max {*}$sample_y] - $west_side) / 2.0}]
+set west_y [tcl::mathfunc::min $west_y [expr {$macro_y - 1.0 - $west_side}]]
+set west_y [tcl::mathfunc::max $west_y [expr {$core_ly + 1.0}]]
+set regions [list [hold_in_region input_west $west_cells $core_lx $west_y [expr {$core_lx + $west_side}] [expr {$west_y + $west_side}]]]
+
+# a box twice as wide as high under the middle of the macro row, 1 um below it
+set load_cells [input_registers $load_registers]
+set load_height [expr {sqrt([cell_area $load_cells] / $place_density / 2.0)}]
+set row_middle [expr {([tcl::mathfunc::min {*}$row_x] + [tcl::mathfunc::max {*}$row_x]) / 2.0}]
+lappend regions [hold_in_region load_port $load_cells [expr {$row_middle - $load_height}] [expr {$macro_y - 1.0 - $load_height}] \
+  [expr {$row_middle + $load_height}] [expr {$macro_y - 1.0}]]
+
+set report [open $report_dir/place_regions.rpt w]
+puts $report [join $regions "\n"]
+puts $report "input_west registers [llength $west_registers] logic [expr {[llength $west_cells] - [llength $west_registers]}]"
+close $report
+
+# timing-driven global placement; the logic band is filled to about the density above
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
