@@ -76,6 +76,8 @@ $(PNR_DIR)/$(1).odb: $(INPUTS)/$(1).sha
 endef
 previous := $(SYNTH_DIR)/1_synth.v
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage),$(previous)))$(eval previous := $(PNR_DIR)/$(stage).odb))
+# the floorplan places every pin as the committed abstract has it
+INPUT_FILES_floorplan += $(ROOT)/views/$(TOP).lef
 
 # netlist and DEF of the last placed database
 INPUT_FILES_export = $(ROOT)/flow/export.tcl $(ROOT)/flow/common.tcl $(PNR_DIR)/$(LAST_STAGE).odb

@@ -192,28 +192,66 @@ foreach row [$block getRows] {
 }
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master -halo_width_x 1.0 -halo_width_y 0.54
 
-# pins: samples and descriptors west, output east, the rest south
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+# Pins
+# Every signal pin stands exactly where release 1.3's abstract has it, so that chip integration's view
+# of the block stays as it is. The pin placer would put them elsewhere for another netlist, so each
+# pin is read from the committed abstract and placed on its own.
+set abstract [file join [file dirname $::env(FLOW_DIR)] views $design_top.lef]
+set handle [open $abstract]
+set abstract_text [read $handle]
+close $handle
+set abstract_pins [dict create]
+set abstract_size {}
+set pin_name {}
+foreach line [split $abstract_text "\n"] {
+  set words [regexp -all -inline {\S+} [string map {";" " "} $line]]
+  switch -- [lindex $words 0] {
+    SIZE {
+      set abstract_size [list [lindex $words 1] [lindex $words 3]]
+    }
+    PIN {
+      set pin_name [lindex $words 1]
+      set pin_use SIGNAL
+    }
+    USE {
+      set pin_use [lindex $words 1]
+    }
+    LAYER {
+      set pin_layer [lindex $words 1]
+    }
+    RECT {
+      if {$pin_name ne {} && $pin_use ni {POWER GROUND}} {
+        dict lappend abstract_pins $pin_name [list $pin_layer {*}[lrange $words end-3 end]]
+      }
+    }
+    END {
+      if {[lindex $words 1] eq $pin_name} {
+        set pin_name {}
+      }
+    }
   }
-  return $names
 }
-set band_uy [expr {$macro_y - 1.0}]
-set east_uy [expr {$keepout_ly - 1.0}]
-set middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [port_names {desc_* smp_*}] -region left:$core_ly-$band_uy
-set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$core_ly-$east_uy
-set_io_pin_constraint -pin_names [port_names {core_clk ring_clk core_rst_n ring_rst_n}] \
-  -region bottom:[expr {$middle - 8.0}]-[expr {$middle + 8.0}]
-set_io_pin_constraint -pin_names [port_names {ring_in_* ring_out_* ring_id*}] \
-  -region bottom:[expr {$table_x + $table_width + 2.0}]-[expr {$middle + 60.0}]
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude bottom:[expr {$table_x - 1.0}]-[expr {$table_x + $table_width + 1.0}] \
-  -exclude right:$keepout_ly-$die_height \
-  -exclude top:$keepout_lx-$die_width
+if {[llength $abstract_size] != 2 || abs([lindex $abstract_size 0] - $die_width) > 0.0005
+    || abs([lindex $abstract_size 1] - $die_height) > 0.0005} {
+  error "$abstract: size $abstract_size is not the die $die_width x $die_height"
+}
+set ports {}
+foreach bterm [$block getBTerms] {
+  lappend ports [$bterm getName]
+}
+foreach name [lsort $ports] {
+  if {![dict exists $abstract_pins $name] || [llength [dict get $abstract_pins $name]] != 1} {
+    error "port $name has no single shape in $abstract"
+  }
+  lassign [lindex [dict get $abstract_pins $name] 0] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+}
+foreach name [dict keys $abstract_pins] {
+  if {$name ni $ports} {
+    error "$abstract has pin $name, which the netlist does not"
+  }
+}
 
 # report
 set report [open $report_dir/floorplan.rpt w]
