@@ -144,14 +144,11 @@ if {[llength $faults] > 0} {
 
 # Input unit at the west end
 # The sample word, the peak and the load side of the input unit (handshake, credit, queue head and the
-# load done report) stand in a region at the west edge beside the smp_data pins, with the logic that
-# feeds them. The descriptor side serves the scheduler and stays free. Left free, the peak accumulator
-# once went 230 um east toward the scheduler, and the path from the beat register through the compare
+# load port) stand in a region at the west edge beside the smp_data pins, with the logic that feeds
+# them. The descriptor side serves the scheduler and stays free. Left free, the peak accumulator once
+# went 230 um east toward the scheduler, and the path from the beat register through the compare
 # carried that wire.
-set west_registers {smp_[a-z0-9_]+ peak_[a-z0-9_]+ done_[a-z0-9_]+ credit head_[a-z0-9_]+ load_(done|user|shift)}
-# The load port registers drive the write data, address and enable of all twelve SRAMs along the row.
-# At the west edge their wires crossed the whole row, so they stand under its middle instead.
-set load_registers {load_(wdata|addr|bank|set|ce)}
+set west_registers {smp_[a-z0-9_]+ peak_[a-z0-9_]+ done_[a-z0-9_]+ credit head_[a-z0-9_]+ load_[a-z0-9_]+}
 set place_density 0.55
 
 proc is_register {inst} {
@@ -216,25 +213,10 @@ proc cell_area {insts} {
   return $area
 }
 
-proc hold_in_region {name insts x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  return [format "%s %.3f %.3f %.3f %.3f cells %d area_um2 %.1f" $name $x0 $y0 $x1 $y1 [llength $insts] [cell_area $insts]]
-}
-
-set row_x {}
 set macro_y {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set box [$inst getBBox]
-    lappend row_x [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
-    lappend macro_y [expr {double([$box yMin]) / $dbu}]
+    lappend macro_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
   }
 }
 set macro_y [tcl::mathfunc::min {*}$macro_y]
@@ -257,18 +239,18 @@ set west_side [expr {sqrt([cell_area $west_cells] / $place_density)}]
 set west_y [expr {([tcl::mathfunc::min {*}$sample_y] + [tcl::mathfunc::max {*}$sample_y] - $west_side) / 2.0}]
 set west_y [tcl::mathfunc::min $west_y [expr {$macro_y - 1.0 - $west_side}]]
 set west_y [tcl::mathfunc::max $west_y [expr {$core_ly + 1.0}]]
-set regions [list [hold_in_region input_west $west_cells $core_lx $west_y [expr {$core_lx + $west_side}] [expr {$west_y + $west_side}]]]
-
-# a box twice as wide as high under the middle of the macro row, 1 um below it
-set load_cells [input_registers $load_registers]
-set load_height [expr {sqrt([cell_area $load_cells] / $place_density / 2.0)}]
-set row_middle [expr {([tcl::mathfunc::min {*}$row_x] + [tcl::mathfunc::max {*}$row_x]) / 2.0}]
-lappend regions [hold_in_region load_port $load_cells [expr {$row_middle - $load_height}] [expr {$macro_y - 1.0 - $load_height}] \
-  [expr {$row_middle + $load_height}] [expr {$macro_y - 1.0}]]
-
+set west_x [expr {$core_lx + $west_side}]
+set west_region [odb::dbRegion_create $block input_west]
+odb::dbBox_create $west_region [expr {round($core_lx * $dbu)}] [expr {round($west_y * $dbu)}] \
+  [expr {round($west_x * $dbu)}] [expr {round(($west_y + $west_side) * $dbu)}]
+set west_group [odb::dbGroup_create $west_region input_west]
+foreach inst $west_cells {
+  $west_group addInst $inst
+}
 set report [open $report_dir/place_regions.rpt w]
-puts $report [join $regions "\n"]
-puts $report "input_west registers [llength $west_registers] logic [expr {[llength $west_cells] - [llength $west_registers]}]"
+puts $report [format "input_west %.3f %.3f %.3f %.3f registers %d logic %d area_um2 %.1f" $core_lx $west_y $west_x \
+  [expr {$west_y + $west_side}] [llength $west_registers] [expr {[llength $west_cells] - [llength $west_registers]}] \
+  [cell_area $west_cells]]
 close $report
 
 # timing-driven global placement; the logic band is filled to about the density above
