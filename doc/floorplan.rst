@@ -9,6 +9,8 @@ fixed since the RTL freeze. The floorplan script sets it, derives the other size
 and the macro views, places each object by query, and fails when a size does not fit. The figures in this
 chapter come from the build of release 1.0 at two twiddle lanes, run signoff-2, unless another run is named.
 Release 1.1 keeps this floorplan and placement, and its smaller netlist starts at 49.54% (run signoff-3).
+Release 2.0 keeps the outline, the macro row, the grid and the pins of release 1.3. It places the input unit's
+sample path and load side at the west end and inserts the spare cells in the flow itself.
 
 Outline
 -------
@@ -125,7 +127,14 @@ row, where the twiddle generator is placed, with its pins facing east (MY). Its 
 Pins
 ----
 
-The last column gives the extent of the pin centres along their edge in the release build.
+Every signal pin stands exactly where the abstract of release 1.3 has it, so that chip integration's view of
+the block does not change between releases. The floorplan script reads each pin's layer and rectangle from
+the committed abstract (``views/arganil_idft.lef``) and places the pin there, and it stops when a port of the
+netlist has no pin in the abstract, a pin of the abstract has no port, or the abstract's size differs from the
+die. The pin placer, which placed the pins up to release 1.3 within the spans below, would give another
+netlist other places (382 of the 406 pins moved for the RTL of release 1.3). The supply pins come from the
+grid and are unchanged with it. The last column gives the extent of the pin centres along their edge in the
+abstract of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -140,22 +149,22 @@ The last column gives the extent of the pin centres along their edge in the rele
      - West
      - M4
      - Logic band, under the macro row
-     - y 1.16 to 72.30 (164 pins)
+     - y 1.16 to 72.20 (164 pins), ``smp_data`` y 59.82 to 72.11
    * - ``out_*``
      - East
      - M4
      - South of the keep-out
-     - y 41.68 to 54.25 (132 pins)
+     - y 47.72 to 60.30 (132 pins)
    * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
      - South
      - M5
      - 16 um about the middle of the edge
-     - x 176.46 to 182.22
+     - x 174.54 to 182.22
    * - ``ring_in_*``, ``ring_out_*``, ``ring_id``
      - South
      - M5
      - East of the twiddle SRAM to 60 um east of the middle
-     - x 173.00 to 181.74 (70 pins)
+     - x 176.27 to 185.96 (70 pins)
    * - ``scan_*``
      - South
      - M5
@@ -221,30 +230,149 @@ west and east edges (0.322 and 345.320 um east of it). The grid then takes 23.5%
 Placement regions
 -----------------
 
-Global placement holds the beat and accumulator registers of the input peak (``peak_beat`` and ``peak_acc``
-in ``in_unit``, 32 flip-flops) in the region ``input_peak``, 20 um square, 15 um to 35 um east of the core's
-west edge. The accumulator compares each beat with its own value, so the two registers must stand together.
-Left free, the accumulator was placed 230 um east, near the scheduler that reads it, and the path from the
-beat register through the compare carried that wire (run place-3). The placement script stops when the
-region does not hold exactly these 32 registers.
+Global placement holds the sample path and the load side of the input unit in the region ``input_west`` at the
+west edge, beside the ``smp_data`` pins. Its members are found by query. They are the registers of ``in_unit``
+whose names begin with ``smp_``, ``peak_``, ``done_``, ``head_`` or ``load_``, and ``credit``, together with the
+logic inside the unit that feeds them, back to the registers and ports. These are the sample word, the input
+peak, the load handshake and its credit, the queue head and the load port. The descriptor side (``desc_*``,
+``pending_*``, ``next_*``, ``place_rows``) serves the scheduler and is left free. The placement script stops
+when a name pattern matches no register.
 
-The region is centred on the middle of the ``smp_data`` pins, but its top must stay 1 um under the macro
-row, and it is lowered when the pins stand higher than that allows. In the release build the ``smp_data``
-pins span 60.01 um to 72.20 um, so the region is lowered by 3.72 um.
+The region is a square at the west edge of the core whose area holds its cells at the placement density of
+0.55. It is centred on the middle of the ``smp_data`` pins, but its top must stay 1 um under the macro row, so
+it is lowered when the pins stand higher than that allows. Cells that repair inserts can join the group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 40 20 20
 
    * - Region
+     - Members
      - Lower left (um)
      - Upper right (um)
-   * - ``input_peak``
-     - 16.080, 52.392
-     - 36.080, 72.392
+   * - ``input_west``
+     - 487 registers and 1,427 logic cells, 310.7 um2
+     - 1.080, 48.623
+     - 24.849, 72.392
 
-Cells that repair inserts can join the group. In the release build it holds the 32 registers, one hold
-buffer and one setup repair buffer.
+Up to release 1.3 a smaller region, ``input_peak``, held the 32 beat and accumulator registers of the peak
+alone, since the accumulator, left free, had gone 230 um east toward the scheduler that reads it (run
+place-3). The whole unit in a strip at the west edge drew part of the scheduler and an output unit gate west
+(run place-4, ideas B and D). With the descriptor side free, the scheduler follows the input unit west
+instead, as the next section shows.
+
+Units along the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples and descriptors enter on the west edge, the samples are written into the macro row, the compute loop
+reads and writes them in place, and the output unit drains them to the east edge. The scheduler takes each
+descriptor from the input unit and starts the address generator, which drives the address multiplexers of all
+twelve SRAMs. The table gives where placement puts these units (the middle 80% of each unit's cells along the
+band, and the median), read from the spare stage's DEF at seed 1 and from the layout picture of
+``scripts/layout_picture.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Unit
+     - Without a region for the input unit (um)
+     - With ``input_west`` (um)
+   * - ``in_unit``
+     - x 8 to 251, median 43
+     - x 5 to 23, median 15
+   * - ``sched``
+     - x 273 to 308, median 288
+     - x 47 to 82, median 59
+   * - ``addr_gen``
+     - x 262 to 301, median 287
+     - x 97 to 149, median 109
+   * - ``out_unit``
+     - x 222 to 318, median 243
+     - x 168 to 238, median 192
+   * - ``tw_gen``
+     - x 54 to 163, median 76
+     - x 212 to 314, median 298
+
+Without the region the scheduler and the address generator stand at the east end, beside the keep-out and
+opposite the descriptor pins. The descriptor side of the input unit then lies mid-band, every descriptor
+crosses the band to the scheduler, and the compute addresses come back west to the macros of banks 0 and 1,
+up to 280 um. This is against the data flow. With ``input_west`` the scheduler stands beside the input unit
+at the west end and the address generator under the west half of the row, next to the twiddle SRAM, within
+about 150 um of every macro. Both now follow the flow. The output unit stands south of the middle of the
+band, between the compute loop and the butterfly, so its output wires run 110 to 180 um east to the
+``out_*`` pins through the butterfly and the twiddle generator, which take the east end. The twiddle
+generator has changed ends with the scheduler, and its median stands 160 um east of its table SRAM (x 123 to
+140). Its worst paths before sizing (0, -30.5 and 0 ps at the three seeds below) were no worse than beside its
+table (-30.9, -67.1 and -51.0 ps). The channel-mouth regions and the region about the
+table (run place-4, ideas A, F and G) would hold the generator and the SRAM multiplexers, and are left for the
+re-pipelined RTL.
+
+Placement figures
+~~~~~~~~~~~~~~~~~
+
+The figures come from ``make -C flow place`` on the RTL of release 1.3 with release 1.3's pins, at three seeds
+of global placement (``-random_seed`` 1, 2 and 3), each in a build folder of its own. Setup is at SS, before
+sizing from ``place_detail_unsized.rpt`` and after it from ``place_detail_summary.rpt``. Setup repair cells
+are those of ``scripts/cell_classes.py`` on ``place_detail.def``, placed cells those of
+``place_detail_cells.rpt`` (without taps, macros and the 266 spare and tie cells), and the overflow is that
+of global placement at its end. Each cell gives seeds 1, 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 12 14 14 8
+
+   * - Placement
+     - Before sizing, WNS (ps)
+     - Before sizing, TNS (ps)
+     - After sizing, WNS (ps)
+     - Setup repair cells
+     - Placed cells
+     - Overflow
+   * - No region for the input unit (``input_peak`` only)
+     - -51.6, -70.1, -160.5
+     - -1,049, -1,339, -612
+     - -8.5, -39.0, 0
+     - 8,472, 8,588, 8,532
+     - 61,957, 62,022, 62,044
+     - 0.098 to 0.099
+   * - Sample path alone in ``input_west`` (``smp_word``, ``load_wdata``, ``peak_pair``, ``peak_beat``, ``peak_acc``)
+     - -26.5, -67.5, -75.7
+     - -197, -257, -1,623
+     - 0, 0, -5.5
+     - 8,666, 8,681, 8,786
+     - 62,049, 62,015, 62,242
+     - 0.099
+   * - Sample path and load side in ``input_west`` (the flow)
+     - -2.1, -49.2, -136.4
+     - -5, -405, -671
+     - 0, -9.9, 0
+     - 7,892, 7,532, 8,120
+     - 61,252, 60,911, 61,528
+     - 0.098 to 0.099
+   * - As the flow, with the load port registers under the middle of the row
+     - -17.3, -181.8, -147.7
+     - -35, -1,431, -340
+     - 0, 0, 0
+     - 8,132, 8,449, 8,228
+     - 61,499, 61,790, 61,638
+     - 0.099
+
+The worst endpoint before sizing is an SRAM address or write data pin in most builds, reached through the
+set multiplexers of the macro row from the load port, from ``compute_half_select`` of the compute loop or from
+a bank decode, and otherwise a deep path of the butterfly, the lanes or the twiddle generator. A seed moves
+these by tens of picoseconds either way, more than any region does. The figure that follows the region is the
+count of setup repair cells, which the flow's region lowers by 410 to 1,060 at every seed, with 520 to 1,110
+fewer placed cells. Sizing closes every path but one (-9.9 ps at seed 2). The load port registers under the
+middle of the row shorten their own wires, but their bank decode still crosses the row, and the repair cells
+come out between those of the flow and those without a region. The whole input unit at the west edge was judged only with the pins of the pin placer, where it
+missed by 79.0, 160.9 and 25.1 ps before sizing (the output unit at seed 2, as in run place-4) and needed
+8,812, 7,696 and 8,450 setup repair cells.
+
+Before the pins were fixed, the flow of release 1.3 on its own RTL (the pins of the pin placer, ``input_peak``
+alone) placed as follows, at seeds 1, 2 and 3: before sizing -54.7, -113.3 and -28.0 ps (TNS -487, -931 and
+-152 ps), after sizing -3.4, 0 and 0 ps, with 8,569, 8,887 and 8,627 setup repair cells and 62,070, 62,287 and
+62,090 placed cells.
 
 Routing layers
 --------------
@@ -312,84 +440,96 @@ chain report of the release build). The stitch by location gives the same length
 Spare cells
 -----------
 
-Release 1.2 carries 216 spare cells and 48 tie cells in its base layers, so that a later fix can be made in the
-metal layers alone. They stand in 24 clusters, each of nine spares with one TIELO and one TIEHI cell of its
-own. ``eco/spares.tcl`` inserts them. The ECO runs it on the routed database of release 1.1 once the patch is
-in, and the fresh flow on the placed database of the new RTL. The figures below come from the build of release 1.2
-(run signoff-4); on release 1.1's own placed database the script places the same 24 clusters.
+The base layers carry spare cells and tie cells, so that a later fix can be made in the metal layers alone.
+They stand in 24 clusters, each of nine spares with one TIELO and one TIEHI cell of its own, and two clusters
+hold a second flip-flop, which makes 218 spares and 48 tie cells. The spare stage of the flow
+(``flow/spares.tcl``) inserts them into the database of detailed placement, before the clock tree and before
+the route stage lays its decaps, so they are placed with the design and checked with it from then on.
+
+Releases 1.2 and 1.3 carry 216 spares and 48 tie cells of the earlier kinds, which ``eco/spares.tcl`` placed on
+the routed database of release 1.1 once the patch of release 1.2 was in. The route stage had already filled
+the free sites with decaps there, so the spares took the sites of 52 decaps (776 sites). The kinds and places
+of those spares stay as they are, since a metal fix cannot change them. The figures below come from the
+placement of the flow on the RTL of release 1.3 at seed 1 (see Placement figures).
 
 The fixes expected are in the control logic of ``ring_node``, ``sched``, ``in_unit``, ``out_unit`` and
 ``addr_gen``: a decode of an address or a state, an enable or a clear, a select in front of a register, a
 counter or compare bit, and at most a state bit more. The change of release 1.2, which clears the error count
-on a write to the status clear register, is of this kind. The kinds follow from that. All are of the regular
-threshold voltage, like 89% of the control logic.
+on a write to the status clear register, and the halt on error of release 1.3 are of this kind. The kinds
+follow from that. All are of the regular threshold voltage, like 89% of the control logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 10 46
+   :widths: 18 26 12 44
 
    * - Kind
      - Cell
-     - Count
+     - Count (release 1.2)
      - Use in a fix
    * - NAND2
      - ``NAND2x1_ASAP7_75t_R``
-     - 48
+     - 24 (48)
      - Decodes, and with an inverter any two-input AND or OR
    * - NOR2
      - ``NOR2x1_ASAP7_75t_R``
-     - 24
+     - 24 (24)
      - Decodes of active-low terms
    * - Inverter
      - ``INVx2_ASAP7_75t_R``
-     - 48
+     - 48 (48)
      - The inverted select of a multiplexer, an inverted condition, or a buffer for a longer connection
    * - AO22
      - ``AO22x1_ASAP7_75t_R``
-     - 48
-     - A 2:1 multiplexer with its select and an inverted select, since the kit has no MUX2 cell
+     - 72 (48)
+     - A 2:1 multiplexer with its select and an inverted select, since the kit has no MUX2 cell, and an AND or
+       AO21 with inputs on the tie nets
    * - XOR2
      - ``XOR2x2_ASAP7_75t_R``
-     - 24
+     - 24 (24)
      - A counter bit, an equality compare or a parity
    * - Scan flip-flop
      - ``SDFHx1_ASAP7_75t_R``
-     - 24
+     - 26 (24)
      - A state bit or a pipeline stage, with its scan pins ready to be stitched
    * - Tie cells
      - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
-     - 24 + 24
+     - 24 + 24 (24 + 24)
      - The inputs of the cluster, and a constant of either value for a fix
 
-A cluster holds one flip-flop, one XOR2, two AO22, two NAND2, one NOR2 and two inverters. Every cluster can
-thus make two multiplexer bits with their inverted select, a decode and a register bit.
+A cluster holds one flip-flop, one XOR2, three AO22, one NAND2, one NOR2 and two inverters. Every cluster can
+thus make three multiplexer bits with their inverted select, a decode and a register bit. Release 1.2 had two
+AO22 and two NAND2 a cluster. The metal fix of release 1.3 showed that a register change maps onto AO22 rather
+than NAND2 (see Use in release 1.3), so one NAND2 became an AO22. The kinds themselves stay, since the patch
+generator of the metal fix maps its logic onto exactly these six.
 
 Placement
 ~~~~~~~~~
 
 The core is divided into a grid of 8 by 4 regions of 43.30 x 39.08 um, named ``c0r0`` at the south-west corner
 to ``c7r3`` at the north-east corner. Every region whose rows cover at least a sixth of its area takes one
-cluster at the centroid of its rows. These are the 16 regions of the logic band and three east of the macro
-row (``c6r2``, ``c7r2`` and ``c6r3``). The macro row leaves no free rows elsewhere, and the keep-out leaves
-``c7r3`` too few.
+cluster at the centroid of the registers in it, or of its rows where it holds no register. These are the 16
+regions of the logic band and three east of the macro row (``c6r2``, ``c7r2`` and ``c6r3``). The macro row
+leaves no free rows elsewhere, and the keep-out leaves ``c7r3`` too few. Up to release 1.3 the clusters stood
+at the centroid of the rows. At the centroid of the registers the mean distance from a register to the
+nearest spare of a kind fell from 15.8 to 16.6 um to 14.4 to 15.0 um on the same placement, with the maximum
+within 1.5 um.
 
 Five more clusters go where the control logic lies. The registers of the five control units are found by
 instance name and counted in bins of 5 um. One cluster at a time is placed on the bin that most shortens the
-distance from those registers to their nearest cluster. In the release 1.1 placement this gives a second
-cluster to ``c4r0``, ``c5r0``, ``c6r0``, ``c6r1`` and ``c7r0``. These five follow the placement that the
-script is given, and the 19 others the rows alone. The cells of a cluster take the free sites nearest its
-centre, and none lies more than 4.3 um from it.
+distance from those registers to their nearest cluster. The two of these control clusters nearest the ring
+node's registers on average take a second flip-flop, since the metal fix of release 1.3 needed a new state bit
+of the ring node. In the placement of the flow the control clusters went to ``c1r0`` (two), ``c1r1`` and
+``c4r0`` (two), and both clusters of ``c4r0`` hold two flip-flops. The cells of a cluster take the free sites
+nearest its centre, within 2.2 um in all clusters but one. The centre of the cluster of ``c0r1`` falls inside
+the region ``input_west``, which keeps other cells out, so its cells lie up to 9.4 um from it.
 
 Every existing instance is locked while detailed placement legalizes the new cells, and its own status is set
 back afterwards. The new cells are placed on free sites by the script, so the legalizer moves none of them, and
-``check_placement`` passes on both databases. The routed database is filled, so its fillers are removed first
-and the finish stage fills the rows again. The route stage has also filled up to 30% of the free sites with
-decaps where the static drop is largest, and left some regions with no free stretch as wide as a flip-flop near
-the cluster centre. A cell that finds no free site within 5 um of its centre therefore takes decap sites, and
-those decaps are removed. On the routed database of release 1.1 these are 52 of its 28,771 decaps (776 sites).
-The tie nets of the ECO are left for its route stage.
+``check_placement`` passes. The new cells are then fixed, so that the legalization after each repair of the
+later stages leaves the clusters where they stand. The route stage lays its decaps around them, and no decap
+site is taken.
 
-Cells are named ``spare_<region>_<cluster>_<kind>_<n>`` (``spare_c6r0_1_ao22_0``), the ties
+Cells are named ``spare_<region>_<cluster>_<kind>_<n>`` (``spare_c4r0_1_sdfh_1``), the ties
 ``spare_<region>_<cluster>_tielo`` and ``_tiehi`` and their nets ``spare_<region>_<cluster>_lo`` and ``_hi``.
 
 Tied inputs and dont_touch
@@ -411,8 +551,8 @@ Distance to the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/spare_distance.py`` gives, for the registers of each unit, the Manhattan distance between cell
-origins to the nearest spare of each kind. In the build of release 1.2 (run signoff-4) the control units read as
-follows (maximum and mean, in um); the record of that run has every unit.
+origins to the nearest spare of each kind. On the spare stage's DEF the control units read as follows
+(maximum and mean, in um), with release 1.2's figures (run signoff-4) for all units in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -428,45 +568,53 @@ follows (maximum and mean, in um); the record of that run has every unit.
      - XOR2
    * - ``in_unit``
      - 637
-     - 39.3 / 18.6
-     - 39.0 / 18.6
-     - 40.1 / 19.1
-     - 40.4 / 19.5
-     - 40.8 / 19.0
-     - 39.7 / 19.2
+     - 37.7 / 16.1
+     - 37.5 / 16.0
+     - 38.6 / 16.5
+     - 38.2 / 16.8
+     - 40.1 / 17.6
+     - 38.3 / 16.7
    * - ``sched``
      - 2,005
-     - 25.7 / 12.5
-     - 25.3 / 12.4
-     - 25.2 / 12.5
-     - 27.3 / 13.0
-     - 26.5 / 12.8
-     - 25.9 / 12.9
+     - 34.5 / 10.7
+     - 33.1 / 11.0
+     - 33.3 / 11.3
+     - 33.5 / 11.4
+     - 33.3 / 11.4
+     - 33.6 / 11.3
    * - ``addr_gen``
      - 638
-     - 25.5 / 11.9
-     - 25.6 / 11.5
-     - 25.7 / 11.5
-     - 25.9 / 11.7
-     - 26.8 / 12.4
-     - 26.0 / 12.0
+     - 23.9 / 12.0
+     - 25.1 / 12.3
+     - 25.6 / 12.7
+     - 25.3 / 12.7
+     - 25.5 / 12.7
+     - 25.5 / 12.9
    * - ``out_unit``
      - 1,233
-     - 28.1 / 12.9
-     - 26.6 / 12.4
-     - 28.1 / 12.8
-     - 28.1 / 13.1
-     - 28.2 / 13.0
-     - 27.8 / 13.0
+     - 29.2 / 12.3
+     - 28.9 / 12.5
+     - 30.2 / 13.2
+     - 28.8 / 12.9
+     - 29.4 / 13.2
+     - 29.1 / 12.9
    * - ``ring_node``
-     - 417
-     - 26.9 / 14.6
-     - 28.7 / 15.6
-     - 26.7 / 14.3
-     - 26.4 / 14.6
-     - 27.3 / 15.2
-     - 27.9 / 15.6
+     - 418
+     - 28.1 / 12.0
+     - 28.3 / 12.0
+     - 29.0 / 12.9
+     - 29.3 / 13.1
+     - 28.5 / 12.2
+     - 29.8 / 12.9
    * - All units
+     - 10,498
+     - 41.6 / 14.3
+     - 41.6 / 14.5
+     - 43.1 / 14.9
+     - 42.3 / 14.9
+     - 41.8 / 14.9
+     - 42.6 / 14.9
+   * - All units, release 1.2
      - 10,497
      - 39.3 / 15.9
      - 39.2 / 15.8
@@ -475,8 +623,9 @@ follows (maximum and mean, in um); the record of that run has every unit.
      - 40.8 / 16.3
      - 39.7 / 16.3
 
-The farthest registers are those of the sample word of ``in_unit``, in the north-west corner of the band next
-to the ``smp_data`` pins, about 40 um from the cluster of ``c0r1``.
+The farthest registers are the compute write data registers of the compute loop at the south edge under
+bank 3 (x 260 um), about 42 um from the clusters of ``c5r0`` and ``c6r0``. The input unit's registers in
+``input_west`` lie up to 40 um from a spare, since the clusters stand outside that region.
 
 Use in release 1.3
 ~~~~~~~~~~~~~~~~~~
@@ -512,20 +661,20 @@ control logic.
      -
 
 The longest connection of a used spare spans 50 um between cell origins, and the patched paths keep at
-least 93 ps of setup slack at SS in the fix's own timing (run metal-1), so the choice of places held. The choice of kinds did not quite: the logic of a register change is a
-select in front of a register, ANDed with its conditions, and it maps onto AO22 rather than onto NAND2.
-Regions ``c4r0`` and ``c5r0`` now have one AO22 left each, and the farthest ring node register is 53.8 um from
-an unused AO22 where it was 26.9 um. A new set of base layers should therefore give each cluster three AO22 and
-one NAND2 in place of two and two, and the two control clusters of ``c4r0`` and ``c5r0`` a second flip-flop.
-The kinds and counts of release 1.2's spares stay as they are, since a metal fix cannot change them. The
-distances to the spares left are in the record of run signoff-5.
+least 93 ps of setup slack at SS in the fix's own timing (run metal-1), so the choice of places held. The
+choice of kinds did not quite. The logic of a register change is a select in front of a register, ANDed with
+its conditions, and it maps onto AO22 rather than onto NAND2. Regions ``c4r0`` and ``c5r0`` have one AO22 left
+each, and the farthest ring node register is 53.8 um from an unused AO22 where it was 26.9 um. The spare stage
+of the flow therefore gives each cluster three AO22 and one NAND2 in place of two and two, and the two control
+clusters nearest the ring node a second flip-flop. The distances to the spares left are in the record of run
+signoff-5.
 
 Cell count
 ~~~~~~~~~~
 
-Spare and tie cells are placed standard cells, so the placed-cell goal of 63,000 counts all 264 of them. Only
-tap, decap and fill cells are left out of it. With them the 62,373 cells of release 1.1 become 62,637, and the
-patch of release 1.2 adds about a hundred more. The cell classes list them as two classes of their own (spare
+Spare and tie cells are placed standard cells, so the placed-cell goal of 63,000 counts all 266 of them. Only
+tap, decap and fill cells are left out of it. Releases 1.2 and 1.3 carry 264 (62,660 placed cells in release
+1.3 with the ten spares that its fix uses). The cell classes list them as two classes of their own (spare
 cells and spare tie cells), apart from the units and from the cells that the flow inserts.
 
 Checks
@@ -534,10 +683,18 @@ Checks
 ``scripts/check_floorplan.py`` holds the placed DEF and the flow scripts to this chapter: outline and frozen
 die, starting utilization (on the DEF written after the scan swap), keep-out, macro row order, orientation,
 channels and spare length, pin edges, chains and routing layers. The chains it reads are those stitched by
-location, since it runs on the DEF of detailed placement. ``scripts/grid_share.py`` reports the share of M6
-and M7 tracks that the grid takes. Both exit with 1 on a missed target and 2 when their inputs cannot be
-read. On the release build both pass, with a starting utilization of 50.20% and the grid on 23.5% of M6 and
-23.2% of M7 in the routed DEF.
+location, since it runs on the DEF of detailed placement or of the spare stage. A flip-flop whose clock pin is
+on a spare cluster's TIELO net is a spare and is left off the chains, and the check fails when such a
+flip-flop does not carry a spare's name or has its data, scan enable or scan input elsewhere.
+``scripts/grid_share.py`` reports the share of M6 and M7 tracks that the grid takes. Both exit with 1 on a
+missed target and 2 when their inputs cannot be read. On the release build both pass, with a starting
+utilization of 50.20% and the grid on 23.5% of M6 and 23.2% of M7 in the routed DEF. On the flow's placement of
+the RTL of release 1.3 the floorplan check passes on both DEFs, with a starting utilization of 49.63%.
+
+``scripts/check_pins.py`` compares the pins of a new abstract or DEF with those of a reference, by name, layer
+and rectangle, and exits with 1 on any difference and 2 when an input cannot be read. The reference is the
+abstract of release 1.3 (``git show 7751de8:views/arganil_idft.lef``). The DEF of the spare stage matches it in
+all 406 pins and 712 shapes, and so does the routed DEF of the same placement.
 
 The restitched chains are checked on the routed netlist by ``scripts/scan_shift.py``, which shifts a pattern
 of 1,434 bits through every chain in the simulator. On the release build it traces all 16 chains and
