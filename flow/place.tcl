@@ -148,28 +148,12 @@ if {[llength $faults] > 0} {
 # them. The descriptor side serves the scheduler and stays free. Left free, the peak accumulator once
 # went 230 um east toward the scheduler, and the path from the beat register through the compare
 # carried that wire.
-set west_registers {smp_[a-z0-9_]+ peak_[a-z0-9_]+ done_[a-z0-9_]+ credit head_[a-z0-9_]+ load_[a-z0-9_]+}
+set west_patterns {smp_[a-z0-9_]+ peak_[a-z0-9_]+ done_[a-z0-9_]+ credit head_[a-z0-9_]+ load_[a-z0-9_]+}
 set place_density 0.55
 
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
-}
-
-# registers of the input unit that the patterns name; each pattern must name some
-proc input_registers {patterns} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^u_in_unit\\.([join $patterns |])\\M" [$inst getName]] && [is_register $inst]} {
-      lappend found $inst
-    }
-  }
-  foreach pattern $patterns {
-    if {[llength [lsearch -all -regexp [lmap inst $found {$inst getName}] "^u_in_unit\\.$pattern\\M"]] == 0} {
-      error "no register u_in_unit.$pattern found"
-    }
-  }
-  return $found
 }
 
 # logic that feeds the given cells, up to the registers and ports, inside one unit
@@ -233,7 +217,17 @@ foreach bterm [$block getBTerms] {
 
 # a square at the west edge, sized at the placement density, centred on the sample pins and kept
 # 1 um under the macro row
-set west_registers [input_registers $west_registers]
+set west_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp "^u_in_unit\\.([join $west_patterns |])\\M" [$inst getName]] && [is_register $inst]} {
+    lappend west_registers $inst
+  }
+}
+foreach pattern $west_patterns {
+  if {[llength [lsearch -all -regexp [lmap inst $west_registers {$inst getName}] "^u_in_unit\\.$pattern\\M"]] == 0} {
+    error "no register u_in_unit.$pattern found"
+  }
+}
 set west_cells [concat $west_registers [fanin_logic $west_registers u_in_unit.]]
 set west_side [expr {sqrt([cell_area $west_cells] / $place_density)}]
 set west_y [expr {([tcl::mathfunc::min {*}$sample_y] + [tcl::mathfunc::max {*}$sample_y] - $west_side) / 2.0}]
