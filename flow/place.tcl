@@ -142,9 +142,61 @@ if {[llength $faults] > 0} {
   error "[llength $faults] placement pre-checks failed"
 }
 
-# The input peak's beat and accumulator registers stand together near the sample port, under the macro
-# row. Left free, the accumulator went 230 um east toward the scheduler, and the path from the beat
-# register through the compare carried that wire.
+# Input unit at the west end
+# The sample word, the peak and the load side of the input unit (handshake, credit, queue head and the
+# load port) stand in a region at the west edge beside the smp_data pins, with the logic that feeds
+# them. The descriptor side serves the scheduler and stays free. Left free, the peak accumulator once
+# went 230 um east toward the scheduler, and the path from the beat register through the compare
+# carried that wire.
+set west_patterns {smp_[a-z0-9_]+ peak_[a-z0-9_]+ done_[a-z0-9_]+ credit head_[a-z0-9_]+ load_[a-z0-9_]+}
+set place_density 0.55
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+# logic that feeds the given cells, up to the registers and ports, inside one unit
+proc fanin_logic {insts prefix} {
+  set seen [dict create]
+  foreach inst $insts {
+    dict set seen [$inst getName] 1
+  }
+  set found {}
+  set queue $insts
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        set name [$driver getName]
+        if {![$source isOutputSignal] || [dict exists $seen $name] || ![string match $prefix* $name] || [is_register $driver]} {
+          continue
+        }
+        dict set seen $name 1
+        lappend found $driver
+        lappend queue $driver
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
 set macro_y {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -162,23 +214,38 @@ foreach bterm [$block getBTerms] {
     lappend sample_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
 }
-set peak_y [expr {([tcl::mathfunc::min {*}$sample_y] + [tcl::mathfunc::max {*}$sample_y]) / 2.0 - 10.0}]
-set peak_y [tcl::mathfunc::min $peak_y [expr {$macro_y - 21.0}]]
-set peak_y [tcl::mathfunc::max $peak_y [expr {$core_ly + 1.0}]]
-set peak_region [odb::dbRegion_create $block input_peak]
-odb::dbBox_create $peak_region [expr {round(($core_lx + 15.0) * $dbu)}] [expr {round($peak_y * $dbu)}] \
-  [expr {round(($core_lx + 35.0) * $dbu)}] [expr {round(($peak_y + 20.0) * $dbu)}]
-set peak_group [odb::dbGroup_create $peak_region input_peak]
-set peak_registers 0
+
+# a square at the west edge, sized at the placement density, centred on the sample pins and kept
+# 1 um under the macro row
+set west_registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_in_unit\.peak_(beat|acc)\M} [$inst getName]]} {
-    $peak_group addInst $inst
-    incr peak_registers
+  if {[regexp "^u_in_unit\\.([join $west_patterns |])\\M" [$inst getName]] && [is_register $inst]} {
+    lappend west_registers $inst
   }
 }
-if {$peak_registers != 32} {
-  error "expected 32 input peak registers, found $peak_registers"
+foreach pattern $west_patterns {
+  if {[llength [lsearch -all -regexp [lmap inst $west_registers {$inst getName}] "^u_in_unit\\.$pattern\\M"]] == 0} {
+    error "no register u_in_unit.$pattern found"
+  }
 }
+set west_cells [concat $west_registers [fanin_logic $west_registers u_in_unit.]]
+set west_side [expr {sqrt([cell_area $west_cells] / $place_density)}]
+set west_y [expr {([tcl::mathfunc::min {*}$sample_y] + [tcl::mathfunc::max {*}$sample_y] - $west_side) / 2.0}]
+set west_y [tcl::mathfunc::min $west_y [expr {$macro_y - 1.0 - $west_side}]]
+set west_y [tcl::mathfunc::max $west_y [expr {$core_ly + 1.0}]]
+set west_x [expr {$core_lx + $west_side}]
+set west_region [odb::dbRegion_create $block input_west]
+odb::dbBox_create $west_region [expr {round($core_lx * $dbu)}] [expr {round($west_y * $dbu)}] \
+  [expr {round($west_x * $dbu)}] [expr {round(($west_y + $west_side) * $dbu)}]
+set west_group [odb::dbGroup_create $west_region input_west]
+foreach inst $west_cells {
+  $west_group addInst $inst
+}
+set report [open $report_dir/place_regions.rpt w]
+puts $report [format "input_west %.3f %.3f %.3f %.3f registers %d logic %d area_um2 %.1f" $core_lx $west_y $west_x \
+  [expr {$west_y + $west_side}] [llength $west_registers] [expr {[llength $west_cells] - [llength $west_registers]}] \
+  [cell_area $west_cells]]
+close $report
 
 # channel mouths
 # Every address, write data and enable pin of a data SRAM has a set multiplexer of its own. Left free,
@@ -309,8 +376,7 @@ for {set channel 0} {$channel < [llength $data_srams] / 2} {incr channel} {
 }
 close $mouth_report
 
-# timing-driven global placement; the logic band is filled to about this density
-set place_density 0.55
+# timing-driven global placement; the logic band is filled to about the density above
 global_placement -timing_driven -routability_driven -density $place_density
 
 # The mouths guide global placement alone. Every buffer that repair inserts later joins the group of

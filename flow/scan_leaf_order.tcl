@@ -267,6 +267,11 @@ foreach inst [$leaf_block getInsts] {
   if {![is_scan_flop [[$inst getMaster] getName]]} {
     continue
   }
+  # a spare flop keeps its clock and scan pins on its cluster's tie net until a fix takes it
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL" && [string match spare_*_lo [$clock_net getName]]} {
+    continue
+  }
   if {[dict exists $ring_flops [$inst getName]]} {
     lappend ring_insts $inst
   } else {
