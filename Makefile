@@ -67,23 +67,31 @@ bench-lanes-short:
 flow-check:
 	$(MAKE) -C flow place equivalence early THREADS=$(THREADS)
 
+# release 1.3's committed abstract, whose pins this release keeps
+RELEASE_13_LEF := $(BUILD)/checks/release_1.3.lef
+$(RELEASE_13_LEF):
+	mkdir -p $(@D)
+	git show $(RELEASE_13_COMMIT):views/$(TOP).lef > $@.new
+	mv $@.new $@
+
 # the placed design, with its spare cells
-PLACED_STAGE := place_detail
+PLACED_STAGE := spares
 PLACED := $(PNR)/$(PLACED_STAGE)
-placed-checks:
+placed-checks: $(RELEASE_13_LEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED).def --start-def $(PNR)/scan_swap.def \
 	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --flow-dir flow --rtl-dir rtl
 	$(PYTHON) scripts/grid_share.py $(PLACED).def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PLACED).def
 	$(PYTHON) scripts/cell_count.py $(PLACED).def
-	$(PYTHON) scripts/scan_shift.py $(PLACED).v --chains 16 --out $(BUILD)/checks/scan_shift \
+	$(PYTHON) scripts/check_pins.py $(PLACED).def $(RELEASE_13_LEF)
+	$(PYTHON) scripts/scan_shift.py $(PLACED).v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift \
 	  --simulator "$(call simulate,{filelist},{top})"
 
 # layout to GDS, the sign-off command and the project's own checks on the routed design
 full:
 	$(MAKE) -C flow gds handoff THREADS=$(THREADS)
 
-routed-checks:
+routed-checks: $(RELEASE_13_LEF)
 	$(MAKE) -C flow equivalence_routed THREADS=$(THREADS)
 	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
@@ -94,6 +102,7 @@ routed-checks:
 	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
 	$(PYTHON) scripts/spare_distance.py $(PNR)/final.def --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
 	  --out $(BUILD)/checks/spare_distance.rst
+	$(PYTHON) scripts/check_pins.py $(PNR)/final.def $(RELEASE_13_LEF)
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
 
