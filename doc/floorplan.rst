@@ -255,6 +255,19 @@ it is lowered when the pins stand higher than that allows. Cells that repair ins
      - 1.080, 48.623
      - 24.849, 72.392
 
+The set multiplexers of each macro pair, with the select flops that serve them alone, are held at the mouth of
+the pair's channel during global placement. Every address, write data and enable pin of a data SRAM has a gate
+of its own that chooses between the compute, load and drain ports. Left free, timing-driven placement drew
+these gates toward the registers that drive them, up to 207 um from their macro, and 4,124 of the 8,569 setup
+repair cells of the placed design then served the pin wires (run place-5). The placement script finds the
+members of each mouth from the address, write data and enable pins of the two macros: every cell whose loads
+all lie on those pins or in the mouth, up to the registers (340 cells, 20 of them registers, per mouth). It
+stops when such a pin is driven from outside its mouth. The box spans the channel and 5 um under each macro at
+the south edge of the row, sized for its cells at the placement density (20.0 x 3.8 um). The groups are
+dissolved after global placement, because repair adds its buffers to the group of the cell they serve, and
+hold buffers then filled a mouth until legalization failed. Legalization keeps the cells where global placement
+left them.
+
 Up to release 1.3 a smaller region, ``input_peak``, held the 32 beat and accumulator registers of the peak
 alone, since the accumulator, left free, had gone 230 um east toward the scheduler that reads it (run
 place-3). The whole unit in a strip at the west edge drew part of the scheduler and an output unit gate west
@@ -400,7 +413,8 @@ columns of 40 um (about one leaf cluster), up one column and down the next, and 
 flip-flop is followed by its nearest neighbour. A stretch of the walk is then reversed wherever that
 shortens it. The core order is cut into fifteen balanced chains again and matched to the ports by position,
 chain 15 keeps the ``ring_clk`` flip-flops, and each chain is stitched in the direction that brings both its
-ends nearer their ports.
+ends nearer their ports. The restitch leaves out the spare flip-flops, whose clock pin is on a tie net until a
+fix takes them.
 
 The restitch is there for hold in shift mode. A shift path is a single clock-to-QN hop, and the skew between
 two leaves (up to 30 ps at FF) was enough to make most of them need a hold cell. In build rel-1, stitched by
