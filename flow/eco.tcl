@@ -93,7 +93,9 @@ if {$setup_before < 0 || $hold_before < $hold_margin || [llength $bare_ports] > 
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $delay_cells
-  repair_design
+  # The slews of the incremental route run a few percent under the extracted ones (a hold buffer ended
+  # at 322.5 ps against 320), so design repair keeps a margin of 10%.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $hold_margin
 
   set port_buffers {}
