@@ -275,25 +275,71 @@ module compute_loop #(
   end
 
   // slot feed with the input shift
-  logic [1:0]       feed_slot;
-  logic [4:0][31:0] feed_x;
+  // The word select, the shift and the radix are registered a cycle ahead from the window context, so that
+  // no phase or ring decode lies between the staging registers and the butterfly. Select and shift have a
+  // copy for each half of a word, which keeps their fanout near 16.
+  logic [1:0]            feed_slot;
+  context_t              ahead_context;
+  logic                  ahead_valid;
+  logic [1:0]            ahead_slot;
+  logic [3:0]            ahead_shift;
+  logic [4:0][1:0][3:0]  feed_pick;
+  logic [4:0][1:0][3:0]  feed_shift;
+  logic [1:0]            feed_radix;
+  logic [4:0][31:0]      feed_x;
 
   assign feed_slot = phase + 2'd1;
+  assign ahead_slot = phase + 2'd2;
+  assign ahead_context = phase[1] ? ring[window_index] : ring[window_index - 2'd1];
+  assign ahead_valid = phase[1] ? ring_valid[window_index] : ring_valid[window_index - 2'd1];
+  assign ahead_shift = {ahead_context.shift >= 3'd3, ahead_context.shift == 3'd2, ahead_context.shift == 3'd1,
+                        ahead_context.shift == 3'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_pick <= '0;
+      feed_shift <= '0;
+      feed_radix <= '0;
+    end
+    else begin
+      for (int k = 0; k < 5; k++) begin
+        for (int h = 0; h < 2; h++) begin
+          for (int s = 0; s < 4; s++) begin
+            feed_pick[k][h][s] <= ahead_valid && ahead_context.word_valid[k] && ahead_slot == 2'(s);
+          end
+          feed_shift[k][h] <= ahead_shift;
+        end
+      end
+      feed_radix <= ahead_context.radix;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      logic [31:0] sample;
-      if (feed_slot == 2'd3) begin
-        sample = shadow[k];
+      for (int h = 0; h < 2; h++) begin
+        logic [15:0] sample;
+        sample = ({16{feed_pick[k][h][0]}} & staging[k][16*h +: 16])
+               | ({16{feed_pick[k][h][1]}} & staging[k][32+16*h +: 16])
+               | ({16{feed_pick[k][h][2]}} & staging[k][64+16*h +: 16])
+               | ({16{feed_pick[k][h][3]}} & shadow[k][16*h +: 16]);
+        feed_x[k][16*h +: 16] = shift_round(sample, feed_shift[k][h]);
       end
-      else begin
-        sample = staging[k][32*feed_slot +: 32];
+    end
+  end
+
+  // the registered selects against the window context
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int k = 0; k < 5; k++) begin
+        for (int h = 0; h < 2; h++) begin
+          assert (feed_pick[k][h] == ((feed_valid && feed_context.word_valid[k]) ? 4'(1 << feed_slot) : 4'b0000))
+            else $error("compute_loop: word select of input %0d out of step with the window context", k);
+        end
       end
-      if (feed_valid && feed_context.word_valid[k]) begin
-        feed_x[k] = {shift_round(sample[31:16], feed_context.shift), shift_round(sample[15:0], feed_context.shift)};
-      end
-      else begin
-        feed_x[k] = '0;
+      if (feed_valid) begin
+        assert (feed_radix == feed_context.radix
+                && feed_shift[0][0] == 4'(1 << ((feed_context.shift > 3'd3) ? 3'd3 : feed_context.shift)))
+          else $error("compute_loop: radix or shift of the feed out of step with the window context");
       end
     end
   end
@@ -328,7 +374,7 @@ module compute_loop #(
     .clk       (clk),
     .rst       (rst),
     .in_valid  (feed_valid),
-    .in_radix  (feed_context.radix),
+    .in_radix  (feed_radix),
     .in_x0     (feed_x[0]),
     .in_x1     (feed_x[1]),
     .in_x2     (feed_x[2]),
@@ -689,15 +735,14 @@ module compute_loop #(
     end
   end
 
-  function automatic logic [15:0] shift_round(input logic [15:0] value, input logic [2:0] amount);
-    logic signed [16:0] widened;
-    widened = $signed({value[15], value});
-    case (amount)
-      3'd0: shift_round = value;
-      3'd1: shift_round = 16'((widened + 17'sd1) >>> 1);
-      3'd2: shift_round = 16'((widened + 17'sd2) >>> 2);
-      default: shift_round = 16'((widened + 17'sd4) >>> 3);
-    endcase
+  // round half up by a one-hot shift of 0, 1, 2 or 3
+  function automatic logic [15:0] shift_round(input logic [15:0] value, input logic [3:0] by);
+    logic [15:0] shifted;
+    logic        half;
+    shifted = ({16{by[0]}} & value) | ({16{by[1]}} & {value[15], value[15:1]})
+            | ({16{by[2]}} & {{2{value[15]}}, value[15:2]}) | ({16{by[3]}} & {{3{value[15]}}, value[15:3]});
+    half = (by[1] & value[0]) | (by[2] & value[1]) | (by[3] & value[2]);
+    shift_round = shifted + 16'(half);
   endfunction
 
 endmodule
