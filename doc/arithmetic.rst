@@ -102,8 +102,8 @@ largest error against the exact twiddle is 1.0 LSB for W and 5.4 LSB for W4.
 Butterfly
 ---------
 
-The butterfly is one radix-5 Winograd datapath with five semi-complex multipliers (ten real multipliers of
-18 x 16 bits). Its internal positions p0 to p4 take the inputs as listed further down.
+The butterfly is one radix-5 Winograd datapath with five semi-complex products. Its internal positions p0 to
+p4 take the inputs as listed further down.
 
 Input adders (exact)::
 
@@ -136,15 +136,18 @@ Coefficient integers (inverse transform, u = 2 pi / r, so the sine terms are pos
 ======  ============================  ======  =============  ==========  ======
 coef    radix 5                       r5      radix 3        radix 4     dual 2
 ======  ============================  ======  =============  ==========  ======
-C0      (cos u + cos 2u) / 2 - 1      -20480  -24576 (-1.5)  -16384      any
-C1      (cos u - cos 2u) / 2          9159    0              16384       any
-K2      sin 2u                        9630    0              0           any
-K3      sin u - sin 2u                5952    14189          0           any
-K4      sin u + sin 2u                25212   0              -16384      any
+C0      (cos u + cos 2u) / 2 - 1      -20480  -24576 (-1.5)  -16384      -8192
+C1      (cos u - cos 2u) / 2          9159    0              16384       8192
+K2      sin 2u                        9630    0              0           0
+K3      sin u - sin 2u                5952    14189          0           0
+K4      sin u + sin 2u                25212   0              -16384      0
 ======  ============================  ======  =============  ==========  ======
 
-C0 for radix 3 is cos(2 pi / 3) - 1, K3 for radix 3 is sin(2 pi / 3). The radix-5 values of C0 and the unit
-values make their products exact, so radix 4 and dual radix 2 are exact.
+C0 for radix 3 is cos(2 pi / 3) - 1, K3 for radix 3 is sin(2 pi / 3). Every C0 is a multiple of 4096, so m0
+is exact and needs no product. With s0 = p0 + t, u0 comes to 4 p0 - k t, where k is 1, 2, 0 and -2 for
+radix 5, 3, 4 and dual radix 2. The datapath adds the rounding half of the outputs (2) to u0, so that each Xk
+is the top 16 bits of its sum. The unit values make their products exact, so radix 4 and dual radix 2 are
+exact. The values of dual radix 2 are those that give a and b back (below).
 
 Mapping of the module inputs x0 to x4 and outputs y0 to y4 (0 means the position is zeroed):
 
@@ -159,9 +162,28 @@ dual 2    0     x0    x2    x3    x1    y0, y1, y2, y3 = a, d, b, e
 
 Radix 4 is x0 + x2 and x1 + x3 on the two adder pairs, so t and f are X0 and X2 of the four-point transform.
 Its odd outputs d + j e and d - j e need d on a real path, which the radix-5 network cannot give with unit
-coefficients alone, so R2 takes 4 d through one multiplexer in radix-4 mode (m1 is then f and gives X2 on
-output position 1). Dual radix 2 takes its four results straight from the input adders a, d, b and e, which
-are delayed to the output stage. Both pairs of a dual radix 2 are exact sums and differences.
+coefficients alone, so R2 takes 4 d in radix-4 mode (m1 is then f and gives X2 on output position 1). Dual
+radix 2 gets a and b as X1 and X2, since its u0 + m1 and u0 - m1 are 4 a + 2 and 4 b + 2, and takes d and e
+straight from the input adders, delayed to the output stage. Both pairs of a dual radix 2 are exact sums and
+differences.
+
+The datapath has four register stages (LATENCY = 4):
+
+=====  ==============================================  ==================================================
+Stage  Logic ahead of the register                     Registers
+=====  ==============================================  ==================================================
+1      Position map of the inputs                      p0 to p4, radix
+2      Input adders                                    t, f, g, d, e, p0, radix one-hot
+3      u0, and one product for every coefficient that  u0, m1 to m4, p0, t, d and e delayed, output
+       is no power of two, rounded, then picked by     selects
+       the radix
+4      One sum for every output position               y0 to y4
+=====  ==============================================  ==================================================
+
+No multiplexer follows a sum in stage 4. Each output position adds u0 and up to three products,
+which the radix zeroes, inverts or replaces by 4 d or the delayed values ahead of the sum, and an inverted
+operand brings its one into the sum's constant. Output y0 is X0 = p0 + t, or X1 for dual radix 2. The radix
+decodes of stages 3 and 4 are registered in the stage before, with a copy for each sum and half of stage 4.
 
 Twiddle lanes
 -------------

@@ -24,22 +24,23 @@ module bfly_wfta5 (
   localparam logic [1:0] RADIX5 = 2'd3;
 
   // coefficients, 14 fraction bits
-  // C0 is -20480, -24576, -16384 and C1 is 9159, 0, 16384 for radix 5, 3 and 4 (written out as shifts
-  // below). Dual radix 2 runs with C0 = -1/2 and C1 = 1/2, so that X1 and X2 return a and b exactly.
-  localparam logic signed [15:0] K2_R5 = 16'sd9630;
-  localparam logic signed [15:0] K3_R5 = 16'sd5952;
-  localparam logic signed [15:0] K3_R3 = 16'sd14189;
-  localparam logic signed [15:0] K4_R5 = 16'sd25212;
-  localparam logic signed [15:0] K4_R4 = -16'sd16384;
+  // C1 of radix 4 and dual radix 2 and K4 of radix 4 are powers of two and need no product.
+  localparam logic [15:0] C1_R5 = 16'd9159;
+  localparam logic [15:0] K2_R5 = 16'd9630;
+  localparam logic [15:0] K3_R5 = 16'd5952;
+  localparam logic [15:0] K3_R3 = 16'd14189;
+  localparam logic [15:0] K4_R5 = 16'd25212;
 
-  // rounding offsets of the products and the outputs
-  localparam logic signed [29:0] HALF = 30'sd2048;
-  localparam logic signed [29:0] HALF_NEG = 30'sd2047;
-  localparam logic signed [29:0] HALF_OUT = 30'sd8192;
+  typedef struct packed {
+    logic radix5;
+    logic radix4;
+    logic radix3;
+    logic dual;
+  } mode_t;
 
   // position map
-  logic [1:0]  radix1;
   logic        valid1;
+  logic [1:0]  radix1;
   logic signed [15:0] p_re [5];
   logic signed [15:0] p_im [5];
   logic [31:0] pos [5];
@@ -88,7 +89,7 @@ module bfly_wfta5 (
 
   // input adders
   logic        valid2;
-  logic [1:0]  radix2;
+  mode_t       mode2;
   logic signed [17:0] t_re;
   logic signed [17:0] t_im;
   logic signed [17:0] f_re;
@@ -99,8 +100,8 @@ module bfly_wfta5 (
   logic signed [16:0] d_im;
   logic signed [16:0] e_re;
   logic signed [16:0] e_im;
-  logic signed [15:0] s0_re;
-  logic signed [15:0] s0_im;
+  logic [15:0] p0_re;
+  logic [15:0] p0_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,7 +110,7 @@ module bfly_wfta5 (
     else begin
       valid2 <= valid1;
     end
-    radix2 <= radix1;
+    mode2 <= {radix1 == RADIX5, radix1 == RADIX4, radix1 == RADIX3, radix1 == DUAL2};
     t_re <= 18'(p_re[1]) + 18'(p_re[4]) + 18'(p_re[2]) + 18'(p_re[3]);
     t_im <= 18'(p_im[1]) + 18'(p_im[4]) + 18'(p_im[2]) + 18'(p_im[3]);
     f_re <= 18'(p_re[1]) + 18'(p_re[4]) - 18'(p_re[2]) - 18'(p_re[3]);
@@ -120,99 +121,63 @@ module bfly_wfta5 (
     d_im <= 17'(p_im[1]) - 17'(p_im[4]);
     e_re <= 17'(p_re[2]) - 17'(p_re[3]);
     e_im <= 17'(p_im[2]) - 17'(p_im[3]);
-    s0_re <= p_re[0] + p_re[1] + p_re[2] + p_re[3] + p_re[4];
-    s0_im <= p_im[0] + p_im[1] + p_im[2] + p_im[3] + p_im[4];
+    p0_re <= p_re[0];
+    p0_im <= p_im[0];
   end
 
   // semi-complex products, two fraction bits kept
-  logic signed [29:0] u0_re_full;
-  logic signed [29:0] u0_im_full;
-  logic signed [29:0] m1_re_full;
-  logic signed [29:0] m1_im_full;
-  logic signed [29:0] m2_re_full;
-  logic signed [29:0] m2_im_full;
-  logic signed [29:0] m3_re_full;
-  logic signed [29:0] m3_im_full;
-  logic signed [29:0] m4_re_full;
-  logic signed [29:0] m4_im_full;
-  logic signed [29:0] u0_re_base;
-  logic signed [29:0] u0_im_base;
+  // Each coefficient has a product of its own, and the radix picks among the rounded products, so that no
+  // select lies ahead of a sum.
+  function automatic logic [17:0] gate(input logic [17:0] value, input logic enable);
+    gate = {18{enable}} & value;
+  endfunction
 
-  // 4 s0 and the output rounding half are added inside the m0 sum.
-  assign u0_re_base = (30'(s0_re) <<< 14) + HALF + HALF_OUT;
-  assign u0_im_base = (30'(s0_im) <<< 14) + HALF + HALF_OUT;
+  // the real part of an imaginary product is rounded after its negation, so it takes -K and 2047
+  function automatic logic [17:0] product(input logic signed [17:0] value, input logic [15:0] coefficient,
+                                          input logic negate);
+    logic [29:0] product_full;
+    product_full = 30'(value) * 30'(coefficient);
+    product_full = negate ? 30'd2047 - product_full : product_full + 30'd2048;
+    product = product_full[29:12];
+  endfunction
 
-  // C0 is -8192 times 2.5, 3, 2 or 1, so u0 subtracts one or two shifted copies of t. C1 of radix 4
-  // and dual radix 2 is a shift, and that of radix 5 is 8192 + 1024 - 64 + 8 - 1.
-  logic [29:0] u0_re_first;
-  logic [29:0] u0_im_first;
-  logic [29:0] u0_re_second;
-  logic [29:0] u0_im_second;
-  logic [29:0] m1_re_r5;
-  logic [29:0] m1_im_r5;
+  // C0 t and the 4 s0 of the m0 sum come to u0 = 4 p0 + 2 - k t, with k = 1, 2, 0 and -2 for radix 5, 3, 4 and
+  // dual radix 2.
+  function automatic logic [17:0] u0_sum(input logic [15:0] p0, input logic [17:0] t, input logic one,
+                                         input logic two, input logic minus_two);
+    u0_sum = {p0, 1'b1, one | two} + (gate(~t, one) | gate(~{t[16:0], 1'b0}, two) | gate({t[16:0], 1'b0}, minus_two));
+  endfunction
 
-  assign u0_re_first = (radix2 == DUAL2) ? (30'(t_re) <<< 13) : (30'(t_re) <<< 14);
-  assign u0_im_first = (radix2 == DUAL2) ? (30'(t_im) <<< 13) : (30'(t_im) <<< 14);
-  assign u0_re_second = (radix2 == RADIX5) ? (30'(t_re) <<< 12) : ((radix2 == RADIX3) ? (30'(t_re) <<< 13) : 30'd0);
-  assign u0_im_second = (radix2 == RADIX5) ? (30'(t_im) <<< 12) : ((radix2 == RADIX3) ? (30'(t_im) <<< 13) : 30'd0);
-  assign m1_re_r5 = (30'(f_re) <<< 13) + (30'(f_re) <<< 10) - (30'(f_re) <<< 6) + (30'(f_re) <<< 3) - 30'(f_re);
-  assign m1_im_r5 = (30'(f_im) <<< 13) + (30'(f_im) <<< 10) - (30'(f_im) <<< 6) + (30'(f_im) <<< 3) - 30'(f_im);
+  function automatic logic [17:0] product1(input logic signed [17:0] f, input logic radix5, input logic radix4,
+                                           input logic dual);
+    product1 = gate(product(f, C1_R5, 1'b0), radix5) | gate({f[15:0], 2'b00}, radix4) | gate({f[16:0], 1'b0}, dual);
+  endfunction
 
-  always_comb begin
-    u0_re_full = u0_re_base - u0_re_first - u0_re_second;
-    u0_im_full = u0_im_base - u0_im_first - u0_im_second;
-    case (radix2)
-      RADIX5: begin
-        m1_re_full = m1_re_r5 + HALF;
-        m1_im_full = m1_im_r5 + HALF;
-      end
-      RADIX3: begin
-        m1_re_full = '0;
-        m1_im_full = '0;
-      end
-      RADIX4: begin
-        m1_re_full = (30'(f_re) <<< 14) + HALF;
-        m1_im_full = (30'(f_im) <<< 14) + HALF;
-      end
-      default: begin
-        m1_re_full = (30'(f_re) <<< 13) + HALF;
-        m1_im_full = (30'(f_im) <<< 13) + HALF;
-      end
-    endcase
-  end
+  function automatic logic [17:0] product3(input logic signed [16:0] d, input logic negate, input logic radix5,
+                                           input logic radix3);
+    product3 = gate(product(18'(d), K3_R5, negate), radix5) | gate(product(18'(d), K3_R3, negate), radix3);
+  endfunction
 
-  // the real part of an imaginary product is rounded after its negation, so it takes -K and 2047.
-  always_comb begin
-    m2_re_full = '0;
-    m2_im_full = '0;
-    m3_re_full = '0;
-    m3_im_full = '0;
-    m4_re_full = '0;
-    m4_im_full = '0;
-    case (radix2)
-      RADIX5: begin
-        m2_re_full = 30'(g_im) * (-30'(K2_R5)) + HALF_NEG;
-        m2_im_full = 30'(g_re) * 30'(K2_R5) + HALF;
-        m3_re_full = 30'(d_im) * (-30'(K3_R5)) + HALF_NEG;
-        m3_im_full = 30'(d_re) * 30'(K3_R5) + HALF;
-        m4_re_full = 30'(e_im) * (-30'(K4_R5)) + HALF_NEG;
-        m4_im_full = 30'(e_re) * 30'(K4_R5) + HALF;
-      end
-      RADIX3: begin
-        m3_re_full = 30'(d_im) * (-30'(K3_R3)) + HALF_NEG;
-        m3_im_full = 30'(d_re) * 30'(K3_R3) + HALF;
-      end
-      RADIX4: begin
-        m4_re_full = 30'(e_im) * (-30'(K4_R4)) + HALF_NEG;
-        m4_im_full = 30'(e_re) * 30'(K4_R4) + HALF;
-      end
-      default: begin
-      end
-    endcase
-  end
+  // K4 of radix 4 is -16384, which makes the real part 4 e_im and the imaginary part -4 e_re
+  function automatic logic [17:0] product4(input logic signed [16:0] e, input logic negate, input logic radix5,
+                                           input logic radix4);
+    product4 = gate(product(18'(e), K4_R5, negate), radix5)
+             | gate(negate ? {e[15:0], 2'b00} : -{e[15:0], 2'b00}, radix4);
+  endfunction
+
+  // output selects, a copy for each sum and half
+  typedef struct packed {
+    logic dual;
+    logic radix4;
+    logic radix5_or_3;
+  } output_select_t;
 
   logic        valid3;
-  logic [1:0]  radix3;
+  logic [1:0]  y0_dual;
+  output_select_t [1:0] y1_select;
+  logic [1:0]  y2_radix4;
+  logic [1:0]  y2_radix3_or_4;
+  output_select_t [1:0] y3_select;
   logic [17:0] u0_re;
   logic [17:0] u0_im;
   logic [17:0] m1_re;
@@ -223,7 +188,8 @@ module bfly_wfta5 (
   logic [17:0] m3_im;
   logic [17:0] m4_re;
   logic [17:0] m4_im;
-  logic [31:0] x0_late;
+  logic [31:0] p0_late;
+  logic [31:0] t_late;
   logic [31:0] d_late;
   logic [31:0] e_late;
 
@@ -234,55 +200,93 @@ module bfly_wfta5 (
     else begin
       valid3 <= valid2;
     end
-    radix3 <= radix2;
-    u0_re <= u0_re_full[29:12];
-    u0_im <= u0_im_full[29:12];
-    m1_re <= m1_re_full[29:12];
-    m1_im <= m1_im_full[29:12];
-    m2_re <= m2_re_full[29:12];
-    m2_im <= m2_im_full[29:12];
-    m3_re <= m3_re_full[29:12];
-    m3_im <= m3_im_full[29:12];
-    m4_re <= m4_re_full[29:12];
-    m4_im <= m4_im_full[29:12];
-    x0_late <= {s0_im, s0_re};
+    y0_dual <= {2{mode2.dual}};
+    y1_select <= {2{mode2.dual, mode2.radix4, mode2.radix5 | mode2.radix3}};
+    y2_radix4 <= {2{mode2.radix4}};
+    y2_radix3_or_4 <= {2{mode2.radix3 | mode2.radix4}};
+    y3_select <= {2{mode2.dual, mode2.radix4, mode2.radix5 | mode2.radix3}};
+    u0_re <= u0_sum(p0_re, t_re, mode2.radix5, mode2.radix3, mode2.dual);
+    u0_im <= u0_sum(p0_im, t_im, mode2.radix5, mode2.radix3, mode2.dual);
+    m1_re <= product1(f_re, mode2.radix5, mode2.radix4, mode2.dual);
+    m1_im <= product1(f_im, mode2.radix5, mode2.radix4, mode2.dual);
+    m2_re <= gate(product(g_im, K2_R5, 1'b1), mode2.radix5);
+    m2_im <= gate(product(g_re, K2_R5, 1'b0), mode2.radix5);
+    m3_re <= product3(d_im, 1'b1, mode2.radix5, mode2.radix3);
+    m3_im <= product3(d_re, 1'b0, mode2.radix5, mode2.radix3);
+    m4_re <= product4(e_im, 1'b1, mode2.radix5, mode2.radix4);
+    m4_im <= product4(e_re, 1'b0, mode2.radix5, mode2.radix4);
+    p0_late <= {p0_im, p0_re};
+    t_late <= {t_im[15:0], t_re[15:0]};
     d_late <= {d_im[15:0], d_re[15:0]};
     e_late <= {e_im[15:0], e_re[15:0]};
   end
 
   // output adders in quarter units
-  // radix 4 takes 4 d in place of -m1.
-  logic [17:0] r2_re;
-  logic [17:0] r2_im;
-  logic [17:0] q1_re;
-  logic [17:0] q1_im;
-  logic [17:0] q2_re;
-  logic [17:0] q2_im;
-  logic [17:0] q3_re;
-  logic [17:0] q3_im;
-  logic [17:0] q4_re;
-  logic [17:0] q4_im;
-  logic [31:0] x1;
-  logic [31:0] x2;
-  logic [31:0] x3;
-  logic [31:0] x4;
+  // Each output has a sum of its own, whose operands the radix zeroes or inverts ahead of it, so that no
+  // multiplexer follows the sum. An inverted operand brings its one into the constant.
+  function automatic logic [17:0] either(input logic [17:0] a, input logic take_a, input logic [17:0] b,
+                                         input logic take_b);
+    either = gate(a, take_a) | gate(b, take_b);
+  endfunction
 
-  assign r2_re = (radix3 == RADIX4) ? {d_late[15:0], 2'b00} : -m1_re;
-  assign r2_im = (radix3 == RADIX4) ? {d_late[31:16], 2'b00} : -m1_im;
-  assign q1_re = u0_re + m1_re + m2_re + m3_re;
-  assign q1_im = u0_im + m1_im + m2_im + m3_im;
-  assign q4_re = u0_re + m1_re - m2_re - m3_re;
-  assign q4_im = u0_im + m1_im - m2_im - m3_im;
-  assign q2_re = u0_re + r2_re + m2_re - m4_re;
-  assign q2_im = u0_im + r2_im + m2_im - m4_im;
-  assign q3_re = u0_re + r2_re - m2_re + m4_re;
-  assign q3_im = u0_im + r2_im - m2_im + m4_im;
-  assign x1 = {q1_im[17:2], q1_re[17:2]};
-  assign x2 = {q2_im[17:2], q2_re[17:2]};
-  assign x3 = {q3_im[17:2], q3_re[17:2]};
-  assign x4 = {q4_im[17:2], q4_re[17:2]};
+  // y0 is X0 = p0 + t, or X1 = u0 + m1 of a dual radix 2
+  function automatic logic [17:0] sum0(input logic [17:0] u0, input logic [17:0] m1, input logic [15:0] p0,
+                                       input logic [15:0] t, input logic dual);
+    sum0 = either(u0, dual, {p0, 2'b00}, !dual) + either(m1, dual, {t, 2'b00}, !dual);
+  endfunction
 
-  // output map
+  // y1 is X1 = u0 + m1 + m2 + m3, X2 = u0 + 4 d - m4 of radix 4, or d of a dual radix 2
+  function automatic logic [17:0] sum1(input logic [17:0] u0, input logic [17:0] m1, input logic [17:0] m2,
+                                       input logic [17:0] m3, input logic [17:0] m4, input logic [15:0] d,
+                                       input logic dual, input logic radix4, input logic radix5_or_3);
+    sum1 = either(u0, !dual, {d, 2'b00}, dual) + either(m1, radix5_or_3, {d, 2'b00}, radix4) + m2
+         + either(m3, !radix4, ~m4, radix4) + 18'(radix4);
+  endfunction
+
+  // y2 is X2 = u0 - m1 + m2 - m4, X4 = u0 - m3 of radix 3, or X1 = u0 + m1 of radix 4
+  function automatic logic [17:0] sum2(input logic [17:0] u0, input logic [17:0] m1, input logic [17:0] m2,
+                                       input logic [17:0] m3, input logic [17:0] m4, input logic radix4,
+                                       input logic radix3_or_4);
+    sum2 = u0 + either(m1, radix4, ~m1, !radix4) + m2 + either(~m3, radix3_or_4, ~m4, !radix3_or_4)
+         + 18'(2'd1 + 2'(!radix4));
+  endfunction
+
+  // y3 is X3 = u0 - m1 - m2 + m4, with 4 d for -m1 in radix 4, or e of a dual radix 2
+  function automatic logic [17:0] sum3(input logic [17:0] u0, input logic [17:0] m1, input logic [17:0] m2,
+                                       input logic [17:0] m4, input logic [15:0] d, input logic [15:0] e,
+                                       input logic dual, input logic radix4, input logic radix5_or_3);
+    sum3 = either(u0, !dual, {e, 2'b00}, dual) + either(~m1, radix5_or_3, {d, 2'b00}, radix4) + ~m2 + m4
+         + 18'(2'd1 + 2'(radix5_or_3));
+  endfunction
+
+  logic [17:0] y0_re_full;
+  logic [17:0] y0_im_full;
+  logic [17:0] y1_re_full;
+  logic [17:0] y1_im_full;
+  logic [17:0] y2_re_full;
+  logic [17:0] y2_im_full;
+  logic [17:0] y3_re_full;
+  logic [17:0] y3_im_full;
+  logic [17:0] y4_re_full;
+  logic [17:0] y4_im_full;
+
+  assign y0_re_full = sum0(u0_re, m1_re, p0_late[15:0], t_late[15:0], y0_dual[0]);
+  assign y0_im_full = sum0(u0_im, m1_im, p0_late[31:16], t_late[31:16], y0_dual[1]);
+  assign y1_re_full = sum1(u0_re, m1_re, m2_re, m3_re, m4_re, d_late[15:0], y1_select[0].dual, y1_select[0].radix4,
+                           y1_select[0].radix5_or_3);
+  assign y1_im_full = sum1(u0_im, m1_im, m2_im, m3_im, m4_im, d_late[31:16], y1_select[1].dual, y1_select[1].radix4,
+                           y1_select[1].radix5_or_3);
+  assign y2_re_full = sum2(u0_re, m1_re, m2_re, m3_re, m4_re, y2_radix4[0], y2_radix3_or_4[0]);
+  assign y2_im_full = sum2(u0_im, m1_im, m2_im, m3_im, m4_im, y2_radix4[1], y2_radix3_or_4[1]);
+  assign y3_re_full = sum3(u0_re, m1_re, m2_re, m4_re, d_late[15:0], e_late[15:0], y3_select[0].dual,
+                           y3_select[0].radix4, y3_select[0].radix5_or_3);
+  assign y3_im_full = sum3(u0_im, m1_im, m2_im, m4_im, d_late[31:16], e_late[31:16], y3_select[1].dual,
+                           y3_select[1].radix4, y3_select[1].radix5_or_3);
+
+  // y4 is X4 = u0 + m1 - m2 - m3 at every radix
+  assign y4_re_full = u0_re + m1_re + ~m2_re + ~m3_re + 18'd2;
+  assign y4_im_full = u0_im + m1_im + ~m2_im + ~m3_im + 18'd2;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -290,33 +294,11 @@ module bfly_wfta5 (
     else begin
       out_valid <= valid3;
     end
-    out_y4 <= x4;
-    case (radix3)
-      RADIX5: begin
-        out_y0 <= x0_late;
-        out_y1 <= x1;
-        out_y2 <= x2;
-        out_y3 <= x3;
-      end
-      RADIX3: begin
-        out_y0 <= x0_late;
-        out_y1 <= x1;
-        out_y2 <= x4;
-        out_y3 <= x3;
-      end
-      RADIX4: begin
-        out_y0 <= x0_late;
-        out_y1 <= x2;
-        out_y2 <= x1;
-        out_y3 <= x3;
-      end
-      default: begin
-        out_y0 <= x1;
-        out_y1 <= d_late;
-        out_y2 <= x2;
-        out_y3 <= e_late;
-      end
-    endcase
+    out_y0 <= {y0_im_full[17:2], y0_re_full[17:2]};
+    out_y1 <= {y1_im_full[17:2], y1_re_full[17:2]};
+    out_y2 <= {y2_im_full[17:2], y2_re_full[17:2]};
+    out_y3 <= {y3_im_full[17:2], y3_re_full[17:2]};
+    out_y4 <= {y4_im_full[17:2], y4_re_full[17:2]};
   end
 
 endmodule
