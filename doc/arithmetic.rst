@@ -103,13 +103,18 @@ Butterfly
 ---------
 
 The butterfly is one radix-5 Winograd datapath with five semi-complex products. Its internal positions p0 to
-p4 take the inputs as listed further down.
+p4 take the inputs as listed further down. Each input component is given as the shifted sample and its round
+bit, v >> s and bit s - 1 of v (block floating point, below), and the position is their sum, so the input
+shift needs no adder ahead of the butterfly.
 
 Input adders (exact)::
 
     a = p1 + p4,  d = p1 - p4,  b = p2 + p3,  e = p2 - p3          (17 bits)
     t = a + b,    f = a - b,    g = d + e                          (18 bits)
     s0 = p0 + t                                                    (19 bits)
+
+The round bits enter these sums as carries. A difference takes the inverted component and the inverted round
+bit, since -(v + r) = ~v + (1 - r).
 
 Coefficients are signed 16 bits with 14 fraction bits. Every real product is rounded to two
 fraction bits, prod(v, K) = round(v K / 2^12), separately for the I and Q parts. A real coefficient gives
@@ -149,7 +154,8 @@ radix 5, 3, 4 and dual radix 2. The datapath adds the rounding half of the outpu
 is the top 16 bits of its sum. The unit values make their products exact, so radix 4 and dual radix 2 are
 exact. The values of dual radix 2 are those that give a and b back (below).
 
-Mapping of the module inputs x0 to x4 and outputs y0 to y4 (0 means the position is zeroed):
+Mapping of the module inputs x0 to x4 and outputs y0 to y4 (0 means the position is zeroed). The round bits of
+input k are bits 2k (real part) and 2k + 1 (imaginary part) of ``in_round`` and follow xk to its position.
 
 ========  ====  ====  ====  ====  ====  ==========================
 radix     p0    p1    p2    p3    p4    outputs
@@ -172,8 +178,8 @@ The datapath has four register stages (LATENCY = 4):
 =====  ==============================================  ==================================================
 Stage  Logic ahead of the register                     Registers
 =====  ==============================================  ==================================================
-1      Position map of the inputs                      p0 to p4, radix
-2      Input adders                                    t, f, g, d, e, p0, radix one-hot
+1      Position map of the inputs and round bits       p0 to p4, round bits, radix
+2      Input adders with the round bits as carries     t, f, g, d, e, p0 plus its round bit, radix one-hot
 3      u0, and one product for every coefficient that  u0, m1 to m4, p0, t, d and e delayed, output
        is no power of two, rounded, then picked by     selects
        the radix

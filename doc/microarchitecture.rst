@@ -367,9 +367,10 @@ The loop of one window, counted from its first read cycle W (window cycle 0):
      - Second-group data into the staging registers. The word select, shift and radix of slot 0 are registered
        from the window context.
    * - W+3 to W+6
-     - Slots 0 to 3 fed to the butterfly, each through its registered word select and the input shift (round
-       half up). The selects of the next slot are registered in the same cycle. Slot 3 comes from a shadow copy
-       because the next window's staging starts at W+5.
+     - Slots 0 to 3 fed to the butterfly, each through its registered word select and the input shift, whose
+       round bit (round half up) the butterfly adds in its input adders. The selects of the next slot are
+       registered in the same cycle. Slot 3 comes from a shadow copy because the next window's staging starts
+       at W+5.
    * - W+7 to W+10
      - Butterfly outputs of slots 0 to 3 enter the lanes with the twiddles of ``tw_gen`` (phase of slot 0
        given at W-1, TW_LATENCY = 8), each lane through a select of the output by the pass bit, and with

@@ -8,6 +8,7 @@ module bfly_wfta5 (
   input  logic [31:0] in_x2,
   input  logic [31:0] in_x3,
   input  logic [31:0] in_x4,
+  input  logic [9:0]  in_round,
   output logic        out_valid,
   output logic [31:0] out_y0,
   output logic [31:0] out_y1,
@@ -39,34 +40,38 @@ module bfly_wfta5 (
   } mode_t;
 
   // position map
+  // Input k is in_xk plus the round bits in_round[2k] (real) and in_round[2k+1] (imaginary), which the input
+  // adders take as carries.
   logic        valid1;
   logic [1:0]  radix1;
   logic signed [15:0] p_re [5];
   logic signed [15:0] p_im [5];
-  logic [31:0] pos [5];
+  logic [4:0]  round_re;
+  logic [4:0]  round_im;
+  logic [33:0] pos [5];
 
   always_comb begin
-    pos[0] = in_x0;
-    pos[1] = in_x1;
-    pos[2] = in_x2;
-    pos[3] = in_x3;
-    pos[4] = in_x4;
+    pos[0] = {in_round[1:0], in_x0};
+    pos[1] = {in_round[3:2], in_x1};
+    pos[2] = {in_round[5:4], in_x2};
+    pos[3] = {in_round[7:6], in_x3};
+    pos[4] = {in_round[9:8], in_x4};
     case (in_radix)
       RADIX3: begin
         pos[2] = '0;
         pos[3] = '0;
-        pos[4] = in_x2;
+        pos[4] = {in_round[5:4], in_x2};
       end
       RADIX4: begin
         pos[0] = '0;
-        pos[1] = in_x0;
-        pos[2] = in_x1;
-        pos[4] = in_x2;
+        pos[1] = {in_round[1:0], in_x0};
+        pos[2] = {in_round[3:2], in_x1};
+        pos[4] = {in_round[5:4], in_x2};
       end
       DUAL2: begin
         pos[0] = '0;
-        pos[1] = in_x0;
-        pos[4] = in_x1;
+        pos[1] = {in_round[1:0], in_x0};
+        pos[4] = {in_round[3:2], in_x1};
       end
       default: begin
       end
@@ -84,10 +89,13 @@ module bfly_wfta5 (
     for (int k = 0; k < 5; k++) begin
       p_re[k] <= pos[k][15:0];
       p_im[k] <= pos[k][31:16];
+      round_re[k] <= pos[k][32];
+      round_im[k] <= pos[k][33];
     end
   end
 
   // input adders
+  // A difference takes the inverted position and its round bit, since -(x + r) = ~x + (1 - r).
   logic        valid2;
   mode_t       mode2;
   logic signed [17:0] t_re;
@@ -111,18 +119,24 @@ module bfly_wfta5 (
       valid2 <= valid1;
     end
     mode2 <= {radix1 == RADIX5, radix1 == RADIX4, radix1 == RADIX3, radix1 == DUAL2};
-    t_re <= 18'(p_re[1]) + 18'(p_re[4]) + 18'(p_re[2]) + 18'(p_re[3]);
-    t_im <= 18'(p_im[1]) + 18'(p_im[4]) + 18'(p_im[2]) + 18'(p_im[3]);
-    f_re <= 18'(p_re[1]) + 18'(p_re[4]) - 18'(p_re[2]) - 18'(p_re[3]);
-    f_im <= 18'(p_im[1]) + 18'(p_im[4]) - 18'(p_im[2]) - 18'(p_im[3]);
-    g_re <= 18'(p_re[1]) - 18'(p_re[4]) + 18'(p_re[2]) - 18'(p_re[3]);
-    g_im <= 18'(p_im[1]) - 18'(p_im[4]) + 18'(p_im[2]) - 18'(p_im[3]);
-    d_re <= 17'(p_re[1]) - 17'(p_re[4]);
-    d_im <= 17'(p_im[1]) - 17'(p_im[4]);
-    e_re <= 17'(p_re[2]) - 17'(p_re[3]);
-    e_im <= 17'(p_im[2]) - 17'(p_im[3]);
-    p0_re <= p_re[0];
-    p0_im <= p_im[0];
+    t_re <= 18'(p_re[1]) + 18'(p_re[4]) + 18'(p_re[2]) + 18'(p_re[3])
+          + 18'(round_re[1]) + 18'(round_re[4]) + 18'(round_re[2]) + 18'(round_re[3]);
+    t_im <= 18'(p_im[1]) + 18'(p_im[4]) + 18'(p_im[2]) + 18'(p_im[3])
+          + 18'(round_im[1]) + 18'(round_im[4]) + 18'(round_im[2]) + 18'(round_im[3]);
+    f_re <= 18'(p_re[1]) + 18'(p_re[4]) + ~18'(p_re[2]) + ~18'(p_re[3])
+          + 18'(round_re[1]) + 18'(round_re[4]) + 18'(!round_re[2]) + 18'(!round_re[3]);
+    f_im <= 18'(p_im[1]) + 18'(p_im[4]) + ~18'(p_im[2]) + ~18'(p_im[3])
+          + 18'(round_im[1]) + 18'(round_im[4]) + 18'(!round_im[2]) + 18'(!round_im[3]);
+    g_re <= 18'(p_re[1]) + ~18'(p_re[4]) + 18'(p_re[2]) + ~18'(p_re[3])
+          + 18'(round_re[1]) + 18'(!round_re[4]) + 18'(round_re[2]) + 18'(!round_re[3]);
+    g_im <= 18'(p_im[1]) + ~18'(p_im[4]) + 18'(p_im[2]) + ~18'(p_im[3])
+          + 18'(round_im[1]) + 18'(!round_im[4]) + 18'(round_im[2]) + 18'(!round_im[3]);
+    d_re <= 17'(p_re[1]) + ~17'(p_re[4]) + 17'(round_re[1]) + 17'(!round_re[4]);
+    d_im <= 17'(p_im[1]) + ~17'(p_im[4]) + 17'(round_im[1]) + 17'(!round_im[4]);
+    e_re <= 17'(p_re[2]) + ~17'(p_re[3]) + 17'(round_re[2]) + 17'(!round_re[3]);
+    e_im <= 17'(p_im[2]) + ~17'(p_im[3]) + 17'(round_im[2]) + 17'(!round_im[3]);
+    p0_re <= p_re[0] + 16'(round_re[0]);
+    p0_im <= p_im[0] + 16'(round_im[0]);
   end
 
   // semi-complex products, two fraction bits kept

@@ -287,6 +287,7 @@ module compute_loop #(
   logic [4:0][1:0][3:0]  feed_shift;
   logic [1:0]            feed_radix;
   logic [4:0][31:0]      feed_x;
+  logic [9:0]            feed_round;
 
   assign feed_slot = phase + 2'd1;
   assign ahead_slot = phase + 2'd2;
@@ -322,7 +323,8 @@ module compute_loop #(
                | ({16{feed_pick[k][h][1]}} & staging[k][32+16*h +: 16])
                | ({16{feed_pick[k][h][2]}} & staging[k][64+16*h +: 16])
                | ({16{feed_pick[k][h][3]}} & shadow[k][16*h +: 16]);
-        feed_x[k][16*h +: 16] = shift_round(sample, feed_shift[k][h]);
+        feed_x[k][16*h +: 16] = shift_down(sample, feed_shift[k][h]);
+        feed_round[2*k+h] = round_bit(sample, feed_shift[k][h]);
       end
     end
   end
@@ -380,6 +382,7 @@ module compute_loop #(
     .in_x2     (feed_x[2]),
     .in_x3     (feed_x[3]),
     .in_x4     (feed_x[4]),
+    .in_round  (feed_round),
     .out_valid (bfly_valid),
     .out_y0    (bfly_y[0]),
     .out_y1    (bfly_y[1]),
@@ -735,14 +738,14 @@ module compute_loop #(
     end
   end
 
-  // round half up by a one-hot shift of 0, 1, 2 or 3
-  function automatic logic [15:0] shift_round(input logic [15:0] value, input logic [3:0] by);
-    logic [15:0] shifted;
-    logic        half;
-    shifted = ({16{by[0]}} & value) | ({16{by[1]}} & {value[15], value[15:1]})
-            | ({16{by[2]}} & {{2{value[15]}}, value[15:2]}) | ({16{by[3]}} & {{3{value[15]}}, value[15:3]});
-    half = (by[1] & value[0]) | (by[2] & value[1]) | (by[3] & value[2]);
-    shift_round = shifted + 16'(half);
+  // Round half up by a one-hot shift of 0, 1, 2 or 3. The butterfly adds the round bit in its input adders.
+  function automatic logic [15:0] shift_down(input logic [15:0] value, input logic [3:0] by);
+    shift_down = ({16{by[0]}} & value) | ({16{by[1]}} & {value[15], value[15:1]})
+               | ({16{by[2]}} & {{2{value[15]}}, value[15:2]}) | ({16{by[3]}} & {{3{value[15]}}, value[15:3]});
+  endfunction
+
+  function automatic logic round_bit(input logic [15:0] value, input logic [3:0] by);
+    round_bit = (by[1] & value[0]) | (by[2] & value[1]) | (by[3] & value[2]);
   endfunction
 
 endmodule

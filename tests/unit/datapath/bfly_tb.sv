@@ -9,6 +9,7 @@ module bfly_tb;
   logic        in_valid;
   logic [1:0]  in_radix;
   logic [31:0] in_x [5];
+  logic [9:0]  in_round;
   logic        out_valid;
   logic [31:0] out_y [5];
 
@@ -22,6 +23,7 @@ module bfly_tb;
     .in_x2     (in_x[2]),
     .in_x3     (in_x[3]),
     .in_x4     (in_x[4]),
+    .in_round  (in_round),
     .out_valid (out_valid),
     .out_y0    (out_y[0]),
     .out_y1    (out_y[1]),
@@ -93,6 +95,7 @@ module bfly_tb;
     rst = 1'b1;
     in_valid = 1'b0;
     in_radix = 2'd0;
+    in_round = '0;
     for (int k = 0; k < 5; k++) begin
       in_x[k] = '0;
     end
@@ -103,10 +106,18 @@ module bfly_tb;
       // inputs held in reset must be dropped
       in_valid = (cycle < 3) ? 1'b1 : ($urandom_range(0, 9) < 8 && sent < total);
       in_radix = $urandom();
+      in_round = 10'($urandom());
       if (in_valid && !rst) begin
         in_radix = vectors[sent * STRIDE][1:0];
+        // part of each component comes as its round bit, where the component is above -32768
         for (int k = 0; k < 5; k++) begin
           in_x[k] = vectors[sent * STRIDE + 1 + k];
+          for (int h = 0; h < 2; h++) begin
+            if (in_x[k][16*h +: 16] == 16'h8000) begin
+              in_round[2*k+h] = 1'b0;
+            end
+            in_x[k][16*h +: 16] = in_x[k][16*h +: 16] - 16'(in_round[2*k+h]);
+          end
         end
         history[cycle] = sent;
         sent++;
