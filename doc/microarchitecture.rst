@@ -429,7 +429,8 @@ writes in window cycles 2 and 3. Two windows never use a bank in the same cycle,
 can follow a stage of another directly, whichever sets they use. A four-entry ring of window contexts holds
 what the later cycles need (write lists, radix, shift, user). Assertions check that reads happen only in
 window cycles 0 and 1, writes only in 2 and 3, that every write cycle had a read 14 cycles before, that the
-twiddles are valid when the lanes take them, and that a peak only follows the last slot of a stage. For the
+twiddles are valid when the lanes take them, that the word select, shift and radix registered for the slot feed
+agree with the window context, and that a peak only follows the last slot of a stage. For the
 passes they check that a second pass directly follows its first pass with the same source set, read lists,
 words and twiddle phase, and that no write in the window cycles 2 and 3 after a window's reads reaches one
 of the words it read.
@@ -553,15 +554,77 @@ about 16 bits keep plain enables.
    * - ``u_decode_clock_gate``, ``u_next_clock_gate`` (in_unit)
      - Decoded descriptor while no descriptor is being placed; second load queue slot at a push
    * - ``u_next_clock_gate``, ``u_setup_clock_gate``, ``u_product_clock_gate``, ``u_active_clock_gate``,
-       ``u_count_clock_gate``, ``u_word_clock_gate``, ``u_bank_clock_gate`` (addr_gen)
+       ``u_count_clock_gate``, ``u_word_clock_gate``, ``u_bank_clock_gate``, ``u_phase_clock_gate`` (addr_gen)
      - Stage request, length decode, stage products, active stage, window counters, word indices, banks and
-       rows
+       rows, phase base after the next wrap
    * - ``g_stage[k].u_stage_clock_gate``, ``u_shadow_clock_gate``, ``g_ring[i].u_ring_clock_gate``,
        ``u_twiddle_clock_gate``, ``g_slot[t].u_slot_clock_gate``, ``u_write_clock_gate`` (compute_loop)
      - Staged word ``k``, slot 3 copy, window context ``i``, twiddle phase accumulator, assembled slot ``t``,
        write data
    * - ``u_capture_clock_gate``, ``u_sum_clock_gate``, ``u_left_clock_gate``, ``u_skid_clock_gate`` (out_unit)
      - Drain read data, radix-4 sums, realignment samples, skid register
+
+Register-to-register depth
+--------------------------
+
+Release 2.0 moves registers inside each unit so that placement has room for its wires. Every latency, the
+14-cycle loop and every output bit are those of release 1.3. The table gives, for each unit, the deepest
+register-to-register path of the synthesized netlist in gates and its delay at SS with the cells and their pin
+loads and no wires (run depth-1, release 1.3 from the build of 7751de8 and release 2.0 from the RTL of 8058332).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Unit
+     - Release 1.3 (gates, ps)
+     - Release 2.0 (gates, ps)
+     - Change
+   * - ``bfly_wfta5`` and the slot feed
+     - 29, 783
+     - 25, 733
+     - Word select, shift and radix registered a cycle ahead; the round bit of the input shift enters the
+       input adders as a carry; a product for each coefficient, chosen by radix after rounding
+   * - ``tw_gen``
+     - 30, 798
+     - 19, 679
+     - Theta, W and every power cross their registers as carry-save words of radix-4 Booth rows, with the
+       carry chain in the next cycle; the lane twiddles are selected before the last register
+   * - ``tw_lane``
+     - 23, 794
+     - 13, 731
+     - Each part of the product as Booth digit rows compressed over two stages, the carries between nibbles
+       in the third
+   * - ``bfp``
+     - 21, 758
+     - 14, 629
+     - Keys compared byte by byte; the increment to the magnitude follows the peak register
+   * - ``sched``
+     - 24, 789
+     - 14, 605
+     - Registered copies of the placing error for its hundred loads; lowest-bit search of a registered
+       round-robin mask
+   * - ``addr_gen``
+     - 23, 769
+     - 16, 649
+     - Set-up decodes and the tests of the next window step registered ahead; the phase base added in halves
+   * - ``in_unit``
+     - 19, 783
+     - 16, 706
+     - Credits counted up to three for the ready test; queue end and row a beat ahead; the allocation's shift
+       as the largest of the per-beat shifts
+   * - ``out_unit``
+     - 18, 772
+     - 17, 678
+     - The radix-4 sum kept as sum and carry words, added in stage 3 before the shift
+   * - ``compute_loop`` (own logic)
+     - 18, 773
+     - 20, 710
+     - Both sums of the twiddle phase formed ahead of the first-slot select
+
+Endpoints with a worst path of 16 gates or more fell from 1,045 to 187, 148 of them in the butterfly, whose
+17- and 18-bit sums are ripple chains behind adder trees in each of its four stages. Synthesis builds a path
+that has time to spare from its smallest cells, so the slowest paths stay near 700 to 800 ps.
 
 Reset
 -----
