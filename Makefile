@@ -3,6 +3,8 @@ ROOT := $(abspath .)
 TOP := arganil_idft
 CONFIG := signoff/$(TOP).toml
 THREADS ?= 4
+# jobs of the sign-off command, which may differ from the layout's pinned thread count
+SIGNOFF_JOBS ?= $(THREADS)
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -107,7 +109,7 @@ routed-checks: $(RELEASE_13_LEF)
 	  --simulator "$(call simulate,{filelist},{top})"
 
 signoff: full reset-check routed-checks handoff-checks
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Hand-off views checked against the routed block. VIEWS_BUILD names the build in the generated tables.
 VIEWS := $(PNR)/views
