@@ -78,19 +78,15 @@ macros, the integrated clock gates and the synchronizers.
 Size
 ====
 
-The build of release 1.1 at two twiddle lanes (run signoff-3) has 62,373 placed standard cells, not counting
-3,488 tap cells and the decap and fill cells. The units hold 51,844 of them, including 10,497 registers and
-4,820 inverters behind register outputs, since the scan flip-flops have an inverting output (QN) only and
-sign-off pairs every register with the RTL at its own polarity (run polarity-1). Repair adds
-9,594 buffers and cells, 8,082 of them for setup. Most setup buffers come from timing-driven global placement
-itself (8,453 in the placed design, before the later stages remove some), and they serve paths of 16 to 25
-gates in the compute loop (run integrate-1). The plan's 50,000
-placed cells are not reached; release 1.0 had 66,923 (run signoff-2). Release 1.2 (run signoff-4) keeps every
-cell of release 1.1, and its patch adds 93 cells to the ring node and the top level and removes 70, so the
-units hold 51,867. With the 216 spare cells and their 48 tie cells it has 62,660 placed standard cells, which
-the placed-cell goal of its sign-off configuration (63,000) counts in full. Release 1.3 (run signoff-5) changes
-no cell: it wires ten of the spares into the ring node, so the units hold 51,877 and 206 spares are left, and the
-placed count stays 62,660.
+The build of release 2.0 at two twiddle lanes (run signoff-6) has 61,546 placed standard cells, not counting
+3,488 tap cells and the decap and fill cells, against the plan's 50,000. The units hold 54,229 of them, including
+11,286 registers and 5,052 inverters behind register outputs, since the scan flip-flops have an inverting output
+(QN) only and sign-off pairs every register with the RTL at its own polarity (run polarity-1). The re-pipelined
+RTL has 788 more registers than release 1.3 (the lanes' compressed rows, the generator's carry-save words, the
+butterfly's registered selects and the control units' look-ahead registers), and repair adds 5,994 buffers and
+cells, 4,535 of them for setup. The 218 spare cells and their 48 tie cells count in full. Release 1.3 (run
+signoff-5) had 62,660 placed cells, 8,082 of them setup repair; runs depth-1 and integrate-2 give the classes of
+paths that the repair serves in both.
 
 .. list-table::
    :header-rows: 1
@@ -103,83 +99,77 @@ placed count stays 62,660.
      - Other logic
      - Total
    * - ``in_unit``
-     - 637
-     - 462
+     - 650
+     - 543
      - 2
-     - 1,302
-     - 2,403
+     - 1,297
+     - 2,492
    * - ``sched``
-     - 2,005
-     - 555
+     - 2,035
+     - 563
      - 32
-     - 3,911
-     - 6,503
+     - 3,974
+     - 6,604
    * - ``addr_gen``
-     - 638
-     - 426
-     - 7
-     - 2,322
-     - 3,393
+     - 696
+     - 496
+     - 8
+     - 2,473
+     - 3,673
    * - ``compute_loop``
-     - 2,961
-     - 1,035
+     - 3,042
+     - 1,091
      - 16
-     - 5,500
-     - 9,512
+     - 5,204
+     - 9,353
    * - ``bfly_wfta5``
-     - 810
-     - 570
+     - 870
+     - 684
      - 0
-     - 3,924
-     - 5,304
+     - 4,929
+     - 6,483
    * - ``tw_gen``
-     - 1,029
-     - 501
+     - 1,184
+     - 506
      - 0
-     - 6,423
-     - 7,953
+     - 6,276
+     - 7,966
    * - ``tw_lane``
-     - 584
-     - 246
+     - 800
+     - 99
      - 0
-     - 4,662
-     - 5,492
+     - 5,164
+     - 6,063
    * - ``bfp``
      - 149
-     - 137
+     - 126
      - 0
-     - 719
-     - 1,005
+     - 756
+     - 1,031
    * - ``buf_banks``
      - 24
      - 47
      - 0
-     - 2,722
-     - 2,793
+     - 2,812
+     - 2,883
    * - ``out_unit``
-     - 1,233
-     - 533
-     - 4
-     - 4,274
-     - 6,044
-   * - ``ring_node``
-     - 417
-     - 303
-     - 0
-     - 688
      - 1,408
+     - 539
+     - 4
+     - 4,233
+     - 6,184
+   * - ``ring_node``
+     - 418
+     - 350
+     - 0
+     - 686
+     - 1,454
    * - top level
      - 10
-     - 5
+     - 8
      - 2
-     - 17
-     - 34
-   * - All units
-     - 10,497
-     - 4,820
-     - 63
-     - 36,464
-     - 51,844
+     - 23
+     - 43
 
 The compute loop row holds the loop's own logic, without the butterfly, generator and lanes below it.
 
