@@ -565,8 +565,9 @@ Distance to the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/spare_distance.py`` gives, for the registers of each unit, the Manhattan distance between cell
-origins to the nearest spare of each kind. On the spare stage's DEF the control units read as follows
-(maximum and mean, in um), with release 1.2's figures (run signoff-4) for all units in the last row.
+origins to the nearest spare of each kind. In the release build (run signoff-6) the control units read as
+follows (maximum and mean, in um), with release 1.2's figures (run signoff-4) for all units in the last row.
+The routed-design checks print every unit.
 
 .. list-table::
    :header-rows: 1
@@ -581,53 +582,53 @@ origins to the nearest spare of each kind. On the spare stage's DEF the control 
      - SDFH
      - XOR2
    * - ``in_unit``
-     - 637
-     - 37.7 / 16.1
-     - 37.5 / 16.0
-     - 38.6 / 16.5
-     - 38.2 / 16.8
-     - 40.1 / 17.6
-     - 38.3 / 16.7
+     - 650
+     - 37.7 / 15.5
+     - 36.8 / 15.2
+     - 37.3 / 16.0
+     - 38.4 / 16.3
+     - 37.4 / 15.7
+     - 37.2 / 15.8
    * - ``sched``
-     - 2,005
-     - 34.5 / 10.7
-     - 33.1 / 11.0
-     - 33.3 / 11.3
-     - 33.5 / 11.4
-     - 33.3 / 11.4
-     - 33.6 / 11.3
+     - 2,035
+     - 29.1 / 11.1
+     - 28.6 / 11.4
+     - 30.0 / 11.8
+     - 28.9 / 11.8
+     - 30.1 / 11.8
+     - 29.0 / 11.8
    * - ``addr_gen``
-     - 638
-     - 23.9 / 12.0
-     - 25.1 / 12.3
-     - 25.6 / 12.7
-     - 25.3 / 12.7
-     - 25.5 / 12.7
-     - 25.5 / 12.9
+     - 696
+     - 37.0 / 15.6
+     - 37.6 / 15.7
+     - 38.8 / 16.4
+     - 36.8 / 16.1
+     - 38.6 / 16.1
+     - 37.4 / 16.0
    * - ``out_unit``
-     - 1,233
-     - 29.2 / 12.3
-     - 28.9 / 12.5
-     - 30.2 / 13.2
-     - 28.8 / 12.9
-     - 29.4 / 13.2
-     - 29.1 / 12.9
+     - 1,408
+     - 36.0 / 14.9
+     - 35.6 / 15.0
+     - 35.9 / 15.7
+     - 36.6 / 15.8
+     - 36.1 / 15.6
+     - 36.7 / 15.7
    * - ``ring_node``
      - 418
-     - 28.1 / 12.0
-     - 28.3 / 12.0
-     - 29.0 / 12.9
-     - 29.3 / 13.1
-     - 28.5 / 12.2
-     - 29.8 / 12.9
+     - 21.3 / 9.7
+     - 22.4 / 9.9
+     - 21.5 / 10.1
+     - 21.3 / 9.9
+     - 22.1 / 9.7
+     - 22.4 / 10.2
    * - All units
-     - 10,498
-     - 41.6 / 14.3
-     - 41.6 / 14.5
-     - 43.1 / 14.9
-     - 42.3 / 14.9
-     - 41.8 / 14.9
-     - 42.6 / 14.9
+     - 11,286
+     - 39.3 / 14.8
+     - 40.1 / 14.9
+     - 41.5 / 15.5
+     - 41.0 / 15.5
+     - 40.2 / 15.4
+     - 40.3 / 15.4
    * - All units, release 1.2
      - 10,497
      - 39.3 / 15.9
@@ -637,9 +638,8 @@ origins to the nearest spare of each kind. On the spare stage's DEF the control 
      - 40.8 / 16.3
      - 39.7 / 16.3
 
-The farthest registers are the compute write data registers of the compute loop at the south edge under
-bank 3 (x 260 um), about 42 um from the clusters of ``c5r0`` and ``c6r0``. The input unit's registers in
-``input_west`` lie up to 40 um from a spare, since the clusters stand outside that region.
+The farthest registers are the compute loop's, about 40 um from a spare. The ring node's registers are at
+most 21.3 um from an AO22, against 53.8 um after the metal fix of release 1.3 and 26.9 um before it.
 
 Use in release 1.3
 ~~~~~~~~~~~~~~~~~~
