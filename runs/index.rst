@@ -359,3 +359,43 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,660
      - 9,436
+   * - depth-1
+     - 7751de8 (release 1.3) and 8058332
+     - depth of register-to-register paths and setup repair by class
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 62,660
+     - 9,436
+   * - place-5
+     - 582557f (release 1.3's RTL)
+     - channel mouths, finish (seed 1)
+     - +11.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 62,539
+     - -
+   * - integrate-2
+     - 8058332 (build A)
+     - finish
+     - +32.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 61,546
+     - 9,819
+   * - pins-1
+     - a6e5b1d against 7751de8
+     - frozen check of pins, pin order, outline and ports, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,546
+     - 9,819
