@@ -4,23 +4,20 @@ Integration notes
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the specification.
 The block ships with two twiddle lanes. Every figure below that is not named as an earlier release's comes
-from the build of release 1.3 (run signoff-5, commit 7751de8), which passed the whole sign-off run. The views
-are regenerated from each release's build, so the figures move with it. Release 1.2 is the routed database of release 1.1 with
-a functional patch and spare cells added in free sites, and keeps its placement, clock tree, pins and outline.
-Release 1.3 is release 1.2's routed database with a fix in metal alone, wired from those spare cells: every
-cell stays where it is and as it is, and the masks from V4 up are those of release 1.2.
+from the build of release 2.0 (run signoff-6), which passed the whole sign-off run. The views are regenerated
+from each release's build, so the figures move with it. Release 2.0 is a full-layer revision of release 1.3:
+the same function, register map, ports, pins, outline and keep-out, with re-pipelined RTL and a new layout.
+ID still reads 0x1DF70103, because it names the register map and the function; the layout revision is the
+release named here.
 
 Views
 -----
 
-``make full`` builds the GDS and every view below from a clean checkout. It first rebuilds the routed database
-of release 1.1 and stops unless its netlist and DEF equal the release's, then patches that database into
-release 1.2, stops unless release 1.2's netlist and DEF equal that release's, applies the metal fix and builds
-the views from the result. ``make handoff-checks`` checks the abstract and the timing views against the routed
-block, and ``make views-commit`` copies the checked LEF and Liberty views into ``views/`` together with the
-generated tables included below. Sign-off's rebuilt check then holds the committed copies equal to the views
-that the run has just built. The build of release 1.3 was made in a working tree and again in a clean clone for
-run signoff-5.
+``make full THREADS=4`` builds the GDS and every view below from a clean checkout. ``make handoff-checks``
+checks the abstract and the timing views against the routed block, and ``make views-commit`` copies the LEF and
+Liberty views into ``views/`` together with the generated tables included below. Sign-off's rebuilt check then
+holds the committed copies equal to the views that the run has just built. The build of release 2.0 was made
+in a working tree and again in a clean clone for run signoff-6, with the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +132,11 @@ south edge.
 The SoC tree must balance each clock pin of the block against its own registers at the insertion delay
 below, which is the mean arrival at the block's registers with an ideal edge at the clock pin. The port
 budgets of the interface count from that mean. The figures come from the clock report of each functional
-view session (``build/metal/layout/views/arganil_idft_clocks_CORNER.rpt``). The clock tree is that of release
-1.1, with one more sink, the spare flip-flop that holds CTRL[1], so every figure equals release 1.1's within
-0.1 ps.
+view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``). The tree of release 2.0 is new: it drives
+788 more registers than release 1.3's, and its mean insertion delay at SS is 11.1 ps shorter (270.7 against
+281.8 ps).
 
-.. list-table:: Insertion delay in ps, build of release 1.3 (run signoff-5)
+.. list-table:: Insertion delay in ps, build of release 2.0 (run signoff-6)
    :header-rows: 1
 
    * - Clock
@@ -151,45 +148,45 @@ view session (``build/metal/layout/views/arganil_idft_clocks_CORNER.rpt``). The 
      - SRAM clock pins
    * - ``core_clk``
      - SS
-     - 10,346
-     - 281.8
-     - 272.1 to 293.2
-     - 9.1
-     - 246.1 to 278.2
+     - 11,134
+     - 270.7
+     - 259.5 to 290.6
+     - 9.7
+     - 235.3 to 274.8
    * - ``core_clk``
      - TT
-     - 10,346
-     - 208.2
-     - 199.3 to 219.5
-     - 10.9
-     - 188.2 to 204.6
+     - 11,134
+     - 198.9
+     - 186.9 to 215.5
+     - 12.3
+     - 182.4 to 209.0
    * - ``core_clk``
      - FF
-     - 10,346
-     - 167.0
-     - 157.8 to 179.2
-     - 11.7
-     - 156.2 to 167.7
+     - 11,134
+     - 158.7
+     - 144.3 to 173.1
+     - 14.2
+     - 152.0 to 174.6
    * - ``ring_clk``
      - SS
      - 152
-     - 55.3
-     - 53.9 to 56.2
-     - 1.4
+     - 48.6
+     - 47.7 to 49.4
+     - 0.8
      -
    * - ``ring_clk``
      - TT
      - 152
-     - 42.2
-     - 40.9 to 42.9
-     - 1.3
+     - 36.8
+     - 36.0 to 37.3
+     - 0.8
      -
    * - ``ring_clk``
      - FF
      - 152
-     - 34.8
-     - 33.6 to 35.6
-     - 1.2
+     - 30.2
+     - 29.4 to 30.6
+     - 0.8
      -
 
 Port budgets
@@ -259,9 +256,9 @@ Test
 ----
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation. In shift mode both clocks run at 100 MHz and
-the sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk``, with 689 or
-690 registers each, and chain 15 on ``ring_clk``, with 146. The 10,485 registers on the chains are those of
-release 1.1. The synchronizer flip-flops and the spare flip-flops are not on any chain. Both models hold
+the sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk``, with 741 or
+742 registers each, and chain 15 on ``ring_clk``, with 146, 11,274 registers in all. The synchronizer
+flip-flops and the spare flip-flops are not on any chain. Both models hold
 ``scan_mode`` and ``scan_en`` by case analysis, so neither has an arc for them. The SoC must settle them
 between shift cycles, which the block's layout allowed with eleven core periods (9.94 ns) of setup.
 
@@ -281,6 +278,29 @@ checked, and the layers it keeps or removes must stand in the expected order. Th
 any derived file still names a removed layer, lacks one of M1 to M7 or V1 to V6, or if the extraction rules
 do not count seven layers, and if a cell or SRAM view of the kit draws on a removed layer. The kit's DRC and
 LVS decks apply unchanged.
+
+Changes from release 1.3
+------------------------
+
+No port, pin, register or behaviour at the ports changed. The abstract keeps every pin of release 1.3 in name,
+layer and place, the outline and the keep-out, which sign-off's frozen check from release 1.3's routed DEF
+confirmed (run pins-1), and the pin map above holds for both releases. The RTL is re-pipelined inside its units
+with every latency kept, and the layout is new: other cells, another clock tree and other wires. The timing
+models, the clock insertion delays and the power therefore move, as below.
+
+.. list-table:: Sign-off figures against release 1.3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (run signoff-6)
+     - Release 1.3 (run signoff-5)
+@FIGTABLE@
+
+The spare cells are inserted by the flow before routing, so they take no decap site, and their kinds follow the
+use that release 1.3 made of them: each of the 24 clusters has three AO22 and one NAND2 where release 1.3 had two
+and two, and the two clusters next to the ring node have a second scan flip-flop (table below). A metal fix
+of release 2.0 starts from this build's routed database (``eco/eco.mk``).
 
 Changes from release 1.2
 ------------------------
@@ -412,9 +432,8 @@ release 1.1 (544.3, 579.7 and 610.3 ps), and the budget table above gives the ne
 Spare and tie cells
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 carries 216 spare cells and 48 tie cells for later metal-only fixes, and release 1.3 uses ten of
-the spares. The spares left and the tie cells are counted in classes of their own, apart from the logic of the
-units. The spares are named ``spare_<region>_<cluster>_<kind>_<n>``
+Release 2.0 carries 218 spare cells and 48 tie cells for later metal-only fixes. They are counted in classes
+of their own, apart from the logic of the units. The spares are named ``spare_<region>_<cluster>_<kind>_<n>``
 and the tie cells ``spare_<region>_<cluster>_tielo`` and ``_tiehi``.
 
 .. list-table::
@@ -426,7 +445,7 @@ and the tie cells ``spare_<region>_<cluster>_tielo`` and ``_tiehi``.
      - Count
    * - NAND2
      - ``NAND2x1_ASAP7_75t_R``
-     - 48
+     - 24 (48 in release 1.3)
    * - NOR2
      - ``NOR2x1_ASAP7_75t_R``
      - 24
@@ -435,39 +454,33 @@ and the tie cells ``spare_<region>_<cluster>_tielo`` and ``_tiehi``.
      - 48
    * - AO22
      - ``AO22x1_ASAP7_75t_R``
-     - 48
+     - 72 (48 in release 1.3)
    * - XOR2
      - ``XOR2x2_ASAP7_75t_R``
      - 24
    * - Scan flip-flop
      - ``SDFHx1_ASAP7_75t_R``
-     - 24
+     - 26 (24 in release 1.3)
    * - Tie cells
      - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
      - 24 + 24
 
-They stand in 24 clusters of nine spares and two tie cells, one cluster in each of 19 regions of an 8 by 4
-grid over the core and five more near the control registers, and no cell lies more than 4.3 um from the centre
-of its cluster. Every input of a spare is tied to a tie cell of its own cluster, the inputs of the NOR2 high
+They stand in 24 clusters of nine spares (ten in the two clusters next to the ring node) and two tie cells,
+one cluster in each of 19 regions of an 8 by 4 grid over the core, at the centroid of the region's registers,
+and five more near the control registers. Every input of a spare is tied to a tie cell of its own cluster, the inputs of the NOR2 high
 and all others low, and every output is unconnected. The clock, data and scan pins of the flip-flops are tied
 low, so they are no clock sinks and stand on no chain. The spare logic cells and the tie cells, 240 of the
-264, are dont_touch in the database, and the flip-flops are not. The cells are in the GDS and in the routed
+266, are dont_touch in the database, and the flip-flops are not. The cells are in the GDS and in the routed
 netlist, so a flat flow of the SoC must keep them although their outputs drive nothing. The floorplan chapter
 of the specification gives the reasons for the kinds, the places and the ties.
 
-Releases 1.2 and 1.1
-~~~~~~~~~~~~~~~~~~~~
+Earlier releases
+~~~~~~~~~~~~~~~~
 
-``make eco-full`` builds release 1.2's routed database and views in ``build/eco/layout/`` from this checkout,
-and ``make metal-base-check`` holds its netlist and DEF to the digests of that release's build
-(``eco/metal/base.sha256``). The whole of release 1.2, with its sign-off, is built from its commit 7fdca67 with
-``make signoff THREADS=7`` (run signoff-4).
-
-The RTL, the bench, the flow and the constraints in this checkout are those of release 1.1, so it still builds
-that release. ``make base`` rebuilds its routed database in ``build/pnr/`` at seven threads, and
-``make base-check`` holds it to the release's netlist and DEF, which a build from an export of commit 61e05e2
-gave byte for byte (run base-1). The whole release, views and sign-off included, is built from its commit
-61e05e2 with ``make signoff THREADS=7`` (run signoff-3).
+Each earlier release is built from its own commit: release 1.3 from 7751de8 with ``make metal-full THREADS=7``
+(``make release-1.3`` does so in ``build/release_1.3`` from this checkout), release 1.2 from 7fdca67 with
+``make eco-full THREADS=7``, and release 1.1 from 61e05e2 with ``make full THREADS=7``; ``make signoff`` in each
+commit signs the release off (runs signoff-5, signoff-4 and signoff-3).
 
 Limits of the hand-off
 ----------------------
