@@ -19,8 +19,12 @@ $(PNR_DIR)/$(1).odb: $(INPUTS)/$(1).sha
 endef
 backend_previous := $(PNR_DIR)/$(LAST_STAGE).odb
 
-# the ECO stage times the route with sign-off's parasitics when a sign-off run has left them
-SIGNOFF_SPEF = $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/SS.spef $(BUILD)/signoff/$(TOP)/parasitics/FF.spef)
+# the ECO stage times the route with sign-off's parasitics when ECO_SPEF_DIR names their folder
+# (for example build/signoff/arganil_idft/parasitics after a sign-off run)
+ifdef ECO_SPEF_DIR
+export ECO_SPEF_DIR
+SIGNOFF_SPEF = $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
+endif
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage),$(backend_previous)))$(eval backend_previous := $(PNR_DIR)/$(stage).odb))
 INPUT_FILES_eco += $(SIGNOFF_SPEF)
 INPUT_FILES_cts += $(ROOT)/flow/scan_leaf_order.tcl $(ROOT)/flow/scan_cells.tcl

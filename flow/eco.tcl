@@ -15,13 +15,15 @@ set build_dir $::env(BUILD_DIR)
 file mkdir $report_dir
 
 # parasitics
-# Sign-off's own extraction, a file per corner, is used when it was made from this route (it is
-# newer than the routed database); otherwise the stage extracts the wires itself.
-set signoff_spef [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff/arganil_idft/parasitics"}]
+# Sign-off's own extraction, a file per corner, is used only when ECO_SPEF_DIR names it and it was made
+# from this route (it is newer than the routed database); otherwise the stage extracts the wires itself.
+# A default to sign-off's folder made a second build in the same folder give another layout.
 set routed_time [file mtime $::env(IN_DB)]
 set spef_source own
-if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
-    && [file mtime $signoff_spef/SS.spef] > $routed_time && [file mtime $signoff_spef/FF.spef] > $routed_time} {
+if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/SS.spef]
+    && [file exists $::env(ECO_SPEF_DIR)/FF.spef]
+    && [file mtime $::env(ECO_SPEF_DIR)/SS.spef] > $routed_time && [file mtime $::env(ECO_SPEF_DIR)/FF.spef] > $routed_time} {
+  set signoff_spef $::env(ECO_SPEF_DIR)
   read_spef -corner ss $signoff_spef/SS.spef
   read_spef -corner ff $signoff_spef/FF.spef
   set spef_source signoff
