@@ -1,9 +1,9 @@
 Clock trees
 ===========
 
-The block has two clock trees. ``core_clk`` (904 ps) clocks about 10,600 registers, the twelve data SRAMs
-and the twiddle SRAM, most of the registers through the 61 integrated clock gates of the RTL. ``ring_clk``
-(5 ns) clocks the 152 registers of the ring side of ``ring_node``. Both clock pins enter at the middle of the
+The block has two clock trees. ``core_clk`` (904 ps) clocks about 11,100 registers, the twelve data SRAMs
+and the twiddle SRAM, most of the registers through the 64 integrated clock gates of the RTL (63 in release 1.3).
+``ring_clk`` (5 ns) clocks the 152 registers of the ring side of ``ring_node``. Both clock pins enter at the middle of the
 south edge. The clock tree stage (``flow/cts.tcl``) gives the SRAMs their clock buffers, builds both trees
 and repairs timing behind them. ``scripts/clock_report.tcl`` measures the result at every stage from the
 clock tree on.
@@ -57,7 +57,7 @@ As leaf nets they would otherwise take the signal layers, and on M3 they reach t
 
 Hanging the macros on the finished register tree was tried first and dropped. On the full netlist
 the free ``core_clk`` tree has only about 80 leaf buffers, since most registers sit behind the 61
-clock gates, and none of them lies near the macro row. Fed beside the nearest leaf, the macros came
+clock gates of that netlist, and none of them lies near the macro row. Fed beside the nearest leaf, the macros came
 40 to 70 ps late, and one whose nearest leaf hung off the root came 189 ps early. Both cost hold
 buffers on the macro pins.
 
