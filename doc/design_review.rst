@@ -542,3 +542,96 @@ the RTL.
      - low
      - The chapter says bit 0 and bit 1 of the written data.
      - As H8
+
+Review of the re-pipelined RTL
+------------------------------
+
+The RTL of release 2.0, re-pipelined for the 904 ps clock, was reviewed apart from its design, from the
+requirements, the RTL of this release and of release 1.3 (commit 9ac3358), and the chapters that describe the
+change. Release 1.3's RTL ran beside the current one on the same inputs in every run of the top-level bench at
+two, three and four lanes, and every port, every access and write of the twelve data macros, every stage result
+and the engine status were compared in every cycle. They never differed. A probe bound into the block held every
+access of the compute port to the window that the address generator had presented (reads in W and W+1 from
+the source set, writes in W+14 and W+15 to the destination set), allowed no read of a word whose write was
+still due, and compared the peak of every stage, in W+16 after its last window, with the largest magnitude
+among the words that the stage wrote. The butterfly with the input shift, the lanes, ``bfp`` and the twiddle
+generator were compared with release 1.3's units on random inputs that draw full-scale values often. The
+review then worked the seven cases listed further down. It found the two faults below, and V1 is older than
+this release, since release 1.3's RTL fails in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A core reset cuts a window of the first stage after its reads of set 0, and a twiddle table entry is
+       then written while the engine is idle. A table write that falls in window cycle 0 clocks the compute
+       loop, whose select flops take the second read group of the cut window from a register that the reset
+       does not clear, and the loop clock then stops with a macro of set 0 selected. The samples of the next
+       allocation that go to that bank are written at the cut window's row with the loop's stale write data,
+       and 75 of the 83 output beats of a 25-PRB and a 2-PRB user differ from the model. The Reset section of
+       the microarchitecture chapter states that a core reset drops all work in flight and that nothing reads an
+       unreset register before a valid bit marks it.
+     - high
+     - The compute loop clears its second read group (``second_read_ce``) with ``core_rst``, which the loop
+       clock gate passes, so that a loop clock edge in window cycle 0 before the first window selects no
+       macro. The Reset section names it with the window valid bits. On a copy of the RTL with this change
+       the run's own checks pass, and only its comparison with release 1.3, which keeps the fault, differs.
+     - Review bench run ``table_cut`` (``tests/unit/review/run.sh``), which fails on this release's RTL and
+       on release 1.3's
+   * - V2
+     - The clock gates of the RTL against the table of the Clock gates section of the microarchitecture
+       chapter: the address generator's ``u_phase_clock_gate``, which holds the phase base after the next
+       wrap (``phase_sum``) and opens at a stage load and in window cycles 1 and 2, is missing from the table.
+       The clock tree chapter counts 61 gates, where release 1.3 has 63 and this release 64.
+     - low
+     - The row of ``addr_gen`` in the table names ``u_phase_clock_gate`` with the phase base after the next
+       wrap, and the clock tree chapter gives 64 gates.
+     - ``tests/unit/review/check_clock_gates.py`` in ``tests/unit/review/run.sh``, which fails on this
+       chapter and passes on release 1.3's RTL and chapter
+
+The cases that pass are held by runs of ``tests/unit/review/run.sh`` at two, three and four lanes, each in
+lockstep with release 1.3's RTL and with the probe, and by the scan check of the placed design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Covered by
+   * - A radix-5 stage of one user followed directly by a dual radix 2 stage of another
+     - Cases ``order`` and ``pairs`` from the model (radix-5 users of 10 to 250 PRBs beside dual radix 2 users
+       of 2 to 250 PRBs), bit for bit through the top-level bench, with two or three such windows at every
+       lane count. The run fails if none occurs.
+   * - A second pass four cycles after its first through the shared squarer and cube, also where the first
+       pass follows another user's stage directly
+     - The same cases (714 and 984 second passes at two lanes, 14 and 13 of them right after a stage change),
+       every run of the top-level bench, and the twiddle generator against release 1.3's for a million cycles
+       of random phases at two and four lanes
+   * - The last window of a stage and the first window of the next on the set that it writes
+     - The probe in every run, with 6 and 10 such stage changes in the two cases and 33 in ``test=lengths``:
+       every write 14 cycles after its read, and no read of a word before its write
+   * - A core reset in mid-window
+     - Review bench run ``cuts``: a core reset at each of the 516 cycles from the first window to the last
+       output beat of a 25-PRB and a 2-PRB user, each followed by the whole case bit for bit, and no access,
+       write or peak of a window presented before the reset. With a table write after the reset the case fails
+       (V1).
+   * - A peak after the last slot of a stage
+     - The probe in every run: each stage's peak comes in W+16 after its last window, three cycles after the
+       last lane output, for every radix and the half window of a dual radix 2, and equals the largest
+       magnitude that the stage wrote. Case ``longest`` holds the six stages of the 270-PRB transform.
+   * - A halt (CTRL[1]) and an ERRORS clear during the longest transforms
+     - Review bench run ``halt`` on the 256-PRB and the 270-PRB transform: an illegal descriptor taken under
+       CTRL = 0x3 while the transform computes halts the intake (CTRL 0x2, ERRORS 1), the clear gives ERRORS 0
+       before the transform's first beat leaves, the next descriptor waits until enable is set again, and
+       every beat matches the model
+   * - Scan shift and capture through the new registers and clock gates
+     - ``scripts/scan_shift.py`` on the placed netlist of this release shifts all 16 chains (11,274
+       registers, among them ``phase_sum`` behind ``u_phase_clock_gate``). Each of the 64 clock gates of the
+       netlist takes its test enable from ``scan_mode`` or ``scan_en``, so the gates stay open for capture,
+       and ``test=test_mode`` runs in lockstep with release 1.3.
