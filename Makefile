@@ -41,6 +41,7 @@ unit-test:
 	bash tests/unit/twiddle/run.sh
 	bash tests/unit/errors/run.sh
 	bash tests/unit/halt/run.sh
+	$(PYTHON) tests/unit/review/check_clock_gates.py doc/microarchitecture.rst --rtl rtl
 
 reset-check:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck

@@ -8,7 +8,8 @@ or run named in those sections exists and passed on the signed-off design (run s
 its commit). A review of the lane change added T1 to T7, and C2 records that change; C3 records the generator change, whose review found no failing case. The covering tests and
 runs of T1 to T7 passed on release 1.0 (run signoff-2), and those of C3 on release 1.1 (run signoff-3). A review
 of the change of release 1.2 added E1 to E10, whose tests and runs passed on release 1.2 (run signoff-4 and the
-unit benches of ``make check``). A review of the halt on error of release 1.3 added H1 to H9.
+unit benches of ``make check``). A review of the halt on error of release 1.3 added H1 to H9, and a review
+of the re-pipelined RTL of release 2.0 added V1 and V2.
 
 Ordinary operation
 ------------------
@@ -580,10 +581,10 @@ this release, since release 1.3's RTL fails in the same way.
      - high
      - The compute loop clears its second read group (``second_read_ce``) with ``core_rst``, which the loop
        clock gate passes, so that a loop clock edge in window cycle 0 before the first window selects no
-       macro. The Reset section names it with the window valid bits. On a copy of the RTL with this change
-       the run's own checks pass, and only its comparison with release 1.3, which keeps the fault, differs.
-     - Review bench run ``table_cut`` (``tests/unit/review/run.sh``), which fails on this release's RTL and
-       on release 1.3's
+       macro. The Reset section names it with the window valid bits. The fix is in the RTL after the commit
+       of release 2.0, whose layout keeps the fault, and its layout and sign-off are open.
+     - Review bench run ``table_cut`` (``tests/unit/review/run.sh``), which fails on release 2.0's RTL and on
+       release 1.3's. It is judged by its own checks without the lockstep, since release 1.3 keeps the fault
    * - V2
      - The clock gates of the RTL against the table of the Clock gates section of the microarchitecture
        chapter: the address generator's ``u_phase_clock_gate``, which holds the phase base after the next
@@ -591,9 +592,9 @@ this release, since release 1.3's RTL fails in the same way.
        The clock tree chapter counts 61 gates, where release 1.3 has 63 and this release 64.
      - low
      - The row of ``addr_gen`` in the table names ``u_phase_clock_gate`` with the phase base after the next
-       wrap, and the clock tree chapter gives 64 gates.
-     - ``tests/unit/review/check_clock_gates.py`` in ``tests/unit/review/run.sh``, which fails on this
-       chapter and passes on release 1.3's RTL and chapter
+       wrap, and the clock tree chapter gives 64 gates (both in the chapters of release 2.0).
+     - ``tests/unit/review/check_clock_gates.py`` in ``tests/unit/review/run.sh`` and ``make check``, which
+       failed on the chapter as reviewed and passes on release 1.3's RTL and chapter
 
 The cases that pass are held by runs of ``tests/unit/review/run.sh`` at two, three and four lanes, each in
 lockstep with release 1.3's RTL and with the probe, and by the scan check of the placed design:

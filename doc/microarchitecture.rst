@@ -632,7 +632,7 @@ Reset
 ``core_rst`` comes from ``reset_sync`` (both edges through two flops) and is the synchronous reset of every
 control register of the core domain: set roles, batches, the table's pointers, count and flags, the offer state, the
 load queue, credits, the address generator's pending and active stage valid bits, window valid bits, the
-context ring, the drain tokens and the output and skid valid bits. Data registers (staging, assembly, sums, table contents) are not reset; nothing reads them
+context ring, the compute port's second read group, the drain tokens and the output and skid valid bits. Data registers (staging, assembly, sums, table contents) are not reset; nothing reads them
 before a valid bit marks them. Both clock gates are enabled while ``core_rst`` is high, so the gated registers
 see the reset. ``desc_ready``, ``smp_ready`` and ``out_valid`` are their flops ANDed with ``~core_rst``, so no
 transfer completes from the first reset cycle on, and in the first cycle after the reset the ready flops

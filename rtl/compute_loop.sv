@@ -218,9 +218,19 @@ module compute_loop #(
     endcase
   end
 
+  // A core reset clears the second read group, so that a loop clock edge in window cycle 0 before the
+  // first window, as a table write gives, selects no macro.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_read_ce <= 4'b0000;
+    end
+    else if (phase == 2'd3) begin
+      second_read_ce <= window_valid ? window_read_ce[1] : 4'b0000;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (phase == 2'd3) begin
-      second_read_ce <= window_valid ? window_read_ce[1] : 4'b0000;
       second_read_row <= window_read_row[1];
       read_set <= window_src;
     end
