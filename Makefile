@@ -43,6 +43,11 @@ unit-test:
 	bash tests/unit/halt/run.sh
 	$(PYTHON) tests/unit/review/check_clock_gates.py doc/microarchitecture.rst --rtl rtl
 
+# the review of release 2.0's RTL, in lockstep with release 1.3's (not in make check, for its run time)
+.PHONY: review-bench
+review-bench:
+	bash tests/unit/review/run.sh
+
 reset-check:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
 

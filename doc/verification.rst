@@ -1,10 +1,8 @@
 Verification
 ============
 
-The top-level testbench of release 1.3 is ``tb/arganil_idft_tb.sv`` with ``eco/tb.patch`` and then
-``eco/metal/tb.patch`` applied (``make metal-src`` writes the copy to ``build/metal/src/tb``). The bench of
-release 1.2 is the copy with ``eco/tb.patch`` alone (``make eco-src``, ``build/eco/src/tb``), and the bench
-of release 1.1 stays as it was. It drives
+The top-level testbench is ``tb/arganil_idft_tb.sv``, release 1.3's bench, which the specification now holds
+locked with its cases in ``tests/cases/``. It drives
 ``arganil_idft`` at its ports only and checks it against the interface chapter of the specification and against the reference model. The model writes the
 stimulus and the expected output of every case into ``tests/cases/``, and the bench compares every output
 beat with it exactly, in order. Everything else the bench checks (framing, headers, handshakes, registers,
@@ -520,22 +518,21 @@ of the rise comes from the machine.
      - 0.9
 
 At the shipped two lanes the workload run gave transform_cycles = 7,449 and symbol_cycles = 34,540, and a
-lone 3,072-point transform took 8,115 cycles. In the coverage check of run signoff-5 at two lanes the bench
-reaches all 1,892 lines
-of the RTL (100%) and 617 of its 619 branches (99.7%), against 99.9% and 99.5% on release 1.2. What is left
-is a request that waits in the ring node for the acknowledge of a request cut by a ring reset, and a
-completion that waits for a free ring cycle. CTRL.enable falling while the input unit inspects an offered
-descriptor, which the bench of release 1.2 did not reach, is now reached.
+lone 3,072-point transform took 8,115 cycles. In the coverage check of run signoff-7 at two lanes the bench
+reaches 2,158 of the 2,159 lines of the RTL of release 2.0 (99.95%) and 644 of its 647 branches (99.54%), against
+100% and 99.7% on release 1.3. The line left is the factor 4 of a small multiplication that the address
+generator's set-up now registers ahead, which no legal length uses. The branches left are a request that
+waits in the ring node for the acknowledge of a request cut by a ring reset, a completion that waits for a free
+ring cycle, and that multiplication's case.
 
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On the RTL of release
-1.3 the runs above catch 26 of 30 and 18 of 20 at two lanes (bars 26 and 14), in the same check as the
-coverage above. Release 1.2 gave the same scores. The draw
-moved with the RTL change: it now holds the halt clear of the ring node stuck at 0, which the halt part of
-``test=enable,halt`` catches, and two mutants that the check proved equivalent were replaced. The six
-survivors are those of release 1.2, four over all modules and two in control logic, listed below. Four mutants
+2.0 the runs above catch 27 of 30 and 18 of 20 at two lanes (bars 26 and 14, run signoff-7); release 1.3 gave
+26 of 30 and 18 of 20. The draw moved with the RTL change, and two mutants that the check proved equivalent
+were replaced. The five survivors are release 1.3's, less the address generator's step bit, which left the
+draw; they are listed below. Four mutants
 that survived an earlier draw are caught by tests added for them:
 
 .. list-table::
@@ -578,13 +575,33 @@ The survivors cannot be caught by any stimulus that the specification allows:
        is ``out_data`` while ``out_valid`` is low, which holds the last beat where the RTL loads 0. The
        specification defines neither that value nor the stream ports in test mode. The check sets both
        mutants aside only when its analysis finishes, which it does not on this design
-   * - ``addr_gen``: bit 28 of the step held at 0 before a multiplication by 5
-     - The step is at most 0x0444_4450 for every legal length, so bit 28 is always 0
 
-Two survivors of an earlier draw left the draw when the RTL changed, and are unobservable as well: bit 9 of
+Three survivors of earlier draws left the draw when the RTL changed, and are unobservable as well: bit 28
+of the address generator's step held at 0 before a multiplication by 5 (the step is at most 0x0444_4450 for
+every legal length), bit 9 of
 the rounding base in the radix-3 product sum (C0 for radix 3 is -6 times 2^12, so the low twelve bits of the
 sum are the constant 2,048 and the inverted bit never carries into the kept bits), and the compute loop's clock
 gate enable held at 1 (it only clocks idle registers).
+
+Review benches
+--------------
+
+``tests/unit/review/run.sh`` (``make review-bench``) holds the review of release 2.0's re-pipelined RTL. Release
+1.3's RTL, with its modules renamed, runs beside the RTL under test in every run of the top-level bench and in
+directed cases from the model, and every port, every access and write of the twelve data macros, every stage
+result and the engine status are compared in every cycle. A probe holds every access of the compute port to
+the window that the address generator presented (reads in W and W+1, writes in W+14 and W+15), allows no read
+of a word whose write is still due, and compares each stage's peak with the largest magnitude that the stage
+wrote. The butterfly, the lanes, ``bfp`` and the twiddle generator are compared with release 1.3's units on
+random inputs, and ``check_clock_gates.py`` holds the clock gate table of the microarchitecture chapter to the
+RTL (also in ``make check``). The run ``table_cut`` writes the twiddle table after a core reset in mid-window
+(finding V1 of the design review). It is judged by its own checks alone, since release 1.3 keeps the fault.
+
+On the RTL of the commit after release 2.0, which fixes V1, every run passed at two lanes in 11 minutes: the
+twelve runs of the bench and the three cases in lockstep with no mismatch, the core reset sweep over 516
+cycles, the halt and ERRORS clear during the longest transforms, ``table_cut``, the units for about a million
+cycles each, and the clock gate table. On release 2.0's own RTL ``table_cut`` fails, as V1 records. The runs
+at three and four lanes were made on release 2.0's RTL only.
 
 Lane counts
 -----------
