@@ -599,8 +599,9 @@ RTL (also in ``make check``). The run ``table_cut`` writes the twiddle table aft
 
 On the RTL of the commit after release 2.0, which fixes V1, every run passed at two lanes in 11 minutes: the
 twelve runs of the bench and the three cases in lockstep with no mismatch, the core reset sweep over 516
-cycles, the halt and ERRORS clear during the longest transforms, ``table_cut``, the units for about a million
-cycles each, and the clock gate table. On release 2.0's own RTL ``table_cut`` fails, as V1 records. The runs
+cycles, the halt and ERRORS clear during the longest transforms, the units for about a million cycles each,
+and the clock gate table. ``table_cut`` failed in that run on the assertions of release 1.3's copy alone, and its
+log passed once the bench's judge left those out (the bench now does). On release 2.0's own RTL ``table_cut`` fails, as V1 records. The runs
 at three and four lanes were made on release 2.0's RTL only.
 
 Lane counts
