@@ -220,10 +220,10 @@ Power
 
 The supply pins are the ends of the block's M7 straps on the north and south edges and of its M6 straps on
 the east and west edges (``VDD`` and ``VSS`` rows of the pin map). The SoC grid, which also ends at M7, must
-join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.16%
-(15.1 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
-comes on top of it. The power of sign-off's workload run is 144.6 mW, of which 117.9 mW in the SRAM macros.
-Both figures equal release 1.1's (run signoff-3) to the digits given.
+join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.06%
+(14.4 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
+comes on top of it. The power of sign-off's workload run is 144.5 mW, of which 118.0 mW in the SRAM macros and
+4.05 mW in the clock tree (run signoff-7), within 0.03 mW of release 1.3's.
 
 Clocks and resets
 -----------------
@@ -295,7 +295,33 @@ models, the clock insertion delays and the power therefore move, as below.
    * - Figure
      - Release 2.0 (run signoff-6)
      - Release 1.3 (run signoff-5)
-@FIGTABLE@
+   * - Setup slack, SS, functional mode
+     - +38.2 ps
+     - +19.0 ps
+   * - Hold slack, worst corner (FF)
+     - +5.9 ps
+     - +7.6 ps
+   * - Clock insertion delay, ``core_clk``, SS, mean and skew
+     - 270.7 ps, 31.2 ps
+     - 281.8 ps, 21.1 ps
+   * - Placed standard cells
+     - 61,546
+     - 62,660
+   * - Cell area
+     - 9,819 um2
+     - 9,436 um2
+   * - Wire length
+     - 771,919 um
+     - 833,107 um
+   * - Power, workload run (clock)
+     - 144.5 mW (4.05 mW)
+     - 144.5 mW (3.82 mW)
+   * - Static IR drop, worst rail
+     - 2.06%
+     - 2.16%
+   * - Spare cells, tie cells
+     - 218, 48
+     - 206 left of 216, 48
 
 The spare cells are inserted by the flow before routing, so they take no decap site, and their kinds follow the
 use that release 1.3 made of them: each of the 24 clusters has three AO22 and one NAND2 where release 1.3 had two
