@@ -565,7 +565,7 @@ Distance to the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/spare_distance.py`` gives, for the registers of each unit, the Manhattan distance between cell
-origins to the nearest spare of each kind. In the release build (run signoff-6) the control units read as
+origins to the nearest spare of each kind. In the release build (run signoff-7) the control units read as
 follows (maximum and mean, in um), with release 1.2's figures (run signoff-4) for all units in the last row.
 The routed-design checks print every unit.
 

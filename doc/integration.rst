@@ -4,7 +4,7 @@ Integration notes
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the specification.
 The block ships with two twiddle lanes. Every figure below that is not named as an earlier release's comes
-from the build of release 2.0 (run signoff-6), which passed the whole sign-off run. The views are regenerated
+from the build of release 2.0 (run signoff-7), which passed the whole sign-off run. The views are regenerated
 from each release's build, so the figures move with it. Release 2.0 is a full-layer revision of release 1.3:
 the same function, register map, ports, pins, outline and keep-out, with re-pipelined RTL and a new layout.
 ID still reads 0x1DF70103, because it names the register map and the function; the layout revision is the
@@ -17,7 +17,7 @@ Views
 checks the abstract and the timing views against the routed block, and ``make views-commit`` copies the LEF and
 Liberty views into ``views/`` together with the generated tables included below. Sign-off's rebuilt check then
 holds the committed copies equal to the views that the run has just built. The build of release 2.0 was made
-in a working tree and again in a clean clone for run signoff-6, with the same layout.
+in a working tree and again in a clean clone for runs signoff-6 and signoff-7, with the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``). The tree of r
 788 more registers than release 1.3's, and its mean insertion delay at SS is 11.1 ps shorter (270.7 against
 281.8 ps).
 
-.. list-table:: Insertion delay in ps, build of release 2.0 (run signoff-6)
+.. list-table:: Insertion delay in ps, build of release 2.0 (run signoff-7)
    :header-rows: 1
 
    * - Clock
@@ -293,7 +293,7 @@ models, the clock insertion delays and the power therefore move, as below.
    :widths: 40 30 30
 
    * - Figure
-     - Release 2.0 (run signoff-6)
+     - Release 2.0 (run signoff-7)
      - Release 1.3 (run signoff-5)
    * - Setup slack, SS, functional mode
      - +38.2 ps

@@ -78,7 +78,7 @@ macros, the integrated clock gates and the synchronizers.
 Size
 ====
 
-The build of release 2.0 at two twiddle lanes (run signoff-6) has 61,546 placed standard cells, not counting
+The build of release 2.0 at two twiddle lanes (run signoff-7) has 61,546 placed standard cells, not counting
 3,488 tap cells and the decap and fill cells, against the plan's 50,000. The units hold 54,229 of them, including
 11,286 registers and 5,052 inverters behind register outputs, since the scan flip-flops have an inverting output
 (QN) only and sign-off pairs every register with the RTL at its own polarity (run polarity-1). The re-pipelined

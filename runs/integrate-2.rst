@@ -113,5 +113,5 @@ of a register to the other, and the repair follows it.
 What was not checked
 --------------------
 
-The ideas were judged at one placement seed. Build A was not signed off; the release build is run signoff-6.
+The ideas were judged at one placement seed. Build A was not signed off; its layout is that of the release build (runs signoff-6 and signoff-7).
 The east-region and aim builds were not taken through the whole backend where the table says so.
