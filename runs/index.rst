@@ -399,3 +399,23 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 61,546
      - 9,819
+   * - signoff-6
+     - a6e5b1d
+     - whole sign-off with --record, SIGNOFF FAIL (goals)
+     - +38.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 61,546
+     - 9,819
+   * - signoff-7
+     - 1ed9160 (release 2.0)
+     - whole sign-off with --record, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 61,546
+     - 9,819
