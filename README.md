@@ -156,9 +156,9 @@ from the spares) applies a change given as patches in `ECO_PATCHES`, each checke
 - The ECO flow (`eco/eco.mk`) was not run on release 2.0's build; its scripts' tests pass in `make check`.
 - The twiddle generator stands at the east end of the band, about 160 um from its table SRAM; its paths met timing
   there, and the boxes of run place-4 around the table failed detailed routing on this netlist (run place-5).
-- DRC: each draw of the deck covers 112 of the die's 560 windows. On release 2.0 the default draw (signoff-7
-  and release-5) and @SEEDS@ found no violation; most of the macro row, its channels and the keep-out stay
-  unjudged, as on earlier releases.
+- DRC: each draw of the deck covers 112 of the die's 560 windows. On release 2.0 only the default draw ran
+  (signoff-7 and release-5) and found no violation. A draw of seed 2 stopped when the build disk filled, and no
+  other seed was drawn, so most of the die, the macro row, its channels and the keep-out stay unjudged.
 - Longest lone transform at two lanes: a lone 3,072-point (256-PRB) transform takes 8,115 cycles on the bench
   (cycle model 8,028), above 7,600. The requirement's bound names the 3,240-point transform, which takes 7,449
   cycles, so the design is not changed for it (throughput chapter). Three or four lanes keep every lone
