@@ -419,3 +419,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,546
      - 9,819
+   * - release-5
+     - 1ed9160 (release 2.0)
+     - sign-off with the release bars, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 61,546
+     - 9,819

@@ -43,8 +43,9 @@ of 59,000 stays open below), and on commit 1ed9160, whose ECO stage also no long
 parasitics unless asked to, the same make call on that build, with the same layout, gave `SIGNOFF PASS`
 (run signoff-7: 29 checks passed; frozen, antenna, levels, faults and record not applicable). The project's
 checks passed on the same build, except the timing model check of the views, which fails on three of its 144
-figures (below). `signoff run signoff/arganil_idft.toml --release -j 8` on that build gave @RELEASE@ (run
-release-5). Release 2.0 is therefore commit 1ed9160.
+figures (below). `signoff run signoff/arganil_idft.toml --release -j 8` on that build gave `SIGNOFF PASS` (run
+release-5: 30 checks passed, the record check among them with 17 of 17 figures). Release 2.0 is therefore
+commit 1ed9160.
 
 The independent review of the change found two faults (design review, V1 and V2). V1 is older than this
 release: a core reset that cuts a window, followed by a twiddle table write in window cycle 0, leaves a macro
