@@ -1,6 +1,9 @@
+import re
 import subprocess
 import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "timing_model"
@@ -42,3 +45,31 @@ def test_missing_pin_cannot_judge(tmp_path):
     status, output = check(tmp_path / "out", models)
     assert status == 1, output
     assert "the model has no pin out_ready" in output
+
+
+def shifted_hold(text, port, delta):
+    # every value of the port's hold tables moved by delta ps, as an offset of the writer would move them
+    start = text.index(f'pin("{port}")')
+    end = text.index("timing_type : setup_rising", start)
+    section = text[start:end]
+    assert "timing_type : hold_rising" in section
+    shift = lambda number: f"{float(number.group()) + delta:.2f}"
+    moved = re.sub(r"values\(.*?\);", lambda table: re.sub(r"-?\d+(\.\d+)?", shift, table.group()), section,
+                   flags=re.S)
+    return text[:start] + moved + text[end:]
+
+
+@pytest.mark.parametrize("delta, model", [(5.0, "182.6"), (-5.0, "172.6"), (2.0, None), (-2.0, None)])
+def test_hold_moved_either_way(tmp_path, delta, model):
+    models = tmp_path / "models"
+    models.mkdir()
+    text = (CASES / "intact" / "arganil_idft_func_ss.lib").read_text()
+    (models / "arganil_idft_func_ss.lib").write_text(shifted_hold(text, "desc_valid", delta))
+    status, output = check(tmp_path / "out", models)
+    if model:
+        assert status == 1, output
+        assert f"FAIL func ss desc_valid hold: block 177.2 ps, model {model} ps" in output
+        assert "FAIL (1 of 36 figures" in output
+    else:
+        assert status == 0, output
+        assert "PASS (36 figures within 3.0 ps)" in output
