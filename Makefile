@@ -29,7 +29,7 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # continuous integration
-check: test unit-test reset-check bench-check bench-lanes-short flow-check placed-checks
+check: test unit-test v1-check reset-check bench-check bench-lanes-short flow-check placed-checks
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -44,9 +44,16 @@ unit-test:
 	$(PYTHON) tests/unit/review/check_clock_gates.py doc/microarchitecture.rst --rtl rtl
 
 # the review of release 2.0's RTL, in lockstep with release 1.3's (not in make check, for its run time)
-.PHONY: review-bench
+.PHONY: review-bench v1-check
 review-bench:
 	bash tests/unit/review/run.sh
+
+# Fault V1 alone: the table write after a core reset in mid-window, with the window probe, and the same with
+# the second core reset of the erratum. RTL_DIR takes another release's RTL.
+RTL_DIR ?= rtl
+v1-check:
+	REVIEW_BUILD=$(BUILD)/v1 RTL_DIR=$(RTL_DIR) PARTS=review REVIEW_RUNS="table_cut table_cut_reset" CASES=cuts \
+	  JOBS=$(THREADS) bash tests/unit/review/run.sh
 
 reset-check:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck

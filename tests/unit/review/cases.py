@@ -53,8 +53,15 @@ def write(name, words, seed, folder):
 
 def main():
     out = sys.argv[1]
+    names = sys.argv[2:] or sorted(SCENARIOS)
+    unknown = sorted(set(names) - set(SCENARIOS))
+    if unknown:
+        print('unknown cases: %s' % ' '.join(unknown))
+        return 1
+    # the seed stays with the case's place in the full list, so that a case is the same when made alone
     for seed, (name, words) in enumerate(sorted(SCENARIOS.items()), 30):
-        write(name, words, seed, os.path.join(out, name))
+        if name in names:
+            write(name, words, seed, os.path.join(out, name))
     return 0
 
 

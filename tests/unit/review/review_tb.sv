@@ -352,7 +352,10 @@ module review_tb;
     if (dut.u_new.tbl_we) table_write_cycle[dut.u_new.window_cycle] = 1'b1;
   end
 
-  task automatic run_table_cut();
+  // With the workaround of the erratum (reset_after_writes) a second core reset follows the table writes. The
+  // probe then counts its objections from the first table write after the cut to the end of that reset apart,
+  // since no allocation is loaded or computed in between.
+  task automatic run_table_cut(input bit reset_after_writes);
     int attempts;
     int entry;
     attempts = 0;
@@ -368,17 +371,25 @@ module review_tb;
       end
       core_reset(24);
       table_write_cycle = '{default: 1'b0};
+      dut.u_new.u_window_probe.excused = reset_after_writes;
       while (!table_write_cycle[0] && !table_write_cycle[3]) begin
         write_register(REG_TBL_ADDR, 32'(entry));
         write_register(REG_TBL_LO, table_words[entry][31:0]);
         write_register(REG_TBL_HI, table_words[entry][63:32]);
         entry = (entry + 1) % 256;
       end
+      if (!table_write_cycle[0] || table_write_cycle[3]) dut.u_new.u_window_probe.excused = 1'b0;
     end
     $display("table cut: %0d cuts until a table write fell in window cycle 0, the compute port then selects %b",
              attempts, dut.u_new.compute_select);
     if (!table_write_cycle[0] || table_write_cycle[3]) begin
       fail("no table write in window cycle 0 after a cut");
+    end
+    if (reset_after_writes) begin
+      core_reset(24);
+      dut.u_new.u_window_probe.excused = 1'b0;
+      $display("table cut: second core reset after the table writes, the compute port then selects %b",
+               dut.u_new.compute_select);
     end
     if (dut.u_new.compute_select != '0) begin
       fail($sformatf("the compute port selects %b (row %h) with no window in flight", dut.u_new.compute_select,
@@ -400,7 +411,8 @@ module review_tb;
     case (run)
       "cuts": run_cuts();
       "halt": run_halt();
-      "table_cut": run_table_cut();
+      "table_cut": run_table_cut(1'b0);
+      "table_cut_reset": run_table_cut(1'b1);
       default: $fatal(1, "unknown run %s", run);
     endcase
     if (fails == 0) $display("REVIEW PASS %s", run);

@@ -6,6 +6,8 @@ out=${REVIEW_BUILD:-$root/build/review}
 rtl_dir=${RTL_DIR:-rtl}
 lanes=${LANES:-2}
 jobs=${JOBS:-3}
+parts=${PARTS:-locked review units gates}
+review_runs=${REVIEW_RUNS:-cuts halt halt270 table_cut table_cut_reset}
 base=9ac3358
 here=tests/unit/review
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
@@ -34,15 +36,29 @@ for module in $modules; do
   rename="$rename -e s/\\b$module\\b/r13_$module/g"
 done
 sed -i $rename "$out"/r13/*.sv
-cp "$rtl_dir"/*.sv "$out/current/"
+if ! cp "$rtl_dir"/*.sv "$out/current/"; then
+  echo "FAIL no RTL in $rtl_dir"
+  exit 1
+fi
 sed -i 's/^module arganil_idft\b/module arganil_idft_new/' "$out/current/arganil_idft.sv"
 if ! grep -q "^module arganil_idft_new" "$out/current/arganil_idft.sv" || ! grep -q "^module r13_arganil_idft" "$out/r13/arganil_idft.sv"; then
   echo "FAIL renaming the two tops"
   exit 1
 fi
 
+part() {
+  [[ " $parts " == *" $1 "* ]]
+}
+
+for name in $parts; do
+  if [[ " locked review units gates " != *" $name "* ]]; then
+    echo "FAIL unknown part $name"
+    exit 1
+  fi
+done
+
 # directed cases from the model
-if ! python3 $here/cases.py "$out/cases" > "$out/cases.log" 2>&1; then
+if ! python3 $here/cases.py "$out/cases" ${CASES:-} > "$out/cases.log" 2>&1; then
   echo "FAIL cases (see $out/cases.log)"
   exit 1
 fi
@@ -147,7 +163,9 @@ launch() {
 # The locked testbench in lockstep with release 1.3, its runs and then the directed cases. Cases order and
 # pairs must give a dual radix 2 window right after the last window of another user's radix 5, a second pass
 # whose first pass follows another stage directly, and a stage that reads the set that the stage before writes.
-if build arganil_idft_tb locked_L$lanes $bench_files; then
+if ! part locked; then
+  :
+elif build arganil_idft_tb locked_L$lanes $bench_files; then
   for test in $tests; do
     launch "$out/L${lanes}_${test//,/_}.result" run_locked "$test"
   done
@@ -161,12 +179,20 @@ else
   status=1
 fi
 
-# review bench in lockstep
-if build review_tb review_L$lanes $here/review_tb.sv; then
-  launch "$out/L${lanes}_cuts.result" run_review cuts cuts 1:13:100
-  launch "$out/L${lanes}_halt.result" run_review halt halt
-  launch "$out/L${lanes}_halt270.result" run_review halt halt270
-  WITHOUT_LOCKSTEP=1 launch "$out/L${lanes}_table_cut.result" run_review table_cut cuts
+# Review bench in lockstep. The table_cut runs (fault V1) are judged without it, and table_cut_reset follows
+# the table writes with the second core reset of the erratum.
+if ! part review; then
+  :
+elif build review_tb review_L$lanes $here/review_tb.sv; then
+  for run in $review_runs; do
+    case $run in
+      cuts) launch "$out/L${lanes}_cuts.result" run_review cuts cuts 1:13:100 ;;
+      halt) launch "$out/L${lanes}_halt.result" run_review halt halt ;;
+      halt270) launch "$out/L${lanes}_halt270.result" run_review halt halt270 ;;
+      table_cut|table_cut_reset) WITHOUT_LOCKSTEP=1 launch "$out/L${lanes}_$run.result" run_review $run cuts ;;
+      *) echo "FAIL unknown review run $run"; status=1 ;;
+    esac
+  done
 else
   status=1
 fi
@@ -180,7 +206,9 @@ done
 
 # the arithmetic units against release 1.3's, extremes drawn often
 rm -rf "$out/units_L$lanes"
-if ! timeout 1800 verilator --binary --timing --assert -j $jobs -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! part units; then
+  :
+elif ! timeout 1800 verilator --binary --timing --assert -j $jobs -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
      --top-module units_tb -GLANES=$lanes -Mdir "$out/units_L$lanes" \
      "$out"/current/{bfly_wfta5,tw_lane,bfp,tw_gen,sram_256x64}.sv "$out"/r13/{bfly_wfta5,tw_lane,bfp,tw_gen,sram_256x64}.sv \
      tb/models/fakeram_256x64.sv $here/units_tb.sv > "$out/units_L$lanes.build.log" 2>&1; then
@@ -199,7 +227,9 @@ else
 fi
 
 # the clock gates of the RTL against the table of the microarchitecture chapter
-if python3 $here/check_clock_gates.py doc/microarchitecture.rst --rtl "$rtl_dir" > "$out/clock_gates.log" 2>&1; then
+if ! part gates; then
+  :
+elif python3 $here/check_clock_gates.py doc/microarchitecture.rst --rtl "$rtl_dir" > "$out/clock_gates.log" 2>&1; then
   echo "pass $(cat "$out/clock_gates.log")"
 else
   echo "FAIL clock gates table:"
@@ -207,4 +237,8 @@ else
   status=1
 fi
 
+if [ ${#started[@]} -eq 0 ] && ! part units && ! part gates; then
+  echo "FAIL nothing ran (parts: $parts)"
+  status=1
+fi
 exit $status

@@ -58,7 +58,15 @@ module window_probe (
   window_t previous;
   longint  previous_cycle = -100;
 
+  // set by a bench around a known fault that it clears before the next allocation
+  bit      excused = 1'b0;
+  longint  excused_errors = 0;
+
   task automatic error(input string text);
+    if (excused) begin
+      excused_errors++;
+      return;
+    end
     errors++;
     if (errors <= 20) begin
       $display("PROBE FAIL at cycle %0d: %s", cycle, text);
@@ -217,6 +225,9 @@ module window_probe (
              second_passes, second_after_stage_change);
     $display("probe: %0d stages whose first window reads the set that the stage before writes",
              next_stage_on_written_set);
+    if (excused_errors != 0) begin
+      $display("probe: %0d objections set apart by the bench around a known fault", excused_errors);
+    end
     if (errors != 0) begin
       $display("PROBE FAIL: %0d errors", errors);
     end
