@@ -584,7 +584,10 @@ this release, since release 1.3's RTL fails in the same way.
        macro. The Reset section names it with the window valid bits. The fix is in the RTL after the commit
        of release 2.0, whose layout keeps the fault, and its layout and sign-off are open.
      - Review bench run ``table_cut`` (``tests/unit/review/run.sh``), which fails on release 2.0's RTL and on
-       release 1.3's. It is judged by its own checks without the lockstep, since release 1.3 keeps the fault
+       release 1.3's. It is judged by its own checks without the lockstep, since release 1.3 keeps the fault.
+       ``make v1-check`` runs it in ``make check`` with the probe, beside run ``table_cut_reset``, which adds
+       the core reset of the workaround in the integration notes (Errata) and passes on release 2.0's RTL and
+       on the fix (run v1-1)
    * - V2
      - The clock gates of the RTL against the table of the Clock gates section of the microarchitecture
        chapter: the address generator's ``u_phase_clock_gate``, which holds the phase base after the next

@@ -252,6 +252,9 @@ Software sequence after a core reset:
 #. Write CTRL.enable = 1.
 #. To change the table later: write CTRL.enable = 0, poll STATUS until idle = 1, then write the table.
 
+On releases 1.0 to 2.0 a core reset must also follow the table writes, before CTRL.enable is set (see
+Errata below).
+
 Test
 ----
 
@@ -522,3 +525,84 @@ Limits of the hand-off
 - The abstract obstructs the keep-out, as described under Pins and floorplan.
 - The check of the models covers 24 ports at the three corners, not every port. The budget table reads every
   port of the models without a block timing run.
+
+Errata
+------
+
+Table write after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0, 1.1, 1.2, 1.3 and 2.0 carry this fault (finding V1 of the design review). Release 2.1 carries
+the fix. It is a layout revision of release 2.0 with the same register map, so ID still reads 0x1DF70103 and
+software cannot tell releases 1.3, 2.0 and 2.1 apart by ID.
+
+The compute loop runs on its own clock gate. It issues the second read group of a window from a register
+(``second_read_ce``) that it loads in window cycle 3 and that the core reset does not clear. The core reset
+holds the window cycle at 0, so the register keeps the group of a window that the reset cut, or an arbitrary
+value after power-up. After the reset nothing clocks the loop in functional mode until the first window of the
+next allocation, except a table write (TBL_HI), which clocks it for one cycle. A table write whose core
+edge falls in window cycle 0 selects a buffer macro from the stale group, and the loop clock then stops with
+that macro selected. The samples of the next allocation that the input unit writes to that macro are written
+at the stale row with stale data, and that allocation's output is wrong. From its first window the engine
+runs normally again.
+
+The fault needs all of the following:
+
+- A core reset while the engine computes (STATUS[2]), or the power-up reset.
+- One or more table writes after that reset and before the next allocation is computed.
+- A last table write in window cycle 0, with no table write in window cycle 3 since the reset, which
+  clears the register.
+
+The window cycle is a count of core cycles modulo 4 that software can neither see nor choose, since
+``ring_clk`` is asynchronous to ``core_clk``. A full table load after power-up will almost always put a write in
+window cycle 3, but nothing ensures it.
+
+Workaround
+^^^^^^^^^^
+
+Assert the core reset once more after the last table write and before CTRL.enable is set. The sequence
+after power-up is then:
+
+#. Both resets, as in the interface chapter.
+#. Write TBL_ADDR = 0, then TBL_LO and TBL_HI for each of the 256 entries.
+#. Core reset (``core_rst_n`` low for at least three ``ring_clk`` cycles, both clocks running).
+#. Write CTRL.enable = 1.
+
+A change of the table later ends with the same core reset before enable is set again. Do not write the table
+between that reset and the next allocation. The second reset clears the loop's select flops, and with no
+table write after it the first window reloads the group before any macro is selected, as after every core
+reset without a table write. The table keeps its contents over the reset. The reset also clears CTRL, ERRORS
+and DONE, so software reads them first if it needs their values. Since the engine is idle, no stream is cut.
+The sequence is harmless on release 2.1, so software may use it on every release.
+
+No sequence of register accesses alone avoids the fault. Besides the core reset, only a table write clocks
+the loop while no allocation computes. A write in window cycle 3 clears the register and one in cycle 1 or 2
+clears the selection, but the next write may again fall in cycle 0, and no register shows the state. A first
+allocation whose output is dropped would reload the group as well, but its own samples are corrupted and the
+equalizer must send it. That variant was not simulated.
+
+Check
+^^^^^
+
+``make v1-check`` (in ``make check``) runs two runs of the review bench at two lanes with the window probe:
+``table_cut`` repeats a core reset in mid-window and table writes until a write falls in window cycle 0, then
+runs a 25-PRB and a 2-PRB user against the model, and ``table_cut_reset`` does the same with the second core
+reset of the workaround before enable. ``RTL_DIR`` selects the RTL (run v1-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - Release 2.0 (1ed9160)
+     - RTL with the fix
+   * - ``table_cut``
+     - fails: a set 0 macro selected with no window, 75 of 83 output beats differ from the model
+     - passes, 83 beats as the model
+   * - ``table_cut_reset``
+     - passes: the macro selected after the table write, none after the second reset, 83 beats as the model
+     - passes, 83 beats as the model
+
+In the run with the workaround, release 1.3's RTL, which runs beside release 2.0's in the bench, gave the same
+port values and macro accesses in every cycle. Releases 1.0 to 1.2 have the same loop register and clock gate
+enable and were not simulated.

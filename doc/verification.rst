@@ -596,6 +596,15 @@ wrote. The butterfly, the lanes, ``bfp`` and the twiddle generator are compared 
 random inputs, and ``check_clock_gates.py`` holds the clock gate table of the microarchitecture chapter to the
 RTL (also in ``make check``). The run ``table_cut`` writes the twiddle table after a core reset in mid-window
 (finding V1 of the design review). It is judged by its own checks alone, since release 1.3 keeps the fault.
+The run ``table_cut_reset`` does the same and then asserts the core reset once more before enable, as the
+workaround of the integration notes (Errata) asks. The probe sets apart what it sees from the first table
+write after the cut to the end of that reset, since no allocation is loaded or computed in between, and
+prints their count.
+
+``make v1-check``, in ``make check``, runs these two runs alone on case ``cuts`` with the probe, in about a
+minute at four threads (``RTL_DIR`` selects another RTL). ``table_cut`` fails on release 2.0's RTL with 75 of 83
+output beats that differ from the model, and ``table_cut_reset`` passes there. Both pass on the fix, where
+the whole review bench with ``table_cut_reset`` passed again (run v1-1).
 
 On the RTL of the commit after release 2.0, which fixes V1, every run passed at two lanes in 11 minutes: the
 twelve runs of the bench and the three cases in lockstep with no mismatch, the core reset sweep over 516
