@@ -429,3 +429,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,546
      - 9,819
+   * - v1-1
+     - 1ed9160 (release 2.0) and 5d13e82, RTL
+     - review bench runs of fault V1 and its workaround (``make v1-check``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
