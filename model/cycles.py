@@ -9,11 +9,27 @@ SETS = 3
 SET_ROWS = 256
 USER_TABLE = 32
 ORDER_TABLE = 32
-TURNAROUND = 16
-LOAD_TO_COMPUTE = 4
-BATCH_FINISH = 4
-DRAIN_LATENCY = 4
 LANES = 2
+
+# stage issue, in cycles from the pick, the push or the end of a stage's last window
+WINDOW = 4
+PICK_TO_PUSH = 2
+PUSH_TO_START = 3
+END_TO_PICK = 19
+END_TO_DONE = 23
+
+# intake and drain, in cycles
+DESCRIPTOR_SPACING = 6
+TAKE_TO_BEAT = 2
+LOAD_TO_PICK = 8
+CLOSE_TO_PICK = 3
+OPEN_TO_TAKE = 5
+LOAD_QUEUE = 2
+QUEUE_TO_TAKE = 5
+ENTRY_TO_TAKE = 3
+DONE_TO_TAKE = 1
+TAKE_TO_HEADER = 6
+LAST_TO_TAKE = 2
 
 
 class Allocation:
@@ -25,6 +41,7 @@ class Allocation:
         self.rows = math.ceil(self.words / 4)
         self.stage_cycles = stage_cycles(self.words, lanes) if self.legal else []
         self.set = None
+        self.taken = None
         self.loaded = None
         self.computed = None
         self.first_out = None
@@ -58,38 +75,53 @@ class Batch:
         self.partner = None
         self.users = []
         self.rows = 0
+        self.closing = None
+        self.ready = None
         self.done = None
 
 
-def compute_batch(batch, start):
-    # round-robin over the batch's users, one whole stage at a time
-    ready = {id(user): start for user in batch.users}
-    stage = {id(user): 0 for user in batch.users}
-    finish = start
-    now = start
+def window_start(cycle):
+    return -(-cycle // WINDOW) * WINDOW
+
+
+def compute_batch(batch, first_pick):
+    # The pick is made while two stages are ahead of it, one issuing and one set up in the address
+    # generator's slot, and the set-up walks every stage of the length, one a cycle. A user is a candidate
+    # again only once its peak has come back, so a lone user waits 28 cycles after a stage (32 when its
+    # length has five or six stages).
+    users = batch.users
+    count = len(users)
+    stage = [0] * count
+    candidate_at = [first_pick] * count
+    remaining = sum(len(user.stage_cycles) for user in users)
+    pick_free = first_pick
+    slot_free = first_pick
+    issue_end = first_pick
     pointer = 0
-    count = len(batch.users)
-    remaining = sum(len(user.stage_cycles) for user in batch.users)
+    done = first_pick
     while remaining:
+        waiting = [index for index in range(count) if stage[index] < len(users[index].stage_cycles)]
+        pick = max(pick_free, min(candidate_at[index] for index in waiting))
         chosen = None
         for offset in range(count):
-            user = batch.users[(pointer + offset) % count]
-            if stage[id(user)] < len(user.stage_cycles) and ready[id(user)] <= now:
-                chosen = (pointer + offset) % count
+            index = (pointer + offset) % count
+            if index in waiting and candidate_at[index] <= pick:
+                chosen = index
                 break
-        if chosen is None:
-            now = min(ready[id(user)] for user in batch.users if stage[id(user)] < len(user.stage_cycles))
-            continue
-        user = batch.users[chosen]
-        now += user.stage_cycles[stage[id(user)]]
-        stage[id(user)] += 1
-        ready[id(user)] = now + TURNAROUND
-        remaining -= 1
-        if stage[id(user)] == len(user.stage_cycles):
-            user.set = batch.load_set if len(user.stage_cycles) % 2 == 0 else batch.partner
-            finish = max(finish, now + TURNAROUND + BATCH_FINISH)
+        user = users[chosen]
+        push = max(pick + PICK_TO_PUSH, slot_free)
+        start = window_start(max(push + PUSH_TO_START + len(user.stage_cycles), issue_end))
+        issue_end = start + user.stage_cycles[stage[chosen]]
+        slot_free = start
+        pick_free = push + 1
         pointer = (chosen + 1) % count
-    return finish
+        candidate_at[chosen] = issue_end + END_TO_PICK
+        stage[chosen] += 1
+        remaining -= 1
+        if stage[chosen] == len(user.stage_cycles):
+            user.set = batch.load_set if len(user.stage_cycles) % 2 == 0 else batch.partner
+            done = max(done, issue_end + END_TO_DONE)
+    return done
 
 
 def simulate(allocations, stall_start=None, stall_cycles=0, limit=2_000_000):
@@ -99,15 +131,18 @@ def simulate(allocations, stall_start=None, stall_cycles=0, limit=2_000_000):
     open_batch = None
     closed = []
     computing = None
-    compute_free = 0
     users_live = 0
     order_live = 0
     next_index = 0
-    loading = None
-    beats_left = 0
+    last_take = None
+    open_from = None
+    loading = []
+    queue_free = 0
+    entry_free = 0
     drain_index = 0
     drain_current = None
     drain_left = 0
+    drain_next = 0
     first_in = None
     last_in = None
     first_out = None
@@ -120,6 +155,10 @@ def simulate(allocations, stall_start=None, stall_cycles=0, limit=2_000_000):
                 return number
         return None
 
+    def close(batch):
+        closed.append(batch)
+        state['set_role'][batch.load_set] = 'closed'
+
     while drain_index < len(allocations):
         if cycle > limit:
             raise RuntimeError('no progress (deadlock) at cycle %d' % cycle)
@@ -131,87 +170,109 @@ def simulate(allocations, stall_start=None, stall_cycles=0, limit=2_000_000):
             computing = None
 
         # a freed set goes first to the oldest closed batch
-        if computing is None and closed and cycle >= compute_free:
+        if computing is None and closed and cycle + 1 >= closed[0].ready:
             partner = free_set()
             if partner is not None:
                 batch = closed.pop(0)
                 batch.partner = partner
                 state['set_role'][partner] = 'partner'
                 state['set_role'][batch.load_set] = 'compute'
-                start = max(cycle, max(user.loaded for user in batch.users) + LOAD_TO_COMPUTE)
-                batch.done = compute_batch(batch, start)
+                batch.done = compute_batch(batch, cycle + 1)
                 for user in batch.users:
                     user.computed = batch.done
                     residents[user.set] += 1
                 computing = batch
-                compute_free = batch.done
+                open_from = cycle
 
-        # close the open batch when the compute pair is free and its samples are in
-        if open_batch is not None and open_batch.users and loading is None:
-            pair_free = computing is None and not closed and free_set() is not None
-            if pair_free:
-                closed.append(open_batch)
-                state['set_role'][open_batch.load_set] = 'closed'
-                open_batch = None
-                continue
+        # the open batch stops taking allocations when the compute pair is free, and closes once its
+        # samples are in
+        if open_batch is not None and open_batch.users and open_batch.closing is None:
+            if computing is None and not closed and free_set() is not None:
+                open_batch.closing = cycle
+        if open_batch is not None and open_batch.closing is not None and not closed \
+                and all(user.loaded is not None for user in open_batch.users):
+            open_batch.ready = max(max(user.loaded for user in open_batch.users) + LOAD_TO_PICK,
+                                   open_batch.closing + CLOSE_TO_PICK)
+            close(open_batch)
+            open_batch = None
+            open_from = None
 
         # take a descriptor
-        if loading is None and next_index < len(allocations) and order_live < ORDER_TABLE:
+        # descriptors are taken a few cycles apart, into a load queue of two allocations
+        spaced = (last_take is None or cycle >= last_take + DESCRIPTOR_SPACING) and len(loading) < LOAD_QUEUE \
+            and cycle >= queue_free and cycle >= entry_free
+        offered = spaced and next_index < len(allocations)
+        if offered and allocations[next_index].legal and open_batch is not None and open_batch.users \
+                and open_batch.closing is None:
+            if open_batch.rows + allocations[next_index].rows > SET_ROWS or order_live == ORDER_TABLE \
+                    or users_live == USER_TABLE:
+                open_batch.closing = cycle
+        if offered and order_live < ORDER_TABLE:
             allocation = allocations[next_index]
             taken = False
             if not allocation.legal:
                 taken = True
             else:
-                if open_batch is not None and (open_batch.rows + allocation.rows > SET_ROWS
-                                               or users_live == USER_TABLE):
-                    if open_batch.users:
-                        closed.append(open_batch)
-                        state['set_role'][open_batch.load_set] = 'closed'
-                        open_batch = None
                 if open_batch is None and not closed and users_live < USER_TABLE:
                     number = free_set()
                     if number is not None:
                         open_batch = Batch(number)
                         state['set_role'][number] = 'load'
-                if open_batch is not None and open_batch.rows + allocation.rows <= SET_ROWS \
-                        and users_live < USER_TABLE:
+                        if open_from is None:
+                            open_from = cycle
+                # a descriptor that opens a batch waits for the batch to open
+                if open_batch is not None and open_batch.closing is None and not open_batch.users \
+                        and cycle < open_from + OPEN_TO_TAKE:
+                    pass
+                elif open_batch is not None and open_batch.closing is None \
+                        and open_batch.rows + allocation.rows <= SET_ROWS and users_live < USER_TABLE:
                     open_batch.users.append(allocation)
                     open_batch.rows += allocation.rows
                     users_live += 1
                     taken = True
             if taken:
+                if first_in is None:
+                    first_in = cycle
+                last_take = cycle
+                allocation.taken = cycle
                 order_live += 1
-                loading = allocation
-                beats_left = allocation.beats
                 next_index += 1
-                if beats_left == 0:
+                if allocation.beats == 0:
                     allocation.loaded = cycle
-                    loading = None
+                else:
+                    loading.append([allocation, allocation.beats, cycle + TAKE_TO_BEAT])
 
         # one sample beat
-        if loading is not None:
-            if first_in is None:
-                first_in = cycle
-            beats_left -= 1
+        if loading and cycle >= loading[0][2]:
+            loading[0][1] -= 1
             last_in = cycle
-            if beats_left == 0:
-                loading.loaded = cycle
-                loading = None
+            if loading[0][1] == 0:
+                loading[0][0].loaded = cycle
+                if len(loading) == LOAD_QUEUE:
+                    queue_free = cycle + QUEUE_TO_TAKE
+                loading.pop(0)
+                if loading:
+                    loading[0][2] = max(loading[0][2], cycle + 1)
 
         # drain, one output beat a cycle unless stalled
         stalled = stall_start is not None and stall_start <= cycle < stall_start + stall_cycles
-        if drain_current is None and drain_index < len(allocations):
+        if drain_current is None and drain_index < len(allocations) and cycle >= drain_next:
             allocation = allocations[drain_index]
             if allocation.legal:
-                eligible = allocation.computed is not None and cycle >= allocation.computed + DRAIN_LATENCY
+                eligible = allocation.computed is not None and cycle >= allocation.computed + DONE_TO_TAKE
             else:
-                eligible = allocation.loaded is not None and cycle > allocation.loaded
+                eligible = allocation.taken is not None and cycle >= allocation.taken + DONE_TO_TAKE + 1
             if eligible:
+                # the drain job frees the table entry
                 drain_current = allocation
                 drain_left = drain_cycles(allocation)
+                drain_next = cycle + TAKE_TO_HEADER
+                if order_live == ORDER_TABLE:
+                    entry_free = cycle + ENTRY_TO_TAKE
+                order_live -= 1
                 if allocation.legal:
                     users_live -= 1
-        if drain_current is not None and not stalled:
+        if drain_current is not None and not stalled and cycle >= drain_next:
             if drain_current.first_out is None:
                 drain_current.first_out = cycle
             if first_out is None:
@@ -220,7 +281,6 @@ def simulate(allocations, stall_start=None, stall_cycles=0, limit=2_000_000):
             if drain_left == 0:
                 drain_current.last_out = cycle
                 last_out = cycle
-                order_live -= 1
                 if drain_current.legal:
                     residents[drain_current.set] -= 1
                     number = drain_current.set
@@ -228,10 +288,11 @@ def simulate(allocations, stall_start=None, stall_cycles=0, limit=2_000_000):
                         state['set_role'][number] = 'free'
                 drain_current = None
                 drain_index += 1
+                drain_next = cycle + LAST_TO_TAKE
         cycle += 1
 
     return {'first_in': first_in, 'last_in': last_in, 'first_out': first_out, 'last_out': last_out,
-            'symbol': last_out - first_in + 1, 'after_input': last_out - last_in}
+            'symbol': last_out - first_in, 'after_input': last_out - last_in}
 
 
 def transform_cycles(length=270, lanes=LANES):

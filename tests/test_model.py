@@ -153,6 +153,52 @@ def test_symbol_cycles_worst_mix():
         assert cycles.symbol_cycles(mix, lanes) <= 39400
 
 
+# workload run of the bench at two, three and four lanes (run record cycles-1)
+BENCH_WORKLOAD = {
+    2: {'lone3240': 7449, 'lone3072': 8115, 'symbol_worst': 29600, 'symbol_worst3': 30140, 'symbol_worst2': 34540},
+    3: {'lone3240': 7449, 'lone3072': 5043, 'symbol_worst': 29600, 'symbol_worst3': 30140, 'symbol_worst2': 22252},
+    4: {'lone3240': 6801, 'lone3072': 5043, 'symbol_worst': 29600, 'symbol_worst3': 28844, 'symbol_worst2': 22252},
+}
+
+
+def lone_batch(lengths, lanes):
+    from model import cycles
+    batch = cycles.Batch(0)
+    batch.partner = 1
+    batch.users = [cycles.Allocation(length, lanes=lanes) for length in lengths]
+    return batch
+
+
+@pytest.mark.parametrize('length, gap', [(270, 32), (256, 32), (16, 28), (2, 28)])
+def test_lone_user_waits_for_its_result(length, gap):
+    from model import cycles
+    batch = lone_batch([length], 4)
+    stages = batch.users[0].stage_cycles
+    first = cycles.window_start(100 + cycles.PICK_TO_PUSH + cycles.PUSH_TO_START + len(stages))
+    expected = first + sum(stages) + gap * (len(stages) - 1) + cycles.END_TO_DONE
+    assert cycles.compute_batch(batch, 100) == expected
+
+
+def test_second_user_fills_the_turnaround():
+    from model import cycles
+    batch = lone_batch([270, 270], 4)
+    stages = batch.users[0].stage_cycles
+    first = cycles.window_start(100 + cycles.PICK_TO_PUSH + cycles.PUSH_TO_START + len(stages))
+    assert cycles.compute_batch(batch, 100) == first + 2 * sum(stages) + cycles.END_TO_DONE
+
+
+def test_model_follows_the_bench():
+    # within three windows, since the window phase at the first pick of each batch is not modelled
+    from model import cycles
+    mixes = {'symbol_worst': cycles.WORST_MIX, 'symbol_worst3': cycles.WORST_MIX_THREE_LANES,
+             'symbol_worst2': cycles.WORST_MIX_TWO_LANES}
+    for lanes, figures in BENCH_WORKLOAD.items():
+        model = {'lone3240': cycles.transform_cycles(270, lanes), 'lone3072': cycles.transform_cycles(256, lanes)}
+        model.update((name, cycles.symbol_cycles(mix, lanes)) for name, mix in mixes.items())
+        for name, bench in figures.items():
+            assert abs(model[name] - bench) <= 12, (lanes, name, model[name], bench)
+
+
 def test_l4_cases_finish():
     from model import cycles
     for name, (plain, stalled) in cycles.l4_cases().items():
