@@ -258,7 +258,7 @@ severity, the fix and the covering test, as above.
        slower than the 3,240-point one.
      - medium
      - The design is not changed. The throughput chapter gives the longest lone transform at each lane count
-       from the model (at two lanes 3,072 points, 8,028 cycles) and states that the requirement's bound names
+       from the model (at two lanes 3,072 points, 8,112 cycles in run cycles-1) and states that the requirement's bound names
        the 3,240-point transform, which holds at every count (7,449 cycles at two lanes). The 3,072-point
        figure is an open item.
      - Cycle model over every legal length; bench ``test=workload``, which times a lone 3,072-point
@@ -267,9 +267,10 @@ severity, the fix and the covering test, as above.
      - The chapters gave a turnaround of 16 cycles between a user's stages, while stage issue gives 36 cycles
        from first reads to first reads, and the throughput sum of 6,700 added up to 6,701.
      - low
-     - The RTL waits 32 cycles after a stage's last window, the cycle model books 16, and the bench's 6,801
-       and 7,449 are the model plus 16 cycles a stage and 5 cycles of allowances. The sum is explained: the
-       figure is a difference of cycle numbers, one less than the sum of the costs.
+     - The cycle model follows the stage issue of the RTL (pick, request slot, set-up of one cycle a stage,
+       window boundary), so a lone user waits 32 cycles after a stage of a five- or six-stage length and 28
+       after a shorter one, as in the RTL. In run cycles-1 the model gives 6,802 and 7,450 for the bench's
+       6,801 and 7,449. The throughput chapter adds the costs up to the model's figure.
      - Bench ``test=workload`` at each count against the model (``scripts/bench_figures.py``).
    * - T5
      - A core reset between the two passes of a window: the reset list named no pass bit, so a kept bit would

@@ -148,8 +148,9 @@ and the pick is the lowest candidate in the mask, or else the lowest candidate, 
 set of the pair), and the user stays in flight until the result of the stage returns with its peak. Stages of
 different users therefore fill the loop turnaround. A user alone waits for its own result: the first reads of
 its next stage come 36 cycles (nine windows) after the first reads of its last window, so 32 cycles pass
-after the window's own four. This costs the lone 3,240-point transform 192 cycles over its six stages, 96 more
-than the cycle model books (throughput chapter).
+after the window's own four. A length of four stages or fewer is set up sooner, and there 28 cycles pass.
+This costs the lone 3,240-point transform 160 cycles over its five turnarounds, which the cycle model books
+the same way (throughput chapter).
 
 The result of a stage arrives three cycles after its last lane output (the latency of ``bfp``). The
 scheduler registers it, computes the next shift from the peak and the limit of the next stage (or of the

@@ -8,62 +8,76 @@ shipped two lanes, radix 5 at three). The radix-2 stage issues the two butterfli
 takes 4 ceil(M / 4) cycles at every lane count, because the last window holds one butterfly when M / 2 is odd.
 
 A user's next stage, or its drain, starts only after the result of its stage has come back with the peak.
-In the RTL the first reads of the next stage come 36 cycles after the first reads of the stage's last
-window, so 32 cycles pass after that window's own four (stage issue, microarchitecture chapter). The cycle
-model books 16 cycles for this turnaround (the 14-cycle read-to-write loop and the peak). The scheduler fills
-the wait with stages of other users of the batch, taken round robin, so only a lone user or the last user of a
-batch sees all of it.
+The scheduler picks a user while two stages are ahead of the pick, one issuing and one set up in the address
+generator's slot (stage issue, microarchitecture chapter). A user is a candidate again 19 cycles after the
+last window of its stage, when its entry has been updated. The pick, the entry read and the push take two
+more cycles, the set-up three cycles plus one for each stage of the length, and a stage starts on a window
+boundary. A lone user therefore waits 32 cycles after each stage when its length has five or six stages, and
+28 cycles when it has four or fewer. The first reads of its next stage come 36 or 32 cycles after the first
+reads of its last window. The scheduler fills the wait with stages of other users of the batch, taken round
+robin, so only a lone user or the last user of a batch sees all of it. A batch is complete 23 cycles after
+the last window of its last stage.
 
 The drain reads one row a cycle. A user costs one header cycle plus 4 ceil(M / 4) cycles, which is M beats
-plus one to three cycles for the beats that straddle a quarter boundary when M is not a multiple of 4.
+plus one to three cycles for the beats that straddle a quarter boundary when M is not a multiple of 4. A
+drain job is taken one cycle after its batch is complete, and its header leaves six cycles later. The next
+job is taken two cycles after the last beat of the previous one, since a job starts only once the previous
+one has left the read pipeline, so every user costs seven idle cycles on the output.
 
 The figures come from the cycle model in model/cycles.py, which follows the batch and set-rotation rules of
-the plan (three sets, one compute pair, a freed set going first to the oldest closed batch, a 32-entry user
-table and a 32-entry allocation table that holds every allocation between intake and output). They were
-produced by::
+the plan (three sets, one compute pair, a freed set going first to the oldest closed batch, a 32-entry
+allocation table that holds every allocation between intake and its drain job) and the stage issue above.
+The intake takes a descriptor at most every six cycles, into a load queue of two allocations, and the first
+beat of an allocation comes two cycles after its descriptor. A batch's first pick comes eight cycles after
+its last sample beat. They were produced by::
 
     python3 -m model.cycles --lanes 2
     python3 -m model.cycles --lanes 3
     python3 -m model.cycles --lanes 4
 
-(``make model-figures LANES=N`` runs the same). The model adds three pipeline allowances: 4 cycles from the
-last loaded word to the first stage, 4 cycles from the last peak of a batch to its completion, and 4 cycles
-from completion to the first drain beat.
+(``make model-figures LANES=N`` runs the same).
 
 Figures
 -------
 
-Model cycles at each lane count L, with the bench's figures from the workload run (``make bench-lanes``):
+Model cycles at each lane count L, with the bench's figures from the workload run of run cycles-1
+(``make bench LANES=N BENCH_TESTS=workload``):
 
 ===============================================  ======  ======  ======  ======
 case                                             L = 2   L = 3   L = 4   target
 ===============================================  ======  ======  ======  ======
-transform_cycles (lone 3,240 points), model      7,348   7,348   6,700   7,600
+transform_cycles (lone 3,240 points), model      7,450   7,450   6,802   7,600
 transform_cycles, bench                          7,449   7,449   6,801   7,600
-lone 3,072 points, model                         8,028   4,956   4,956
+lone 3,072 points, model                         8,112   5,040   5,040
 lone 3,072 points, bench                         8,115   5,043   5,043
-symbol_cycles (worst mix at the count), model    33,822  29,689  29,222  39,400
+symbol_cycles (worst mix at the count), model    34,529  30,933  30,933  39,400
+symbol_cycles (largest of three mixes), model    34,529  30,133  29,593  39,400
 symbol_cycles (largest of three mixes), bench    34,540  30,140  29,600  39,400
-four carriers of 3,240 + 36 points               27,775  27,775  25,183  39,400
-same, 2,000-cycle output stall                   27,775  27,775  25,183
-1,092 twelve-point allocations                   8,152   8,152   8,152   39,400
-same, 2,000-cycle output stall                   10,071  10,071  10,071
+four carriers of 3,240 + 36 points               28,165  28,165  25,573  39,400
+same, 2,000-cycle output stall                   28,165  28,165  25,573
+1,092 twelve-point allocations                   17,173  17,173  17,173  39,400
+same, 2,000-cycle output stall                   19,281  19,281  19,281
 ===============================================  ======  ======  ======  ======
 
 The transform figure runs from the last input beat to the last output beat. The lone 3,240-point transform
-(M = 810, stages 5, 3, 3, 3, 3, 2) spends 648 + 4 x 1,080 + 812 = 5,780 cycles in its stages at four lanes,
-96 in the model's turnarounds, 12 in pipeline allowances and 813 in the drain. These add up to 6,701 cycles.
-The model gives 6,700, because the figure is the difference of the cycle numbers of two beats, so the
-drain's first cycle is not counted. With two or three lanes its radix-5 stage runs in two passes and takes
-1,296 cycles, 648 more (7,348). The bench runs 101 cycles above the model at every lane count: 16 cycles at
-each of the six stages, where the RTL's turnaround is 32 against the model's 16, and 5 cycles in the pipeline
-allowances. At two and three lanes that leaves 151 cycles (2.0%) to the target.
+(M = 810, stages 5, 3, 3, 3, 3, 2) spends 5,780 cycles in its stages at four lanes (648 + 4 x 1,080 + 812).
+To these come 20 cycles from the last input beat to its first window (8 to the first pick, 2 to the push,
+9 for the set-up and the window boundary), 160 in five turnarounds of 32, 23 to the batch's completion, 7 to
+the header and 812 from the header to the last of the 813 drain beats. These add up to 6,802 cycles. With two
+or three lanes its radix-5 stage runs in two passes and takes 1,296 cycles, 648 more (7,450). The bench takes
+one cycle less at every lane count, because its first window starts 19 cycles after the last input beat
+against the model's 20. The window phase at the first pick of a batch depends on the cycle count since the
+core reset, which the model does not follow, so the first window of each batch can start up to three cycles
+apart from the model's.
+At two and three lanes the transform leaves 151 cycles (2.0%) to the target.
 
-The symbol figure runs from the first input beat to the last output beat with the inputs at full rate and the
-output always ready. Both stall cases start the stall at the first output beat. The output is not the
-bottleneck of four large carriers, so the stall costs nothing there, while the many small users lose about
-the length of the stall. On the symbol mixes the bench runs 1.4% to 3.3% above the model, because the
-scheduler hides most of the turnaround behind other users.
+The symbol figure runs from the first descriptor taken to the last output beat with the inputs at full rate
+and the output always ready, as the bench counts it. Both stall cases start the stall at the first output
+beat. The output is not the bottleneck of four large carriers, so the stall costs nothing there, while the
+many small users lose about the length of the stall. The 1,092 one-PRB users are bound by the drain, which
+costs 12 cycles a user (header, one row and seven idle cycles between jobs), and by the intake of one
+descriptor every six cycles. On the three bench mixes the bench runs 7 to 11 cycles (at most 0.05%) above the
+model, which is the window phase of the batches' first picks.
 
 Longest lone transform
 ----------------------
@@ -75,14 +89,14 @@ for a lone allocation of every legal length at each lane count:
 =====  =====================================  ==============  ==============
 L      longest lone transform                 model           bench
 =====  =====================================  ==============  ==============
-2      3,072 points (256 PRBs)                8,028           8,115
-3      3,240 points (270 PRBs)                7,348           7,449
-4      3,240 points (270 PRBs)                6,700           6,801
+2      3,072 points (256 PRBs)                8,112           8,115
+3      3,240 points (270 PRBs)                7,450           7,449
+4      3,240 points (270 PRBs)                6,802           6,801
 =====  =====================================  ==============  ==============
 
 A 256-PRB allocation (M = 768, stages 4, 4, 4, 4, 3) has four radix-4 stages, which run in two passes at two
 lanes and take 1,536 cycles each, against 1,024 for the radix-3 stage: 7,168 cycles of compute against 6,428
-for 3,240 points. With the 769-cycle drain, five turnarounds and the allowances, a lone 3,072-point
+for 3,240 points. With the 769-cycle drain, four turnarounds of 32 and the pipeline latencies, a lone 3,072-point
 transform takes 8,115 cycles on the bench at two lanes, 515 cycles (6.8%) above 7,600. The design is not
 changed for it, because the bound is met for the transform that it names, and the worst symbol mix with
 256-PRB users still clears 39,400 cycles by 12.3%. The figure is carried as an open item.
@@ -107,9 +121,16 @@ L      carriers, allocations in PRBs in order                          vector ca
 4      243 then 30 x 1; 3, 27, 243; 243, 27, 2, 1; 30 x 1 then 243      ``symbol_worst``
 =====  ==============================================================  ====================
 
+These mixes were found by the model before it followed the stage issue and the drain jobs (run cycles-1).
+Since then the search gives the same mix at two lanes, but at three and four lanes it finds 243 then 30 x 1,
+followed by three carriers of 30 x 1 then 243, at 30,933 cycles, 800 and 1,340 cycles above the kept mixes.
+The vectors and the workload run still play the kept mixes, so ``make model-figures`` fails at three and
+four lanes, and the bench's symbol figure at those counts does not cover the model's worst mix, which clears
+39,400 by 21.5%.
+
 Each mix is heavy at both ends: the last heavy user can start only when its samples are in and its compute
 and drain are exposed after the input ends, while the one-PRB users fill the allocation table and split
 batches. The mix at four lanes has no two-pass stage at any lane count, so it gives nearly the same figure
 at every count, while the two-lane mix runs its radix-4 stages in two passes at two lanes. The workload run
 plays all three mixes at every lane count and reports the largest as symbol_cycles, which at two lanes is
-``symbol_worst2`` (bench 34,540, model 33,822).
+``symbol_worst2`` (bench 34,540, model 34,529).

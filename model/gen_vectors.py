@@ -363,7 +363,7 @@ def main():
         'twiddle_table.hex is the table to load through the ring, entry 0 first.',
         'fullscale holds full-scale DC (32767 on I and Q) and a full-scale tone (bin N/3 + 1) at every legal length.',
         'The file format is given in doc/verification.rst and the arithmetic in doc/arithmetic.rst.',
-        'Estimated cycles come from model/cycles.py at %d lanes (first input beat to last output beat).' % cycles.LANES,
+        'Estimated cycles come from model/cycles.py at %d lanes (first descriptor taken to last output beat).' % cycles.LANES,
         '',
         '=============  ===========  ============  ============  ================',
         'case           descriptors  sample beats  output beats  estimated cycles',
