@@ -252,8 +252,8 @@ def model_files(models_dir, extra_dirs):
     return files
 
 
-def write_bench(out, netlist_path, top, models, clocks, held, chain_count, cycles, patterns):
-    used = sorted({master for master, _ in top.instances.values()})
+def write_wrappers(target, used, models):
+    # LVT and SLVT cells take the RVT model, which the kit alone ships
     wrappers = []
     needed = set()
     missing = []
@@ -275,7 +275,13 @@ def write_bench(out, netlist_path, top, models, clocks, held, chain_count, cycle
         missing.append(master)
     if missing:
         raise CannotJudge(f"no simulation model for {', '.join(missing[:5])}")
-    (out / "vt_wrappers.v").write_text("`timescale 1ns/10ps\n" + "\n\n".join(wrappers) + "\n")
+    Path(target).write_text("`timescale 1ns/10ps\n" + "\n\n".join(wrappers) + "\n")
+    return needed
+
+
+def write_bench(out, netlist_path, top, models, clocks, held, chain_count, cycles, patterns):
+    used = sorted({master for master, _ in top.instances.values()})
+    needed = write_wrappers(out / "vt_wrappers.v", used, models)
 
     msb = chain_count - 1
     declarations = []
