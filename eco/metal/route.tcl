@@ -25,12 +25,16 @@ write_def $patched_def
 # Every other wired signal net is held. In this scratch session it becomes a special net whose wires are
 # special wires, which the router must keep clear of and never rips up; the spliced DEF keeps its wire.
 set held {}
+set unwired 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
     continue
   }
+  # A net with no wire (an unused macro output, say) is held too, since its pins may lie above the top layer.
   set wire [$net getWire]
   if {$wire eq "NULL"} {
+    $net setSpecial
+    incr unwired
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
@@ -48,7 +52,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
-puts "metal route: [llength $held] nets held, [dict size $touched] touched"
+puts "metal route: [llength $held] nets held, $unwired unwired nets held, [dict size $touched] touched"
 
 # the touched nets lose their wires and are routed on the lowest layers that serve
 set rerouted 0

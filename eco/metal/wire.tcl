@@ -87,6 +87,7 @@ foreach line $lines {
     connect {lappend connects [lrange $fields 1 end]}
     owner {}
     holds {}
+    renamed {}
     default {error "cannot read patch line: $line"}
   }
 }
