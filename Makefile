@@ -55,6 +55,14 @@ v1-check:
 	REVIEW_BUILD=$(BUILD)/v1 RTL_DIR=$(RTL_DIR) PARTS=review REVIEW_RUNS="table_cut table_cut_reset" CASES=cuts \
 	  JOBS=$(THREADS) bash tests/unit/review/run.sh
 
+# The review bench's table_cut replayed at the ports of a layout netlist (the routed one by default), on the
+# cut schedule that release 2.0's RTL records; it passes only with every output beat equal to the model's.
+.PHONY: table-cut-netlist
+NETLIST ?= $(PNR)/final.v
+table-cut-netlist:
+	$(PYTHON) tests/unit/review/gate_cut.py $(NETLIST) --out $(BUILD)/checks/table_cut_netlist \
+	  --simulator "$(call simulate,{filelist},{top})"
+
 reset-check:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
 
