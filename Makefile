@@ -1,19 +1,40 @@
 SHELL := /bin/bash
 ROOT := $(abspath .)
 TOP := arganil_idft
-CONFIG := signoff/$(TOP).toml
+# the fresh flow's configuration (make check) and release 2.1's, the metal fix on release 2.0
+FRESH_CONFIG := signoff/$(TOP).toml
+CONFIG := signoff/$(TOP)_metal.toml
 THREADS ?= 4
 # jobs of the sign-off command, which may differ from the layout's pinned thread count
 SIGNOFF_JOBS ?= $(THREADS)
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := $(ROOT)/build
-PNR := $(BUILD)/pnr
 SYNTH := $(BUILD)/flow
-STACK_LEF := $(BUILD)/stack/asap7_tech_7m.lef
+# Release 2.1 is release 2.0's routed database, built from its own commit, with the fix of review finding V1
+# wired from its spare cells on M1 to M3. rtl/ is release 2.1's function.
+RELEASE_20_COMMIT := 1ed9160
+RELEASE_20 := $(BUILD)/release_2.0
+ECO_BASE := $(RELEASE_20)/src/build
+ECO_DIGEST := eco/metal/release_2.0.sha256
+ECO_SYNTH_DIR := $(SYNTH)
+ECO_SYNTH_TARGET := synth
+METAL_RTL = $(sort $(wildcard $(ROOT)/rtl/*.sv))
+METAL_LAYOUT := $(BUILD)/metal
+METAL_PATCH := eco/metal/patch.txt
+METAL_NET_PREFIX := eco21
+METAL_TOP_LAYER := M3
+METAL_HELD := M4,M5,M6,M7
+# the routed block that the checks and views read, and the fresh flow of make check
+PNR := $(METAL_LAYOUT)
+FRESH := $(BUILD)/pnr
+STACK_DIR := $(BUILD)/stack
+STACK_LEF := $(STACK_DIR)/asap7_tech_7m.lef
 export FLOW_HOME
 
+include flow/settings.mk
 include tools/tools.mk
 include eco/eco.mk
 
@@ -67,7 +88,7 @@ reset-check:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
 
 bench-check:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(FRESH_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 # the bench at one lane count (2 ships); the workload run is checked against the cycle model
 LANES ?= 2
@@ -99,9 +120,9 @@ $(RELEASE_13_LEF):
 
 # the placed design, with its spare cells
 PLACED_STAGE := spares
-PLACED := $(PNR)/$(PLACED_STAGE)
+PLACED := $(FRESH)/$(PLACED_STAGE)
 placed-checks: $(RELEASE_13_LEF)
-	$(PYTHON) scripts/check_floorplan.py $(PLACED).def --start-def $(PNR)/scan_swap.def \
+	$(PYTHON) scripts/check_floorplan.py $(PLACED).def --start-def $(FRESH)/scan_swap.def \
 	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --flow-dir flow --rtl-dir rtl
 	$(PYTHON) scripts/grid_share.py $(PLACED).def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PLACED).def
@@ -110,21 +131,34 @@ placed-checks: $(RELEASE_13_LEF)
 	$(PYTHON) scripts/scan_shift.py $(PLACED).v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift \
 	  --simulator "$(call simulate,{filelist},{top})"
 
-# layout to GDS, the sign-off command and the project's own checks on the routed design
-full:
-	$(MAKE) -C flow gds handoff THREADS=$(THREADS)
+# release 2.0 from its own commit, at the thread count of its release build, and the metal fix on it
+.PHONY: release-2.0 base-equivalence synth
+release-2.0:
+	mkdir -p $(RELEASE_20)/src
+	git archive $(RELEASE_20_COMMIT) | tar -x -C $(RELEASE_20)/src
+	$(MAKE) -C $(RELEASE_20)/src/flow finish THREADS=4
 
-routed-checks: $(RELEASE_13_LEF)
-	$(MAKE) -C flow equivalence_routed THREADS=$(THREADS)
+synth:
+	$(MAKE) -C flow synth THREADS=$(THREADS)
+
+full: release-2.0
+	$(MAKE) metal-full THREADS=$(THREADS)
+
+# release 2.0's routed netlist against its own RTL
+base-equivalence: release-2.0
+	$(MAKE) -C $(RELEASE_20)/src/flow equivalence_routed THREADS=$(THREADS)
+
+routed-checks: $(RELEASE_13_LEF) base-equivalence
+	$(MAKE) metal-equivalence THREADS=$(THREADS)
 	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
 	$(PYTHON) scripts/cell_count.py $(PNR)/final.def
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
-	  --out $(BUILD)/checks/cell_classes.md
+	  --used-spares $(METAL_PATCH) --out $(BUILD)/checks/cell_classes.md
 	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
 	$(PYTHON) scripts/spare_distance.py $(PNR)/final.def --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
-	  --out $(BUILD)/checks/spare_distance.rst
+	  --used-spares $(METAL_PATCH) --out $(BUILD)/checks/spare_distance.rst
 	$(PYTHON) scripts/check_pins.py $(PNR)/final.def $(RELEASE_13_LEF)
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
@@ -143,7 +177,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
 handoff-checks: abstract-check timing-model-check
 
 abstract-check:
-	$(MAKE) -C flow views THREADS=$(THREADS)
+	$(MAKE) metal-views THREADS=$(THREADS)
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/check_abstract.py $(VIEWS)/$(TOP).lef --def $(PNR)/final.def --macro-lef $(MACRO_LEFS) \
 	  --pin-map $(BUILD)/checks/pin_map.rst --source "the $(VIEWS_BUILD)"

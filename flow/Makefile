@@ -13,8 +13,7 @@ TOP ?= arganil_idft
 RTL_FILES := $(sort $(wildcard $(ROOT)/rtl/*.sv))
 UNITS := bfly_wfta5 tw_lane tw_gen bfp compute_loop buf_banks addr_gen sched in_unit out_unit ring_node
 SYNTH_KEEP := $(filter $(UNITS),$(basename $(notdir $(RTL_FILES))))
-SYNTH_RESETS := core_rst_n ring_rst_n
-SYNTH_VT ?= LVT RVT SLVT
+include $(ROOT)/flow/settings.mk
 SYNTH_EFFORT ?= medium
 # share of the clock period that synthesis aims at, the rest left for the wires of placement
 SYNTH_AIM ?= 1
