@@ -169,6 +169,18 @@ signoff: full reset-check routed-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) handoff-checks THREADS=$(THREADS)
 
+# The masks that the metal fix changes, from the old and new wiring of each net that it reroutes, and the
+# windows of the DRC deck that draws of it judged (DRC_DRAWS lists NAME=FOLDER of each draw's drc folder).
+.PHONY: mask-changes drc-coverage
+mask-changes:
+	$(PYTHON) scripts/rerouted_layers.py $(ECO_BASE)/pnr/final.def $(METAL_LAYOUT)/final.def \
+	  --nets $(METAL_LAYOUT)/metal_nets.txt --tech-lef $(STACK_LEF)
+
+DRC_DRAWS ?= default=$(BUILD)/signoff/$(TOP)_metal/drc
+drc-coverage:
+	$(PYTHON_EXE) scripts/drc_coverage.py $(PNR)/final.def $(addprefix --macro-lef ,$(MACRO_LEFS)) \
+	  $(foreach draw,$(DRC_DRAWS),--drc $(draw)) --nets $(METAL_LAYOUT)/metal_nets.txt
+
 # Hand-off views checked against the routed block. VIEWS_BUILD names the build in the generated tables.
 VIEWS := $(PNR)/views
 VIEWS_BUILD ?= build of commit $(shell git rev-parse --short HEAD)
