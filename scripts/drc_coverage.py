@@ -115,8 +115,21 @@ def classify(die, columns, rows, macros, channels, keepouts, buffer_master, tabl
     return regions
 
 
+def weighted_median(values):
+    values = sorted(values)
+    half = sum(weight for _, weight in values) / 2
+    total = 0
+    for value, weight in values:
+        total += weight
+        if total >= half:
+            return value
+    raise CannotJudge("no values")
+
+
 def place_clip(path, die, columns, rows, metals):
-    """The window of a clip, from the centre of its clipped metal, and how far off the window's centre it is."""
+    """The window of a clip and how far off its centre the clip's metal lies. Each metal layer that the clip cuts
+    in a direction gives the centre of its shapes there, weighted by their count, so that a few shapes of a
+    cell at the edge of a sparse window do not move it."""
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
@@ -130,15 +143,15 @@ def place_clip(path, die, columns, rows, metals):
             continue
         box = region.bbox().to_dtype(layout.dbu)
         if box.width() < CLIPPED:
-            xs += [box.left, box.right]
+            xs.append(((box.left + box.right) / 2, region.count()))
         if box.height() < CLIPPED:
-            ys += [box.bottom, box.top]
+            ys.append(((box.bottom + box.top) / 2, region.count()))
     if not xs or not ys:
         raise CannotJudge(f"{path}: no clipped metal that places the window")
     width = (die[2] - die[0]) / columns
     height = (die[3] - die[1]) / rows
-    x = ((min(xs) + max(xs)) / 2 - die[0]) / width
-    y = ((min(ys) + max(ys)) / 2 - die[1]) / height
+    x = (weighted_median(xs) - die[0]) / width
+    y = (weighted_median(ys) - die[1]) / height
     column, row = min(columns - 1, max(0, int(x))), min(rows - 1, max(0, int(y)))
     return (column, row), max(abs(x - column - 0.5), abs(y - row - 0.5))
 

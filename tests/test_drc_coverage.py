@@ -15,7 +15,8 @@ def clip(path, column, row, metal=True):
     cell = layout.create_cell("top")
     left, bottom = column * 10.0, row * 10.0
     if metal:
-        cell.shapes(layout.layer(19, 0)).insert(db.DBox(left - 0.6, bottom - 0.5, left + 10.6, bottom + 0.2))
+        for y in (bottom - 0.5, bottom + 4.9, bottom + 10.3):
+            cell.shapes(layout.layer(19, 0)).insert(db.DBox(left - 0.6, y, left + 10.6, y + 0.2))
         cell.shapes(layout.layer(20, 0)).insert(db.DBox(left + 2, bottom - 0.6, left + 2.1, bottom + 10.6))
     cell.shapes(layout.layer(1, 0)).insert(db.DBox(left - 8, bottom + 1, left + 3, bottom + 2))
     layout.write(str(path))
