@@ -77,3 +77,8 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2)
 
 # a layout Tcl script run by hand from the project root, for the project's own checks
 layout_command = $(ROUTER) -exit -no_splash -threads $(THREADS)
+
+# a layout netlist beside the RTL, the registers of the named modules from random values, for the review benches:
+# $(call simulate_netlist,FILELIST,TOP,MODULES)
+simulate_netlist = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads 1 --two-state=random:1 \
+  $(foreach module,$(3),--two-state-module $(module))
