@@ -84,6 +84,14 @@ table-cut-netlist:
 	$(PYTHON) tests/unit/review/gate_cut.py $(NETLIST) --out $(BUILD)/checks/table_cut_netlist \
 	  --simulator "$(call simulate,{filelist},{top})"
 
+# release 2.1's routed netlist under the benches of its metal fix, in lockstep with the RTL (not in make check)
+REVIEW_NETLIST ?= $(METAL_LAYOUT)/final.v
+.PHONY: review-netlist
+review-netlist:
+	REVIEW_BUILD=$(BUILD)/review_netlist NETLIST=$(REVIEW_NETLIST) JOBS=$(THREADS) \
+	  SIMULATE="$(call simulate_netlist,{filelist},{top},arganil_idft_new arganil_idft_net)" \
+	  bash tests/unit/review/run_netlist.sh
+
 reset-check:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
 
