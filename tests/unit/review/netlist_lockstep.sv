@@ -70,19 +70,22 @@ module arganil_idft (
   longint beats = 0;
   longint mismatches = 0;
 
-  // nothing is compared before each side's first reset has reached its registers
-  bit [1:0] core_seen = '0;
-  bit [1:0] ring_seen = '0;
+  // Nothing is compared before each side's first reset has reached its registers, nor from a scan until four
+  // cycles of the reset of the exit from test mode, because the RTL has no chains.
+  bit [3:0] core_seen = '0;
+  bit [3:0] ring_seen = '0;
   bit       core_armed = 1'b0;
   bit       ring_armed = 1'b0;
 
   always @(negedge core_clk) begin
-    core_seen = {core_seen[0], u_new.core_rst};
+    core_seen = (scan_en || scan_mode) ? 4'b0000 : {core_seen[2:0], u_new.core_rst};
+    if (scan_en || scan_mode) core_armed = 1'b0;
     if (&core_seen) core_armed = 1'b1;
   end
 
   always @(negedge ring_clk) begin
-    ring_seen = {ring_seen[0], u_new.ring_rst};
+    ring_seen = (scan_en || scan_mode) ? 4'b0000 : {ring_seen[2:0], u_new.ring_rst};
+    if (scan_en || scan_mode) ring_armed = 1'b0;
     if (&ring_seen) ring_armed = 1'b1;
   end
 
