@@ -9,7 +9,8 @@ its commit). A review of the lane change added T1 to T7, and C2 records that cha
 runs of T1 to T7 passed on release 1.0 (run signoff-2), and those of C3 on release 1.1 (run signoff-3). A review
 of the change of release 1.2 added E1 to E10, whose tests and runs passed on release 1.2 (run signoff-4 and the
 unit benches of ``make check``). A review of the halt on error of release 1.3 added H1 to H9, and a review
-of the re-pipelined RTL of release 2.0 added V1 and V2.
+of the re-pipelined RTL of release 2.0 added V1 and V2. The review of the metal fix of V1 in release 2.1 found
+no failing case.
 
 Ordinary operation
 ------------------
@@ -640,3 +641,53 @@ lockstep with release 1.3's RTL and with the probe, and by the scan check of the
        registers, among them ``phase_sum`` behind ``u_phase_clock_gate``). Each of the 64 clock gates of the
        netlist takes its test enable from ``scan_mode`` or ``scan_en``, so the gates stay open for capture,
        and ``test=test_mode`` runs in lockstep with release 1.3.
+
+Review of the metal fix of release 2.1
+--------------------------------------
+
+Release 2.1 is release 2.0's routed database with the fix of V1 made in metal: four spare AO22 cells, each used
+as an AND2, gate the functional input of one register of ``second_read_ce`` with the inverted core reset. The fix
+was reviewed apart from its design, from the requirements, the Reset section of the microarchitecture chapter,
+the resets, registers and test mode in the interface chapter, the RTL change (commit 0ee3ae8), the patch,
+and the routed netlists of releases 2.0 and 2.1. The routed netlist of release 2.1 ran beside the fixed RTL on the
+same inputs, from random register values, and its ports and the select, write enable, row and write data of the
+twelve data macros were compared with the RTL's in every cycle. The review worked the cases below and found
+none that fails, so it adds no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Covered by
+   * - A core reset whose first cycle falls in window cycle 0, 1, 2 and 3, each after 2, 30 and 60 windows of a
+       25-PRB and a 2-PRB user with a second read group loaded, then table writes until one falls in window
+       cycle 0 with none in cycle 3, then the case again
+     - Run ``window_cuts`` (``tests/unit/review/run_netlist.sh``, ``make review-netlist``): after each of the 12
+       resets the second read group is clear, no macro is selected after the writes, and the 83 output beats
+       match the model, on the fixed RTL and on release 2.1's netlist with no difference from the RTL. On
+       release 2.0's RTL it fails with a macro selected after the writes and 75 beats that differ, and on the
+       netlist with the patched inputs forced back to their base nets (``+unpatched``) it fails as well
+   * - Random register values at power-up, then the table load of the bench
+     - Every run above starts from random values. Release 2.0's RTL selects a macro at the first table write in
+       window cycle 0 of the load, which its assertions report, and the fix does not
+   * - TBL_HI writes of a wrong entry while the 270-PRB transform computes, in every window cycle
+     - Run ``refused_writes``: 133 writes, at least 29 in each window cycle, each completes REFUSED, STATUS[8]
+       is set, TBL_ADDR keeps its value, and the output of the transform and of a second pass of the case
+       match the model, on the fixed RTL and on release 2.1's netlist with no difference from the RTL
+   * - A core reset alone and a ring reset alone in mid-traffic, and an access in the first cycle after each
+     - The locked testbench's ``test=core_reset`` (among its resets one across a TBL_HI write at 49 points) and
+       ``test=ring_reset`` on release 2.1's netlist, every beat as the model and no difference from the fixed
+       RTL
+   * - Scan shift and capture through ``second_read_ce`` and the loop clock gate
+     - ``scripts/scan_shift.py`` on release 2.1's netlist shifts all 16 chains (11,274 registers), and
+       ``test=test_mode`` runs on that netlist. The AO22 cells feed the D pin of the scan flip-flops, whose
+       scan multiplexer is inside the cell, so shift never passes them. Their reset input comes from the two
+       plain flip-flops of the core reset synchronizer through four inverters, with no term of ``scan_mode``
+       or ``scan_en``, so it is the synchronized core reset in functional mode, in shift and in capture, and
+       capture loads exactly what the fixed RTL gives
+   * - The patch against release 2.0's netlist
+     - ``tests/unit/review/check_metal_patch.py``: only the four spares and the D pins of the four registers
+       differ, and only the four new nets are added. Each spare had its inputs on its own tie-low net and its
+       output unconnected in release 2.0, and each patched D is the inverted core reset AND the base's D, as
+       in the fixed RTL
