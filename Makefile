@@ -252,6 +252,7 @@ PICTURE_RUN ?= $(error name the build in PICTURE_RUN, e.g. PICTURE_RUN="build of
 picture:
 	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
 	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --caption "$(TOP), $(PICTURE_RUN)" \
+	  --used-spares $(METAL_PATCH) --rewired-nets $(METAL_LAYOUT)/metal_nets.txt \
 	  --gds $(PICTURE_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --routed-png runs/layout-routed.png
 
 # Release 1.3 built from its own commit. Its routed DEF is the start of the frozen check of the pins, pin

@@ -10,6 +10,7 @@ import klayout.lay as lay
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cell_classes import UNITS, CannotJudge, classify, flop_outputs, read_def, read_hierarchy, read_used_spares  # noqa: E402
+from drc_windows import CannotJudge as RouteError, read_routes  # noqa: E402
 
 UNIT_COLOURS = {
     "in_unit": 0x1f77b4, "sched": 0xff7f0e, "addr_gen": 0x2ca02c, "compute_loop": 0xd62728, "bfly_wfta5": 0x9467bd,
@@ -18,7 +19,8 @@ UNIT_COLOURS = {
 }
 INSERTED_COLOUR = 0xb0b0b0
 SPARE_COLOUR = 0xff00ff
-USED_SPARE_COLOUR = 0x00c000
+REWIRED_COLOUR = 0xffd400
+USED_SPARE_COLOUR = 0x000000
 SRAM_COLOUR = 0x202020
 CHANNEL_COLOUR = 0x5a8fd0
 KEEPOUT_COLOUR = 0xc00000
@@ -183,6 +185,22 @@ def floorplan_picture(args):
         picture.top.shapes(used_layer).insert(db.Box(centre.x - 2 * half, centre.y - 2 * half, centre.x + 2 * half,
                                                      centre.y + 2 * half))
 
+    # the nets that the metal fix rerouted, drawn 1 um wide over everything
+    if args.rewired_nets:
+        names = Path(args.rewired_nets).read_text().split()
+        if not names:
+            raise CannotJudge(f"{args.rewired_nets} names no net")
+        try:
+            _, _, routes = read_routes(args.def_file, names)
+        except RouteError as error:
+            raise CannotJudge(str(error)) from None
+        rewired_layer = picture.layer(REWIRED_COLOUR, SOLID)
+        for segments in routes.values():
+            for start, end in segments:
+                path = db.Path([db.Point(*start), db.Point(*end)], units, units // 2, units // 2)
+                picture.top.shapes(rewired_layer).insert(path)
+        counts["rewired"] = len(routes)
+
     # legend in rows under the die
     um = units
     columns = 4
@@ -194,6 +212,8 @@ def floorplan_picture(args):
         entries += [(spare_layer, f"spare and tie cells ({counts['spares']:,})")]
     if counts["used"]:
         entries += [(used_layer, f"spares used by the metal fix ({counts['used']:,})")]
+    if counts["rewired"]:
+        entries += [(rewired_layer, f"nets rerouted by the metal fix ({counts['rewired']:,})")]
     entries += [(channel_layer, "routing channel"), (keepout_layer, "keep-out (monitor)"),
                 (sram_layer, "SRAM, bank and set")]
     legend_top = die.bottom - 8 * um
@@ -207,7 +227,8 @@ def floorplan_picture(args):
 
     frame = db.Box(die.left - 4 * um, legend_bottom - 2 * um, die.right + 4 * um, die.top + 10 * um)
     width, height = picture.save(args.png, frame, args.width)
-    print(f"layout_picture: wrote {args.png} ({width} x {height}, {sum(counts.values())} standard cells drawn)")
+    cells = sum(count for key, count in counts.items() if key != "rewired")
+    print(f"layout_picture: wrote {args.png} ({width} x {height}, {cells} standard cells drawn)")
 
 
 def routed_picture(args):
@@ -255,6 +276,7 @@ def main():
     parser.add_argument("--layer-map", help="KLayout technology file of the GDS")
     parser.add_argument("--routed-png")
     parser.add_argument("--used-spares", help="metal fix patch whose owner lines give the spares it uses")
+    parser.add_argument("--rewired-nets", help="file with the names of the nets that the metal fix rerouted")
     args = parser.parse_args()
     try:
         floorplan_picture(args)
