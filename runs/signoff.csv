@@ -31,16 +31,16 @@ arganil_idft_eco,timed_endpoints,45808
 arganil_idft_eco,wire_length_um,832582
 arganil_idft_metal,bench_symbol_cycles,34540
 arganil_idft_metal,bench_transform_cycles,7449
-arganil_idft_metal,cell_area_um2,9436.48
+arganil_idft_metal,cell_area_um2,9818.78
 arganil_idft_metal,core_area_um2,54154.3
 arganil_idft_metal,die_area_um2,55244.9
 arganil_idft_metal,excepted_endpoints,324
 arganil_idft_metal,exceptions,10
-arganil_idft_metal,hold_slack_ns,0.007571
+arganil_idft_metal,hold_slack_ns,0.007061
 arganil_idft_metal,max_delays_ns,0.904
 arganil_idft_metal,period_ns,0.904
-arganil_idft_metal,power_mw,144.545
-arganil_idft_metal,setup_slack_ns,0.019008
-arganil_idft_metal,synth_cells,53486
-arganil_idft_metal,timed_endpoints,45812
-arganil_idft_metal,wire_length_um,833107
+arganil_idft_metal,power_mw,144.518
+arganil_idft_metal,setup_slack_ns,0.038229
+arganil_idft_metal,synth_cells,54399
+arganil_idft_metal,timed_endpoints,48876
+arganil_idft_metal,wire_length_um,772162
