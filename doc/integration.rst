@@ -4,11 +4,12 @@ Integration notes
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the specification.
 The block ships with two twiddle lanes. Every figure below that is not named as an earlier release's comes
-from the build of release 2.0 (run signoff-7), which passed the whole sign-off run. The views are regenerated
-from each release's build, so the figures move with it. Release 2.0 is a full-layer revision of release 1.3:
-the same function, register map, ports, pins, outline and keep-out, with re-pipelined RTL and a new layout.
-ID still reads 0x1DF70103, because it names the register map and the function; the layout revision is the
-release named here.
+from the build of release 2.1 (run signoff-8), which passed the whole sign-off run, or from release 2.0's
+(run signoff-7) where release 2.1 keeps it. The views are regenerated from each release's build, so the
+figures move with it. Release 2.1 is release 2.0's layout with the fix of finding V1 (see Errata) made in
+the lower metal layers from spare cells: the same function with V1 fixed, register map, ports, pins, outline,
+keep-out, cells and base layers. ID still reads 0x1DF70103, because it names the register map and the
+function; the layout revision is the release named here.
 
 Views
 -----
@@ -16,8 +17,10 @@ Views
 ``make full THREADS=4`` builds the GDS and every view below from a clean checkout. ``make handoff-checks``
 checks the abstract and the timing views against the routed block, and ``make views-commit`` copies the LEF and
 Liberty views into ``views/`` together with the generated tables included below. Sign-off's rebuilt check then
-holds the committed copies equal to the views that the run has just built. The build of release 2.0 was made
-in a working tree and again in a clean clone for runs signoff-6 and signoff-7, with the same layout.
+holds the committed copies equal to the views that the run has just built. ``make full`` builds release 2.0
+from its commit under ``build/release_2.0/`` and the fix on it under ``build/metal/``. The build of release 2.1
+was made in a working tree and again in a clean clone for run signoff-8, with the same DEF and netlist and a
+GDS that differs only in its dates (``scripts/gds_digest.py``).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +30,7 @@ in a working tree and again in a clean clone for runs signoff-6 and signoff-7, w
      - File
      - Use
    * - Layout
-     - ``build/metal/layout/final.gds``
+     - ``build/metal/final.gds``
      - Stream-in. The SRAM cells are empty (see the limits below).
    * - Abstract
      - ``views/arganil_idft.lef``
@@ -36,14 +39,14 @@ in a working tree and again in a clean clone for runs signoff-6 and signoff-7, w
      - ``views/arganil_idft_MODE_CORNER.lib``, MODE ``func`` or ``shift``, CORNER ``ss``, ``tt`` or ``ff``
      - Timing of the SoC in that mode and corner
    * - Routed netlist
-     - ``build/metal/layout/views/arganil_idft.v``
+     - ``build/metal/views/arganil_idft.v``
      - Flat timing, simulation and LVS of the SoC. Taps, fillers and decaps are left out, the spare and tie
        cells are in it.
    * - Parasitics
-     - ``build/metal/layout/views/arganil_idft_CORNER.spef``
+     - ``build/metal/views/arganil_idft_CORNER.spef``
      - Flat timing with the routed netlist (``read_spef -path``)
    * - Constraints
-     - ``build/metal/layout/views/arganil_idft_func.sdc``, ``arganil_idft_shift.sdc``
+     - ``build/metal/views/arganil_idft_func.sdc``, ``arganil_idft_shift.sdc``
      - The block's own constraints in each mode, for flat timing
    * - Stack
      - ``flow/stack/derive_stack.py``, ``flow/stack/check_stack.py``
@@ -117,8 +120,14 @@ timed tighter than in the block.
 The block is timed on the routed database with its SPEF, at the same corner and with the mode's clocks,
 derates and case analysis, each probed port against its clock at the clock port. The model's tables are read
 at ideal edges and at the port's load plus its pin capacitance. A figure that differs by more than 3 ps, a
-missing arc or a port without a timed path fails the check. In this build every one of the 144 figures lies
-within 0.5 ps.
+missing arc or a port without a timed path fails the check. In this build 141 of the 144 figures lie within
+3 ps, and the check fails on the other three: the hold of ``ring_in_valid`` at SS, TT and FF, where the model
+asks for 3.8 to 6.9 ps more hold than the block needs (table below). The port reaches the gate in front of
+``hold_valid`` on three pins, as data and as enable, and the model writer counts the three as switching
+together, which makes the modelled falling edge faster than the block's timing finds it. The error is on the
+safe side. Writing the models without that joint switching closes this port but moves nine other figures
+past the bound on the optimistic side (run tmodel-1), so the models are written as before and the three
+figures are listed as open.
 
 .. include:: ../views/timing_model.rst
 
@@ -132,7 +141,8 @@ south edge.
 The SoC tree must balance each clock pin of the block against its own registers at the insertion delay
 below, which is the mean arrival at the block's registers with an ideal edge at the clock pin. The port
 budgets of the interface count from that mean. The figures come from the clock report of each functional
-view session (``build/pnr/views/arganil_idft_clocks_CORNER.rpt``). The tree of release 2.0 is new: it drives
+view session (``build/metal/views/arganil_idft_clocks_CORNER.rpt``). Release 2.1 keeps release 2.0's tree,
+and its reports match release 2.0's within 0.1 ps. The tree of release 2.0 is new: it drives
 788 more registers than release 1.3's, and its mean insertion delay at SS is 11.1 ps shorter (270.7 against
 281.8 ps).
 
@@ -223,7 +233,8 @@ the east and west edges (``VDD`` and ``VSS`` rows of the pin map). The SoC grid,
 join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.06%
 (14.4 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
 comes on top of it. The power of sign-off's workload run is 144.5 mW, of which 118.0 mW in the SRAM macros and
-4.05 mW in the clock tree (run signoff-7), within 0.03 mW of release 1.3's.
+4.05 mW in the clock tree (run signoff-7), within 0.03 mW of release 1.3's. Release 2.1 gives the same
+144.518 mW and 2.06% (run signoff-8).
 
 Clocks and resets
 -----------------
@@ -281,6 +292,61 @@ checked, and the layers it keeps or removes must stand in the expected order. Th
 any derived file still names a removed layer, lacks one of M1 to M7 or V1 to V6, or if the extraction rules
 do not count seven layers, and if a cell or SRAM view of the kit draws on a removed layer. The kit's DRC and
 LVS decks apply unchanged.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 fixes finding V1 (see Errata) in metal alone. Every cell, the clock tree, the pins, pin order,
+outline, ports and the base layers are release 2.0's, which sign-off's frozen check from release 2.0's routed
+DEF confirmed with 0 cells added, removed, moved or resized (run signoff-8). The abstract's pins, shapes and
+obstructions are unchanged; only the order of the pins in the LEF file differs. Four spare AO22 cells, two
+clusters west of the twiddle SRAM, now gate the functional inputs of the compute loop's second read group with
+the synchronized core reset, and 11 nets were routed again on M2 and M3.
+
+.. list-table:: Masks of release 2.1 against release 2.0
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Masks
+     - Release 2.1
+   * - M1, V1, M2, V2, M3
+     - changed: the old and new wiring of the 11 rerouted nets (``make mask-changes``)
+   * - V3, M4, V4, M5, V5, M6, V6, M7
+     - unchanged (sign-off's frozen check of each layer)
+   * - Base layers (wells, diffusion, gate, contacts)
+     - unchanged (frozen check, base layers and placement)
+
+.. list-table:: Sign-off figures against release 2.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (run signoff-8)
+     - Release 2.0 (run signoff-7)
+   * - Setup slack, SS, functional and shift mode
+     - +38.2 ps, +475.0 ps
+     - +38.2 ps, +475.0 ps
+   * - Hold slack, worst corner (FF)
+     - +7.1 ps
+     - +5.9 ps
+   * - Placed standard cells, spare and tie cells
+     - 61,546, of them 214 unused spares and 48 ties
+     - 61,546, of them 218 spares and 48 ties
+   * - Wire length
+     - 772,162 um
+     - 771,919 um
+   * - Power, workload run (clock)
+     - 144.518 mW (4.05 mW)
+     - 144.518 mW (4.05 mW)
+   * - Static IR drop, worst rail
+     - 2.06%
+     - 2.06%
+
+The worst hold path is release 2.0's, from ``smp_data[18]`` to ``u_in_unit.smp_word[18]``. Sign-off refers the
+port's input delay to the clock pin of a register, and in release 2.1 it took
+``u_sched.entry_exponent[127]`` in place of a lane register behind the loop clock gate, whose clock arrives
+1.2 ps later at FF. The cells and wires of the path are unchanged. The Liberty views move by at most 0.39 ps against release 2.0's, and the timing model check keeps
+release 2.0's three figures on ``ring_in_valid`` (above).
 
 Changes from release 1.3
 ------------------------
