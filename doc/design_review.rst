@@ -584,12 +584,14 @@ this release, since release 1.3's RTL fails in the same way.
      - The compute loop clears its second read group (``second_read_ce``) with ``core_rst``, which the loop
        clock gate passes, so that a loop clock edge in window cycle 0 before the first window selects no
        macro. The Reset section names it with the window valid bits. The fix is in the RTL after the commit
-       of release 2.0, whose layout keeps the fault, and its layout and sign-off are open.
+       of release 2.0, whose layout keeps the fault. Release 2.1 lays it out in metal from four spare cells
+       of release 2.0's layout and is signed off (runs metal-2 and signoff-8).
      - Review bench run ``table_cut`` (``tests/unit/review/run.sh``), which fails on release 2.0's RTL and on
        release 1.3's. It is judged by its own checks without the lockstep, since release 1.3 keeps the fault.
        ``make v1-check`` runs it in ``make check`` with the probe, beside run ``table_cut_reset``, which adds
        the core reset of the workaround in the integration notes (Errata) and passes on release 2.0's RTL and
-       on the fix (run v1-1)
+       on the fix (run v1-1). ``make table-cut-netlist`` runs the case at the ports of the routed netlist: it
+       fails on release 2.0's and passes on release 2.1's (run gatecut-1)
    * - V2
      - The clock gates of the RTL against the table of the Clock gates section of the microarchitecture
        chapter: the address generator's ``u_phase_clock_gate``, which holds the phase base after the next
