@@ -139,3 +139,30 @@ and it is recorded on release 2.0's RTL, whose cycles release 2.1's replay confi
 state is not observed, so that release 2.1's pass rests on the same port sequence as release 2.0's fail, and on
 the replay on release 2.1's RTL that does see the write in window cycle 0. Scan mode and the other review runs
 were not played on the netlists.
+
+Rerun on the final patch
+------------------------
+
+The runs above used the first patch of run metal-2, whose fourth gate was a spare of cluster ``c2r0_0``. After
+the patch moved that gate to ``c1r0_1``, ``make table-cut-netlist`` ran again on both netlists of the working
+build, whose DEF and netlist equal those of run signoff-8::
+
+    netlist /work/main/build/metal/final.v: 0 of 83 output beats differ, port sequence as recorded (537 events), exit 0, 42 s
+    table_cut netlist: PASS
+
+and on release 2.0's routed netlist it failed as before::
+
+    netlist build/release_2.0/src/build/pnr/final.v: 76 of 83 output beats differ, port sequence as recorded (537 events), exit 0, 36 s
+    table_cut netlist: FAIL
+
+The kit's cell models
+---------------------
+
+While this check was written, a faulty version of the shared wrapper function overwrote the kit's Verilog
+model file of the RVT SIMPLE cells (``asap7sc7p5t_SIMPLE_RVT_TT_201020.v`` under ``$FLOW_HOME/platforms/asap7``)
+for about nine minutes. The file was rebuilt from a copy of the same file found outside this machine, 15,980
+bytes with all 56 cells. Its 56 modules were then proved equal to the functions of the kit's Liberty file of
+those cells (``asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib``) by a Yosys miter and SAT proof of each, and the same
+proof failed on a copy with the NAND2 made an AND2. The rebuilt file has no specify blocks and its bytes could
+not be compared with the original. The netlist simulations of the project read it (scan shift, this check, the
+review benches), with zero delays; sign-off's run folders name no file of the kit's Verilog models.
