@@ -439,3 +439,103 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - -
      - -
+   * - tmodel-1
+     - 1ed9160 (release 2.0), views
+     - timing model check on release 2.0's views, three attempts on ring_in_valid hold
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - cycles-1
+     - 5d13e82, cycle model
+     - cycle model against the workload bench at 2, 3 and 4 lanes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - metal-2
+     - 731911c, release 2.0's routed build
+     - metal fix of V1 in the working checkout, frozen check failed on V3/M4 then passed
+     - +32.2 (finish)
+     - 0
+     - +10.1 (finish)
+     - 0
+     - 0 (router)
+     - 61,546
+     - 9,819
+   * - gatecut-1
+     - routed netlists of 2.0 and 2.1
+     - table_cut at the netlist ports: fails on 2.0, passes on 2.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - review21-1
+     - fixed RTL and routed netlist of 2.1
+     - review of the metal fix, no failing case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff-8
+     - 64aa322 (release 2.1)
+     - whole sign-off with --record, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 61,546
+     - 9,819
+   * - release-6
+     - 64aa322 (release 2.1)
+     - sign-off with the release bars, SIGNOFF PASS (31)
+     - +38.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 61,546
+     - 9,819
+   * - signoff-9
+     - 64aa322 (release 2.1), rebuilt
+     - whole sign-off with --record, SIGNOFF PASS (30)
+     - +38.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 61,546
+     - 9,819
+   * - release-7
+     - 64aa322 (release 2.1), rebuilt
+     - sign-off with the release bars, SIGNOFF PASS (31)
+     - +38.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 61,546
+     - 9,819
+   * - drc-4
+     - 64aa322 (release 2.1)
+     - DRC draws by seed, windows judged by region
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 61,546
+     - -

@@ -15,7 +15,8 @@ check, the project's checks of the routed design and the sign-off command with
 
 The routed DEF and netlist equal those of the working checkout's build (run metal-2) byte for byte, and the two
 GDS files differ only in the dates of the library and its cells (``scripts/gds_digest.py``, digest
-22a41aa0f4ab5943 for both), so the DRC draws of run drc-4 on the working build judged this layout.
+22a41aa0f4ab5943 for both), so draws on either build judge this layout. The machine's build cache was emptied after this run, and run
+signoff-9 built the same commit again.
 
 Lines of the report::
 
