@@ -1,4 +1,18 @@
-set core_period 904
+# The core clock's period is the speed grade's, from one variable: 813.8 ps for the 1,228.8 MHz grade (the
+# default, which the layout is built and signed off at) and 904 ps for the 1,105.92 MHz grade, whose sign-off
+# configuration passes CORE_PERIOD as a mode variable. Every bound that is one core period follows it; every
+# other value is the same for both grades.
+if {[info exists CORE_PERIOD]} {
+  set core_period $CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 813.8
+}
+if {$core_period != 813.8 && $core_period != 904} {
+  error "func.sdc: CORE_PERIOD $core_period is neither grade's period (813.8 or 904 ps)"
+}
+set crossing_bound $core_period
 set ring_period 5000
 source [file join [file dirname [info script]] clocks.sdc]
 
@@ -54,7 +68,8 @@ source [file join [file dirname [info script]] crossings.sdc]
 
 # With scan left free for layout, the test inputs of the core chains would be timed at the core period.
 # scan_en and scan_mode are constant in mission mode and change only between shift cycles of 10 ns,
-# and scan_in carries only shift data, so their setup gets eleven core periods (9.94 ns). Hold stays at
+# and scan_in carries only shift data, so their setup gets eleven core periods (8.95 ns at 813.8 ps, 9.94 ns at
+# 904 ps, both within one shift cycle). Hold stays at
 # the launch edge, where shift repair needs it. scan_out keeps the single period, because sign-off's
 # functional mode times it so, and the last flip-flop of a chain can have functional readers as well.
 if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE) == 1} {

@@ -1,5 +1,7 @@
 set core_period 10000
 set ring_period 10000
+# the crossings keep the bound of release 2.1 in shift, where both clocks run at 10 ns
+set crossing_bound 904
 source [file join [file dirname [info script]] clocks.sdc]
 
 # scan shift holds the scan enable and test mode on

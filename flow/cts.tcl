@@ -112,10 +112,12 @@ set_net_routing -layers M5-M7 [get_nets sram_clock_*]
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set root_buffer BUFx16f_ASAP7_75t_L
 
-# Port registers must lie within 45 ps (5% of the period) of the mean arrival at every corner,
-# so the whole tree is held to 40 ps with the builder's reserve for routing. Register clock pins
-# are aimed at 50 ps of slew at SS, which keeps them under the 60 ps limit at the typical corner.
-set max_skew 40
+# Port registers must lie within 5% of the period of the mean arrival at every corner (40.7 ps at
+# 813.8 ps, 45 ps at 904 ps), so the whole tree is held to 4.4% of the period (36 ps, 40 ps) with the
+# builder's reserve for routing. Register clock pins are aimed at 50 ps of slew at SS, which keeps
+# them under the 60 ps limit at the typical corner.
+set max_skew [expr {round(0.044 * [get_property [get_clocks core_clk] period])}]
+puts "tree skew aim: $max_skew ps"
 set max_sink_slew 50
 clock_tree_synthesis \
   -buf_list $tree_buffers \
