@@ -1,9 +1,10 @@
 SHELL := /bin/bash
 ROOT := $(abspath .)
 TOP := arganil_idft
-# the fresh flow's configuration (make check) and release 2.1's, the metal fix on release 2.0
-FRESH_CONFIG := signoff/$(TOP).toml
-CONFIG := signoff/$(TOP)_metal.toml
+# release 3.0: one layout from rtl/ at the 1,228.8 MHz grade (813.8 ps), signed off at both grades
+CONFIG := signoff/$(TOP).toml
+CONFIG_1105 := signoff/$(TOP)_1105.toml
+FRESH_CONFIG := $(CONFIG)
 THREADS ?= 4
 # jobs of the sign-off command, which may differ from the layout's pinned thread count
 SIGNOFF_JOBS ?= $(THREADS)
@@ -13,30 +14,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := $(ROOT)/build
 SYNTH := $(BUILD)/flow
-# Release 2.1 is release 2.0's routed database, built from its own commit, with the fix of review finding V1
-# wired from its spare cells on M1 to M3. rtl/ is release 2.1's function.
-RELEASE_20_COMMIT := 1ed9160
-RELEASE_20 := $(BUILD)/release_2.0
-ECO_BASE := $(RELEASE_20)/src/build
-ECO_DIGEST := eco/metal/release_2.0.sha256
-ECO_SYNTH_DIR := $(SYNTH)
-ECO_SYNTH_TARGET := synth
-METAL_RTL = $(sort $(wildcard $(ROOT)/rtl/*.sv))
-METAL_LAYOUT := $(BUILD)/metal
-METAL_PATCH := eco/metal/patch.txt
-METAL_NET_PREFIX := eco21
-METAL_TOP_LAYER := M3
-METAL_HELD := M4,M5,M6,M7
-# the routed block that the checks and views read, and the fresh flow of make check
-PNR := $(METAL_LAYOUT)
+# the routed block that the checks and views read, and the placed one of make check
 FRESH := $(BUILD)/pnr
+PNR := $(FRESH)
 STACK_DIR := $(BUILD)/stack
 STACK_LEF := $(STACK_DIR)/asap7_tech_7m.lef
 export FLOW_HOME
 
 include flow/settings.mk
 include tools/tools.mk
-include eco/eco.mk
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -84,8 +70,8 @@ table-cut-netlist:
 	$(PYTHON) tests/unit/review/gate_cut.py $(NETLIST) --out $(BUILD)/checks/table_cut_netlist \
 	  --simulator "$(call simulate,{filelist},{top})"
 
-# release 2.1's routed netlist under the benches of its metal fix, in lockstep with the RTL (not in make check)
-REVIEW_NETLIST ?= $(METAL_LAYOUT)/final.v
+# the routed netlist under the review benches, in lockstep with the RTL (not in make check)
+REVIEW_NETLIST ?= $(PNR)/final.v
 .PHONY: review-netlist
 review-netlist:
 	REVIEW_BUILD=$(BUILD)/review_netlist NETLIST=$(REVIEW_NETLIST) JOBS=$(THREADS) \
@@ -139,34 +125,26 @@ placed-checks: $(RELEASE_13_LEF)
 	$(PYTHON) scripts/scan_shift.py $(PLACED).v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift \
 	  --simulator "$(call simulate,{filelist},{top})"
 
-# release 2.0 from its own commit, at the thread count of its release build, and the metal fix on it
-.PHONY: release-2.0 base-equivalence synth
-release-2.0:
-	mkdir -p $(RELEASE_20)/src
-	git archive $(RELEASE_20_COMMIT) | tar -x -C $(RELEASE_20)/src
-	$(MAKE) -C $(RELEASE_20)/src/flow finish THREADS=4
-
+# the layout from rtl/, its GDS and its views
+.PHONY: synth
 synth:
 	$(MAKE) -C flow synth THREADS=$(THREADS)
 
-full: release-2.0
-	$(MAKE) metal-full THREADS=$(THREADS)
+full:
+	$(MAKE) -C flow finish gds views THREADS=$(THREADS)
 
-# release 2.0's routed netlist against its own RTL
-base-equivalence: release-2.0
-	$(MAKE) -C $(RELEASE_20)/src/flow equivalence_routed THREADS=$(THREADS)
-
-routed-checks: $(RELEASE_13_LEF) base-equivalence
-	$(MAKE) metal-equivalence THREADS=$(THREADS)
+routed-checks: $(RELEASE_13_LEF) full
+	$(MAKE) -C flow equivalence_routed THREADS=$(THREADS)
 	$(PYTHON) scripts/grid_share.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/slvt_share.py $(PNR)/final.def
 	$(PYTHON) scripts/cell_count.py $(PNR)/final.def
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/cell_classes.py $(PNR)/final.def --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
-	  --used-spares $(METAL_PATCH) --out $(BUILD)/checks/cell_classes.md
+	  --out $(BUILD)/checks/cell_classes.md
 	$(PYTHON) scripts/gds_layers.py $(PNR)/final.gds
+	$(PYTHON) scripts/tie_layers.py $(PNR)/final.def --tech-lef $(STACK_LEF)
 	$(PYTHON) scripts/spare_distance.py $(PNR)/final.def --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
-	  --used-spares $(METAL_PATCH) --out $(BUILD)/checks/spare_distance.rst
+	  --out $(BUILD)/checks/spare_distance.rst
 	$(PYTHON) scripts/check_pins.py $(PNR)/final.def $(RELEASE_13_LEF)
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
@@ -177,17 +155,17 @@ signoff: full reset-check routed-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) handoff-checks THREADS=$(THREADS)
 
-# The masks that the metal fix changes, from the old and new wiring of each net that it reroutes, and the
-# windows of the DRC deck that draws of it judged (DRC_DRAWS lists NAME=FOLDER of each draw's drc folder).
-.PHONY: mask-changes drc-coverage
-mask-changes:
-	$(PYTHON) scripts/rerouted_layers.py $(ECO_BASE)/pnr/final.def $(METAL_LAYOUT)/final.def \
-	  --nets $(METAL_LAYOUT)/metal_nets.txt --tech-lef $(STACK_LEF)
+# the 1,105.92 MHz grade on the same build
+.PHONY: signoff-1105
+signoff-1105: full
+	signoff run $(CONFIG_1105) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-DRC_DRAWS ?= default=$(BUILD)/signoff/$(TOP)_metal/drc
+# The windows of the DRC deck that draws judged (DRC_DRAWS lists NAME=FOLDER of each draw's drc folder).
+.PHONY: drc-coverage
+DRC_DRAWS ?= default=$(BUILD)/signoff/$(TOP)/drc
 drc-coverage:
 	$(PYTHON_EXE) scripts/drc_coverage.py $(PNR)/final.def $(addprefix --macro-lef ,$(MACRO_LEFS)) \
-	  $(foreach draw,$(DRC_DRAWS),--drc $(draw)) --nets $(METAL_LAYOUT)/metal_nets.txt
+	  $(foreach draw,$(DRC_DRAWS),--drc $(draw))
 
 # Hand-off views checked against the routed block. VIEWS_BUILD names the build in the generated tables.
 VIEWS := $(PNR)/views
@@ -197,7 +175,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
 handoff-checks: abstract-check timing-model-check
 
 abstract-check:
-	$(MAKE) metal-views THREADS=$(THREADS)
+	$(MAKE) -C flow views THREADS=$(THREADS)
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/check_abstract.py $(VIEWS)/$(TOP).lef --def $(PNR)/final.def --macro-lef $(MACRO_LEFS) \
 	  --pin-map $(BUILD)/checks/pin_map.rst --source "the $(VIEWS_BUILD)"
@@ -252,7 +230,6 @@ PICTURE_RUN ?= $(error name the build in PICTURE_RUN, e.g. PICTURE_RUN="build of
 picture:
 	$(PYTHON) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png --hier $(SYNTH)/1_synth.hier.v --top $(TOP) \
 	  --lef $(STACK_LEF) $(addprefix --lef ,$(KIT_LEFS)) --caption "$(TOP), $(PICTURE_RUN)" \
-	  --used-spares $(METAL_PATCH) --rewired-nets $(METAL_LAYOUT)/metal_nets.txt \
 	  --gds $(PICTURE_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --routed-png runs/layout-routed.png
 
 # Release 1.3 built from its own commit. Its routed DEF is the start of the frozen check of the pins, pin

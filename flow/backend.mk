@@ -79,6 +79,17 @@ $(addprefix $(VIEW_DIR)/$(TOP).,lef v): $(VIEW_DIR)/$(TOP)_func_ss.lib
 	test -s $@
 $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_%_ss.lib
 	test -s $@
+# The 1,105.92 MHz grade's functional SDC, written by a session of its own at that period. Its Liberty
+# models are not used: the models do not depend on the period.
+GRADE_1105_DIR := $(VIEW_DIR)/grade_1105
+$(VIEW_DIR)/$(TOP)_func_1105.sdc: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(VIEW_DIR)/views_func.sdc \
+  $(ROOT)/flow/views.tcl $(ROOT)/flow/common.tcl $(STACK_FILES)
+	mkdir -p $(GRADE_1105_DIR)
+	$(call run_layout_script,flow/views.tcl,views_func_1105,CORE_PERIOD=904 IN_DB=$(PNR_DIR)/final.odb VIEW_MODE=func \
+	  VIEW_CORNER=ss VIEW_DIR=$(GRADE_1105_DIR) VIEW_SDC=$(VIEW_DIR)/views_func.sdc VIEW_SPEF=$(PNR_DIR)/final.spef)
+	grep -Eq 'create_clock .*-period 904(\.0*)? ' $(GRADE_1105_DIR)/$(TOP)_func.sdc
+	cp $(GRADE_1105_DIR)/$(TOP)_func.sdc $@
+VIEW_FILES += $(VIEW_DIR)/$(TOP)_func_1105.sdc
 views: $(VIEW_FILES)
 handoff: $(PNR_DIR)/final.gds $(VIEW_FILES)
 
