@@ -399,6 +399,12 @@ foreach anchor $anchors {
 }
 global_connect
 
+# A metal-only fix reroutes the tie net of each spare that it takes, and holds M4 and above, so the tie
+# nets keep to M2 and M3 from the start.
+set tie_nets [lmap net [$block getNets] {expr {[string match spare_*_lo [$net getName]] || [string match spare_*_hi [$net getName]] ? [$net getName] : [continue]}}]
+set_net_routing -layers M2-M3 [get_nets $tie_nets]
+puts "tie nets held to M2 and M3: [llength $tie_nets]"
+
 # Repair must neither remove nor resize a spare. The flops stay free, since the clock tree
 # builder stops at a dont_touch instance; their clock pin is tied low instead.
 set_dont_touch [get_cells [lmap inst [concat $logic_spares $tie_cells] {$inst getName}]]
