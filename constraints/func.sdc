@@ -75,4 +75,6 @@ source [file join [file dirname [info script]] crossings.sdc]
 if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE) == 1} {
   set_multicycle_path -setup 11 -from $core_test_in
   set_multicycle_path -hold 10 -from $core_test_in
+  # the crossing bound would otherwise hold scan_en to the ring chain's registers to one core period
+  set_max_delay [expr {11 * $core_period}] -ignore_clock_latency -from $core_test_in -to [get_clocks ring_clk]
 }
