@@ -166,3 +166,12 @@ those cells (``asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib``) by a Yosys miter and
 proof failed on a copy with the NAND2 made an AND2. The rebuilt file has no specify blocks and its bytes could
 not be compared with the original. The netlist simulations of the project read it (scan shift, this check, the
 review benches), with zero delays; sign-off's run folders name no file of the kit's Verilog models.
+
+The shared wrapper function is ``write_wrappers`` of ``scripts/scan_shift.py``, which writes the RVT stand-ins
+of the LVT and SLVT cells. Commit a3e6935 made it a function of its own, and commit 182d219 made
+``tests/unit/review/gate_cut.py`` its second caller. No version of it in the repository's history writes under
+the kit's folder. In every commit it writes only the path that its caller passes, and each caller passes one in
+the build folder, so the faulty version was never committed and no commit fixes it. Commit 5c19b9e adds
+``scripts/check_install_writes.py`` to ``make test``. It fails on a make rule or script that writes under
+``$FLOW_HOME``, ``$PLATFORM_DIR``, ``$PDK_ROOT`` or ``/opt/``, including a call of ``write_wrappers`` with a
+target in the kit's model folder.
