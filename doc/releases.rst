@@ -113,6 +113,11 @@ twiddle lanes.
 The transform and symbol figures of the bench are 7,449 and 34,540 cycles in every release. The SRAMs have
 typical timing views only, so paths and power through them are estimates in every row.
 
+The ECO flow (``eco/eco.mk``) takes any release's routed build as its base. ``make eco-digest`` records the
+base's digests, and ``make eco-full`` (new cells) or ``make metal-full`` (a metal-only fix from the spares)
+applies a change, checked by ``make eco-equivalence`` or ``make metal-equivalence``. Releases 1.2, 1.3 and 2.1
+are such changes, each on the routed build of the release before it.
+
 Release 2.1
 -----------
 
@@ -152,7 +157,10 @@ After each verdict ``make signoff`` ran the checks of the views, and the timing 
 2.0's three figures of ``ring_in_valid`` hold (run tmodel-1), so the make call ended with an error. The routed
 netlist of release 2.0 fails the review bench's ``table_cut`` at its ports and that of release 2.1 passes (run
 gatecut-1). The review of the fix found no failing case (run review21-1). Nine draws of the DRC deck judged 293
-of the die's 560 windows with no violation (run drc-4). The metal fix itself is run metal-2.
+of the die's 560 windows with no violation (run drc-4). The metal fix itself is run metal-2. ``make
+metal-equivalence`` proves the routed netlist equal to ``rtl/`` and ``make base-equivalence`` proves release
+2.0's equal to the RTL of 1ed9160. The first proof needs the four registers that synthesis names by their new
+kind renamed in the checker's copy of the netlist, as the patch lists them.
 
 Release 2.0
 -----------
