@@ -100,6 +100,9 @@ class Shell:
         word = word.strip("'\"")
         if word.startswith(INSTALL_PREFIXES):
             return True
+        # a relative path after cd into an installed folder
+        if getattr(self, "inside", False) and word and not word.startswith(("/", "$", "MAKEREF", "~")):
+            return True
         match = re.match(r"MAKEREF\d+X", word)
         if match:
             return self.placeholders[match.group(0)]
@@ -120,6 +123,9 @@ class Shell:
         except ValueError as error:
             raise CannotJudge(f"{self.path}:{line}: {error}: {text.strip()}")
         command = []
+        # each make recipe line runs in a shell of its own, a script's cd lasts
+        if self.make_tainted is not None or not hasattr(self, "inside"):
+            self.inside = False
         for token in tokens + [";"]:
             if token in SEPARATORS:
                 self.simple_command(command, line, variables)
@@ -150,6 +156,9 @@ class Shell:
                 else:
                     variables.discard(name)
         if not words:
+            return
+        if words[0] == "cd":
+            self.inside = len(words) > 1 and self.word_tainted(words[1], variables)
             return
         name = Path(words[0]).name
         arguments = words[1:]

@@ -32,9 +32,11 @@ def test_good_cases_pass():
     ("Makefile", ["Makefile:6: rule target $(PLATFORM_DIR)/lib/NLDM/patched.lib",
                   "Makefile:10: cp writes to $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
                   "Makefile:13: sed writes to $(PLATFORM_DIR)/openRoad/make_tracks.tcl",
-                  "Makefile:16: redirection writes to $(FLOW_HOME)/logs/$(1).log"]),
+                  "Makefile:16: redirection writes to $(FLOW_HOME)/logs/$(1).log",
+                  "Makefile:20: touch writes to lef/stamp"]),
     ("wrappers.py", ["wrappers.py:16: write_wrappers() parameter target"]),
-    ("copy_models.sh", ["copy_models.sh:6: cp writes to $kit/verilog/stdcell/"]),
+    ("copy_models.sh", ["copy_models.sh:6: cp writes to $kit/verilog/stdcell/",
+                        "copy_models.sh:8: touch writes to verilog/stamp"]),
     ("export.tcl", ["export.tcl:3: write_def writes to $platform/final.def"]),
 ])
 def test_bad_cases_fail(case, lines):

@@ -15,3 +15,6 @@ tracks:
 define write_log
 	echo done > $(FLOW_HOME)/logs/$(1).log
 endef
+
+touch-platform:
+	cd $(PLATFORM_DIR) && touch lef/stamp
