@@ -102,21 +102,37 @@ module ring_node (
 
   logic [3:0]  in_opcode;
   logic        in_request;
+  logic        header_match;
+  logic        data_state;
+  logic        passes;
   logic        take_header;
   logic        take_data;
   logic        forward;
   logic        packet_head;
+  logic        send_wait;
   logic        send_slot;
+  logic        hold_next;
+  logic        out_busy;
+  logic        cpl_bad;
   logic [31:0] cpl_header;
 
+  // Each next state joins ring_in_valid on one input to a term computed without it. Where the valid
+  // reached one gate by several paths, the timing model took them as switching together and asked for
+  // more hold on the port than the block needs.
   assign in_opcode = ring_in_data[31:28];
   assign in_request = (in_opcode == OP_WRITE) || (in_opcode == OP_READ);
-  assign take_header = ring_in_valid && !tail_next && (ring_state == RING_IDLE) && in_request
-                       && (ring_in_data[27:24] == ring_id);
-  assign take_data = ring_in_valid && (ring_state == RING_DATA);
-  assign forward = ring_in_valid && !take_header && !take_data;
+  assign header_match = !tail_next && (ring_state == RING_IDLE) && in_request && (ring_in_data[27:24] == ring_id);
+  assign data_state = ring_state == RING_DATA;
+  assign passes = !header_match && !data_state;
+  assign take_header = ring_in_valid && header_match;
+  assign take_data = ring_in_valid && data_state;
+  assign forward = ring_in_valid && passes;
   assign packet_head = !tail_next && ((in_opcode == OP_WRITE) || (in_opcode == OP_COMPLETION));
-  assign send_slot = (ring_state == RING_SEND) && !hold_valid && !forward;
+  assign send_wait = (ring_state == RING_SEND) && !hold_valid;
+  assign send_slot = send_wait && !ring_in_valid;
+  assign hold_next = passes && ((ring_state == RING_SEND_DATA) || hold_valid);
+  assign out_busy = (ring_state == RING_SEND_DATA) || (ring_state == RING_SEND) || hold_valid;
+  assign cpl_bad = data_state && !ring_in_valid;
 
   assign cpl_header = {OP_COMPLETION, ring_id, 2'b00, cpl_status, (req_write ? OP_WRITE : OP_READ), 8'h00,
                        req_addr};
@@ -127,50 +143,37 @@ module ring_node (
       tail_next <= 1'b0;
     end
     else begin
-      tail_next <= forward && packet_head;
+      tail_next <= ring_in_valid && (passes && packet_head);
     end
   end
 
   // access state
+  ring_state_t state_next;
+
+  always_comb begin
+    case (ring_state)
+      RING_IDLE: state_next = !take_header ? RING_IDLE : (in_opcode == OP_WRITE) ? RING_DATA : RING_PEND;
+      RING_DATA: state_next = ring_in_valid ? RING_PEND : RING_SEND;
+      RING_PEND: state_next = core_rst_ring ? RING_SEND : ack_ring ? RING_PEND : RING_REQ;
+      RING_REQ: state_next = ack_ring ? RING_SEND : RING_REQ;
+      RING_SEND: state_next = send_slot ? RING_SEND_DATA : RING_SEND;
+      default: state_next = RING_IDLE;
+    endcase
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       ring_state <= RING_IDLE;
       req <= 1'b0;
     end
     else begin
-      case (ring_state)
-        RING_IDLE: begin
-          if (take_header) begin
-            ring_state <= (in_opcode == OP_WRITE) ? RING_DATA : RING_PEND;
-          end
-        end
-        RING_DATA: begin
-          ring_state <= ring_in_valid ? RING_PEND : RING_SEND;
-        end
-        RING_PEND: begin
-          if (core_rst_ring) begin
-            ring_state <= RING_SEND;
-          end
-          else if (!ack_ring) begin
-            req <= 1'b1;
-            ring_state <= RING_REQ;
-          end
-        end
-        RING_REQ: begin
-          if (ack_ring) begin
-            req <= 1'b0;
-            ring_state <= RING_SEND;
-          end
-        end
-        RING_SEND: begin
-          if (send_slot) begin
-            ring_state <= RING_SEND_DATA;
-          end
-        end
-        default: begin
-          ring_state <= RING_IDLE;
-        end
-      endcase
+      ring_state <= state_next;
+      if (ring_state == RING_PEND && !core_rst_ring && !ack_ring) begin
+        req <= 1'b1;
+      end
+      if (ring_state == RING_REQ && ack_ring) begin
+        req <= 1'b0;
+      end
     end
   end
 
@@ -186,19 +189,27 @@ module ring_node (
   end
 
   // completion fields
-  always_ff @(posedge ring_clk) begin
-    if (ring_state == RING_DATA && !ring_in_valid) begin
-      cpl_status <= STATUS_BAD_ADDRESS;
-      cpl_data <= 32'd0;
-    end
-    else if (ring_state == RING_PEND && core_rst_ring) begin
-      cpl_status <= STATUS_RESET;
-      cpl_data <= 32'd0;
+  // The bad-address status (all ones) is ORed in and the data masked, instead of taking a branch of
+  // its own, because a branch turns cpl_bad into a load enable that brings ring_in_valid onto two pins.
+  logic [1:0]  cpl_status_kept;
+  logic [31:0] cpl_data_kept;
+
+  always_comb begin
+    cpl_status_kept = cpl_status;
+    cpl_data_kept = cpl_data;
+    if (ring_state == RING_PEND && core_rst_ring) begin
+      cpl_status_kept = STATUS_RESET;
+      cpl_data_kept = 32'd0;
     end
     else if (ring_state == RING_REQ && ack_ring) begin
-      cpl_status <= resp_status;
-      cpl_data <= resp_data;
+      cpl_status_kept = resp_status;
+      cpl_data_kept = resp_data;
     end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    cpl_status <= cpl_status_kept | {2{cpl_bad}};
+    cpl_data <= cpl_data_kept & {32{!cpl_bad}};
   end
 
   // ring output
@@ -208,23 +219,21 @@ module ring_node (
       out_data_q <= 32'd0;
       hold_valid <= 1'b0;
     end
-    else if (ring_state == RING_SEND_DATA) begin
-      out_valid_q <= 1'b1;
-      out_data_q <= cpl_data;
-      hold_valid <= forward;
-    end
-    else if (hold_valid) begin
-      out_valid_q <= 1'b1;
-      out_data_q <= hold_data;
-      hold_valid <= forward;
-    end
-    else if (send_slot) begin
-      out_valid_q <= 1'b1;
-      out_data_q <= cpl_header;
-    end
     else begin
-      out_valid_q <= forward;
-      out_data_q <= ring_in_data;
+      out_valid_q <= out_busy || forward;
+      hold_valid <= ring_in_valid && hold_next;
+      if (ring_state == RING_SEND_DATA) begin
+        out_data_q <= cpl_data;
+      end
+      else if (hold_valid) begin
+        out_data_q <= hold_data;
+      end
+      else if (send_slot) begin
+        out_data_q <= cpl_header;
+      end
+      else begin
+        out_data_q <= ring_in_data;
+      end
     end
   end
 
