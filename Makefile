@@ -65,9 +65,28 @@ unit-test:
 	$(PYTHON) tests/unit/review/check_clock_gates.py doc/microarchitecture.rst --rtl rtl
 
 # the review of release 2.0's RTL, in lockstep with release 1.3's (not in make check, for its run time)
-.PHONY: review-bench v1-check
+.PHONY: review-bench v1-check ring-equivalence ring-valid-pins
 review-bench:
 	bash tests/unit/review/run.sh
+
+# The ring node against release 2.1's, cycle for cycle from the resets of both sides, and against its own
+# netlist. The checker gets release 2.1's text as the reference and the netlist of rtl/ as the candidate.
+RELEASE_21_COMMIT := 64aa322
+RING_EQ := $(BUILD)/ring_equivalence
+RING_RESETS := ring_rst=1 core_rst=1
+ring-equivalence:
+	mkdir -p $(RING_EQ)/release_2.1_rtl
+	git show $(RELEASE_21_COMMIT):rtl/ring_node.sv > $(RING_EQ)/release_2.1_rtl/ring_node.sv
+	$(call run_module_equivalence,$(RING_EQ)/release_2.1,ring_node,rtl/sync_2ff.sv $(RING_EQ)/release_2.1_rtl/ring_node.sv,\
+	  rtl/sync_2ff.sv rtl/ring_node.sv,$(RING_RESETS),ring_clk core_clk)
+	$(call run_module_equivalence,$(RING_EQ)/rtl,ring_node,rtl/sync_2ff.sv rtl/ring_node.sv,\
+	  rtl/sync_2ff.sv rtl/ring_node.sv,$(RING_RESETS),ring_clk core_clk)
+
+# ring_in_valid on one input of the last gate before each ring register whose next state it moves one way only
+RING_VALID_REGISTERS := hold_valid* out_valid_q* tail_next* ring_state?[12]?* cpl_status* cpl_data*
+ring-valid-pins:
+	$(PYTHON) scripts/port_reconvergence.py $(SYNTH)/1_synth.v --port ring_in_valid \
+	  $(foreach name,$(RING_VALID_REGISTERS),--register 'u_ring_node.$(name)') $(addprefix --lib ,$(SLOW_LIBS))
 
 # Fault V1 alone: the table write after a core reset in mid-window, with the window probe, and the same with
 # the second core reset of the erratum. RTL_DIR takes another release's RTL.
