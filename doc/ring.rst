@@ -27,6 +27,35 @@ be forwarded, and its data word leaves in the cycle after. Under the one-outstan
 ring at that time, and the completion header leaves five or six ring cycles after the edge that took a read
 header (one more for a write, whose data word comes a cycle later).
 
+Input decode
+~~~~~~~~~~~~
+
+The decode of a word on ``ring_in`` is built without ``ring_in_valid``: the header match (request opcode, node
+field equal to ``ring_id``, not the second word of a packet, node idle), the data state of a write, and the
+forwarding condition that follows from both. Each ring register then takes ``ring_in_valid`` on one input of its
+next state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Registers
+     - Next state
+   * - ``hold_valid``, ``tail_next``
+     - ``ring_in_valid`` AND a term without it
+   * - ``out_valid_q``
+     - ``ring_in_valid`` AND the forwarding condition, OR the cycles in which a completion or a held word leaves
+   * - ``ring_state[2:1]``, ``cpl_status``, ``cpl_data``
+     - ``ring_in_valid`` (or its complement) ANDed with, or ORed into, a term without it
+   * - ``ring_state[0]``, ``out_data_q``, ``req_write``, ``req_addr``, ``req_wdata``
+     - A choice between two terms, since ``ring_in_valid`` can move these either way
+
+This keeps the block's timing model exact on the port. Where ``ring_in_valid`` reached one gate by several
+paths, the model counted those paths as switching together and asked for up to 6.9 ps more hold than the block
+needs (run tmodel-1). ``make ring-valid-pins`` checks the synthesized netlist for every register of the first
+three rows, and ``make ring-equivalence`` proves the node equal, cycle for cycle from the resets, to the node
+of release 2.1.
+
 Crossing
 --------
 

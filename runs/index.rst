@@ -449,6 +449,16 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - -
      - -
+   * - tmodel-2
+     - f3ce832, ring node
+     - finish and views at 813.8 ps, timing model check (ring_in_valid agrees, 3 of 144 fail on core ports)
+     - -58.6
+     - -8130.8
+     - +9.7
+     - -
+     - 0
+     - 61,866
+     - 9,817
    * - cycles-1
      - 5d13e82, cycle model
      - cycle model against the workload bench at 2, 3 and 4 lanes
