@@ -323,14 +323,16 @@ CARRIERS = [
 ]
 
 
-# results of worst_mix() at four, three and two lanes, kept for the vector generator
-WORST_MIX = [[243] + [1] * 30, [3, 27, 243], [243, 27, 2, 1], [1] * 30 + [243]]
-WORST_MIX_THREE_LANES = [[270, 3], [1] * 30 + [243], [270, 3], [1] * 30 + [243]]
-WORST_MIX_TWO_LANES = [[256] + [1] * 17, [1] * 17 + [256], [256] + [1] * 17, [1] * 17 + [256]]
-WORST_MIXES = {4: WORST_MIX, 3: WORST_MIX_THREE_LANES, 2: WORST_MIX_TWO_LANES}
+# mixes of the cases symbol_worst, symbol_worst3 and symbol_worst2, which the workload run plays; the first two
+# were the worst at four and three lanes before the stage issue was modelled (run cycles-1)
+SYMBOL_WORST = [[243] + [1] * 30, [3, 27, 243], [243, 27, 2, 1], [1] * 30 + [243]]
+SYMBOL_WORST3 = [[270, 3], [1] * 30 + [243], [270, 3], [1] * 30 + [243]]
+SYMBOL_WORST2 = [[256] + [1] * 17, [1] * 17 + [256], [256] + [1] * 17, [1] * 17 + [256]]
+BENCH_MIXES = [SYMBOL_WORST, SYMBOL_WORST3, SYMBOL_WORST2]
 
-# the workload run plays all three; its symbol figure is the largest
-BENCH_MIXES = [WORST_MIX, WORST_MIX_THREE_LANES, WORST_MIX_TWO_LANES]
+# results of worst_mix() at two, three and four lanes, kept for the vector generator
+WORST_MIX_THREE_AND_FOUR_LANES = [[243] + [1] * 30] + [[1] * 30 + [243]] * 3
+WORST_MIXES = {4: WORST_MIX_THREE_AND_FOUR_LANES, 3: WORST_MIX_THREE_AND_FOUR_LANES, 2: SYMBOL_WORST2}
 
 
 def worst_mix(lanes=LANES):

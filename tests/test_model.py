@@ -190,13 +190,43 @@ def test_second_user_fills_the_turnaround():
 def test_model_follows_the_bench():
     # within three windows, since the window phase at the first pick of each batch is not modelled
     from model import cycles
-    mixes = {'symbol_worst': cycles.WORST_MIX, 'symbol_worst3': cycles.WORST_MIX_THREE_LANES,
-             'symbol_worst2': cycles.WORST_MIX_TWO_LANES}
+    mixes = {'symbol_worst': cycles.SYMBOL_WORST, 'symbol_worst3': cycles.SYMBOL_WORST3,
+             'symbol_worst2': cycles.SYMBOL_WORST2}
     for lanes, figures in BENCH_WORKLOAD.items():
         model = {'lone3240': cycles.transform_cycles(270, lanes), 'lone3072': cycles.transform_cycles(256, lanes)}
         model.update((name, cycles.symbol_cycles(mix, lanes)) for name, mix in mixes.items())
         for name, bench in figures.items():
             assert abs(model[name] - bench) <= 12, (lanes, name, model[name], bench)
+
+
+# the same run on the case root worst_mix_lanes34, whose three symbol cases hold the worst mix (run record cycles-2)
+BENCH_WORST_MIX = {3: 30840, 4: 30840}
+
+
+@pytest.mark.xfail(strict=True, reason='the bench runs 93 cycles under the model on the worst mix at three and four '
+                                       'lanes (run cycles-2)')
+def test_model_follows_the_bench_on_the_worst_mix():
+    from model import cycles
+    for lanes, bench in BENCH_WORST_MIX.items():
+        model = cycles.symbol_cycles(cycles.WORST_MIXES[lanes], lanes)
+        assert abs(model - bench) <= 12, (lanes, model, bench)
+
+
+def test_worst_mix_root_holds_the_kept_mix():
+    from model import cycles
+    from model import gen_vectors
+    root = os.path.join(ROOT, 'tests', 'cases', gen_vectors.WORST_MIX_ROOT)
+    expected = gen_vectors.carrier_stream(cycles.WORST_MIX_THREE_AND_FOUR_LANES)
+    assert cycles.WORST_MIXES[3] == cycles.WORST_MIXES[4] == cycles.WORST_MIX_THREE_AND_FOUR_LANES
+    for name, seed in gen_vectors.SYMBOL_SEEDS:
+        with open(os.path.join(root, name, 'desc.hex')) as handle:
+            assert [int(word, 16) for word in handle.read().split()] == expected, name
+    for name in ('lone3240', 'lone3072', 'twiddle_table.hex'):
+        for part in (['desc.hex', 'smp.hex', 'out.hex'] if name.startswith('lone') else ['']):
+            with open(os.path.join(root, name, part).rstrip('/'), 'rb') as handle:
+                copy = handle.read()
+            with open(os.path.join(ROOT, 'tests', 'cases', name, part).rstrip('/'), 'rb') as handle:
+                assert copy == handle.read(), (name, part)
 
 
 def test_l4_cases_finish():
