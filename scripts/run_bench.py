@@ -26,8 +26,11 @@ def build(design, lanes, out):
     return os.path.join(out, 'obj', 'V' + bench['top'])
 
 
-def run_one(binary, plusargs, out, timeout):
+def run_one(binary, plusargs, out, timeout, cases=None):
     name = '_'.join(arg.split('=', 1)[1] for arg in plusargs.split())
+    if cases:
+        name += '_' + os.path.basename(os.path.normpath(cases))
+        plusargs += ' +cases=' + cases
     log_path = os.path.join(out, name + '.log')
     try:
         with open(log_path, 'w') as log:
@@ -53,7 +56,11 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--timeout', type=int, default=1800)
+    parser.add_argument('--cases', help='case root that every run reads in place of tests/cases (+cases)')
     args = parser.parse_args()
+    if args.cases and not os.path.isfile(os.path.join(args.cases, 'twiddle_table.hex')):
+        print('FAIL %s is no case root (no twiddle_table.hex)' % args.cases)
+        return 1
 
     design = json.load(open(args.design))
     runs = design['bench']['plusargs']
@@ -69,7 +76,7 @@ def main():
 
     status = 0
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = pool.map(lambda run: run_one(binary, run, args.out, args.timeout), runs)
+        results = pool.map(lambda run: run_one(binary, run, args.out, args.timeout, args.cases), runs)
         for name, passed, log_path, reason in results:
             if passed:
                 print('PASS %s at %d lanes' % (name, args.lanes))
