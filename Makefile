@@ -42,7 +42,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: tools-present check test unit-test bench-check bench bench-lanes bench-lanes-short flow-check placed-checks \
+.PHONY: tools-present check test unit-test bench-check bench bench-lanes bench-lanes-short bench-worst-mix flow-check placed-checks \
   routed-checks reset-check signoff full vectors len_rom model-figures synth-lanes place-lanes clean picture handoff-checks views-commit
 
 tools-present:
@@ -102,19 +102,33 @@ bench-check:
 LANES ?= 2
 BENCH_TESTS ?=
 BENCH_DIR = $(BUILD)/bench/L$(LANES)
+# another case root, whose logs are named after it
+BENCH_CASES ?=
+BENCH_FIGURE_ARGS ?=
+BENCH_WORKLOAD_LOG = $(BENCH_DIR)/workload$(if $(BENCH_CASES),_$(notdir $(BENCH_CASES))).log
 bench:
-	$(PYTHON) scripts/run_bench.py --design design.json --lanes $(LANES) --out $(BENCH_DIR) --jobs $(THREADS) $(if $(BENCH_TESTS),--tests $(BENCH_TESTS))
+	$(PYTHON) scripts/run_bench.py --design design.json --lanes $(LANES) --out $(BENCH_DIR) --jobs $(THREADS) \
+	  $(if $(BENCH_TESTS),--tests $(BENCH_TESTS)) $(if $(BENCH_CASES),--cases $(BENCH_CASES))
 	@if [ -z "$(BENCH_TESTS)" ] || echo ",$(BENCH_TESTS)," | grep -q ",workload,"; then \
-	  $(PYTHON) scripts/bench_figures.py $(BENCH_DIR)/workload.log --lanes $(LANES); fi
+	  $(PYTHON) scripts/bench_figures.py $(BENCH_WORKLOAD_LOG) --lanes $(LANES) \
+	  $(if $(BENCH_CASES),--cases $(BENCH_CASES)) $(BENCH_FIGURE_ARGS); fi
+
+# the worst mix of the model at three and four lanes, which tests/cases does not hold
+WORST_MIX_CASES := tests/cases/worst_mix_lanes34
+bench-worst-mix:
+	$(MAKE) bench LANES=3 BENCH_TESTS=workload BENCH_CASES=$(WORST_MIX_CASES) BENCH_FIGURE_ARGS=--worst-mix
+	$(MAKE) bench LANES=4 BENCH_TESTS=workload BENCH_CASES=$(WORST_MIX_CASES) BENCH_FIGURE_ARGS=--worst-mix
 
 bench-lanes:
 	$(MAKE) bench LANES=2
 	$(MAKE) bench LANES=3
 	$(MAKE) bench LANES=4
+	$(MAKE) bench-worst-mix
 
 bench-lanes-short:
 	$(MAKE) bench LANES=3 BENCH_TESTS=workload,lengths
 	$(MAKE) bench LANES=4 BENCH_TESTS=workload,lengths
+	$(MAKE) bench-worst-mix
 
 flow-check:
 	$(MAKE) -C flow place equivalence early THREADS=$(THREADS)
