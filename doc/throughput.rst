@@ -40,8 +40,9 @@ its last sample beat. They were produced by::
 Figures
 -------
 
-Model cycles at each lane count L, with the bench's figures from the workload run of run cycles-1
-(``make bench LANES=N BENCH_TESTS=workload``):
+Model cycles at each lane count L, with the bench's figures from the workload run of runs cycles-1 and
+cycles-2 (``make bench LANES=N BENCH_TESTS=workload``, and ``make bench-worst-mix`` for the worst mix at
+three and four lanes):
 
 ===============================================  ======  ======  ======  ======
 case                                             L = 2   L = 3   L = 4   target
@@ -51,6 +52,7 @@ transform_cycles, bench                          7,449   7,449   6,801   7,600
 lone 3,072 points, model                         8,112   5,040   5,040
 lone 3,072 points, bench                         8,115   5,043   5,043
 symbol_cycles (worst mix at the count), model    34,529  30,933  30,933  39,400
+symbol_cycles (worst mix at the count), bench    34,540  30,840  30,840  39,400
 symbol_cycles (largest of three mixes), model    34,529  30,133  29,593  39,400
 symbol_cycles (largest of three mixes), bench    34,540  30,140  29,600  39,400
 four carriers of 3,240 + 36 points               28,165  28,165  25,573  39,400
@@ -77,7 +79,11 @@ beat. The output is not the bottleneck of four large carriers, so the stall cost
 many small users lose about the length of the stall. The 1,092 one-PRB users are bound by the drain, which
 costs 12 cycles a user (header, one row and seven idle cycles between jobs), and by the intake of one
 descriptor every six cycles. On the three bench mixes the bench runs 7 to 11 cycles (at most 0.05%) above the
-model, which is the window phase of the batches' first picks.
+model, which is the window phase of the batches' first picks. On the worst mix at three and four lanes it
+runs 93 cycles (0.3%) below the model, at both counts and in all three plays of the mix. The model forms 12
+batches for that mix, so the window phase (at most three cycles a batch) does not explain the difference,
+and its cause has not been found (run cycles-2). The figure check accepts it, because it allows the bench
+1% below the model.
 
 Longest lone transform
 ----------------------
@@ -113,24 +119,29 @@ The search in model/cycles.py tries every assignment of thirteen carrier pattern
 3,240-point user, 256-PRB users, 30, 17 or 273 one-PRB users, and their orders) to the four carriers, with
 descriptors carrier by carrier. The worst found at each lane count is:
 
-=====  ==============================================================  ====================
-L      carriers, allocations in PRBs in order                          vector case
-=====  ==============================================================  ====================
+=====  ==============================================================  ===========================
+L      carriers, allocations in PRBs in order                          vectors
+=====  ==============================================================  ===========================
 2      256 then 17 x 1; 17 x 1 then 256; the same two again             ``symbol_worst2``
-3      270, 3; 30 x 1 then 243; the same two again                      ``symbol_worst3``
-4      243 then 30 x 1; 3, 27, 243; 243, 27, 2, 1; 30 x 1 then 243      ``symbol_worst``
-=====  ==============================================================  ====================
+3, 4   243 then 30 x 1; then three carriers of 30 x 1 then 243          ``worst_mix_lanes34``
+=====  ==============================================================  ===========================
 
-These mixes were found by the model before it followed the stage issue and the drain jobs (run cycles-1).
-Since then the search gives the same mix at two lanes, but at three and four lanes it finds 243 then 30 x 1,
-followed by three carriers of 30 x 1 then 243, at 30,933 cycles, 800 and 1,340 cycles above the kept mixes.
-The vectors and the workload run still play the kept mixes, so ``make model-figures`` fails at three and
-four lanes, and the bench's symbol figure at those counts does not cover the model's worst mix, which clears
-39,400 by 21.5%.
+The mix at three and four lanes costs 30,933 cycles in the model at either count and clears 39,400 by
+21.5%. It has no two-pass stage, since its users are all radix 3. ``make model-figures LANES=N`` fails when
+the search finds another mix than the one kept in model/cycles.py for that count.
+
+The workload run plays the cases ``symbol_worst``, ``symbol_worst3`` and ``symbol_worst2``. The first two
+hold the mixes that the search found at four and three lanes before the model followed the stage issue and
+the drain jobs (243 then 30 x 1; 3, 27, 243; 243, 27, 2, 1; 30 x 1 then 243, and 270, 3; 30 x 1 then 243;
+the same two again). They are 1,340 and 800 cycles lighter than the worst mix at four and three lanes, and
+like the bench, they are locked. The worst mix at three and four lanes is played from its own case
+root, ``tests/cases/worst_mix_lanes34``, which holds it under all three symbol names (verification chapter,
+Lane counts).
 
 Each mix is heavy at both ends: the last heavy user can start only when its samples are in and its compute
 and drain are exposed after the input ends, while the one-PRB users fill the allocation table and split
-batches. The mix at four lanes has no two-pass stage at any lane count, so it gives nearly the same figure
-at every count, while the two-lane mix runs its radix-4 stages in two passes at two lanes. The workload run
-plays all three mixes at every lane count and reports the largest as symbol_cycles, which at two lanes is
-``symbol_worst2`` (bench 34,540, model 34,529).
+batches. The mix at three and four lanes has no two-pass stage at any lane count, so it gives the same
+figure at every count, while the two-lane mix runs its radix-4 stages in two passes at two lanes. The
+workload run reports the largest figure of its three symbol cases as symbol_cycles, which at two lanes is
+``symbol_worst2`` (bench 34,540, model 34,529) and on the case root of the worst mix 30,840 at three and
+four lanes (model 30,933).

@@ -209,8 +209,10 @@ identifiers in the design review table.
      - Covers
    * - ``test=workload``
      - Case ``lone3240``, then ``lone3072`` (the longest lone transform at two lanes), then ``symbol_worst``,
-       ``symbol_worst3`` and ``symbol_worst2`` (one symbol each of the worst four-carrier mix at four, three
-       and two lanes), all at full input rate with ``out_ready`` always high.
+       ``symbol_worst3`` and ``symbol_worst2`` (one symbol each of a heavy four-carrier mix, the worst at two
+       lanes in ``symbol_worst2``), all at full input rate with ``out_ready`` always high. With
+       ``+cases=tests/cases/worst_mix_lanes34`` the three symbol cases are each one symbol of the worst mix
+       at three and four lanes.
      - Prints the two throughput figures (below), and the cycles of the lone 3,072-point transform, which
        have no limit.
      - O1, O3, B5, L2, T2, T3
@@ -629,16 +631,26 @@ are:
    * - ``make bench LANES=N``
      - Every run of the bench at N lanes (``scripts/run_bench.py``, N = 2 by default), then the figure check
        on the workload run
+   * - ``make bench-worst-mix``
+     - The workload run on the case root ``tests/cases/worst_mix_lanes34`` at 3 and 4 lanes, with the figure
+       check and ``--worst-mix``
    * - ``make bench-lanes``
-     - The above at 2, 3 and 4 lanes
+     - ``make bench`` at 2, 3 and 4 lanes, then ``make bench-worst-mix``
    * - ``make bench-lanes-short`` (in ``make check``)
-     - The workload and lengths runs at 3 and 4 lanes, with the figure check. The sign-off bench check in
-       ``make check`` runs every run at two lanes, so CI covers every count.
+     - The workload and lengths runs at 3 and 4 lanes, with the figure check, then ``make bench-worst-mix``
+       (about 45 seconds a count). The sign-off bench check in ``make check`` runs every run at two lanes,
+       so CI covers every count.
 
 The figure check (``scripts/bench_figures.py``) compares transform_cycles and symbol_cycles of the workload
 run with the cycle model at the same lane count and fails when a figure lies more than 3% above or 1% below
-the model, or above its target. It was seen to fail on the logs in ``tests/cases/bench_figures``
-(``tests/test_bench_figures.py``). The assertions of the two passes were seen to fail on the RTL with the
+the model, or above its target. The model runs the descriptors of the cases that the run played, read from
+the case root (``--cases``, ``tests/cases`` by default): ``lone3240`` for the transform figure and the
+largest of the three symbol cases for the symbol figure. With ``--worst-mix`` it also fails unless every
+symbol case holds the mix that model/cycles.py keeps as the worst at that lane count. It was seen to fail
+on the logs in ``tests/cases/bench_figures`` (``tests/test_bench_figures.py``), among them the figures
+measured on the worst mix, which fail against the lighter mixes of ``tests/cases``, and the figures of
+``tests/cases``, which fail against the worst mix. The runner takes another case root with ``--cases``
+(``BENCH_CASES`` in make) and adds the root's name to the log's name. The assertions of the two passes were seen to fail on the RTL with the
 window counters advanced between the passes (a second pass that reads other words) and with the first write
 group sent to the source set (a write to a word that a second pass reads again).
 
@@ -670,6 +682,11 @@ failure, so the probe must be repeated when the timing of the scheduler or the a
      - 29,600
      - 30,140
      - 34,540
+     - 39,400
+   * - symbol_cycles, ``worst_mix_lanes34``
+     - 30,840
+     - 30,840
+     - not run
      - 39,400
 
 Running the bench

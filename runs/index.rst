@@ -459,6 +459,16 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - -
      - -
+   * - cycles-2
+     - 91da31f, cycle model
+     - worst mix at three and four lanes on its own case root, model against bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - metal-2
      - 731911c, release 2.0's routed build
      - metal fix of V1 in the working checkout, frozen check failed on V3/M4 then passed

@@ -64,7 +64,9 @@ transform, core and ring resets in mid-traffic, scan and the patch itself, on th
 netlist in lockstep with it, and found no failing case (run review21-1).
 
 The cycle model now issues a user's stages as the scheduler does (32 turnaround cycles for five or six stages,
-28 for fewer) and agrees with the workload bench within 11 cycles at two, three and four lanes (run cycles-1).
+28 for fewer) and agrees with the workload bench within 11 cycles at two, three and four lanes on the mixes of
+`tests/cases` (run cycles-1). On the worst mix of three and four lanes it costs 93 cycles more than the bench
+(run cycles-2).
 
 Later commits on main add records, documents, the review benches and report scripts; none changes the layout,
 the flow or the sign-off configuration.
@@ -197,10 +199,13 @@ checkout's own synthesis of `rtl/` as the changed netlist (`ECO_SYNTH_DIR`) and 
   cycles, so the design is not changed for it (throughput chapter). Three or four lanes keep every lone
   transform within 7,600 (`runs/lanes-1.rst`, `runs/lanes-3.rst`).
 - Estimates: the SRAMs have typical timing views only, so paths and power through them are estimates.
-- Cycle model: it now agrees with the workload bench within 11 cycles (run cycles-1), but at three and four lanes
-  its worst-mix search finds a mix of 30,933 cycles, 800 and 1,340 cycles heavier than the mixes that the bench
-  plays there, so `make model-figures LANES=3` and `LANES=4` fail until the vectors follow; that mix stays within
-  39,400 by 21.5%. At the shipped two lanes the search still finds the bench's mix (34,529 cycles). A lone stream of 1,092 one-PRB users is now modelled at 17,173 cycles.
+- Cycle model: it agrees with the workload bench within 11 cycles on the mixes of `tests/cases` (run cycles-1).
+  The worst mix that its search finds at three and four lanes (30,933 cycles) is played from its own case root,
+  `tests/cases/worst_mix_lanes34` (`make bench-worst-mix`), and `make model-figures` passes at 2, 3 and 4 lanes.
+  On that mix the bench runs 93 cycles (0.3%) below the model at both counts, within the figure check's 1% but
+  outside the three windows of run cycles-1, for a cause not yet traced (run cycles-2); the mix clears 39,400 by
+  21.7% on the bench. At the shipped two lanes the search finds the bench's mix (34,529 cycles). A lone stream of
+  1,092 one-PRB users is modelled at 17,173 cycles.
 - The kit's Verilog model file of the RVT SIMPLE cells (`asap7sc7p5t_SIMPLE_RVT_TT_201020.v` under
   `$FLOW_HOME`) was overwritten by a faulty script during this release's work and rebuilt from a copy of the
   same file from outside the machine; its 56 cells were proved equal to the kit's Liberty functions with Yosys,
@@ -219,8 +224,8 @@ It runs the model and own-check tests (pytest, the ECO scripts' among them), the
 node, core, the twiddle generator's windows, the ring node's ERRORS clear and halt on error), the review bench's
 `table_cut` case of V1 with the window probe and the erratum's workaround run (`make v1-check`), the four-state reset
 check, the sign-off command's lock, design, bench, coverage and mutant checks, and the workload and lengths runs
-of the bench at three and four lanes; then the flow from synthesis through the spare stage with its equivalence
-proof and sign-off's early check, and the checks of that placement (floorplan, grid share, SLVT share, cell
+of the bench at three and four lanes, with the workload run on the worst mix's case root; then the flow from
+synthesis through the spare stage with its equivalence proof and sign-off's early check, and the checks of that placement (floorplan, grid share, SLVT share, cell
 count, the pins against release 1.3's abstract, scan shift through every chain).
 
 `make full THREADS=4` builds release 2.0 from its commit under `build/release_2.0/`, checks it against its
@@ -235,7 +240,8 @@ changes, `make drc-coverage DRC_DRAWS="NAME=FOLDER ..."` the DRC windows that dr
 table-cut-netlist` runs V1's case at the ports of the routed netlist, and `make review-netlist` the review
 benches of the fix on it in lockstep with `rtl/`. `make pins-frozen` builds release 1.3 from its commit and runs
 sign-off's frozen check of the pins against it. `make bench` runs every run of the bench at the shipped two
-lanes, `make bench LANES=N` at another count, and `make bench-lanes` at 2, 3 and 4.
+lanes, `make bench LANES=N` at another count, `make bench-lanes` at 2, 3 and 4, and `make bench-worst-mix` the
+worst mix of three and four lanes from `tests/cases/worst_mix_lanes34`.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off),
 the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, Verilator, Yosys and ABC,
