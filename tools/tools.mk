@@ -85,15 +85,17 @@ simulate_netlist = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps -nosp
 
 # One module's RTL against another text of it, sequential from the resets with registers free: $(1) work
 # folder, $(2) top, $(3) reference sources, $(4) sources that are synthesized and compared, $(5) resets as
-# NAME=1 words, $(6) clocks
+# NAME=1 words, $(6) clocks, $(7) inputs held as NAME=VALUE words (none by default)
 define run_module_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTHESIS) ref --top $(2) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
+	$(SYNTHESIS) ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) \
+	  > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	$(SYNTHESIS) --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --threads $(THREADS) --same-polarity \
 	  --registers keep --stages $(1)/stages -o $(1)/net.v $(4) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	python3 $(ROOT)/tools/eqcheck_job.py --netlist $(1)/net.v --out $(1) --top $(2) --stages $(1)/stages \
-	  --clocks "$(6)" --wall 900 --threads $(THREADS) $(foreach pin,$(5),--reset $(pin)) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+	  --clocks "$(6)" --wall 900 --threads $(THREADS) $(foreach pin,$(5),--reset $(pin)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach pin,$(7),--hold $(pin))
 	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep Verdict eqcheck.log; test $$status -eq 0 || { echo "equivalence: exit $$status (0 is a proof)"; exit 1; }
 endef
