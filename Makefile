@@ -68,6 +68,17 @@ ring-equivalence:
 	$(call run_module_equivalence,$(RING_EQ)/rtl,ring_node,rtl/sync_2ff.sv rtl/ring_node.sv,\
 	  rtl/sync_2ff.sv rtl/ring_node.sv,$(RING_RESETS),ring_clk core_clk)
 
+# The drain against release 2.1's, cycle for cycle from its reset in mission mode, with its output registers
+# behind their new clock gates (in test mode a gate passes every edge)
+OUT_EQ := $(BUILD)/out_equivalence
+OUT_SOURCES = rtl/clk_gate.sv rtl/len_rom.sv rtl/bank_placement.sv
+.PHONY: out-equivalence
+out-equivalence:
+	mkdir -p $(OUT_EQ)/release_2.1_rtl
+	git show $(RELEASE_21_COMMIT):rtl/out_unit.sv > $(OUT_EQ)/release_2.1_rtl/out_unit.sv
+	$(call run_module_equivalence,$(OUT_EQ)/release_2.1,out_unit,$(OUT_SOURCES) $(OUT_EQ)/release_2.1_rtl/out_unit.sv,\
+	  $(OUT_SOURCES) rtl/out_unit.sv,rst=1,clk,test_enable=0)
+
 # ring_in_valid on one input of the last gate before each ring register whose next state it moves one way only
 RING_VALID_REGISTERS := hold_valid* out_valid_q* tail_next* ring_state?[12]?* cpl_status* cpl_data*
 ring-valid-pins:

@@ -562,8 +562,11 @@ about 16 bits keep plain enables.
        ``u_twiddle_clock_gate``, ``g_slot[t].u_slot_clock_gate``, ``u_write_clock_gate`` (compute_loop)
      - Staged word ``k``, slot 3 copy, window context ``i``, twiddle phase accumulator, assembled slot ``t``,
        write data
-   * - ``u_capture_clock_gate``, ``u_sum_clock_gate``, ``u_left_clock_gate``, ``u_skid_clock_gate`` (out_unit)
-     - Drain read data, radix-4 sums, realignment samples, skid register
+   * - ``u_capture_clock_gate``, ``u_sum_clock_gate``, ``u_left_clock_gate``, ``u_skid_clock_gate``,
+       ``u_data_clock_gate``, ``u_frame_clock_gate`` (out_unit)
+     - Drain read data, radix-4 sums, realignment samples, skid register, output data register and output
+       valid, header and last flags (loaded while the output register is empty or ``out_ready`` is high, and at
+       reset for the flags), so that ``out_ready`` reaches them only at a gate's enable
 
 Register-to-register depth
 --------------------------

@@ -346,37 +346,46 @@ module out_unit (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid_q <= 1'b0;
       skid_valid <= 1'b0;
-      out_hdr <= 1'b0;
-      out_last <= 1'b0;
       done_pulse <= 1'b0;
     end
     else begin
-      if (!out_valid_q) begin
-        out_valid_q <= beat_valid;
-      end
-      else if (out_take) begin
-        out_valid_q <= skid_valid || beat_valid;
-      end
       if (skid_valid) begin
         skid_valid <= !out_take;
       end
       else begin
         skid_valid <= beat_valid && out_valid_q && !out_take;
       end
-      if (!out_valid_q || out_take) begin
-        out_hdr <= skid_valid ? skid[129] : beat[129];
-        out_last <= skid_valid ? skid[128] : beat[128];
-      end
       done_pulse <= out_take && out_hdr;
     end
   end
 
-  // out_ready reaches the data register through one gate
-  always_ff @(posedge clk) begin
-    if (!out_valid_q || out_ready) begin
-      out_data <= skid_valid ? skid[127:0] : beat[127:0];
+  // The output registers load through clock gates, so that out_ready reaches them at one pin, the gate's
+  // enable. A load enable in their data logic takes the port on two pins of each register's gate, which the
+  // timing model counts as switching together.
+  logic out_load;
+  logic data_clk;
+  logic frame_clk;
+
+  assign out_load = !out_valid_q || out_ready;
+
+  clk_gate u_data_clock_gate (.clk(clk), .enable(out_load), .test_enable(test_enable), .gclk(data_clk));
+  clk_gate u_frame_clock_gate (.clk(clk), .enable(rst || out_load), .test_enable(test_enable), .gclk(frame_clk));
+
+  always_ff @(posedge data_clk) begin
+    out_data <= skid_valid ? skid[127:0] : beat[127:0];
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      out_hdr <= 1'b0;
+      out_last <= 1'b0;
+    end
+    else begin
+      out_valid_q <= out_valid_q ? skid_valid || beat_valid : beat_valid;
+      out_hdr <= skid_valid ? skid[129] : beat[129];
+      out_last <= skid_valid ? skid[128] : beat[128];
     end
   end
 
