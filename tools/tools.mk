@@ -72,8 +72,9 @@ define run_early
 	cd $(ROOT) && signoff run signoff/$(TOP).toml --early $(1) --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 endef
 
-# four-state simulation, for scripts that need the simulator: $(call simulate,FILELIST,TOP)
-simulate = $(SIMULATOR) sim -f $(1) --top $(2)
+# four-state simulation, for scripts that need the simulator: $(call simulate,FILELIST,TOP). Without a thread
+# count the simulator takes every core, so THREADS caps both its build and its run.
+simulate = $(SIMULATOR) sim -f $(1) --top $(2)$(if $(THREADS), --threads $(THREADS) --build-threads $(THREADS))
 
 # a layout Tcl script run by hand from the project root, for the project's own checks
 layout_command = $(ROUTER) -exit -no_splash -threads $(THREADS)
