@@ -29,14 +29,14 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: tools-present check test unit-test bench-check bench bench-lanes bench-lanes-short flow-check placed-checks \
-  routed-checks reset-check signoff full vectors len_rom model-figures synth-lanes place-lanes clean picture handoff-checks views-commit
+  routed-checks reset-check reset-check-1105 signoff full vectors len_rom model-figures synth-lanes place-lanes clean picture handoff-checks views-commit
 
 tools-present:
 	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # continuous integration
-check: test unit-test v1-check reset-check bench-check bench-lanes-short flow-check placed-checks
+check: test unit-test v1-check reset-check reset-check-1105 bench-check bench-lanes-short flow-check placed-checks
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -78,8 +78,12 @@ review-netlist:
 	  SIMULATE="$(call simulate_netlist,{filelist},{top},arganil_idft_new arganil_idft_net)" \
 	  bash tests/unit/review/run_netlist.sh
 
+# four-state reset check of the RTL at the core period of DESIGN_JSON (design.json, 813.8 ps, by default)
 reset-check:
-	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck
+	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck THREADS=$(THREADS)
+
+reset-check-1105:
+	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck THREADS=$(THREADS) DESIGN_JSON=design_1105.json
 
 bench-check:
 	signoff run $(FRESH_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
@@ -157,7 +161,7 @@ signoff: full reset-check routed-checks
 
 # the 1,105.92 MHz grade on the same build
 .PHONY: signoff-1105
-signoff-1105: full
+signoff-1105: full reset-check-1105
 	signoff run $(CONFIG_1105) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The windows of the DRC deck that draws judged (DRC_DRAWS lists NAME=FOLDER of each draw's drc folder).

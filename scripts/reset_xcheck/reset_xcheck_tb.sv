@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module reset_xcheck_tb;
 
@@ -7,7 +7,16 @@ module reset_xcheck_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
-  always #0.452 core_clk = ~core_clk;
+  // the core period comes from the grade's design file, and 100 fs keeps its half period exact
+  real core_period;
+
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period) || core_period <= 0.0) begin
+      $fatal(1, "no core period: run with +core_period_ns=PERIOD");
+    end
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
   always #2.5 ring_clk = ~ring_clk;
 
   logic          desc_ready;
@@ -52,16 +61,22 @@ module reset_xcheck_tb;
   int core_checks = 0;
   int ring_checks = 0;
   int unknown = 0;
+  realtime first_check;
+  realtime last_check;
 
   // core ports
   always @(negedge core_clk) begin
     if (checking) begin
+      if (core_checks == 0) begin
+        first_check = $realtime;
+      end
+      last_check = $realtime;
       core_checks++;
       if ($isunknown({desc_ready, smp_ready, out_valid, out_hdr, out_last})) begin
         unknown++;
         if (unknown <= 10) begin
-          $error("unknown core control output at %0t: desc_ready %b smp_ready %b out_valid %b out_hdr %b out_last %b",
-                 $time, desc_ready, smp_ready, out_valid, out_hdr, out_last);
+          $error("unknown core control output at %t: desc_ready %b smp_ready %b out_valid %b out_hdr %b out_last %b",
+                 $realtime, desc_ready, smp_ready, out_valid, out_hdr, out_last);
         end
       end
     end
@@ -74,13 +89,15 @@ module reset_xcheck_tb;
       if ($isunknown(ring_out_valid)) begin
         unknown++;
         if (unknown <= 10) begin
-          $error("unknown ring_out_valid at %0t", $time);
+          $error("unknown ring_out_valid at %t", $realtime);
         end
       end
     end
   end
 
   initial begin
+    $timeformat(-9, 4, " ns", 0);
+
     // both resets from power-up, checked once each synchronizer and the first reset edge have passed
     repeat (4) @(posedge ring_clk);
     checking = 1'b1;
@@ -88,7 +105,10 @@ module reset_xcheck_tb;
     #1.3;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    repeat (2000) @(posedge core_clk);
+    fork
+      repeat (2000) @(posedge core_clk);
+      repeat (400) @(posedge ring_clk);
+    join
 
     // each reset alone
     #0.3;
@@ -102,13 +122,17 @@ module reset_xcheck_tb;
     repeat (4) @(posedge ring_clk);
     #0.7;
     ring_rst_n = 1'b1;
-    repeat (500) @(posedge core_clk);
+    fork
+      repeat (500) @(posedge core_clk);
+      repeat (100) @(posedge ring_clk);
+    join
 
     if (core_checks < 3000 || ring_checks < 500) begin
       $error("only %0d core and %0d ring checks ran", core_checks, ring_checks);
     end
     else if (unknown == 0) begin
-      $display("XCHECK PASS %0d core and %0d ring cycles checked", core_checks, ring_checks);
+      $display("XCHECK PASS %0d core cycles of %.1f ps and %0d ring cycles checked", core_checks,
+               (last_check - first_check) * 1000.0 / (core_checks - 1), ring_checks);
     end
     else begin
       $display("XCHECK FAIL %0d unknown outputs", unknown);
