@@ -85,6 +85,11 @@ reset-check:
 reset-check-1105:
 	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck THREADS=$(THREADS) DESIGN_JSON=design_1105.json
 
+# the same check on a layout netlist (NETLIST, the routed one by default) with the kit's cell models
+.PHONY: reset-check-netlist
+reset-check-netlist:
+	$(MAKE) -f scripts/reset_xcheck/Makefile reset_xcheck_netlist THREADS=$(THREADS) NETLIST=$(NETLIST)
+
 bench-check:
 	signoff run $(FRESH_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
@@ -152,6 +157,7 @@ routed-checks: $(RELEASE_13_LEF) full
 	$(PYTHON) scripts/check_pins.py $(PNR)/final.def $(RELEASE_13_LEF)
 	$(PYTHON) scripts/scan_shift.py $(PNR)/final.v --chains 16 --spare-prefix spare_ --out $(BUILD)/checks/scan_shift_final \
 	  --simulator "$(call simulate,{filelist},{top})"
+	$(MAKE) reset-check-netlist NETLIST=$(PNR)/final.v THREADS=$(THREADS)
 
 # The project's checks of the views run after the sign-off command, so that a failure of theirs is seen
 # beside its verdict and not in place of it; either failure fails the target.
