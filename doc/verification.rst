@@ -613,6 +613,88 @@ and the clock gate table. ``table_cut`` failed in that run on the assertions of 
 log passed once the bench's judge left those out (the bench now does). On release 2.0's own RTL ``table_cut`` fails, as V1 records. The runs
 at three and four lanes were made on release 2.0's RTL only.
 
+Four-state reset check
+----------------------
+
+``scripts/reset_xcheck/reset_xcheck_tb.sv`` starts the block from power-up, with every register and SRAM
+output unknown, and every input idle and known (``out_ready`` high). Both resets are held low for eight ring
+cycles and released together. After at least 2,000 core and 400 ring cycles the core reset is asserted alone for
+20 core cycles, and after 500 more core cycles the ring reset alone for four ring cycles. From the fourth ring
+cycle on, while both resets are still low, the testbench samples ``desc_ready``, ``smp_ready``, ``out_valid``,
+``out_hdr`` and ``out_last`` at every falling edge of the core clock and ``ring_out_valid`` at every falling
+edge of the ring clock. It fails on any unknown value, and also when fewer than 3,000 core or 500 ring cycles
+were checked.
+
+The core period is the ``core_clk`` period of the design file named by ``DESIGN_JSON`` (``design.json`` by
+default), passed as ``+core_period_ns``, and the testbench stops without it. The ring clock runs at 5 ns. The
+pass line gives the cycles checked and the core period measured between the first and the last sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Design and period
+   * - ``make reset-check`` (in ``make check`` and ``make signoff``)
+     - RTL at 813.8 ps (``design.json``)
+   * - ``make reset-check-1105`` (in ``make check`` and ``make signoff-1105``)
+     - RTL at 904 ps (``design_1105.json``)
+   * - ``make reset-check-netlist NETLIST=FILE`` (in the routed checks on ``build/pnr/final.v``)
+     - Layout netlist at the period of ``DESIGN_JSON``
+
+The netlist run uses the kit's RVT cell models from the flow platform (``verilog/stdcell``) and the SRAM models
+in ``tb/models/``. The LVT and SLVT cells get wrappers onto their RVT models, written into the build folder by
+``scripts/reset_xcheck/netlist_files.py``. The models' delays are zero, so the run checks reset values and the
+spread of unknowns, not timing. Their timing checks stay on, and with zero limits no notifier fires.
+
+The clock gate model holds its enable in a latch, which is unknown at power-up. In a routed netlist of
+``rtl/`` laid out at 813.8 ps, all 64 gated clocks are unknown at the first core edge, 63 at the second and 29
+at the third. From the fourth edge on none is, because the core reset has by then made every enable known.
+This is long before the first sample, and no control output was unknown in the checked cycles, in the
+netlist as in the RTL.
+
+.. list-table:: Reset check results (four threads)
+   :header-rows: 1
+   :widths: 34 14 14 14 10 14
+
+   * - Design
+     - Core period
+     - Core cycles
+     - Ring cycles
+     - Result
+     - Wall time
+   * - RTL
+     - 813.8 ps
+     - 3,637
+     - 592
+     - pass
+     - 1.0 s
+   * - RTL
+     - 904 ps
+     - 3,330
+     - 602
+     - pass
+     - 0.8 s
+   * - Routed netlist, layout at 813.8 ps
+     - 813.8 ps
+     - 3,637
+     - 592
+     - pass
+     - 6.0 s
+   * - Routed netlist, layout at 813.8 ps
+     - 904 ps
+     - 3,330
+     - 602
+     - pass
+     - 6.3 s
+
+The check was seen to fail on three bad inputs, none of them kept in the repository. An RTL copy whose
+``out_unit`` leaves ``out_valid_q`` out of its reset gives ``out_valid`` unknown in 3,589 of 3,637 core
+cycles, from the first cycle after the core reset is released. A copy of the routed netlist with the input of
+``u_core_reset_sync.pin_meta`` tied high gives all five core outputs unknown in all 3,637 core cycles. A copy
+with the input of ``u_ring_reset_sync.pin_meta`` tied high gives ``ring_out_valid`` unknown in all 592 ring
+cycles. A run without ``+core_period_ns`` stops with exit 1.
+
 Lane counts
 -----------
 
