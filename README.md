@@ -102,10 +102,10 @@ runs show otherwise.
 ## Building and testing
 
 `make check` is the test that CI runs. It covers the pytest tests (`make test`, the check of writes under the
-kit's and the flow's installed folders among them), the unit benches, `make v1-check`, the four-state reset
-check, the sign-off command's lock, design, bench, coverage and mutant checks, the bench's workload and lengths
-runs at three and four lanes, and the flow through placement with its equivalence proof, the early sign-off
-check and the checks of the placed design.
+kit's and the flow's installed folders among them), the unit benches, `make v1-check`, the four-state reset check
+at both grades' core periods, the sign-off command's lock, design, bench, coverage and mutant checks, the bench's
+workload and lengths runs at three and four lanes, and the flow through placement with its equivalence proof, the
+early sign-off check and the checks of the placed design.
 
 `make signoff THREADS=4` builds the block from a clean checkout to GDS and the hand-off views, runs the
 project's own checks and the whole sign-off command, and then the checks of the views. Release 3.0 is signed
