@@ -95,7 +95,38 @@ module bfly_wfta5 (
   end
 
   // input adders
-  // A difference takes the inverted position and its round bit, since -(x + r) = ~x + (1 - r).
+  // A difference takes the inverted position and its round bit, since -(x + r) = ~x + (1 - r). The operands
+  // and round bits are reduced to two words in full adders, and the sum of the two is split at bit 9, with
+  // the upper half formed for both carries, so that no carry runs more than ten bits.
+  typedef logic [1:0][17:0] words_t;
+
+  function automatic words_t full_add(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    full_add[0] = a ^ b ^ c;
+    full_add[1] = {(a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]), 1'b0};
+  endfunction
+
+  // the round bits fill bit 0 of the carry words, which is free
+  function automatic words_t four_rows(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c,
+                                       input logic [17:0] d, input logic [3:0] round);
+    words_t first;
+    words_t second;
+    words_t third;
+    first = full_add(a, b, c);
+    second = full_add(d, 18'(round[0]), 18'(round[1]));
+    third = full_add(first[0], first[1] | 18'(round[2]), second[0]);
+    four_rows = full_add(third[0], third[1] | 18'(round[3]), second[1]);
+  endfunction
+
+  function automatic logic [17:0] split_sum(input words_t words);
+    logic [9:0] low;
+    logic [8:0] high;
+    logic [8:0] high_carry;
+    low = 10'(words[0][8:0]) + 10'(words[1][8:0]);
+    high = words[0][17:9] + words[1][17:9];
+    high_carry = words[0][17:9] + words[1][17:9] + 9'd1;
+    split_sum = {low[9] ? high_carry : high, low[8:0]};
+  endfunction
+
   logic        valid2;
   mode_t       mode2;
   logic signed [17:0] t_re;
@@ -119,18 +150,18 @@ module bfly_wfta5 (
       valid2 <= valid1;
     end
     mode2 <= {radix1 == RADIX5, radix1 == RADIX4, radix1 == RADIX3, radix1 == DUAL2};
-    t_re <= 18'(p_re[1]) + 18'(p_re[4]) + 18'(p_re[2]) + 18'(p_re[3])
-          + 18'(round_re[1]) + 18'(round_re[4]) + 18'(round_re[2]) + 18'(round_re[3]);
-    t_im <= 18'(p_im[1]) + 18'(p_im[4]) + 18'(p_im[2]) + 18'(p_im[3])
-          + 18'(round_im[1]) + 18'(round_im[4]) + 18'(round_im[2]) + 18'(round_im[3]);
-    f_re <= 18'(p_re[1]) + 18'(p_re[4]) + ~18'(p_re[2]) + ~18'(p_re[3])
-          + 18'(round_re[1]) + 18'(round_re[4]) + 18'(!round_re[2]) + 18'(!round_re[3]);
-    f_im <= 18'(p_im[1]) + 18'(p_im[4]) + ~18'(p_im[2]) + ~18'(p_im[3])
-          + 18'(round_im[1]) + 18'(round_im[4]) + 18'(!round_im[2]) + 18'(!round_im[3]);
-    g_re <= 18'(p_re[1]) + ~18'(p_re[4]) + 18'(p_re[2]) + ~18'(p_re[3])
-          + 18'(round_re[1]) + 18'(!round_re[4]) + 18'(round_re[2]) + 18'(!round_re[3]);
-    g_im <= 18'(p_im[1]) + ~18'(p_im[4]) + 18'(p_im[2]) + ~18'(p_im[3])
-          + 18'(round_im[1]) + 18'(!round_im[4]) + 18'(round_im[2]) + 18'(!round_im[3]);
+    t_re <= split_sum(four_rows(18'(p_re[1]), 18'(p_re[4]), 18'(p_re[2]), 18'(p_re[3]),
+                                {round_re[1], round_re[4], round_re[2], round_re[3]}));
+    t_im <= split_sum(four_rows(18'(p_im[1]), 18'(p_im[4]), 18'(p_im[2]), 18'(p_im[3]),
+                                {round_im[1], round_im[4], round_im[2], round_im[3]}));
+    f_re <= split_sum(four_rows(18'(p_re[1]), 18'(p_re[4]), ~18'(p_re[2]), ~18'(p_re[3]),
+                                {round_re[1], round_re[4], !round_re[2], !round_re[3]}));
+    f_im <= split_sum(four_rows(18'(p_im[1]), 18'(p_im[4]), ~18'(p_im[2]), ~18'(p_im[3]),
+                                {round_im[1], round_im[4], !round_im[2], !round_im[3]}));
+    g_re <= split_sum(four_rows(18'(p_re[1]), ~18'(p_re[4]), 18'(p_re[2]), ~18'(p_re[3]),
+                                {round_re[1], !round_re[4], round_re[2], !round_re[3]}));
+    g_im <= split_sum(four_rows(18'(p_im[1]), ~18'(p_im[4]), 18'(p_im[2]), ~18'(p_im[3]),
+                                {round_im[1], !round_im[4], round_im[2], !round_im[3]}));
     d_re <= 17'(p_re[1]) + ~17'(p_re[4]) + 17'(round_re[1]) + 17'(!round_re[4]);
     d_im <= 17'(p_im[1]) + ~17'(p_im[4]) + 17'(round_im[1]) + 17'(!round_im[4]);
     e_re <= 17'(p_re[2]) + ~17'(p_re[3]) + 17'(round_re[2]) + 17'(!round_re[3]);
