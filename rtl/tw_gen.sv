@@ -100,6 +100,37 @@ module tw_gen #(
     return offset;
   endfunction
 
+  // Booth digits of an 18-bit multiplier plus its low bit, each as its one, two and sign (negate folded in)
+  typedef logic [8:0][2:0] digits_t;
+
+  function automatic digits_t booth_digits(input logic [17:0] multiplier, input logic low, input logic negate);
+    logic [18:0] bits;
+    logic [2:0]  digit;
+    bits = {multiplier, low};
+    for (int k = 0; k < 9; k++) begin
+      digit = bits[2 * k +: 3];
+      booth_digits[k][0] = digit[1] ^ digit[0];
+      booth_digits[k][1] = (digit[2] && !digit[1] && !digit[0]) || (!digit[2] && digit[1] && digit[0]);
+      booth_digits[k][2] = digit[2] ^ negate;
+    end
+  endfunction
+
+  // the rows of booth_rows from digits that are already coded
+  function automatic booth_rows_t digit_rows(input logic [19:0] multiplicand, input digits_t digits);
+    booth_rows_t rows;
+    logic [19:0] magnitude;
+    logic [19:0] product;
+    for (int k = 0; k < 9; k++) begin
+      magnitude = digits[k][1] ? multiplicand << 1 : (digits[k][0] ? multiplicand : '0);
+      product = magnitude ^ {20{digits[k][2]}};
+      rows[k] = 44'({!product[19], product[18:0]}) << (2 * k);
+      if (k > 0) begin
+        rows[k][2 * k - 2] = digits[k - 1][2];
+      end
+    end
+    return rows;
+  endfunction
+
   logic [7:0] valid;
 
   // table read at the nearest entry
@@ -172,13 +203,21 @@ module tw_gen #(
   assign sin_inverted = {1'b0, sin_field} ^ {32{sin_negate}};
   assign theta_full = theta_sum1 + theta_carry1;
 
+  logic        cos_round_up;
+  logic        sin_round_up;
+
+  assign cos_round_up = cos_inverted[13] || (&cos_inverted[12:0] && cos_negate);
+  assign sin_round_up = sin_inverted[13] || (&sin_inverted[12:0] && sin_negate);
+
+  // The Booth digits of the two products of the next cycle are coded here, where the table read leaves
+  // time, so that the next cycle starts with the row selects.
   logic [1:0]  radix2;
   logic [31:0] cos2;
   logic [31:0] sin2;
   logic        cos_negate2;
   logic        sin_negate2;
-  logic        cos_round_up2;
-  logic        sin_round_up2;
+  digits_t     cos_digits2;
+  digits_t     sin_digits2;
   logic signed [18:0] theta;
 
   always_ff @(posedge clk) begin
@@ -187,8 +226,8 @@ module tw_gen #(
     sin2 <= sin_inverted;
     cos_negate2 <= cos_negate;
     sin_negate2 <= sin_negate;
-    cos_round_up2 <= cos_inverted[13] || (&cos_inverted[12:0] && cos_negate);
-    sin_round_up2 <= sin_inverted[13] || (&sin_inverted[12:0] && sin_negate);
+    cos_digits2 <= booth_digits(cos_inverted[31:14], cos_round_up, 1'b0);
+    sin_digits2 <= booth_digits(sin_inverted[31:14], sin_round_up, 1'b1);
     theta <= theta_full[29:11];
   end
 
@@ -206,12 +245,12 @@ module tw_gen #(
 
   always_comb begin
     re_rows = '0;
-    re_rows[8:0] = booth_rows(20'(theta), sin2[31:14], sin_round_up2, 1'b1, 0);
+    re_rows[8:0] = digit_rows(20'(theta), sin_digits2);
     re_rows[9] = {cos2, 12'd0};
     re_rows[10] = RE_BASE | (44'(cos_negate2) << 12) | (44'(!sin2[31]) << 16);
     re_words_full = compress(re_rows, 11, 2);
     im_rows = '0;
-    im_rows[8:0] = booth_rows(20'(theta), cos2[31:14], cos_round_up2, 1'b0, 0);
+    im_rows[8:0] = digit_rows(20'(theta), cos_digits2);
     im_rows[9] = {sin2, 12'd0};
     im_rows[10] = IM_BASE | (44'(sin_negate2) << 12) | (44'(cos2[31]) << 16);
     im_words_full = compress(im_rows, 11, 2);
