@@ -295,6 +295,33 @@ and 1, writes in 2 and 3) and the four-entry context ring are unchanged, and so 
 result between its stages (stage issue). A two-pass stage simply has twice as many windows. The arithmetic
 does not depend on L, so every lane count produces bit for bit the same outputs.
 
+Butterfly
+---------
+
+``bfly_wfta5`` takes one scalar butterfly a cycle and returns its five outputs four cycles later
+(``LATENCY``). Each stage is registered at the end of its cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Registered at the end of the cycle
+   * - 1
+     - Inputs in their positions for the radix, with the round bits of the input shift
+   * - 2
+     - Input sums t, f and g, differences d and e, and p0 with its round bit
+   * - 3
+     - u0 and the products m1 to m4, each coefficient with a product of its own, selected by radix after
+       rounding
+   * - 4
+     - Output sums y0 to y4, each with its operands zeroed or inverted by radix ahead of the sum
+
+The four-operand sums t, f and g are reduced in three levels of full adders to a sum word and a carry
+word, with the eight round bits placed in the free bit 0 of the carry words. The two words are then added
+in two halves split at bit 9. The upper half is formed both with and without the carry of the lower half,
+and that carry selects between them, so no carry runs through more than ten bits.
+
 Twiddle generator
 -----------------
 
@@ -318,8 +345,9 @@ count:
      - Table entry nearest to the phase (the macro's output register), quadrant, fine angle theta as two
        words of the five shifted copies of delta and the rounding half
    * - 1
-     - Quadrant fold (a negated field is kept inverted, with its negate bit), the rounding bit of each field
-       to 18 bits, theta
+     - Quadrant fold (a negated field is kept inverted, with its negate bit), theta, and the Booth digits of
+       s16 and c16 for cycle 2, each digit as its one, two and sign bits, with the rounding bit of each field
+       to 18 bits as the low bit of the digits
    * - 2
      - W_re and W_im as two words each: the Booth rows of theta times s16 or c16, the field and the
        rounding constants of both roundings
@@ -626,6 +654,33 @@ loads and no wires (run depth-1, release 1.3 from the build of 7751de8 and relea
 Endpoints with a worst path of 16 gates or more fell from 1,045 to 187, 148 of them in the butterfly, whose
 17- and 18-bit sums are ripple chains behind adder trees in each of its four stages. Synthesis builds a path
 that has time to spare from its smallest cells, so the slowest paths stay near 700 to 800 ps.
+
+Release 3.0 runs the same RTL at 813.8 ps. Its first placement on release 2.1's floorplan (run budget-1)
+failed before sizing in the butterfly's input sums (``f_im``, -18.4 ps), the generator's cycle 2
+(``re_sum3``, -15.2 ps) and the address generator's step product (``product_step``, -3.8 ps). Two changes
+shorten the first two with every latency, the loop and every output bit kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Unit
+     - Release 2.1 (gates, endpoints of 16 or more)
+     - Release 3.0 (gates, endpoints of 16 or more)
+     - Change
+   * - ``bfly_wfta5``
+     - 27, 148
+     - 23, 74
+     - Input sums t, f and g as three levels of full adders and a sum split at bit 9 (butterfly, above)
+   * - ``tw_gen``
+     - 17, 1
+     - 18, 4
+     - Booth digits of s16 and c16 coded in cycle 1, so that cycle 2 starts with the row selects
+
+The deepest path of ``tw_gen`` is now ``out_tw2``, which did not change, and its changed endpoints are shorter:
+``re_sum3`` from 14 to 12 gates and ``im_sum3`` from 15 to 13. The gains show at placement and global route
+more than in the gate counts, because synthesis still fills the time that a shorter sum leaves with smaller
+cells (run budget-1). The step product of ``addr_gen`` is unchanged.
 
 Reset
 -----
