@@ -240,7 +240,8 @@ timing-model-check: abstract-check
 	  --build "$(VIEWS_BUILD)" --budget-load 4 --out $(BUILD)/checks/timing_model
 
 # generated files
-VIEWS_COMMITTED := $(TOP).lef $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).lib))
+VIEWS_COMMITTED := $(TOP).lef $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).lib)) \
+  $(TOP)_func.sdc $(TOP)_func_1105.sdc $(TOP)_shift.sdc
 # The timing models are copied also when they differ from the block by more than the check allows, so that
 # the committed table shows the difference; the check's failure is printed.
 views-commit: abstract-check

@@ -73,3 +73,7 @@ built = "build/pnr/views/arganil_idft.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/pnr/views/*.lib"
+
+[[rebuilt]]
+committed = "views/arganil_idft_*.sdc"
+built = "build/pnr/views/arganil_idft_*.sdc"
