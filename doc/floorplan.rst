@@ -11,6 +11,8 @@ chapter come from the build of release 1.0 at two twiddle lanes, run signoff-2, 
 Release 1.1 keeps this floorplan and placement, and its smaller netlist starts at 49.54% (run signoff-3).
 Release 2.0 keeps the outline, the macro row, the grid and the pins of release 1.3. It places the input unit's
 sample path and load side at the west end and inserts the spare cells in the flow itself.
+Release 3.0, the 1,228.8 MHz grade, keeps release 2.0's floorplan and holds the spare clusters' tie nets to M2
+and M3 (section Release 3.0 below).
 
 Outline
 -------
@@ -466,6 +468,12 @@ the free sites with decaps there, so the spares took the sites of 52 decaps (776
 of those spares stay as they are, since a metal fix cannot change them. The figures below come from the
 placement of the flow on the RTL of release 1.3 at seed 1 (see Placement figures).
 
+In release 3.0 each cluster's TIELO and TIEHI nets are routed on M2 and M3 only (``set_net_routing`` in the
+spare stage). A metal-only fix holds M4 and above and reroutes the tie net of every spare it takes, and in
+release 2.0 eleven of the 24 clusters had a tie net on M4, so none of their spares could serve such a fix (run
+metal-2). ``scripts/tie_layers.py`` in ``make routed-checks`` fails on a tie net with a wire or via above M3; on
+the build of release 3.0 all 48 tie nets lie on M1 to M3.
+
 The fixes expected are in the control logic of ``ring_node``, ``sched``, ``in_unit``, ``out_unit`` and
 ``addr_gen``: a decode of an address or a state, an enable or a clear, a select in front of a register, a
 counter or compare bit, and at most a state bit more. The change of release 1.2, which clears the error count
@@ -713,3 +721,35 @@ all 406 pins and 712 shapes, and so does the routed DEF of the same placement.
 The restitched chains are checked on the routed netlist by ``scripts/scan_shift.py``, which shifts a pattern
 of 1,434 bits through every chain in the simulator. On the release build it traces all 16 chains and
 10,660 flip-flops, with chains 10 and 15 non-inverting because of their even length.
+
+Release 3.0
+-----------
+
+At 813.8 ps the margin is set by logic depth in the butterfly and the twiddle generator, and the wire shows in
+the repair: the SRAM input pins, the drain's capture of read data and the generator (run budget-1). Two changes
+of the floorplan were built against the layout they change and judged by the repair and hold cells, which
+moved by hundreds, since a single build moves the worst path by some 25 ps (run place-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Idea
+     - Figure it moved
+     - Decision
+   * - Twiddle table past the east end of the macro row, beside the generator and the lanes
+     - Capture of read data -58.6 ps before sizing; 552 more setup repair and 212 more hold cells
+     - Not taken
+   * - Drain output and skid registers in a region at the east edge beside the ``out_data`` pins
+     - 930 more setup repair and 254 more hold cells, 4.1 ps less slack, one slew violation after hold repair
+     - Not taken
+   * - Spare tie nets on M2 and M3
+     - Clusters able to serve a metal-only fix: 24 of 24 (13 of 24 in release 2.0)
+     - Taken
+
+The outline, the macro row, the pins and their order, the keep-out, the grid and its supply pins at the edges
+are release 2.0's, so the power feed points of the sign-off configuration are unchanged. The pins, supply pins
+included (406 pins, 712 shapes), are checked against release 1.3's abstract in ``make routed-checks``. The
+write data that reaches twelve macros over 262 um in one cycle was not changed: its pins keep 64.9 ps or more of
+setup at SS.
+

@@ -559,3 +559,23 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,546
      - -
+   * - budget-1
+     - RTL of release 2.1 at 813.8 ps
+     - finished, sign-off slack only
+     - +9.5 (sign-off +15.5)
+     - 0
+     - +10.0 (sign-off +7.5)
+     - 0
+     - 0
+     - 61,717
+     - 9,863
+   * - place-6
+     - twiddle table east; drain output stage east
+     - finished; stopped at finishing
+     - +10.6; +18.7
+     - 0; 0
+     - +11.3; +10.0
+     - 0
+     - 0
+     - 62,659; -
+     - 9,853; -
