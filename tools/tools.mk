@@ -78,7 +78,16 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2)
 # a layout Tcl script run by hand from the project root, for the project's own checks
 layout_command = $(ROUTER) -exit -no_splash -threads $(THREADS)
 
+# The router gives a dumped net's activity to every pin on the net, so a workload dump of the netlist's nets
+# alone will do, at a third of the size of one that also holds every cell's ports.
+vcd_read_options = -nets
+
 # a layout netlist beside the RTL, the registers of the named modules from random values, for the review benches:
 # $(call simulate_netlist,FILELIST,TOP,MODULES)
 simulate_netlist = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads 1 --two-state=random:1 \
   $(foreach module,$(3),--two-state-module $(module))
+
+# the testbench on a layout netlist, the registers of one module from random values, for the activity of power
+# runs: $(call simulate_workload,FILELIST,TOP,MODULE,PLUSARGS)
+simulate_workload = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(THREADS) \
+  --two-state=random:1 --two-state-module $(3) $(4)
