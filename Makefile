@@ -267,3 +267,42 @@ release-1.3:
 
 pins-frozen: release-1.3
 	signoff run signoff/$(TOP)_pins.toml --only frozen -j $(THREADS) --out $(BUILD)/signoff/pins
+
+# Static IR drop of the 1,228.8 MHz grade on a routed build, beside sign-off's run at 6 mW per SRAM. The
+# SRAMs draw the specification's power scaled to the grade's period, the cells the workload's power on the
+# routed netlist at that period, and each rail is fed at the power.sources points of the sign-off configuration.
+# IR_MACRO_SCALE multiplies the SRAM power, for a run that must fail.
+IR_PNR ?= $(FRESH)
+IR_DIR ?= $(BUILD)/ir_grade
+IR_CONFIG ?= $(FRESH_CONFIG)
+IR_LIMITS ?= signoff/$(TOP).limits.toml
+IR_CORE_PERIOD ?= 813.8
+IR_MACRO_SCALE ?= 1
+IR_ACTIVITY := $(BUILD)/ir_activity
+IR_VCD := $(IR_ACTIVITY)/workload.vcd
+.PHONY: ir-grade
+
+$(IR_VCD): $(IR_PNR)/final.v tb/arganil_idft_tb.sv scripts/ir_activity.sv
+	rm -rf $(IR_ACTIVITY) && mkdir -p $(IR_ACTIVITY)
+	$(PYTHON) tests/unit/review/netlist_models.py $(IR_PNR)/final.v --wrappers $(IR_ACTIVITY)/vt_wrappers.v \
+	  --cell-models $(PLATFORM_DIR)/verilog/stdcell > $(IR_ACTIVITY)/cell_models.f
+	{ echo tb/arganil_idft_tb.sv; echo scripts/ir_activity.sv; cat $(IR_ACTIVITY)/cell_models.f; \
+	  echo $(IR_ACTIVITY)/vt_wrappers.v; echo tb/models/fakeram_256x128.sv; echo tb/models/fakeram_256x64.sv; \
+	  echo $(IR_PNR)/final.v; } > $(IR_ACTIVITY)/files.f
+	$(call simulate_workload,$(IR_ACTIVITY)/files.f,$(TOP)_tb,$(TOP),+test=workload \
+	  +period_ns=$(shell $(PYTHON) -c 'print($(IR_CORE_PERIOD) / 1000)') +vcd=$@.part) > $(IR_ACTIVITY)/workload.log 2>&1 \
+	  || { tail -20 $(IR_ACTIVITY)/workload.log; exit 1; }
+	sha256sum < $(IR_PNR)/final.v > $(IR_ACTIVITY)/netlist.sha256
+	mv $@.part $@
+
+ir-grade: $(IR_VCD)
+	test "$$(sha256sum < $(IR_PNR)/final.v)" = "$$(cat $(IR_ACTIVITY)/netlist.sha256)" \
+	  || { echo "$(IR_VCD) is the activity of another netlist than $(IR_PNR)/final.v"; exit 1; }
+	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	$(PYTHON) scripts/ir_grade.py inputs --config $(IR_CONFIG) --limits $(IR_LIMITS) --period-ps $(IR_CORE_PERIOD) \
+	  --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib --macro-scale $(IR_MACRO_SCALE) --out $(IR_DIR)
+	env FLOW_DIR=$(ROOT)/flow STACK_DIR=$(STACK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT_DIR=$(IR_DIR) \
+	  IN_DB=$(IR_PNR)/final.odb SPEF=$(IR_PNR)/final.spef SDC=constraints/func.sdc CORE_PERIOD=$(IR_CORE_PERIOD) \
+	  VCD=$(IR_VCD) VCD_SCOPE=$(TOP)_tb/dut VCD_OPTIONS="$(vcd_read_options)" $(layout_command) scripts/ir_grade.tcl > $(IR_DIR)/ir.log 2>&1 \
+	  || { tail -20 $(IR_DIR)/ir.log; exit 1; }
+	$(PYTHON) scripts/ir_grade.py judge --dir $(IR_DIR) --workload-log $(IR_ACTIVITY)/workload.log
