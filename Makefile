@@ -275,7 +275,6 @@ pins-frozen: release-1.3
 IR_PNR ?= $(FRESH)
 IR_DIR ?= $(BUILD)/ir_grade
 IR_CONFIG ?= $(FRESH_CONFIG)
-IR_LIMITS ?= signoff/$(TOP).limits.toml
 IR_CORE_PERIOD ?= 813.8
 IR_MACRO_SCALE ?= 1
 IR_ACTIVITY := $(BUILD)/ir_activity
@@ -299,7 +298,7 @@ ir-grade: $(IR_VCD)
 	test "$$(sha256sum < $(IR_PNR)/final.v)" = "$$(cat $(IR_ACTIVITY)/netlist.sha256)" \
 	  || { echo "$(IR_VCD) is the activity of another netlist than $(IR_PNR)/final.v"; exit 1; }
 	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
-	$(PYTHON) scripts/ir_grade.py inputs --config $(IR_CONFIG) --limits $(IR_LIMITS) --period-ps $(IR_CORE_PERIOD) \
+	$(PYTHON) scripts/ir_grade.py inputs --config $(IR_CONFIG) --period-ps $(IR_CORE_PERIOD) \
 	  --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib --macro-scale $(IR_MACRO_SCALE) --out $(IR_DIR)
 	env FLOW_DIR=$(ROOT)/flow STACK_DIR=$(STACK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT_DIR=$(IR_DIR) \
 	  IN_DB=$(IR_PNR)/final.odb SPEF=$(IR_PNR)/final.spef SDC=constraints/func.sdc CORE_PERIOD=$(IR_CORE_PERIOD) \

@@ -17,12 +17,43 @@ class CannotJudge(Exception):
     pass
 
 
+ROOT = Path(__file__).resolve().parent.parent
+
+
 def read_toml(path):
     try:
         with open(path, "rb") as stream:
             return tomllib.load(stream)
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise CannotJudge(f"cannot read {path}: {error}")
+
+
+def merge(into, table, where):
+    for key, value in table.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge(into[key], value, f"{where}.{key}")
+        elif isinstance(into[key], list) and isinstance(value, list) and all(isinstance(item, dict) for item in into[key] + value):
+            into[key] = into[key] + value
+        else:
+            raise CannotJudge(f"{where}.{key} is given twice among the included files")
+
+
+def read_config(path, seen=()):
+    # Included files add up and none may override another, as sign-off reads them; paths are from the root.
+    path = Path(path)
+    if path.resolve() in seen:
+        raise CannotJudge(f"{path} includes itself")
+    table = read_toml(path)
+    included = table.pop("include", [])
+    if isinstance(included, str):
+        included = [included]
+    merged = {}
+    for name in included:
+        merge(merged, read_config(ROOT / name, seen + (path.resolve(),)), name)
+    merge(merged, table, str(path))
+    return merged
 
 
 def number(value):
@@ -93,12 +124,11 @@ def tcl_word(text):
 
 
 def write_inputs(args):
-    config = read_toml(args.config)
-    limits = read_toml(args.limits)
+    config = read_config(args.config)
     points = feed_points(config)
-    macros = macro_power(limits, args.period_ps, args.macro_scale)
+    macros = macro_power(config, args.period_ps, args.macro_scale)
     volts = supply_volts(args.liberty)
-    limit = ir_limit(limits)
+    limit = ir_limit(config)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lines = [f"set supply_volts {volts:g}"]
@@ -109,7 +139,7 @@ def write_inputs(args):
     (out / "inputs.tcl").write_text("\n".join(lines) + "\n")
     settings = {"period_ps": args.period_ps, "supply_volts": volts, "limit_pct": limit, "macro_mw": macros,
                 "macro_scale": args.macro_scale, "feed_points": {rail: len(listed) for rail, listed in points.items()},
-                "config": str(args.config), "limits": str(args.limits)}
+                "config": str(args.config)}
     (out / "inputs.json").write_text(json.dumps(settings, indent=1) + "\n")
     print(f"inputs: {volts:g} V, limit {limit:g}% per rail, "
           + ", ".join(f"{master} {milliwatts:.4g} mW" for master, milliwatts in sorted(macros.items()))
@@ -264,8 +294,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="inputs and verdict of the static IR run of the 1,228.8 MHz grade")
     commands = parser.add_subparsers(dest="command", required=True)
     inputs = commands.add_parser("inputs", help="feed points, SRAM power and supply for the layout script")
-    inputs.add_argument("--config", required=True, help="sign-off configuration with [power] sources")
-    inputs.add_argument("--limits", required=True, help="locked limits with ir_drop_pct and power.macro_mw")
+    inputs.add_argument("--config", required=True,
+                        help="sign-off configuration, whose own or included tables give the feed points and limits")
     inputs.add_argument("--period-ps", type=float, required=True, help="core clock period of the grade")
     inputs.add_argument("--liberty", required=True, help="a typical-corner Liberty file, for the supply voltage")
     inputs.add_argument("--macro-scale", type=float, default=1.0, help="factor on the SRAM power")

@@ -39,7 +39,9 @@ set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 
 # The solver feeds a net at all of its pins. Each net's pins are therefore replaced by one pin whose shapes
-# are the feed points, each a square of its strap's width on the strap that it lies on.
+# are the feed points. The solver drops a source that covers none of its nodes, which lie at the vias, so
+# each feed shape runs along its strap from the point to the nearest via of the net. The strap between the
+# block edge and that via (at most 2.6 um on this grid) is therefore left out of the drop.
 proc feed_net {net_name points} {
   global block tech dbu
   set net [$block findNet $net_name]
@@ -47,11 +49,18 @@ proc feed_net {net_name points} {
     error "no net $net_name"
   }
   set straps {}
+  set vias {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia]} {
         lappend straps $wire
+        continue
       }
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      lappend vias [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $wire]
     }
   }
   set shapes {}
@@ -73,7 +82,30 @@ proc feed_net {net_name points} {
     set side [expr {min([$under getDX], [$under getDY])}]
     set left [expr {min(max($x - $side / 2, [$under xMin]), [$under xMax] - $side)}]
     set low [expr {min(max($y - $side / 2, [$under yMin]), [$under yMax] - $side)}]
-    lappend shapes [list [$under getTechLayer] $left $low [expr {$left + $side}] [expr {$low + $side}]]
+    set right [expr {$left + $side}]
+    set high [expr {$low + $side}]
+    set nearest {}
+    foreach entry $vias {
+      lassign $entry bottom top via
+      if {$layer_name ni [list $bottom $top] || [$via xMax] < [$under xMin] || [$via xMin] > [$under xMax] \
+          || [$via yMax] < [$under yMin] || [$via yMin] > [$under yMax]} {
+        continue
+      }
+      set distance [expr {abs(([$via xMin] + [$via xMax]) / 2 - $x) + abs(([$via yMin] + [$via yMax]) / 2 - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $via]
+      }
+    }
+    if {$nearest eq ""} {
+      error "the strap under feed point $layer_name ($x_um, $y_um) has no via of $net_name"
+    }
+    set via [lindex $nearest 1]
+    set left [expr {max(min($left, [$via xMin]), [$under xMin])}]
+    set low [expr {max(min($low, [$via yMin]), [$under yMin])}]
+    set right [expr {min(max($right, [$via xMax]), [$under xMax])}]
+    set high [expr {min(max($high, [$via yMax]), [$under yMax])}]
+    puts $::feed_table [join [list $net_name $layer_name $x_um $y_um [expr {[lindex $nearest 0] / double($dbu)}]] \t]
+    lappend shapes [list [$under getTechLayer] $left $low $right $high]
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -92,6 +124,7 @@ proc feed_net {net_name points} {
   return [llength $shapes]
 }
 
+set feed_table [open [file join $out_dir feed_points.tsv] w]
 foreach net_name {VDD VSS} {
   set fed [feed_net $net_name $feed_points($net_name)]
   puts $summary "feed_points\t$net_name\t$fed"
@@ -100,5 +133,6 @@ foreach net_name {VDD VSS} {
 foreach net_name {VDD VSS} {
   analyze_power_grid -net $net_name -voltage_file [file join $out_dir $net_name.voltage.csv]
 }
+close $feed_table
 puts $summary "done\t1"
 close $summary

@@ -25,7 +25,7 @@ def run(*args):
 
 
 def inputs(folder, config="config.toml", scale=1):
-    return run("inputs", "--config", CASE / config, "--limits", CASE / "limits.toml", "--period-ps", 813.8,
+    return run("inputs", "--config", CASE / config, "--period-ps", 813.8,
                "--liberty", CASE / "typical.lib", "--macro-scale", scale, "--out", folder)
 
 
@@ -67,6 +67,12 @@ def test_inputs_scale_the_sram_power_to_the_grade(tmp_path):
     settings = json.loads((tmp_path / "inputs.json").read_text())
     assert settings["limit_pct"] == 2.5
     assert settings["feed_points"] == {"VDD": 2, "VSS": 1}
+
+
+def test_inputs_fail_on_feed_points_given_twice(tmp_path):
+    result = inputs(tmp_path, config="twice.toml")
+    assert result.returncode == 1
+    assert "power.sources.VSS is given twice" in result.stdout
 
 
 def test_inputs_fail_without_feed_points_of_a_rail(tmp_path):
