@@ -227,6 +227,56 @@ inside the core, one more strap of that net now runs along the edge. On the froz
 straps, on M6 along the south and north edges (1.744 and 155.736 um above the core origin) and on M7 along the
 west and east edges (0.322 and 345.320 um east of it). The grid then takes 23.5% of M6 and 23.2% of M7.
 
+IR drop of the 1,228.8 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``ir`` check takes the specification's 6 mW per SRAM, its full-load figure at 1,105.92 MHz. The
+1,228.8 MHz grade has its own static analysis beside it, ``make ir-grade`` (``scripts/ir_grade.tcl`` and
+``scripts/ir_grade.py``), on the routed database of the fresh flow (``IR_PNR`` names another build). Each SRAM
+draws 6 mW x 904/813.8 = 6.665 mW in place of its Liberty power. The standard cells draw their typical-corner
+power with the extracted parasitics and the functional constraints at 813.8 ps, at the switching activity of
+the testbench's workload run on the routed netlist at that period. Sign-off's power check keeps no VCD or SAIF
+file that could be reused, so the run simulates the workload itself and dumps the nets of the netlist. Each
+rail is fed at the ``power.sources`` points of the sign-off configuration, which the run reads from the
+configuration and the files that it includes. Because the solver takes a source only where it covers a node of
+the grid, and the nodes lie at the vias, each feed shape runs along its strap from the point to the nearest via
+of its net. The strap between the block edge and that via, at most 2.6 um, is therefore left out of the drop.
+
+The run passes when the worst drop of each rail, over every pin of the net, is at most 2.5% of the 0.7 V supply
+(17.5 mV). It fails above that, when the workload fails on the netlist, when the dump gives the activity of
+fewer than 95% of the pins, and when any input, output or report line is missing. ``build/ir_grade/report.txt``
+holds the figures.
+
+On the routed build of the current RTL at 813.8 ps (run ir-grade-1) the grade fails on both rails. The workload
+ran 144,142 core cycles on the netlist and annotated every pin. The cells drew 30.30 mW and the SRAMs 86.65 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 34
+
+   * - Rail
+     - Worst drop
+     - Share of 0.7 V
+     - Limit
+     - Worst pin
+   * - VDD
+     - 23.86 mV
+     - 3.41%
+     - 2.5%
+     - SRAM set 0, bank 2 (140.2, 115.3 um)
+   * - VSS
+     - 23.32 mV
+     - 3.33%
+     - 2.5%
+     - SRAM set 2, bank 1 (123.3, 115.3 um)
+
+The largest drops lie at the centre of the block's width, in the SRAMs of banks 1 and 2 (115 um above the south
+edge) and in the SRAM clock buffers just under the macro row (72 um), where the current has the longest way
+from the feed points. The median cell sees 5 mV, and 7% of the VDD pins see more than 17.5 mV.
+Sign-off's own analysis found 2.06% on release 2.1 at 904 ps with 144.5 mW (run signoff-8). The two have not
+been run on one build. Note that sign-off adds its macro power to each SRAM's Liberty power (3.4 mW each at
+the workload's activity and 813.8 ps), whereas this run replaces it.
+
 Placement regions
 -----------------
 

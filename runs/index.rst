@@ -539,3 +539,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,546
      - -
+   * - ir-grade-1
+     - 91da31f at 813.8 ps (build b2)
+     - static IR drop of the 1,228.8 MHz grade: fails, 3.41% VDD and 3.33% VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
