@@ -579,3 +579,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,659; -
      - 9,853; -
+   * - ir-grade-1
+     - release 2.1's RTL at 813.8 ps (build of run budget-1)
+     - static IR drop of the 1,228.8 MHz grade: fails, 3.41% VDD and 3.33% VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
