@@ -579,3 +579,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 62,659; -
      - 9,853; -
+   * - tmodel-3
+     - 147c997 (release 3.0 build), views
+     - smp_valid setup paths and model arcs at three corners, in-memory edits at SS (model and block agree)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
