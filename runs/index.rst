@@ -582,6 +582,9 @@ figure. Each run has a record of its own, under its name, with the paths, the di
    * - ir-grade-1
      - release 2.1's RTL at 813.8 ps (build of run budget-1)
      - static IR drop of the 1,228.8 MHz grade: fails, 3.41% VDD and 3.33% VSS
+   * - tmodel-3
+     - 147c997 (release 3.0 build), views
+     - smp_valid setup paths and model arcs at three corners, in-memory edits at SS (model and block agree)
      - -
      - -
      - -
