@@ -85,6 +85,12 @@ ring-valid-pins:
 	$(PYTHON) scripts/port_reconvergence.py $(SYNTH)/1_synth.v --port ring_in_valid \
 	  $(foreach name,$(RING_VALID_REGISTERS),--register 'u_ring_node.$(name)') $(addprefix --lib ,$(SLOW_LIBS))
 
+# release 3.0's four changed units and the block against release 2.1's RTL, cycle for cycle, then the same runs
+# on copies with one fault in each changed unit, which must fail (not in make check)
+.PHONY: review-30
+review-30:
+	REVIEW_BUILD=$(BUILD)/review30 SIMULATE="$(call simulate,{filelist},{top})" bash tests/unit/review/run_release30.sh
+
 # Fault V1 alone: the table write after a core reset in mid-window, with the window probe, and the same with
 # the second core reset of the erratum. RTL_DIR takes another release's RTL.
 RTL_DIR ?= rtl

@@ -28,6 +28,8 @@ def carriers(*lists):
 #   pairs: the same kinds in pairs that are alone in their batch
 #   longest: the 270-PRB transform, the largest, alone
 #   cuts: 25 [5 5 3] and 2 [3 2] in one batch, for core resets at every cycle of their compute and drain
+#   radices: radix 4 [4 4 3], [4 3 2], [4 4 5 3 3], radix 5 [5 3], [5 5 3] and the dual radix 2 of 2 [3 2]
+#          across three carriers, for release 3.0's butterfly
 #   halt, halt270: the longest lone transform at two lanes (256 PRBs, throughput chapter) or the largest
 #          (270 PRBs), an illegal descriptor (length 7) and a 1-PRB user
 SCENARIOS = {
@@ -35,6 +37,7 @@ SCENARIOS = {
     'pairs': carriers([25, 2], [125, 6], [50, 10], [250, 2], [20, 30], [80, 18]),
     'longest': carriers([270]),
     'cuts': carriers([25, 2]),
+    'radices': carriers([16, 2, 5], [8, 240, 1], [25, 4]),
     'halt': [engine.encode(0, 0, 0, 256), engine.encode(1, 1, 0, 7), engine.encode(2, 2, 0, 1)],
     'halt270': [engine.encode(0, 0, 0, 270), engine.encode(1, 1, 0, 7), engine.encode(2, 2, 0, 1)],
 }
