@@ -10,7 +10,7 @@ runs of T1 to T7 passed on release 1.0 (run signoff-2), and those of C3 on relea
 of the change of release 1.2 added E1 to E10, whose tests and runs passed on release 1.2 (run signoff-4 and the
 unit benches of ``make check``). A review of the halt on error of release 1.3 added H1 to H9, and a review
 of the re-pipelined RTL of release 2.0 added V1 and V2. The review of the metal fix of V1 in release 2.1 found
-no failing case.
+no failing case, and neither did the review of release 3.0's RTL changes.
 
 Ordinary operation
 ------------------
@@ -693,3 +693,77 @@ none that fails, so it adds no finding.
        differ, and only the four new nets are added. Each spare had its inputs on its own tie-low net and its
        output unconnected in release 2.0, and each patched D is the inverted core reset AND the base's D, as
        in the fixed RTL
+
+Release 3.0
+-----------
+
+Release 3.0 changes the RTL of release 2.1 (commit 64aa322) in four units for the 813.8 ps grade: the ring
+node's input decode without ``ring_in_valid``, the drain's output registers behind ``u_data_clock_gate`` and
+``u_frame_clock_gate``, the butterfly's input sums in full adders with a split final sum, and the twiddle
+generator's Booth digits coded and registered in cycle 1. These changes were reviewed apart from their design,
+from the requirements, the interface chapter and the difference of ``rtl/`` against release 2.1. Each changed
+unit and the whole block ran beside release 2.1's copy on the same inputs, and every output was compared in
+every cycle. No case failed, so the review adds no finding.
+
+``make review-30`` runs ``tests/unit/review/run_release30.sh``. It extracts release 2.1's RTL with its modules
+renamed, and runs two benches in the simulator:
+
+- ``release30_units_tb.sv`` compares the butterfly, the twiddle generator and the ring node with release 2.1's
+  for a million core cycles. The butterfly and the generator get random operands that often take full-scale
+  values, every radix code and both passes, with butterfly resets at random. The ring node gets random packets
+  on both clocks with core and ring resets at random. All outputs and the ring node's state, request, framing,
+  hold and completion registers are compared.
+- ``release30_tb.sv`` runs the block beside release 2.1's. It compares every port, every access and write of
+  the twelve data macros, the butterfly and generator outputs and the drain's valid, skid and done flags in
+  every cycle, and it checks every output beat against the model.
+
+A run fails on any difference, on a beat that differs from the model, on a case that did not occur, and on a
+hang. It also fails on an assertion that the current RTL raises and release 2.1's copy does not raise in the
+same instant. The same runs are repeated on copies of the RTL with one fault in each changed unit (the
+completion header sent over a forwarded word, a carry lost in the butterfly's upper half, the sign of the
+generator's Booth digits, and the data gate enabled by ``out_ready`` alone). Each copy must fail, and they
+fail 4 to 7 of the 7 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - Latency and reset of each changed unit
+     - The butterfly takes 4 cycles and the generator 8, as in release 2.1. The drain's flags and the ring
+       node's registers follow release 2.1's in every cycle through each reset of the unit benches and of the
+       block runs.
+   * - The 14-cycle loop at radix 2, 3, 4 and 5
+     - Case ``radices`` (PRB lengths 16, 2, 5, 8, 240, 1, 25 and 4 on three carriers) at 813.8 ps and 904 ps
+       presents 32 dual radix 2, 2,164 radix-3, 3,144 radix-4 and 1,416 radix-5 windows in run ``radices``.
+       Every macro access, and so every write 14 cycles after its read, is the same as in release 2.1.
+   * - out_ready held high, toggling every cycle, random, and low for 1,500 of every 1,800 cycles
+     - Run ``radices`` plays the case once under each pattern, with 3,644 beats checked against the model.
+   * - A core reset alone in mid-traffic, out_ready low at its release, and a descriptor, a sample beat and a
+       ring access in the first cycle after it
+     - Run ``core_resets``, with 23 resets in steps of 29 cycles over case ``cuts`` and 7 over case
+       ``radices``, with stray ring traffic. The streams offer their first words from the edge that releases
+       the pin, and no transfer takes place during the reset or in the first cycle after it.
+   * - A ring reset alone in mid-traffic and inside a packet, and an access in the first ring cycle after it
+     - Run ``ring_resets``, with 6 ring resets while case ``radices`` plays under random out_ready. Each
+       cuts a read of the master, and the stream output stays equal to the model.
+   * - Every ring input case of the changed decode
+     - The ring node unit bench. It covers headers for this node and for another, data words, completions
+       passing, idle cycles, back-to-back packets, requests during an access and during a completion, words
+       behind a held word, a write header without its data, the RESET status, and ring resets inside and
+       between packets. A word forwarded while the output is free leaves one ring cycle later.
+   * - Scan capture and shift through the new clock gates
+     - Run ``scan``. With ``scan_mode`` high and ``scan_en`` low, and then in shift, both gates and the drain
+       clock pass every core edge with out_ready low and toggling. Ring accesses complete as in functional
+       operation, and after the exit of the interface chapter the case plays again bit for bit.
+       ``scripts/scan_shift.py`` on a routed netlist of this RTL (both new gates, the coded digit registers)
+       shifts all 16 chains (11,326 registers). Both gates take the test enable net of the other gates of
+       ``out_unit``.
+
+Both copies raise the buffer assertion (two ports on one macro) for about 100 core cycles in four-state
+simulation at 813.8 ps. This starts at the first table write after the first reset, which clocks the compute
+loop while its select flops hold unknown values. The two releases behave the same, it is outside the changed
+units, and no port or model check fails, so it is recorded here as an open item and not as a finding. The
+assertions stop before the table load ends, and they do not occur in the run at 904 ps. The review did not
+check whether a table load of only a few entries after power-up can leave a macro selected.
