@@ -764,6 +764,8 @@ fail 4 to 7 of the 7 runs.
 Both copies raise the buffer assertion (two ports on one macro) for about 100 core cycles in four-state
 simulation at 813.8 ps. This starts at the first table write after the first reset, which clocks the compute
 loop while its select flops hold unknown values. The two releases behave the same, it is outside the changed
-units, and no port or model check fails, so it is recorded here as an open item and not as a finding. The
-assertions stop before the table load ends, and they do not occur in the run at 904 ps. The review did not
-check whether a table load of only a few entries after power-up can leave a macro selected.
+units, and no port or model check fails, so it is recorded here as an open item and not as a finding.
+In run ``scan`` at 813.8 ps the selects are known again from the third table write on, and the assertions do
+not occur in the run at 904 ps. Software loads all 256 entries before it sets CTRL.enable, so a legal
+start-up always clears them. A start-up that enables the engine after fewer than three table writes was not
+run.
