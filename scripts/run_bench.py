@@ -26,8 +26,18 @@ def build(design, lanes, out):
     return os.path.join(out, 'obj', 'V' + bench['top'])
 
 
-def run_one(binary, plusargs, out, timeout, cases=None):
+def core_period_ns(design):
+    """The core clock's period of the design file, which the bench takes as +period_ns."""
+    for clock in design['clocks']:
+        if clock['port'] == 'core_clk':
+            return clock['period_ns']
+    raise SystemExit('FAIL %s names no core_clk period' % 'the design file')
+
+
+def run_one(binary, plusargs, out, timeout, cases=None, period_ns=None):
     name = '_'.join(arg.split('=', 1)[1] for arg in plusargs.split())
+    if period_ns is not None:
+        plusargs += ' +period_ns=%s' % period_ns
     if cases:
         name += '_' + os.path.basename(os.path.normpath(cases))
         plusargs += ' +cases=' + cases
@@ -63,6 +73,7 @@ def main():
         return 1
 
     design = json.load(open(args.design))
+    period = core_period_ns(design)
     runs = design['bench']['plusargs']
     if args.tests:
         wanted = args.tests.split(',')
@@ -76,7 +87,7 @@ def main():
 
     status = 0
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = pool.map(lambda run: run_one(binary, run, args.out, args.timeout, args.cases), runs)
+        results = pool.map(lambda run: run_one(binary, run, args.out, args.timeout, args.cases, period), runs)
         for name, passed, log_path, reason in results:
             if passed:
                 print('PASS %s at %d lanes' % (name, args.lanes))

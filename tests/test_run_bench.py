@@ -44,3 +44,16 @@ def test_a_folder_without_table_is_no_case_root(tmp_path):
                             capture_output=True, text=True, cwd=ROOT)
     assert result.returncode == 1
     assert "no case root" in result.stdout
+
+
+def test_the_grade_period_reaches_the_run(tmp_path):
+    binary = echo_bench(tmp_path, "BENCH PASS")
+    name, passed, log, reason = run_bench.run_one(binary, "+test=workload", str(tmp_path), 10, None, 0.8138)
+    assert passed and name == "workload"
+    assert Path(log).read_text().split("\n")[0] == "+test=workload +period_ns=0.8138"
+
+
+def test_each_design_file_gives_its_period():
+    import json
+    assert run_bench.core_period_ns(json.loads((ROOT / "design.json").read_text())) == 0.8138
+    assert run_bench.core_period_ns(json.loads((ROOT / "design_1105.json").read_text())) == 0.904
