@@ -769,3 +769,40 @@ In run ``scan`` at 813.8 ps the selects are known again from the third table wri
 not occur in the run at 904 ps. Software loads all 256 entries before it sets CTRL.enable, so a legal
 start-up always clears them. A start-up that enables the engine after fewer than three table writes was not
 run.
+
+Faults in the plan of release 3.0
+---------------------------------
+
+Five faults were found in the plan of the 1,228.8 MHz grade before its layout. Each is handled by the run or test
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault in the plan
+     - Handled by
+   * - The grade's period in the bench, the netlist simulations and the power workload: the design file held
+       904 ps, the project's bench runner passed no period, and the four-state reset check had 904 ps written in
+       its testbench
+     - A design file for each grade (``design.json`` at 0.8138 ns, ``design_1105.json`` at 0.904 ns), which
+       sign-off's bench, netlist simulations and power workload read (run signoff-10). ``scripts/run_bench.py``
+       passes the design file's period (``tests/test_run_bench.py``), and at 813.8 ps it shows the locked
+       bench's halt sweep failing to span its window (run bench-1). The reset check takes the period from the
+       design file (``make reset-check``, ``make reset-check-1105``)
+   * - IR drop at the faster clock: sign-off analyses the specification's 6 mW per SRAM, full load at
+       1,105.92 MHz
+     - The project's own run at 6.67 mW per SRAM with the workload's activity at 813.8 ps (``make ir-grade``,
+       runs ir-grade-1 and ir-grade-2)
+   * - The SRAM clock lead of up to 45 ps, sized at 904 ps from the write pins' setup slack
+     - ``scripts/sram_budget.tcl`` at 813.8 ps: input setup 47.4 ps or more at SS, input hold 12.5 ps or more
+       at FF, so the bound stands (run budget-1)
+   * - The supply pins at the block's edges, which a new floorplan could move
+     - ``scripts/check_pins.py`` in ``make routed-checks`` holds all 406 pins, VDD and VSS included, and their
+       712 shapes to release 1.3's abstract (run signoff-10); the grid and its feed points are release 2.0's
+   * - The ring's cycle timing under the timing model fix: a register in front of ``ring_in_valid`` would
+       delay every forwarded word
+     - The ring node's change keeps the port on one gate input without a register; ``make ring-equivalence``
+       proves it equal to release 2.1's from the resets, ``tests/unit/ring/run.sh`` and the locked bench's ring
+       runs pass, and the review's ring run checks a forwarded word one ring cycle later (run tmodel-2, section
+       above)
