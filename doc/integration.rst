@@ -3,13 +3,48 @@ Integration notes
 
 ``arganil_idft`` is handed to chip integration as a hardened block on the seven-layer stack (M1 to M7). The
 SoC places two instances. The port list and the protocols are in the interface chapter of the specification.
-The block ships with two twiddle lanes. Every figure below that is not named as an earlier release's comes
-from the build of release 2.1 (run signoff-8), which passed the whole sign-off run, or from release 2.0's
-(run signoff-7) where release 2.1 keeps it. The views are regenerated from each release's build, so the
-figures move with it. Release 2.1 is release 2.0's layout with the fix of finding V1 (see Errata) made in
-the lower metal layers from spare cells: the same function with V1 fixed, register map, ports, pins, outline,
-keep-out, cells and base layers. ID still reads 0x1DF70103, because it names the register map and the
-function; the layout revision is the release named here.
+The block ships with two twiddle lanes. Release 3.0 is one layout for two clock plans: 813.8 ps
+(1,228.8 MHz, the grade it is closed at) and 904 ps (1,105.92 MHz). The first section gives what changes for
+chip integration against release 2.1. The sections after it describe the views and interfaces, which release
+3.0 keeps; a figure there comes from release 3.0's build (runs signoff-10 and signoff-11, commit 25a15ea) where
+the text says so, and otherwise from the build of release 2.1 (run signoff-8) or release 2.0 (run signoff-7).
+
+Release 3.0
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 3.0 against release 2.1
+   * - Function, register map, ports
+     - Unchanged; ID reads 0x1DF70103. Erratum V1 is not present: the fix is in ``rtl/`` and ``make v1-check``
+       passes on it, so the second core reset of the workaround is no longer needed
+   * - Base layers and masks
+     - All new: a new placement, clock tree and routing from ``rtl/`` (M1 to M7 and every base layer)
+   * - Abstract, pins and pin order
+     - Outline, keep-out, signal and supply pins unchanged: 0 of 406 pins and 712 shapes differ from release
+       1.3's abstract. The LEF file lists the supply pins after the signal pins
+   * - Constraints
+     - ``views/arganil_idft_func.sdc`` (813.8 ps) and ``views/arganil_idft_func_1105.sdc`` (904 ps); the shift
+       SDC is unchanged. Every bound of one core period follows the grade
+   * - Timing models
+     - All 144 figures within 3 ps of the block, so ``make signoff``'s model check passes. ``ring_in_valid`` now
+       reaches each ring register on one gate input (hold at SS -29.3 ps in the block, -29.4 ps in the model), and
+       ``out_ready`` reaches the drain's output registers only at the enable of two new clock gates. The
+       ``smp_valid`` setup arc matches the block to within 0.03 ps (run tmodel-3)
+   * - Clock insertion at the registers, core clock
+     - 282.6 ps at SS, 207.3 ps at TT, 165.5 ps at FF, skew 36.9 ps (release 2.1: 270.7 ps mean at SS)
+   * - Power, workload run
+     - 151.46 mW at 1,228.8 MHz, 122.15 mW of it in the SRAMs (run signoff-10); 144.72 mW at 1,105.92 MHz
+       (run signoff-11; release 2.1: 144.52 mW)
+   * - Static IR drop, sign-off at 6 mW per SRAM
+     - VDD 2.25%, VSS 2.10% at 813.8 ps; 2.12% and 1.97% at 904 ps
+   * - Setup and hold at SS and FF
+     - +32.7 ps and +6.8 ps at 813.8 ps; +122.9 ps and +6.8 ps at 904 ps
+   * - Spare cells
+     - The same 24 clusters and kinds; every tie net on M1 to M3, so every cluster can serve a metal-only fix
 
 Views
 -----
@@ -120,14 +155,11 @@ timed tighter than in the block.
 The block is timed on the routed database with its SPEF, at the same corner and with the mode's clocks,
 derates and case analysis, each probed port against its clock at the clock port. The model's tables are read
 at ideal edges and at the port's load plus its pin capacitance. A figure that differs by more than 3 ps, a
-missing arc or a port without a timed path fails the check. In this build 141 of the 144 figures lie within
-3 ps, and the check fails on the other three: the hold of ``ring_in_valid`` at SS, TT and FF, where the model
-asks for 3.8 to 6.9 ps more hold than the block needs (table below). The port reaches the gate in front of
-``hold_valid`` on three pins, as data and as enable, and the model writer counts the three as switching
-together, which makes the modelled falling edge faster than the block's timing finds it. The error is on the
-safe side. Writing the models without that joint switching closes this port but moves nine other figures
-past the bound on the optimistic side (run tmodel-1), so the models are written as before and the three
-figures are listed as open.
+missing arc or a port without a timed path fails the check. On release 3.0's build all 144 figures lie
+within 3 ps (table below). In release 2.1 the check failed on the hold of ``ring_in_valid`` at SS, TT and FF,
+where the model asked for 3.8 to 6.9 ps more hold than the block needed: the port reached the gate in front
+of ``hold_valid`` on three pins, and the model writer counted them as switching together (run tmodel-1).
+Release 3.0 removes the cause in the design (run tmodel-2).
 
 .. include:: ../views/timing_model.rst
 
@@ -271,10 +303,11 @@ Test
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation. In shift mode both clocks run at 100 MHz and
 the sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk``, with 741 or
-742 registers each, and chain 15 on ``ring_clk``, with 146, 11,274 registers in all. The synchronizer
+742 registers each in release 2.1 and 745 or 746 in release 3.0, and chain 15 on ``ring_clk``, with 146,
+11,274 registers in all in release 2.1 and 11,326 in release 3.0. The synchronizer
 flip-flops and the spare flip-flops are not on any chain. Both models hold
 ``scan_mode`` and ``scan_en`` by case analysis, so neither has an arc for them. The SoC must settle them
-between shift cycles, which the block's layout allowed with eleven core periods (9.94 ns) of setup.
+between shift cycles, which the block's layout allows with eleven core periods (8.95 ns at 813.8 ps) of setup.
 
 Stack script
 ------------
