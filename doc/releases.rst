@@ -18,6 +18,11 @@ twiddle lanes.
      - Change
      - Build
      - Sign-off runs
+   * - 3.0, not declared
+     - 25a15ea
+     - Speed grade: new layout from ``rtl/`` closed at 813.8 ps, signed off at 904 ps
+     - ``make signoff THREADS=4 SIGNOFF_JOBS=8``, then ``make signoff-1105``
+     - signoff-10, signoff-11, release-8, signoff-12
    * - 2.1
      - 64aa322
      - Fix of finding V1 in metal on release 2.0's layout
@@ -117,6 +122,21 @@ The ECO flow (``eco/eco.mk``) takes any release's routed build as its base. ``ma
 base's digests, and ``make eco-full`` (new cells) or ``make metal-full`` (a metal-only fix from the spares)
 applies a change, checked by ``make eco-equivalence`` or ``make metal-equivalence``. Releases 1.2, 1.3 and 2.1
 are such changes, each on the routed build of the release before it.
+
+Release 3.0, not declared
+-------------------------
+
+Commit 25a15ea holds the layout of the 1,228.8 MHz grade: ``rtl/`` with the ring node's input decode and the
+drain's two output clock gates (the timing model's figures), the butterfly's split sums and the generator's coded
+Booth digits (depth at 813.8 ps, run budget-1), built on release 2.0's floorplan with the spare tie nets on M2
+and M3 (run place-6). The functional SDC takes the core period from ``CORE_PERIOD``, and each grade has its
+configuration and design file. At 904 ps the build gives ``SIGNOFF PASS`` (run signoff-11) and passes the release
+bars (run release-8). At 813.8 ps it meets every check of the layout (setup +32.7 ps, hold +6.8 ps, run
+signoff-10) but the locked bench's halt sweep cannot span its window at that period (run bench-1), so the
+configuration ends ``SIGNOFF OPEN`` with that run listed in ``tb/pending`` (run signoff-12). Release 3.0 is one
+part for both clock plans and needs ``SIGNOFF PASS`` at 813.8 ps, so it is not declared, and release 2.1 stays
+the released part. ``make signoff`` builds the layout and judges the 813.8 ps configuration, and
+``make signoff-1105`` judges the 904 ps configuration on the same build.
 
 Release 2.1
 -----------
