@@ -249,7 +249,9 @@ The run passes when the worst drop of each rail, over every pin of the net, is a
 fewer than 95% of the pins, and when any input, output or report line is missing. ``build/ir_grade/report.txt``
 holds the figures.
 
-On the routed build of the current RTL at 813.8 ps (run ir-grade-1) the grade fails on both rails. The workload
+On release 3.0's layout (run ir-grade-2) the grade fails on both rails, VDD at 3.39% and VSS at 3.31%, and at
+6 mW per SRAM this analysis reads 3.10% and 3.03% where sign-off's reads 2.25% and 2.10%; the cause of that gap
+is not found. On the routed build of release 2.1's RTL at 813.8 ps (run ir-grade-1) the grade failed as well. The workload
 ran 144,142 core cycles on the netlist and annotated every pin. The cells drew 30.30 mW and the SRAMs 86.65 mW.
 
 .. list-table::
