@@ -592,3 +592,63 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - -
      - -
+   * - signoff-10
+     - 25a15ea (release 3.0's layout), 813.8 ps
+     - whole sign-off, SIGNOFF FAIL (25 passed; bench, coverage, mutants, gatesim on one bench run)
+     - +32.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 61,742
+     - 9,901
+   * - bench-1
+     - locked bench at 813.8 ps
+     - halt sweep does not span the CTRL write's window
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff-11
+     - 25a15ea, 904 ps
+     - whole sign-off, SIGNOFF PASS (29)
+     - +122.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 61,742
+     - 9,901
+   * - release-8
+     - 25a15ea, 904 ps
+     - sign-off with the release bars, SIGNOFF PASS (30)
+     - +122.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 61,742
+     - 9,901
+   * - ir-grade-2
+     - 25a15ea, 813.8 ps
+     - own static IR at 6.665 mW per SRAM: fails, 3.39% and 3.31%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,742
+     - -
+   * - signoff-12
+     - d969682 (25a15ea's layout), 813.8 ps
+     - whole sign-off, SIGNOFF OPEN (25 passed; the bench run listed)
+     - +32.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 61,742
+     - 9,901
