@@ -7,97 +7,83 @@ ASAP7 with a seven-layer metal stack (M1 to M7). It holds three rotating sets of
 Winograd butterfly that also serves radix 2, 3 and 4, two twiddle lanes fed by a twiddle generator sized to
 them, block floating point and a control ring. The specification is `doc/plan.rst` with its chapters.
 
-Release 3.0 is a speed grade. One new layout of `rtl/` is closed at 813.8 ps (1,228.8 MHz) and signed off on
-the same build at both 813.8 ps and 904 ps (1,105.92 MHz). Function, register map (ID 0x1DF70103), ports, pins
-and outline are those of release 2.1. The functional constraints take the core period from `CORE_PERIOD`,
-813.8 ps by default.
+Release 3.0 is to be a speed grade: one layout of `rtl/`, closed at 813.8 ps (1,228.8 MHz) and signed off on the
+same build at both 813.8 ps and 904 ps (1,105.92 MHz), with the function, register map (ID 0x1DF70103), ports,
+pins and outline of release 2.1. The functional constraints take the core period from `CORE_PERIOD`.
 
-![Layout of the release build: the twelve data SRAMs along the north edge with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge and the standard cells coloured by unit; made by `make picture`](doc/layout.png)
+**Status.** Release 3.0 is not declared, and release 2.1 (commit 64aa322) stays the released part. The layout of
+commit 25a15ea meets every check of the layout at 813.8 ps, with setup +32.7 ps and hold +6.8 ps at sign-off
+(run signoff-10), and at 904 ps the same build gives `SIGNOFF PASS` and passes the release bars (runs signoff-11
+and release-8). At 813.8 ps one run of the locked bench, `test=enable,halt`, fails: its halt sweep of 48 units
+cannot reach past the window of a CTRL write, which is fixed in ring cycles and so lies six core cycles later
+at the faster clock (run bench-1). Release 2.1's RTL fails the same way. The run and the three checks that play
+it are listed in `tb/pending`, so the 813.8 ps configuration ends `SIGNOFF OPEN` (run signoff-12), and the
+project's own IR analysis at 6.67 mW per SRAM reads 3.39% (run ir-grade-2). The figures below are from the build
+of 25a15ea; later commits add records, documents, `tb/pending`, the bench runner's period and check targets,
+none of which changes the layout (run signoff-12 rebuilt nothing).
+
+![Layout of release 3.0's build (25a15ea): the twelve data SRAMs along the north edge with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, the standard cells coloured by unit and the spare cells in magenta; made by `make picture`](doc/layout.png)
 
 ## Targets and results
 
-The columns of release 3.0 are filled from its sign-off runs. Until then every cell marked *to be measured*
-holds no result, and release 3.0 is not signed off. The release 2.1 column is from run signoff-8 on a clean
-clone of commit 64aa322 unless the last column names another run.
-
-| Target | Specification or aim | 1,228.8 MHz (813.8 ps) | 1,105.92 MHz (904 ps) | Release 2.1 (signoff-8) | Run and commit |
+| Target | Specification or aim | 1,228.8 MHz (813.8 ps) | 1,105.92 MHz (904 ps) | Release 2.1 | Runs |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | *to be measured* | *to be measured* | SIGNOFF PASS (30 passed) | 3.0: to be given. 2.1: signoff-8 and signoff-9, release-6 and release-7 with the release bars, 64aa322 |
-| Setup slack, SS, functional mode | at least 0 at the grade's period, 27 ps uncertainty, 5% OCV | *to be measured* | *to be measured* | +38.2 ps | 2.1: signoff-8, 64aa322 |
-| Setup slack, SS, shift mode | at least 0 at 10 ns | *to be measured* | *to be measured* | +475.0 ps | 2.1: signoff-8, 64aa322 |
-| Hold slack, FF, 8 ps uncertainty | at least 0 in both modes | *to be measured* | *to be measured* | +7.1 ps (+27.7 ps at SS) | 2.1: signoff-8, 64aa322 |
-| Static IR drop per rail, 6 mW per SRAM (sign-off) | at most 2.5% | *to be measured* | *to be measured* | 2.06% (14.4 mV) on the worst rail, per rail not recorded | 2.1: signoff-8, 64aa322 |
-| Static IR drop per rail, 6.67 mW per SRAM (own run) | at most 2.5% | *to be measured* | not run | not run | 3.0: to be given |
-| Grid share of tracks, M6 and M7 | at most 25% each | *to be measured* | same build | 23.5%, 23.2% | 2.1: signoff-8 (own script), 64aa322 |
-| SLVT share | at most 28% of cells | *to be measured* | same build | 5.30% | 2.1: signoff-8 (own script), 64aa322 |
-| Top layer | M7, no shape on M8, M9, V7 or V8 in the GDS | *to be measured* | same build | M7, none | 2.1: signoff-8 (own script), 64aa322 |
-| Die area and outline | 348.570 x 158.490 um (55,245 um2), fixed at RTL freeze | *to be measured* | same build | 55,245 um2, 348.570 x 158.490 um | 2.1: signoff-8, 64aa322 |
-| transform_cycles, lone 3,240 points | at most 7,600 cycles | *to be measured* | *to be measured* | 7,449 | 2.1: signoff-8 (bench `test=workload`), 64aa322 |
-| symbol_cycles, worst mix of 13,104 subcarriers | at most 39,400 cycles | *to be measured* | *to be measured* | 34,540 | 2.1: signoff-8 (bench `test=workload`), 64aa322 |
-| Power, workload run at the column's clock | reported (release 2.1's goal: at most 144.545 mW) | *to be measured* | *to be measured* | 144.518 mW, 117.96 mW of it in the SRAMs (estimate) | 2.1: signoff-8, 64aa322 |
-| Placed standard cells | about 50,000 (plan), release 2.0's aim 59,000 | *to be measured* | same build | 61,546 | 2.1: signoff-8, 64aa322 |
-| Setup repair buffers and rebuilt logic | release 2.0's aim: at most 3,000 | *to be measured* | same build | 4,535 | 2.1: signoff-8 (`scripts/cell_classes.py`), 64aa322 |
-| Hold buffers and delay cells | reported | *to be measured* | same build | 1,195 | 2.1: signoff-8 (`scripts/cell_classes.py`), 64aa322 |
-| Inverters at flip-flop outputs | reported | *to be measured* | same build | 5,052 | 2.1: signoff-8 (`scripts/cell_classes.py`), 64aa322 |
-| Pins against release 1.3's abstract | no difference | *to be measured* | same build | 0 of 406 pins differ | 2.1: signoff-8 (`scripts/check_pins.py`), 64aa322 |
-| DRC | no violation beyond a stock block's classes | *to be measured* | same build | 0 in the default draw (112 of 560 windows), 0 in 293 windows over nine draws | 2.1: signoff-8, drc-4, 64aa322 |
-| Equivalence of the routed netlist with `rtl/` | proved | *to be measured* | same build | sign-off's check passed; the project's proof passes only with four renames (open) | 2.1: signoff-8, metal-2, 64aa322 |
-| Coverage, lines and branches | at least 90% each | *to be measured* | same RTL | 99.95%, 99.54% | 2.1: signoff-8, 64aa322 |
-| Mutants caught, all and control draws | at least 85% and 70% | *to be measured* | same RTL | 90.0% (27 of 30), 90.0% (18 of 20) | 2.1: signoff-8, 64aa322 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on one bench run | SIGNOFF PASS (29 passed), release bars PASS (30) | SIGNOFF PASS (30) | signoff-10, signoff-12; signoff-11, release-8; 2.1: signoff-8 |
+| Setup slack, SS, functional mode | at least 0, 27 ps uncertainty, 5% OCV | +32.7 ps | +122.9 ps | +38.2 ps | signoff-10, signoff-11 |
+| Setup slack, SS, shift mode | at least 0 at 10 ns | +546.1 ps | same | +475.0 ps | signoff-10 |
+| Hold slack, FF, 8 ps uncertainty | at least 0 in both modes | +6.8 ps | +6.8 ps | +7.1 ps | signoff-10, signoff-11 |
+| Static IR drop, 6 mW per SRAM (sign-off), VDD and VSS | at most 2.5% | 2.25%, 2.10% | 2.12%, 1.97% | 2.06% worst rail | signoff-10, signoff-11 |
+| Static IR drop, 6.67 mW per SRAM (own run), VDD and VSS | at most 2.5% | **3.39%, 3.31% (missed)** | not run | not run | ir-grade-2 |
+| Grid share of tracks, M6 and M7 | at most 25% each | 23.5%, 23.2% | same build | 23.5%, 23.2% | signoff-10 |
+| SLVT share | at most 28% of cells | 6.82% | same build | 5.30% | signoff-10 |
+| Top layer | M7, no shape on M8, M9, V7 or V8 | M7, none | same build | M7, none | signoff-10 |
+| Die area and outline | 348.570 x 158.490 um | 55,245 um2, unchanged | same build | same | signoff-10 |
+| transform_cycles, lone 3,240 points | at most 7,600 cycles | 7,449 | 7,449 | 7,449 | signoff-10, signoff-11 |
+| symbol_cycles, worst mix | at most 39,400 cycles | 34,540 | 34,540 | 34,540 | signoff-10, signoff-11 |
+| Power, workload run at the column's clock | reported | 151.46 mW (122.15 mW in the SRAMs) | 144.72 mW | 144.518 mW | signoff-10, signoff-11 |
+| Placed standard cells | about 50,000 (plan) | 61,742 | same build | 61,546 | signoff-10 |
+| Setup repair buffers and rebuilt logic | release 2.0's aim: at most 3,000 | 4,592 | same build | 4,535 | signoff-10 (`scripts/cell_classes.py`) |
+| Hold buffers and delay cells | reported | 965 | same build | 1,195 | signoff-10 |
+| Inverters at flip-flop outputs | reported | 5,151 | same build | 5,052 | signoff-10 |
+| Pins and supply pins against release 1.3's abstract | no difference | 0 of 406 pins, 712 shapes | same build | 0 | signoff-10 (`scripts/check_pins.py`) |
+| Timing model against the block | within 3 ps | 144 of 144 figures | same models | 141 of 144 | signoff-12 |
+| DRC | no violation | 0 in the default draw and in eight more (DRC_WINDOWS) | same build | 0 in 293 windows | signoff-10, drc-5 |
+| Equivalence of the routed netlist with `rtl/` | proved | proved, no register renamed | same build | only with four renames | signoff-10 |
+| Coverage, lines and branches | at least 90% each | stopped by the bench run | 99.95%, 99.70% | 99.95%, 99.54% | signoff-11 |
+| Mutants caught, all and control | at least 85% and 70% | stopped by the bench run | 90.0%, 90.0% | 90.0%, 90.0% | signoff-11 |
 
-"Same build" marks a figure of the layout itself, which both grades share. The 6.67 mW per SRAM of the
-project's own IR run is the specification's 6 mW scaled from 1,105.92 to 1,228.8 MHz. The SRAMs have typical
-timing views only, so paths and power through them are estimates. Flat timing across a hierarchy does not
-apply, because the block is one flat level.
+"Same build" marks a figure of the layout itself. The SRAMs have typical timing views only, so paths and power
+through them are estimates.
 
 ## What is open
 
-Each item below stands for release 2.1, on the build of run signoff-8. Release 3.0 keeps an item until its own
-runs show otherwise.
-
-- Setup repair cells: 4,535 against the aim of 3,000, after three attempts (runs depth-1, place-5 and
-  integrate-2). The cells left serve wires more than depth: 1,260 the SRAM pins, about 800 the read data
-  converging on the drain and the loop's staging registers, and 260 the output ports. A register stage on these
-  wires would change the 14-cycle loop or the port timing.
-- Placed cells: 61,546 against release 2.0's aim of 59,000 and the plan's 50,000, for the same cause and for the
-  788 registers that the re-pipelining added.
-- Equivalence of release 2.1's routed netlist: the project's proof passes only with the four registers that
-  synthesis names by their new kind renamed in the checker's copy. Without the renames it ended without an
-  answer after 1,371 s (run metal-2). Sign-off's equivalence check passed on the unchanged netlist.
-- Inverters behind flip-flop outputs: 5,052. Every ASAP7 scan flip-flop has an inverting output only, and
-  sign-off pairs registers by name and polarity, so storing the complement fails its RTL and equivalence checks
-  (run polarity-1).
-- Butterfly depth: 148 register endpoints of the butterfly keep paths of 16 to 25 gates. A shorter stage would
-  need a fifth, which the loop's fixed latency does not allow (run depth-1).
-- Timing model check: the Liberty model of `ring_in_valid`'s hold is 3.8 to 6.9 ps more pessimistic than the
-  block at the three corners, against the check's bound of 3 ps (3 of 144 figures), after three attempts (run
-  tmodel-1). The model writer counts three reconvergent pins of the port as switching together. The model errs
-  on the safe side, and `make signoff` fails on this check after the verdict. The `smp_valid` setup figure
-  differs by 2.8 ps at SS for a reason not found.
-- Mutants: five survivors, release 1.3's two reset values (`req_src` bit 0, `place_grant`) and drain token
-  reset, which no allowed stimulus can see, and the clock gates' test input and `scan_mode` held at 0, which
-  the test-mode run raises without a port difference that the specification defines (verification chapter).
-- The top-level bench cannot see the edge on which a clear of ERRORS or the halt's clear of CTRL.enable acts.
-  The ring node's unit benches, which look inside the node, run in `make check`.
-- The ECO flow's new-cell path (`make eco-full`) was not run on release 2.0's build.
-- The twiddle generator stands at the east end of the band, about 160 um from its table SRAM. Its paths met
-  timing at 904 ps, and the boxes of run place-4 around the table failed detailed routing (run place-5).
-- DRC over the die: nine draws on release 2.1's layout judged 293 of the die's 560 windows (52.3%) with no
-  violation, against the aim of nine in ten. The windows over the SRAMs are 46 of 180 judged and the keep-out
-  none (run drc-4).
-- Longest lone transform at two lanes: a lone 3,072-point transform takes 8,115 cycles, above 7,600. The
-  requirement's bound names the 3,240-point transform, so the design is not changed for it (throughput
-  chapter, run cycles-1).
-- Cycle model: at three and four lanes its worst-mix search finds a mix of 30,933 cycles, heavier than the
-  mixes that the bench plays there, so `make model-figures LANES=3` and `LANES=4` fail until the vectors
-  follow. At the shipped two lanes the search finds the bench's mix (run cycles-1).
-- The kit's Verilog model file of the RVT SIMPLE cells under `$FLOW_HOME` was overwritten by a faulty version of
-  a script during release 2.1's work and rebuilt from an outside copy. Its 56 cells were proved equal to the
-  kit's Liberty functions, but its bytes could not be compared with the original. Only the project's own
-  netlist simulations read it. `make test` now fails on a make rule or script that writes under an installed
-  folder (run gatecut-1).
-- The abstract obstructs the keep-out on M1 to M7, so the monitor that the SoC places there overlaps an
-  obstructed area of the block's view. The integration notes leave that to chip level.
+- Sign-off at 813.8 ps: the locked bench's halt sweep does not span the CTRL write's window at that period
+  (run bench-1), so the configuration ends `SIGNOFF OPEN` and release 3.0 is not declared. The bench and its
+  case are held as released in release 1.3.
+- The project's IR run at 6.67 mW per SRAM misses 2.5% (3.39%), and at 6 mW it reads 1.4 times sign-off's drop on
+  the same layout, for a reason not found (run ir-grade-2).
+- Placed cells 61,742 against the plan's 50,000, with 4,592 setup repair cells against the aim of 3,000; the
+  repair serves the wires to the SRAM pins and the drain's capture of read data (run budget-1). Two floorplan
+  changes at these wires were tried and not taken (run place-6).
+- Inverters behind flip-flop outputs: 5,151, since every ASAP7 scan flip-flop has an inverting output only and
+  sign-off pairs registers by name and polarity (run polarity-1).
+- Butterfly depth: 70 endpoints keep paths of 16 gates or more (148 in release 2.1).
+- The twiddle generator's change rests on its unit benches and the locked bench; the equivalence checker found
+  no answer against release 2.1's generator (the butterfly's change is proved).
+- Cycle model: at three and four lanes the bench plays the model's worst mix 93 cycles under the model's figure,
+  outside the three windows of run cycles-1; the test that holds them together is kept as an expected failure
+  (run cycles-2).
+- The `smp_valid` setup figure of release 2.1's model (2.8 ps from the block) has no cause found; release 3.0's
+  model agrees with its block (run tmodel-3).
+- DRC over the die: the draws judged DRC_UNION of the 560 windows (run drc-5), against the aim of nine in ten.
+- Mutants: the survivors of release 2.0's verification chapter stay.
+- Longest lone transform at two lanes: a lone 3,072-point transform takes 8,115 cycles, above 7,600; the
+  requirement's bound names the 3,240-point transform (run cycles-1).
+- The kit's Verilog model file of the RVT SIMPLE cells was overwritten during release 2.1's work and rebuilt from
+  an outside copy (run gatecut-1); `make test` fails on a rule or script that writes under an installed folder.
+- In four-state simulation at 813.8 ps the SRAM buffers' two-port assertion fires for about 100 cycles after the
+  first table write from power-up, in release 2.1 as well; a legal start-up clears it (design review chapter).
+- The abstract obstructs the keep-out on M1 to M7; the monitor placed there overlaps an obstructed area.
 
 ## Building and testing
 
@@ -107,9 +93,9 @@ at both grades' core periods, the sign-off command's lock, design, bench, covera
 workload and lengths runs at three and four lanes, and the flow through placement with its equivalence proof, the
 early sign-off check and the checks of the placed design.
 
-`make signoff THREADS=4` builds the block from a clean checkout to GDS and the hand-off views, runs the
-project's own checks and the whole sign-off command, and then the checks of the views. Release 3.0 is signed
-off on one build with two configurations:
+`make signoff THREADS=4 SIGNOFF_JOBS=8` builds the block from a clean checkout to GDS and the hand-off views,
+runs the project's own checks and the whole sign-off command at 813.8 ps, and then the checks of the views.
+`make signoff-1105` judges the same build at 904 ps. The two configurations:
 
 | Grade | Core period | Configuration |
 |---|---|---|
@@ -127,7 +113,7 @@ ASAP7 kit with its flow platform at `$FLOW_HOME/platforms/asap7`.
 Each release is built from its own commit in a clone or worktree of its own. `doc/releases.rst` gives what each
 changed, its sign-off runs and verdicts, and erratum V1 of releases 1.0 to 2.0 with its workaround.
 
-- Release 2.1: commit 64aa322, `make signoff THREADS=4 SIGNOFF_JOBS=8` at that commit.
+- Release 2.1 (the released part): commit 64aa322, `make signoff THREADS=4 SIGNOFF_JOBS=8` at that commit.
 - Release 2.0: commit 1ed9160, `make signoff THREADS=4` at that commit.
 - Release 1.3: commit 7751de8, `make signoff THREADS=7` at that commit.
 - Release 1.2: commit 7fdca67, `make signoff THREADS=7` at that commit.
