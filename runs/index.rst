@@ -652,3 +652,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,742
      - 9,901
+   * - drc-5
+     - 25a15ea (release 3.0's layout)
+     - DRC draws by seed, windows judged by region
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 61,742
+     - -

@@ -47,7 +47,7 @@ none of which changes the layout (run signoff-12 rebuilt nothing).
 | Inverters at flip-flop outputs | reported | 5,151 | same build | 5,052 | signoff-10 |
 | Pins and supply pins against release 1.3's abstract | no difference | 0 of 406 pins, 712 shapes | same build | 0 | signoff-10 (`scripts/check_pins.py`) |
 | Timing model against the block | within 3 ps | 144 of 144 figures | same models | 141 of 144 | signoff-12 |
-| DRC | no violation | 0 in the default draw and in eight more (DRC_WINDOWS) | same build | 0 in 293 windows | signoff-10, drc-5 |
+| DRC | no violation | 0 in the default draw and in eight more, 294 of 560 windows judged | same build | 0 in 293 windows | signoff-10, drc-5 |
 | Equivalence of the routed netlist with `rtl/` | proved | proved, no register renamed | same build | only with four renames | signoff-10 |
 | Coverage, lines and branches | at least 90% each | stopped by the bench run | 99.95%, 99.70% | 99.95%, 99.54% | signoff-11 |
 | Mutants caught, all and control | at least 85% and 70% | stopped by the bench run | 90.0%, 90.0% | 90.0%, 90.0% | signoff-11 |
@@ -75,7 +75,7 @@ through them are estimates.
   (run cycles-2).
 - The `smp_valid` setup figure of release 2.1's model (2.8 ps from the block) has no cause found; release 3.0's
   model agrees with its block (run tmodel-3).
-- DRC over the die: the draws judged DRC_UNION of the 560 windows (run drc-5), against the aim of nine in ten.
+- DRC over the die: nine draws judged 294 of the 560 windows, 52.5% (run drc-5), against the aim of nine in ten.
 - Mutants: the survivors of release 2.0's verification chapter stay.
 - Longest lone transform at two lanes: a lone 3,072-point transform takes 8,115 cycles, above 7,600; the
   requirement's bound names the 3,240-point transform (run cycles-1).
