@@ -10,6 +10,7 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power]
+corner = "SS"
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 6.0
 
