@@ -89,7 +89,9 @@ through them are estimates.
 
 `make check` is the test that CI runs. It covers the pytest tests (`make test`, the check of writes under the
 kit's and the flow's installed folders among them), the unit benches, `make v1-check`, the four-state reset check
-at both grades' core periods, the sign-off command's lock, design, bench, coverage and mutant checks, the bench's
+at both grades' core periods, the sign-off command's lock, design, bench, coverage and mutant checks on the
+904 ps configuration, where none of them is pending, so that each of them can fail CI (the 813.8 ps configuration's
+pending rows serve `make signoff` alone), the bench's
 workload and lengths runs at three and four lanes, and the flow through placement with its equivalence proof, the
 early sign-off check and the checks of the placed design.
 
