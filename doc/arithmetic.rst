@@ -247,6 +247,34 @@ Accuracy
 --------
 
 The model is checked by ``python3 -m pytest -s tests/test_model.py`` against a double-precision inverse DFT
-(numpy), with seeded full-scale uniform random input at every legal length. The SQNR ranges from 61.9 dB
-(192 PRBs) to 76.3 dB (1 PRB); it falls with the number of stages. Full-scale DC (both signs) and three
-full-scale tones at every length reach at least 60 dB and never overflow.
+(numpy). At every legal length one seeded full-scale uniform random input, full-scale DC of both signs and
+three full-scale tones each reach at least 60 dB without overflow.
+
+``python3 scripts/sqnr_spread.py --tones`` gives the spread over inputs (run accuracy-1). It takes 100 seeded
+inputs per length with I and Q drawn uniformly over -32768 to 32767, and every full-scale tone. The mean SQNR
+falls with the number of stages, from 76.5 dB at 1 PRB to 61.9 dB at 243 PRBs (the table is the output
+of the script's ``--rst`` option):
+
+=====  =======  =====  =======  =====  =======  =====  =======
+PRBs   mean dB  PRBs   mean dB  PRBs   mean dB  PRBs   mean dB
+=====  =======  =====  =======  =====  =======  =====  =======
+    1     76.5     24     68.2     75     64.3    162     63.5
+    2     75.5     25     66.8     80     63.9    180     62.8
+    3     71.1     27     65.5     81     63.5    192     62.7
+    4     72.2     30     67.1     90     64.6    200     63.6
+    5     71.9     32     66.8     96     64.5    216     64.4
+    6     71.0     36     66.5    100     63.7    225     62.5
+    8     70.6     40     66.1    108     64.5    240     62.1
+    9     67.8     45     66.3    120     63.5    243     61.9
+   10     69.6     48     66.0    125     63.7    250     63.3
+   12     69.0     50     66.5    128     63.7    256     62.3
+   15     68.8     54     65.5    135     64.0    270     63.1
+   16     68.6     60     64.7    144     63.9
+   18     67.9     64     64.5    150     64.0
+   20     66.7     72     66.4    160     63.8
+=====  =======  =====  =======  =====  =======  =====  =======
+
+Single inputs fall lower. The lowest of the 100 inputs at any length gives 60.4 dB (270 PRBs). At 250 PRBs,
+4 of 1,000 inputs fall below 60 dB, the lowest at 59.8 dB (E = 9, shifts 3, 3, 1, 1, 0, 1). No full-scale tone
+overflows at any length, and 140 of the 2,592 tones at 216 PRBs fall below 60 dB, the lowest at 59.2 dB
+(frequency 650).

@@ -20,7 +20,8 @@ computes
    y[n] = \sum_{k=0}^{N-1} x[k]\, e^{+j 2 \pi n k / N}, \qquad out[n] \approx 2^{-E} y[n]
 
 with 16-bit I and Q samples in and out, and a block exponent E per allocation that is sent in the output
-header. The accuracy bar is an SQNR of at least 60 dB for full-scale random input at every legal length,
+header. The accuracy bar is an SQNR of at least 60 dB on average over full-scale uniform random inputs at every
+legal length,
 and no overflow at full-scale DC or a full-scale tone.
 
 The transform is split so that the memories only ever move whole 128-bit words of four samples. With

@@ -662,3 +662,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,742
      - -
+   * - accuracy-1
+     - model of 19d248b
+     - SQNR of 100 inputs per length and of every full-scale tone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
