@@ -168,7 +168,9 @@ Clocks
 
 ``core_clk`` must come from the 30.72 MHz NR reference multiplied by 36 (1,105.92 MHz, 904 ps). ``ring_clk``
 is asynchronous to it and runs at 200 MHz at most. In shift mode both run at 100 MHz. Both clocks enter on the
-south edge.
+south edge. The core clock must run while a ring access is crossing. The core clock may stop while the engine
+is idle and no ring access is crossing, and the ring clock between ring accesses. Both run while a reset pin
+is low.
 
 The SoC tree must balance each clock pin of the block against its own registers at the insertion delay
 below, which is the mean arrival at the block's registers with an ideal edge at the clock pin. The port
@@ -285,7 +287,8 @@ Control ring
 The ring master keeps at most one access outstanding on the whole ring and waits for each completion before
 the next request. A completion with status RESET means that the access had no effect and can be sent again
 once the core is out of reset. After a ring reset of the block, the master must read back any register that
-it was writing when the reset came, because that completion was lost. ``ring_id`` is strapped at the SoC
+it was writing when the reset came, because that completion was lost. For TBL_HI, TBL_ADDR has moved on if
+the entry was written. If a core reset came as well, the entry is written again. ``ring_id`` is strapped at the SoC
 level and is timed like a ring input.
 
 Software sequence after a core reset:

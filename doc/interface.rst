@@ -141,7 +141,8 @@ Ports
 
 Every core port is registered at the boundary. A transfer on a stream takes place on a rising edge of
 ``core_clk`` at which valid and ready are both high. A source must hold valid and data until the transfer
-takes place, and the engine does the same on the output stream.
+takes place, and the engine does the same on the output stream. A source must raise valid without waiting
+for ready: ``desc_ready`` rises only for an offered descriptor.
 
 Stream formats
 --------------
@@ -181,7 +182,9 @@ descriptor, legal or not, is followed on the sample stream by exactly ``3 len`` 
 samples in order, beat ``j`` holding samples ``4j`` to ``4j+3``. The two streams are independent: the
 descriptor of an allocation may be taken before or after some of the samples of the previous one, but every
 sample beat belongs to the oldest allocation whose samples are not yet complete. A descriptor is taken only
-when it can be placed, so a sample beat may wait for its descriptor, never the other way round.
+when it can be placed, so a sample beat may wait for its descriptor. A descriptor is taken at most one
+allocation ahead of the samples: the next descriptor waits while two taken allocations still wait for
+samples, so a source must not hold back sample beats for a later descriptor to be taken.
 
 Output
 ~~~~~~
@@ -304,7 +307,9 @@ handshake with held data, and a completion returns once the core side has acted.
      - STATUS
      - RO
      - 0x00000001
-     - [0] idle, [1] loading, [2] computing, [3] draining, [8] table write refused (sticky)
+     - [0] idle, [1] loading (a descriptor offered with enable set, or samples of a taken allocation still to
+       come), [2] computing (a batch closed or computing), [3] draining (an allocation ready to drain or being
+       sent), [8] table write refused (sticky)
    * - 0x03
      - STATUS_CLEAR
      - WO
@@ -319,7 +324,8 @@ handshake with held data, and a completion returns once the core side has acted.
      - DONE
      - RO
      - 0
-     - [15:0] allocations whose header was sent, wrapping
+     - [15:0] allocations whose header was sent, wrapping. A header counts on the second core edge after its
+       transfer
    * - 0x06
      - TBL_ADDR
      - RW
@@ -342,6 +348,8 @@ handshake with held data, and a completion returns once the core side has acted.
      - Free for software
 
 STATUS[0] (idle) is high when nothing is loading, computing or draining and the twiddle pipeline is empty.
+The STATUS bits follow the engine two core edges late, so STATUS[0] rises on the second core edge after the
+last output beat is taken when nothing else is in flight.
 Bits of a register that the table does not name read as 0 and ignore writes. A read of a write-only register
 completes OK with data 0.
 
@@ -386,7 +394,7 @@ Each reset pin must stay low for at least three ``ring_clk`` cycles (15 ns), so 
    * - Output back-pressure
      - The engine holds the beat. Once every buffer set holds work waiting to drain, ``desc_ready`` falls, and
        ``smp_ready`` falls at the end of the samples of the allocations already taken. No data is lost.
-   * - Allocation table full (32 allocations between intake and output, error headers included)
+   * - Allocation table full (32 allocations taken and not yet in the drain, error headers included; the drain holds up to three more)
      - Only ``desc_ready`` falls. The samples of every descriptor already taken can always finish loading.
    * - Set full or no set free
      - A descriptor whose allocation does not fit the set being loaded closes that batch, and waits in front
@@ -432,7 +440,8 @@ Each reset pin must stay low for at least three ``ring_clk`` cycles (15 ns), so 
      - A request offered then is taken and completed normally. If the core side had not yet finished an
        access that was cut by the reset, the new request waits in the node until the core side is free.
    * - Write request header without its data word in the next ring cycle
-     - Consumed and answered BAD_ADDRESS, with no effect.
+     - Consumed and answered BAD_ADDRESS with no effect, by the ring side alone, in the first ring cycle after
+       the missing data word in which no word arrives.
    * - Ring master breaks the one-outstanding rule
      - A request for the node while it holds an access is forwarded unchanged, neither performed nor answered, so
        the master sees it come back. A word that arrives while a completion leaves is held for one cycle. No word
