@@ -137,10 +137,12 @@ BENCH_DIR = $(BUILD)/bench/L$(LANES)
 # another case root, whose logs are named after it
 BENCH_CASES ?=
 BENCH_FIGURE_ARGS ?=
+# sources compiled with the bench, such as scripts/symbol_probe.sv
+BENCH_EXTRA ?=
 BENCH_WORKLOAD_LOG = $(BENCH_DIR)/workload$(if $(BENCH_CASES),_$(notdir $(BENCH_CASES))).log
 bench:
 	$(PYTHON) scripts/run_bench.py --design design.json --lanes $(LANES) --out $(BENCH_DIR) --jobs $(THREADS) \
-	  $(if $(BENCH_TESTS),--tests $(BENCH_TESTS)) $(if $(BENCH_CASES),--cases $(BENCH_CASES))
+	  $(if $(BENCH_TESTS),--tests $(BENCH_TESTS)) $(if $(BENCH_CASES),--cases $(BENCH_CASES)) $(addprefix --extra ,$(BENCH_EXTRA))
 	@if [ -z "$(BENCH_TESTS)" ] || echo ",$(BENCH_TESTS)," | grep -q ",workload,"; then \
 	  $(PYTHON) scripts/bench_figures.py $(BENCH_WORKLOAD_LOG) --lanes $(LANES) \
 	  $(if $(BENCH_CASES),--cases $(BENCH_CASES)) $(BENCH_FIGURE_ARGS); fi

@@ -9,11 +9,11 @@ import sys
 FAILURE = re.compile(r'%Error|Assertion failed|BENCH FAIL')
 
 
-def build(design, lanes, out):
+def build(design, lanes, out, extra=()):
     bench = design['bench']
     kit = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'asap7')
     cells = os.path.join(kit, 'verilog', 'stdcell', 'asap7sc7p5t_SEQ_RVT_TT_220101.v')
-    files = ['tests/unit/ring/kit_lint.vlt'] + design['files'] + ['tb/models/fakeram_256x128.sv', 'tb/models/fakeram_256x64.sv'] + bench['files']
+    files = ['tests/unit/ring/kit_lint.vlt'] + design['files'] + ['tb/models/fakeram_256x128.sv', 'tb/models/fakeram_256x64.sv'] + bench['files'] + list(extra)
     command = ['verilator', '--binary', '--timing', '--assert', '-j', '4', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-SPECIFYIGN',
                '--timescale', '1ns/1ps', '--top-module', bench['top'], '+define+ARGANIL_TWIDDLE_LANES=%d' % lanes,
                '-Mdir', os.path.join(out, 'obj'), '-v', cells] + files
@@ -67,6 +67,7 @@ def main():
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--timeout', type=int, default=1800)
     parser.add_argument('--cases', help='case root that every run reads in place of tests/cases (+cases)')
+    parser.add_argument('--extra', action='append', default=[], help='a source compiled with the bench, such as a probe')
     args = parser.parse_args()
     if args.cases and not os.path.isfile(os.path.join(args.cases, 'twiddle_table.hex')):
         print('FAIL %s is no case root (no twiddle_table.hex)' % args.cases)
@@ -81,7 +82,7 @@ def main():
         if len(set(run.split()[0] for run in runs)) != len(set(wanted)):
             print('FAIL unknown test in %s' % args.tests)
             return 1
-    binary = build(design, args.lanes, args.out)
+    binary = build(design, args.lanes, args.out, args.extra)
     if binary is None:
         return 1
 
