@@ -318,6 +318,9 @@ IR_DIR ?= $(BUILD)/ir_grade
 IR_CONFIG ?= $(CONFIG)
 IR_CORE_PERIOD ?= 813.8
 IR_MACRO_SCALE ?= 1
+# the corner at which the specification states the IR bar (SS, 0.63 V)
+IR_CORNER := ss
+IR_CORNER_TAG := SS
 IR_ACTIVITY := $(BUILD)/ir_activity
 IR_VCD := $(IR_ACTIVITY)/workload.vcd
 .PHONY: ir-grade
@@ -340,8 +343,8 @@ ir-grade: $(IR_VCD)
 	  || { echo "$(IR_VCD) is the activity of another netlist than $(IR_PNR)/final.v"; exit 1; }
 	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	$(PYTHON) scripts/ir_grade.py inputs --config $(IR_CONFIG) --period-ps $(IR_CORE_PERIOD) \
-	  --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib --macro-scale $(IR_MACRO_SCALE) --out $(IR_DIR)
-	env FLOW_DIR=$(ROOT)/flow STACK_DIR=$(STACK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT_DIR=$(IR_DIR) \
+	  --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(IR_CORNER_TAG)_nldm_220123.lib --macro-scale $(IR_MACRO_SCALE) --out $(IR_DIR)
+	env FLOW_DIR=$(ROOT)/flow STACK_DIR=$(STACK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT_DIR=$(IR_DIR) CORNER=$(IR_CORNER) \
 	  IN_DB=$(IR_PNR)/final.odb SPEF=$(IR_PNR)/final.spef SDC=constraints/func.sdc CORE_PERIOD=$(IR_CORE_PERIOD) \
 	  VCD=$(IR_VCD) VCD_SCOPE=$(TOP)_tb/dut VCD_OPTIONS="$(vcd_read_options)" $(layout_command) scripts/ir_grade.tcl > $(IR_DIR)/ir.log 2>&1 \
 	  || { tail -20 $(IR_DIR)/ir.log; exit 1; }

@@ -3,8 +3,8 @@ source $::env(FLOW_DIR)/common.tcl
 set out_dir $::env(OUT_DIR)
 source [file join $out_dir inputs.tcl]
 
-# typical corner, routed block, its parasitics and the functional constraints
-read_libraries tt
+# the corner of the IR bar, routed block, its parasitics and the functional constraints
+read_libraries $::env(CORNER)
 read_db $::env(IN_DB)
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
