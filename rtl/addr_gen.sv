@@ -603,7 +603,7 @@ module addr_gen #(
 
   // at most two words of a window in one bank
   always_ff @(posedge clk) begin
-    if (!rst && index_valid && phase == 2'd1) begin
+    if (!rst && !test_enable && index_valid && phase == 2'd1) begin
       for (int k = 0; k < 5; k++) begin
         for (int j = 0; j < k; j++) begin
           for (int i = 0; i < j; i++) begin
@@ -619,7 +619,7 @@ module addr_gen #(
 
   // a second pass re-reads its source, which the stage never writes
   always_ff @(posedge clk) begin
-    if (!rst && window_valid) begin
+    if (!rst && !test_enable && window_valid) begin
       assert (window_src != window_dst)
         else $error("addr_gen: stage reads and writes set %0d", window_src);
     end

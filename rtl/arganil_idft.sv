@@ -353,6 +353,7 @@ module arganil_idft #(
   buf_banks u_buf_banks (
     .clk         (core_clk),
     .rst         (core_rst),
+    .test_enable (test_enable),
     .compute_set    (compute_set),
     .compute_select (compute_select),
     .compute_half_select (compute_half_select),

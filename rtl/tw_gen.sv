@@ -3,6 +3,7 @@ module tw_gen #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic [31:0] in_phase,
   input  logic [1:0]  in_radix,
@@ -482,7 +483,7 @@ module tw_gen #(
     assign out_tw4 = '0;
 
     always_ff @(posedge clk) begin
-      if (!rst && in_valid && in_pass) begin
+      if (!rst && !test_enable && in_valid && in_pass) begin
         assert (valid[3] && !pass4 && radix4 != DUAL2)
           else $error("tw_gen: second pass without a first pass four cycles before");
       end
@@ -697,7 +698,7 @@ module tw_gen #(
   assign tw_busy = |valid;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !test_enable) begin
       assert (!(tbl_we && in_valid))
         else $error("tw_gen: table write while a twiddle is requested");
     end

@@ -22,6 +22,7 @@ module tw_gen_window_tb #(
   tw_gen #(.TWIDDLE_LANES(LANES)) dut (
     .clk       (clk),
     .rst       (rst),
+    .test_enable (1'b0),
     .in_valid  (in_valid),
     .in_phase  (in_phase),
     .in_radix  (in_radix),
