@@ -48,6 +48,7 @@ unit-test:
 	bash tests/unit/twiddle/run.sh
 	bash tests/unit/errors/run.sh
 	bash tests/unit/halt/run.sh
+	bash tests/unit/scan/run.sh
 	$(PYTHON) tests/unit/review/check_clock_gates.py doc/microarchitecture.rst --rtl rtl
 
 # the review of release 2.0's RTL, in lockstep with release 1.3's (not in make check, for its run time)

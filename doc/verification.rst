@@ -442,6 +442,22 @@ ring output when ``scan_en`` rises, and starts again only after both resets have
 cycles, with the reset port checks first. The RTL has no chains (``scan_out`` is tied to 0), so there the
 run only opens the clock gates.
 
+The unit bench ``tests/unit/scan`` (in ``make unit-test``) enters the shift with work in flight, which the
+test-mode run does not. For eight seeds at two, three and four lanes it loads the table, sets CTRL.enable and
+offers four allocations of random legal lengths at random rates. 100 to 3,000 core cycles later, and once the
+engine computes, it drops the streams and ``out_ready``, waits two core cycles, stops both clocks, raises
+``scan_mode`` and 10 ps later ``scan_en``, and shifts for 1 to 400 cycles at 10 ns with random bits on
+``scan_in``. It leaves test mode as the interface chapter gives, with two to eight core edges and two to four
+ring edges between the resets and the fall of ``scan_en``, holds the resets for 3 to 9 more ring cycles at the
+functional periods, reads the reset values of CTRL, STATUS, ERRORS, DONE and TBL_ADDR, loads the table again
+and compares lone3240 or lone3072 with its expected output. The RTL's assertions are held off while
+``scan_en`` or ``scan_mode`` is high; before they were, 21 of the 24 runs stopped on one during the shift.
+
+The synchronizers raise ``rst`` two edges after a reset pin falls. If ``scan_en`` falls within those two
+edges, the clock gates close on the shifted state while ``rst`` is still low, and an assertion can fire: with
+no core edge there 11 of 16 runs stopped, and with one edge 9 of 16. The interface chapter gives no such
+count, so the bench keeps at least two.
+
 Figures
 -------
 
