@@ -455,8 +455,8 @@ and compares lone3240 or lone3072 with its expected output. The RTL's assertions
 
 The synchronizers raise ``rst`` two edges after a reset pin falls. If ``scan_en`` falls within those two
 edges, the clock gates close on the shifted state while ``rst`` is still low, and an assertion can fire: with
-no core edge there 11 of 16 runs stopped, and with one edge 9 of 16. The interface chapter gives no such
-count, so the bench keeps at least two.
+no edge of either clock there 10 of 16 runs stopped, with one edge 8 of 16, and with two none. The interface
+chapter gives no such count, so the bench keeps at least two.
 
 Figures
 -------

@@ -99,7 +99,7 @@ for lanes in $lane_counts; do
       echo "FAIL L$lanes seed $seed (exit $code, see $log): ${first:-no SCAN PASS}"
       failed=$((failed + 1))
     else
-      echo "PASS L$lanes seed $seed: $(grep -m 1 "^plan:" "$log" | cut -d, -f2-); $(grep -m 1 "^case " "$log" | sed "s|$root/tests/cases/||")"
+      echo "PASS L$lanes seed $seed: $(grep -m 1 "^plan:" "$log" | sed "s/^plan: lanes [0-9]*, //"); $(grep -m 1 "^case " "$log" | sed "s|$root/tests/cases/||")"
       passed=$((passed + 1))
     fi
   done

@@ -118,7 +118,7 @@ module scan_tb #(
     core_half = core_value;
     ring_half = ring_value;
     core_run = 1'b1;
-    #(0.001 * $urandom_range(2000 * int'(ring_value)));
+    #(0.001 * $urandom_range(int'(2000.0 * ring_value)));
     ring_run = 1'b1;
   endtask
 
@@ -239,11 +239,7 @@ module scan_tb #(
     end
   endtask
 
-  always @(negedge core_clk) begin
-    out_ready = ready_percent != 0 && $urandom_range(99) < ready_percent;
-  end
-
-  // output of the case, counted from the release of the resets
+  // output, the case's counted from the release of the resets
   bit           checking = 1'b0;
   logic [131:0] expected [$];
   int           out_count = 0;
@@ -251,6 +247,7 @@ module scan_tb #(
   int           last_cycle = 0;
 
   always @(negedge core_clk) begin
+    out_ready = ready_percent != 0 && $urandom_range(99) < ready_percent;
     if (checking && out_valid && out_ready) begin
       if (out_count >= expected.size()) begin
         mismatches++;
