@@ -29,7 +29,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: tools-present check test unit-test bench-check bench bench-lanes bench-lanes-short bench-worst-mix flow-check placed-checks \
+.PHONY: tools-present check test unit-test bench-check bench bench-carriers bench-lanes bench-lanes-short bench-worst-mix flow-check placed-checks \
   routed-checks reset-check reset-check-1105 signoff full vectors len_rom model-figures synth-lanes place-lanes clean picture handoff-checks views-commit
 
 tools-present:
@@ -153,6 +153,19 @@ WORST_MIX_CASES := tests/cases/worst_mix_lanes34
 bench-worst-mix:
 	$(MAKE) bench LANES=3 BENCH_TESTS=workload BENCH_CASES=$(WORST_MIX_CASES) BENCH_FIGURE_ARGS=--worst-mix
 	$(MAKE) bench LANES=4 BENCH_TESTS=workload BENCH_CASES=$(WORST_MIX_CASES) BENCH_FIGURE_ARGS=--worst-mix
+
+# symbol cycles of the carrier cases, which the bench prints for no run: the 1,092 twelve-point allocations at
+# full rate, played by the workload run in place of the symbol mixes, and both cases stalled in the l4 run
+CARRIER_CASES := $(BUILD)/carrier_cases
+bench-carriers:
+	rm -rf $(CARRIER_CASES) && mkdir -p $(CARRIER_CASES)
+	for name in lone3240 lone3072 twiddle_table.hex; do ln -s $(ROOT)/tests/cases/$$name $(CARRIER_CASES)/$$name; done
+	for name in symbol_worst symbol_worst2 symbol_worst3; do ln -s $(ROOT)/tests/cases/l4_small $(CARRIER_CASES)/$$name; done
+	$(PYTHON) scripts/run_bench.py --design design.json --lanes $(LANES) --out $(BUILD)/bench/carriers_L$(LANES) \
+	  --jobs $(THREADS) --tests workload --cases $(CARRIER_CASES) --extra scripts/symbol_probe.sv
+	$(PYTHON) scripts/run_bench.py --design design.json --lanes $(LANES) --out $(BUILD)/bench/carriers_L$(LANES) \
+	  --jobs $(THREADS) --tests l4 --extra scripts/symbol_probe.sv
+	grep -h 'probe: case \(symbol_worst\|l4_\)' $(BUILD)/bench/carriers_L$(LANES)/*.log
 
 bench-lanes:
 	$(MAKE) bench LANES=2

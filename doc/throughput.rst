@@ -55,10 +55,13 @@ symbol_cycles (worst mix at the count), model    34,529  30,933  30,933  39,400
 symbol_cycles (worst mix at the count), bench    34,540  30,840  30,840  39,400
 symbol_cycles (largest of three mixes), model    34,529  30,133  29,593  39,400
 symbol_cycles (largest of three mixes), bench    34,540  30,140  29,600  39,400
-four carriers of 3,240 + 36 points               28,165  28,165  25,573  39,400
-same, 2,000-cycle output stall                   28,165  28,165  25,573
-1,092 twelve-point allocations                   17,173  17,173  17,173  39,400
-same, 2,000-cycle output stall                   19,281  19,281  19,281
+four carriers of 3,240 + 36 points, model        28,165  28,165  25,573  39,400
+same, 2,000-cycle output stall, model            28,165  28,165  25,573
+same, bench's stall after the first beat, bench  28,164  28,164  25,572
+1,092 twelve-point allocations, model            17,173  17,173  17,173  39,400
+1,092 twelve-point allocations, bench            14,924  14,924  14,924  39,400
+same, 2,000-cycle output stall, model            19,281  19,281  19,281
+same, bench's stall at a quarter, bench          17,072  17,072  17,072
 ===============================================  ======  ======  ======  ======
 
 The transform figure runs from the last input beat to the last output beat. The lone 3,240-point transform
@@ -73,12 +76,17 @@ core reset, which the model does not follow, so the first window of each batch c
 apart from the model's.
 At two and three lanes the transform leaves 151 cycles (2.0%) to the target.
 
-The symbol figure runs from the first descriptor taken to the last output beat with the inputs at full rate
-and the output always ready, as the bench counts it. Both stall cases start the stall at the first output
-beat. The output is not the bottleneck of four large carriers, so the stall costs nothing there, while the
-many small users lose about the length of the stall. The 1,092 one-PRB users are bound by the drain, which
-costs 12 cycles a user (header, one row and seven idle cycles between jobs), and by the intake of one
-descriptor every six cycles. On the three bench mixes the bench runs 7 to 11 cycles (at most 0.05%) above the
+The model rows are the cycle model's estimates, and the design can be faster than them. The symbol figure
+runs from the first descriptor taken to the last output beat with the inputs at full rate and the output
+always ready, as the bench counts it. The model's stall cases start the stall at the first output beat. The
+bench's figures of the two carrier cases come from run cycles-3: the 1,092 allocations at full rate from the
+workload run on a case root that plays ``l4_small`` in place of the symbol mixes, and the stalled cases from
+the bench's ``l4`` run, which stalls the output for 2,000 cycles after the first beat of the large carriers
+and after a quarter of the beats of the small ones. The output is not the bottleneck of four large carriers,
+so the stall costs nothing there, while the many small users lose about the length of the stall. The model
+bounds the 1,092 one-PRB users by the drain, which costs 12 cycles a user (header, one row and seven idle
+cycles between jobs), and by the intake of one descriptor every six cycles. The design takes 14,924 cycles at
+every lane count, 2,249 fewer than the model. On the three bench mixes the bench runs 7 to 11 cycles (at most 0.05%) above the
 model, which is the window phase of the batches' first picks. On the worst mix at three and four lanes it
 runs 93 cycles (0.3%) below the model, at both counts and in all three plays of the mix. The model forms 12
 batches for that mix, so the window phase (at most three cycles a batch) does not explain the difference,

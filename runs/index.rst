@@ -672,3 +672,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - -
      - -
+   * - cycles-3
+     - 3e6d244, bench with a probe
+     - symbol cycles of the carrier cases at 2, 3 and 4 lanes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
