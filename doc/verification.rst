@@ -736,8 +736,13 @@ are:
      - ``make bench`` at 2, 3 and 4 lanes, then ``make bench-worst-mix``
    * - ``make bench-lanes-short`` (in ``make check``)
      - The workload and lengths runs at 3 and 4 lanes, with the figure check, then ``make bench-worst-mix``
-       (about 45 seconds a count). The sign-off bench check in ``make check`` runs every run at two lanes,
-       so CI covers every count.
+       (about 45 seconds a count). The sign-off bench check in ``make check`` runs every run at two lanes on
+       the 904 ps configuration, where no run of the bench, coverage or mutant check is pending, so CI covers
+       every count and each of these checks can fail it
+   * - ``make bench-carriers LANES=N``
+     - The workload run on a case root that plays ``l4_small`` in place of the symbol mixes, and the ``l4``
+       run, both with ``scripts/symbol_probe.sv`` bound into the bench, which prints every case's symbol
+       cycles (throughput chapter)
 
 The figure check (``scripts/bench_figures.py``) compares transform_cycles and symbol_cycles of the workload
 run with the cycle model at the same lane count and fails when a figure lies more than 3% above or 1% below
