@@ -66,15 +66,16 @@ set_output_delay {*}$at_ring -min 0 [get_ports {scan_out[15]}]
 
 source [file join [file dirname [info script]] crossings.sdc]
 
-# With scan left free for layout, the test inputs of the core chains would be timed at the core period.
-# scan_en and scan_mode are constant in mission mode and change only between shift cycles of 10 ns,
-# and scan_in carries only shift data, so their setup gets eleven core periods (8.95 ns at 813.8 ps, 9.94 ns at
-# 904 ps, both within one shift cycle). Hold stays at
-# the launch edge, where shift repair needs it. scan_out keeps the single period, because sign-off's
-# functional mode times it so, and the last flip-flop of a chain can have functional readers as well.
+# With scan left free for layout, scan_en and scan_mode would be timed at the core period. They are
+# constant in mission mode and change only between shift cycles of 10 ns, so their setup gets eleven core
+# periods (8.95 ns at 813.8 ps, 9.94 ns at 904 ps, both within one shift cycle). Hold stays at the launch
+# edge, where shift repair needs it. scan_in and scan_out keep the single period, because sign-off's
+# functional mode times them so: the scan input of a flip-flop keeps its setup check with scan_en held at 0,
+# and the last flip-flop of a chain can have functional readers as well.
 if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE) == 1} {
-  set_multicycle_path -setup 11 -from $core_test_in
-  set_multicycle_path -hold 10 -from $core_test_in
+  set test_controls [get_ports {scan_en scan_mode}]
+  set_multicycle_path -setup 11 -from $test_controls
+  set_multicycle_path -hold 10 -from $test_controls
   # the crossing bound would otherwise hold scan_en to the ring chain's registers to one core period
-  set_max_delay [expr {11 * $core_period}] -ignore_clock_latency -from $core_test_in -to [get_clocks ring_clk]
+  set_max_delay [expr {11 * $core_period}] -ignore_clock_latency -from $test_controls -to [get_clocks ring_clk]
 }
