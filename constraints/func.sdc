@@ -66,14 +66,19 @@ set_output_delay {*}$at_ring -min 0 [get_ports {scan_out[15]}]
 
 source [file join [file dirname [info script]] crossings.sdc]
 
-# With scan left free for layout, scan_en and scan_mode would be timed at the core period. They are
-# constant in mission mode and change only between shift cycles of 10 ns, so their setup gets eleven core
-# periods (8.95 ns at 813.8 ps, 9.94 ns at 904 ps, both within one shift cycle). Hold stays at the launch
-# edge, where shift repair needs it. scan_in and scan_out keep the single period, because sign-off's
-# functional mode times them so: the scan input of a flip-flop keeps its setup check with scan_en held at 0,
-# and the last flip-flop of a chain can have functional readers as well.
+# With scan left free for layout, the test inputs of the core chains would be timed at the core period.
+# scan_en and scan_mode are constant in mission mode and change only between shift cycles of 10 ns, so their
+# setup gets eleven core periods (8.95 ns at 813.8 ps, 9.94 ns at 904 ps, both within one shift cycle). Hold
+# stays at the launch edge, where shift repair needs it. Sign-off's functional mode times scan_in at one period,
+# since the scan input of a flip-flop keeps its setup check with scan_en held at 0. Timed so from placement on,
+# the chain heads cost 940 more cells (run signoff-14), so scan_in gets the eleven periods until the route, and
+# the ECO stage and the finish time it at one period and repair the few heads that the route leaves short.
+# scan_out keeps the single period, because the last flip-flop of a chain can have functional readers as well.
 if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE) == 1} {
   set test_controls [get_ports {scan_en scan_mode}]
+  if {![info exists ::env(STAGE)] || $::env(STAGE) ni {eco finish}} {
+    set test_controls $core_test_in
+  }
   set_multicycle_path -setup 11 -from $test_controls
   set_multicycle_path -hold 10 -from $test_controls
   # the crossing bound would otherwise hold scan_en to the ring chain's registers to one core period

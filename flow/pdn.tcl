@@ -15,13 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Straps on M6 and M7 are 0.544 um wide, the widest that the layers allow, and each blocks 11
 # tracks of 64 nm, so a pair every 96 tracks (6.144 um) takes 22.9% of either layer. M5 carries
 # the rest of the vertical current and the SRAM supply at 40.6% of its tracks. Under the macro row
-# the band's M5 straps are 0.696 um: at SS the VDD drop peaks in the band's middle, below the
-# macro row, and the narrower straps left it at 2.60% of 0.63 V.
+# the band's M5 straps are 0.792 um: at SS the VDD drop peaks in the band's middle, below the
+# macro row, and straps of 0.504 um left it at 2.60% of 0.63 V, of 0.696 um at 2.44 to 2.54%.
 set top_width 0.544
 set top_pitch 6.144
 set m5_width 0.504
 set m5_pitch 3.072
-set band_m5_width 0.696
+set band_m5_width 0.792
 set m6_offset 1.0
 set m7_offset 2.0
 
