@@ -792,8 +792,8 @@ named.
        design file (``make reset-check``, ``make reset-check-1105``)
    * - IR drop at the faster clock: sign-off analyses the specification's 6 mW per SRAM, full load at
        1,105.92 MHz
-     - The project's own run at 6.67 mW per SRAM with the workload's activity at 813.8 ps (``make ir-grade``,
-       runs ir-grade-1 and ir-grade-2)
+     - The project's own run at 6.67 mW per SRAM with the workload's activity at 813.8 ps, at SS (``make
+       ir-grade``, runs ir-grade-1 to ir-grade-3)
    * - The SRAM clock lead of up to 45 ps, sized at 904 ps from the write pins' setup slack
      - ``scripts/sram_budget.tcl`` at 813.8 ps: input setup 47.4 ps or more at SS, input hold 12.5 ps or more
        at FF, so the bound stands (run budget-1)
