@@ -198,10 +198,14 @@ Every layer carries VDD and VSS straps in alternation.
      - 0.018
      - 0.54 (rows)
      - Cell rails
-   * - M5
+   * - M5, cell band
+     - 0.792
+     - 3.072
+     - Vertical current in the band and the cell area east of the macros
+   * - M5, macros
      - 0.504
      - 3.072
-     - Vertical current and the SRAM supply pins (M4 bars)
+     - Vertical current over the macros and their supply pins (M4 bars)
    * - M6
      - 0.544
      - 6.144
@@ -214,8 +218,19 @@ Every layer carries VDD and VSS straps in alternation.
 A strap of 0.544 um keeps signal wires off its own tracks and those within the wide-metal spacing of
 0.072 um, 11 tracks of 64 nm, so a pair every 96 tracks takes 22.9% of M6 and of M7, within the
 specification's 25%. The M2 to M5 via stacks are two cuts wide to leave M3 and M4 open under the M5 straps,
-and the M6 to M7 cuts stand on a 78 nm pitch for the cut spacing rule. M5 has no such limit and carries 40.6%
-of its tracks; over the channels it has no straps, which leaves them to the macro pins.
+and the M6 to M7 cuts stand on a 78 nm pitch for the cut spacing rule. M5 has no such limit. Over the channels
+it has no straps, which leaves them to the macro pins, and the grid takes 44.2% of its track length over the
+die (``scripts/grid_share.py --layers M5``).
+
+The static drop at SS peaks in the middle of the band just south of the macro row, where the current of the
+SRAMs (122 of the 146 mW of the workload) and of the band has the longest way from the edge pins. Halving one
+layer's resistance in turn lowers the worst VDD drop by 4.0 mV for M7, 2.0 mV for M5, 1.3 mV for M6 and
+1.2 mV for all vias together (run ir-ss-1). M6 and M7 cannot take more metal: their straps have the widest
+width of their layers' width tables, the pins fix their positions, and the 25% limit leaves no room for
+another pair per pitch. The band's M5 straps are therefore widened: at 0.696 um the worst VDD drop fell by
+1.0 mV, while wider straps over the macros would gain 0.2 mV, but the drop then moved between 2.44% and 2.54%
+with the placement of the SRAM clock root buffers below the macro row (runs signoff-13 and signoff-14). At
+0.792 um it leaves the margin below.
 
 The block pins are 1 um stubs at the strap ends: M7 on the north and south edges and M6 on the east and west
 edges. The IR analysis must feed each rail at these points alone, since a feed along the whole of every M7
@@ -229,57 +244,54 @@ inside the core, one more strap of that net now runs along the edge. On the froz
 straps, on M6 along the south and north edges (1.744 and 155.736 um above the core origin) and on M7 along the
 west and east edges (0.322 and 345.320 um east of it). The grid then takes 23.5% of M6 and 23.2% of M7.
 
-IR drop of the 1,228.8 MHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Static IR drop
+~~~~~~~~~~~~~~
 
-Sign-off's ``ir`` check takes the specification's 6 mW per SRAM, its full-load figure at 1,105.92 MHz. The
-1,228.8 MHz grade has its own static analysis beside it, ``make ir-grade`` (``scripts/ir_grade.tcl`` and
-``scripts/ir_grade.py``), on the routed database of the fresh flow (``IR_PNR`` names another build). Each SRAM
-draws 6 mW x 904/813.8 = 6.665 mW in place of its Liberty power. The standard cells draw their typical-corner
-power with the extracted parasitics and the functional constraints at 813.8 ps, at the switching activity of
-the testbench's workload run on the routed netlist at that period. Sign-off's power check keeps no VCD or SAIF
-file that could be reused, so the run simulates the workload itself and dumps the nets of the netlist. Each
-rail is fed at the ``power.sources`` points of the sign-off configuration, which the run reads from the
-configuration and the files that it includes. Because the solver takes a source only where it covers a node of
-the grid, and the nodes lie at the vias, each feed shape runs along its strap from the point to the nearest via
-of its net. The strap between the block edge and that via, at most 2.6 um, is therefore left out of the drop.
-
-The run passes when the worst drop of each rail, over every pin of the net, is at most 2.5% of the 0.7 V supply
-(17.5 mV). It fails above that, when the workload fails on the netlist, when the dump gives the activity of
-fewer than 95% of the pins, and when any input, output or report line is missing. ``build/ir_grade/report.txt``
-holds the figures.
-
-On release 3.0's layout (run ir-grade-2) the grade fails on both rails, VDD at 3.39% and VSS at 3.31%, and at
-6 mW per SRAM this analysis reads 3.10% and 3.03% where sign-off's reads 2.25% and 2.10%; the cause of that gap
-is not found. On the routed build of release 2.1's RTL at 813.8 ps (run ir-grade-1) the grade failed as well. The workload
-ran 144,142 core cycles on the netlist and annotated every pin. The cells drew 30.30 mW and the SRAMs 86.65 mW.
+The specification's bar is 2.5% of the SS supply (15.75 mV of 0.63 V) per rail, with 6 mW per SRAM at full
+load. Sign-off's ``ir`` check analyzes it at SS: each SRAM draws its Liberty power at the workload's activity
+plus the 6 mW, the cells the workload's power on the routed netlist at the configuration's period, and each
+rail is fed at the ``power.sources`` points of the sign-off configuration, the block pins. The worst points lie
+in the middle of the band, just south of the macro row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 18 34
+   :widths: 16 16 34 34
 
-   * - Rail
-     - Worst drop
-     - Share of 0.7 V
-     - Limit
-     - Worst pin
-   * - VDD
-     - 23.86 mV
-     - 3.41%
-     - 2.5%
-     - SRAM set 0, bank 2 (140.2, 115.3 um)
-   * - VSS
-     - 23.32 mV
-     - 3.33%
-     - 2.5%
-     - SRAM set 2, bank 1 (123.3, 115.3 um)
+   * - Grade
+     - Power at SS
+     - VDD
+     - VSS
+   * - 813.8 ps
+     - 146.12 mW
+     - 2.40%, 15.1 mV at the SRAM of set 0, bank 2 (140.2, 115.3 um)
+     - 2.23%, 14.1 mV at ``clkbuf_0_sram_clock_9`` (115.0, 72.4 um)
+   * - 904 ps
+     - 139.88 mW
+     - 2.31%, 14.6 mV at the same SRAM
+     - 2.11%, 13.3 mV at the same buffer
 
-The largest drops lie at the centre of the block's width, in the SRAMs of banks 1 and 2 (115 um above the south
-edge) and in the SRAM clock buffers just under the macro row (72 um), where the current has the longest way
-from the feed points. The median cell sees 5 mV, and 7% of the VDD pins see more than 17.5 mV.
-Sign-off's own analysis found 2.06% on release 2.1 at 904 ps with 144.5 mW (run signoff-8). The two have not
-been run on one build. Note that sign-off adds its macro power to each SRAM's Liberty power (3.4 mW each at
-the workload's activity and 813.8 ps), whereas this run replaces it.
+The figures are from runs signoff-15 and signoff-16 (commit 5437ace). Before the band's M5 straps were widened,
+the drop at 813.8 ps was 2.60% on VDD and 2.41% on VSS (run ir-ss-1).
+
+The 1,228.8 MHz grade also has the project's own static analysis, ``make ir-grade`` (``scripts/ir_grade.tcl`` and
+``scripts/ir_grade.py``), on the routed database of the fresh flow (``IR_PNR`` names another build). Each SRAM
+draws 6 mW x 904/813.8 = 6.665 mW in place of its Liberty power. The standard cells draw their SS power with
+the extracted parasitics and the functional constraints at 813.8 ps, at the switching activity of the
+testbench's workload run on the routed netlist at that period. Sign-off's power check keeps no VCD or SAIF file
+that could be reused, so the run simulates the workload itself and dumps the nets of the netlist. Each rail is
+fed at the ``power.sources`` points of the sign-off configuration, which the run reads from the configuration
+and the files that it includes. Because the solver takes a source only where it covers a node of the grid, and
+the nodes lie at the vias, each feed shape runs along its strap from the point to the nearest via of its net.
+The strap between the block edge and that via, at most 2.6 um, is therefore left out of the drop.
+
+The run passes when the worst drop of each rail, over every pin of the net, is at most 2.5% of the 0.63 V
+supply (15.75 mV). It fails above that, when the workload fails on the netlist, when the dump gives the
+activity of fewer than 95% of the pins, and when any input, output or report line is missing.
+``build/ir_grade/report.txt`` holds the figures. On the layout of commit 63d30f0 (run ir-grade-3) it fails on
+both rails, VDD at 24.26 mV (3.85%) and VSS at 23.68 mV (3.76%), worst at the SRAMs of banks 1 and 2, with
+111.25 mW. The run uses the router's IR solver, which on the same layout, powers, resistances and feeds reads
+36.0 mV where OpenROAD's, which sign-off runs, reads 15.1 mV (tools notes). Its figures therefore stand beside
+sign-off's and not in place of them, and which solver is right has not been settled.
 
 Placement regions
 -----------------

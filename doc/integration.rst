@@ -6,7 +6,7 @@ SoC places two instances. The port list and the protocols are in the interface c
 The block ships with two twiddle lanes. Release 3.0 is one layout for two clock plans: 813.8 ps
 (1,228.8 MHz, the grade it is closed at) and 904 ps (1,105.92 MHz). The first section gives what changes for
 chip integration against release 2.1. The sections after it describe the views and interfaces, which release
-3.0 keeps; a figure there comes from release 3.0's build (runs signoff-10 and signoff-11, commit 25a15ea) where
+3.0 keeps; a figure there comes from release 3.0's build (runs signoff-15 and signoff-16, commit 5437ace) where
 the text says so, and otherwise from the build of release 2.1 (run signoff-8) or release 2.0 (run signoff-7).
 
 Release 3.0
@@ -23,6 +23,9 @@ Release 3.0
        passes on it, so the second core reset of the workaround is no longer needed
    * - Base layers and masks
      - All new: a new placement, clock tree and routing from ``rtl/`` (M1 to M7 and every base layer)
+   * - Power grid
+     - The band's M5 straps are 0.792 um (0.504 um before); M6, M7, the straps over the macros and the supply
+       pins are unchanged
    * - Abstract, pins and pin order
      - Outline, keep-out, signal and supply pins unchanged: 0 of 406 pins and 712 shapes differ from release
        1.3's abstract. The LEF file lists the supply pins after the signal pins
@@ -35,14 +38,14 @@ Release 3.0
        ``out_ready`` reaches the drain's output registers only at the enable of two new clock gates. The
        ``smp_valid`` setup arc matches the block to within 0.03 ps (run tmodel-3)
    * - Clock insertion at the registers, core clock
-     - 282.6 ps at SS, 207.3 ps at TT, 165.5 ps at FF, skew 36.9 ps (release 2.1: 270.7 ps mean at SS)
-   * - Power, workload run
-     - 151.46 mW at 1,228.8 MHz, 122.15 mW of it in the SRAMs (run signoff-10); 144.72 mW at 1,105.92 MHz
-       (run signoff-11; release 2.1: 144.52 mW)
-   * - Static IR drop, sign-off at 6 mW per SRAM
-     - VDD 2.25%, VSS 2.10% at 813.8 ps; 2.12% and 1.97% at 904 ps
+     - 299.5 ps at SS, 221.5 ps at TT, 178.1 ps at FF, skew 22.9 ps at SS (release 2.1: 270.7 ps mean at SS)
+   * - Power, workload run at SS
+     - 146.12 mW at 1,228.8 MHz (run signoff-15); 139.88 mW at 1,105.92 MHz (run signoff-16). Release 2.1's
+       144.52 mW was measured at TT
+   * - Static IR drop at SS, sign-off at 6 mW per SRAM
+     - VDD 2.40%, VSS 2.23% at 813.8 ps; 2.31% and 2.11% at 904 ps of 0.63 V. Release 2.1's 2.06% was measured at TT (0.7 V), and its drop at SS was not analyzed
    * - Setup and hold at SS and FF
-     - +32.7 ps and +6.8 ps at 813.8 ps; +122.9 ps and +6.8 ps at 904 ps
+     - +20.0 ps and +7.9 ps at 813.8 ps; +110.2 ps and +7.9 ps at 904 ps
    * - Spare cells
      - The same 24 clusters and kinds; every tie net on M1 to M3, so every cluster can serve a metal-only fix
 
@@ -264,11 +267,11 @@ Power
 
 The supply pins are the ends of the block's M7 straps on the north and south edges and of its M6 straps on
 the east and west edges (``VDD`` and ``VSS`` rows of the pin map). The SoC grid, which also ends at M7, must
-join the block there. Sign-off fed the IR analysis at exactly these pins and found a static drop of 2.06%
-(14.4 mV) on the worst rail, against the block's share of 2.5%. The SoC's own drop up to the block edge
-comes on top of it. The power of sign-off's workload run is 144.5 mW, of which 118.0 mW in the SRAM macros and
-4.05 mW in the clock tree (run signoff-7), within 0.03 mW of release 1.3's. Release 2.1 gives the same
-144.518 mW and 2.06% (run signoff-8).
+join the block there. Sign-off fed the IR analysis at exactly these pins, at SS with 6 mW per SRAM, and found
+a static drop of 2.40% (15.1 mV) at 813.8 ps and 2.31% (14.6 mV) at 904 ps on the worst rail of release 3.0's layout, against the block's share of 2.5% of
+0.63 V (15.75 mV). The SoC's own drop up to the block edge comes on top of it. The power of sign-off's
+workload run at SS is 146.12 mW at 813.8 ps (run signoff-15). Release 2.1 gave 144.518 mW and 2.06% (14.4 mV)
+of 0.7 V at the typical corner (run signoff-8).
 
 Clocks and resets
 -----------------
@@ -374,7 +377,7 @@ the synchronized core reset, and 11 nets were routed again on M2 and M3.
    * - Power, workload run (clock)
      - 144.518 mW (4.05 mW)
      - 144.518 mW (4.05 mW)
-   * - Static IR drop, worst rail
+   * - Static IR drop, worst rail (TT, 0.7 V)
      - 2.06%
      - 2.06%
 
@@ -421,7 +424,7 @@ models, the clock insertion delays and the power therefore move, as below.
    * - Power, workload run (clock)
      - 144.5 mW (4.05 mW)
      - 144.5 mW (3.82 mW)
-   * - Static IR drop, worst rail
+   * - Static IR drop, worst rail (TT, 0.7 V)
      - 2.06%
      - 2.16%
    * - Spare cells, tie cells

@@ -582,6 +582,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
    * - ir-grade-1
      - release 2.1's RTL at 813.8 ps (build of run budget-1)
      - static IR drop of the 1,228.8 MHz grade: fails, 3.41% VDD and 3.33% VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - tmodel-3
      - 147c997 (release 3.0 build), views
      - smp_valid setup paths and model arcs at three corners, in-memory edits at SS (model and block agree)
@@ -682,3 +689,63 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - -
      - -
+   * - ir-ss-1
+     - a443ead (release 3.0's layout), 813.8 and 904 ps
+     - power and IR at SS: VDD 2.60% at 813.8 ps, cause in the band's M5, straps of 0.696 and 0.792 um tried
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - ir-grade-3
+     - 63d30f0, 813.8 ps
+     - own IR at SS: 3.85% and 3.76%, the router's solver against OpenROAD's on identical inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff-13
+     - 0a6da85 (63d30f0: band M5 0.696 um), 813.8 ps
+     - whole sign-off, FAIL: two scan_in chain heads at -12.3 ps; IR 2.44%
+     - -12.3
+     - -23.2
+     - +9.8
+     - 0
+     - 0
+     - 62,212
+     - 9,879
+   * - signoff-14
+     - 0569376 (67be002: scan_in at one period), 813.8 ps
+     - whole sign-off, FAIL: VDD 2.54%, 63,152 placed cells
+     - +18.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 63,152
+     - 9,941
+   * - signoff-15
+     - 5437ace (band M5 0.792 um, chain heads in the ECO), 813.8 ps
+     - whole sign-off, SIGNOFF OPEN (25 passed; the bench run listed); IR 2.40%
+     - +20.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 61,983
+     - 9,853
+   * - signoff-16
+     - 5437ace, 904 ps
+     - whole sign-off, SIGNOFF PASS (29); IR 2.31%
+     - +110.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 61,983
+     - 9,853

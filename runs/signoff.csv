@@ -1,34 +1,34 @@
 name,figure,value
 arganil_idft,bench_symbol_cycles,34540
 arganil_idft,bench_transform_cycles,7449
-arganil_idft,cell_area_um2,9900.65
+arganil_idft,cell_area_um2,9852.83
 arganil_idft,core_area_um2,54154.3
 arganil_idft,die_area_um2,55244.9
 arganil_idft,excepted_endpoints,324
 arganil_idft,exceptions,10
-arganil_idft,hold_slack_ns,0.006772
+arganil_idft,hold_slack_ns,0.00786
 arganil_idft,max_delays_ns,1.7178
 arganil_idft,period_ns,0.8138
-arganil_idft,power_mw,151.463
-arganil_idft,setup_slack_ns,0.032654
+arganil_idft,power_mw,146.123
+arganil_idft,setup_slack_ns,0.019983
 arganil_idft,synth_cells,55325
 arganil_idft,timed_endpoints,49088
-arganil_idft,wire_length_um,770309
+arganil_idft,wire_length_um,772691
 arganil_idft_1105,bench_symbol_cycles,34540
 arganil_idft_1105,bench_transform_cycles,7449
-arganil_idft_1105,cell_area_um2,9900.65
+arganil_idft_1105,cell_area_um2,9852.83
 arganil_idft_1105,core_area_um2,54154.3
 arganil_idft_1105,die_area_um2,55244.9
 arganil_idft_1105,excepted_endpoints,324
 arganil_idft_1105,exceptions,10
-arganil_idft_1105,hold_slack_ns,0.006772
+arganil_idft_1105,hold_slack_ns,0.00786
 arganil_idft_1105,max_delays_ns,0.904
 arganil_idft_1105,period_ns,0.904
-arganil_idft_1105,power_mw,144.718
-arganil_idft_1105,setup_slack_ns,0.122854
+arganil_idft_1105,power_mw,139.879
+arganil_idft_1105,setup_slack_ns,0.110183
 arganil_idft_1105,synth_cells,55325
 arganil_idft_1105,timed_endpoints,49088
-arganil_idft_1105,wire_length_um,770309
+arganil_idft_1105,wire_length_um,772691
 arganil_idft_eco,bench_symbol_cycles,34540
 arganil_idft_eco,bench_transform_cycles,7449
 arganil_idft_eco,cell_area_um2,9436.48

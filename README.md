@@ -11,46 +11,44 @@ Release 3.0 is to be a speed grade: one layout of `rtl/`, closed at 813.8 ps (1,
 same build at both 813.8 ps and 904 ps (1,105.92 MHz), with the function, register map (ID 0x1DF70103), ports,
 pins and outline of release 2.1. The functional constraints take the core period from `CORE_PERIOD`.
 
-**Status.** Release 3.0 is not declared, and release 2.1 (commit 64aa322) stays the released part. The layout of
-commit 25a15ea meets every check of the layout at 813.8 ps, with setup +32.7 ps and hold +6.8 ps at sign-off
-(run signoff-10), and at 904 ps the same build gives `SIGNOFF PASS` and passes the release bars (runs signoff-11
-and release-8). At 813.8 ps one run of the locked bench, `test=enable,halt`, fails: its halt sweep of 48 units
-cannot reach past the window of a CTRL write, which is fixed in ring cycles and so lies six core cycles later
-at the faster clock (run bench-1). Release 2.1's RTL fails the same way. The run and the three checks that play
-it are listed in `tb/pending`, so the 813.8 ps configuration ends `SIGNOFF OPEN` (run signoff-12), and the
-project's own IR analysis at 6.67 mW per SRAM reads 3.39% (run ir-grade-2). The figures below are from the build
-of 25a15ea; later commits add records, documents, `tb/pending`, the bench runner's period and check targets,
-none of which changes the layout (run signoff-12 rebuilt nothing).
+**Status.** Release 3.0 is not declared, and release 2.1 (commit 64aa322) stays the released part. The layout
+of commit 5437ace is release 3.0's: the IR bar is judged at SS, where release 3.0's first layout (25a15ea) read
+2.60% on VDD (run ir-ss-1), so the cell band's M5 straps were widened and the scan inputs are timed as sign-off
+times them. At 904 ps the build gives `SIGNOFF PASS` (run signoff-16). At 813.8 ps it meets every check of the layout, setup +20.0 ps, hold +7.9 ps and the VDD drop at 2.40% of 0.63 V, and ends `SIGNOFF OPEN` (run signoff-15). At 813.8 ps one run of the locked bench, `test=enable,halt`, fails: its halt sweep of 48
+units cannot reach past the window of a CTRL write, which is fixed in ring cycles and so lies six core cycles
+later at the faster clock (run bench-1). Release 2.1's RTL fails the same way. The run and the three checks that
+play it are listed in `tb/pending`. The figures below are from the build of 5437ace; later commits add records
+and documents, none of which changes the layout.
 
-![Layout of release 3.0's build (25a15ea): the twelve data SRAMs along the north edge with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, the standard cells coloured by unit and the spare cells in magenta; made by `make picture`](doc/layout.png)
+![Layout of release 3.0's build (5437ace): the twelve data SRAMs along the north edge with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, the standard cells coloured by unit and the spare cells in magenta; made by `make picture`](doc/layout.png)
 
 ## Targets and results
 
 | Target | Specification or aim | 1,228.8 MHz (813.8 ps) | 1,105.92 MHz (904 ps) | Release 2.1 | Runs |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on one bench run | SIGNOFF PASS (29 passed), release bars PASS (30) | SIGNOFF PASS (30) | signoff-10, signoff-12; signoff-11, release-8; 2.1: signoff-8 |
-| Setup slack, SS, functional mode | at least 0, 27 ps uncertainty, 5% OCV | +32.7 ps | +122.9 ps | +38.2 ps | signoff-10, signoff-11 |
-| Setup slack, SS, shift mode | at least 0 at 10 ns | +546.1 ps | same | +475.0 ps | signoff-10 |
-| Hold slack, FF, 8 ps uncertainty | at least 0 in both modes | +6.8 ps | +6.8 ps | +7.1 ps | signoff-10, signoff-11 |
-| Static IR drop, 6 mW per SRAM (sign-off), VDD and VSS | at most 2.5% | 2.25%, 2.10% | 2.12%, 1.97% | 2.06% worst rail | signoff-10, signoff-11 |
-| Static IR drop, 6.67 mW per SRAM (own run), VDD and VSS | at most 2.5% | **3.39%, 3.31% (missed)** | not run | not run | ir-grade-2 |
-| Grid share of tracks, M6 and M7 | at most 25% each | 23.5%, 23.2% | same build | 23.5%, 23.2% | signoff-10 |
-| SLVT share | at most 28% of cells | 6.82% | same build | 5.30% | signoff-10 |
-| Top layer | M7, no shape on M8, M9, V7 or V8 | M7, none | same build | M7, none | signoff-10 |
-| Die area and outline | 348.570 x 158.490 um | 55,245 um2, unchanged | same build | same | signoff-10 |
-| transform_cycles, lone 3,240 points | at most 7,600 cycles | 7,449 | 7,449 | 7,449 | signoff-10, signoff-11 |
-| symbol_cycles, worst mix | at most 39,400 cycles | 34,540 | 34,540 | 34,540 | signoff-10, signoff-11 |
-| Power, workload run at the column's clock | reported | 151.46 mW (122.15 mW in the SRAMs) | 144.72 mW | 144.518 mW | signoff-10, signoff-11 |
-| Placed standard cells | about 50,000 (plan) | 61,742 | same build | 61,546 | signoff-10 |
-| Setup repair buffers and rebuilt logic | release 2.0's aim: at most 3,000 | 4,592 | same build | 4,535 | signoff-10 (`scripts/cell_classes.py`) |
-| Hold buffers and delay cells | reported | 965 | same build | 1,195 | signoff-10 |
-| Inverters at flip-flop outputs | reported | 5,151 | same build | 5,052 | signoff-10 |
-| Pins and supply pins against release 1.3's abstract | no difference | 0 of 406 pins, 712 shapes | same build | 0 | signoff-10 (`scripts/check_pins.py`) |
-| Timing model against the block | within 3 ps | 144 of 144 figures | same models | 141 of 144 | signoff-12 |
-| DRC | no violation | 0 in the default draw and in eight more, 294 of 560 windows judged | same build | 0 in 293 windows | signoff-10, drc-5 |
-| Equivalence of the routed netlist with `rtl/` | proved | proved, no register renamed | same build | only with four renames | signoff-10 |
-| Coverage, lines and branches | at least 90% each | stopped by the bench run | 99.95%, 99.70% | 99.95%, 99.54% | signoff-11 |
-| Mutants caught, all and control | at least 85% and 70% | stopped by the bench run | 90.0%, 90.0% | 90.0%, 90.0% | signoff-11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on one bench run | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30), IR at TT | signoff-15; signoff-16; 2.1: signoff-8 |
+| Setup slack, SS, functional mode | at least 0, 27 ps uncertainty, 5% OCV | +20.0 ps | +110.2 ps | +38.2 ps | signoff-15, signoff-16 |
+| Setup slack, SS, shift mode | at least 0 at 10 ns | +514.9 ps | same | +475.0 ps | signoff-15 |
+| Hold slack, FF, 8 ps uncertainty | at least 0 in both modes | +7.9 ps | +7.9 ps | +7.1 ps | signoff-15, signoff-16 |
+| Static IR drop at SS, 6 mW per SRAM (sign-off), VDD and VSS | at most 2.5% of 0.63 V | 2.40%, 2.23% | 2.31%, 2.11% | not analyzed at SS (2.06% at TT) | signoff-15, signoff-16 |
+| Static IR drop at SS, 6.67 mW per SRAM (own run, the router's solver), VDD and VSS | at most 2.5% | **3.85%, 3.76% (missed)** | not run | not run | ir-grade-3 (build of 63d30f0) |
+| Grid share of tracks, M6 and M7 | at most 25% each | 23.5%, 23.2% | same build | 23.5%, 23.2% | signoff-15 |
+| SLVT share | at most 28% of cells | 6.94% | same build | 5.30% | signoff-15 |
+| Top layer | M7, no shape on M8, M9, V7 or V8 | M7, none | same build | M7, none | signoff-15 |
+| Die area and outline | 348.570 x 158.490 um | 55,245 um2, unchanged | same build | same | signoff-15 |
+| transform_cycles, lone 3,240 points | at most 7,600 cycles | 7,449 | 7,449 | 7,449 | signoff-15, signoff-16 |
+| symbol_cycles, worst mix | at most 39,400 cycles | 34,540 | 34,540 | 34,540 | signoff-15, signoff-16 |
+| Power, workload run at the column's clock, SS | reported | 146.12 mW (122.17 mW in the SRAMs) | 139.88 mW | 144.518 mW at TT | signoff-15, signoff-16 |
+| Placed standard cells | about 50,000 (plan) | 61,983 | same build | 61,546 | signoff-15 |
+| Setup repair buffers and rebuilt logic | release 2.0's aim: at most 3,000 | 4,572 | same build | 4,535 | signoff-15 (`scripts/cell_classes.py`) |
+| Hold buffers and delay cells | reported | 1,044 | same build | 1,195 | signoff-15 |
+| Inverters at flip-flop outputs | reported | 5,118 | same build | 5,052 | signoff-15 |
+| Pins and supply pins against release 1.3's abstract | no difference | 0 of 406 pins, 712 shapes | same build | 0 | signoff-15 (`scripts/check_pins.py`) |
+| Timing model against the block | within 3 ps | 144 of 144 figures | same models | 141 of 144 | signoff-15 |
+| DRC | no violation | 0 in the default draw | same build | 0 in 293 windows | signoff-15, signoff-16 |
+| Equivalence of the routed netlist with `rtl/` | proved | proved, no register renamed | same build | only with four renames | signoff-15 |
+| Coverage, lines and branches | at least 90% each | stopped by the bench run | 99.95%, 99.70% | 99.95%, 99.54% | signoff-16 |
+| Mutants caught, all and control | at least 85% and 70% | stopped by the bench run | 90.0%, 90.0% | 90.0%, 90.0% | signoff-16 |
 
 "Same build" marks a figure of the layout itself. The SRAMs have typical timing views only, so paths and power
 through them are estimates.
@@ -60,12 +58,21 @@ through them are estimates.
 - Sign-off at 813.8 ps: the locked bench's halt sweep does not span the CTRL write's window at that period
   (run bench-1), so the configuration ends `SIGNOFF OPEN` and release 3.0 is not declared. The bench and its
   case are held as released in release 1.3.
-- The project's IR run at 6.67 mW per SRAM misses 2.5% (3.39%), and at 6 mW it reads 1.4 times sign-off's drop on
-  the same layout, for a reason not found (run ir-grade-2).
-- Placed cells 61,742 against the plan's 50,000, with 4,592 setup repair cells against the aim of 3,000; the
+- The project's IR run at SS with 6.67 mW per SRAM misses 2.5% (3.85% on VDD, run ir-grade-3). It runs the
+  router's IR solver, which reads 36.0 mV where OpenROAD's, which sign-off runs, reads 15.1 mV on the same
+  layout, powers, resistances and feeds; which solver is right was not settled.
+- The sign-off IR margin at 813.8 ps is 0.6 mV on VDD (2.40% of 2.5%); at 0.696 um band straps a change of the
+  placement alone moved the drop from 2.44% to 2.54% (runs signoff-13, signoff-14).
+- Release 2.1's static IR drop at SS was not analyzed; its 2.06% is of 0.7 V at the typical corner.
+- DRC of release 3.0's new layout: only the default draw of each sign-off run; the seed draws of run drc-5 were
+  made on the layout of 25a15ea.
+- The RTL's assertions are held off while `scan_en` or `scan_mode` is high, so none checks `scan_mode` alone. If
+  `scan_en` falls before two edges of each clock have passed with the resets asserted, an assertion can still
+  fire on the shifted state; the interface chapter gives no such count (verification chapter, `tests/unit/scan`).
+- Placed cells 61,983 against the plan's 50,000, with 4,572 setup repair cells against the aim of 3,000; the
   repair serves the wires to the SRAM pins and the drain's capture of read data (run budget-1). Two floorplan
   changes at these wires were tried and not taken (run place-6).
-- Inverters behind flip-flop outputs: 5,151, since every ASAP7 scan flip-flop has an inverting output only and
+- Inverters behind flip-flop outputs: 5,118, since every ASAP7 scan flip-flop has an inverting output only and
   sign-off pairs registers by name and polarity (run polarity-1).
 - Butterfly depth: 70 endpoints keep paths of 16 gates or more (148 in release 2.1).
 - The twiddle generator's change rests on its unit benches and the locked bench; the equivalence checker found
@@ -75,7 +82,8 @@ through them are estimates.
   (run cycles-2).
 - The `smp_valid` setup figure of release 2.1's model (2.8 ps from the block) has no cause found; release 3.0's
   model agrees with its block (run tmodel-3).
-- DRC over the die: nine draws judged 294 of the 560 windows, 52.5% (run drc-5), against the aim of nine in ten.
+- DRC over the die: nine draws judged 294 of the 560 windows of release 3.0's first layout, 52.5% (run drc-5),
+  against the aim of nine in ten.
 - Mutants: the survivors of release 2.0's verification chapter stay.
 - Longest lone transform at two lanes: a lone 3,072-point transform takes 8,115 cycles, above 7,600; the
   requirement's bound names the 3,240-point transform (run cycles-1).
@@ -133,7 +141,7 @@ changed, its sign-off runs and verdicts, and erratum V1 of releases 1.0 to 2.0 w
 | `tests/` | pytest tests, unit benches, test inputs (`tests/cases/`) |
 | `constraints/` | SDC by mode |
 | `flow/` | make-driven flow, one Tcl script per stage, and the stack script |
-| `eco/` | ECO and metal-fix flow on a release's routed build |
+| `eco/` | ECO and metal-fix flow of releases 1.2, 1.3 and 2.1, outside this layout's build and CI; it runs at those releases' commits (7fdca67, 7751de8, 64aa322) |
 | `scripts/` | the project's own checks, reports and the layout picture |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
