@@ -22,7 +22,7 @@ twiddle lanes.
      - 5437ace
      - Speed grade: new layout from ``rtl/`` closed at 813.8 ps, signed off at 904 ps
      - ``make signoff THREADS=4 SIGNOFF_JOBS=6``, then ``make signoff-1105``
-     - signoff-15, signoff-16 (25a15ea before the IR bar moved to SS: signoff-10 to signoff-12, release-8)
+     - signoff-15, signoff-16, release-9 (25a15ea before the IR bar moved to SS: signoff-10 to signoff-12, release-8)
    * - 2.1
      - 64aa322
      - Fix of finding V1 in metal on release 2.0's layout
@@ -140,7 +140,8 @@ the released part. ``make signoff`` builds the layout and judges the 813.8 ps co
 
 With the IR bar at SS, the layout of 25a15ea read 2.60% on VDD at 813.8 ps (run ir-ss-1). Commit 5437ace holds
 the layout that replaces it: the band's M5 straps at 0.792 um, and ``scan_in`` timed at one core period in the
-ECO stage and the finish, as sign-off times it (runs signoff-13 and signoff-14). At 904 ps it gives ``SIGNOFF PASS`` with 29 checks passed (run signoff-16). At 813.8 ps it
+ECO stage and the finish, as sign-off times it (runs signoff-13 and signoff-14). At 904 ps it gives ``SIGNOFF PASS`` with 29 checks passed (run signoff-16) and passes the release bars
+(run release-9). At 813.8 ps it
 ends ``SIGNOFF OPEN`` with 25 passed and the listed bench run open (run signoff-15), with setup +20.0 ps,
 hold +7.9 ps and the VDD drop at 2.40% of 0.63 V.
 

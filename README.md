@@ -14,7 +14,7 @@ pins and outline of release 2.1. The functional constraints take the core period
 **Status.** Release 3.0 is not declared, and release 2.1 (commit 64aa322) stays the released part. The layout
 of commit 5437ace is release 3.0's: the IR bar is judged at SS, where release 3.0's first layout (25a15ea) read
 2.60% on VDD (run ir-ss-1), so the cell band's M5 straps were widened and the scan inputs are timed as sign-off
-times them. At 904 ps the build gives `SIGNOFF PASS` (run signoff-16). At 813.8 ps it meets every check of the layout, setup +20.0 ps, hold +7.9 ps and the VDD drop at 2.40% of 0.63 V, and ends `SIGNOFF OPEN` (run signoff-15). At 813.8 ps one run of the locked bench, `test=enable,halt`, fails: its halt sweep of 48
+times them. At 904 ps the build gives `SIGNOFF PASS` and passes the release bars (runs signoff-16 and release-9). At 813.8 ps it meets every check of the layout, setup +20.0 ps, hold +7.9 ps and the VDD drop at 2.40% of 0.63 V, and ends `SIGNOFF OPEN` (run signoff-15). At 813.8 ps one run of the locked bench, `test=enable,halt`, fails: its halt sweep of 48
 units cannot reach past the window of a CTRL write, which is fixed in ring cycles and so lies six core cycles
 later at the faster clock (run bench-1). Release 2.1's RTL fails the same way. The run and the three checks that
 play it are listed in `tb/pending`. The figures below are from the build of 5437ace; later commits add records
@@ -26,7 +26,7 @@ and documents, none of which changes the layout.
 
 | Target | Specification or aim | 1,228.8 MHz (813.8 ps) | 1,105.92 MHz (904 ps) | Release 2.1 | Runs |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on one bench run | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30), IR at TT | signoff-15; signoff-16; 2.1: signoff-8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on one bench run | SIGNOFF PASS (29 passed), release bars PASS (30) | SIGNOFF PASS (30), IR at TT | signoff-15; signoff-16, release-9; 2.1: signoff-8 |
 | Setup slack, SS, functional mode | at least 0, 27 ps uncertainty, 5% OCV | +20.0 ps | +110.2 ps | +38.2 ps | signoff-15, signoff-16 |
 | Setup slack, SS, shift mode | at least 0 at 10 ns | +514.9 ps | same | +475.0 ps | signoff-15 |
 | Hold slack, FF, 8 ps uncertainty | at least 0 in both modes | +7.9 ps | +7.9 ps | +7.1 ps | signoff-15, signoff-16 |
