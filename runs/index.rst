@@ -759,3 +759,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,983
      - 9,853
+   * - drc-6
+     - 5437ace (release 3.0 layout)
+     - DRC draws by seed 2 to 5, 251 of 560 windows judged by five draws
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 61,983
+     - -

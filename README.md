@@ -45,7 +45,7 @@ and documents, none of which changes the layout.
 | Inverters at flip-flop outputs | reported | 5,118 | same build | 5,052 | signoff-15 |
 | Pins and supply pins against release 1.3's abstract | no difference | 0 of 406 pins, 712 shapes | same build | 0 | signoff-15 (`scripts/check_pins.py`) |
 | Timing model against the block | within 3 ps | 144 of 144 figures | same models | 141 of 144 | signoff-15 |
-| DRC | no violation | 0 in the default draw | same build | 0 in 293 windows | signoff-15, signoff-16 |
+| DRC | no violation | 0 in the default draw and in four more, 251 of 560 windows judged | same build | 0 in 293 windows | signoff-15, signoff-16, drc-6 |
 | Equivalence of the routed netlist with `rtl/` | proved | proved, no register renamed | same build | only with four renames | signoff-15 |
 | Coverage, lines and branches | at least 90% each | stopped by the bench run | 99.95%, 99.70% | 99.95%, 99.54% | signoff-16 |
 | Mutants caught, all and control | at least 85% and 70% | stopped by the bench run | 90.0%, 90.0% | 90.0%, 90.0% | signoff-16 |
@@ -64,8 +64,6 @@ through them are estimates.
 - The sign-off IR margin at 813.8 ps is 0.6 mV on VDD (2.40% of 2.5%); at 0.696 um band straps a change of the
   placement alone moved the drop from 2.44% to 2.54% (runs signoff-13, signoff-14).
 - Release 2.1's static IR drop at SS was not analyzed; its 2.06% is of 0.7 V at the typical corner.
-- DRC of release 3.0's new layout: only the default draw of each sign-off run; the seed draws of run drc-5 were
-  made on the layout of 25a15ea.
 - The RTL's assertions are held off while `scan_en` or `scan_mode` is high, so none checks `scan_mode` alone. If
   `scan_en` falls before two edges of each clock have passed with the resets asserted, an assertion can still
   fire on the shifted state; the interface chapter gives no such count (verification chapter, `tests/unit/scan`).
@@ -82,8 +80,8 @@ through them are estimates.
   (run cycles-2).
 - The `smp_valid` setup figure of release 2.1's model (2.8 ps from the block) has no cause found; release 3.0's
   model agrees with its block (run tmodel-3).
-- DRC over the die: nine draws judged 294 of the 560 windows of release 3.0's first layout, 52.5% (run drc-5),
-  against the aim of nine in ten.
+- DRC over the die: five draws judged 251 of the 560 windows of the layout, 44.8% (run drc-6), against the aim of
+  nine in ten; the macro field and the keep-out stay mostly unjudged.
 - Mutants: the survivors of release 2.0's verification chapter stay.
 - Longest lone transform at two lanes: a lone 3,072-point transform takes 8,115 cycles, above 7,600; the
   requirement's bound names the 3,240-point transform (run cycles-1).
