@@ -769,3 +769,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,983
      - -
+   * - signoff-17
+     - fe612e8 (layout of 5437ace), 813.8 ps, empty build folders
+     - whole sign-off, SIGNOFF OPEN (25 passed; the bench run listed); every figure as signoff-15
+     - +20.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 61,983
+     - 9,853
