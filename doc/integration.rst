@@ -40,10 +40,10 @@ Release 3.0
    * - Clock insertion at the registers, core clock
      - 299.5 ps at SS, 221.5 ps at TT, 178.1 ps at FF, skew 22.9 ps at SS (release 2.1: 270.7 ps mean at SS)
    * - Power, workload run at SS
-     - 146.12 mW at 1,228.8 MHz (run signoff-15); 139.88 mW at 1,105.92 MHz (run signoff-16). Release 2.1's
-       144.52 mW was measured at TT
+     - 146.12 mW at 1,228.8 MHz (run signoff-15); 139.88 mW at 1,105.92 MHz (run signoff-16). Release 2.1:
+       139.51 mW at SS, 904 ps (run ir-ss-2)
    * - Static IR drop at SS, sign-off at 6 mW per SRAM
-     - VDD 2.40%, VSS 2.23% at 813.8 ps; 2.31% and 2.11% at 904 ps of 0.63 V. Release 2.1's 2.06% was measured at TT (0.7 V), and its drop at SS was not analyzed
+     - VDD 2.40%, VSS 2.23% at 813.8 ps; 2.31% and 2.11% at 904 ps of 0.63 V. Release 2.1 reads 2.39% and 2.19% of 0.63 V at SS, 904 ps (run ir-ss-2)
    * - Setup and hold at SS and FF
      - +20.0 ps and +7.9 ps at 813.8 ps; +110.2 ps and +7.9 ps at 904 ps
    * - Spare cells
@@ -270,8 +270,7 @@ the east and west edges (``VDD`` and ``VSS`` rows of the pin map). The SoC grid,
 join the block there. Sign-off fed the IR analysis at exactly these pins, at SS with 6 mW per SRAM, and found
 a static drop of 2.40% (15.1 mV) at 813.8 ps and 2.31% (14.6 mV) at 904 ps on the worst rail of release 3.0's layout, against the block's share of 2.5% of
 0.63 V (15.75 mV). The SoC's own drop up to the block edge comes on top of it. The power of sign-off's
-workload run at SS is 146.12 mW at 813.8 ps (run signoff-15). Release 2.1 gave 144.518 mW and 2.06% (14.4 mV)
-of 0.7 V at the typical corner (run signoff-8).
+workload run at SS is 146.12 mW at 813.8 ps (run signoff-15). Release 2.1 reads 2.39% (15.0 mV) of 0.63 V and 139.51 mW at SS, 904 ps (run ir-ss-2).
 
 Clocks and resets
 -----------------

@@ -779,3 +779,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,983
      - 9,853
+   * - ir-ss-2
+     - 64aa322 (release 2.1), 904 ps
+     - power and IR at SS: VDD 2.39%, VSS 2.19% of 0.63 V, 139.51 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,546
+     - -

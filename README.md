@@ -30,7 +30,7 @@ and documents, none of which changes the layout.
 | Setup slack, SS, functional mode | at least 0, 27 ps uncertainty, 5% OCV | +20.0 ps | +110.2 ps | +38.2 ps | signoff-15, signoff-16 |
 | Setup slack, SS, shift mode | at least 0 at 10 ns | +514.9 ps | same | +475.0 ps | signoff-15 |
 | Hold slack, FF, 8 ps uncertainty | at least 0 in both modes | +7.9 ps | +7.9 ps | +7.1 ps | signoff-15, signoff-16 |
-| Static IR drop at SS, 6 mW per SRAM (sign-off), VDD and VSS | at most 2.5% of 0.63 V | 2.40%, 2.23% | 2.31%, 2.11% | not analyzed at SS (2.06% at TT) | signoff-15, signoff-16 |
+| Static IR drop at SS, 6 mW per SRAM (sign-off), VDD and VSS | at most 2.5% of 0.63 V | 2.40%, 2.23% | 2.31%, 2.11% | 2.39%, 2.19% (2.06% at TT) | signoff-15, signoff-16; 2.1: ir-ss-2 |
 | Static IR drop at SS, 6.67 mW per SRAM (own run, the router's solver), VDD and VSS | at most 2.5% | **3.85%, 3.76% (missed)** | not run | not run | ir-grade-3 (build of 63d30f0) |
 | Grid share of tracks, M6 and M7 | at most 25% each | 23.5%, 23.2% | same build | 23.5%, 23.2% | signoff-15 |
 | SLVT share | at most 28% of cells | 6.94% | same build | 5.30% | signoff-15 |
@@ -63,7 +63,6 @@ through them are estimates.
   layout, powers, resistances and feeds; which solver is right was not settled.
 - The sign-off IR margin at 813.8 ps is 0.6 mV on VDD (2.40% of 2.5%); at 0.696 um band straps a change of the
   placement alone moved the drop from 2.44% to 2.54% (runs signoff-13, signoff-14).
-- Release 2.1's static IR drop at SS was not analyzed; its 2.06% is of 0.7 V at the typical corner.
 - The RTL's assertions are held off while `scan_en` or `scan_mode` is high, so none checks `scan_mode` alone. If
   `scan_en` falls before two edges of each clock have passed with the resets asserted, an assertion can still
   fire on the shifted state; the interface chapter gives no such count (verification chapter, `tests/unit/scan`).
