@@ -789,3 +789,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - -
      - 61,546
      - -
+   * - drc-7
+     - fe612e8 (layout of 5437ace)
+     - DRC draws by seed 2 to 37, 401 of 560 windows judged by 37 draws
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 61,983
+     - -

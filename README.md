@@ -45,7 +45,7 @@ and documents, none of which changes the layout.
 | Inverters at flip-flop outputs | reported | 5,118 | same build | 5,052 | signoff-15 |
 | Pins and supply pins against release 1.3's abstract | no difference | 0 of 406 pins, 712 shapes | same build | 0 | signoff-15 (`scripts/check_pins.py`) |
 | Timing model against the block | within 3 ps | 144 of 144 figures | same models | 141 of 144 | signoff-15 |
-| DRC | no violation | 0 in the default draw and in four more, 251 of 560 windows judged | same build | 0 in 293 windows | signoff-15, signoff-16, drc-6 |
+| DRC | no violation | 0 in the default draw and in 36 more, 401 of 560 windows judged | same build | 0 in 293 windows | signoff-15, signoff-16, drc-7 |
 | Equivalence of the routed netlist with `rtl/` | proved | proved, no register renamed | same build | only with four renames | signoff-15 |
 | Coverage, lines and branches | at least 90% each | stopped by the bench run | 99.95%, 99.70% | 99.95%, 99.54% | signoff-16 |
 | Mutants caught, all and control | at least 85% and 70% | stopped by the bench run | 90.0%, 90.0% | 90.0%, 90.0% | signoff-16 |
@@ -79,8 +79,9 @@ through them are estimates.
   (run cycles-2).
 - The `smp_valid` setup figure of release 2.1's model (2.8 ps from the block) has no cause found; release 3.0's
   model agrees with its block (run tmodel-3).
-- DRC over the die: five draws judged 251 of the 560 windows of the layout, 44.8% (run drc-6), against the aim of
-  nine in ten; the macro field and the keep-out stay mostly unjudged.
+- DRC over the die: 37 draws judged 401 of the 560 windows of the layout, 71.6%, none with a violation (run
+  drc-7), against the aim of nine in ten; later draws add about four windows each, and the macro field and the
+  keep-out stay partly unjudged.
 - Mutants: the survivors of release 2.0's verification chapter stay.
 - Longest lone transform at two lanes: a lone 3,072-point transform takes 8,115 cycles, above 7,600; the
   requirement's bound names the 3,240-point transform (run cycles-1).
