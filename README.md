@@ -17,8 +17,8 @@ of commit 5437ace is release 3.0's: the IR bar is judged at SS, where release 3.
 times them. At 904 ps the build gives `SIGNOFF PASS` and passes the release bars (runs signoff-16 and release-9). At 813.8 ps it meets every check of the layout, setup +20.0 ps, hold +7.9 ps and the VDD drop at 2.40% of 0.63 V, and ends `SIGNOFF OPEN` (run signoff-15). At 813.8 ps one run of the locked bench, `test=enable,halt`, fails: its halt sweep of 48
 units cannot reach past the window of a CTRL write, which is fixed in ring cycles and so lies six core cycles
 later at the faster clock (run bench-1). Release 2.1's RTL fails the same way. The run and the three checks that
-play it are listed in `tb/pending`. The figures below are from the build of 5437ace; later commits add records
-and documents, none of which changes the layout.
+play it are listed in `tb/pending`. The figures below are from the build of 5437ace, which run signoff-17 repeated figure for figure from
+empty build folders on commit fe612e8; later commits add records and documents, none of which changes the layout.
 
 ![Layout of release 3.0's build (5437ace): the twelve data SRAMs along the north edge with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, the standard cells coloured by unit and the spare cells in magenta; made by `make picture`](doc/layout.png)
 
