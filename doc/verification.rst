@@ -442,21 +442,40 @@ ring output when ``scan_en`` rises, and starts again only after both resets have
 cycles, with the reset port checks first. The RTL has no chains (``scan_out`` is tied to 0), so there the
 run only opens the clock gates.
 
-The unit bench ``tests/unit/scan`` (in ``make unit-test``) enters the shift with work in flight, which the
-test-mode run does not. For eight seeds at two, three and four lanes it loads the table, sets CTRL.enable and
-offers four allocations of random legal lengths at random rates. 100 to 3,000 core cycles later, and once the
-engine computes, it drops the streams and ``out_ready``, waits two core cycles, stops both clocks, raises
-``scan_mode`` and 10 ps later ``scan_en``, and shifts for 1 to 400 cycles at 10 ns with random bits on
-``scan_in``. It leaves test mode as the interface chapter gives, with two to eight core edges and two to four
-ring edges between the resets and the fall of ``scan_en``, holds the resets for 3 to 9 more ring cycles at the
-functional periods, reads the reset values of CTRL, STATUS, ERRORS, DONE and TBL_ADDR, loads the table again
-and compares lone3240 or lone3072 with its expected output. The RTL's assertions are held off while
-``scan_en`` or ``scan_mode`` is high; before they were, 21 of the 24 runs stopped on one during the shift.
+The unit bench ``tests/unit/scan`` (in ``make unit-test``) enters the shift with work in flight or from idle,
+which the test-mode run does not, and leaves it with no edge, one edge or more of each clock between the resets
+and the fall of ``scan_en``. For eight seeds at two, three and four lanes it loads the table and sets
+CTRL.enable. About half the seeds then offer four allocations of random legal lengths at random rates and,
+100 to 3,000 core cycles later and once the engine computes, drop the streams and ``out_ready``; the others
+enter from idle. It waits two core cycles, stops both clocks, raises ``scan_mode`` and 10 ps later
+``scan_en``, and shifts for 1 to 400 cycles at 10 ns with random bits on ``scan_in``. It leaves test mode as
+the interface chapter gives, the exit by seed:
 
-The synchronizers raise ``rst`` two edges after a reset pin falls. If ``scan_en`` falls within those two
-edges, the clock gates close on the shifted state while ``rst`` is still low, and an assertion can fire: with
-no edge of either clock there 10 of 16 runs stopped, with one edge 8 of 16, and with two none. The interface
-chapter gives no such count, so the bench keeps at least two.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Seeds
+     - Between the fall of the resets and the fall of ``scan_en``
+   * - 1, 5
+     - Both clocks run on at 10 ns; the resets fall 100 ps after a core edge and ``scan_en`` falls before the
+       next one, with no or one ring edge between.
+   * - 2, 3, 4, 6
+     - Both clocks stopped; then none or one cycle of each clock at 10 ns (0 and 0, 1 and 0, 0 and 1, 1 and 1
+       core and ring edges), and ``scan_en`` falls 10 ps to 5.9 ns after the last edge.
+   * - 7, 8
+     - As above with two to eight core and two to four ring edges (seed 7), and none of the core clock with two
+       to four of the ring clock (seed 8).
+
+The bench counts the edges of each clock in that gap and fails if they differ from the plan. Both clocks then
+run three cycles at 10 ns, the resets stay low for 3 to 9 more ring cycles at the functional periods, and the
+bench reads the reset values of CTRL, STATUS, ERRORS, DONE and TBL_ADDR, loads the table again and compares
+lone3240 or lone3072 with its expected output.
+
+The RTL's assertions are held off under the synchronized core reset, while ``scan_en`` or ``scan_mode`` is
+high, and while the core reset pin is low. The synchronizer raises ``rst`` two core edges after the pin falls,
+and after a shift it holds a shifted value until then, so when ``scan_en`` falls within those two edges the
+clock gates close on the shifted state with ``rst`` possibly low; the pin holds the checks off over that gap.
 
 Figures
 -------

@@ -4,6 +4,8 @@ module addr_gen #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_enable,
+  // the core reset pin as driven; the assertions also wait for it, since rst follows it two edges late
+  input  logic                  rst_pin_n,
   input  logic [1:0]            phase,
 
   // stage request from the scheduler
@@ -603,7 +605,7 @@ module addr_gen #(
 
   // at most two words of a window in one bank
   always_ff @(posedge clk) begin
-    if (!rst && !test_enable && index_valid && phase == 2'd1) begin
+    if (!rst && rst_pin_n && !test_enable && index_valid && phase == 2'd1) begin
       for (int k = 0; k < 5; k++) begin
         for (int j = 0; j < k; j++) begin
           for (int i = 0; i < j; i++) begin
@@ -619,7 +621,7 @@ module addr_gen #(
 
   // a second pass re-reads its source, which the stage never writes
   always_ff @(posedge clk) begin
-    if (!rst && !test_enable && window_valid) begin
+    if (!rst && rst_pin_n && !test_enable && window_valid) begin
       assert (window_src != window_dst)
         else $error("addr_gen: stage reads and writes set %0d", window_src);
     end

@@ -2,6 +2,8 @@ module buf_banks (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_enable,
+  // the core reset pin as driven; the assertions also wait for it, since rst follows it two edges late
+  input  logic                  rst_pin_n,
 
   // compute port, one set per cycle
   input  logic [1:0]            compute_set,
@@ -89,7 +91,7 @@ module buf_banks (
 
   // one owner per macro and cycle
   always_ff @(posedge clk) begin
-    if (!rst && !test_enable) begin
+    if (!rst && rst_pin_n && !test_enable) begin
       for (int s = 0; s < 3; s++) begin
         for (int b = 0; b < 4; b++) begin
           assert (32'(select_comp[s][b]) + 32'(select_load[s][b]) + 32'(select_drain[s][b]) <= 1)

@@ -5,6 +5,8 @@ module compute_loop #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_enable,
+  // the core reset pin as driven; the assertions also wait for it, since rst follows it two edges late
+  input  logic                  rst_pin_n,
   input  logic [1:0]            phase,
 
   // window bundle from the address generator
@@ -341,7 +343,7 @@ module compute_loop #(
 
   // the registered selects against the window context
   always_ff @(posedge clk) begin
-    if (!rst && !test_enable) begin
+    if (!rst && rst_pin_n && !test_enable) begin
       for (int k = 0; k < 5; k++) begin
         for (int h = 0; h < 2; h++) begin
           assert (feed_pick[k][h] == ((feed_valid && feed_context.word_valid[k]) ? 4'(1 << feed_slot) : 4'b0000))
@@ -456,6 +458,7 @@ module compute_loop #(
     .clk       (clk),
     .rst       (rst),
     .test_enable (test_enable),
+    .rst_pin_n (rst_pin_n),
     .in_valid  (tw_in_valid),
     .in_phase  (tw_in_phase),
     .in_radix  (tw_in_radix),
@@ -675,7 +678,7 @@ module compute_loop #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && !test_enable) begin
+    if (!rst && rst_pin_n && !test_enable) begin
       if (compute_ce != 4'b0000 && compute_we == 4'b0000) begin
         assert (phase == 2'd0 || phase == 2'd1)
           else $error("compute_loop: read outside window cycles 0 and 1");
@@ -728,7 +731,7 @@ module compute_loop #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && !test_enable && phase == 2'd3 && window_valid && window_pass) begin
+    if (!rst && rst_pin_n && !test_enable && phase == 2'd3 && window_valid && window_pass) begin
       assert (previous_valid && !previous_pass)
         else $error("compute_loop: second pass without its first pass");
       assert (window_src == previous_src && window_read_ce == previous_read_ce && window_read_row == previous_read_row
@@ -739,7 +742,7 @@ module compute_loop #(
 
   // no write reaches a word of the previous window's reads before the next window has read it again
   always_ff @(posedge clk) begin
-    if (!rst && !test_enable && (phase == 2'd2 || phase == 2'd3) && compute_we != 4'b0000 && previous_valid) begin
+    if (!rst && rst_pin_n && !test_enable && (phase == 2'd2 || phase == 2'd3) && compute_we != 4'b0000 && previous_valid) begin
       for (int b = 0; b < 4; b++) begin
         for (int g = 0; g < 2; g++) begin
           assert (!(previous_read_ce[g][b] && compute_select[previous_src][b] && compute_addr[b] == previous_read_row[g][b]))

@@ -4,6 +4,8 @@ module tw_gen #(
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
+  // the core reset pin as driven; the assertions also wait for it, since rst follows it two edges late
+  input  logic        rst_pin_n,
   input  logic        in_valid,
   input  logic [31:0] in_phase,
   input  logic [1:0]  in_radix,
@@ -483,7 +485,7 @@ module tw_gen #(
     assign out_tw4 = '0;
 
     always_ff @(posedge clk) begin
-      if (!rst && !test_enable && in_valid && in_pass) begin
+      if (!rst && rst_pin_n && !test_enable && in_valid && in_pass) begin
         assert (valid[3] && !pass4 && radix4 != DUAL2)
           else $error("tw_gen: second pass without a first pass four cycles before");
       end
@@ -698,7 +700,7 @@ module tw_gen #(
   assign tw_busy = |valid;
 
   always_ff @(posedge clk) begin
-    if (!rst && !test_enable) begin
+    if (!rst && rst_pin_n && !test_enable) begin
       assert (!(tbl_we && in_valid))
         else $error("tw_gen: table write while a twiddle is requested");
     end

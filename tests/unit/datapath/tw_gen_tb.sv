@@ -23,6 +23,7 @@ module tw_gen_tb #(
     .clk       (clk),
     .rst       (rst),
     .test_enable (1'b0),
+    .rst_pin_n (1'b1),
     .in_valid  (in_valid),
     .in_phase  (in_phase),
     .in_radix  (in_radix),

@@ -94,7 +94,7 @@ module release30_units_tb #(
   logic        busy_old;
 
   tw_gen #(.TWIDDLE_LANES(LANES)) u_tw_new (
-    .clk (clk), .rst (rst), .test_enable (1'b0), .in_valid (tw_valid), .in_phase (tw_phase), .in_radix (tw_radix),
+    .clk (clk), .rst (rst), .test_enable (1'b0), .rst_pin_n (1'b1), .in_valid (tw_valid), .in_phase (tw_phase), .in_radix (tw_radix),
     .in_pass (tw_pass), .out_valid (tw_new_valid), .out_tw1 (tw_new[0]), .out_tw2 (tw_new[1]), .out_tw3 (tw_new[2]),
     .out_tw4 (tw_new[3]), .tbl_we (tbl_we), .tbl_addr (tbl_addr), .tbl_data (tbl_data), .tw_busy (busy_new)
   );

@@ -64,6 +64,11 @@ for lanes in $lane_counts; do
   fi
 done
 
+# exits by seed: none, one or more edges of each clock between the resets and the fall of scan_en (an empty
+# plan draws two to eight core and two to four ring edges)
+exit_plans=("+exit_running" "+exit_core=0 +exit_ring=0" "+exit_core=1 +exit_ring=0" "+exit_core=0 +exit_ring=1"
+            "+exit_running" "+exit_core=1 +exit_ring=1" "" "+exit_core=0")
+
 # runs, at most jobs at once
 run_index=0
 for lanes in $lane_counts; do
@@ -72,7 +77,8 @@ for lanes in $lane_counts; do
     set -- $cases
     shift $((seed % $#))
     log="$out/L$lanes/seed$seed.log"
-    ( timeout "$limit" "$out/L$lanes/obj/V$bench" +verilator+seed+$seed +case="$1" +table="$table" > "$log" 2>&1
+    exit_plan=${exit_plans[$(( (seed - 1) % ${#exit_plans[@]} ))]}
+    ( timeout "$limit" "$out/L$lanes/obj/V$bench" +verilator+seed+$seed +case="$1" +table="$table" $exit_plan > "$log" 2>&1
       echo $? > "$log.code" ) &
     run_index=$((run_index + 1))
     if [ $((run_index % jobs)) -eq 0 ]; then
@@ -99,7 +105,7 @@ for lanes in $lane_counts; do
       echo "FAIL L$lanes seed $seed (exit $code, see $log): ${first:-no SCAN PASS}"
       failed=$((failed + 1))
     else
-      echo "PASS L$lanes seed $seed: $(grep -m 1 "^plan:" "$log" | sed "s/^plan: lanes [0-9]*, //"); $(grep -m 1 "^case " "$log" | sed "s|$root/tests/cases/||")"
+      echo "PASS L$lanes seed $seed: $(grep -m 1 "^plan:" "$log" | sed "s/^plan: lanes [0-9]*, //"); $(grep -m 1 "^exit:" "$log" | sed "s/^exit: //"); $(grep -m 1 "^case " "$log" | sed "s|$root/tests/cases/||")"
       passed=$((passed + 1))
     fi
   done

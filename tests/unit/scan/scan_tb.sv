@@ -102,6 +102,23 @@ module scan_tb #(
     cycle <= cycle + 1;
   end
 
+  // edges of each clock between the fall of the resets and the fall of scan_en
+  bit  in_exit = 1'b0;
+  int  exit_core_edges = 0;
+  int  exit_ring_edges = 0;
+  real core_rise = 0.0;
+  real ring_rise = 0.0;
+
+  always @(posedge core_clk) begin
+    core_rise = $realtime;
+    if (in_exit) exit_core_edges++;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rise = $realtime;
+    if (in_exit) exit_ring_edges++;
+  end
+
   always @(negedge core_clk) begin
     if (scan_en) begin
       scan_in <= 16'($urandom);
@@ -112,6 +129,25 @@ module scan_tb #(
     core_run = 1'b0;
     ring_run = 1'b0;
     #(2.0 * ((core_half > ring_half) ? core_half : ring_half) + 0.05);
+  endtask
+
+  // exactly n cycles of a stopped clock at the shift period, ending low
+  task automatic pulse_core(input int n);
+    if (n == 0) return;
+    core_half = SHIFT_HALF;
+    core_run = 1'b1;
+    repeat (n) @(posedge core_clk);
+    core_run = 1'b0;
+    @(negedge core_clk);
+  endtask
+
+  task automatic pulse_ring(input int n);
+    if (n == 0) return;
+    ring_half = SHIFT_HALF;
+    ring_run = 1'b1;
+    repeat (n) @(posedge ring_clk);
+    ring_run = 1'b0;
+    @(negedge ring_clk);
   endtask
 
   task automatic start_clocks(input real core_value, input real ring_value);
@@ -290,6 +326,9 @@ module scan_tb #(
     int    shift_cycles;
     int    exit_core;
     int    exit_ring;
+    bit    exit_running;
+    bit    enter_idle;
+    real   exit_gap;
     int    hold_ring;
     int    case_gap;
     int    case_start;
@@ -306,9 +345,13 @@ module scan_tb #(
     shift_cycles = $urandom_range(1, 400);
     exit_core = $urandom_range(2, 8);
     exit_ring = $urandom_range(2, 4);
+    exit_gap = 0.001 * $urandom_range(10, 5900);
     hold_ring = 3 + $urandom_range(0, 6);
+    enter_idle = 1'($urandom_range(1));
     void'($value$plusargs("exit_core=%d", exit_core));
     void'($value$plusargs("exit_ring=%d", exit_ring));
+    exit_running = $test$plusargs("exit_running");
+    if (exit_running) exit_core = 0;
     for (int length = 1; length <= 270; length++) begin
       if (legal_length(length)) lengths.push_back(length);
     end
@@ -327,8 +370,13 @@ module scan_tb #(
     end
     desc_gap = $urandom_range(0, 3) * 25;
     case_gap = $urandom_range(0, 3) * 25;
-    $display("plan: lanes %0d, core period %0.3f ns, offer %0d cycles and %0d into the compute, shift %0d cycles, exit %0d core and %0d ring edges, reset held %0d ring cycles",
-             LANES, 2.0 * mission_half, offer_cycles, compute_cycles, shift_cycles, exit_core, exit_ring, hold_ring);
+    $display("plan: lanes %0d, core period %0.3f ns, %s, shift %0d cycles, exit %s, reset held %0d ring cycles",
+             LANES, 2.0 * mission_half,
+             enter_idle ? "shift entered from idle" : $sformatf("offer %0d cycles and %0d into the compute", offer_cycles, compute_cycles),
+             shift_cycles,
+             exit_running ? "with the clocks running and no core edge"
+                          : $sformatf("after %0d core and %0d ring edges and %0.3f ns", exit_core, exit_ring, exit_gap),
+             hold_ring);
 
     // reset and table
     start_clocks(mission_half, RING_HALF);
@@ -339,16 +387,21 @@ module scan_tb #(
     load_table(table_file);
     ring_write(REG_CTRL, 32'd1);
 
-    // work in flight, then the streams idle
-    offering = 1'b1;
-    ready_percent = 25 * $urandom_range(0, 4);
-    fork
-      drive_descs();
-      drive_beats();
-    join_none
-    repeat (offer_cycles) @(posedge core_clk);
-    for (int i = 0; i < 20000 && !dut.eng_computing; i++) @(posedge core_clk);
-    repeat (compute_cycles) @(posedge core_clk);
+    // work in flight, or none, then the streams idle
+    if (!enter_idle) begin
+      offering = 1'b1;
+      ready_percent = 25 * $urandom_range(0, 4);
+      fork
+        drive_descs();
+        drive_beats();
+      join_none
+      repeat (offer_cycles) @(posedge core_clk);
+      for (int i = 0; i < 20000 && !dut.eng_computing; i++) @(posedge core_clk);
+      repeat (compute_cycles) @(posedge core_clk);
+    end
+    else begin
+      repeat (100) @(posedge core_clk);
+    end
     #0.1;
     offering = 1'b0;
     ready_percent = 0;
@@ -370,19 +423,48 @@ module scan_tb #(
     start_clocks(SHIFT_HALF, SHIFT_HALF);
     repeat (shift_cycles) @(posedge core_clk);
 
-    // Exit: the resets while scan_en is high, then test mode off and the resets held. At least two edges of
-    // each clock pass before scan_en falls, since the synchronizers take two to raise rst; with fewer, an
-    // assertion can fire on an edge between.
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    fork
-      repeat (exit_core) @(posedge core_clk);
-      repeat (exit_ring) @(posedge ring_clk);
-    join
-    #0.1;
+    // Exit: the resets while scan_en is high, then test mode off and the resets held. The interface chapter
+    // gives no count of clock edges between the resets and the fall of scan_en, so the plan takes none, one
+    // or more of each clock. Running: both clocks go on at 10 ns, the resets fall 100 ps after a core edge and
+    // scan_en falls before the next one. Otherwise both clocks stop, the resets fall, each clock gives its
+    // count of edges and stops again, and scan_en falls 10 ps to 5.9 ns later. The clocks then run three
+    // cycles at 10 ns before their functional periods.
+    if (exit_running) begin
+      real next_edge;
+      @(posedge core_clk);
+      #0.1;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      in_exit = 1'b1;
+      next_edge = core_rise + 2.0 * core_half - $realtime;
+      exit_gap = 0.001 * $urandom_range(10, int'(1000.0 * next_edge) - 50);
+      #(exit_gap);
+    end
+    else begin
+      stop_clocks();
+      #0.1;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      in_exit = 1'b1;
+      fork
+        pulse_core(exit_core);
+        pulse_ring(exit_ring);
+      join
+      #(exit_gap);
+    end
     scan_en = 1'b0;
     scan_mode = 1'b0;
+    in_exit = 1'b0;
+    $display("exit: scan_en fell %0.3f ns after the last edge or the resets, %0d core and %0d ring edges between the resets and the fall",
+             exit_gap, exit_core_edges, exit_ring_edges);
+    if (exit_core_edges != exit_core || (!exit_running && exit_ring_edges != exit_ring)) begin
+      fail($sformatf("exit took %0d core and %0d ring edges, the plan %0d and %0d", exit_core_edges,
+                     exit_ring_edges, exit_core, exit_ring));
+    end
+    if (!exit_running) begin
+      start_clocks(SHIFT_HALF, SHIFT_HALF);
+    end
+    repeat (3) @(posedge ring_clk);
     stop_clocks();
     start_clocks(mission_half, RING_HALF);
     repeat (hold_ring) @(posedge ring_clk);

@@ -63,9 +63,8 @@ through them are estimates.
   layout, powers, resistances and feeds; which solver is right was not settled.
 - The sign-off IR margin at 813.8 ps is 0.6 mV on VDD (2.40% of 2.5%); at 0.696 um band straps a change of the
   placement alone moved the drop from 2.44% to 2.54% (runs signoff-13, signoff-14).
-- The RTL's assertions are held off while `scan_en` or `scan_mode` is high, so none checks `scan_mode` alone. If
-  `scan_en` falls before two edges of each clock have passed with the resets asserted, an assertion can still
-  fire on the shifted state; the interface chapter gives no such count (verification chapter, `tests/unit/scan`).
+- The RTL's assertions are held off while `scan_mode` is high, so none of them judges the block in `scan_mode`
+  alone; the locked bench's `test=test_mode` run checks the register accesses there.
 - Placed cells 61,983 against the plan's 50,000, with 4,572 setup repair cells against the aim of 3,000; the
   repair serves the wires to the SRAM pins and the drain's capture of read data (run budget-1). Two floorplan
   changes at these wires were tried and not taken (run place-6).
