@@ -799,3 +799,35 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,983
      - -
+   * - scan-1
+     - ab675c6 (RTL), against 7ee8dfc
+     - scan unit bench with none, one or more clock edges between the resets and the fall of scan_en: 24 of 24
+       (96 of 96 in a 32-seed probe), 6 of 24 stop on the RTL before
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff-18
+     - ab675c6, 813.8 ps, empty build folders
+     - whole sign-off, SIGNOFF OPEN (24 passed, the lock passed in a run of its own; the bench run listed);
+       every figure as signoff-15
+     - +20.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 61,983
+     - 9,853
+   * - signoff-19
+     - ab675c6, 904 ps (clone of signoff-18)
+     - whole sign-off, SIGNOFF PASS (29); IR 2.31%; every figure as signoff-16
+     - +110.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 61,983
+     - 9,853
