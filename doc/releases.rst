@@ -19,10 +19,11 @@ twiddle lanes.
      - Build
      - Sign-off runs
    * - 3.0, not declared
-     - 5437ace
+     - ab675c6
      - Speed grade: new layout from ``rtl/`` closed at 813.8 ps, signed off at 904 ps
      - ``make signoff THREADS=4 SIGNOFF_JOBS=6``, then ``make signoff-1105``
-     - signoff-15, signoff-16, release-9 (25a15ea before the IR bar moved to SS: signoff-10 to signoff-12, release-8)
+     - signoff-18, signoff-19, release-10 (5437ace, the same layout: signoff-15 to signoff-17, release-9; 25a15ea
+       before the IR bar moved to SS: signoff-10 to signoff-12, release-8)
    * - 2.1
      - 64aa322
      - Fix of finding V1 in metal on release 2.0's layout
@@ -144,6 +145,13 @@ ECO stage and the finish, as sign-off times it (runs signoff-13 and signoff-14).
 (run release-9). At 813.8 ps it
 ends ``SIGNOFF OPEN`` with 25 passed and the listed bench run open (run signoff-15), with setup +20.0 ps,
 hold +7.9 ps and the VDD drop at 2.40% of 0.63 V.
+
+Commit ab675c6 holds the same layout with the RTL's assertions also held off while the core reset pin is low,
+so that leaving test mode with no clock edge between the resets and the fall of ``scan_en`` stops no
+simulation (run scan-1). Its synthesized netlist is byte-identical to 5437ace's, and its build from empty build
+folders repeats every figure and view: ``SIGNOFF PASS`` at 904 ps with 29 checks passed (run signoff-19) and
+the release bars passed (run release-10); ``SIGNOFF OPEN`` at 813.8 ps on the listed bench run alone (run
+signoff-18).
 
 Release 2.1
 -----------

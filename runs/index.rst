@@ -831,3 +831,13 @@ figure. Each run has a record of its own, under its name, with the paths, the di
      - 0
      - 61,983
      - 9,853
+   * - release-10
+     - ab675c6, 904 ps (clone of signoff-19)
+     - release bars, SIGNOFF PASS (30), record 17 of 17
+     - +110.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 61,983
+     - 9,853

@@ -11,44 +11,47 @@ Release 3.0 is to be a speed grade: one layout of `rtl/`, closed at 813.8 ps (1,
 same build at both 813.8 ps and 904 ps (1,105.92 MHz), with the function, register map (ID 0x1DF70103), ports,
 pins and outline of release 2.1. The functional constraints take the core period from `CORE_PERIOD`.
 
-**Status.** Release 3.0 is not declared, and release 2.1 (commit 64aa322) stays the released part. The layout
-of commit 5437ace is release 3.0's: the IR bar is judged at SS, where release 3.0's first layout (25a15ea) read
-2.60% on VDD (run ir-ss-1), so the cell band's M5 straps were widened and the scan inputs are timed as sign-off
-times them. At 904 ps the build gives `SIGNOFF PASS` and passes the release bars (runs signoff-16 and release-9). At 813.8 ps it meets every check of the layout, setup +20.0 ps, hold +7.9 ps and the VDD drop at 2.40% of 0.63 V, and ends `SIGNOFF OPEN` (run signoff-15). At 813.8 ps one run of the locked bench, `test=enable,halt`, fails: its halt sweep of 48
-units cannot reach past the window of a CTRL write, which is fixed in ring cycles and so lies six core cycles
-later at the faster clock (run bench-1). Release 2.1's RTL fails the same way. The run and the three checks that
-play it are listed in `tb/pending`. The figures below are from the build of 5437ace, which run signoff-17 repeated figure for figure from
-empty build folders on commit fe612e8; later commits add records and documents, none of which changes the layout.
+**Status.** Release 3.0 is not declared, and release 2.1 (commit 64aa322) stays the released part. Commit
+ab675c6 holds release 3.0's RTL and layout: the core band's M5 straps are 0.792 um wide, since the IR bar is
+judged at SS, and the RTL's assertions wait for the core reset pin as well as for the synchronized reset. At
+904 ps the build gives `SIGNOFF PASS` and passes the release bars (runs signoff-19 and release-10). At 813.8 ps
+it meets every check of the layout, setup +20.0 ps, hold +7.9 ps and the VDD drop at 2.40% of 0.63 V, and ends
+`SIGNOFF OPEN` (run signoff-18). There one run of the locked bench, `test=enable,halt`, fails: its halt sweep of
+48 units cannot reach past the window of a CTRL write, which is fixed in ring cycles and so lies six core
+cycles later at the faster clock (run bench-1). Release 2.1's RTL fails the same way. The run and the three
+checks that play it are listed in `tb/pending`. The figures below are from the build of ab675c6, made from
+empty build folders; later commits add the views' tables, records and documents, none of which changes the
+layout.
 
-![Layout of release 3.0's build (5437ace): the twelve data SRAMs along the north edge with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, the standard cells coloured by unit and the spare cells in magenta; made by `make picture`](doc/layout.png)
+![Layout of release 3.0's build (ab675c6, run signoff-18): the twelve data SRAMs along the north edge with the routing channels between pairs, the keep-out at the north-east corner, the twiddle SRAM on the south edge, the standard cells coloured by unit and the spare cells in magenta; made by `make picture`](doc/layout.png)
 
 ## Targets and results
 
 | Target | Specification or aim | 1,228.8 MHz (813.8 ps) | 1,105.92 MHz (904 ps) | Release 2.1 | Runs |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on one bench run | SIGNOFF PASS (29 passed), release bars PASS (30) | SIGNOFF PASS (30), IR at TT | signoff-15; signoff-16, release-9; 2.1: signoff-8 |
-| Setup slack, SS, functional mode | at least 0, 27 ps uncertainty, 5% OCV | +20.0 ps | +110.2 ps | +38.2 ps | signoff-15, signoff-16 |
-| Setup slack, SS, shift mode | at least 0 at 10 ns | +514.9 ps | same | +475.0 ps | signoff-15 |
-| Hold slack, FF, 8 ps uncertainty | at least 0 in both modes | +7.9 ps | +7.9 ps | +7.1 ps | signoff-15, signoff-16 |
-| Static IR drop at SS, 6 mW per SRAM (sign-off), VDD and VSS | at most 2.5% of 0.63 V | 2.40%, 2.23% | 2.31%, 2.11% | 2.39%, 2.19% (2.06% at TT) | signoff-15, signoff-16; 2.1: ir-ss-2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed and the lock in a run of its own; bench, coverage, mutants and gatesim open on one bench run | SIGNOFF PASS (29 passed), release bars PASS (30) | SIGNOFF PASS (30), IR at TT | signoff-18; signoff-19, release-10; 2.1: signoff-8 |
+| Setup slack, SS, functional mode | at least 0, 27 ps uncertainty, 5% OCV | +20.0 ps | +110.2 ps | +38.2 ps | signoff-18, signoff-19 |
+| Setup slack, SS, shift mode | at least 0 at 10 ns | +514.9 ps | same | +475.0 ps | signoff-18 |
+| Hold slack, FF, 8 ps uncertainty | at least 0 in both modes | +7.9 ps | +7.9 ps | +7.1 ps | signoff-18, signoff-19 |
+| Static IR drop at SS, 6 mW per SRAM (sign-off), VDD and VSS | at most 2.5% of 0.63 V | 2.40%, 2.23% | 2.31%, 2.11% | 2.39%, 2.19% (2.06% at TT) | signoff-18, signoff-19; 2.1: ir-ss-2 |
 | Static IR drop at SS, 6.67 mW per SRAM (own run, the router's solver), VDD and VSS | at most 2.5% | **3.85%, 3.76% (missed)** | not run | not run | ir-grade-3 (build of 63d30f0) |
-| Grid share of tracks, M6 and M7 | at most 25% each | 23.5%, 23.2% | same build | 23.5%, 23.2% | signoff-15 |
-| SLVT share | at most 28% of cells | 6.94% | same build | 5.30% | signoff-15 |
-| Top layer | M7, no shape on M8, M9, V7 or V8 | M7, none | same build | M7, none | signoff-15 |
-| Die area and outline | 348.570 x 158.490 um | 55,245 um2, unchanged | same build | same | signoff-15 |
-| transform_cycles, lone 3,240 points | at most 7,600 cycles | 7,449 | 7,449 | 7,449 | signoff-15, signoff-16 |
-| symbol_cycles, worst mix | at most 39,400 cycles | 34,540 | 34,540 | 34,540 | signoff-15, signoff-16 |
-| Power, workload run at the column's clock, SS | reported | 146.12 mW (122.17 mW in the SRAMs) | 139.88 mW | 144.518 mW at TT | signoff-15, signoff-16 |
-| Placed standard cells | about 50,000 (plan) | 61,983 | same build | 61,546 | signoff-15 |
-| Setup repair buffers and rebuilt logic | release 2.0's aim: at most 3,000 | 4,572 | same build | 4,535 | signoff-15 (`scripts/cell_classes.py`) |
-| Hold buffers and delay cells | reported | 1,044 | same build | 1,195 | signoff-15 |
-| Inverters at flip-flop outputs | reported | 5,118 | same build | 5,052 | signoff-15 |
-| Pins and supply pins against release 1.3's abstract | no difference | 0 of 406 pins, 712 shapes | same build | 0 | signoff-15 (`scripts/check_pins.py`) |
-| Timing model against the block | within 3 ps | 144 of 144 figures | same models | 141 of 144 | signoff-15 |
-| DRC | no violation | 0 in the default draw and in 36 more, 401 of 560 windows judged | same build | 0 in 293 windows | signoff-15, signoff-16, drc-7 |
-| Equivalence of the routed netlist with `rtl/` | proved | proved, no register renamed | same build | only with four renames | signoff-15 |
-| Coverage, lines and branches | at least 90% each | stopped by the bench run | 99.95%, 99.70% | 99.95%, 99.54% | signoff-16 |
-| Mutants caught, all and control | at least 85% and 70% | stopped by the bench run | 90.0%, 90.0% | 90.0%, 90.0% | signoff-16 |
+| Grid share of tracks, M6 and M7 | at most 25% each | 23.5%, 23.2% | same build | 23.5%, 23.2% | signoff-18 |
+| SLVT share | at most 28% of cells | 6.94% | same build | 5.30% | signoff-18 |
+| Top layer | M7, no shape on M8, M9, V7 or V8 | M7, none | same build | M7, none | signoff-18 |
+| Die area and outline | 348.570 x 158.490 um | 55,245 um2, unchanged | same build | same | signoff-18 |
+| transform_cycles, lone 3,240 points | at most 7,600 cycles | 7,449 | 7,449 | 7,449 | signoff-18, signoff-19 |
+| symbol_cycles, worst mix | at most 39,400 cycles | 34,540 | 34,540 | 34,540 | signoff-18, signoff-19 |
+| Power, workload run at the column's clock, SS | reported | 146.12 mW (122.17 mW in the SRAMs) | 139.88 mW | 144.518 mW at TT | signoff-18, signoff-19 |
+| Placed standard cells | about 50,000 (plan) | 61,983 | same build | 61,546 | signoff-18 |
+| Setup repair buffers and rebuilt logic | release 2.0's aim: at most 3,000 | 4,572 | same build | 4,535 | signoff-18 (`scripts/cell_classes.py`) |
+| Hold buffers and delay cells | reported | 1,044 | same build | 1,195 | signoff-18 |
+| Inverters at flip-flop outputs | reported | 5,118 | same build | 5,052 | signoff-18 |
+| Pins and supply pins against release 1.3's abstract | no difference | 0 of 406 pins, 712 shapes | same build | 0 | signoff-18 (`scripts/check_pins.py`) |
+| Timing model against the block | within 3 ps | 144 of 144 figures | same models | 141 of 144 | signoff-18 |
+| DRC | no violation | 0 in the default draw; 0 in 36 more on fe612e8's build of the same figures, 401 of 560 windows judged | same build | 0 in 293 windows | signoff-18, signoff-19; drc-7 |
+| Equivalence of the routed netlist with `rtl/` | proved | proved, no register renamed | same build | only with four renames | signoff-18 |
+| Coverage, lines and branches | at least 90% each | stopped by the bench run | 99.95%, 99.70% | 99.95%, 99.54% | signoff-19 |
+| Mutants caught, all and control | at least 85% and 70% | stopped by the bench run | 90.0%, 90.0% | 90.0%, 90.0% | signoff-19 |
 
 "Same build" marks a figure of the layout itself. The SRAMs have typical timing views only, so paths and power
 through them are estimates.
@@ -79,8 +82,9 @@ through them are estimates.
 - The `smp_valid` setup figure of release 2.1's model (2.8 ps from the block) has no cause found; release 3.0's
   model agrees with its block (run tmodel-3).
 - DRC over the die: 37 draws judged 401 of the 560 windows of the layout, 71.6%, none with a violation (run
-  drc-7), against the aim of nine in ten; later draws add about four windows each, and the macro field and the
-  keep-out stay partly unjudged.
+  drc-7, on fe612e8's build, whose figures and views ab675c6's build repeats; on ab675c6's build only the
+  default draw ran), against the aim of nine in ten; later draws add about four windows each, and the macro
+  field and the keep-out stay partly unjudged.
 - Mutants: the survivors of release 2.0's verification chapter stay.
 - Longest lone transform at two lanes: a lone 3,072-point transform takes 8,115 cycles, above 7,600; the
   requirement's bound names the 3,240-point transform (run cycles-1).
